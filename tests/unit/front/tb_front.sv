@@ -1,0 +1,548 @@
+// ==============================================================================
+// tb_front.sv  Ingress, slot buffer and estimator unit testbench
+// ==============================================================================
+
+module tb_front;
+  import ceq_pkg::*;
+
+  localparam int LANES = 4;
+  localparam int MAX_SAMPLES = 100000;
+  localparam int MAX_EVENTS = 64;
+  localparam int START_DELAY = 64;
+  localparam int SAMPLE_PERIOD = 15;
+  localparam int SETTLE_CYCLES = 2000;
+
+  // ---------------------------------------------------------------------------
+  // Clocks and phase
+  // ---------------------------------------------------------------------------
+
+  logic       clk_core = 1'b0;
+  logic       clk_div2 = 1'b0;
+  logic       rst_n = 1'b0;
+  logic [2:0] phase = 3'd7;
+  longint     core_cycle = 0;
+
+  always #5 clk_core = !clk_core;
+
+  initial begin
+    #5;
+    forever begin
+      clk_div2 = !clk_div2;
+      #10;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    phase <= phase + 3'd1;
+    core_cycle <= core_cycle + 1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Device under test
+  // ---------------------------------------------------------------------------
+
+  logic [31:0] dfe_data = '0;
+  logic        dfe_valid = 1'b0;
+  logic        dfe_frame = 1'b0;
+
+  logic        act_enable      [LANES];
+  logic [23:0] act_code        [LANES];
+  logic [7:0]  act_offset      [LANES];
+  logic [2:0]  act_noise_shift [LANES];
+  logic [2:0]  act_amp_shift   [LANES];
+  logic [2:0]  act_llr_shift   [LANES];
+  logic [2:0]  nw_format       [LANES];
+  logic [3:0]  nw_beta_c       [LANES];
+  logic [4:0]  nw_beta_ed_sf2  [LANES];
+  logic [4:0]  nw_beta_ed_sf4  [LANES];
+
+  logic        wr_valid;
+  logic [12:0] wr_addr;
+  logic [31:0] wr_data;
+  user_ctx_t   ctx             [LANES];
+  logic        ctx_ready       [LANES];
+  logic        ctx_seq         [LANES];
+  logic        deadline_tgl    [LANES];
+  logic        slot_start_tgl  [LANES];
+  logic        frame_locked;
+
+  logic        lane_rd_start_tgl [LANES];
+  logic [12:0] lane_rd_base      [LANES];
+  logic        est_valid;
+  logic [12:0] est_addr;
+  logic [31:0] est_data;
+  logic        lane_rd_valid     [LANES];
+  logic [31:0] lane_rd_data;
+
+  logic        est_done_tgl [LANES];
+  logic [1:0]  est_rd_user = '0;
+  logic        est_rd_ant = 1'b0;
+  logic [2:0]  est_rd_tap = '0;
+  logic [20:0] est_rd_re;
+  logic [20:0] est_rd_im;
+
+  ceq_ingress #(.LANES(LANES)) u_ingress (
+    .clk             (clk_core),
+    .rst_n           (rst_n),
+    .phase           (phase),
+    .dfe_data        (dfe_data),
+    .dfe_valid       (dfe_valid),
+    .dfe_frame       (dfe_frame),
+    .act_enable      (act_enable),
+    .act_code        (act_code),
+    .act_offset      (act_offset),
+    .act_noise_shift (act_noise_shift),
+    .act_amp_shift   (act_amp_shift),
+    .act_llr_shift   (act_llr_shift),
+    .nw_format       (nw_format),
+    .nw_beta_c       (nw_beta_c),
+    .nw_beta_ed_sf2  (nw_beta_ed_sf2),
+    .nw_beta_ed_sf4  (nw_beta_ed_sf4),
+    .wr_valid        (wr_valid),
+    .wr_addr         (wr_addr),
+    .wr_data         (wr_data),
+    .ctx             (ctx),
+    .ctx_ready       (ctx_ready),
+    .ctx_seq         (ctx_seq),
+    .deadline_tgl    (deadline_tgl),
+    .slot_start_tgl  (slot_start_tgl),
+    .frame_locked    (frame_locked)
+  );
+
+  ceq_slot_buffer #(.LANES(LANES)) u_slot_buffer (
+    .clk               (clk_div2),
+    .rst_n             (rst_n),
+    .scan_mode         (1'b0),
+    .phase             (phase),
+    .wr_valid          (wr_valid),
+    .wr_addr           (wr_addr),
+    .wr_data           (wr_data),
+    .lane_rd_start_tgl (lane_rd_start_tgl),
+    .lane_rd_base      (lane_rd_base),
+    .est_valid         (est_valid),
+    .est_addr          (est_addr),
+    .est_data          (est_data),
+    .lane_rd_valid     (lane_rd_valid),
+    .lane_rd_data      (lane_rd_data)
+  );
+
+  ceq_chan_est #(.LANES(LANES)) u_chan_est (
+    .clk          (clk_div2),
+    .rst_n        (rst_n),
+    .est_valid    (est_valid),
+    .est_addr     (est_addr),
+    .est_data     (est_data),
+    .ctx          (ctx),
+    .ctx_ready    (ctx_ready),
+    .est_done_tgl (est_done_tgl),
+    .est_rd_user  (est_rd_user),
+    .est_rd_ant   (est_rd_ant),
+    .est_rd_tap   (est_rd_tap),
+    .est_rd_re    (est_rd_re),
+    .est_rd_im    (est_rd_im)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Stimulus files
+  // ---------------------------------------------------------------------------
+
+  logic [35:0] dfe_line [MAX_SAMPLES];
+  int          sample_count;
+  int          setting_count;
+  int          setting_time    [MAX_EVENTS];
+  int          setting_user    [MAX_EVENTS];
+  int          setting_value   [MAX_EVENTS][11];
+  int          lane_count;
+  int          lane_write      [MAX_EVENTS];
+  int          lane_number     [MAX_EVENTS];
+  int          lane_base       [MAX_EVENTS];
+  int          reset_count;
+  int          reset_time      [MAX_EVENTS];
+  int          log_file;
+  int          errors = 0;
+
+  initial begin
+    int file;
+    int fields;
+    sample_count = 0;
+    for (int s = 0; s < MAX_SAMPLES; s++) begin
+      dfe_line[s] = '1;
+    end
+    $readmemh("dfe.mem", dfe_line);
+    while (sample_count < MAX_SAMPLES && dfe_line[sample_count] != '1) begin
+      sample_count++;
+    end
+
+    setting_count = 0;
+    file = $fopen("settings.txt", "r");
+    while (file != 0 && !$feof(file)) begin
+      fields = $fscanf(file, "%d %d %d %h %d %d %d %d %d %d %d %d\n",
+                       setting_time[setting_count], setting_user[setting_count],
+                       setting_value[setting_count][0], setting_value[setting_count][1],
+                       setting_value[setting_count][2], setting_value[setting_count][3],
+                       setting_value[setting_count][4], setting_value[setting_count][5],
+                       setting_value[setting_count][6], setting_value[setting_count][7],
+                       setting_value[setting_count][8], setting_value[setting_count][9]);
+      if (fields == 12) begin
+        setting_count++;
+      end
+    end
+    if (file != 0) begin
+      $fclose(file);
+    end
+
+    lane_count = 0;
+    file = $fopen("lanes.txt", "r");
+    while (file != 0 && !$feof(file)) begin
+      fields = $fscanf(file, "%d %d %d\n", lane_write[lane_count], lane_number[lane_count],
+                       lane_base[lane_count]);
+      if (fields == 3) begin
+        lane_count++;
+      end
+    end
+    if (file != 0) begin
+      $fclose(file);
+    end
+
+    reset_count = 0;
+    file = $fopen("resets.txt", "r");
+    while (file != 0 && !$feof(file)) begin
+      fields = $fscanf(file, "%d\n", reset_time[reset_count]);
+      if (fields == 1) begin
+        reset_count++;
+      end
+    end
+    if (file != 0) begin
+      $fclose(file);
+    end
+
+    log_file = $fopen("front.log", "w");
+  end
+
+  // ---------------------------------------------------------------------------
+  // Settings
+  // ---------------------------------------------------------------------------
+
+  task automatic apply_settings(input int event_index);
+    int u;
+    u = setting_user[event_index];
+    act_enable[u] = setting_value[event_index][0][0];
+    act_code[u] = setting_value[event_index][1][23:0];
+    act_offset[u] = setting_value[event_index][2][7:0];
+    act_noise_shift[u] = setting_value[event_index][3][2:0];
+    act_amp_shift[u] = setting_value[event_index][4][2:0];
+    act_llr_shift[u] = setting_value[event_index][5][2:0];
+    nw_format[u] = setting_value[event_index][6][2:0];
+    nw_beta_c[u] = setting_value[event_index][7][3:0];
+    nw_beta_ed_sf2[u] = setting_value[event_index][8][4:0];
+    nw_beta_ed_sf4[u] = setting_value[event_index][9][4:0];
+  endtask
+
+  initial begin
+    for (int u = 0; u < LANES; u++) begin
+      act_enable[u] = 1'b0;
+      act_code[u] = '0;
+      act_offset[u] = '0;
+      act_noise_shift[u] = '0;
+      act_amp_shift[u] = '0;
+      act_llr_shift[u] = '0;
+      nw_format[u] = '0;
+      nw_beta_c[u] = '0;
+      nw_beta_ed_sf2[u] = '0;
+      nw_beta_ed_sf4[u] = '0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // DFE driver
+  // ---------------------------------------------------------------------------
+
+  int next_setting = 0;
+  int next_reset = 0;
+
+  // A reset pulse starts nine cycles after a sample, while its estimator read
+  // is in flight, and the next sample is taken at the first edge after it.
+  initial begin
+    repeat (10) @(posedge clk_core);
+    rst_n = 1'b1;
+    repeat (START_DELAY) @(posedge clk_core);
+    for (int s = 0; s < sample_count; s++) begin
+      while (next_setting < setting_count && setting_time[next_setting] <= s) begin
+        apply_settings(next_setting);
+        next_setting++;
+      end
+      dfe_valid <= !dfe_line[s][33];
+      dfe_frame <= dfe_line[s][32];
+      dfe_data <= dfe_line[s][31:0];
+      @(posedge clk_core);
+      dfe_valid <= 1'b0;
+      dfe_frame <= 1'b0;
+      if (next_reset < reset_count && reset_time[next_reset] == s + 1) begin
+        next_reset++;
+        repeat (8) @(posedge clk_core);
+        #3;
+        rst_n = 1'b0;
+        repeat (8) @(posedge clk_core);
+        #3;
+        rst_n = 1'b1;
+      end else begin
+        repeat (SAMPLE_PERIOD - 1) @(posedge clk_core);
+      end
+    end
+    repeat (SETTLE_CYCLES) @(posedge clk_core);
+    finish_run();
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write request and slot event monitor
+  // ---------------------------------------------------------------------------
+
+  int          writes = 0;
+  int          write_length = 0;
+  logic        wr_valid_last = 1'b0;
+  logic        seq_last       [LANES];
+  logic        deadline_last  [LANES];
+  logic        start_tgl_last [LANES];
+  logic        ready_last     [LANES];
+  longint      start_cycle    [LANES];
+  longint      ready_worst = 0;
+  logic [31:0] shadow         [5120];
+  logic        shadow_written [5120];
+  logic [12:0] last_write_address = '0;
+
+  initial begin
+    for (int u = 0; u < LANES; u++) begin
+      seq_last[u] = 1'b0;
+      deadline_last[u] = 1'b0;
+      start_tgl_last[u] = 1'b0;
+      ready_last[u] = 1'b0;
+      start_cycle[u] = 0;
+    end
+    for (int a = 0; a < 5120; a++) begin
+      shadow_written[a] = 1'b0;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (rst_n) begin
+      if (wr_valid && !wr_valid_last) begin
+        if (phase[0]) begin
+          $error("write request starts in an odd-phase cycle");
+          errors++;
+        end
+        writes++;
+        $fwrite(log_file, "W %0d %0d %08x\n", writes, wr_addr, wr_data);
+        shadow[wr_addr] = wr_data;
+        shadow_written[wr_addr] = 1'b1;
+        last_write_address = wr_addr;
+      end
+      if (wr_valid) begin
+        write_length++;
+      end else begin
+        if (write_length != 0 && write_length != 2) begin
+          $error("write request held %0d cycles", write_length);
+          errors++;
+        end
+        write_length = 0;
+      end
+      wr_valid_last <= wr_valid;
+
+      for (int u = 0; u < LANES; u++) begin
+        if (ctx_seq[u] != seq_last[u]) begin
+          $fwrite(log_file, "S %0d %0d\n", u, writes);
+          start_cycle[u] = core_cycle;
+          if (ctx_ready[u]) begin
+            $error("ctx_ready high at the slot start of user %0d", u);
+            errors++;
+          end
+        end
+        if (slot_start_tgl[u] != start_tgl_last[u]) begin
+          $fwrite(log_file, "T %0d %0d\n", u, writes);
+        end
+        if (deadline_tgl[u] != deadline_last[u]) begin
+          $fwrite(log_file, "D %0d %0d\n", u, writes);
+        end
+        if (ctx_ready[u] && !ready_last[u]) begin
+          if (core_cycle - start_cycle[u] > ready_worst) begin
+            ready_worst = core_cycle - start_cycle[u];
+          end
+          $fwrite(log_file, "C %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %07x %07x\n",
+                  u, core_cycle - start_cycle[u], ctx[u].enable, ctx[u].slot, ctx[u].block,
+                  ctx[u].format, ctx[u].beta_c, ctx[u].beta_ed_sf2, ctx[u].beta_ed_sf4,
+                  ctx[u].noise_shift, ctx[u].amp_shift, ctx[u].llr_shift,
+                  ctx[u].x_state, ctx[u].y_state);
+        end
+        seq_last[u] <= ctx_seq[u];
+        deadline_last[u] <= deadline_tgl[u];
+        start_tgl_last[u] <= slot_start_tgl[u];
+        ready_last[u] <= ctx_ready[u];
+      end
+    end else begin
+      wr_valid_last <= 1'b0;
+      for (int u = 0; u < LANES; u++) begin
+        seq_last[u] <= 1'b0;
+        deadline_last[u] <= 1'b0;
+        start_tgl_last[u] <= 1'b0;
+        ready_last[u] <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Estimator read stream
+  // ---------------------------------------------------------------------------
+
+  int est_reads = 0;
+  int est_checked = 0;
+
+  always @(posedge clk_div2) begin
+    if (rst_n && est_valid) begin
+      est_reads++;
+      if (est_addr != 13'((32'(last_write_address) + 5120 - 16) % 5120)) begin
+        $error("estimator address %0d after write %0d", est_addr, last_write_address);
+        errors++;
+      end
+      if (shadow_written[est_addr]) begin
+        est_checked++;
+        if (est_data != shadow[est_addr]) begin
+          $error("estimator data %08x at %0d, expected %08x", est_data, est_addr, shadow[est_addr]);
+          errors++;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Estimate read-out
+  // ---------------------------------------------------------------------------
+
+  logic done_last    [LANES];
+  logic done_pending [LANES];
+
+  initial begin
+    for (int u = 0; u < LANES; u++) begin
+      done_last[u] = 1'b0;
+      done_pending[u] = 1'b0;
+    end
+  end
+
+  always @(posedge clk_div2) begin
+    for (int u = 0; u < LANES; u++) begin
+      if (rst_n && est_done_tgl[u] != done_last[u]) begin
+        done_pending[u] = 1'b1;
+      end
+      done_last[u] <= rst_n ? est_done_tgl[u] : 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      @(negedge clk_div2);
+      for (int u = 0; u < LANES; u++) begin
+        if (done_pending[u]) begin
+          string line;
+          done_pending[u] = 1'b0;
+          line = $sformatf("E %0d %0d", u, writes);
+          for (int a = 0; a < 2; a++) begin
+            for (int k = 0; k < 8; k++) begin
+              est_rd_user = 2'(u);
+              est_rd_ant = a[0];
+              est_rd_tap = 3'(k);
+              #1;
+              line = {line, $sformatf(" %0d %0d", $signed(est_rd_re), $signed(est_rd_im))};
+            end
+          end
+          $fwrite(log_file, "%s\n", line);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lane read emulation
+  // ---------------------------------------------------------------------------
+
+  int          next_lane = 0;
+  logic [12:0] lane_expect [LANES];
+  int          lane_words  [LANES];
+  int          lane_starts [LANES];
+  int          lane_errors [LANES];
+  int          lane_short  [LANES];
+
+  initial begin
+    for (int k = 0; k < LANES; k++) begin
+      lane_rd_start_tgl[k] = 1'b0;
+      lane_rd_base[k] = '0;
+      lane_expect[k] = '0;
+      lane_words[k] = 0;
+      lane_starts[k] = 0;
+      lane_errors[k] = 0;
+      lane_short[k] = 0;
+    end
+  end
+
+  // Starts change the toggle at clk_div2 edges only, as a lane does
+  always @(posedge clk_core) begin
+    if (!rst_n) begin
+      for (int k = 0; k < LANES; k++) begin
+        lane_rd_start_tgl[k] <= 1'b0;
+      end
+    end else if (phase[0] && next_lane < lane_count && writes >= lane_write[next_lane]) begin
+      int k;
+      k = lane_number[next_lane];
+      if (lane_starts[k] != 0 && lane_words[k] != LANE_READS) begin
+        lane_short[k]++;
+      end
+      lane_rd_base[k] <= 13'(lane_base[next_lane]);
+      lane_rd_start_tgl[k] <= !lane_rd_start_tgl[k];
+      lane_expect[k] = 13'(lane_base[next_lane]);
+      lane_words[k] = 0;
+      lane_starts[k]++;
+      next_lane++;
+    end
+  end
+
+  // The lane takes the word at the edge that ends the even-phase cycle
+  always @(posedge clk_core) begin
+    if (rst_n && !phase[0]) begin
+      for (int k = 0; k < LANES; k++) begin
+        if (lane_rd_valid[k]) begin
+          if (phase[2:1] != 2'(k + 1)) begin
+            $error("lane %0d word in phase %0d", k, phase);
+            errors++;
+          end
+          if (lane_rd_data != shadow[lane_expect[k]]) begin
+            lane_errors[k]++;
+            if (lane_errors[k] < 5) begin
+              $error("lane %0d word %0d at %0d: %08x, expected %08x", k, lane_words[k],
+                     lane_expect[k], lane_rd_data, shadow[lane_expect[k]]);
+            end
+          end
+          lane_words[k]++;
+          lane_expect[k] = (lane_expect[k] == 13'd5119) ? 13'd0 : lane_expect[k] + 13'd1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // End of run
+  // ---------------------------------------------------------------------------
+
+  task automatic finish_run();
+    for (int k = 0; k < LANES; k++) begin
+      if (lane_starts[k] != 0 && lane_words[k] != LANE_READS) begin
+        lane_short[k]++;
+      end
+      $fwrite(log_file, "L %0d %0d %0d %0d %0d\n", k, lane_starts[k], lane_words[k],
+              lane_short[k], lane_errors[k]);
+      errors += lane_errors[k] + lane_short[k];
+    end
+    $fwrite(log_file, "R %0d %0d %0d %0d\n", est_reads, est_checked, ready_worst, errors);
+    $fclose(log_file);
+    $display("tb_front: %0d writes, %0d estimator reads, worst context delay %0d cycles, %0d errors",
+             writes, est_reads, ready_worst, errors);
+    $finish;
+  endtask
+
+endmodule
