@@ -15,7 +15,7 @@ package ceq_pkg;
   localparam int SLOTS_PER_FRAME = 15;
   localparam int MACRO_WORDS = 512;
   localparam int SLOT_MACROS = 10;
-  localparam int DEADLINE_SAMPLE = 5056;
+  localparam int DEADLINE_SAMPLE = 4992;
   localparam int LANE_READS = 5150;
   localparam int LANE_FIRST_SAMPLE = -12;
   localparam int ESTIMATOR_LAG = 16;

@@ -10,26 +10,27 @@ module ceq_tap_solver
   input  logic               clk,
   input  logic               rst_n,
 
-  input  logic               est_done_tgl [LANES],
+  input  logic               est_done_tgl      [LANES],
   output logic [1:0]         est_rd_user,
   output logic               est_rd_ant,
   output logic [2:0]         est_rd_tap,
   input  logic signed [20:0] est_rd_re,
   input  logic signed [20:0] est_rd_im,
 
-  input  user_ctx_t          ctx          [LANES],
-  input  logic [23:0]        noise_var    [LANES],
-  input  logic               deadline_tgl [LANES],
-  input  logic               lane_busy    [LANES],
-  input  logic               track_idle   [LANES],
+  input  user_ctx_t          ctx               [LANES],
+  input  logic [23:0]        noise_var         [LANES],
+  input  logic               deadline_tgl      [LANES],
+  input  logic               lane_busy         [LANES],
+  input  logic               track_idle        [LANES],
 
   output logic               tap_wr_valid,
   output logic [1:0]         tap_wr_lane,
   output logic [5:0]         tap_wr_addr,
   output logic [19:0]        tap_wr_data,
-  output logic               tap_load     [LANES],
-  output logic               tap_done_tgl [LANES],
-  output logic               miss_tgl     [LANES],
+  output logic               tap_load          [LANES],
+  output logic               tap_done_tgl      [LANES],
+  output logic               miss_tgl          [LANES],
+  output logic               lane_deadline_tgl [LANES],
   output logic [10:0]        solve_cycles
 );
 
@@ -39,13 +40,13 @@ module ceq_tap_solver
 
   localparam int USER_BITS = LANES > 2 ? 2 : 1;
 
-  // Cycles from est_done to the deadline, (5034 - 512 * NPILOT) samples of 7.5 cycles.
+  // Cycles from est_done to the deadline, (4970 - 512 * NPILOT) samples of 7.5 cycles.
   function automatic logic [15:0] slack(input logic [2:0] format);
     case (pilot_count(format))
-      4'd5:    return 16'd18555;
-      4'd6:    return 16'd14715;
-      4'd7:    return 16'd10875;
-      default: return 16'd7035;
+      4'd5:    return 16'd18075;
+      4'd6:    return 16'd14235;
+      4'd7:    return 16'd10395;
+      default: return 16'd6555;
     endcase
   endfunction
 
@@ -119,6 +120,9 @@ module ceq_tap_solver
   logic        launch;
   logic        core_start;
   logic        core_done;
+  logic        core_tap_phase;
+  logic        transfer;
+  logic        protect  [LANES];
   logic        cancel;
 
   always_comb begin
@@ -133,17 +137,27 @@ module ceq_tap_solver
     end
   end
 
-  assign cancel = active && expire[running];
+  // A solve is not dropped once its tap transfer has begun (transfer is set as
+  // tap_load rises and held to the next launch), so the lane cannot start on a
+  // mix of old and new taps. The lane then starts on tap_done, not the deadline.
+  always_comb begin
+    for (int user = 0; user < LANES; user++) begin
+      protect[user] = active && transfer && running == USER_BITS'(user);
+    end
+  end
+
+  assign cancel = active && expire[running] && !transfer;
   assign launch = !active && found;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int user = 0; user < LANES; user++) begin
-        est_seen[user]      <= 1'b0;
-        deadline_seen[user] <= 1'b0;
-        pending[user]       <= 1'b0;
-        deadline[user]      <= '0;
-        miss_tgl[user]      <= 1'b0;
+        est_seen[user]          <= 1'b0;
+        deadline_seen[user]     <= 1'b0;
+        pending[user]           <= 1'b0;
+        deadline[user]          <= '0;
+        miss_tgl[user]          <= 1'b0;
+        lane_deadline_tgl[user] <= 1'b0;
       end
     end else begin
       for (int user = 0; user < LANES; user++) begin
@@ -155,8 +169,11 @@ module ceq_tap_solver
         end else if (expire[user] || (launch && chosen == USER_BITS'(user))) begin
           pending[user] <= 1'b0;
         end
-        if (expire[user] && (pending[user] || (active && running == USER_BITS'(user)))) begin
-          miss_tgl[user] <= !miss_tgl[user];
+        if (expire[user] && !protect[user]) begin
+          lane_deadline_tgl[user] <= !lane_deadline_tgl[user];
+          if (pending[user] || (active && running == USER_BITS'(user))) begin
+            miss_tgl[user] <= !miss_tgl[user];
+          end
         end
       end
     end
@@ -198,6 +215,7 @@ module ceq_tap_solver
     if (!rst_n) begin
       active       <= 1'b0;
       running      <= '0;
+      transfer     <= 1'b0;
       core_start   <= 1'b0;
       cycle_count  <= '0;
       solve_cycles <= '0;
@@ -208,14 +226,18 @@ module ceq_tap_solver
     end else begin
       core_start <= launch;
       if (launch) begin
-        active  <= 1'b1;
-        running <= chosen;
+        active   <= 1'b1;
+        running  <= chosen;
+        transfer <= 1'b0;
       end else if (cancel) begin
         active <= 1'b0;
       end else if (core_start) begin
         cycle_count <= '0;
       end else if (active) begin
         cycle_count <= cycle_count + 11'd1;
+        if (core_tap_phase) begin
+          transfer <= 1'b1;
+        end
         if (core_done) begin
           active                <= 1'b0;
           solve_cycles          <= cycle_count + 11'd1;
@@ -271,6 +293,7 @@ module ceq_tap_solver
     .est_re      (est_rd_re),
     .est_im      (est_rd_im),
     .busy        (core_busy),
+    .tap_phase   (core_tap_phase),
     .loading     (core_loading),
     .done        (core_done),
     .tap_valid   (core_tap_valid),
@@ -304,6 +327,10 @@ module ceq_tap_solver
 
   busy_matches_active: assert property (
     @(posedge clk) disable iff (!rst_n) active && !core_start |-> core_busy
+  );
+
+  no_cancel_in_transfer: assert property (
+    @(posedge clk) disable iff (!rst_n) cancel |-> !core_loading && !core_tap_valid
   );
 
 endmodule

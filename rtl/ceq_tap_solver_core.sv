@@ -22,6 +22,7 @@ module ceq_tap_solver_core (
   input  logic signed [20:0] est_im,
 
   output logic               busy,
+  output logic               tap_phase,
   output logic               loading,
   output logic               done,
   output logic               tap_valid,
@@ -200,8 +201,9 @@ module ceq_tap_solver_core (
     end
   end
 
-  assign busy = phase != PHASE_IDLE;
-  assign done = phase == PHASE_TAPS && phase_end && !abort;
+  assign busy      = phase != PHASE_IDLE;
+  assign tap_phase = phase == PHASE_TAPS;
+  assign done      = phase == PHASE_TAPS && phase_end && !abort;
 
   // backward row counters
   always_ff @(posedge clk or negedge rst_n) begin

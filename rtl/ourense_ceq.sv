@@ -263,40 +263,42 @@ module ourense_ceq
     .est_rd_im    (est_rd_im)
   );
 
-  logic [23:0] noise_var    [LANES];
-  logic        track_idle   [LANES];
-  logic        lane_busy    [LANES];
+  logic [23:0] noise_var         [LANES];
+  logic        track_idle        [LANES];
+  logic        lane_busy         [LANES];
   logic        tap_wr_valid;
   logic [1:0]  tap_wr_lane;
   logic [5:0]  tap_wr_addr;
   logic [19:0] tap_wr_data;
-  logic        tap_load     [LANES];
-  logic        tap_done_tgl [LANES];
+  logic        tap_load          [LANES];
+  logic        tap_done_tgl      [LANES];
+  logic        lane_deadline_tgl [LANES];
 
   ceq_tap_solver #(
     .LANES (LANES)
   ) u_tap_solver (
-    .clk          (clk_div2),
-    .rst_n        (rst_div2_n),
-    .est_done_tgl (est_done_tgl),
-    .est_rd_user  (est_rd_user),
-    .est_rd_ant   (est_rd_ant),
-    .est_rd_tap   (est_rd_tap),
-    .est_rd_re    (est_rd_re),
-    .est_rd_im    (est_rd_im),
-    .ctx          (ctx),
-    .noise_var    (noise_var),
-    .deadline_tgl (deadline_tgl),
-    .lane_busy    (lane_busy),
-    .track_idle   (track_idle),
-    .tap_wr_valid (tap_wr_valid),
-    .tap_wr_lane  (tap_wr_lane),
-    .tap_wr_addr  (tap_wr_addr),
-    .tap_wr_data  (tap_wr_data),
-    .tap_load     (tap_load),
-    .tap_done_tgl (tap_done_tgl),
-    .miss_tgl     (miss_tgl),
-    .solve_cycles (solve_cycles)
+    .clk               (clk_div2),
+    .rst_n             (rst_div2_n),
+    .est_done_tgl      (est_done_tgl),
+    .est_rd_user       (est_rd_user),
+    .est_rd_ant        (est_rd_ant),
+    .est_rd_tap        (est_rd_tap),
+    .est_rd_re         (est_rd_re),
+    .est_rd_im         (est_rd_im),
+    .ctx               (ctx),
+    .noise_var         (noise_var),
+    .deadline_tgl      (deadline_tgl),
+    .lane_busy         (lane_busy),
+    .track_idle        (track_idle),
+    .tap_wr_valid      (tap_wr_valid),
+    .tap_wr_lane       (tap_wr_lane),
+    .tap_wr_addr       (tap_wr_addr),
+    .tap_wr_data       (tap_wr_data),
+    .tap_load          (tap_load),
+    .tap_done_tgl      (tap_done_tgl),
+    .miss_tgl          (miss_tgl),
+    .lane_deadline_tgl (lane_deadline_tgl),
+    .solve_cycles      (solve_cycles)
   );
 
   // ---------------------------------------------------------------------------
@@ -325,7 +327,7 @@ module ourense_ceq
       .tap_wr_data       (tap_wr_data),
       .tap_load          (tap_load[lane]),
       .tap_done_tgl      (tap_done_tgl[lane]),
-      .deadline_tgl      (deadline_tgl[lane]),
+      .deadline_tgl      (lane_deadline_tgl[lane]),
       .lane_rd_valid     (lane_rd_valid[lane]),
       .lane_rd_data      (lane_rd_data),
       .lane_rd_start_tgl (lane_rd_start_tgl[lane]),

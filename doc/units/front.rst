@@ -195,8 +195,8 @@ User u's frame starts at frame sample 512 (offset mod 150), and its slots are
 (512 offset + 5120 slot + n) mod 76800. Offsets above 149 are taken modulo 150.
 A slot starts where word is 0 and macro equals (offset mod 150) mod 10, and its
 slot number is (frame slot - (offset mod 150) div 10) mod 15. The deadline is
-the write of slot sample 5056, where word is 448 and macro is one below the
-start macro, modulo 10.
+the write of slot sample 4992 (chip 2496), where word is 384 and macro is one
+below the start macro, modulo 10.
 
 The offset split into macro and slot parts comes from one shared divider
 behind a register stage. It refreshes one user a clk_core cycle in the order
@@ -239,7 +239,8 @@ load, up to 14 jumps and one cycle to reach a clk_div2 edge), so four users
 that start together are all ready 64 cycles after the start, inside the limit
 of 100. The testbench measured exactly 64 in that case. Every change of
 ctx, ctx_ready and the toggles falls on a clk_div2 edge. deadline_tgl[u] flips
-at the write of slot sample 5056 when ctx[u].enable is set.
+at the write of slot sample 4992 when ctx[u].enable is set. Only the tap
+solver reads it, and the solver decides whether the lane starts on it.
 
 3. Slot buffer
 ^^^^^^^^^^^^^^

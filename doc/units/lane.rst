@@ -280,10 +280,14 @@ A slot is open from the toggle of ctx_seq until the lane starts it. The lane
 starts an open slot of an enabled context on the first of two events. The
 first is a toggle of tap_done_tgl, which means that the taps of this slot are
 loaded. The second is a toggle of deadline_tgl, which means that they did not
-arrive in time, so the lane runs on the taps it holds. Events in a slot that
-is not open, or whose context is disabled, are ignored. An event that comes
-while the lane is still busy with the previous slot is kept pending until
-lane_busy falls.
+arrive in time, so the lane runs on the taps it holds. The top level connects
+deadline_tgl to the solver's lane_deadline_tgl output for this lane, not to
+the ingress. The solver toggles it at the user's deadline (slot chip 2,496)
+unless it is writing this lane's taps at that moment, in which case the
+transfer completes and the lane starts on tap_done. Events in a slot that is
+not open, or whose context is disabled, are ignored, and so is the second
+event after a start. An event that comes while the lane is still busy with
+the previous slot is kept pending until lane_busy falls.
 
 The start itself happens at the end of a cycle with P = 3 or 7, a clk_div4
 edge. At that edge the lane copies ctx to lane_ctx, sets lane_rd_base to
@@ -312,8 +316,8 @@ write is taken while gate_en is low.
 
 A slot whose context is disabled is never started. The lane reads nothing,
 sends no record, keeps lane_busy low and leaves its clock gated. A slot whose
-taps missed the deadline starts at the deadline on the previous taps, and the
-solver raises the miss flag. After reset the lane is idle with a cleared tap
+taps missed the deadline starts on the previous taps at the solver's deadline
+event, and the solver raises the miss flag. After reset the lane is idle with a cleared tap
 bank, and every output is low. A reset in mid-slot drops the slot, and the
 lane starts again at the next open slot.
 

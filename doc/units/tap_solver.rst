@@ -21,28 +21,29 @@ Ports
 All ports are on clk_div2 and arrays are unpacked ``[LANES]``. The ports are
 listed below.
 
-=================  ====  =====  ==============================================
-Port               Dir   Bits   Function
-=================  ====  =====  ==============================================
-est_done_tgl[u]    in    1      toggles when user u's estimate is complete
-est_rd_user        out   2      estimate read address, registered
-est_rd_ant         out   1
-est_rd_tap         out   3
-est_rd_re/im       in    21     estimate word, registered on arrival
-ctx[u]             in    85     slot context (format, beta_c, beta_ed_sf2/sf4, enable)
-noise_var[u]       in    24     tracked pilot noise power in z LSB\ :sup:`2`
-deadline_tgl[u]    in    1      toggles at user u's deadline (slot chip 2,528)
-lane_busy[u]       in    1      lane u is equalizing, no solve may start for u
-track_idle[u]      in    1      the tracker has updated user u's noise power
-tap_wr_valid       out   1      one tap write, held exactly one cycle
-tap_wr_lane        out   2      lane written
-tap_wr_addr        out   6      32 * antenna + k
-tap_wr_data        out   20     {im[9:0], re[9:0]}
-tap_load[u]        out   1      high around the 64 writes into lane u
-tap_done_tgl[u]    out   1      toggles once the 64 taps of lane u are written
-miss_tgl[u]        out   1      toggles when a solve of user u is dropped
-solve_cycles       out   11     cycles of the last completed solve (1,455)
-=================  ====  =====  ==============================================
+====================  ====  =====  ==============================================
+Port                  Dir   Bits   Function
+====================  ====  =====  ==============================================
+est_done_tgl[u]       in    1      toggles when user u's estimate is complete
+est_rd_user           out   2      estimate read address, registered
+est_rd_ant            out   1
+est_rd_tap            out   3
+est_rd_re/im          in    21     estimate word, registered on arrival
+ctx[u]                in    85     slot context (format, beta_c, beta_ed_sf2/sf4, enable)
+noise_var[u]          in    24     tracked pilot noise power in z LSB\ :sup:`2`
+deadline_tgl[u]       in    1      toggles at user u's deadline (slot chip 2,496)
+lane_busy[u]          in    1      lane u is equalizing, no solve may start for u
+track_idle[u]         in    1      the tracker has updated user u's noise power
+tap_wr_valid          out   1      one tap write, held exactly one cycle
+tap_wr_lane           out   2      lane written
+tap_wr_addr           out   6      32 * antenna + k
+tap_wr_data           out   20     {im[9:0], re[9:0]}
+tap_load[u]           out   1      high around the 64 writes into lane u
+tap_done_tgl[u]       out   1      toggles once the 64 taps of lane u are written
+miss_tgl[u]           out   1      toggles when a solve of user u is dropped
+lane_deadline_tgl[u]  out   1      toggles to start lane u on the taps it holds
+solve_cycles          out   11     cycles of the last completed solve (1,455)
+====================  ====  =====  ==============================================
 
 The event inputs (est_done_tgl, deadline_tgl, lane_busy, track_idle) are
 registered on arrival. When the lane and the tracker are idle, tap_done_tgl
@@ -215,7 +216,7 @@ the first row's t values from zeros, and the Backward phase computes y[18]
 once z[18] has been written. The kappa division runs during the Products phase.
 
 With four users whose slots coincide, four solves take 4 x (1,455 + 4) =
-5,836 cycles, within the 7,200 cycles from the end of the longest pilot field
+5,836 cycles, within the 6,555 cycles from est_done of an 8-symbol pilot field
 to the deadline. The RTL asserts that no solve exceeds 1,500 cycles.
 
 Order of Service
@@ -223,9 +224,9 @@ Order of Service
 
 Each user has one queue entry. An est_done toggle of an enabled user marks it
 pending and stamps it with its deadline, the arrival cycle plus the slack of
-its slot format. The slack is (5,034 - 512 N) samples of 7.5 cycles, the time
+its slot format. The slack is (4,970 - 512 N) samples of 7.5 cycles, the time
 from the end of the pilot window (sample 512 N + 22 written) to the deadline at
-sample 5,056. It is 7,035, 10,875, 14,715 and 18,555 cycles for N = 8, 7, 6 and
+sample 4,992. It is 6,555, 10,395, 14,235 and 18,075 cycles for N = 8, 7, 6 and
 5. When the solver is free it starts the eligible user with the earliest stamp,
 the lower index on a tie. A user is eligible while it is pending, its lane is
 not busy and its tracker is idle, so every solve uses the noise power that the
@@ -236,14 +237,36 @@ slot start, and the stamp orders pending slots exactly by deadline. The order
 of est_done arrival is the same order only when the users share a slot format.
 A later arrival with a shorter pilot field can have the earlier deadline.
 
-Deadline Cancel
-^^^^^^^^^^^^^^^
+Deadline
+^^^^^^^^
 
-A deadline_tgl toggle of a pending or running user drops that solve and toggles
-miss_tgl once. A running solve stops in the cycle after the toggle is sampled,
-tap_load falls and no tap_done toggle follows. The lane then starts on the taps
-it holds. A cancel during the tap transfer leaves the lane with part of the new
-taps, and the lane's prev_energy keeps the value of the last complete transfer.
+The solver alone decides how a lane starts when its taps are late. The
+ingress toggles deadline_tgl[u] at the write of slot sample 4,992 (chip
+2,496), and the solver passes the event on to the lane as lane_deadline_tgl[u]
+unless a tap transfer into that lane is under way. Both miss_tgl[u] and
+lane_deadline_tgl[u] change at the second clk_div2 edge after deadline_tgl[u].
+The outcome for each state of user u's solve is listed below.
+
+=====================================  =========  ========  =================  ==========================
+State of the solve at the deadline     Solve      miss_tgl  lane_deadline_tgl  Lane starts on
+=====================================  =========  ========  =================  ==========================
+pending, or running before tap_load    dropped    toggles   toggles            its previous taps
+running, tap_load has risen            completes  no        no                 the new taps, at tap_done
+none (done, or no estimate this slot)  none       no        toggles            its taps, if not started
+=====================================  =========  ========  =================  ==========================
+
+A transfer counts as begun from the cycle in which tap_load rises, cycle 1 of
+the Taps phase. A register set at that edge and cleared at the next launch
+holds the decision, so a deadline cannot cut a transfer short and the lane
+cannot hold a mix of old and new taps. A dropped solve stops in the cycle after
+the toggle is sampled, before any tap write, and the lane's prev_energy keeps
+the value of the last complete transfer. The RTL asserts that no solve is
+dropped while tap_load is high or a tap write is under way.
+
+The deadline is placed so that a transfer begun just before it still ends in
+time. The Taps phase lasts 520 cycles (35 chips), so such a transfer ends by
+chip 2,531. The lane must start by chip 2,554, where slot sample -12 is
+overwritten, which leaves 23 chips.
 
 Tap Transfer
 ^^^^^^^^^^^^
@@ -266,7 +289,7 @@ estimation noise. The results are listed below.
 ===========================================  ========  ====  ====  ====  ============
 Noise power given to the solver              Channels  Mean  95 %  Max   Above 0.5 dB
 ===========================================  ========  ====  ====  ====  ============
-noise_var from the lane's previous taps      89        0.01  0.04  0.07  0
+noise_var from the lane's previous taps      90        0.01  0.05  0.09  0
 noise_var with prev_energy 2\ :sup:`25` - 1  1,000     0.02  0.06  0.34  0
 ===========================================  ========  ====  ====  ====  ============
 
@@ -284,8 +307,10 @@ Verification
 in Verilator. It checks all 64 taps and solve_cycles of every solve, the
 latency from est_done to tap_done, tap_load around the writes, the
 earliest-deadline order of three users, the hold-off by lane_busy and
-track_idle, and deadline cancels while queued, while computing and during the
-transfer. The run covers 109 solves. In the order case user 0 arrives ahead of
+track_idle, and deadlines while queued, while computing, in cycles 0 and 1 of
+the Taps phase, late in the transfer, after tap_done and in a slot without a
+solve, with miss_tgl and lane_deadline_tgl checked in each. The run covers 112
+solves. In the order case user 0 arrives ahead of
 user 2 with a later deadline, so arrival order or user index would fail it. The
 same testbench passes in a four-state simulation, with no unknown value on an
 output, and from two random start states of the solver's registers.

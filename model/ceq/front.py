@@ -14,7 +14,7 @@ FRAME_BLOCKS = 150
 MACRO_WORDS = 512
 SLOT_MACROS = 10
 SLOTS_PER_FRAME = 15
-DEADLINE_SAMPLE = 5056
+DEADLINE_SAMPLE = 4992
 ESTIMATOR_LAG = 16
 ESTIMATOR_TAPS = 8
 PILOT_COUNT = (6, 8, 5, 7, 6, 8, 8, 8)
@@ -56,7 +56,7 @@ def estimator_address(write_address):
 
 
 def slot_events(frame_sample, offsets):
-    """Users whose slot sample 0 and sample 5056 are at this frame sample."""
+    """Users whose slot sample 0 and deadline sample are at this frame sample."""
     starts = []
     deadlines = []
     for user, offset in enumerate(offsets):

@@ -227,24 +227,48 @@ def main():
                         "BUSY 0 0", "WAIT 100", "IDLE 0 1",
                         f"DONE 0 {index} {cycles + 3000}", f"LATENCY 0 {cycles + 301}"]
 
-    # deadline while running: no taps done, miss reported, energy kept
+    # deadline while computing: dropped, miss reported, energy kept
     ctx = random_context(rng)
     h, sigma2 = scaled(channel("multipath", rng), 18.0, ctx)
     acc = estimate(h, sigma2, ctx, rng)
     index, cycles = writer.case(1, ctx, acc, 77, cancelled=True)
     writer.commands += [f"LOAD {index}", "ESTDONE 1", "WAIT 600", "DEADLINE 1",
-                        "MISS 1", f"NODONE 1 {cycles}"]
-    # deadline during the tap transfer
+                        "MISS 1", "LANESTART 1 1", f"NODONE 1 {cycles}", "LANESTART 1 0"]
+
+    # the same estimate again, solved with the energy the drop left in place
+    plain(writer, 1, ctx, acc, noise_for(writer.prev_energy[1], sigma2), sigma2)
+
+    # A deadline given WAIT w after est_done acts in solve cycle w - 2. The tap
+    # phase starts in cycle CYCLES - TAP_CYCLES, and from its second cycle,
+    # where tap_load rises, the solve is kept.
+    first_kept = solver.CYCLES - solver.TAP_CYCLES + 3
+
+    # deadline in the first cycle of the tap phase, before tap_load rises
     index, cycles = writer.case(1, ctx, acc, 77, cancelled=True)
-    writer.commands += [f"LOAD {index}", "ESTDONE 1", f"WAIT {cycles - 100}", "DEADLINE 1",
-                        "MISS 1", f"NODONE 1 {cycles}"]
+    writer.commands += [f"LOAD {index}", "ESTDONE 1", f"WAIT {first_kept - 1}", "DEADLINE 1",
+                        "MISS 1", "LANESTART 1 1", f"NODONE 1 {cycles}", "LANESTART 1 0"]
+
+    # deadline in the second cycle of the tap phase and late in the transfer:
+    # the solve completes, no miss and no lane start from the solver
+    for wait in (first_kept, solver.CYCLES - 100):
+        index, cycles = writer.case(1, ctx, acc, 77)
+        writer.commands += [f"LOAD {index}", "ESTDONE 1", f"WAIT {wait}", "DEADLINE 1",
+                            "NOMISS 1", "LANESTART 1 0", f"DONE 1 {index} {cycles}",
+                            f"LATENCY 1 {cycles}", "WAIT 10", "NOMISS 1", "LANESTART 1 0"]
+
+    # deadline after tap_done, and in a slot with no estimate: lane start only
+    writer.commands += ["DEADLINE 1", "NOMISS 1", "LANESTART 1 1",
+                        "DEADLINE 0", "NOMISS 0", "LANESTART 0 1"]
+
     # deadline while queued behind another user
     index_run, cycles = writer.case(2, ctx, acc, 900)
     index_drop, _ = writer.case(3, ctx, acc, 900, cancelled=True)
     writer.commands += [f"LOAD {index_run}", f"LOAD {index_drop}", "ESTDONE 2", "WAIT 5",
-                        "ESTDONE 3", "WAIT 50", "DEADLINE 3", "MISS 3",
-                        f"DONE 2 {index_run} {cycles + 100}", f"NODONE 3 {cycles}"]
-    # the lane that was cancelled still solves with its older energy
+                        "ESTDONE 3", "WAIT 50", "DEADLINE 3", "MISS 3", "LANESTART 3 1",
+                        f"DONE 2 {index_run} {cycles + 100}", f"NODONE 3 {cycles}",
+                        "LANESTART 2 0", "LANESTART 3 0"]
+
+    # the kept solve set the energy of the lane
     h, sigma2 = scaled(channel("notch", rng), 22.0, ctx)
     acc = estimate(h, sigma2, ctx, rng)
     plain(writer, 1, ctx, acc, noise_for(writer.prev_energy[1], sigma2), sigma2)

@@ -45,35 +45,37 @@ module tb_tap_solver;
   logic [1:0]         tap_wr_lane;
   logic [5:0]         tap_wr_addr;
   logic [19:0]        tap_wr_data;
-  logic               tap_load     [LANES];
-  logic               tap_done_tgl [LANES];
-  logic               miss_tgl     [LANES];
+  logic               tap_load          [LANES];
+  logic               tap_done_tgl      [LANES];
+  logic               miss_tgl          [LANES];
+  logic               lane_deadline_tgl [LANES];
   logic [10:0]        solve_cycles;
 
   ceq_tap_solver #(
     .LANES (LANES)
   ) dut (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .est_done_tgl (est_done_tgl),
-    .est_rd_user  (est_rd_user),
-    .est_rd_ant   (est_rd_ant),
-    .est_rd_tap   (est_rd_tap),
-    .est_rd_re    (est_rd_re),
-    .est_rd_im    (est_rd_im),
-    .ctx          (ctx),
-    .noise_var    (noise_var),
-    .deadline_tgl (deadline_tgl),
-    .lane_busy    (lane_busy),
-    .track_idle   (track_idle),
-    .tap_wr_valid (tap_wr_valid),
-    .tap_wr_lane  (tap_wr_lane),
-    .tap_wr_addr  (tap_wr_addr),
-    .tap_wr_data  (tap_wr_data),
-    .tap_load     (tap_load),
-    .tap_done_tgl (tap_done_tgl),
-    .miss_tgl     (miss_tgl),
-    .solve_cycles (solve_cycles)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .est_done_tgl      (est_done_tgl),
+    .est_rd_user       (est_rd_user),
+    .est_rd_ant        (est_rd_ant),
+    .est_rd_tap        (est_rd_tap),
+    .est_rd_re         (est_rd_re),
+    .est_rd_im         (est_rd_im),
+    .ctx               (ctx),
+    .noise_var         (noise_var),
+    .deadline_tgl      (deadline_tgl),
+    .lane_busy         (lane_busy),
+    .track_idle        (track_idle),
+    .tap_wr_valid      (tap_wr_valid),
+    .tap_wr_lane       (tap_wr_lane),
+    .tap_wr_addr       (tap_wr_addr),
+    .tap_wr_data       (tap_wr_data),
+    .tap_load          (tap_load),
+    .tap_done_tgl      (tap_done_tgl),
+    .miss_tgl          (miss_tgl),
+    .lane_deadline_tgl (lane_deadline_tgl),
+    .solve_cycles      (solve_cycles)
   );
 
   // ---------------------------------------------------------------------------
@@ -109,9 +111,11 @@ module tb_tap_solver;
   int   done_time    [LANES];
   int   est_time     [LANES];
   int   miss_count   [LANES];
+  int   start_count  [LANES];
   int   done_cycles  [LANES];
   logic last_done    [LANES];
   logic last_miss    [LANES];
+  logic last_start   [LANES];
   logic last_load    [LANES];
   logic after_last   [LANES];
 
@@ -123,7 +127,7 @@ module tb_tap_solver;
         errors++;
       end
       for (int user = 0; user < LANES; user++) begin
-        if ($isunknown({tap_load[user], tap_done_tgl[user], miss_tgl[user]})) begin
+        if ($isunknown({tap_load[user], tap_done_tgl[user], miss_tgl[user], lane_deadline_tgl[user]})) begin
           $display("ERROR cycle %0d: unknown control output of lane %0d", cycle, user);
           errors++;
         end
@@ -140,9 +144,13 @@ module tb_tap_solver;
         if (miss_tgl[user] != last_miss[user]) begin
           miss_count[user]++;
         end
-        last_done[user] <= tap_done_tgl[user];
-        last_miss[user] <= miss_tgl[user];
-        last_load[user] <= tap_load[user];
+        if (lane_deadline_tgl[user] != last_start[user]) begin
+          start_count[user]++;
+        end
+        last_done[user]  <= tap_done_tgl[user];
+        last_miss[user]  <= miss_tgl[user];
+        last_start[user] <= lane_deadline_tgl[user];
+        last_load[user]  <= tap_load[user];
       end
       if (tap_wr_valid) begin
         if (!tap_load[tap_wr_lane]) begin
@@ -223,6 +231,7 @@ module tb_tap_solver;
   int    third_arg;
   int    checked [LANES];
   int    checked_miss [LANES];
+  int    checked_start [LANES];
   string command;
 
   initial begin
@@ -249,21 +258,24 @@ module tb_tap_solver;
     end
 
     for (int user = 0; user < LANES; user++) begin
-      est_done_tgl[user] = 1'b0;
-      deadline_tgl[user] = 1'b0;
-      lane_busy[user]    = 1'b0;
-      track_idle[user]   = 1'b1;
-      ctx[user]          = '0;
-      noise_var[user]    = '0;
-      writes[user]       = 0;
-      done_count[user]   = 0;
-      miss_count[user]   = 0;
-      checked[user]      = 0;
-      checked_miss[user] = 0;
-      last_done[user]    = 1'b0;
-      last_miss[user]    = 1'b0;
-      last_load[user]    = 1'b0;
-      after_last[user]   = 1'b0;
+      est_done_tgl[user]  = 1'b0;
+      deadline_tgl[user]  = 1'b0;
+      lane_busy[user]     = 1'b0;
+      track_idle[user]    = 1'b1;
+      ctx[user]           = '0;
+      noise_var[user]     = '0;
+      writes[user]        = 0;
+      done_count[user]    = 0;
+      miss_count[user]    = 0;
+      start_count[user]   = 0;
+      checked[user]       = 0;
+      checked_miss[user]  = 0;
+      checked_start[user] = 0;
+      last_done[user]     = 1'b0;
+      last_miss[user]     = 1'b0;
+      last_start[user]    = 1'b0;
+      last_load[user]     = 1'b0;
+      after_last[user]    = 1'b0;
       for (int word = 0; word < 32; word++) begin
         estimate[user][word] = 0;
       end
@@ -357,6 +369,33 @@ module tb_tap_solver;
             $display("ERROR lane %0d: tap_load still high after the deadline", first_arg);
             errors++;
           end
+          if (writes[first_arg] != 0) begin
+            $display("ERROR lane %0d: %0d tap writes from a dropped solve", first_arg, writes[first_arg]);
+            errors++;
+          end
+        end
+        "NOMISS": begin
+          status = $fscanf(file, "%d", first_arg);
+          repeat (3) @(negedge clk);
+          if (miss_count[first_arg] != checked_miss[first_arg]) begin
+            $display("ERROR lane %0d: miss_tgl toggled %0d times, expected none", first_arg,
+                     miss_count[first_arg] - checked_miss[first_arg]);
+            errors++;
+          end else begin
+            $display("lane %0d: no deadline miss", first_arg);
+          end
+          checked_miss[first_arg] = miss_count[first_arg];
+        end
+        "LANESTART": begin
+          status = $fscanf(file, "%d %d", first_arg, second_arg);
+          if (start_count[first_arg] - checked_start[first_arg] != second_arg) begin
+            $display("ERROR lane %0d: lane_deadline_tgl toggled %0d times, expected %0d", first_arg,
+                     start_count[first_arg] - checked_start[first_arg], second_arg);
+            errors++;
+          end else begin
+            $display("lane %0d: lane_deadline_tgl toggled %0d times", first_arg, second_arg);
+          end
+          checked_start[first_arg] = start_count[first_arg];
         end
         "NODONE": begin
           status = $fscanf(file, "%d %d", first_arg, second_arg);
