@@ -64,7 +64,10 @@ module ceq_apb_regs #(
   logic       hit_read_only;
   logic       hit_mapped;
 
-  assign setup_phase = apb_psel & ~apb_penable;
+  // A selected cycle without a response is taken as the setup phase. This also
+  // answers, one wait state late, an access phase whose setup phase came while
+  // the bank was still in reset, which would otherwise wait for ever.
+  assign setup_phase = apb_psel & ~apb_pready;
   assign write_setup = setup_phase & apb_pwrite;
   assign read_setup  = setup_phase & ~apb_pwrite;
 
