@@ -1,0 +1,60 @@
+# ==============================================================================
+# tools.mk  Command lines of the team's tools
+# ==============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 6
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# synthesize TOP FILE_LIST SDC OUT_DIR
+SYNTHESIZE = EDA_NO_STAMP=1 NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
+    gatesyn --run-record $(4)/run.json tools/synth.tcl $(1) $(2) $(3) $(4) > $(4)/synth.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    OPENROAD_EXE=/usr/local/bin/laypnr \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    WORK_HOME=$(LAYOUT_WORK) \
+    NUM_CORES=$(NUM_CORES) \
+    CEQ_SDC=$(CURDIR)/constraints/ourense_ceq_func.sdc \
+    CEQ_VIEWS=$(VIEWS_DIR) \
+    CEQ_TOOLS=$(CURDIR)/tools \
+    SYNTH_NETLIST_FILES=$(NETLIST) \
+    CTS_ARGS="$(CLOCK_TREE_OPTIONS)"
+
+# laypnr clones a gate or root mux that drives far sinks, which put the divider
+# behind a copy of the clk_core root mux, so cloning is off.
+CLOCK_TREE_OPTIONS = -sink_clustering_enable -no_gate_clones
+
+# layout_def DATABASE DEF
+LAYOUT_WRITE_DEF = printf 'read_db %s\nwrite_def %s\n' $(1) $(2) > $(2).tcl && \
+    /usr/local/bin/laypnr -exit -no_init $(2).tcl > $(2).log 2>&1
+
+# layout_run SCRIPT LOG
+LAYOUT_RUN = /usr/local/bin/laypnr -exit -no_init $(1) > $(2) 2>&1
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+# simulate FILE_LIST TOP SEED
+SIMULATE = poppy sim -f $(1) --top $(2) --seed $(3)
+VERILATE = poppy verilate
+
+# The testbench's own runs, each a full command line
+BENCH_COMMAND    ?=
+DIVPHASE_COMMAND ?=
+RESET_X_COMMAND  ?=
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+# equivalence JOB
+EQUIVALENCE = eqcheck --config $(1)
