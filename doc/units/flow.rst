@@ -1,0 +1,332 @@
+Ourense-CEQ layout flow
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``ourense_ceq`` is hardened as one flat level on sky130hd. The flow takes the
+synthesized netlist through OpenROAD-flow-scripts with the project's own hooks
+for the floorplan, pins, power grid, unit regions and scan, and saves a
+database after each stage. The tools that run each step are listed in
+``tools/README.rst``.
+
+1. Floorplan
+^^^^^^^^^^^^
+
+1.1 Outline and utilization
+---------------------------
+
+The die is 3300 by 2640 um and the core lies 10 um inside it. The PLL
+keep-out takes the east fifth of the width and the north quarter of the
+height (x 2640 to 3300, y 1980 to 2640). Rows that reach into it are cut at
+its west face, a placement blockage covers it, and routing blockages on met1
+to met4 keep every wire but the met5 straps out of it.
+
+Utilization is counted two ways, as cells, taps and macros over the core less
+the keep-out (8.171 mm2), which is the plan's figure, and over the whole core
+(8.594 mm2), which is the sign-off figure. The areas below were measured on
+the netlist of 90,792 cells and 26,798 registers and its layout.
+
+======================================  ============  ===========  ===========
+Content                                 Area (mm2)    Net (%)      Whole (%)
+======================================  ============  ===========  ===========
+Twelve SRAMs (683.1 x 416.54 um each)   3.414         41.8         39.7
+Synthesized logic                       1.070         13.1         12.4
+Floorplan total, scan flops and taps    4.730         57.9         55.0
+Placed total, repair and lockups        4.824         59.0         56.1
+======================================  ============  ===========  ===========
+
+The scan swap adds 16% to the logic area, and the taps 0.079 mm2. The
+starting figure of 55% would need a net core of 8.61 mm2, that is an outline
+of about 3385 by 2710 um at the same aspect ratio. The outline is left at
+the plan's size until it is set again at RTL freeze.
+
+1.2 Macro rows
+--------------
+
+The ten slot-buffer macros (SB0 to SB9) and the two soft-bit FIFO macros
+(SBF0, SBF1) are found by instance name and placed as listed below. Each y
+puts the top edge 0.8 um above a multiple of 6.9 um, where the macro pins
+meet the routing grid.
+
+=========  ==========  =================  =======  =============  ========  ======================
+Row        Macros      x (um)             Gap um   y (um)         Orient    Port B faces
+=========  ==========  =================  =======  =============  ========  ======================
+N          SB0-SB2     339.9 to 2579.2    95       2137.26        MX        south, lane band
+S          SB3-SB6     249.8 to 3267.4    95       598.56         R0        north, lane band
+Bottom     SB7-SB9     299.9 to 2549.3    100      60.36          R0        north, middle channel
+Back end   SBF0        2587.28                     1067.76        R0        north
+Back end   SBF1        2587.28                     1523.16        R0        north
+=========  ==========  =================  =======  =============  ========  ======================
+
+The bottom row's port A faces the south edge, so its wiring runs north through
+the gaps of the bottom row and Row S, which line up. With the plan's 70 um
+gaps and a 100 um middle channel, global routing found 842 nets crossing the
+edge of the area around SB8 over 471 tracks, and failed. The gaps were
+widened to 95 and 100 um and the middle channel to 122 um, and the bottom row
+moved 21 um south, which leaves 49 um below it.
+
+The FIFO macros are stacked upright rather than turned on their side. A
+turned macro's met4 ring runs parallel to the met5 straps and cannot be
+joined from them. The channels around the FIFO column are therefore 40 to
+53 um wide, against 95 um or more elsewhere.
+
+Soft placement blockages cover the gaps between the macros of a row, whose
+side pins need the routing, and the macro placer's halo is 10 um.
+
+1.3 Unit regions
+----------------
+
+During global placement each unit's cells are held in a region, chosen by
+the unit's clock and its distance from the clk_core pin. The regions are
+released after global placement, because repair buffers and lockup latches
+join no region. The slot buffer has no region and follows its macros.
+
+==================  =====================================  ======================
+Region              Units                                  Box (um)
+==================  =====================================  ======================
+clock_generator     ceq_clkgen                             2440,1980 2637,2137
+ingress             ceq_ingress                            10,2090 335,2370
+lane_0 to lane_3    ceq_lane, lane 0 nearest the pin       1000 to 2440, 1015 to 2137, 360 um each
+solver              ceq_chan_est, ceq_tap_solver           10,1015 1000,2090
+back_end            tracker, demapper, FIFO, control port  2440,1015 3290,1980
+apb                 ceq_apb_regs                           2560,10 3290,590
+==================  =====================================  ======================
+
+1.4 Distances from the clk_core pin
+-----------------------------------
+
+The clk_core pin stands on the keep-out's west face at (2636, 2010). The
+plan allows 3.0 mm (Manhattan) to any clk_core register and 4.3 mm to any
+divided-clock register or macro clock pin. The placed design measures
+2.975 mm to the farthest clk_core register (an ingress capture flop) and
+4.244 mm to the farthest divided-clock sink (the clk0 pin of SB7). The DFE
+pins are held to y 2100 to 2360 on the west edge for this reason, since an
+ingress flop at the north-west corner would lie 3.25 mm away.
+
+2. Pins
+^^^^^^^
+
+Pins are placed by edge on met2 (south and north) and met3 (west and east),
+as listed below.
+
+===========================================  ======  ===================
+Ports                                        Edge    Span (um)
+===========================================  ======  ===================
+dfe_data, dfe_valid, dfe_frame               west    y 2100 to 2360
+ccd_*                                        north   x 1500 to 2500
+sb_*, clk_div4_out                           east    y 1020 to 1970
+apb_*, pclk, presetn                         south   x 2560 to 3280
+rst_n, scan_*                                south   x 1900 to 2540
+clk_core                                     inside  (2636, 2010), met3
+===========================================  ======  ===================
+
+3. Power grid
+^^^^^^^^^^^^^
+
+The grid is listed below. The SRAM supplies (vccd1, vssd1) join VDD and VSS,
+and each SRAM's met4 ring is joined to the met5 straps that cross it.
+
+=======  =========  ============  =============  ==============================
+Layer    Width um   Pitch um      Direction      Extent
+=======  =========  ============  =============  ==============================
+met1     0.48       row height    horizontal     rails on every row
+met4     1.60       27.14         vertical       core, cut at macros and keep-out
+met5     3.20       27.20         horizontal     to the west and east die edges
+=======  =========  ============  =============  ==============================
+
+The met5 straps run to the outline because the chip's core ring feeds them
+at their west and east ends, and the static drop is judged with sources
+there. They are twice the kit's usual width since the whole block draws its
+current from the two ends over 3.3 mm.
+
+4. Scan
+^^^^^^^
+
+Every flop is swapped for its scan twin after the floorplan (26,798 flops),
+with its scan enable on scan_en. After global placement the flops are
+stitched into eight chains. Each chain takes an eighth of every clock tree,
+in a serpentine over 100 um strips, so the chains are balanced to within a
+few flops (3,349 to 3,353). A tree is named by its root mux, so the gated
+branches of one root count as one tree. The stitching rules are listed below.
+
+* A chain enters another clock tree through a lockup latch
+  (sky130_fd_sc_hd__dlxtn_1) open while the launching clock is low. The
+  placement has 26 of them.
+* Falling-edge trees come first in a chain, then the other trees, the pclk
+  tree, the two divider flops and the clk_core root tree last. So every
+  scan_out is driven by a clk_core flop, and a chain leaves pclk only for
+  clk_core, which the functional constraints bound like the handshakes.
+* The divider flops, which the clock tree step moves ahead of the clk_core
+  tree, take the lockup latch behind them along.
+* The stages of a synchronizer stay together in stage order, so a first
+  stage feeds only its second stage and no chain ends on one.
+* scan_in and scan_out are ports of the RTL, scan_in unread and scan_out
+  tied low. The stitch connects scan_in[k] to the first scan data pin of
+  chain k, moves scan_out[k] from its tie cell to the last flop's output,
+  and removes the tie cell left without loads.
+
+The flow times the functional mode with scan_en free, so that the shift
+paths get hold repair on the functional trees. Sign-off and the stage
+reports hold scan_en low.
+
+5. Flow stages
+^^^^^^^^^^^^^^
+
+Each stage below saves a database under ``build/flow/db``. A stage runs
+again only when the checksum of its inputs changes.
+
+================  ======================================================  ===========================
+Target            Work                                                    Output
+================  ======================================================  ===========================
+synth             synthesis at ss with units kept as named hierarchy      netlist.v, units.txt
+floorplan         outline, keep-out, pins, scan swap, macros, regions,    floorplan.odb, .def
+                  taps, power grid
+place             global placement, region release, scan stitch,          placed.odb, placed.def
+                  repair, detailed placement, timing repair
+cts               clock tree, divider moved to the root, constraints      cts.odb, cts.def
+                  read again, repair
+route, gds        routing and the GDS (not kept by content)               routed and final .odb, .def, final.gds
+timing-place      slow-corner timing of the placement, sign-off SDC       timing_place.txt
+timing-cts        the same on the tree, with insertion delay              timing_cts.txt
+timing-route      the same on the routed layout, extracted                timing_route.txt
+timing-shift      the routed layout with the shift constraints            timing_shift.txt
+check-floorplan   the floorplan and scan targets on the placed DEF        check_floorplan.txt
+early             sign-off's early checks on the placed DEF               build/flow/early
+picture           placement picture                                       placement.png
+================  ======================================================  ===========================
+
+Both corners (ss_100C_1v60 and ff_n40C_1v95) read a run-time copy of the
+SRAM's typical Liberty view without its 0.04 ns pin slew limit, which no cell
+of the kit meets, and a copy of its LEF with antenna gate areas on the inputs.
+Signals route on met1 to met4 and clocks on met3 to met4.
+
+6. Results
+^^^^^^^^^^
+
+The RTL changed while the flow was brought up, so the synthesis table comes
+from the first netlist with units kept (99,818 cells), and the layout figures
+from a later one (90,792 cells, 26,798 registers, 657 clock gates).
+
+6.1 Synthesis
+-------------
+
+The first synthesis of the full design with its units kept gave the counts
+below, at the slow corner against the functional constraints.
+
+================  =============  =========  ===================
+Unit              Cells          Registers  Area (um2)
+================  =============  =========  ===================
+ceq_tap_solver    20,339         6,054      269,431
+ceq_lane, each    13,747-14,020  3,667      174,225-175,408
+ceq_chan_est      9,946          3,062      143,140
+ceq_tracker       5,850          944        62,766
+ceq_slot_buffer   2,085          929        28,054 and 10 SRAMs
+ceq_ingress       2,076          545        23,691
+ceq_demapper      2,033          145        18,395
+ceq_apb_regs      1,188          461        17,056
+ceq_softbit_fifo  484            118        5,520 and 2 SRAMs
+ceq_ctrl_port     146            69         2,436
+ceq_clkgen        48             21         679
+top               31             0          190
+Total             99,818         27,016     4,684,833
+================  =============  =========  ===================
+
+6.2 Placement
+-------------
+
+The placed design was timed at ss_100C_1v60 with ideal clocks, 5% derates,
+10% on the SRAMs, the 3% setup uncertainty and scan_en held low. The results
+are listed below. Every clock meets setup and hold.
+
+==============  ==========  ==========  ===============
+Clock           WNS (ns)    TNS (ns)    Worst hold (ns)
+==============  ==========  ==========  ===============
+clk_core        +0.500      0           +0.360
+clk_div2        +1.388      0           +0.705
+clk_div4        +3.037      0           +0.722
+clk_div4_out    +17.561     0           +0.872
+pclk            +6.209      0           +0.717
+==============  ==========  ==========  ===============
+
+Sign-off's early checks (lock, sdc, constrained, exceptions and taps) pass on
+the placed DEF with the settings of ``flow/signoff_draft.toml``.
+
+6.3 Trial clock tree
+--------------------
+
+The clock tree was built on the placement by the flow's tree step, without
+copies of clock gates and root muxes, and the divider flops were then moved
+onto the clk_core root mux's net. The insertion delays below are the mean of
+early and late arrival at the registers, from the clk_core or pclk pin, at
+the slow corner with placement parasitics.
+
+==============  ==========  ========  ========  ========  ===========
+Clock           Registers   Min (ns)  Mean      Max       Target (ns)
+==============  ==========  ========  ========  ========  ===========
+clk_core        15,330      1.661     4.589     4.673     4.0
+clk_div2        9,713       7.264     7.305     7.360     4.8
+clk_div4        1,506       5.696     5.713     5.746     4.8
+pclk            249         2.963     2.966     2.970
+==============  ==========  ========  ========  ========  ===========
+
+All three synchronous domains miss their targets, and the divided clocks
+reach their registers 2.7 and 1.1 ns after clk_core, against the 0.6 ns
+allowed at crossing registers. The divided trees take 4.2 to 4.3 ns from
+their root muxes (clk_div2, 9,741 sinks, 448 mm of clock wire) because each
+of the 657 clock gates gets a subtree of its own, and the divider flops and
+their muxes add about 1.6 ns. The minimum of clk_core is the divider itself.
+With the tree builder's own copies of the root mux, the divider sat behind a
+copy that it reached only at 2.0 ns and clk_div2 came to 7.7 ns, so copies
+are turned off. After repair the tree stage leaves clk_core at -0.450 ns
+(85 endpoints, -13.66 ns in all), on clk_div2 to clk_core paths into the
+lanes' sample windows, and clk_div2 at -0.019 ns, while every clock meets
+hold.
+
+6.4 Routing
+-----------
+
+The layout was routed and streamed to GDS. Detailed routing left no
+violation and no antenna fault, with 10.16 m of wire and 1.10 million vias.
+Global routing still reported an overflow of 16,578 tracks, which the
+detailed router absorbed. The results at the slow corner with extracted
+parasitics are listed below. These figures rest on the SRAM's typical view
+with its 10% derate and are estimates.
+
+==============  ==========  ==========  ==========  ===============
+Clock           WNS (ns)    TNS (ns)    Failing     Worst hold (ns)
+==============  ==========  ==========  ==========  ===============
+clk_core        -0.703      -47.84      262         +0.593
+clk_div2        -0.383      -0.74       3           +0.522
+clk_div4        +0.498      0           0           +0.568
+clk_div4_out    +16.297     0           0           +1.707
+pclk            +6.239      0           0           +0.733
+==============  ==========  ==========  ==========  ===============
+
+6.5 Shift mode
+--------------
+
+The routed layout was also timed with the shift constraints. Setup meets
+(+7.614 ns at the slow corner), but hold fails on 98 endpoints at the slow
+corner and 152 at the fast one, worst -2.398 ns. In shift every tree carries
+scan_clk, and the registers see it from 4.6 to 7.9 ns after the port, so
+functional paths between trees (clk_div4 to the lanes' symbol FIFOs, the
+control port to the ingress) and the output ports miss hold. The flow repairs
+hold on the functional trees only, so these misses stay until the trees are
+balanced or the shift mode is repaired too.
+
+6.6 Run times
+-------------
+
+The stage times of the last run on six threads are listed below. The whole
+run, from the RTL to the GDS and the three timing reports, took 7 minutes.
+
+==========================  ==========
+Stage                       Time (s)
+==========================  ==========
+Synthesis                   10
+Floorplan, macros, grid     9
+Global placement, stitch    85
+Repair and legalization     31
+Clock tree and repair       65
+Global routing              37
+Detailed routing            40
+Fill, GDS and report        38
+==========================  ==========

@@ -1,0 +1,7 @@
+# ==============================================================================
+# padding.tcl  Tie cell padding before legalization
+# ==============================================================================
+
+# A tie cell that abuts some cells breaks the npc.2 rule, so it keeps one site
+# free on each side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

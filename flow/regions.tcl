@@ -1,0 +1,53 @@
+# ==============================================================================
+# regions.tcl  Unit regions by distance from the clk_core pin
+# ==============================================================================
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Each unit's cells are held in its region of the floorplan during global
+# placement, so that every clk_core register stays within 3.0 mm of the
+# clk_core pin and the lanes sit next to the clock generator. The placer keeps
+# other cells out of a region, so the slot buffer, which follows its macros,
+# has none. The regions are released after global placement (see
+# global_place.tcl) because repair buffers join no region.
+set regions {
+    clock_generator {u_clkgen\.}                                           2440 1980 2637 2137
+    ingress         {u_ingress\.}                                          10   2090 335  2370
+    lane_0          {g_lane\\?\[0\\?\]\.}                                   2080 1015 2440 2137
+    lane_1          {g_lane\\?\[1\\?\]\.}                                   1720 1015 2080 2137
+    lane_2          {g_lane\\?\[2\\?\]\.}                                   1360 1015 1720 2137
+    lane_3          {g_lane\\?\[3\\?\]\.}                                   1000 1015 1360 2137
+    solver          {u_chan_est\.|u_tap_solver\.}                          10   1015 1000 2090
+    back_end        {u_tracker\.|u_demapper\.|u_softbit_fifo\.|u_ctrl_port\.} 2440 1015 3290 1980
+    apb             {u_apb_regs\.}                                         2560 10   3290 590
+}
+
+set groups {}
+foreach {name pattern xl yl xh yh} $regions {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($xl * $dbu)}] [expr {round($yl * $dbu)}] \
+        [expr {round($xh * $dbu)}] [expr {round($yh * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    dict set groups $name [list $group $pattern 0]
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+        continue
+    }
+    set inst_name [$inst getName]
+    dict for {name entry} $groups {
+        lassign $entry group pattern count
+        if {[regexp "^($pattern)" $inst_name]} {
+            $group addInst $inst
+            dict set groups $name [list $group $pattern [incr count]]
+            break
+        }
+    }
+}
+
+dict for {name entry} $groups {
+    puts [format "region %-16s %6d cells" $name [lindex $entry 2]]
+}

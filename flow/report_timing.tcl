@@ -1,0 +1,93 @@
+# ==============================================================================
+# report_timing.tcl  Slow-corner timing of a saved stage
+# ==============================================================================
+
+# The stage is timed with the sign-off constraints, so scan_en is held low
+# here, unlike in the flow's own runs.
+set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+define_corners slow fast
+read_liberty -corner slow $kit/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner fast $kit/sky130_fd_sc_hd__ff_n40C_1v95.lib
+foreach corner {slow fast} {
+    read_liberty -corner $corner $::env(CEQ_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib
+}
+read_db $::env(STAGE_DB)
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+
+set tree [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
+if {$tree} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(CEQ_SDC)
+if {$tree} {
+    set_propagated_clock [all_clocks]
+}
+if {[info exists ::env(STAGE_ROUTED)] && $::env(STAGE_ROUTED)} {
+    extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+
+# ------------------------------------------------------------------------------
+# Slack per clock
+# ------------------------------------------------------------------------------
+
+proc clock_slack {clock side} {
+    set paths [find_timing_paths -path_group $clock -path_delay $side -group_path_count 500000 \
+                   -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack -corner slow]
+    set total 0.0
+    foreach path $paths {
+        set total [expr {$total + [get_property $path slack]}]
+    }
+    set worst [lindex [find_timing_paths -path_group $clock -path_delay $side -group_path_count 1 \
+                           -sort_by_slack -corner slow] 0]
+    set worst [expr {$worst eq "" ? "none" : [format %.3f [get_property $worst slack]]}]
+    return [list $worst $total [llength $paths]]
+}
+
+puts "\nslow corner, per capturing clock"
+puts [format "%-14s %10s %10s %9s %10s" clock "WNS (ns)" "TNS (ns)" "failing" "hold (ns)"]
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    lassign [clock_slack $clock max] wns tns count
+    lassign [clock_slack $clock min] hold
+    puts [format "%-14s %10s %10.2f %9d %10s" $clock $wns $tns $count $hold]
+}
+
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    report_checks -path_delay max -corner slow -path_group $clock -group_path_count 1 \
+        -format full_clock_expanded -fields {fanout cap slew} -digits 3
+}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+if {$tree} {
+    report_clock_latency -corner slow -digits 3
+    report_clock_skew -setup -corner slow -digits 3
+
+    # Register insertion from the clock's source pin, as the mean of early
+    # and late arrival, without lockup latches, macros, gates and dividers
+    source /opt/signoff/sdc.tcl
+    puts "\nslow corner, register insertion delay from the clock's port"
+    puts [format "%-10s %8s %8s %8s %8s" clock registers "min" "mean" "max"]
+    set clocks [lmap clock [all_clocks] {get_name $clock}]
+    foreach clock [lsearch -all -inline -regexp $clocks {^(clk_core|clk_div2|clk_div4|pclk|scan_clk)$}] {
+        set values {}
+        set found [::clock_arrival::sinks $clock]
+        if {[dict exists $found slow]} {
+            dict for {pin time} [dict get $found slow] {
+                if {![string match scan_lockup* [get_full_name $pin]]} {
+                    lappend values $time
+                }
+            }
+        }
+        if {![llength $values]} {
+            puts [format "%-10s %8d" $clock 0]
+            continue
+        }
+        set values [lsort -real $values]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        puts [format "%-10s %8d %8.3f %8.3f %8.3f" $clock [llength $values] [lindex $values 0] $mean [lindex $values end]]
+    }
+}

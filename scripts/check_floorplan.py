@@ -1,0 +1,581 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# check_floorplan.py  Floorplan and scan targets on a placed DEF
+# ==============================================================================
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+import tempfile
+
+PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
+LEF_FILES = [
+    f"{FLOW_HOME}/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef",
+    f"{FLOW_HOME}/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef",
+    f"{PDK_ROOT}/sky130A/libs.ref/sky130_sram_macros/lef/{SRAM}.lef",
+]
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+UTILIZATION_NET_MAX = 62.0
+UTILIZATION_NET_MIN = 40.0
+CHAIN_COUNT = 8
+CLOCK_PIN = (2640.0, 2010.0)
+CLOCK_PIN_REACH = 20.0
+CORE_REACH_MAX = 3000.0
+DIVIDED_REACH_MAX = 4300.0
+SRAM_CLOCK_PINS = {"clk0": (0.53, 41.67), "clk1": (654.35, 416.01)}
+SIGNAL_LAYERS = ("met1", "met4")
+GRID_LAYERS = {"met4", "met5"}
+KEEPOUT_LAYERS = {"met1", "met2", "met3", "met4"}
+
+# Pin sides: edge, then the span along it in um
+PIN_SIDES = [
+    (r"dfe_", "west", 2100.0, 2370.0),
+    (r"ccd_", "north", 1500.0, 2500.0),
+    (r"sb_|clk_div4_out$", "east", 1013.0, 1980.0),
+    (r"apb_|pclk$|presetn$|rst_n$|scan_", "south", 0.0, 3300.0),
+]
+
+# Slot-buffer rows: indexes and the orientation that faces port B to the lanes
+MACRO_ORIENTS = {
+    **{f"SB{i}": "FS" for i in (0, 1, 2)},
+    **{f"SB{i}": "N" for i in (3, 4, 5, 6, 7, 8, 9)},
+    "SBF0": "N",
+    "SBF1": "N",
+}
+
+
+class Failure(Exception):
+    pass
+
+
+# ------------------------------------------------------------------------------
+# Readers
+# ------------------------------------------------------------------------------
+
+def read_lef_sizes(paths):
+    sizes = {}
+    classes = {}
+    for path in paths:
+        if not os.path.exists(path):
+            raise Failure(f"cannot read LEF {path}")
+        macro = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and words[0] == "CLASS":
+                    classes[macro] = words[1]
+                elif macro and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return sizes, classes
+
+
+def read_def(path):
+    if not os.path.exists(path):
+        raise Failure(f"cannot read DEF {path}")
+    design = {"components": {}, "pins": {}, "rows": [], "blockages": [],
+              "obstructions": [], "nets": {}, "special": []}
+    section = None
+    statement = ""
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            if text.startswith("END "):
+                section = None
+                statement = ""
+                continue
+            words = text.split()
+            if section is None:
+                if words[0] == "UNITS":
+                    design["dbu"] = float(words[3])
+                elif words[0] == "DIEAREA":
+                    numbers = [float(n) for n in re.findall(r"-?\d+", text)]
+                    design["die"] = (numbers[0], numbers[1], numbers[2], numbers[3])
+                elif words[0] == "ROW":
+                    design["rows"].append(words)
+                elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES"):
+                    section = words[0]
+                continue
+            statement += " " + text
+            if not text.endswith(";"):
+                continue
+            parse_statement(design, section, statement.strip())
+            statement = ""
+    if "die" not in design or not design["components"]:
+        raise Failure(f"{path} has no outline or no components")
+    return design
+
+
+def parse_statement(design, section, text):
+    if section == "COMPONENTS" and text.startswith("-"):
+        words = text.split()
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", text)
+        design["components"][words[1]] = {
+            "master": words[2],
+            "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) if place else None,
+            "y": int(place.group(3)) if place else None,
+            "orient": place.group(4) if place else None,
+        }
+    elif section == "PINS" and text.startswith("-"):
+        name = text.split()[1]
+        layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", text)
+        net = re.search(r"\+ NET (\S+)", text)
+        design["pins"][name] = {
+            "net": net.group(1) if net else None,
+            "supply": "+ SPECIAL" in text or "+ USE POWER" in text or "+ USE GROUND" in text,
+            "layer": layer.group(1) if layer else None,
+            "x": int(place.group(2)) if place else None,
+            "y": int(place.group(3)) if place else None,
+        }
+    elif section == "NETS" and text.startswith("-"):
+        name = text.split()[1]
+        body = text.split("+")[0]
+        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", body)
+        for layer, rest in re.findall(r"(?:ROUTED|NEW) (\S+) (.*?)(?= NEW |;)", text):
+            design["special"].append(("signal", name, layer, rest))
+    elif section == "SPECIALNETS" and text.startswith("-"):
+        name = text.split()[1]
+        for layer, width, rest in re.findall(r"(?:ROUTED|NEW) (\S+) (\d+) (.*?)(?= NEW |;)", text):
+            design["special"].append(("supply", name, layer, rest))
+    elif section == "BLOCKAGES" and text.startswith("-"):
+        box = [int(n) for n in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)[0]]
+        layer = re.search(r"- LAYER (\S+)", text)
+        if layer:
+            design["obstructions"].append((layer.group(1), box))
+        else:
+            design["blockages"].append(("soft" if "+ SOFT" in text else "hard", box))
+
+
+def read_settings(path):
+    if not os.path.exists(path):
+        raise Failure(f"cannot read flow settings {path}")
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+# ------------------------------------------------------------------------------
+# Geometry
+# ------------------------------------------------------------------------------
+
+def oriented_size(size, orient):
+    width, height = size
+    return (height, width) if orient in ("E", "W", "FE", "FW") else (width, height)
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def intersection_area(a, b):
+    width = min(a[2], b[2]) - max(a[0], b[0])
+    height = min(a[3], b[3]) - max(a[1], b[1])
+    return max(width, 0.0) * max(height, 0.0)
+
+
+def points_of(route):
+    points = []
+    last = [None, None]
+    for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", route):
+        last[0] = last[0] if x == "*" else float(x)
+        last[1] = last[1] if y == "*" else float(y)
+        points.append(tuple(last))
+    return points
+
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+def check(def_path, settings_path, lef_paths):
+    results = []
+
+    def record(item, passed, text):
+        results.append((item, passed, text))
+
+    sizes, classes = read_lef_sizes(lef_paths)
+    design = read_def(def_path)
+    settings = read_settings(settings_path)
+    dbu = design["dbu"]
+    die = tuple(v / dbu for v in design["die"])
+    keepout = (die[2] - (die[2] - die[0]) / 5, die[3] - (die[3] - die[1]) / 4, die[2], die[3])
+
+    core_area = [float(v) for v in settings.get("CORE_AREA", "").split()]
+    if len(core_area) != 4:
+        raise Failure("CORE_AREA is not set in the flow settings")
+    core = tuple(core_area)
+
+    # Component boxes
+    boxes = {}
+    unplaced = []
+    for name, component in design["components"].items():
+        if component["master"] not in sizes:
+            raise Failure(f"no LEF size for {component['master']} ({name})")
+        if component["x"] is None:
+            unplaced.append(name)
+            continue
+        width, height = oriented_size(sizes[component["master"]], component["orient"])
+        x = component["x"] / dbu
+        y = component["y"] / dbu
+        boxes[name] = (x, y, x + width, y + height)
+    record("placement/all_placed", not unplaced,
+           f"{len(unplaced)} unplaced components" + (f", first {unplaced[0]}" if unplaced else ""))
+
+    # Utilization both ways
+    used = 0.0
+    for name, box in boxes.items():
+        master = design["components"][name]["master"]
+        if "fill" in master or "decap" in master:
+            continue
+        used += (box[2] - box[0]) * (box[3] - box[1])
+    core_total = (core[2] - core[0]) * (core[3] - core[1])
+    core_net = core_total - intersection_area(core, keepout)
+    net_pct = 100.0 * used / core_net
+    whole_pct = 100.0 * used / core_total
+    record("utilization/net_of_keepout",
+           UTILIZATION_NET_MIN <= net_pct <= UTILIZATION_NET_MAX,
+           f"{net_pct:.1f}% of the core less the keep-out (target {UTILIZATION_NET_MIN:.0f} to {UTILIZATION_NET_MAX:.0f}%)")
+    record("utilization/whole_core", True, f"{whole_pct:.1f}% of the whole core (reported)")
+
+    # Keep-out
+    inside = [name for name, box in boxes.items() if overlap(box, keepout)]
+    record("keepout/cells", not inside,
+           f"{len(inside)} components in the keep-out" + (f", first {inside[0]}" if inside else ""))
+    wires = []
+    for kind, net, layer, route in design["special"]:
+        if layer not in KEEPOUT_LAYERS:
+            continue
+        points = [(x / dbu, y / dbu) for x, y in points_of(route) if x is not None and y is not None]
+        for start, end in zip(points, points[1:] or points):
+            segment = (min(start[0], end[0]), min(start[1], end[1]), max(start[0], end[0]), max(start[1], end[1]))
+            inner = (segment[0] - 0.01, segment[1] - 0.01, segment[2] + 0.01, segment[3] + 0.01)
+            if overlap(inner, keepout):
+                wires.append(f"{net} {layer} ({start[0]:.1f}, {start[1]:.1f}) to ({end[0]:.1f}, {end[1]:.1f})")
+                break
+    record("keepout/wires", not wires,
+           f"{len(wires)} wires on met1 to met4 in the keep-out" + (f", first {wires[0]}" if wires else ""))
+    hard = [box for kind, box in design["blockages"] if kind == "hard"]
+    covered = any(all(abs(a / dbu - b) < 1.0 for a, b in zip(box, keepout)) for box in hard)
+    record("keepout/placement_blockage", covered, "placement blockage over the keep-out" + ("" if covered else " missing"))
+    blocked = {layer for layer, box in design["obstructions"]
+               if all(abs(a / dbu - b) < 1.0 for a, b in zip(box, keepout))}
+    missing = sorted(KEEPOUT_LAYERS - blocked)
+    record("keepout/routing_blockages", not missing,
+           "routing blockages on met1 to met4" + (f", missing {missing}" if missing else ""))
+
+    # Pins
+    misplaced = []
+    for name, pin in design["pins"].items():
+        if pin["supply"]:
+            continue
+        if pin["x"] is None:
+            misplaced.append(f"{name} unplaced")
+            continue
+        x = pin["x"] / dbu
+        y = pin["y"] / dbu
+        if name == "clk_core":
+            reach = abs(x - CLOCK_PIN[0]) + abs(y - CLOCK_PIN[1])
+            if reach > CLOCK_PIN_REACH or x > keepout[0]:
+                misplaced.append(f"clk_core at ({x:.1f}, {y:.1f})")
+            continue
+        for pattern, side, low, high in PIN_SIDES:
+            if not re.match(pattern, name):
+                continue
+            at = {"west": (x <= die[0] + 1.0, y), "east": (x >= die[2] - 1.0, y),
+                  "south": (y <= die[1] + 1.0, x), "north": (y >= die[3] - 1.0, x)}[side]
+            if not at[0] or not low <= at[1] <= high:
+                misplaced.append(f"{name} at ({x:.1f}, {y:.1f}), planned {side} {low:.0f} to {high:.0f}")
+            break
+        else:
+            if name not in ("scan_clk",):
+                misplaced.append(f"{name} has no planned side")
+    record("pins/sides", not misplaced,
+           f"{len(misplaced)} pins off their side" + (f", first {misplaced[0]}" if misplaced else ""))
+
+    # Macros
+    macro_names = [name for name, component in design["components"].items()
+                   if classes.get(component["master"]) == "BLOCK"]
+    faults = []
+    for name in macro_names:
+        label = None
+        slot = re.search(r"u_slot_buffer\D*(\d+)", name)
+        fifo = re.search(r"u_softbit_fifo\D*(\d+)", name)
+        if slot:
+            label = f"SB{slot.group(1)}"
+        elif fifo:
+            label = f"SBF{fifo.group(1)}"
+        component = design["components"][name]
+        box = boxes.get(name)
+        if label not in MACRO_ORIENTS:
+            faults.append(f"{name} is in no planned row")
+        elif component["orient"] != MACRO_ORIENTS[label]:
+            faults.append(f"{label} is {component['orient']}, planned {MACRO_ORIENTS[label]}")
+        if component["status"] != "FIXED":
+            faults.append(f"{name} is {component['status']}, not FIXED")
+        if box and not (core[0] <= box[0] and core[1] <= box[1] and box[2] <= core[2] and box[3] <= core[3]):
+            faults.append(f"{name} leaves the core")
+        for other in macro_names:
+            if other < name and box and boxes.get(other) and overlap(box, boxes[other]):
+                faults.append(f"{name} overlaps {other}")
+    record("macros/count", len(macro_names) == 12, f"{len(macro_names)} macros, planned 12")
+    record("macros/orientation", not faults,
+           f"{len(faults)} macro faults" + (f", first {faults[0]}" if faults else ""))
+
+    # Clock reach
+    record_reach(record, design, boxes, sizes)
+
+    # Scan chains
+    record_chains(record, design)
+
+    # Routing layers and grid
+    layers = (settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER"))
+    record("routing/signal_layers", layers == SIGNAL_LAYERS,
+           f"signal layers {layers[0]} to {layers[1]}, planned met1 to met4")
+    fastroute = os.path.join(os.path.dirname(settings_path), "fastroute.tcl")
+    text = open(fastroute).read() if os.path.exists(fastroute) else ""
+    record("routing/router_layers", "-signal met1-met4" in text and "-clock met3-met4" in text,
+           "fastroute.tcl limits signals to met1-met4 and clocks to met3-met4")
+    high = sorted({layer for kind, net, layer, route in design["special"]
+                   if kind == "signal" and layer in ("met5",)})
+    record("routing/no_met5_signals", not high, "no signal wire on met5" + (f", found {high}" if high else ""))
+    grid = {layer for kind, net, layer, route in design["special"] if kind == "supply"}
+    record("routing/grid_layers", GRID_LAYERS <= grid and "met1" in grid,
+           f"supply wires on {sorted(grid)}, planned met1 rails and met4, met5 straps")
+    return results
+
+
+def record_reach(record, design, boxes, sizes):
+    dbu = design["dbu"]
+    components = design["components"]
+    pin = design["pins"].get("clk_core")
+    if not pin or pin["x"] is None:
+        record("clocks/reach", False, "clk_core pin is not placed")
+        return
+    origin = (pin["x"] / dbu, pin["y"] / dbu)
+    driver = {}
+    for net, connections in design["nets"].items():
+        for component, pin_name in connections:
+            if pin_name in ("X", "Q", "GCLK", "Y"):
+                driver[net] = (component, pin_name)
+    net_of = {}
+    for net, connections in design["nets"].items():
+        for component, pin_name in connections:
+            net_of[(component, pin_name)] = net
+
+    def root(net, depth=0):
+        # Follows buffers and clock gates back to the root mux of a tree
+        while net in driver and depth < 64:
+            component, pin_name = driver[net]
+            master = components[component]["master"]
+            if "__mux2" in master:
+                return component
+            follow = "CLK" if "clkp" in master else "A"
+            net = net_of.get((component, follow))
+            depth += 1
+        return None
+
+    reach = {"core": (0.0, None), "divided": (0.0, None)}
+    for name, component in components.items():
+        master = component["master"]
+        if name not in boxes:
+            continue
+        pins = []
+        if re.search(r"__s?e?df", master):
+            pins = [("CLK", (boxes[name][0], boxes[name][1]))]
+        elif master == SRAM:
+            width, height = sizes[SRAM]
+            for clock_pin, (x, y) in SRAM_CLOCK_PINS.items():
+                if component["orient"] == "FS":
+                    y = height - y
+                pins.append((clock_pin, (boxes[name][0] + x, boxes[name][1] + y)))
+        for clock_pin, point in pins:
+            mux = root(net_of.get((name, clock_pin)))
+            if mux is None:
+                continue
+            kind = "divided" if re.search(r"div[24]", mux) else "core" if "core" in mux else None
+            if kind is None:
+                continue
+            distance = abs(point[0] - origin[0]) + abs(point[1] - origin[1])
+            if distance > reach[kind][0]:
+                reach[kind] = (distance, name)
+    record("clocks/core_reach", reach["core"][0] <= CORE_REACH_MAX,
+           f"farthest clk_core sink {reach['core'][0]:.0f} um from the clk_core pin "
+           f"(planned {CORE_REACH_MAX:.0f}), {reach['core'][1]}")
+    record("clocks/divided_reach", reach["divided"][0] <= DIVIDED_REACH_MAX,
+           f"farthest divided-clock sink {reach['divided'][0]:.0f} um from the clk_core pin "
+           f"(planned {DIVIDED_REACH_MAX:.0f}), {reach['divided'][1]}")
+
+
+def record_chains(record, design):
+    pins = design["pins"]
+    nets = design["nets"]
+    components = design["components"]
+    readers = {}
+    outputs = {}
+    for net, connections in nets.items():
+        for component, pin in connections:
+            if pin in ("Q", "X", "Y"):
+                outputs[component] = net
+            else:
+                readers.setdefault(net, []).append((component, pin))
+    scan_flops = {name for name, c in components.items() if re.search(r"__s(e)?df", c["master"])}
+
+    def is_repeater(component):
+        return re.search(r"__(clk)?(buf|inv|dlygate|dlymetal)", components[component]["master"]) is not None
+
+    def scan_steps(net, end_net, depth=0):
+        # Follows repair buffers and inverters to the scan data pins, lockup latches or the
+        # scan output that a chain net reaches.
+        found = []
+        if net == end_net:
+            found.append(("port", None))
+        for component, pin in readers.get(net, []):
+            if pin == "SCD" and component in scan_flops:
+                found.append((component, pin))
+            elif pin == "D" and "dlxtn" in components[component]["master"]:
+                found.append((component, pin))
+            elif pin == "A" and is_repeater(component) and depth < 20 and component in outputs:
+                found.extend(scan_steps(outputs[component], end_net, depth + 1))
+        return found
+
+    on_chain = set()
+    lengths = []
+    faults = []
+    for index in range(CHAIN_COUNT):
+        port_in = f"scan_in[{index}]"
+        port_out = f"scan_out[{index}]"
+        if port_in not in pins or port_out not in pins:
+            faults.append(f"chain {index}: no {port_in} or {port_out} port")
+            lengths.append(0)
+            continue
+        net = pins[port_in]["net"]
+        end_net = pins[port_out]["net"]
+        length = 0
+        last = None
+        seen = set()
+        reached = False
+        while net is not None:
+            if net in seen:
+                faults.append(f"chain {index}: loop at {net}")
+                break
+            seen.add(net)
+            steps = scan_steps(net, end_net)
+            if ("port", None) in steps and len(steps) == 1:
+                reached = True
+                break
+            steps = [step for step in steps if step[0] != "port"]
+            if len(steps) != 1:
+                faults.append(f"chain {index}: {len(steps)} scan loads on {net}")
+                break
+            component, pin = steps[0]
+            if pin == "SCD":
+                length += 1
+                on_chain.add(component)
+                last = component
+            net = outputs.get(component)
+        if not reached:
+            faults.append(f"chain {index}: does not reach {port_out}")
+        if last and re.search(r"\.stage\\?\[0\\?\]", last):
+            faults.append(f"chain {index}: ends on synchronizer first stage {last}")
+        lengths.append(length)
+    missing = scan_flops - on_chain
+    if missing:
+        faults.append(f"{len(missing)} scan flops on no chain, first {sorted(missing)[0]}")
+    non_scan = [name for name, c in components.items() if re.search(r"__(df|edf)", c["master"])]
+    if non_scan:
+        faults.append(f"{len(non_scan)} flops without scan, first {non_scan[0]}")
+    spread = max(lengths) - min(lengths) if lengths else 0
+    balanced = lengths and min(lengths) > 0 and spread <= max(4, 0.01 * max(lengths))
+    record("scan/chains", not faults,
+           f"{CHAIN_COUNT} chains of {lengths}" + (f"; {faults[0]}" if faults else ""))
+    record("scan/balance", bool(balanced), f"lengths differ by {spread}")
+
+
+# ------------------------------------------------------------------------------
+# Self-test
+# ------------------------------------------------------------------------------
+
+def self_test(def_path, settings_path, lef_paths):
+    """Runs the check on a bad copy of a good DEF and on a missing file."""
+    folder = tempfile.mkdtemp(prefix="check_floorplan_")
+    try:
+        bad = os.path.join(folder, "macro_in_keepout.def")
+        moved = False
+        with open(def_path) as source, open(bad, "w") as target:
+            for line in source:
+                if not moved and "u_softbit_fifo" in line and SRAM in line:
+                    line = re.sub(r"\( -?\d+ -?\d+ \)", "( 2700000 2000000 )", line, count=1)
+                    moved = True
+                target.write(line)
+        if not moved:
+            print("self-test: no FIFO macro found to move")
+            return 1
+        outcome = subprocess.run([sys.executable, __file__, "--def", bad, "--config", settings_path],
+                                 capture_output=True, text=True)
+        caught = outcome.returncode != 0 and "FAIL keepout/cells" in outcome.stdout
+        print(f"self-test macro in keep-out: exit {outcome.returncode}, "
+              f"{'caught' if caught else 'missed'}")
+        outcome = subprocess.run([sys.executable, __file__, "--def", os.path.join(folder, "none.def"),
+                                  "--config", settings_path], capture_output=True, text=True)
+        unreadable = outcome.returncode != 0
+        print(f"self-test missing DEF: exit {outcome.returncode}, {'caught' if unreadable else 'missed'}")
+        return 0 if caught and unreadable else 1
+    finally:
+        shutil.rmtree(folder)
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Floorplan and scan targets on a placed DEF")
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--lef", nargs="*", default=LEF_FILES)
+    parser.add_argument("--report")
+    parser.add_argument("--self-test", action="store_true")
+    arguments = parser.parse_args()
+
+    if arguments.self_test:
+        return self_test(arguments.def_path, arguments.config, arguments.lef)
+
+    try:
+        results = check(arguments.def_path, arguments.config, arguments.lef)
+    except (Failure, OSError, ValueError, IndexError, KeyError) as error:
+        print(f"FAIL input: {error}")
+        return 1
+    lines = [f"{'PASS' if passed else 'FAIL'} {item:30s} {text}" for item, passed, text in results]
+    print("\n".join(lines))
+    if arguments.report:
+        with open(arguments.report, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+    failed = [item for item, passed, text in results if not passed]
+    print(f"{len(results) - len(failed)} passed, {len(failed)} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
