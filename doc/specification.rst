@@ -1,0 +1,435 @@
+.. ============================================================================
+.. specification.rst  Block specification of the uplink chip equalizer
+.. ============================================================================
+
+===============================
+Ourense-CEQ Block Specification
+===============================
+
+1. Design
+=========
+
+Ourense-CEQ is the uplink equalization path of a small-cell NodeB baseband
+ASIC, one instance per chip, in sky130hd. The digital front end (DFE) delivers
+two receive antennas at two samples per chip, 8-bit I and Q, as one 32-bit word
+per sample time. One slot of samples is held in a circular slot buffer of ten
+512x32 SRAMs. A shared channel estimator correlates each user's DPCCH pilot
+field, and a shared tap solver forms that user's MMSE taps once per slot by a
+direct banded solve. Each user lane equalizes its user's slot with a 32-tap
+fractionally spaced complex FIR on each antenna, descrambles it and despreads
+two SF2 codes, two SF4 codes and the DPCCH. A tracker follows the noise power
+and two amplitude references per user across slots, a soft demapper turns each
+16QAM symbol into four 6-bit LLRs, and a soft-bit FIFO in two SRAMs hands them
+to the decoder. An APB register bank holds the per-user settings.
+
+The block is hardened as one flat level, ``ourense_ceq``, with 12 SRAM macros.
+The top-level parameter ``LANES`` (2 to 4) sets the number of users and lanes.
+User u is always served by lane u.
+
+2. Rates and schedules
+======================
+
+A slot is 2560 chips, a radio frame 15 slots. The rates below fix every
+schedule in the design.
+
+.. list-table:: Rates
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Value
+   * - Sample words
+     - 7.68 MHz, one every 15 clk_core cycles, 5120 a slot
+   * - Lane rate
+     - one chip per 16 clk_core cycles (7.2 Mchip/s, 1.875 times 3.84 Mcps)
+   * - FIR work
+     - 64 complex taps a chip, 4 complex multiply-accumulates a cycle
+   * - Lane busy time
+     - 40,960 clk_core cycles a slot, 53.3% of the slot
+   * - Symbols
+     - 1280 SF2 and 640 SF4 complex symbols a user a slot
+   * - Soft-bit words
+     - 1920 a user a slot, 11.5 Mword/s on average for four users
+
+A lane starts a slot no earlier than 1,211 chips after the slot's first sample
+is written, because its read pointer gains 0.47 chips on the write pointer per
+chip and must stay behind the last write (5,137 samples) at chip 2,559. It
+must start no later than 2,554 chips after it, because sample -12 of the slot
+is overwritten when sample 5,108 is written. The tap deadline is set at chip
+2,496 (slot sample 4,992). A solve that has not begun its tap transfer by then
+is dropped and the lane runs on its previous taps. A transfer already begun
+lasts at most 520 clk_div2 cycles (35 chips) and completes, so the lane starts
+by chip 2,531, 23 chips before the limit. The estimator finishes a slot with 8
+pilot symbols at chip 2,048 plus its read lag of 8 chips, so the solves of four
+coincident users must finish within 440 chips (6,600 clk_div2 cycles). A solve
+takes 1,455 cycles, and 1,459 from the estimator's done event (section 4), so
+four take 5,836 cycles and leave 764 cycles of margin.
+
+3. Clocks and resets
+====================
+
+3.1 Clocks
+----------
+
+The clocks are listed below with their constraint names, which the
+specification's limits use.
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 15 35 12 38
+
+   * - Clock
+     - Source
+     - Period (ns)
+     - Drives
+   * - clk_core
+     - port clk_core, chip PLL
+     - 8.680
+     - ingress, lanes, divider, phase count
+   * - clk_div2
+     - divider, rising edges on clk_core's
+     - 17.360
+     - slot buffer, channel estimator, tap solver
+   * - clk_div4
+     - divider, rising edges on clk_core's
+     - 34.720
+     - north port, tracker, demapper, soft-bit FIFO, active settings
+   * - clk_div4_out
+     - generated on port clk_div4_out
+     - 34.720
+     - exported to the decoder
+   * - pclk
+     - port pclk, asynchronous
+     - 25.000
+     - APB register bank
+   * - scan_clk
+     - port scan_clk
+     - 40.000
+     - every register in scan shift
+
+The divider in ``ceq_clkgen`` is two registers on clk_core. The clk_div2
+register toggles on every clk_core edge, and the clk_div4 register toggles
+only on edges where the clk_div2 register is low, so both divided clocks rise
+together on every fourth clk_core edge and both have a 50% duty cycle. The
+macros return read data after the falling edge of their clock, which is why
+the slot buffer runs on clk_div2 and not on clk_core. The generated clocks are
+defined on the outputs of the test clock multiplexers at the tree roots, with
+edges that match the divider.
+
+A 3-bit phase count (``phase``) in the clk_core domain tells the logic which
+clk_core edge coincides with a divided-clock edge. A clk_div4 rising edge
+starts the clk_core cycles in which phase is 0 or 4, and a clk_div2 rising edge
+starts those in which phase is even. Every transfer among clk_core, clk_div2
+and clk_div4 is synchronous and timed by STA. A register that a slower domain
+reads changes only on edges of that slower clock, and a clk_core register that
+acts once per slower cycle samples in the cycle that starts at the slower
+edge.
+
+3.2 Resets
+----------
+
+rst_n resets the three synchronous domains and presetn the APB domain. Both
+are asserted asynchronously and released through a synchronizer in each
+domain.
+
+.. list-table:: Synchronized resets
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - Reset
+     - Domain
+     - Source
+     - Use
+   * - rst_core_n
+     - clk_core
+     - rst_n
+     - ingress and lanes
+   * - rst_div2_n
+     - clk_div2
+     - rst_n
+     - slot buffer, estimator, solver
+   * - rst_div4_n
+     - clk_div4
+     - rst_n
+     - north port, tracker, demapper, FIFO, active settings
+   * - rst_pclk_n
+     - pclk
+     - presetn
+     - APB register bank
+   * - core_rst_pclk_n
+     - pclk
+     - rst_n
+     - pclk ends of both handshakes
+   * - prst_div4_n
+     - clk_div4
+     - presetn
+     - clk_div4 ends of both handshakes, as a synchronous clear
+
+The divider and the phase count are cleared synchronously by rst_n sampled
+through a two-register synchronizer without an asynchronous clear, so their
+outputs change only on clk_core edges and no phase of a divided clock is
+shorter than one clk_core period. While rst_n is asserted both divided clocks
+and clk_div4_out are held low. After rst_n is released they restart with a
+full period, and the clk_div2 and clk_div4 domains leave reset after the
+clk_core domain. While scan_mode is high every synchronized reset is taken
+straight from its raw input, which the tester holds inactive in shift.
+
+A reset of one side alone leaves the other side running. rst_n alone stops
+the equalization path, empties the FIFO, clears the active settings (every user
+disabled) and the staging image, and resets both ends of both handshakes. The
+APB port keeps answering, and a commit is refused until the register bank has
+seen the clk_div4 end ready again. presetn alone resets the APB port and both
+handshake ends, while samples, lanes and the FIFO keep running on the last
+active settings. The outcomes at the ports are given in the Ourense-CEQ
+Interface Manual, section 3.
+
+4. Units
+========
+
+The units are listed below with their clocks and their sizes from the first
+synthesis (section 9).
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Unit
+     - Clock
+     - Function
+   * - ceq_clkgen
+     - clk_core
+     - divider, test clock multiplexers, reset synchronizers, phase count
+   * - ceq_ingress
+     - clk_core
+     - DFE capture, frame lock, sample counter, slot timing, slot contexts
+   * - ceq_slot_buffer
+     - clk_div2
+     - ten SRAMs, port A writes and estimator reads, port B lane reads
+   * - ceq_chan_est
+     - clk_div2
+     - per-user DPCCH pilot correlation, 8 half-chip taps per antenna
+   * - ceq_tap_solver
+     - clk_div2
+     - MMSE taps per user per slot by a banded LDL solve
+   * - ceq_lane (LANES)
+     - clk_core
+     - window, tap bank, FIR, descrambler, despreader, clock gate
+   * - ceq_tracker
+     - clk_div4
+     - noise power and two amplitude references per user
+   * - ceq_demapper
+     - clk_div4
+     - symbol arbiter and 16QAM max-log demapper
+   * - ceq_softbit_fifo
+     - clk_div4
+     - 1024-word FIFO in two SRAMs, east valid/ready port
+   * - ceq_ctrl_port
+     - clk_div4
+     - north gain-factor and slot-format words
+   * - ceq_apb_regs
+     - pclk, clk_div4
+     - register bank, settings and status handshakes
+
+SRAMs, clock gates, clock multiplexers and synchronizers are used only through
+the wrappers ``ceq_sram_512x32``, ``ceq_clock_gate``, ``ceq_clock_mux`` and
+``ceq_sync``.
+
+4.1 Slot context
+----------------
+
+A user's settings travel with its slot. When the first sample of user u's slot
+is written, the ingress latches a slot context from the active APB image and
+the latest north word accepted for that user. The estimator, the solver, the
+lane, the tracker and the demapper each use the context of the slot they work
+on, so an APB commit or a north word takes effect whole from the first slot of
+that user that starts after it, and no slot mixes old and new settings.
+
+.. list-table:: Slot context fields
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - Field
+     - Bits
+     - Meaning
+   * - enable
+     - 1
+     - the user is enabled for this slot
+   * - slot
+     - 4
+     - slot number in the user's frame, 0 to 14
+   * - block
+     - 4
+     - first macro of the slot, frame offset mod 10
+   * - format
+     - 3
+     - DPCCH slot format, pilot symbols 6, 8, 5, 7, 6 for formats 0 to 4 and 8 above
+   * - beta_c
+     - 4
+     - DPCCH gain, linear, 0 read as 1
+   * - beta_ed_sf2, beta_ed_sf4
+     - 5, 5
+     - gains of the SF2 and SF4 pairs, linear
+   * - noise_shift, amp_shift, llr_shift
+     - 3, 3, 3
+     - tracker and demapper shifts from the APB settings
+   * - x_state, y_state
+     - 25, 25
+     - long-code registers at chip 0 of the slot
+
+The frame offset is set in units of 256 chips (0 to 149). User u's frame starts
+at frame sample 512 times its offset, so every slot of every user starts on a
+macro boundary of the slot buffer.
+
+4.2 Long scrambling code
+------------------------
+
+Each user has the uplink long scrambling code of its 24-bit code number (3GPP
+TS 25.213, section 4.3.2.2). The x register starts with the code number, least
+significant bit first, and a one in bit 24. The y register starts with all
+ones. The complex chip is c1(i)(1 + j(-1)^i c2(2 floor(i/2))), counted from the
+user's frame start. At a slot start the ingress forms the x register of the
+slot by applying the constant one-slot jump matrix once per slot number, and
+takes the y register from a table of 15 constants. Both constants are
+generated by model/ceq/gen_constants.py into rtl/ceq_scramble_pkg.sv.
+
+4.3 Fixed-point formats
+-----------------------
+
+Every value is a two's complement integer, every right shift is arithmetic
+(rounding toward minus infinity) and sat_N clamps to N signed bits. The
+formats at the unit boundaries are listed below.
+
+.. list-table:: Formats at unit boundaries
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Value
+     - Definition
+   * - sample r_a[n]
+     - 8-bit I and Q of antenna a, sample n of the slot
+   * - estimate acc[a][t]
+     - sum over the pilot chips c of r_a[2c + t] times conj(j S(c)), 21-bit, t = 0 to 7
+   * - tap w[a][k]
+     - 10-bit I and Q, k = 0 to 31, address 32a + k, data {im, re}
+   * - chip y[c]
+     - sat16(sum of w[a][k] r_a[2c - 12 + k] >>> 6)
+   * - descrambled d[c]
+     - y[c] conj(S(c)), 18-bit
+   * - SF2 symbol s2[m]
+     - sat16((d[2m] - d[2m+1]) >>> 1)
+   * - SF4 symbol s4[m]
+     - sat16((d[4m] + d[4m+1] - d[4m+2] - d[4m+3]) >>> 2)
+   * - DPCCH symbol z[i]
+     - sat16(sum of d[c] over the symbol's 256 chips >>> 8)
+   * - noise_var
+     - 24-bit, tracked pilot residual power in z units squared
+   * - soft-bit word
+     - {user[1:0], last, llr3, llr2, llr1, llr0}, 6-bit LLRs, positive for bit 0
+
+.. include:: units/front.rst
+
+.. include:: units/tap_solver.rst
+
+.. include:: units/lane.rst
+
+.. include:: units/back.rst
+
+.. include:: units/control.rst
+
+5. Memories
+===========
+
+Both SRAM groups use the kit's sky130_sram_2kbyte_1rw1r_32x512_8 (683.1 by
+416.5 um), which has a typical Liberty view only. Timing through the macros is
+derated by 10% for that reason, and figures that rest on that view are
+estimates.
+
+.. list-table:: SRAM groups
+   :header-rows: 1
+   :widths: 16 8 12 32 32
+
+   * - Group
+     - Count
+     - Clock
+     - Port A (read-write)
+     - Port B (read)
+   * - Slot buffer
+     - 10
+     - clk_div2
+     - one sample write per 7.5 cycles, estimator read in the next cycle
+     - lane reads, four-way rotation, one word a cycle
+   * - Soft-bit FIFO
+     - 2
+     - clk_div4
+     - demapper writes
+     - decoder-side reads
+
+Frame sample n sits at address (n mod 5120) mod 512 of macro (n mod 5120) div
+512. Lane k reads port B in the clk_div2 cycles that start at phase 2k, one word
+every four cycles, which is exactly two samples per 16 clk_core cycles. A lane
+never reads the word being written in the same cycle, and the RTL asserts it.
+Each macro's read data is captured by 32 registers of its own on the next
+clk_div2 rising edge, which leaves the macro the second half of the cycle after
+its falling-edge access. The captured words pass a one-hot multiplexer to the
+lanes, with a full clk_core period from the clk_div2 launch to the lane's
+register.
+
+6. Crossings
+============
+
+The crossings are listed below. Only the two APB handshakes and the resets are
+asynchronous.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 26 26 48
+
+   * - From
+     - To
+     - Scheme
+   * - pclk staging image
+     - clk_div4 active image
+     - one held image, one four-phase request and acknowledge
+   * - clk_div4 status
+     - pclk
+     - one held status snapshot, one four-phase request and acknowledge
+   * - rst_n, presetn
+     - each domain
+     - reset synchronizers
+   * - clk_core, clk_div2, clk_div4
+     - each other
+     - synchronous, timed by STA, qualified by the phase count
+
+APB writes go to the staging image. A write to COMMIT starts the handshake,
+and the image is held until the acknowledge. Every write to COMMIT or to a
+staging register meanwhile returns pslverr and changes nothing. The clk_div4
+side loads the whole image in one cycle. No setting crosses bit by bit, and no
+signal is synchronized outside these two handshakes and the resets.
+
+7. Modes and test
+=================
+
+The two modes are ``func`` and ``shift``. In shift, scan_mode and scan_en are
+high, every tree root selects scan_clk, and every clock gate is open through
+its test enable. Scan is full, on eight balanced chains of scan flops stitched
+by location after global placement. A chain that passes from one clock tree to
+another gets a lockup latch, and no chain ends on a synchronizer's first stage.
+The SRAM chip selects are held inactive while scan_mode is high.
+
+8. Floorplan and clocking
+=========================
+
+The floorplan derivation, the pin plan, the power grid and the clock trees
+are given in the implementation section below.
+
+.. include:: units/flow.rst
+
+9. Verification
+===============
+
+The reference model (model/ceq/top.py) is bit-exact and timing-free. It gives
+the soft-bit words of every user and slot from the DFE samples, the APB
+settings and the north words, and it reports the solver's cycles. The
+testbench drives the block at its ports from cases written by the model and
+compares every soft-bit word and status read. Its runs and the figures they
+gave are recorded in the project's README.
