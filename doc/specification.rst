@@ -326,6 +326,11 @@ formats at the unit boundaries are listed below.
    * - soft-bit word
      - {user[1:0], last, llr3, llr2, llr1, llr0}, 6-bit LLRs, positive for bit 0
 
+4.4 Unit specifications
+-----------------------
+
+Each unit's own specification follows.
+
 .. include:: units/front.rst
 
 .. include:: units/tap_solver.rst
@@ -419,8 +424,11 @@ The SRAM chip selects are held inactive while scan_mode is high.
 8. Floorplan and clocking
 =========================
 
+8.1 Implementation
+------------------
+
 The floorplan derivation, the pin plan, the power grid and the clock trees
-are given in the implementation section below.
+are given below.
 
 .. include:: units/flow.rst
 

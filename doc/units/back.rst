@@ -204,7 +204,7 @@ and are written once per slot. The formulas below are exact, with floor
 division, and the model follows them bit for bit.
 
 5.1 Amplitude references
-........................
+""""""""""""""""""""""""
 
 Over the slot's symbols of pair p the tracker sums ``|Re s| + |Im s|`` into S_p
 (27 bits for SF2, 26 for SF4). A slot holds 1280 SF2 and 640 SF4 symbols, so
@@ -226,7 +226,7 @@ slot's own gains. The gains, amp_shift and
 the pair's beta come from lane_ctx of the slot that was equalized.
 
 5.2 Noise power
-...............
+"""""""""""""""
 
 Of each slot the first N = NPILOT(format) pilot records z_i are accumulated:
 the sums SR and SI of the real and imaginary parts (19 bits) and the power
@@ -252,7 +252,7 @@ queued at once finish within 200 cycles. The last pilot of a slot (at chip
 slot, so noise_var is written well before the slot's last symbol.
 
 5.3 Update timing
-.................
+"""""""""""""""""
 
 When the last symbol of a slot (s4[639]) is taken at edge E0, the user enters
 a four-entry queue at E1. The queue serves one pair of one user per cycle, in
@@ -269,7 +269,7 @@ lane is busy with the slot, so the solve order rule of the solver is not
 delayed by it.
 
 5.4 Clock gating
-................
+""""""""""""""""
 
 The per-user state and the spread register of the noise engine are clocked
 through ceq_clock_gate cells, one for each group of registers that share a
