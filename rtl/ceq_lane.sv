@@ -44,7 +44,6 @@ module ceq_lane
   endfunction
 
   logic        lane_clk;
-  logic        context_clk;
   logic        tap_done_seen;
   logic        deadline_seen;
   logic        ctx_seq_seen;
@@ -60,9 +59,6 @@ module ceq_lane
   logic        last_taken;
   logic        tap_write;
   logic        word_valid;
-  logic        bank_write;
-  logic [5:0]  bank_address;
-  logic [19:0] bank_data;
 
   logic        pair_valid;
   logic        pair_first;
@@ -138,12 +134,16 @@ module ceq_lane
       running <= 1'b0;
       lane_busy <= 1'b0;
       begin_slot <= 1'b0;
+      lane_ctx <= '0;
+      lane_rd_base <= '0;
       lane_rd_start_tgl <= 1'b0;
     end else begin
       begin_slot <= start;
       if (start) begin
         running <= 1'b1;
         lane_busy <= 1'b1;
+        lane_ctx <= ctx;
+        lane_rd_base <= read_base(ctx.block);
         lane_rd_start_tgl <= !lane_rd_start_tgl;
       end else begin
         if (last_taken) begin
@@ -153,24 +153,6 @@ module ceq_lane
           lane_busy <= running;
         end
       end
-    end
-  end
-
-  // Context copy gate
-  ceq_clock_gate context_gate (
-    .clk         (clk),
-    .enable      (start),
-    .test_enable (scan_en),
-    .gated_clk   (context_clk)
-  );
-
-  always_ff @(posedge context_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lane_ctx <= '0;
-      lane_rd_base <= '0;
-    end else begin
-      lane_ctx <= ctx;
-      lane_rd_base <= read_base(ctx.block);
     end
   end
 
@@ -188,36 +170,15 @@ module ceq_lane
   );
 
   // --------------------------------------------------------------------------
-  // Tap write capture
-  // --------------------------------------------------------------------------
-
-  // The solver drives the tap port from clk_div2 registers. The write is
-  // registered here first, so that the enables of the tap word gates come
-  // from clk_core registers, and reaches the bank one cycle later.
-  always_ff @(posedge lane_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bank_write <= 1'b0;
-    end else begin
-      bank_write <= tap_write;
-    end
-  end
-
-  always_ff @(posedge lane_clk) begin
-    bank_address <= tap_wr_addr;
-    bank_data <= tap_wr_data;
-  end
-
-  // --------------------------------------------------------------------------
   // Datapath
   // --------------------------------------------------------------------------
 
   ceq_lane_taps tap_bank (
     .clk           (lane_clk),
     .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .write_enable  (bank_write),
-    .write_address (bank_address),
-    .write_data    (bank_data),
+    .write_enable  (tap_write),
+    .write_address (tap_wr_addr),
+    .write_data    (tap_wr_data),
     .read_pair     (tap_pair),
     .tap_quad      (tap_quad)
   );
@@ -225,7 +186,6 @@ module ceq_lane
   ceq_lane_window sample_window (
     .clk         (lane_clk),
     .rst_n       (rst_n),
-    .scan_en     (scan_en),
     .begin_slot  (begin_slot),
     .word_valid  (word_valid),
     .word_data   (lane_rd_data),
@@ -240,7 +200,6 @@ module ceq_lane
   ceq_lane_fir fir (
     .clk         (lane_clk),
     .rst_n       (rst_n),
-    .scan_en     (scan_en),
     .pair_valid  (pair_valid),
     .pair_first  (pair_first),
     .pair_last   (pair_last),
@@ -254,7 +213,6 @@ module ceq_lane
   ceq_lane_descrambler descrambler (
     .clk        (lane_clk),
     .rst_n      (rst_n),
-    .scan_en    (scan_en),
     .begin_slot (begin_slot),
     .x_start    (lane_ctx.x_state),
     .y_start    (lane_ctx.y_state),
@@ -270,7 +228,6 @@ module ceq_lane
   ceq_lane_despreader despreader (
     .clk         (lane_clk),
     .rst_n       (rst_n),
-    .scan_en     (scan_en),
     .begin_slot  (begin_slot),
     .pilots      (pilot_count(lane_ctx.format)),
     .d_valid     (d_valid),
@@ -284,7 +241,6 @@ module ceq_lane
   ceq_lane_fifo symbol_fifo (
     .clk         (lane_clk),
     .rst_n       (rst_n),
-    .scan_en     (scan_en),
     .push_valid  (push_valid),
     .push_record (push_record),
     .pop         (pop),
@@ -298,14 +254,12 @@ module ceq_lane
   // Checks
   // --------------------------------------------------------------------------
 
-  // A tap write needs the lane clock both when it is taken and one cycle
-  // later, when the bank stores it.
   tap_write_with_clock: assert property (@(posedge clk) disable iff (!rst_n)
-    (tap_write || bank_write) |-> gate_en);
+    tap_write |-> gate_en);
 
   // Taps change only between slots, so that no chip mixes two tap sets.
   tap_write_while_idle: assert property (@(posedge clk) disable iff (!rst_n)
-    (tap_write || bank_write) |-> !running);
+    tap_write |-> !running);
 
   word_while_reading: assert property (@(posedge clk) disable iff (!rst_n)
     word_valid |-> (running && (reading || begin_slot)));

@@ -5,7 +5,6 @@
 module ceq_lane_descrambler (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        begin_slot,
   input  logic [24:0] x_start,
   input  logic [24:0] y_start,
@@ -22,7 +21,6 @@ module ceq_lane_descrambler (
   logic [24:0] y_register;
   logic [11:0] chip;
   logic        held_c2_negative;
-  logic        code_clk;
   logic        c1_negative;
   logic        c2_negative;
   logic        real_negative;
@@ -45,23 +43,18 @@ module ceq_lane_descrambler (
   assign real_negative = c1_negative;
   assign imag_negative = c1_negative ^ chip[0] ^ (chip[0] ? held_c2_negative : c2_negative);
 
-  // Code register gate
-  ceq_clock_gate code_gate (
-    .clk         (clk),
-    .enable      (begin_slot || y_valid),
-    .test_enable (scan_en),
-    .gated_clk   (code_clk)
-  );
-
-  // No reset is needed, because every slot loads the registers before its
-  // first chip.
-  always_ff @(posedge code_clk) begin
-    if (begin_slot) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_register <= '0;
+      y_register <= '0;
+      chip <= '0;
+      held_c2_negative <= 1'b0;
+    end else if (begin_slot) begin
       x_register <= x_start;
       y_register <= y_start;
       chip <= '0;
       held_c2_negative <= 1'b0;
-    end else begin
+    end else if (y_valid) begin
       x_register <= {x_register[3] ^ x_register[0], x_register[24:1]};
       y_register <= {y_register[3] ^ y_register[2] ^ y_register[1] ^ y_register[0], y_register[24:1]};
       chip <= chip + 12'd1;

@@ -7,7 +7,6 @@ module ceq_lane_despreader
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        begin_slot,
   input  logic [3:0]  pilots,
   input  logic        d_valid,
@@ -50,17 +49,6 @@ module ceq_lane_despreader
   symbol_t            sf2_record;
   symbol_t            sf4_record;
   symbol_t            pilot_record;
-  logic               even_write;
-  logic               sf4_write;
-  logic               sf2_end;
-  logic               sf4_end;
-  logic               pilot_end;
-  logic               even_clk;
-  logic               sf4_clk;
-  logic               pilot_clk;
-  logic               sf2_record_clk;
-  logic               sf4_record_clk;
-  logic               pilot_record_clk;
 
   assign chip_re = d_re;
   assign chip_im = d_im;
@@ -76,73 +64,37 @@ module ceq_lane_despreader
   assign pilot_sum_re = pilot_re + 26'(chip_re);
   assign pilot_sum_im = pilot_im + 26'(chip_im);
 
-  // --------------------------------------------------------------------------
-  // Chip events
-  // --------------------------------------------------------------------------
-
-  assign even_write = d_valid && !d_chip[0];
-  assign sf4_write = d_valid && (d_chip[1:0] != 2'd3);
-  assign sf2_end = d_valid && d_chip[0];
-  assign sf4_end = d_valid && (d_chip[1:0] == 2'd3);
-  assign pilot_end = d_valid && (d_chip[7:0] == 8'd255) && (d_chip[11:8] < pilots);
-
-  // --------------------------------------------------------------------------
-  // Running sums
-  // --------------------------------------------------------------------------
-
-  // Even chip gate
-  ceq_clock_gate even_gate (
-    .clk         (clk),
-    .enable      (even_write),
-    .test_enable (scan_en),
-    .gated_clk   (even_clk)
-  );
-
-  always_ff @(posedge even_clk) begin
-    even_re <= chip_re;
-    even_im <= chip_im;
-  end
-
-  // SF4 sum gate
-  ceq_clock_gate sf4_gate (
-    .clk         (clk),
-    .enable      (sf4_write),
-    .test_enable (scan_en),
-    .gated_clk   (sf4_clk)
-  );
-
-  always_ff @(posedge sf4_clk) begin
-    case (d_chip[1:0])
-      2'd0: begin
-        sf4_re <= 20'(chip_re);
-        sf4_im <= 20'(chip_im);
+  always_ff @(posedge clk) begin
+    if (d_valid) begin
+      if (!d_chip[0]) begin
+        even_re <= chip_re;
+        even_im <= chip_im;
       end
-      2'd1: begin
-        sf4_re <= sf4_re + 20'(chip_re);
-        sf4_im <= sf4_im + 20'(chip_im);
-      end
-      default: begin
-        sf4_re <= sf4_sum_re;
-        sf4_im <= sf4_sum_im;
-      end
-    endcase
-  end
 
-  // Pilot sum gate
-  ceq_clock_gate pilot_gate (
-    .clk         (clk),
-    .enable      (d_valid),
-    .test_enable (scan_en),
-    .gated_clk   (pilot_clk)
-  );
+      case (d_chip[1:0])
+        2'd0: begin
+          sf4_re <= 20'(chip_re);
+          sf4_im <= 20'(chip_im);
+        end
+        2'd1: begin
+          sf4_re <= sf4_re + 20'(chip_re);
+          sf4_im <= sf4_im + 20'(chip_im);
+        end
+        2'd2: begin
+          sf4_re <= sf4_sum_re;
+          sf4_im <= sf4_sum_im;
+        end
+        default: begin
+        end
+      endcase
 
-  always_ff @(posedge pilot_clk) begin
-    if (d_chip[7:0] == 8'd0) begin
-      pilot_re <= 26'(chip_re);
-      pilot_im <= 26'(chip_im);
-    end else begin
-      pilot_re <= pilot_sum_re;
-      pilot_im <= pilot_sum_im;
+      if (d_chip[7:0] == 8'd0) begin
+        pilot_re <= 26'(chip_re);
+        pilot_im <= 26'(chip_im);
+      end else begin
+        pilot_re <= pilot_sum_re;
+        pilot_im <= pilot_sum_im;
+      end
     end
   end
 
@@ -157,19 +109,34 @@ module ceq_lane_despreader
       sf2_ready <= 1'b0;
       sf4_ready <= 1'b0;
       pilot_ready <= 1'b0;
+      sf2_record <= '0;
+      sf4_record <= '0;
+      pilot_record <= '0;
     end else if (begin_slot) begin
       sf2_ready <= 1'b0;
       sf4_ready <= 1'b0;
       pilot_ready <= 1'b0;
     end else if (d_valid) begin
-      if (sf2_end) begin
+      if (d_chip[0]) begin
         sf2_ready <= 1'b1;
+        sf2_record.kind <= KIND_SF2;
+        sf2_record.last <= 1'b0;
+        sf2_record.re <= saturate16(26'(sf2_sum_re >>> 1));
+        sf2_record.im <= saturate16(26'(sf2_sum_im >>> 1));
       end
-      if (sf4_end) begin
+      if (d_chip[1:0] == 2'd3) begin
         sf4_ready <= 1'b1;
+        sf4_record.kind <= KIND_SF4;
+        sf4_record.last <= (d_chip == LAST_CHIP);
+        sf4_record.re <= saturate16(26'(sf4_sum_re >>> 2));
+        sf4_record.im <= saturate16(26'(sf4_sum_im >>> 2));
       end
-      if (pilot_end) begin
+      if ((d_chip[7:0] == 8'd255) && (d_chip[11:8] < pilots)) begin
         pilot_ready <= 1'b1;
+        pilot_record.kind <= KIND_PILOT;
+        pilot_record.last <= 1'b0;
+        pilot_record.re <= saturate16(pilot_sum_re >>> 8);
+        pilot_record.im <= saturate16(pilot_sum_im >>> 8);
       end
     end else if (sf2_ready) begin
       sf2_ready <= 1'b0;
@@ -178,54 +145,6 @@ module ceq_lane_despreader
     end else begin
       pilot_ready <= 1'b0;
     end
-  end
-
-  // The records need no reset, because each is read only while its ready
-  // flag is set.
-
-  // SF2 record gate
-  ceq_clock_gate sf2_record_gate (
-    .clk         (clk),
-    .enable      (sf2_end),
-    .test_enable (scan_en),
-    .gated_clk   (sf2_record_clk)
-  );
-
-  always_ff @(posedge sf2_record_clk) begin
-    sf2_record.kind <= KIND_SF2;
-    sf2_record.last <= 1'b0;
-    sf2_record.re <= saturate16(26'(sf2_sum_re >>> 1));
-    sf2_record.im <= saturate16(26'(sf2_sum_im >>> 1));
-  end
-
-  // SF4 record gate
-  ceq_clock_gate sf4_record_gate (
-    .clk         (clk),
-    .enable      (sf4_end),
-    .test_enable (scan_en),
-    .gated_clk   (sf4_record_clk)
-  );
-
-  always_ff @(posedge sf4_record_clk) begin
-    sf4_record.kind <= KIND_SF4;
-    sf4_record.last <= (d_chip == LAST_CHIP);
-    sf4_record.re <= saturate16(26'(sf4_sum_re >>> 2));
-    sf4_record.im <= saturate16(26'(sf4_sum_im >>> 2));
-  end
-
-  // Pilot record gate
-  ceq_clock_gate pilot_record_gate (
-    .clk         (clk),
-    .enable      (pilot_end),
-    .test_enable (scan_en),
-    .gated_clk   (pilot_record_clk)
-  );
-
-  always_ff @(posedge pilot_record_clk) begin
-    pilot_record.kind <= KIND_PILOT;
-    pilot_record.last <= 1'b0;
-    pilot_record.re <= saturate16(pilot_sum_re >>> 8);
-    pilot_record.im <= saturate16(pilot_sum_im >>> 8);
   end
 
   // --------------------------------------------------------------------------

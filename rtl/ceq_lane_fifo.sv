@@ -7,7 +7,6 @@ module ceq_lane_fifo
 (
   input  logic    clk,
   input  logic    rst_n,
-  input  logic    scan_en,
   input  logic    push_valid,
   input  symbol_t push_record,
   input  logic    pop,
@@ -26,7 +25,6 @@ module ceq_lane_fifo
   logic        head_from_push;
   logic        head_from_storage;
   logic        store;
-  logic [7:0]  entry_clk;
 
   // --------------------------------------------------------------------------
   // Flow
@@ -44,28 +42,10 @@ module ceq_lane_fifo
   // Storage
   // --------------------------------------------------------------------------
 
-  // Every push is written at write_index, also one that goes straight to the
-  // head. That entry is free, because the head takes a push only when the
-  // storage is empty, and write_index does not advance. The gate enables then
-  // depend on registers alone and not on sym_pop from the clk_div4 side.
-  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
-
-    // Storage entry gate
-    ceq_clock_gate entry_gate (
-      .clk         (clk),
-      .enable      (push_valid && (write_index == 3'(index))),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk[index])
-    );
-
-    symbol_t entry;
-
-    always_ff @(posedge entry_clk[index]) begin
-      entry <= push_record;
+  always_ff @(posedge clk) begin
+    if (store) begin
+      storage[write_index] <= push_record;
     end
-
-    assign storage[index] = entry;
-
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

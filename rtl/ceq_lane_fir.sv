@@ -5,7 +5,6 @@
 module ceq_lane_fir (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        pair_valid,
   input  logic        pair_first,
   input  logic        pair_last,
@@ -72,7 +71,6 @@ module ceq_lane_fir (
   logic signed [24:0] acc_re;
   logic signed [24:0] acc_im;
   logic               acc_done;
-  logic               acc_clk;
 
   // --------------------------------------------------------------------------
   // Tag pipeline
@@ -148,19 +146,13 @@ module ceq_lane_fir (
     end
   end
 
-  // Accumulator gate
-  ceq_clock_gate acc_gate (
-    .clk         (clk),
-    .enable      (sum_tag[0]),
-    .test_enable (scan_en),
-    .gated_clk   (acc_clk)
-  );
-
-  always_ff @(posedge acc_clk) begin
-    acc_re <= (sum_tag[1] ? 25'sd0 : acc_re) + {{4{high_sum_re[15]}}, high_sum_re, 5'd0}
-            + 25'(low_sum_re);
-    acc_im <= (sum_tag[1] ? 25'sd0 : acc_im) + {{4{high_sum_im[15]}}, high_sum_im, 5'd0}
-            + 25'(low_sum_im);
+  always_ff @(posedge clk) begin
+    if (sum_tag[0]) begin
+      acc_re <= (sum_tag[1] ? 25'sd0 : acc_re) + {{4{high_sum_re[15]}}, high_sum_re, 5'd0}
+              + 25'(low_sum_re);
+      acc_im <= (sum_tag[1] ? 25'sd0 : acc_im) + {{4{high_sum_im[15]}}, high_sum_im, 5'd0}
+              + 25'(low_sum_im);
+    end
   end
 
   // --------------------------------------------------------------------------

@@ -5,7 +5,6 @@
 module ceq_lane_taps (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        write_enable,
   input  logic [5:0]  write_address,
   input  logic [19:0] write_data,
@@ -14,38 +13,20 @@ module ceq_lane_taps (
 );
 
   logic [19:0] bank [64];
-  logic [63:0] word_clk;
 
   // --------------------------------------------------------------------------
   // Write port
   // --------------------------------------------------------------------------
 
-  // One clock gate per tap word takes the place of the hold multiplexers. The
-  // write arrives already registered in the lane clock, so each gate enable
-  // is one address decode.
-  for (genvar index = 0; index < 64; index++) begin : g_word
-
-    // Tap word gate
-    ceq_clock_gate word_gate (
-      .clk         (clk),
-      .enable      (write_enable && (write_address == 6'(index))),
-      .test_enable (scan_en),
-      .gated_clk   (word_clk[index])
-    );
-
-    logic [19:0] tap;
-
-    // Cleared by reset so that a slot started before the first load gives zeros.
-    always_ff @(posedge word_clk[index] or negedge rst_n) begin
-      if (!rst_n) begin
-        tap <= '0;
-      end else begin
-        tap <= write_data;
+  // Cleared by reset so that a slot started before the first load gives zeros.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < 64; index++) begin
+        bank[index] <= '0;
       end
+    end else if (write_enable) begin
+      bank[write_address] <= write_data;
     end
-
-    assign bank[index] = tap;
-
   end
 
   // --------------------------------------------------------------------------

@@ -7,7 +7,6 @@ module ceq_lane_window
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        begin_slot,
   input  logic        word_valid,
   input  logic [31:0] word_data,
@@ -26,7 +25,6 @@ module ceq_lane_window
   logic        captured_valid;
   logic [31:0] captured_word;
   logic [31:0] window [WORDS];
-  logic [31:0] word_clk;
   logic [4:0]  write_slot;
   logic [5:0]  fill;
   logic        computing;
@@ -64,26 +62,11 @@ module ceq_lane_window
   // Window storage
   // --------------------------------------------------------------------------
 
-  // Word w of the slot (sample w - 12) is kept in slot w mod 32. Each slot
-  // has its own clock gate in place of a hold multiplexer.
-  for (genvar index = 0; index < WORDS; index++) begin : g_word
-
-    // Window word gate
-    ceq_clock_gate word_gate (
-      .clk         (clk),
-      .enable      (captured_valid && (write_slot == 5'(index))),
-      .test_enable (scan_en),
-      .gated_clk   (word_clk[index])
-    );
-
-    logic [31:0] word;
-
-    always_ff @(posedge word_clk[index]) begin
-      word <= captured_word;
+  // Word w of the slot (sample w - 12) is kept in slot w mod 32.
+  always_ff @(posedge clk) begin
+    if (captured_valid) begin
+      window[write_slot] <= captured_word;
     end
-
-    assign window[index] = word;
-
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -38,7 +38,7 @@ the lane samples an input or in which an output can change. P is the value of
    * - scan_en
      - in
      - 1
-     - test enable of every clock gate of the lane
+     - test enable of the lane's clock gate
    * - phase
      - in
      - 3
@@ -194,10 +194,8 @@ The slot buffer delivers one word every 8 clk_core cycles, which is 2 samples
 a chip on both antennas, so the read stream and the FIR run at the same rate.
 Each word is first registered next to the lane, because the read data travels
 far from the buffer macros. It is then written into a 32-word window at slot
-w mod 32, where w is the word's number in the slot (sample w - 12). Each
-window word has its own clock gate, enabled when a captured word is due for
-that slot. Chip c reads words 2c to 2c + 31 through a 16-to-1 pair
-multiplexer.
+w mod 32, where w is the word's number in the slot (sample w - 12). Chip c
+reads words 2c to 2c + 31 through a 16-to-1 pair multiplexer.
 
 A fill count holds the number of words written and not yet retired. A chip
 starts when it is 32 and the FIR is free or in its last step, and the start
@@ -214,13 +212,9 @@ The 64 complex taps stand in 64 registers of 20 bits, written by the solver's
 tap port and read four at a time by a 16-to-1 multiplexer on the step count.
 A write is taken when tap_wr_valid is high, tap_wr_lane equals LANE and P is
 even, so the write that the solver holds for one clk_div2 cycle is taken
-exactly once. The taken write is registered in clk_core (address, data and a
-valid bit) and reaches the bank at the end of the next cycle, which still
-lies in the same clk_div2 cycle. Each of the 64 words has its own clock gate,
-enabled by the registered valid bit and the decoded address, so no gate
-enable comes straight from the clk_div2 domain. Reset clears the bank, so a
-lane that starts before its first load produces zero symbols. Writes must
-come only while the lane is idle, and the RTL asserts this.
+exactly once. Reset clears the bank, so a lane that starts before its first
+load produces zero symbols. Writes must come only while the lane is idle, and
+the RTL asserts this.
 
 6. Descrambler
 ^^^^^^^^^^^^^^
@@ -272,12 +266,6 @@ once, and the head is reloaded at the end of that cycle. The head is otherwise
 loaded only when it is empty, so a change that the consumer can see at its
 edge is always from empty to a valid record.
 
-Every pushed record is written into the storage entry at the write index,
-also a record that goes straight to the head. That entry is free, because
-the head takes a push only while the storage is empty, and the write index
-then does not advance. The eight entry gates are therefore enabled from the
-push and the write index alone, and not from sym_pop.
-
 The round-robin consumer serves each of up to four lanes at least once every 4
 clk_div4 cycles (16 clk_core cycles). A lane makes 3 records every 64 cycles,
 and 4 when a pilot symbol ends, so the FIFO never holds more than a few
@@ -311,79 +299,17 @@ been taken.
 10. Clock gating
 ^^^^^^^^^^^^^^^^
 
-The lane has one clock gate (``ceq_clock_gate``) at its root. Its enable is
+The lane has one clock gate (``ceq_clock_gate``) whose test enable is
+scan_en. Its enable is
 
    gate_en = tap_load or start pending or running or lane_busy,
 
 where running lasts from the start until the last record has been taken. The
-start logic and the read request run on the ungated clock. The tap bank, the
-window, the FIR, the descrambler, the despreader and the FIFO run on the
-gated lane clock. Because tap_load is in the enable, the solver's tap writes
-always find the clock running. The RTL asserts that gate_en is high both in
-the cycle in which a tap write is taken and in the cycle in which the bank
-stores it.
-
-Register groups of 16 bits or more that share a write enable have a clock
-gate of their own in place of hold multiplexers. The context copy gate is
-fed from the ungated clock and every other gate from the lane clock, so
-those stand behind the root gate. Every enable is a short function of
-clk_core registers and the phase count. Every gate takes scan_en as its test
-enable, so scan shift clocks every register. The gates are listed below.
-
-.. list-table:: Lane clock gates
-   :header-rows: 1
-   :widths: 28 10 16 46
-
-   * - Gate
-     - Count
-     - Bits each
-     - Enable
-   * - lane_clock_gate
-     - 1
-     - all below
-     - gate_en
-   * - context_gate
-     - 1
-     - 98
-     - start (lane_ctx and lane_rd_base)
-   * - tap_bank word gates
-     - 64
-     - 20
-     - registered tap write to that address
-   * - sample_window word gates
-     - 32
-     - 32
-     - captured word due for that slot
-   * - fir acc_gate
-     - 1
-     - 50
-     - valid step at the accumulator
-   * - descrambler code_gate
-     - 1
-     - 63
-     - slot start or FIR output (x, y, chip count, held c2)
-   * - despreader sum gates
-     - 3
-     - 36, 40, 52
-     - even chip, SF4 chips 0 to 2, every chip
-   * - despreader record gates
-     - 3
-     - 35
-     - last chip of an SF2, SF4 or pilot symbol
-   * - symbol_fifo entry gates
-     - 8
-     - 35
-     - push to that entry
-
-The registers behind these gates keep their asynchronous reset only where a
-value is needed before the first write, which holds for the tap bank and the
-context copy. Their gates are closed in reset, so a simulation clears them
-only on a falling edge of rst_n. A testbench that starts with rst_n already
-low sees them unknown until the first write.
-
-Two groups keep their hold multiplexers, because their enables come from the
-slower domains without a clk_core register between. These are the captured
-read word (32 bits, lane_rd_valid) and the FIFO head (35 bits, sym_pop).
+start logic, the context copy and the read request run on the ungated clock.
+The tap bank, the window, the FIR, the descrambler, the despreader and the
+FIFO run on the gated clock. Because tap_load is in the enable, the solver's
+tap writes always find the clock running, and the RTL asserts that no tap
+write is taken while gate_en is low.
 
 11. Disabled users, missed taps and reset
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -407,9 +333,9 @@ The RTL holds the assertions listed below.
    * - Name
      - Property
    * - tap_write_with_clock
-     - no tap write is taken or stored in the bank while gate_en is low
+     - no tap write is taken while gate_en is low
    * - tap_write_while_idle
-     - no tap write is taken or stored between a start and the last record
+     - no tap write is taken between a start and the last record
    * - word_while_reading
      - no word arrives outside the 5150 words of a started slot
    * - no_window_overrun
@@ -456,10 +382,9 @@ below.
 14. Size
 ^^^^^^^^
 
-The lane alone was synthesized at the slow corner (ss, 1.60 V, 100 C) with
-the 8.68 ns clock and the block's register rules, which keep every register
-of the RTL by name. The figures before and after the clock gates are given
-below. Both builds met the clock by the synthesis estimate of the layout.
+Trial synthesis of the lane alone at the slow corner (ss, 1.60 V, 100 C) with
+the 8.68 ns clock gave the figures below. The clock was met by the synthesis
+estimate of the layout.
 
 .. list-table:: Lane synthesis
    :header-rows: 1
@@ -469,15 +394,14 @@ below. Both builds met the clock by the synthesis estimate of the layout.
      - Cells
      - Registers
      - Area (um2)
-   * - one clock gate
-     - 13,583
-     - 3,680
-     - 172,931
-   * - 114 clock gates
-     - 11,927
-     - 3,707
-     - 145,910
+   * - flat
+     - 15,337
+     - 3,663
+     - 168,982
+   * - flat, register enables as inferred clock gates
+     - 11,619
+     - 3,663
+     - 146,639
 
-The gates remove 1,168 of the 1,891 AND-OR cells that formed hold
-multiplexers and all 1,482 enable flip-flops. The 27 added registers capture
-the tap write.
+The tap bank, the window and the FIFO hold 2,619 bits of storage, and their
+enable multiplexers make up most of the difference between the two builds.
