@@ -178,7 +178,6 @@ module ourense_ceq
   ) u_ingress (
     .clk             (clk_core_root),
     .rst_n           (rst_core_n),
-    .scan_en         (scan_en),
     .phase           (phase),
     .dfe_data        (dfe_data),
     .dfe_valid       (dfe_valid),
@@ -251,7 +250,6 @@ module ourense_ceq
   ) u_chan_est (
     .clk          (clk_div2),
     .rst_n        (rst_div2_n),
-    .scan_en      (scan_en),
     .est_valid    (est_valid),
     .est_addr     (est_addr),
     .est_data     (est_data),
@@ -281,7 +279,6 @@ module ourense_ceq
   ) u_tap_solver (
     .clk               (clk_div2),
     .rst_n             (rst_div2_n),
-    .scan_en           (scan_en),
     .est_done_tgl      (est_done_tgl),
     .est_rd_user       (est_rd_user),
     .est_rd_ant        (est_rd_ant),
@@ -381,7 +378,6 @@ module ourense_ceq
   ) u_tracker (
     .clk          (clk_div4),
     .rst_n        (rst_div4_n),
-    .scan_en      (scan_en),
     .lane_ctx     (lane_ctx),
     .taken_valid  (taken_valid),
     .taken_user   (taken_user),
