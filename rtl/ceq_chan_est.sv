@@ -9,7 +9,6 @@ module ceq_chan_est
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   input  logic        est_valid,
   input  logic [12:0] est_addr,
@@ -66,39 +65,22 @@ module ceq_chan_est
                            : (sample_macro == 4'(SLOT_MACROS - 1)) ? 13'd0
                            : {sample_macro + 4'd1, 9'd0};
 
-  logic sample_clk;
-
-  // Sample register gate
-  ceq_clock_gate sample_gate (
-    .clk         (clk),
-    .enable      (est_valid),
-    .test_enable (scan_en),
-    .gated_clk   (sample_clk)
-  );
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid <= 1'b0;
-    end else begin
-      sample_valid <= est_valid;
-    end
-  end
-
-  always_ff @(posedge sample_clk or negedge rst_n) begin
-    if (!rst_n) begin
       sample_macro <= '0;
       sample_word <= '0;
+      sample_data <= '0;
       sample_follows <= 1'b0;
     end else begin
-      sample_macro <= est_addr[12:9];
-      sample_word <= est_addr[8:0];
-      sample_follows <= est_addr == following_address;
+      sample_valid <= est_valid;
+      if (est_valid) begin
+        sample_macro <= est_addr[12:9];
+        sample_word <= est_addr[8:0];
+        sample_data <= est_data;
+        sample_follows <= est_addr == following_address;
+      end
     end
-  end
-
-  // Sample data carries no reset because only a loaded sample is ever used
-  always_ff @(posedge sample_clk) begin
-    sample_data <= est_data;
   end
 
   // ---------------------------------------------------------------------------
@@ -108,20 +90,16 @@ module ceq_chan_est
   // Every product r * conj(j * S) is plus or minus (I + Q) or (I - Q)
   logic signed [8:0] term_sum        [2];
   logic signed [8:0] term_difference [2];
-  logic              term_clk;
 
-  // Product term gate
-  ceq_clock_gate term_gate (
-    .clk         (clk),
-    .enable      (sample_valid),
-    .test_enable (scan_en),
-    .gated_clk   (term_clk)
-  );
-
-  always_ff @(posedge term_clk) begin
-    for (int a = 0; a < 2; a++) begin
-      term_sum[a] <= 9'(signed'(sample_data[16*a +: 8])) + 9'(signed'(sample_data[16*a + 8 +: 8]));
-      term_difference[a] <= 9'(signed'(sample_data[16*a +: 8])) - 9'(signed'(sample_data[16*a + 8 +: 8]));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_sum <= '{default: '0};
+      term_difference <= '{default: '0};
+    end else if (sample_valid) begin
+      for (int a = 0; a < 2; a++) begin
+        term_sum[a] <= 9'(signed'(sample_data[16*a +: 8])) + 9'(signed'(sample_data[16*a + 8 +: 8]));
+        term_difference[a] <= 9'(signed'(sample_data[16*a +: 8])) - 9'(signed'(sample_data[16*a + 8 +: 8]));
+      end
     end
   end
 
@@ -220,6 +198,7 @@ module ceq_chan_est
   // are stable while the bank runs.
   logic [1:0] bank_user;
   logic       bank_run;
+  logic       bank_go;
   logic       bank_odd;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -240,10 +219,12 @@ module ceq_chan_est
   window_chip_t               bank_chip   [TAP_PAIRS];
 
   always_comb begin
+    bank_go = 1'b0;
     bank_odd = 1'b0;
     bank_chip = '{default: '0};
     for (int u = 0; u < LANES; u++) begin
       if (bank_user == 2'(u)) begin
+        bank_go = bank_run && user_go[u];
         bank_odd = user_odd[u];
         bank_chip = window[u];
       end
@@ -286,28 +267,18 @@ module ceq_chan_est
     end
   end
 
-  // The gate enables come from each user's own registers rather than through
-  // the bank multiplexer, to keep the path to the gate latch short.
-  // Accumulators carry no reset, because the first chip of a slot loads them.
+  // Accumulators carry no reset, because the first chip of a slot loads them
   for (genvar u = 0; u < LANES; u++) begin : g_acc_user
     for (genvar p = 0; p < 2; p++) begin : g_acc_parity
       for (genvar j = 0; j < TAP_PAIRS; j++) begin : g_acc_tap
         logic write;
-        logic accumulator_clk;
 
-        assign write = bank_run && (bank_user == 2'(u)) && user_go[u] && (user_odd[u] == p[0])
-                       && window[u][j].valid;
+        assign write = bank_go && (bank_user == 2'(u)) && (bank_odd == p[0]) && bank_chip[j].valid;
 
-        // Accumulator gate
-        ceq_clock_gate accumulator_gate (
-          .clk         (clk),
-          .enable      (write),
-          .test_enable (scan_en),
-          .gated_clk   (accumulator_clk)
-        );
-
-        always_ff @(posedge accumulator_clk) begin
-          accumulator[u][p][j] <= bank_sum[j];
+        always_ff @(posedge clk) begin
+          if (write) begin
+            accumulator[u][p][j] <= bank_sum[j];
+          end
         end
       end
     end

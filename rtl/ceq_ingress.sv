@@ -10,7 +10,6 @@ module ceq_ingress
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic [2:0]  phase,
 
   input  logic [31:0] dfe_data,
@@ -105,25 +104,8 @@ module ceq_ingress
   logic [3:0]  frame_slot;
   logic [31:0] sample_data;
   logic        sample_new;
-  logic        sample_clk;
 
   assign accept = dfe_valid_q && (dfe_frame_q || frame_locked);
-
-  // Sample data gate
-  ceq_clock_gate sample_gate (
-    .clk         (clk),
-    .enable      (accept),
-    .test_enable (scan_en),
-    .gated_clk   (sample_clk)
-  );
-
-  always_ff @(posedge sample_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sample_data <= '0;
-    end else begin
-      sample_data <= dfe_data_q;
-    end
-  end
 
   // A dfe_frame always restarts the count at frame sample 0, also where the
   // count expects another sample, so the DFE can re-align the count at any time.
@@ -133,10 +115,12 @@ module ceq_ingress
       sample_word <= '0;
       sample_macro <= '0;
       frame_slot <= '0;
+      sample_data <= '0;
       sample_new <= 1'b0;
     end else begin
       sample_new <= accept;
       if (accept) begin
+        sample_data <= dfe_data_q;
         if (dfe_frame_q) begin
           frame_locked <= 1'b1;
           sample_word <= '0;
@@ -195,16 +179,6 @@ module ceq_ingress
 
   assign split_result = offset_split(split_offset);
 
-  logic boundary_clk;
-
-  // Slot boundary gate
-  ceq_clock_gate boundary_gate (
-    .clk         (clk),
-    .enable      (sample_new),
-    .test_enable (scan_en),
-    .gated_clk   (boundary_clk)
-  );
-
   for (genvar u = 0; u < LANES; u++) begin : g_user_timing
     logic [3:0] deadline_block;
     logic [3:0] slot_difference;
@@ -216,26 +190,21 @@ module ceq_ingress
       if (!rst_n) begin
         offset_block[u] <= '0;
         offset_slot[u] <= '0;
-      end else if (split_user == 2'(u)) begin
-        {offset_slot[u], offset_block[u]} <= split_result;
-      end
-    end
-
-    always_ff @(posedge boundary_clk or negedge rst_n) begin
-      if (!rst_n) begin
         start_hit[u] <= 1'b0;
         deadline_hit[u] <= 1'b0;
+        start_slot[u] <= '0;
       end else begin
-        start_hit[u] <= (sample_word == 9'd0) && (sample_macro == offset_block[u]);
-        deadline_hit[u] <= (sample_word == 9'(DEADLINE_SAMPLE % MACRO_WORDS))
-                           && (sample_macro == deadline_block);
+        if (split_user == 2'(u)) begin
+          {offset_slot[u], offset_block[u]} <= split_result;
+        end
+        if (sample_new) begin
+          start_hit[u] <= (sample_word == 9'd0) && (sample_macro == offset_block[u]);
+          deadline_hit[u] <= (sample_word == 9'(DEADLINE_SAMPLE % MACRO_WORDS))
+                             && (sample_macro == deadline_block);
+          start_slot[u] <= (frame_slot >= offset_slot[u]) ? slot_difference
+                                                          : slot_difference + 4'd15;
+        end
       end
-    end
-
-    // No reset, because start_slot is only read together with start_hit
-    always_ff @(posedge boundary_clk) begin
-      start_slot[u] <= (frame_slot >= offset_slot[u]) ? slot_difference
-                                                      : slot_difference + 4'd15;
     end
   end
 
@@ -309,6 +278,7 @@ module ceq_ingress
       jump_busy <= 1'b0;
       jump_user <= '0;
       jump_left <= '0;
+      jump_state <= '0;
       jump_slot <= '0;
     end else begin
       if (!jump_busy) begin
@@ -317,137 +287,31 @@ module ceq_ingress
           jump_user <= next_user;
           jump_slot <= next_slot;
           jump_left <= next_slot;
+          jump_state <= next_state;
         end
       end else if (jump_left != 4'd0) begin
         jump_left <= jump_left - 4'd1;
+        jump_state <= slot_jump(jump_state);
       end else if (jump_store) begin
         jump_busy <= 1'b0;
       end
     end
   end
 
-  logic jump_clk;
-
-  // Sequencer state gate
-  ceq_clock_gate jump_gate (
-    .clk         (clk),
-    .enable      (jump_busy ? (jump_left != 4'd0) : next_found),
-    .test_enable (scan_en),
-    .gated_clk   (jump_clk)
-  );
-
-  // No reset, because the state is loaded before every use
-  always_ff @(posedge jump_clk) begin
-    jump_state <= jump_busy ? slot_jump(jump_state) : next_state;
-  end
-
   // ---------------------------------------------------------------------------
   // Slot contexts
   // ---------------------------------------------------------------------------
 
-  typedef struct packed {
-    logic       enable;
-    logic [3:0] slot;
-    logic [3:0] block;
-    logic [2:0] format;
-    logic [3:0] beta_c;
-    logic [4:0] beta_ed_sf2;
-    logic [4:0] beta_ed_sf4;
-    logic [2:0] noise_shift;
-    logic [2:0] amp_shift;
-    logic [2:0] llr_shift;
-  } slot_settings_t;
-
-  // Each user's context is split by write enable into three gated groups. The
-  // settings change only at a slot start, y_state only at a store, and x_state
-  // at both. The registers keep their reset because a context in reset reads
-  // as cleared.
   for (genvar u = 0; u < LANES; u++) begin : g_context
-    logic           latch;
-    logic           store;
-    logic           settings_clk;
-    logic           x_state_clk;
-    logic           y_state_clk;
-    slot_settings_t settings;
-    logic [24:0]    x_state;
-    logic [24:0]    y_state;
+    logic latch;
+    logic store;
 
     assign latch = issue && start_hit[u];
     assign store = jump_store && (jump_user == 2'(u)) && !latch;
 
-    // Settings gate
-    ceq_clock_gate settings_gate (
-      .clk         (clk),
-      .enable      (latch),
-      .test_enable (scan_en),
-      .gated_clk   (settings_clk)
-    );
-
-    // Code state gates
-    ceq_clock_gate x_state_gate (
-      .clk         (clk),
-      .enable      (latch || store),
-      .test_enable (scan_en),
-      .gated_clk   (x_state_clk)
-    );
-
-    ceq_clock_gate y_state_gate (
-      .clk         (clk),
-      .enable      (store),
-      .test_enable (scan_en),
-      .gated_clk   (y_state_clk)
-    );
-
-    always_ff @(posedge settings_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        settings <= '0;
-      end else begin
-        settings.enable <= act_enable[u];
-        settings.slot <= start_slot[u];
-        settings.block <= sample_macro;
-        settings.format <= nw_format[u];
-        settings.beta_c <= (nw_beta_c[u] == 4'd0) ? 4'd1 : nw_beta_c[u];
-        settings.beta_ed_sf2 <= nw_beta_ed_sf2[u];
-        settings.beta_ed_sf4 <= nw_beta_ed_sf4[u];
-        settings.noise_shift <= act_noise_shift[u];
-        settings.amp_shift <= act_amp_shift[u];
-        settings.llr_shift <= act_llr_shift[u];
-      end
-    end
-
-    always_ff @(posedge x_state_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        x_state <= '0;
-      end else begin
-        x_state <= latch ? {1'b1, act_code[u]} : jump_state;
-      end
-    end
-
-    always_ff @(posedge y_state_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        y_state <= '0;
-      end else begin
-        y_state <= jump_y_state;
-      end
-    end
-
-    always_comb begin
-      ctx[u].enable = settings.enable;
-      ctx[u].slot = settings.slot;
-      ctx[u].block = settings.block;
-      ctx[u].format = settings.format;
-      ctx[u].beta_c = settings.beta_c;
-      ctx[u].beta_ed_sf2 = settings.beta_ed_sf2;
-      ctx[u].beta_ed_sf4 = settings.beta_ed_sf4;
-      ctx[u].noise_shift = settings.noise_shift;
-      ctx[u].amp_shift = settings.amp_shift;
-      ctx[u].llr_shift = settings.llr_shift;
-      ctx[u].x_state = x_state;
-      ctx[u].y_state = y_state;
-    end
-
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        ctx[u] <= '0;
         ctx_ready[u] <= 1'b0;
         ctx_seq[u] <= 1'b0;
         slot_start_tgl[u] <= 1'b0;
@@ -455,6 +319,17 @@ module ceq_ingress
         jump_pending[u] <= 1'b0;
       end else begin
         if (latch) begin
+          ctx[u].enable <= act_enable[u];
+          ctx[u].slot <= start_slot[u];
+          ctx[u].block <= sample_macro;
+          ctx[u].format <= nw_format[u];
+          ctx[u].beta_c <= (nw_beta_c[u] == 4'd0) ? 4'd1 : nw_beta_c[u];
+          ctx[u].beta_ed_sf2 <= nw_beta_ed_sf2[u];
+          ctx[u].beta_ed_sf4 <= nw_beta_ed_sf4[u];
+          ctx[u].noise_shift <= act_noise_shift[u];
+          ctx[u].amp_shift <= act_amp_shift[u];
+          ctx[u].llr_shift <= act_llr_shift[u];
+          ctx[u].x_state <= {1'b1, act_code[u]};
           ctx_ready[u] <= 1'b0;
           ctx_seq[u] <= !ctx_seq[u];
           jump_pending[u] <= 1'b1;
@@ -462,6 +337,8 @@ module ceq_ingress
             slot_start_tgl[u] <= !slot_start_tgl[u];
           end
         end else if (store) begin
+          ctx[u].x_state <= jump_state;
+          ctx[u].y_state <= jump_y_state;
           ctx_ready[u] <= 1'b1;
           jump_pending[u] <= 1'b0;
         end

@@ -39,10 +39,6 @@ of LANES entries.
      - in
      - 1
      - clk_core and rst_core_n
-   * - scan_en
-     - in
-     - 1
-     - scan shift, opens every clock gate of the unit
    * - phase
      - in
      - 3
@@ -125,10 +121,6 @@ The estimator ports are listed below.
      - in
      - 1
      - clk_div2 and rst_div2_n
-   * - scan_en
-     - in
-     - 1
-     - scan shift, opens every clock gate of the unit
    * - est_valid, est_addr, est_data
      - in
      - 1, 13, 32
@@ -419,140 +411,54 @@ after it is released.
    * - ceq_slot_buffer
      - no macro access, read engines idle, est_valid and lane_rd_valid low. Macro contents are kept. A write request that arrives in reset is lost.
    * - ceq_chan_est
-     - windows closed, est_done_tgl 0. The accumulators, the sample data and the product terms have no reset and keep their last values.
+     - windows closed, est_done_tgl 0. The accumulators have no reset and keep their last values.
 
 A reset that cuts a sample between its write and its estimator read loses that
 read, and the next window opens only at a slot start after the new frame lock.
 
-6. Clock gating
-^^^^^^^^^^^^^^^
-
-Register groups that load only on a write enable are clocked through
-ceq_clock_gate instead of holding their value through a multiplexer. Each
-gate enable is a short function of registers on the unit's own clock, and
-scan_en opens every gate so that scan shift clocks every register. Registers that
-load every cycle, control registers and groups of fewer than 16 bits stay on
-the free clock. The gated groups are listed below.
-
-.. list-table:: Gated register groups
-   :header-rows: 1
-   :widths: 16 24 10 8 42
-
-   * - Unit
-     - Group
-     - Gates
-     - Bits each
-     - Enable
-   * - ceq_ingress
-     - sample_data
-     - 1
-     - 32
-     - accepted west port word
-   * - ceq_ingress
-     - start_hit, deadline_hit and start_slot of every user
-     - 1
-     - 6 LANES
-     - a new sample count
-   * - ceq_ingress
-     - sequencer jump_state
-     - 1
-     - 25
-     - sequencer load or jump
-   * - ceq_ingress
-     - context settings (all fields but x_state and y_state)
-     - LANES
-     - 35
-     - context latch of the user
-   * - ceq_ingress
-     - context x_state
-     - LANES
-     - 25
-     - context latch or sequencer store of the user
-   * - ceq_ingress
-     - context y_state
-     - LANES
-     - 25
-     - sequencer store of the user
-   * - ceq_chan_est
-     - sample address, data and follow flag
-     - 1
-     - 46
-     - est_valid
-   * - ceq_chan_est
-     - product terms
-     - 1
-     - 36
-     - sample_valid
-   * - ceq_chan_est
-     - accumulators of one user, sample parity and tap pair
-     - 8 LANES
-     - 84
-     - the bank serves the user, the user's window advanced on a sample of that parity, and the chip of that tap pair is valid
-
-The accumulator enable is formed from the user's own window registers rather
-than through the bank multiplexer, which keeps it to a few gates. The
-generator and window registers of each user (67 bits) are not gated,
-because their enable depends on ctx, which comes from clk_core.
-The slot buffer has no gated registers, because its capture registers load
-on every clk_div2 edge. Gated registers whose reset value can be seen keep
-their asynchronous reset (the contexts, start_hit and deadline_hit). The
-others (start_slot, jump_state, the estimator's sample data, product terms and
-accumulators) have none, because each is loaded before it is read.
-
-7. Size
+6. Size
 ^^^^^^^
 
-The units were synthesized alone at the slow corner (ss, 1.60 V, 100 C) with
-LANES = 4, with registers kept one to one as in the block synthesis, against
-a clock of 8.68 ns for the ingress and 17.36 ns for the other two. The sizes
-before and after the clock gating are listed below. The slot buffer figures
-exclude the ten macros, and every gate counts as one cell.
+The synthesized sizes at the slow corner (ss, 1.60 V, 100 C) with LANES = 4
+are listed below. The slot buffer figure excludes the ten macros. The
+estimator holds 2,688 accumulator bits, and every one of them needs a hold
+multiplexer unless the synthesis turns the write enables into clock gates.
+With inferred clock gates the estimator comes to 9,535 cells under the same
+constraints.
 
 .. list-table:: Synthesized size
    :header-rows: 1
-   :widths: 20 14 14 14 14 12 12
+   :widths: 24 14 14 16 32
 
    * - Unit
-     - Cells before
-     - Cells after
-     - Area before (um2)
-     - Area after (um2)
+     - Cells
      - Registers
-     - Gates
+     - Area (um2)
+     - Clock, slack
    * - ceq_ingress
-     - 1,972
-     - 1,456
-     - 23,175
-     - 19,909
+     - 1,936
      - 549
-     - 15
+     - 23,237
+     - 8.68 ns, 0.02 ns
    * - ceq_slot_buffer
-     - 1,948
-     - 1,948
-     - 26,744
-     - 26,744
-     - 929
-     - 0
+     - 1,850
+     - 925
+     - 26,188
+     - 17.36 ns, 8.83 ns
    * - ceq_chan_est
-     - 9,181
-     - 8,914
-     - 135,242
-     - 108,351
-     - 3,062
-     - 34
+     - 13,134
+     - 3,057
+     - 131,824
+     - 17.36 ns, 0.14 ns
 
-Before the gating every accumulator bit was an enable flip-flop
-(sky130_fd_sc_hd__edfxtp_1), so the estimator saves mainly area there. The
-ingress saves its hold multiplexers. The worst gate enable arrives 2.40 ns
-after the clock edge in the estimator and 3.43 ns in the ingress, with ideal
-clocks and 1 ns input delays.
+The synthesis trades spare time for area, so the small slacks do not mark a
+long path. Built for area alone, the estimator has 10,487 cells.
 
-8. Verification
+7. Verification
 ^^^^^^^^^^^^^^^^
 
-tests/unit/front/run.sh builds the three units with the SRAM wrapper, the
-clock gate wrapper, the kit's behavioural macro model and the kit's functional
-cell models in Verilator, with scan_en tied low, and compares them with the model
+tests/unit/front/run.sh builds the three units with the SRAM wrapper and the
+kit's behavioural macro model in Verilator and compares them with the model
 for random codes, offsets, formats, gains and data. The testbench drives one
 word every 15 clk_core cycles and changes settings mid-slot. It checks every
 write (address, data, one clk_div2 cycle, clk_div2 aligned), every context
@@ -656,8 +562,3 @@ is counted as passed when the assertion fails.
      - 61
      - 59
      - 16
-
-The same nine cases and the collide case were also run in the four-state
-simulator from the same stimulus, with the same counts in every case. The
-port B assertion is disabled while rst_n is asserted, because the first clock
-edge in reset samples requests that are still unknown.

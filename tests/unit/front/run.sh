@@ -21,11 +21,7 @@ else
   macro_model="${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"
   sram_files=("$root/rtl/ceq_sram_512x32.sv" "$macro_model")
 fi
-# The clock gate wrapper holds a kit cell, read from the kit's functional models
-cells="${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
-cell_files=("$cells/primitives.v" "$cells/sky130_fd_sc_hd.v")
-
-for file in "${sram_files[@]}" "${cell_files[@]}"; do
+for file in "${sram_files[@]}"; do
   if [[ ! -f "$file" ]]; then
     echo "run.sh: missing $file" >&2
     echo "0 passed, 1 failed"
@@ -38,9 +34,8 @@ done
 # ------------------------------------------------------------------------------
 
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
-  -DFUNCTIONAL -DUNIT_DELAY= -v "${cell_files[0]}" -v "${cell_files[1]}" \
   --top-module tb_front -Mdir "$work/obj" -o tb_front \
-  "$root/rtl/ceq_pkg.sv" "$root/rtl/ceq_scramble_pkg.sv" "$root/rtl/ceq_clock_gate.sv" \
+  "$root/rtl/ceq_pkg.sv" "$root/rtl/ceq_scramble_pkg.sv" \
   "${sram_files[@]}" \
   "$root/rtl/ceq_ingress.sv" "$root/rtl/ceq_slot_buffer.sv" "$root/rtl/ceq_chan_est.sv" \
   "$here/tb_front.sv" > "$work/build.log" 2>&1 || { tail -30 "$work/build.log"; echo "0 passed, 1 failed"; exit 1; }

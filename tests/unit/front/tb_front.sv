@@ -84,7 +84,6 @@ module tb_front;
   ceq_ingress #(.LANES(LANES)) u_ingress (
     .clk             (clk_core),
     .rst_n           (rst_n),
-    .scan_en         (1'b0),
     .phase           (phase),
     .dfe_data        (dfe_data),
     .dfe_valid       (dfe_valid),
@@ -130,7 +129,6 @@ module tb_front;
   ceq_chan_est #(.LANES(LANES)) u_chan_est (
     .clk          (clk_div2),
     .rst_n        (rst_n),
-    .scan_en      (1'b0),
     .est_valid    (est_valid),
     .est_addr     (est_addr),
     .est_data     (est_data),
