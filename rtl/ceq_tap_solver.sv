@@ -9,7 +9,6 @@ module ceq_tap_solver
 ) (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               scan_en,
 
   input  logic               est_done_tgl      [LANES],
   output logic [1:0]         est_rd_user,
@@ -189,7 +188,8 @@ module ceq_tap_solver
   logic [4:0]  hold_beta_sf2;
   logic [4:0]  hold_beta_sf4;
   logic [23:0] hold_noise_var;
-  logic [25:0] running_prev_energy;
+  logic [25:0] hold_prev_energy;
+  logic        hold_prev_valid;
   logic [25:0] prev_energy [LANES];
   logic        prev_valid  [LANES];
   logic [10:0] cycle_count;
@@ -248,58 +248,26 @@ module ceq_tap_solver
     end
   end
 
-  // The context follows the chosen user while the solver is idle and is
-  // frozen at the launch edge. These registers capture from clk_core and
-  // clk_div4, so they stay on the free clock and keep the crossing skew.
+  // The held context and the tap energies are qualified by active and
+  // prev_valid, so they need no reset.
   always_ff @(posedge clk) begin
-    if (!active) begin
-      hold_format    <= ctx[chosen].format;
-      hold_beta_c    <= ctx[chosen].beta_c;
-      hold_beta_sf2  <= ctx[chosen].beta_ed_sf2;
-      hold_beta_sf4  <= ctx[chosen].beta_ed_sf4;
-      hold_noise_var <= noise_var[chosen];
+    if (launch) begin
+      hold_format      <= ctx[chosen].format;
+      hold_beta_c      <= ctx[chosen].beta_c;
+      hold_beta_sf2    <= ctx[chosen].beta_ed_sf2;
+      hold_beta_sf4    <= ctx[chosen].beta_ed_sf4;
+      hold_noise_var   <= noise_var[chosen];
+      hold_prev_energy <= prev_valid[chosen] ? prev_energy[chosen] : 26'd0;
+      hold_prev_valid  <= prev_valid[chosen];
+      tap_energy       <= '0;
+    end else if (active && !cancel) begin
+      if (core_tap_valid) begin
+        tap_energy <= tap_energy + 26'(square_re) + 26'(square_im);
+      end
+      if (core_done) begin
+        prev_energy[running] <= tap_energy;
+      end
     end
-  end
-
-  // The running lane's energy is written only when its solve ends, so it
-  // is read in place for the whole solve.
-  assign running_prev_energy = prev_valid[running] ? prev_energy[running] : 26'd0;
-
-  // tap energy
-  logic energy_clk;
-
-  ceq_clock_gate energy_gate (
-    .clk         (clk),
-    .enable      (core_start || (active && !cancel && core_tap_valid)),
-    .test_enable (scan_en),
-    .gated_clk   (energy_clk)
-  );
-
-  always_ff @(posedge energy_clk) begin
-    if (core_start) begin
-      tap_energy <= '0;
-    end else begin
-      tap_energy <= tap_energy + 26'(square_re) + 26'(square_im);
-    end
-  end
-
-  // energy of each lane's last taps
-  for (genvar user = 0; user < LANES; user++) begin : lane_energy
-    logic        lane_clk;
-    logic [25:0] energy;
-
-    ceq_clock_gate lane_gate (
-      .clk         (clk),
-      .enable      (active && !cancel && core_done && running == USER_BITS'(user)),
-      .test_enable (scan_en),
-      .gated_clk   (lane_clk)
-    );
-
-    always_ff @(posedge lane_clk) begin
-      energy <= tap_energy;
-    end
-
-    assign prev_energy[user] = energy;
   end
 
   // ---------------------------------------------------------------------------
@@ -311,7 +279,6 @@ module ceq_tap_solver
   ceq_tap_solver_core core (
     .clk         (clk),
     .rst_n       (rst_n),
-    .scan_en     (scan_en),
     .start       (core_start),
     .abort       (cancel),
     .format      (hold_format),
@@ -319,8 +286,8 @@ module ceq_tap_solver
     .beta_sf2    (hold_beta_sf2),
     .beta_sf4    (hold_beta_sf4),
     .noise_var   (hold_noise_var),
-    .prev_energy (running_prev_energy),
-    .prev_valid  (prev_valid[running]),
+    .prev_energy (hold_prev_energy),
+    .prev_valid  (hold_prev_valid),
     .est_ant     (est_rd_ant),
     .est_tap     (est_rd_tap),
     .est_re      (est_rd_re),

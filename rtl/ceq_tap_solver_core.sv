@@ -5,7 +5,6 @@
 module ceq_tap_solver_core (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               scan_en,
   input  logic               start,
   input  logic               abort,
 
@@ -285,7 +284,7 @@ module ceq_tap_solver_core (
   logic [3:0]         read_addr;
   logic signed [20:0] read_re;
   logic signed [20:0] read_im;
-  logic [20:0]        magnitudes;
+  logic [20:0]        largest;
   logic signed [5:0]  channel_shift;
 
   assign est_ant = read_addr[3];
@@ -293,9 +292,11 @@ module ceq_tap_solver_core (
 
   logic [20:0] read_abs_re;
   logic [20:0] read_abs_im;
+  logic [20:0] read_abs;
 
   assign read_abs_re = read_re[20] ? 21'(-read_re) : 21'(read_re);
   assign read_abs_im = read_im[20] ? 21'(-read_im) : 21'(read_im);
+  assign read_abs    = read_abs_re > read_abs_im ? read_abs_re : read_abs_im;
 
   logic [15:0] hn_re [16];
   logic [15:0] hn_im [16];
@@ -335,40 +336,20 @@ module ceq_tap_solver_core (
     read_re <= est_re;
     read_im <= est_im;
     if (start) begin
-      magnitudes <= '0;
+      largest <= '0;
     end
     if (phase == PHASE_READ) begin
-      // The OR of the magnitudes has the bit length of the largest one, so no
-      // comparator is needed.
-      if (step >= 10'd2 && step <= 10'd17) begin
-        magnitudes <= magnitudes | read_abs_re | read_abs_im;
+      if (step >= 10'd2 && step <= 10'd17 && read_abs > largest) begin
+        largest <= read_abs;
       end
       if (step == 10'd18) begin
-        channel_shift <= 6'($signed({1'b0, bit_length({3'd0, magnitudes})}) - 7'sd15);
+        channel_shift <= 6'($signed({1'b0, bit_length({3'd0, largest})}) - 7'sd15);
+      end
+      if (step >= 10'd19) begin
+        hn_re[store_index] <= scaled_re;
+        hn_im[store_index] <= scaled_im;
       end
     end
-  end
-
-  // hn words
-  for (genvar index = 0; index < 16; index++) begin : hn_word
-    logic        word_clk;
-    logic [15:0] word_re;
-    logic [15:0] word_im;
-
-    ceq_clock_gate word_gate (
-      .clk         (clk),
-      .enable      (phase == PHASE_READ && step >= 10'd19 && store_index == 4'(index)),
-      .test_enable (scan_en),
-      .gated_clk   (word_clk)
-    );
-
-    always_ff @(posedge word_clk) begin
-      word_re <= scaled_re;
-      word_im <= scaled_im;
-    end
-
-    assign hn_re[index] = word_re;
-    assign hn_im[index] = word_im;
   end
 
   // ---------------------------------------------------------------------------
@@ -471,7 +452,6 @@ module ceq_tap_solver_core (
   ceq_tap_solver_divider divider (
     .clk               (clk),
     .rst_n             (rst_n),
-    .scan_en           (scan_en),
     .start             (divide_start),
     .numerator         (divide_numerator),
     .denominator       (divide_denominator),
@@ -528,103 +508,76 @@ module ceq_tap_solver_core (
 
   assign lambda_length = bit_length(lambda);
 
-  // mantissa and exponent loads
-  localparam int LOAD_NOISE     = 0;
-  localparam int LOAD_PREV      = 1;
-  localparam int LOAD_GAIN      = 2;
-  localparam int LOAD_STRONGEST = 3;
-  localparam int LOAD_ENERGY    = 4;
-  localparam int LOAD_X         = 5;
-  localparam int LOAD_Y         = 6;
-  localparam int LOAD_Z         = 7;
-  localparam int LOAD_RHO       = 8;
-  localparam int LOADS          = 9;
-
-  logic [LOADS-1:0] load;
-  logic             load_clk [LOADS];
-
-  always_comb begin
-    load                 = '0;
-    load[LOAD_NOISE]     = phase == PHASE_READ && step == 10'd0;
-    load[LOAD_PREV]      = phase == PHASE_READ && step == 10'd1;
-    load[LOAD_GAIN]      = phase == PHASE_READ && step == 10'd2;
-    load[LOAD_STRONGEST] = phase == PHASE_READ && step == 10'd3;
-    load[LOAD_ENERGY]    = phase == PHASE_ENERGY && step == ENERGY_LAST;
-    load[LOAD_X]         = phase == PHASE_SCALE && step == 10'd6;
-    load[LOAD_Y]         = phase == PHASE_SCALE && step == 10'd7;
-    load[LOAD_Z]         = phase == PHASE_SCALE && step == 10'd14;
-    load[LOAD_RHO]       = phase == PHASE_SCALE && step == 10'd33;
-  end
-
-  for (genvar group = 0; group < LOADS; group++) begin : load_group
-    ceq_clock_gate load_gate (
-      .clk         (clk),
-      .enable      (load[group]),
-      .test_enable (scan_en),
-      .gated_clk   (load_clk[group])
-    );
-  end
-
-  always_ff @(posedge load_clk[LOAD_NOISE]) begin
-    noise_m <= noise_var == 24'd0 ? 16'h8000 : norm_m;
-    noise_e <= norm_e;
-  end
-
-  always_ff @(posedge load_clk[LOAD_PREV]) begin
-    prev_m <= norm_m;
-    prev_e <= norm_e;
-  end
-
-  always_ff @(posedge load_clk[LOAD_GAIN]) begin
-    gain_m <= norm_m;
-    gain_e <= norm_e;
-  end
-
-  always_ff @(posedge load_clk[LOAD_STRONGEST]) begin
-    strongest_m <= norm_m;
-    strongest_e <= norm_e;
-  end
-
-  always_ff @(posedge load_clk[LOAD_ENERGY]) begin
-    energy_m       <= norm_m;
-    energy_e       <= norm_e;
-    matrix_shift   <= norm_e > 7'sd5 ? 6'(norm_e - 7'sd5) : 6'd0;
-    initial_lambda <= !prev_valid || prev_energy == 26'd0 || energy == 36'd0;
-  end
-
-  always_ff @(posedge load_clk[LOAD_X]) begin
-    x_m <= norm_m;
-    x_e <= norm_e + noise_e;
-  end
-
-  always_ff @(posedge load_clk[LOAD_Y]) begin
-    y_m <= norm_m;
-    y_e <= norm_e + prev_e;
-  end
-
-  always_ff @(posedge load_clk[LOAD_Z]) begin
-    z_m <= norm_m;
-    z_e <= norm_e + y_e + energy_e;
-  end
-
-  always_ff @(posedge load_clk[LOAD_RHO]) begin
-    rho <= initial_lambda ? RHO_INIT : rho_shifted;
-  end
-
-  // small loads on the free clock
   always_ff @(posedge clk) begin
-    if (phase == PHASE_PRODUCT && step == 10'd18) begin
-      kappa <= quotient[16:2];
-    end
-    if (phase == PHASE_SCALE && step == 10'd15) begin
-      rho_exponent <= 10'(x_e) - 10'(z_e) + 10'sd36 - 10'(channel_shift) * 10'sd2;
-    end
-    if (phase == PHASE_SCALE && step == 10'd40) begin
-      y_shift   <= lambda_length + 6'd6;
-      tap_shift <= clamp_shift(10'(lambda_length) + 10'sd6 + 10'(channel_shift)
-                               + 10'(matrix_shift) + 10'(strongest_e) - 10'(gain_e)
-                               + 10'sd5 - 10'sd11);
-    end
+    case (phase)
+      PHASE_READ: begin
+        case (step)
+          10'd0: begin
+            noise_m <= noise_var == 24'd0 ? 16'h8000 : norm_m;
+            noise_e <= norm_e;
+          end
+          10'd1: begin
+            prev_m <= norm_m;
+            prev_e <= norm_e;
+          end
+          10'd2: begin
+            gain_m <= norm_m;
+            gain_e <= norm_e;
+          end
+          10'd3: begin
+            strongest_m <= norm_m;
+            strongest_e <= norm_e;
+          end
+          default: begin
+          end
+        endcase
+      end
+      PHASE_ENERGY: begin
+        if (step == ENERGY_LAST) begin
+          energy_m       <= norm_m;
+          energy_e       <= norm_e;
+          matrix_shift   <= norm_e > 7'sd5 ? 6'(norm_e - 7'sd5) : 6'd0;
+          initial_lambda <= !prev_valid || prev_energy == 26'd0 || energy == 36'd0;
+        end
+      end
+      PHASE_PRODUCT: begin
+        if (step == 10'd18) begin
+          kappa <= quotient[16:2];
+        end
+      end
+      PHASE_SCALE: begin
+        case (step)
+          10'd6: begin
+            x_m <= norm_m;
+            x_e <= norm_e + noise_e;
+          end
+          10'd7: begin
+            y_m <= norm_m;
+            y_e <= norm_e + prev_e;
+          end
+          10'd14: begin
+            z_m <= norm_m;
+            z_e <= norm_e + y_e + energy_e;
+          end
+          10'd15: begin
+            rho_exponent <= 10'(x_e) - 10'(z_e) + 10'sd36 - 10'(channel_shift) * 10'sd2;
+          end
+          10'd33: begin
+            rho <= initial_lambda ? RHO_INIT : rho_shifted;
+          end
+          10'd40: begin
+            y_shift   <= lambda_length + 6'd6;
+            tap_shift <= clamp_shift(10'(lambda_length) + 10'sd6 + 10'(channel_shift)
+                                     + 10'(matrix_shift) + 10'(strongest_e) - 10'(gain_e)
+                                     + 10'sd5 - 10'sd11);
+          end
+          default: begin
+          end
+        endcase
+      end
+      default: begin
+      end
+    endcase
   end
 
   // ---------------------------------------------------------------------------
@@ -706,10 +659,22 @@ module ceq_tap_solver_core (
     endcase
   end
 
-  // The entry is first used in the Rows phase, so it loads in every cycle.
   always_ff @(posedge clk) begin
-    matrix_re <= entry_re[23:0];
-    matrix_im <= entry_im[23:0];
+    if (start) begin
+      t3_now_re  <= '0;
+      t3_now_im  <= '0;
+      t3_next_re <= '0;
+      t3_next_im <= '0;
+    end else begin
+      matrix_re <= entry_re[23:0];
+      matrix_im <= entry_im[23:0];
+      if (phase == PHASE_ROWS && cycle == 5'd1) begin
+        t3_now_re  <= t3_next_re;
+        t3_now_im  <= t3_next_im;
+        t3_next_re <= matrix_re;
+        t3_next_im <= matrix_im;
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -1195,7 +1160,6 @@ module ceq_tap_solver_core (
   ) mac (
     .clk          (clk),
     .rst_n        (rst_n),
-    .scan_en      (scan_en),
     .flush        (abort),
     .issue        (issue && !abort),
     .kind         (issue_kind),
@@ -1225,204 +1189,68 @@ module ceq_tap_solver_core (
   // Write back
   // ---------------------------------------------------------------------------
 
-  logic write_back;
-
-  assign write_back = result_valid && !start;
-
-  // single-word destinations
-  localparam int WORD_ENERGY = 0;
-  localparam int WORD_SCALAR = 1;
-  localparam int WORD_LAMBDA = 2;
-  localparam int WORD_D      = 3;
-  localparam int WORD_T3     = 4;
-  localparam int WORD_T2     = 5;
-  localparam int WORD_T1     = 6;
-  localparam int WORD_Z      = 7;
-  localparam int WORDS       = 8;
-
-  logic [WORDS-1:0] word_write;
-  logic             word_clk [WORDS];
-
-  always_comb begin
-    word_write              = '0;
-    word_write[WORD_ENERGY] = write_back && result_dest == DEST_ENERGY;
-    word_write[WORD_SCALAR] = write_back && result_dest == DEST_SCALAR;
-    word_write[WORD_LAMBDA] = write_back && result_dest == DEST_LAMBDA;
-    word_write[WORD_D]      = write_back && result_dest == DEST_D;
-    word_write[WORD_T3]     = start || (phase == PHASE_ROWS && cycle == 5'd1);
-    word_write[WORD_T2]     = start || (write_back && result_dest == DEST_T2);
-    word_write[WORD_T1]     = start || (write_back && result_dest == DEST_T1);
-    word_write[WORD_Z]      = start || (write_back && result_dest == DEST_Z);
-  end
-
-  for (genvar group = 0; group < WORDS; group++) begin : word_group
-    ceq_clock_gate word_gate (
-      .clk         (clk),
-      .enable      (word_write[group]),
-      .test_enable (scan_en),
-      .gated_clk   (word_clk[group])
-    );
-  end
-
-  always_ff @(posedge word_clk[WORD_ENERGY]) begin
-    energy <= result_re[35:0];
-  end
-
-  always_ff @(posedge word_clk[WORD_SCALAR]) begin
-    scalar <= result_re;
-  end
-
-  always_ff @(posedge word_clk[WORD_LAMBDA]) begin
-    lambda <= result_re > 48'sd1 ? result_re[23:0] : 24'd1;
-  end
-
-  always_ff @(posedge word_clk[WORD_D]) begin
-    d_value <= result_re[23:0];
-  end
-
-  // Slot 0 of the Rows phase works on these zeros.
-  always_ff @(posedge word_clk[WORD_T3]) begin
-    if (start) begin
-      t3_now_re  <= '0;
-      t3_now_im  <= '0;
-      t3_next_re <= '0;
-      t3_next_im <= '0;
-    end else begin
-      t3_now_re  <= t3_next_re;
-      t3_now_im  <= t3_next_im;
-      t3_next_re <= matrix_re;
-      t3_next_im <= matrix_im;
-    end
-  end
-
-  always_ff @(posedge word_clk[WORD_T2]) begin
+  always_ff @(posedge clk) begin
     if (start) begin
       t2_re <= '0;
       t2_im <= '0;
-    end else begin
-      t2_re <= result_re[23:0];
-      t2_im <= result_im[23:0];
-    end
-  end
-
-  always_ff @(posedge word_clk[WORD_T1]) begin
-    if (start) begin
       t1_re <= '0;
       t1_im <= '0;
-    end else begin
-      t1_re <= result_re[23:0];
-      t1_im <= result_im[23:0];
-    end
-  end
-
-  always_ff @(posedge word_clk[WORD_Z]) begin
-    if (start) begin
       for (int index = 0; index < 3; index++) begin
         z_re[index] <= '0;
         z_im[index] <= '0;
       end
-    end else begin
-      z_re[0] <= result_re[23:0];
-      z_im[0] <= result_im[23:0];
-      z_re[1] <= z_re[0];
-      z_im[1] <= z_im[0];
-      z_re[2] <= z_re[1];
-      z_im[2] <= z_im[1];
-    end
-  end
-
-  // matrix products
-  // The diagonal products are real, so they keep no imaginary register.
-  for (genvar index = 0; index < 10; index++) begin : product_word
-    logic               product_clk;
-    logic signed [23:0] word_re;
-
-    ceq_clock_gate product_gate (
-      .clk         (clk),
-      .enable      (write_back && result_dest == DEST_PRODUCT && result_row[3:0] == 4'(index)),
-      .test_enable (scan_en),
-      .gated_clk   (product_clk)
-    );
-
-    always_ff @(posedge product_clk) begin
-      word_re <= result_re[23:0];
-    end
-
-    assign product_re[index] = word_re;
-
-    if (index == 0 || index == 4 || index == 7 || index == 9) begin : diagonal
-      assign product_im[index] = '0;
-    end else begin : off_diagonal
-      logic signed [23:0] word_im;
-
-      always_ff @(posedge product_clk) begin
-        word_im <= result_im[23:0];
-      end
-
-      assign product_im[index] = word_im;
-    end
-  end
-
-  // L coefficients
-  // Entries above the band (row <= column) are zero in every solve, so they
-  // are tied to zero instead of stored.
-  for (genvar row = 0; row < 19; row++) begin : l_row_word
-    for (genvar column = 0; column < 3; column++) begin : l_column_word
-      if (row <= column) begin : above_band
-        assign l_re[row][column] = '0;
-        assign l_im[row][column] = '0;
-      end else begin : in_band
-        logic               l_clk;
-        logic signed [17:0] word_re;
-        logic signed [17:0] word_im;
-
-        ceq_clock_gate l_gate (
-          .clk         (clk),
-          .enable      (write_back && result_dest == DEST_L && result_row == 5'(row)
-                        && result_sub == 2'(column)),
-          .test_enable (scan_en),
-          .gated_clk   (l_clk)
-        );
-
-        always_ff @(posedge l_clk) begin
-          word_re <= result_re[17:0];
-          word_im <= result_im[17:0];
+    end else if (result_valid) begin
+      case (result_dest)
+        DEST_ENERGY: begin
+          energy <= result_re[35:0];
         end
-
-        assign l_re[row][column] = word_re;
-        assign l_im[row][column] = word_im;
-      end
+        DEST_PRODUCT: begin
+          product_re[result_row[3:0]] <= result_re[23:0];
+          product_im[result_row[3:0]] <= result_im[23:0];
+        end
+        DEST_SCALAR: begin
+          scalar <= result_re;
+        end
+        DEST_LAMBDA: begin
+          lambda <= result_re > 48'sd1 ? result_re[23:0] : 24'd1;
+        end
+        DEST_L: begin
+          l_re[result_row][result_sub] <= result_re[17:0];
+          l_im[result_row][result_sub] <= result_im[17:0];
+        end
+        DEST_T2: begin
+          t2_re <= result_re[23:0];
+          t2_im <= result_im[23:0];
+        end
+        DEST_T1: begin
+          t1_re <= result_re[23:0];
+          t1_im <= result_im[23:0];
+        end
+        DEST_D: begin
+          d_value <= result_re[23:0];
+        end
+        DEST_Z: begin
+          z_re[0] <= result_re[23:0];
+          z_im[0] <= result_im[23:0];
+          z_re[1] <= z_re[0];
+          z_im[1] <= z_im[0];
+          z_re[2] <= z_re[1];
+          z_im[2] <= z_im[1];
+        end
+        DEST_V: begin
+          v_re[result_row] <= result_re[23:0];
+          v_im[result_row] <= result_im[23:0];
+        end
+        default: begin
+        end
+      endcase
     end
-  end
-
-  // v rows
-  for (genvar row = 0; row < 19; row++) begin : v_word
-    logic               v_clk;
-    logic signed [23:0] word_re;
-    logic signed [23:0] word_im;
-
-    ceq_clock_gate v_gate (
-      .clk         (clk),
-      .enable      (write_back && result_dest == DEST_V && result_row == 5'(row)),
-      .test_enable (scan_en),
-      .gated_clk   (v_clk)
-    );
-
-    always_ff @(posedge v_clk) begin
-      word_re <= result_re[23:0];
-      word_im <= result_im[23:0];
-    end
-
-    assign v_re[row] = word_re;
-    assign v_im[row] = word_im;
   end
 
   // ---------------------------------------------------------------------------
   // Tap output
   // ---------------------------------------------------------------------------
 
-  // The tap word is read by the lanes on clk_core, so it stays on the free
-  // clock and keeps the crossing skew.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tap_valid <= 1'b0;

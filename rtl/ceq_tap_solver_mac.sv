@@ -7,7 +7,6 @@ module ceq_tap_solver_mac #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
-  input  logic                       scan_en,
   input  logic                       flush,
 
   input  logic                       issue,
@@ -282,33 +281,13 @@ module ceq_tap_solver_mac #(
     end
   end
 
-  // accumulator halves
-  logic acc_re_clk;
-  logic acc_im_clk;
-
-  ceq_clock_gate acc_re_gate (
-    .clk         (clk),
-    .enable      (p2_valid && update_re),
-    .test_enable (scan_en),
-    .gated_clk   (acc_re_clk)
-  );
-
-  ceq_clock_gate acc_im_gate (
-    .clk         (clk),
-    .enable      (p2_valid && update_im),
-    .test_enable (scan_en),
-    .gated_clk   (acc_im_clk)
-  );
-
-  always_ff @(posedge acc_re_clk) begin
-    acc_re <= base_re + term_re_1 + term_re_2;
-  end
-
-  always_ff @(posedge acc_im_clk) begin
-    acc_im <= base_im + term_im_1 + term_im_2;
-  end
-
   always_ff @(posedge clk) begin
+    if (p2_valid && update_re) begin
+      acc_re <= base_re + term_re_1 + term_re_2;
+    end
+    if (p2_valid && update_im) begin
+      acc_im <= base_im + term_im_1 + term_im_2;
+    end
     ac_shift <= p2_shift;
     ac_mode  <= p2_mode;
     ac_tag   <= p2_tag;

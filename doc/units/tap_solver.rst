@@ -15,16 +15,15 @@ contains ``ceq_tap_solver`` (queue and lane bookkeeping),
 unit). The integer model is ``model/ceq/solver.py`` and the RTL equals it bit
 for bit and cycle for cycle.
 
-1. Ports
-^^^^^^^^
+Ports
+^^^^^
 
-All ports but scan_en are on clk_div2, and arrays are unpacked ``[LANES]``.
-The ports are listed below.
+All ports are on clk_div2 and arrays are unpacked ``[LANES]``. The ports are
+listed below.
 
 ====================  ====  =====  ==============================================
 Port                  Dir   Bits   Function
 ====================  ====  =====  ==============================================
-scan_en               in    1      test enable of the storage clock gates
 est_done_tgl[u]       in    1      toggles when user u's estimate is complete
 est_rd_user           out   2      estimate read address, registered
 est_rd_ant            out   1
@@ -53,8 +52,8 @@ cycles to sample the toggle, queue the user, choose it and register the start,
 then the 1,455 cycles of the solve. A pending solve held back by lane_busy or
 track_idle starts one cycle sooner after its release.
 
-2. Method
-^^^^^^^^^
+Method
+^^^^^^
 
 The channel in sample units is h[a][t] = acc[a][t] / (512 N), where N is the
 pilot count of the slot format and t = 0..7 is the half-chip delay. It contains
@@ -86,8 +85,8 @@ has no iteration, so a single path on one sample phase (gains 0.3 and 1, noise
 0.01 of the path power) gives 20.37 dB at all eight delays, equal to the float
 MMSE solution.
 
-3. Regularization
-^^^^^^^^^^^^^^^^^
+Regularization
+^^^^^^^^^^^^^^
 
 The scrambled chip S x has power 2 P\ :sub:`tx` because \|S\|\ :sup:`2` = 2, with
 P\ :sub:`tx` = beta_c\ :sup:`2` + 10 beta_ed_sf2\ :sup:`2` + 10
@@ -120,8 +119,8 @@ then receives lambda\ :sub:`A` = max(1, round(m\ :sub:`E` rho\ :sub:`16`
 2\ :sup:`-11`)), where m\ :sub:`E` is the 16-bit mantissa of E\ :sub:`h` and
 rho\ :sub:`16` = 2\ :sup:`16` rho.
 
-4. Output Scale
-^^^^^^^^^^^^^^^
+Output Scale
+^^^^^^^^^^^^
 
 The written taps are w\ :sub:`int` = K w for the unit-gain taps w, with one
 common
@@ -138,8 +137,8 @@ component and random gains, the peak tap over 1,000 channels had a median of
 148, a 95th percentile of 275 and no saturation. Gains with beta_c well above
 both beta_ed values raise K and can saturate concentrated channels.
 
-5. Fixed-Point Formats
-^^^^^^^^^^^^^^^^^^^^^^
+Fixed-Point Formats
+^^^^^^^^^^^^^^^^^^^
 
 Every write into a working register rounds half up (add 2\ :sup:`s-1`, shift
 right arithmetically by s) and then saturates to the width below. Mantissas for
@@ -170,8 +169,8 @@ larger beta_ed. The shifts for L (22 + e) and y (32 + e - Y) and the tap shift T
 are clamped to 0..63. The scale Y keeps \|v\| below 2\ :sup:`22`, since \|v\| <=
 kappa / lambda_A.
 
-6. Reciprocal Unit
-^^^^^^^^^^^^^^^^^^
+Reciprocal Unit
+^^^^^^^^^^^^^^^
 
 One restoring divider produces floor(num 2\ :sup:`16` / den) for 16-bit
 mantissas num and den in [2\ :sup:`15`, 2\ :sup:`16`), one quotient bit a
@@ -180,8 +179,8 @@ reciprocals. A pivot is normalized to its mantissa in the cycle after it is
 written, and its quotient is ready 18 cycles later, together with the quotient
 of the row before for L[i][i-3].
 
-7. Datapath
-^^^^^^^^^^^
+Datapath
+^^^^^^^^
 
 The multiply-accumulate pipeline has two 24 x 18 multipliers, each split at bit
 9 of the 18-bit operand into two 24 x 10 halves. A complex product takes two
@@ -190,8 +189,8 @@ reciprocal, the scalars) and the real part of t conj(L) take one cycle. Results
 are written 6 cycles after the last issue of a group: operands, half products,
 full products, accumulate, shift and round.
 
-8. Schedule
-^^^^^^^^^^^
+Schedule
+^^^^^^^^
 
 A solve runs the phases below in a fixed order and for a fixed number of cycles.
 
@@ -220,8 +219,8 @@ With four users whose slots coincide, four solves take 4 x (1,455 + 4) =
 5,836 cycles, within the 6,555 cycles from est_done of an 8-symbol pilot field
 to the deadline. The RTL asserts that no solve exceeds 1,500 cycles.
 
-9. Order of Service
-^^^^^^^^^^^^^^^^^^^
+Order of Service
+^^^^^^^^^^^^^^^^
 
 Each user has one queue entry. An est_done toggle of an enabled user marks it
 pending and stamps it with its deadline, the arrival cycle plus the slack of
@@ -238,8 +237,8 @@ slot start, and the stamp orders pending slots exactly by deadline. The order
 of est_done arrival is the same order only when the users share a slot format.
 A later arrival with a shorter pilot field can have the earlier deadline.
 
-10. Deadline
-^^^^^^^^^^^^
+Deadline
+^^^^^^^^
 
 The solver alone decides how a lane starts when its taps are late. The
 ingress toggles deadline_tgl[u] at the write of slot sample 4,992 (chip
@@ -269,8 +268,8 @@ time. The Taps phase lasts 520 cycles (35 chips), so such a transfer ends by
 chip 2,531. The lane must start by chip 2,554, where slot sample -12 is
 overwritten, which leaves 23 chips.
 
-11. Tap Transfer
-^^^^^^^^^^^^^^^^
+Tap Transfer
+^^^^^^^^^^^^
 
 Tap j is written in cycle 8j + 13 of the Taps phase, so the writes are 8 cycles
 apart. tap_load of the lane is high from cycle 1 of the phase to cycle 518 and
@@ -278,8 +277,8 @@ covers the first write by 12 cycles and the last by one. tap_done toggles at the
 end of cycle 519, after tap_load has fallen. The sum of re\ :sup:`2` +
 im\ :sup:`2` over the 64 written taps is kept per lane as its prev_energy.
 
-12. Fixed-Point Loss
-^^^^^^^^^^^^^^^^^^^^
+Fixed-Point Loss
+^^^^^^^^^^^^^^^^
 
 The loss is the output SINR of the float MMSE taps minus that of the written
 integer taps, both on the estimated channel with the same noise power. The
@@ -301,65 +300,8 @@ test's own vector set (seed 7) also holds the gain limit beta_c = 15 with beta_e
 of 1 and 2, whose taps saturate and lose 0.83 dB. At high SNR noise_var holds
 only a few LSB\ :sup:`2`, which limits how well lambda follows the noise.
 
-13. Clock Gating
-^^^^^^^^^^^^^^^^
-
-The working storage is written a few words at a time and holds its value
-for the rest of the solve. It is clocked through ``ceq_clock_gate`` cells, one
-per group of registers that share a write enable, so its registers are plain
-flip-flops without a hold multiplexer. Every gate enable is decoded from solver
-registers, either the sequencer's phase, step and row cycle or the valid bit
-and destination tag of the multiply-accumulate result, so it settles early in
-the cycle. The test enable of every gate is scan_en, which opens all of them in
-scan shift. The gated groups at LANES = 4 are listed below.
-
-=========================  =====  ==========  ==================================
-Group                      Gates  Bits each   Write enable
-=========================  =====  ==========  ==================================
-L coefficients             51     36          result for L, its row and column
-v rows                     19     48          result for v, its row
-hn words                   16     32          Read phase, step 19 + word
-Matrix products            10     48 or 24    result for P, its index
-Mantissas and exponents    9      17 to 30    phase and step of the load
-E_h, scalar, lambda_A, d   4      24 to 48    result for that register
-t3, t2, t1, z              4      48 to 144   start, or its result or row cycle
-Accumulator halves         2      48          valid product of that half
-Divider                    3      16 to 34    start, iteration, last bit
-Tap energy                 1      26          start, tap write
-Lane tap energies          4      26          end of a solve into that lane
-Total                      123
-=========================  =====  ==========  ==================================
-
-The registers listed below stay on the free clock.
-
-==================================  ============================================
-Registers                           Reason
-==================================  ============================================
-Sequencer, queue and flags          control state
-Operand, product and shift stages   load in every cycle
-Matrix entry, estimate word         load in every cycle
-kappa, rho exponent, y and T        groups of fewer than 16 bits
-Held context and noise power        capture from clk_core and clk_div4
-Tap word and address                read by the lanes on clk_core
-Deadline stamps                     enable includes ctx.enable from clk_core
-==================================  ============================================
-
-The crossing registers are kept off the gates so that no gate delay enters the
-skew between clock domains. The held context loads in every cycle while the
-solver is idle and freezes at the launch edge, which gives the same value as a
-load at launch with a simpler enable.
-
-Some words need no register at all. The six L entries above the band (row i
-and column i - b with i < b) and the imaginary parts of the four diagonal
-products are zero in every solve, so they are tied to zero (312 bits). The
-prev_energy of the running lane is read from that lane's own register rather
-than a copy made at launch, because the register changes only when the solve
-ends (27 bits). The gated registers have no reset. The divider's quotients
-need none because the kappa and noise divisions load them before the Rows
-phase reads them.
-
-14. Verification
-^^^^^^^^^^^^^^^^
+Verification
+^^^^^^^^^^^^
 
 ``tests/unit/solver/run.sh`` generates vectors from the model and runs the RTL
 in Verilator. It checks all 64 taps and solve_cycles of every solve, the
@@ -368,36 +310,30 @@ earliest-deadline order of three users, the hold-off by lane_busy and
 track_idle, and deadlines while queued, while computing, in cycles 0 and 1 of
 the Taps phase, late in the transfer, after tap_done and in a slot without a
 solve, with miss_tgl and lane_deadline_tgl checked in each. The run covers 112
-solves. In the order case user 0 arrives ahead of user 2 with a later
-deadline, so arrival order or user index would fail it. The testbench holds
-scan_en low, and the script reads the kit's functional cell models for the
-clock gates. The same testbench passes in a four-state simulation, with no
-unknown value on an output, and from two random start states of the solver's
-registers.
+solves. In the order case user 0 arrives ahead of
+user 2 with a later deadline, so arrival order or user index would fail it. The
+same testbench passes in a four-state simulation, with no unknown value on an
+output, and from two random start states of the solver's registers.
 
-15. Size
-^^^^^^^^
+Size
+^^^^
 
-The unit alone synthesizes to 18,653 sky130_fd_sc_hd cells, 5,720 of them
-registers and 123 of them clock gates, with 209,800 um\ :sup:`2` of cell area,
-at the slow corner with a 17.36 ns clock. The synthesis estimate of the layout
-meets the clock with 0.06 ns to spare, and the latest path runs from the
-sequencer step through the matrix entry. The same synthesis without the gates
-and with the zero words stored gives 19,570 cells, 6,059 registers and
-265,600 um\ :sup:`2`, because each written word then sits in an enable
-flip-flop (sky130_fd_sc_hd__edfxtp_1). The split by module, from a run that
-keeps the hierarchy, is listed below.
+The unit alone synthesizes to 19,642 sky130_fd_sc_hd cells, 6,054 of them
+registers, at the slow corner with a 17.36 ns clock. The synthesis estimate of
+the layout meets the clock with 0.02 ns to spare, and the latest path is the
+second multiplier stage. The split by module, from a run that keeps the
+hierarchy, is listed below.
 
-=========================  ======  =========  =====
-Module                     Cells   Registers  Gates
-=========================  ======  =========  =====
-ceq_tap_solver_core        11,594  4,555      113
-ceq_tap_solver_mac         5,536   755        2
-ceq_tap_solver_divider     205     88         3
-ceq_tap_solver (queue)     1,266   322        5
-Total                      18,601  5,720      123
-=========================  ======  =========  =====
+=========================  ======  =========
+Module                     Cells   Registers
+=========================  ======  =========
+ceq_tap_solver_core        12,534  4,867
+ceq_tap_solver_mac         5,605   755
+ceq_tap_solver_divider     246     88
+ceq_tap_solver (queue)     1,332   344
+Total                      19,717  6,054
+=========================  ======  =========
 
-The L coefficients (1,836 bits), v (912 bits), hn (512 bits) and the matrix
-products (384 bits) take most of the registers. They have no reset, because
-every solve writes them before it reads them.
+The L coefficients (2,052 bits), v (912 bits), hn (512 bits) and the matrix
+products (480 bits) take most of the registers. They have no reset, because
+every solve writes them before it reads them, so they map onto enable flops.

@@ -8,18 +8,15 @@ set -eu
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 work=${SOLVER_TEST_DIR:-$root/build/solver/unit}
-cells=${PDK_ROOT:?PDK_ROOT must name the PDK folder}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 mkdir -p "$work"
 
 # vectors
 python3 "$here/gen_vectors.py" "$work/vectors.txt" "$@"
 
 # build
-# The clock gate wrapper holds a kit cell, whose functional model is read as a library.
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
-  -DFUNCTIONAL -DUNIT_DELAY= -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v" \
   --top-module tb_tap_solver -Mdir "$work/obj" -o tb \
-  "$root/rtl/ceq_pkg.sv" "$root/rtl/ceq_scramble_pkg.sv" "$root/rtl/ceq_clock_gate.sv" \
+  "$root/rtl/ceq_pkg.sv" "$root/rtl/ceq_scramble_pkg.sv" \
   "$root/rtl/ceq_tap_solver_mac.sv" "$root/rtl/ceq_tap_solver_divider.sv" \
   "$root/rtl/ceq_tap_solver_core.sv" "$root/rtl/ceq_tap_solver.sv" \
   "$here/tb_tap_solver.sv" > "$work/build.log" 2>&1 || {

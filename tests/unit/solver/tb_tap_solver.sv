@@ -56,7 +56,6 @@ module tb_tap_solver;
   ) dut (
     .clk               (clk),
     .rst_n             (rst_n),
-    .scan_en           (1'b0),
     .est_done_tgl      (est_done_tgl),
     .est_rd_user       (est_rd_user),
     .est_rd_ant        (est_rd_ant),
