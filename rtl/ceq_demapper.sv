@@ -97,24 +97,24 @@ module ceq_demapper
     if (!rst_n) begin
       last_grant <= '0;
       taken_valid <= 1'b0;
+      taken_user <= '0;
+      taken_format <= '0;
+      taken_symbol <= '0;
+      taken_beta_sf2 <= '0;
+      taken_beta_sf4 <= '0;
+      taken_llr_shift <= '0;
     end else begin
       taken_valid <= grant_found;
       if (grant_found) begin
         last_grant <= grant;
+        taken_user <= grant;
+        taken_format <= lane_ctx[grant].format;
+        taken_symbol <= head[grant];
+        taken_llr_shift <= lane_ctx[grant].llr_shift;
+        taken_beta_sf2 <= lane_ctx[grant].beta_ed_sf2;
+        taken_beta_sf4 <= lane_ctx[grant].beta_ed_sf4;
       end
     end
-  end
-
-  // The taken fields load in every cycle and are read only while
-  // taken_valid is high, so they need no hold multiplexer. The same holds for
-  // the demap and word registers below.
-  always_ff @(posedge clk) begin
-    taken_user <= grant;
-    taken_format <= lane_ctx[grant].format;
-    taken_symbol <= head[grant];
-    taken_llr_shift <= lane_ctx[grant].llr_shift;
-    taken_beta_sf2 <= lane_ctx[grant].beta_ed_sf2;
-    taken_beta_sf4 <= lane_ctx[grant].beta_ed_sf4;
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_pop
@@ -162,18 +162,23 @@ module ceq_demapper
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       demap_valid <= 1'b0;
+      demap_user <= '0;
+      demap_last <= 1'b0;
+      demap_re <= '0;
+      demap_im <= '0;
+      demap_threshold <= '0;
+      demap_shift <= '0;
     end else begin
       demap_valid <= taken_valid && taken_symbol.kind != KIND_PILOT;
+      if (taken_valid) begin
+        demap_user <= taken_user;
+        demap_last <= taken_symbol.last;
+        demap_re <= taken_symbol.re;
+        demap_im <= taken_symbol.im;
+        demap_threshold <= threshold;
+        demap_shift <= 4'(LLR_BASE_SHIFT) + 4'(taken_llr_shift);
+      end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    demap_user <= taken_user;
-    demap_last <= taken_symbol.last;
-    demap_re <= taken_symbol.re;
-    demap_im <= taken_symbol.im;
-    demap_threshold <= threshold;
-    demap_shift <= 4'(LLR_BASE_SHIFT) + 4'(taken_llr_shift);
   end
 
   // ---------------------------------------------------------------------------
@@ -210,13 +215,13 @@ module ceq_demapper
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
+      word_data <= '0;
     end else begin
       word_valid <= demap_valid;
+      if (demap_valid) begin
+        word_data <= {demap_user, demap_last, imag_llrs, real_llrs};
+      end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    word_data <= {demap_user, demap_last, imag_llrs, real_llrs};
   end
 
 endmodule

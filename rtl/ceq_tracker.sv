@@ -9,7 +9,6 @@ module ceq_tracker
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   input  user_ctx_t   lane_ctx     [LANES],
 
@@ -108,22 +107,21 @@ module ceq_tracker
 
   assign square = 38'(square_operand) * 38'(square_operand);
 
-  pilots_apart: assert property (@(posedge clk) disable iff (!rst_n)
-                                 !(pilot_accept === 1'b1 && pending_valid === 1'b1))
+  assert property (@(posedge clk) !(pilot_accept === 1'b1 && pending_valid === 1'b1))
     else $error("tracker took pilots in consecutive cycles");
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
+      pending_user <= '0;
+      pending_im <= '0;
     end else begin
       pending_valid <= pilot_accept;
+      if (pilot_accept) begin
+        pending_user <= taken_user;
+        pending_im <= taken_im_magnitude;
+      end
     end
-  end
-
-  // These load in every cycle and are read only while pending_valid is high
-  always_ff @(posedge clk) begin
-    pending_user <= taken_user;
-    pending_im <= taken_im_magnitude;
   end
 
   // ---------------------------------------------------------------------------
@@ -187,29 +185,33 @@ module ceq_tracker
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       job_valid <= 1'b0;
+      job_pair <= 1'b0;
+      job_user <= '0;
+      job_beta <= '0;
+      job_strongest <= '0;
+      job_shift <= '0;
     end else begin
       job_valid <= queue_count != 3'd0;
+      if (queue_count != 3'd0) begin
+        job_pair <= queue_pair;
+        job_user <= head_user;
+        job_shift <= lane_ctx[head_user].amp_shift;
+        job_strongest <= (head_gain_sf2 > head_gain_sf4) ? head_gain_sf2 : head_gain_sf4;
+        if (queue_pair) begin
+          job_beta <= lane_ctx[head_user].beta_ed_sf4;
+        end else begin
+          job_beta <= lane_ctx[head_user].beta_ed_sf2;
+        end
+      end
     end
-  end
-
-  // The job and update fields load in every cycle and are used only while
-  // their valid bit is high, so they need no hold multiplexer.
-  always_ff @(posedge clk) begin
-    job_pair <= queue_pair;
-    job_user <= head_user;
-    job_shift <= lane_ctx[head_user].amp_shift;
-    job_strongest <= (head_gain_sf2 > head_gain_sf4) ? head_gain_sf2 : head_gain_sf4;
-    job_beta <= queue_pair ? lane_ctx[head_user].beta_ed_sf4 : lane_ctx[head_user].beta_ed_sf2;
   end
 
   // ---------------------------------------------------------------------------
   // Pair measure
   // ---------------------------------------------------------------------------
 
-  logic [26:0] sum_sf2       [LANES];
-  logic [25:0] sum_sf4       [LANES];
-  logic        sum_sf2_empty [LANES];
-  logic        sum_sf4_empty [LANES];
+  logic [26:0] sum_sf2 [LANES];
+  logic [25:0] sum_sf4 [LANES];
   logic [17:0] pair_mean;
   logic [26:0] pair_scaled;
   logic [20:0] pair_measure;
@@ -217,14 +219,7 @@ module ceq_tracker
   // Both sums hold 2560 times the mean level over their shifts (1280 SF2
   // and 640 SF4 symbols), so the table folds the factor 5 into 1/beta.
   // The measure is scaled by max(beta_ed) / beta to the strongest pair.
-  always_comb begin
-    if (job_pair) begin
-      pair_mean = sum_sf4_empty[job_user] ? '0 : 18'(sum_sf4[job_user] >> 8);
-    end else begin
-      pair_mean = sum_sf2_empty[job_user] ? '0 : 18'(sum_sf2[job_user] >> 9);
-    end
-  end
-
+  assign pair_mean = job_pair ? 18'(sum_sf4[job_user] >> 8) : 18'(sum_sf2[job_user] >> 9);
   assign pair_scaled = 27'((39'(pair_mean) * 39'(job_strongest) * 39'(RECIPROCAL_TABLE[job_beta])) >> MEASURE_DROP);
   assign pair_measure = (pair_scaled > 27'(REF_MAX)) ? REF_MAX : pair_scaled[20:0];
 
@@ -237,16 +232,19 @@ module ceq_tracker
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_valid <= 1'b0;
+      update_pair <= 1'b0;
+      update_user <= '0;
+      update_shift <= '0;
+      update_measure <= '0;
     end else begin
       update_valid <= job_valid;
+      if (job_valid) begin
+        update_pair <= job_pair;
+        update_user <= job_user;
+        update_shift <= job_shift;
+        update_measure <= pair_measure;
+      end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    update_pair <= job_pair;
-    update_user <= job_user;
-    update_shift <= job_shift;
-    update_measure <= pair_measure;
   end
 
   // ---------------------------------------------------------------------------
@@ -266,32 +264,22 @@ module ceq_tracker
   assign ref_next = ref_seen[update_user] ? ref_filtered : update_measure;
 
   for (genvar user = 0; user < LANES; user++) begin : g_reference
-    logic        update_here;
-    logic        sf2_enable;
-    logic        sf4_enable;
-    logic        sf2_open;
-    logic        sf4_open;
-    logic        sf2_clk;
-    logic        sf4_clk;
-    logic [20:0] sf2_reference;
-    logic [20:0] sf4_reference;
+    logic update_here;
 
     assign update_here = update_valid && update_user == 2'(user);
-    assign sf2_enable = update_here && !update_pair;
-    assign sf4_enable = update_here && update_pair;
-
-    // The gates of registers with a reset value also open while rst_n is
-    // low, so that clock edges in reset clear them as they clear every other
-    // register. A simulation that starts in reset sees no falling rst_n.
-    assign sf2_open = sf2_enable || !rst_n;
-    assign sf4_open = sf4_enable || !rst_n;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        ref_sf2[user] <= REF_INIT;
+        ref_sf4[user] <= REF_INIT;
         ref_seen[user] <= 1'b0;
         ref_busy[user] <= 1'b0;
       end else begin
-        if (sf4_enable) begin
+        if (update_here && !update_pair) begin
+          ref_sf2[user] <= ref_next;
+        end
+        if (update_here && update_pair) begin
+          ref_sf4[user] <= ref_next;
           ref_seen[user] <= 1'b1;
           ref_busy[user] <= 1'b0;
         end else if (slot_end && taken_user == 2'(user)) begin
@@ -299,42 +287,6 @@ module ceq_tracker
         end
       end
     end
-
-    // SF2 reference gate
-    ceq_clock_gate u_gate_ref_sf2 (
-      .clk         (clk),
-      .enable      (sf2_open),
-      .test_enable (scan_en),
-      .gated_clk   (sf2_clk)
-    );
-
-    always_ff @(posedge sf2_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        sf2_reference <= REF_INIT;
-      end else begin
-        sf2_reference <= ref_next;
-      end
-    end
-
-    assign ref_sf2[user] = sf2_reference;
-
-    // SF4 reference gate
-    ceq_clock_gate u_gate_ref_sf4 (
-      .clk         (clk),
-      .enable      (sf4_open),
-      .test_enable (scan_en),
-      .gated_clk   (sf4_clk)
-    );
-
-    always_ff @(posedge sf4_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        sf4_reference <= REF_INIT;
-      end else begin
-        sf4_reference <= ref_next;
-      end
-    end
-
-    assign ref_sf4[user] = sf4_reference;
   end
 
   // ---------------------------------------------------------------------------
@@ -357,9 +309,6 @@ module ceq_tracker
   logic [5:0]             engine_divisor;
   logic [5:0]             engine_remainder;
   logic [SPREAD_BITS-1:0] spread;
-  logic [SPREAD_BITS-1:0] spread_next;
-  logic                   spread_enable;
-  logic                   spread_clk;
   logic [6:0]             partial;
   logic                   quotient_bit;
   logic                   engine_active;
@@ -392,6 +341,8 @@ module ceq_tracker
   assign engine_active = engine_state != ENGINE_IDLE;
   assign engine_clear = engine_state == ENGINE_IMAG && !squarer_busy;
 
+  // The spread N*sum|z|^2 - |sum z|^2 is built in place, then divided by
+  // N(N-1) one quotient bit a cycle. It is never negative.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_state <= ENGINE_IDLE;
@@ -400,6 +351,7 @@ module ceq_tracker
       engine_steps <= '0;
       engine_divisor <= '0;
       engine_remainder <= '0;
+      spread <= '0;
     end else begin
       case (engine_state)
         ENGINE_IDLE: begin
@@ -408,11 +360,13 @@ module ceq_tracker
             engine_shift <= lane_ctx[request_user].noise_shift;
             engine_steps <= 6'(pilots_seen[request_user]);
             engine_divisor <= pilot_divisor(pilots_seen[request_user]);
+            spread <= '0;
             engine_state <= ENGINE_POWER;
           end
         end
 
         ENGINE_POWER: begin
+          spread <= spread + SPREAD_BITS'(pilot_power[engine_user]);
           engine_steps <= engine_steps - 6'd1;
           if (engine_steps == 6'd1) begin
             engine_state <= ENGINE_REAL;
@@ -421,12 +375,14 @@ module ceq_tracker
 
         ENGINE_REAL: begin
           if (!squarer_busy) begin
+            spread <= spread - square;
             engine_state <= ENGINE_IMAG;
           end
         end
 
         ENGINE_IMAG: begin
           if (!squarer_busy) begin
+            spread <= spread - square;
             engine_remainder <= '0;
             engine_steps <= 6'(SPREAD_BITS);
             engine_state <= ENGINE_DIVIDE;
@@ -435,6 +391,7 @@ module ceq_tracker
 
         ENGINE_DIVIDE: begin
           engine_remainder <= quotient_bit ? 6'(partial - 7'(engine_divisor)) : partial[5:0];
+          spread <= {spread[SPREAD_BITS-2:0], quotient_bit};
           engine_steps <= engine_steps - 6'd1;
           if (engine_steps == 6'd1) begin
             engine_state <= ENGINE_UPDATE;
@@ -448,37 +405,6 @@ module ceq_tracker
     end
   end
 
-  // The spread N*sum|z|^2 - |sum z|^2 is built in place, then divided by
-  // N(N-1) one quotient bit a cycle. It is never negative.
-  always_comb begin
-    case (engine_state)
-      ENGINE_POWER:  spread_next = spread + SPREAD_BITS'(pilot_power[engine_user]);
-      ENGINE_REAL:   spread_next = spread - square;
-      ENGINE_IMAG:   spread_next = spread - square;
-      ENGINE_DIVIDE: spread_next = {spread[SPREAD_BITS-2:0], quotient_bit};
-      default:       spread_next = '0;
-    endcase
-  end
-
-  assign spread_enable = (engine_state == ENGINE_IDLE && request_found)
-                      || engine_state == ENGINE_POWER
-                      || (engine_state == ENGINE_REAL && !squarer_busy)
-                      || (engine_state == ENGINE_IMAG && !squarer_busy)
-                      || engine_state == ENGINE_DIVIDE;
-
-  // Spread gate
-  ceq_clock_gate u_gate_spread (
-    .clk         (clk),
-    .enable      (spread_enable),
-    .test_enable (scan_en),
-    .gated_clk   (spread_clk)
-  );
-
-  // The spread is cleared when a job starts, so it keeps no reset
-  always_ff @(posedge spread_clk) begin
-    spread <= spread_next;
-  end
-
   // ---------------------------------------------------------------------------
   // Noise power update
   // ---------------------------------------------------------------------------
@@ -487,111 +413,52 @@ module ceq_tracker
   logic [23:0]        engine_noise;
   logic signed [24:0] noise_step;
   logic [23:0]        noise_filtered;
-  logic [23:0]        noise_next;
   logic               noise_seen [LANES];
 
   assign residual = (spread > SPREAD_BITS'(NOISE_VAR_MAX)) ? NOISE_VAR_MAX : spread[23:0];
   assign engine_noise = noise_var[engine_user];
   assign noise_step = (signed'({1'b0, residual}) - signed'({1'b0, engine_noise})) >>> engine_shift;
   assign noise_filtered = 24'(signed'({1'b0, engine_noise}) + noise_step);
-  assign noise_next = noise_seen[engine_user] ? noise_filtered : residual;
 
   for (genvar user = 0; user < LANES; user++) begin : g_noise
-    logic        noise_enable;
-    logic        noise_open;
-    logic        noise_clk;
-    logic [23:0] noise_power;
-
-    assign noise_enable = engine_state == ENGINE_UPDATE && engine_user == 2'(user);
-    assign noise_open = noise_enable || !rst_n;
-
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        noise_var[user] <= NOISE_VAR_INIT;
         noise_seen[user] <= 1'b0;
-      end else if (noise_enable) begin
+      end else if (engine_state == ENGINE_UPDATE && engine_user == 2'(user)) begin
+        noise_var[user] <= noise_seen[user] ? noise_filtered : residual;
         noise_seen[user] <= 1'b1;
       end
     end
-
-    // Noise power gate
-    ceq_clock_gate u_gate_noise (
-      .clk         (clk),
-      .enable      (noise_open),
-      .test_enable (scan_en),
-      .gated_clk   (noise_clk)
-    );
-
-    always_ff @(posedge noise_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        noise_power <= NOISE_VAR_INIT;
-      end else begin
-        noise_power <= noise_next;
-      end
-    end
-
-    assign noise_var[user] = noise_power;
   end
 
   // ---------------------------------------------------------------------------
   // Per-user accumulators
   // ---------------------------------------------------------------------------
 
-  logic [26:0]        level_base;
   logic [26:0]        level_sum;
   logic [3:0]         pilots_next;
-  logic               pilot_first;
-  logic signed [18:0] pilot_re_base;
-  logic signed [18:0] pilot_im_base;
   logic signed [18:0] pilot_re_next;
   logic signed [18:0] pilot_im_next;
   logic [1:0]         power_user;
-  logic [34:0]        power_base;
   logic [34:0]        power_next;
 
-  // The accumulators are never cleared. A sum marked empty, and the pilot
-  // sums of a user with no pilot seen, are read as zero instead, so that
-  // every user's registers take the one shared adder output.
-  always_comb begin
-    if (taken_sf4) begin
-      level_base = sum_sf4_empty[taken_user] ? '0 : 27'(sum_sf4[taken_user]);
-    end else begin
-      level_base = sum_sf2_empty[taken_user] ? '0 : sum_sf2[taken_user];
-    end
-  end
-
-  assign level_sum = level_base + 27'(taken_magnitude);
-
+  // One symbol is taken a cycle, so all users share one adder per sum.
+  assign level_sum = (taken_sf4 ? 27'(sum_sf4[taken_user]) : sum_sf2[taken_user]) + 27'(taken_magnitude);
   assign pilots_next = pilots_seen[taken_user] + 4'd1;
-  assign pilot_first = pilots_seen[taken_user] == 4'd0;
-  assign pilot_re_base = pilot_first ? '0 : pilot_re[taken_user];
-  assign pilot_im_base = pilot_first ? '0 : pilot_im[taken_user];
-  assign pilot_re_next = pilot_re_base + 19'(signed'(taken_symbol.re));
-  assign pilot_im_next = pilot_im_base + 19'(signed'(taken_symbol.im));
-
+  assign pilot_re_next = pilot_re[taken_user] + 19'(signed'(taken_symbol.re));
+  assign pilot_im_next = pilot_im[taken_user] + 19'(signed'(taken_symbol.im));
   assign power_user = pilot_accept ? taken_user : pending_user;
-  assign power_base = (pilot_accept && pilot_first) ? '0 : pilot_power[power_user];
-  assign power_next = power_base + 35'(square[31:0]);
+  assign power_next = pilot_power[power_user] + 35'(square[31:0]);
 
   for (genvar user = 0; user < LANES; user++) begin : g_accumulate
-    logic               here;
-    logic               last_here;
-    logic               pilot_here;
-    logic               square_here;
-    logic               slot_done;
-    logic               engine_here;
-    logic               clear_pilots;
-    logic               sf2_enable;
-    logic               sf4_enable;
-    logic               power_enable;
-    logic               sf2_clk;
-    logic               sf4_clk;
-    logic               pilot_clk;
-    logic               power_clk;
-    logic [26:0]        sf2_sum;
-    logic [25:0]        sf4_sum;
-    logic signed [18:0] re_sum;
-    logic signed [18:0] im_sum;
-    logic [34:0]        power_sum;
+    logic here;
+    logic last_here;
+    logic pilot_here;
+    logic square_here;
+    logic slot_done;
+    logic engine_here;
+    logic clear_pilots;
 
     assign here = taken_user == 2'(user);
     assign last_here = slot_end && here;
@@ -601,108 +468,57 @@ module ceq_tracker
     assign engine_here = engine_active && engine_user == 2'(user);
     assign clear_pilots = (engine_clear && engine_user == 2'(user)) || (slot_done && !pilot_done[user]);
     assign noise_request[user] = pilot_done[user] && !square_here && !engine_here;
-    assign sf2_enable = here && taken_sf2;
-    assign sf4_enable = here && taken_sf4;
-    assign power_enable = pilot_here || square_here;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        sum_sf2_empty[user] <= 1'b1;
-        sum_sf4_empty[user] <= 1'b1;
+        sum_sf2[user] <= '0;
+        sum_sf4[user] <= '0;
       end else if (slot_done) begin
-        sum_sf2_empty[user] <= 1'b1;
-        sum_sf4_empty[user] <= 1'b1;
-      end else begin
-        if (sf2_enable) begin
-          sum_sf2_empty[user] <= 1'b0;
-        end
-        if (sf4_enable) begin
-          sum_sf4_empty[user] <= 1'b0;
-        end
+        sum_sf2[user] <= '0;
+        sum_sf4[user] <= '0;
+      end else if (here && taken_sf2) begin
+        sum_sf2[user] <= level_sum;
+      end else if (here && taken_sf4) begin
+        sum_sf4[user] <= level_sum[25:0];
       end
     end
-
-    // SF2 sum gate
-    ceq_clock_gate u_gate_sum_sf2 (
-      .clk         (clk),
-      .enable      (sf2_enable),
-      .test_enable (scan_en),
-      .gated_clk   (sf2_clk)
-    );
-
-    always_ff @(posedge sf2_clk) begin
-      sf2_sum <= level_sum;
-    end
-
-    assign sum_sf2[user] = sf2_sum;
-
-    // SF4 sum gate
-    ceq_clock_gate u_gate_sum_sf4 (
-      .clk         (clk),
-      .enable      (sf4_enable),
-      .test_enable (scan_en),
-      .gated_clk   (sf4_clk)
-    );
-
-    always_ff @(posedge sf4_clk) begin
-      sf4_sum <= level_sum[25:0];
-    end
-
-    assign sum_sf4[user] = sf4_sum;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         pilots_seen[user] <= '0;
         pilot_done[user] <= 1'b0;
+        pilot_re[user] <= '0;
+        pilot_im[user] <= '0;
+        pilot_power[user] <= '0;
       end else if (clear_pilots) begin
         pilots_seen[user] <= '0;
         pilot_done[user] <= 1'b0;
-      end else if (pilot_here) begin
-        pilots_seen[user] <= pilots_next;
-        pilot_done[user] <= pilots_next == taken_target;
+        pilot_re[user] <= '0;
+        pilot_im[user] <= '0;
+        pilot_power[user] <= '0;
+      end else begin
+        if (pilot_here) begin
+          pilots_seen[user] <= pilots_next;
+          pilot_done[user] <= pilots_next == taken_target;
+          pilot_re[user] <= pilot_re_next;
+          pilot_im[user] <= pilot_im_next;
+        end
+        if (pilot_here || square_here) begin
+          pilot_power[user] <= power_next;
+        end
       end
     end
-
-    // Pilot sum gate
-    ceq_clock_gate u_gate_pilot (
-      .clk         (clk),
-      .enable      (pilot_here),
-      .test_enable (scan_en),
-      .gated_clk   (pilot_clk)
-    );
-
-    always_ff @(posedge pilot_clk) begin
-      re_sum <= pilot_re_next;
-      im_sum <= pilot_im_next;
-    end
-
-    assign pilot_re[user] = re_sum;
-    assign pilot_im[user] = im_sum;
-
-    // Pilot power gate
-    ceq_clock_gate u_gate_power (
-      .clk         (clk),
-      .enable      (power_enable),
-      .test_enable (scan_en),
-      .gated_clk   (power_clk)
-    );
-
-    always_ff @(posedge power_clk) begin
-      power_sum <= power_next;
-    end
-
-    assign pilot_power[user] = power_sum;
 
     assign track_idle[user] = !ref_busy[user] && !last_here && !pilot_done[user] && !engine_here;
 
     // ref_busy rises one edge after the take, so a tenth sample still high
     // means the references missed the tenth edge. Reset holds every input of
     // these checks low, and the case equality lets unknown start values pass.
-    references_in_time: assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk)
                      !(ref_busy[user] === 1'b1 && $past(ref_busy[user], 9) === 1'b1))
       else $error("tracker references of user %0d late", user);
 
-    noise_before_slot_end: assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk)
                      !(last_here === 1'b1 && (pilot_done[user] === 1'b1 || engine_here === 1'b1)))
       else $error("tracker noise update of user %0d still running at slot end", user);
   end

@@ -93,10 +93,6 @@ The demapper, the tracker and the FIFO are joined by the internal ports below.
      - in
      - 1
      - holds the SRAM chip selects off in scan
-   * - scan_en
-     - in, tracker
-     - 1
-     - opens the tracker's clock gates in scan shift
    * - status_capture
      - register bank, FIFO
      - 1
@@ -105,10 +101,6 @@ The demapper, the tracker and the FIFO are joined by the internal ports below.
      - FIFO, register bank
      - 1, 16, 1
      - sticky overflow flag, dropped words, one-cycle drop pulse
-
-The taken_* fields other than taken_valid, and word_data, are loaded in
-every cycle and have no reset. They are valid only while taken_valid or
-word_valid is high.
 
 2. Control port
 ^^^^^^^^^^^^^^^
@@ -268,75 +260,6 @@ while the user's noise job is pending or running, which happens only while the
 lane is busy with the slot, so the solve order rule of the solver is not
 delayed by it.
 
-5.4 Clock gating
-""""""""""""""""
-
-The per-user state and the spread register of the noise engine are clocked
-through ceq_clock_gate cells, one for each group of registers that share a
-write enable, so that they need no hold multiplexer. The gates take scan_en as
-test enable and are open throughout scan shift. Every enable is formed from
-clk_div4 registers of the back end in a few gate levels. The gated groups are
-listed below. At LANES = 4 there are 29 gates in front of 806 registers.
-
-.. list-table:: Gated register groups
-   :header-rows: 1
-   :widths: 22 10 12 40 16
-
-   * - Group
-     - Bits
-     - Gates
-     - Enable
-     - Reset value
-   * - sum_sf2
-     - 27
-     - 1 a user
-     - SF2 symbol of the user taken
-     - none
-   * - sum_sf4
-     - 26
-     - 1 a user
-     - SF4 symbol of the user taken
-     - none
-   * - pilot_re, pilot_im
-     - 38
-     - 1 a user
-     - pilot of the user accepted
-     - none
-   * - pilot_power
-     - 35
-     - 1 a user
-     - pilot of the user accepted, or its imaginary part squared
-     - none
-   * - noise_var
-     - 24
-     - 1 a user
-     - engine in its update state for the user, or rst_n low
-     - 256
-   * - ref_sf2, ref_sf4
-     - 21 each
-     - 2 a user
-     - update of the pair for the user, or rst_n low
-     - 8192
-   * - spread
-     - 38
-     - 1
-     - job start and every engine step that changes it
-     - none
-
-The accumulators are never cleared. Each level sum has an empty flag, set at
-reset and at the user's last reference update of a slot, and the pilot sums
-of a user whose pilot count is zero are read as zero in the same way. Every
-user's registers of a group therefore load the one shared adder output. The
-gates of noise_var and of the references also open while rst_n is low, so
-that the clock edges in reset clear these registers as they clear the rest of
-the unit, even where a simulation starts in reset and sees no falling rst_n.
-
-The pending, job and update fields of the tracker are loaded in every cycle
-and have no reset, because they are read only while their valid bit is high.
-The control registers (queue, pilot counts, pilot_done, ref_busy, ref_seen,
-noise_seen and the engine state) stay on the free clock, so track_idle and
-the update timing of section 5.3 are unchanged.
-
 6. Soft-bit FIFO
 ^^^^^^^^^^^^^^^^
 
@@ -402,14 +325,13 @@ and the owed markers are lost in a reset without being counted.
 ^^^^^^^^^^^^^^^
 
 The unit testbench tests/unit/back/run.sh builds the demapper, the tracker and
-the FIFO in Verilator, with the SRAM wrapper, the kit's behavioural SRAM model
-and the kit's functional model of the clock gate cell. Lane models deliver
-symbol streams from random 4PAM symbols at the solver's nominal levels (a = 64
-g_p / g_max in the first two slots, then other levels) with random contexts,
-and the script compares every soft-bit word and every noise_var with the model.
-In the first two slots of every user the model's hard decisions must also match
-the transmitted symbols. The cases are listed below, with the results of the
-last run.
+the FIFO with the SRAM wrapper and the kit's behavioural SRAM model in
+Verilator. Lane models deliver symbol streams from random 4PAM symbols at the
+solver's nominal levels (a = 64 g_p / g_max in the first two slots, then
+other levels) with random contexts, and the script compares every soft-bit word
+and every noise_var with the model. In the first two slots of every user the
+model's hard decisions must also match the transmitted symbols. The cases are
+listed below, with the results of the last run.
 
 .. list-table:: Unit test cases
    :header-rows: 1
@@ -445,9 +367,8 @@ words. The same cases also pass in a four-state simulation.
 ^^^^^^^
 
 Trial synthesis of each unit alone at ss, 1.60 V, 100 C, with the clk_div4
-period, a setup uncertainty of 3%, the lane inputs delayed to leave one
-clk_core period, and registers kept one to one as in the block's synthesis,
-gave the figures below. The FIFO's cells include its two SRAM macros.
+period, a setup uncertainty of 3% and the lane inputs delayed to leave one
+clk_core period, gave the figures below.
 
 .. list-table:: Trial synthesis
    :header-rows: 1
@@ -460,24 +381,22 @@ gave the figures below. The FIFO's cells include its two SRAM macros.
    * - ceq_ctrl_port
      - 149
      - 69
-     - 13.02
+     - 13.01
    * - ceq_demapper
-     - 1,889
-     - 145
-     - 0.05
+     - 1,838
+     - 142
+     - 0.38
    * - ceq_tracker
-     - 4,424
-     - 952
-     - 0.03
+     - 5,404
+     - 943
+     - 0.05
    * - ceq_softbit_fifo
-     - 500
+     - 510
      - 119
-     - 3.81
+     - 3.73
 
-The clock gating and the free loading of pipeline registers took the tracker
-from 5,566 to 4,424 cells (area from 60,094 to 50,794 um2) and the demapper
-from 1,964 to 1,889 cells. The tracker is still 1.8 times its estimate of
-2,500 cells. Most of the rest is its registers, the squarer and the shared
-adders, and the 4:1 read multiplexers of the per-user state. The small slacks
-are area traded for time by the synthesis, not critical paths. The lane inputs
-reach the taken-symbol registers in about 5.5 ns of the 8.68 ns that they have.
+The tracker is twice its estimate of 2,500 cells. Its per-user state alone is
+about 800 registers (sums, pilot accumulators, noise power, references), each
+with a write multiplexer. The small slacks are area traded for time by the
+synthesis, not critical paths. The lane inputs reach the taken-symbol registers
+in about 5.7 ns of the 8.68 ns that they have.

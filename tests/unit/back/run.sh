@@ -9,7 +9,6 @@ ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 HERE=$ROOT/tests/unit/back
 WORK=${BACK_WORK:-$ROOT/build/back/unit}
 MACRO=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
-CELLS=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 FLAGS="--binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD"
 
 mkdir -p "$WORK"
@@ -25,11 +24,8 @@ if [ ! -f "$MACRO" ]; then
   exit 1
 fi
 
-# The tracker's clock gates hold a kit cell, whose functional model is read
-# as a library.
 verilator $FLAGS --top-module tb_back -Mdir "$WORK/obj_back" -o tb_back \
-  -DFUNCTIONAL -DUNIT_DELAY= -v "$CELLS/primitives.v" -v "$CELLS/sky130_fd_sc_hd.v" \
-  "$ROOT/rtl/ceq_pkg.sv" "$ROOT/rtl/ceq_scramble_pkg.sv" "$ROOT/rtl/ceq_clock_gate.sv" \
+  "$ROOT/rtl/ceq_pkg.sv" "$ROOT/rtl/ceq_scramble_pkg.sv" \
   "$ROOT/rtl/ceq_demapper.sv" "$ROOT/rtl/ceq_tracker.sv" "$ROOT/rtl/ceq_softbit_fifo.sv" \
   "$ROOT/rtl/ceq_sram_512x32.sv" "$MACRO" "$HERE/tb_back.sv" > "$WORK/build_back.log" 2>&1 \
   || { echo "FAIL: tb_back build, see $WORK/build_back.log"; exit 1; }

@@ -127,7 +127,6 @@ module tb_back;
   ceq_tracker #(.LANES(LANES)) u_tracker (
     .clk          (clk_div4),
     .rst_n        (rst_n),
-    .scan_en      (1'b0),
     .lane_ctx     (lane_ctx),
     .taken_valid  (taken_valid),
     .taken_user   (taken_user),
