@@ -279,8 +279,9 @@ module ceq_slot_buffer
   // Checks
   // ---------------------------------------------------------------------------
 
+  // Off in reset, because the first edge in reset still sees unknown requests
   port_b_clear_of_write : assert property (
-    @(posedge clk) !(a_write && ((a_select & b_select) != '0) && (a_word == b_word))
+    @(posedge clk) disable iff (!rst_n) !(a_write && ((a_select & b_select) != '0) && (a_word == b_word))
   );
 
 endmodule

@@ -107,7 +107,8 @@ module ceq_tracker
 
   assign square = 38'(square_operand) * 38'(square_operand);
 
-  assert property (@(posedge clk) !(pilot_accept === 1'b1 && pending_valid === 1'b1))
+  pilots_apart: assert property (@(posedge clk) disable iff (!rst_n)
+                                 !(pilot_accept === 1'b1 && pending_valid === 1'b1))
     else $error("tracker took pilots in consecutive cycles");
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -514,11 +515,11 @@ module ceq_tracker
     // ref_busy rises one edge after the take, so a tenth sample still high
     // means the references missed the tenth edge. Reset holds every input of
     // these checks low, and the case equality lets unknown start values pass.
-    assert property (@(posedge clk)
+    references_in_time: assert property (@(posedge clk) disable iff (!rst_n)
                      !(ref_busy[user] === 1'b1 && $past(ref_busy[user], 9) === 1'b1))
       else $error("tracker references of user %0d late", user);
 
-    assert property (@(posedge clk)
+    noise_before_slot_end: assert property (@(posedge clk) disable iff (!rst_n)
                      !(last_here === 1'b1 && (pilot_done[user] === 1'b1 || engine_here === 1'b1)))
       else $error("tracker noise update of user %0d still running at slot end", user);
   end
