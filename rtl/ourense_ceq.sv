@@ -5,7 +5,7 @@
 module ourense_ceq
   import ceq_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        clk_core,
   input  logic        rst_n,
