@@ -1,0 +1,751 @@
+# ==============================================================================
+# top.py  Bit-exact model of the whole equalizer path
+# ==============================================================================
+
+import copy
+import math
+import pathlib
+from dataclasses import dataclass
+
+import numpy as np
+
+from ceq import back, front, lane, solver
+
+# The block's LANES parameter: one user per lane
+USERS            = 3
+SLOT_SAMPLES     = front.SLOT_SAMPLES
+FRAME_SAMPLES    = front.FRAME_SAMPLES
+DEADLINE_SAMPLE  = front.DEADLINE_SAMPLE
+ESTIMATOR_LAG    = front.ESTIMATOR_LAG
+PILOT_COUNT      = front.PILOT_COUNT
+LANE_FIRST       = lane.FIRST_SAMPLE
+LANE_READS       = lane.LANE_READS
+SOLVE_CYCLES_MAX = 1500
+
+# ------------------------------------------------------------------------------
+# Testbench timing
+# ------------------------------------------------------------------------------
+
+SAMPLE_CYCLES       = 15
+FIRST_SAMPLE_CYCLES = 64
+CORE_NS             = 8.680
+PCLK_NS             = 25.0
+LINE_NS             = SAMPLE_CYCLES * CORE_NS
+
+# An event of line s starts once line s - 1 is driven, or later while earlier
+# events still run, and a commit or a north word lands within SETTLE_LINES of
+# its start. A slot start latched inside that spread can see either value.
+EARLY_LINES        = 2
+SETTLE_LINES       = 6
+RESET_SETTLE_LINES = 4
+EVENT_LINES        = {"APBW": 1, "APBR": 1, "APBWAIT": 8, "CCD": 2, "SBREADY": 1, "END": 0}
+
+# Solver timing in clk_div2 cycles. A solve starts a few cycles after the
+# estimate is done, and the lane stays busy for 5150 reads of 8 clk_core
+# cycles plus pipeline and tracker update, rounded up.
+SOLVE_START_DIV2 = 8
+LANE_BUSY_DIV2   = LANE_READS * 4 + 200
+
+# ------------------------------------------------------------------------------
+# Register map
+# ------------------------------------------------------------------------------
+
+ID_VALUE         = 0x0CE00100
+ADDR_ID          = 0x000
+ADDR_COMMIT      = 0x004
+ADDR_HSTAT       = 0x008
+ADDR_SNAP        = 0x00C
+ADDR_STAT0       = 0x010
+ADDR_STAT1       = 0x014
+USER_BASE        = 0x100
+USER_STRIDE      = 0x10
+UCTRL_MASK       = 0x0777FF01
+USCR_MASK        = 0x00FFFFFF
+HSTAT_HELD       = 0x1
+HSTAT_SNAP_BUSY  = 0x2
+HSTAT_SNAP_VALID = 0x4
+HSTAT_CORE_RESET = 0x8
+
+NORTH_DEFAULT = dict(back.NORTH_DEFAULT)
+
+
+def uctrl_address(user):
+    return USER_BASE + USER_STRIDE * user
+
+
+def uscr_address(user):
+    return USER_BASE + USER_STRIDE * user + 4
+
+
+def uctrl_value(enable, offset, noise_shift, amp_shift, llr_shift):
+    return (int(enable) | (offset << 8) | (noise_shift << 16)
+            | (amp_shift << 20) | (llr_shift << 24))
+
+
+def register_user(address):
+    if address < USER_BASE or address >= USER_BASE + USER_STRIDE * USERS:
+        return None, None
+    user, field_offset = divmod(address - USER_BASE, USER_STRIDE)
+    if field_offset == 0:
+        return user, "uctrl"
+    if field_offset == 4:
+        return user, "uscr"
+    return None, None
+
+
+def image_of(staging):
+    """Active image (per user settings) from the staging registers."""
+    image = []
+    for user in range(USERS):
+        control = staging[uctrl_address(user)]
+        image.append({
+            "enable": control & 1,
+            "offset": (control >> 8) & 0xFF,
+            "noise_shift": (control >> 16) & 7,
+            "amp_shift": (control >> 20) & 7,
+            "llr_shift": (control >> 24) & 7,
+            "code": staging[uscr_address(user)] & USCR_MASK,
+        })
+    return tuple(image)
+
+
+def cleared_staging():
+    staging = {}
+    for user in range(USERS):
+        staging[uctrl_address(user)] = 0
+        staging[uscr_address(user)] = 0
+    return staging
+
+
+# ------------------------------------------------------------------------------
+# Stimulus events
+# ------------------------------------------------------------------------------
+
+class CaseError(Exception):
+    pass
+
+
+@dataclass
+class Event:
+    sample: int
+    name: str
+    args: list
+
+    def text(self):
+        a = self.args
+        if self.name == "APBW":
+            return f"{self.sample} APBW {a[0]:03x} {a[1]:08x} {a[2]}"
+        if self.name == "APBR":
+            return f"{self.sample} APBR {a[0]:03x} {a[1]:08x} {a[2]:08x} {a[3]}"
+        if self.name == "APBWAIT":
+            return f"{self.sample} APBWAIT {a[0]:03x} {a[1]:08x} {a[2]:08x}"
+        return " ".join([str(self.sample), self.name] + [str(v) for v in a])
+
+
+def parse_event(text):
+    fields = text.split()
+    sample = int(fields[0])
+    name = fields[1]
+    if name in ("APBW", "APBR", "APBWAIT"):
+        hex_fields = {"APBW": 2, "APBR": 3, "APBWAIT": 3}[name]
+        args = [int(v, 16) for v in fields[2:2 + hex_fields]]
+        args += [int(v) for v in fields[2 + hex_fields:]]
+    else:
+        args = [int(v) for v in fields[2:]]
+    return Event(sample, name, args)
+
+
+def read_case(directory):
+    directory = pathlib.Path(directory)
+    lines = []
+    for text in (directory / "dfe.mem").read_text().splitlines():
+        text = text.strip()
+        if text and not text.startswith("//") and not text.startswith("#"):
+            lines.append(int(text, 16))
+    events = []
+    for text in (directory / "stim.txt").read_text().splitlines():
+        text = text.strip()
+        if text and not text.startswith("#"):
+            events.append(parse_event(text))
+    return np.array(lines, dtype=np.int64), events
+
+
+# ------------------------------------------------------------------------------
+# Setting changes with their landing windows
+# ------------------------------------------------------------------------------
+
+@dataclass
+class Update:
+    ident: int
+    kind: str
+    value: object
+    first: int
+    last: int
+    maybe: bool = False
+    user: int = -1
+
+
+@dataclass
+class Reset:
+    kind: str
+    first: int
+    last: int
+
+
+class RegisterModel:
+    """pclk side of the register bank, as far as the stimulus can know it.
+
+    held is True, False or None (unknown). A commit is certainly still held
+    for the one event that follows it back to back. The bank is certainly
+    unarmed for two such events after rst_n and for one after presetn.
+    """
+
+    def __init__(self):
+        self.staging = cleared_staging()
+        self.held = None
+        self.snap_busy = None
+        self.snap_flight = False
+        self.settling = False
+        self.certain = 0
+        self.snap_certain = 0
+        self.staging_known = True
+
+    def next_event(self, back_to_back):
+        if self.snap_busy and self.snap_flight:
+            if back_to_back and self.snap_certain > 0:
+                self.snap_certain -= 1
+            else:
+                self.snap_busy = None
+        if not self.settling:
+            return
+        if back_to_back and self.certain > 0:
+            self.certain -= 1
+            return
+        self.held = None
+        self.settling = False
+        self.certain = 0
+
+    def write(self, address, data):
+        """Expected pslverr of a write, and True if it starts a commit."""
+        user, name = register_user(address)
+        if address == ADDR_COMMIT or name is not None:
+            if self.held is None:
+                raise CaseError(f"write of {address:03x} while the commit handshake state is unknown")
+            if self.held:
+                return 1, False
+            if name is not None:
+                mask = UCTRL_MASK if name == "uctrl" else USCR_MASK
+                self.staging[address] = data & mask
+                return 0, False
+            if data & 1:
+                self.held = True
+                self.settling = True
+                self.certain = 1
+                return 0, True
+            return 0, False
+        if address == ADDR_SNAP:
+            if self.snap_busy is None or self.held is None:
+                raise CaseError("snapshot request while the snapshot state is unknown")
+            if self.snap_busy:
+                return 1, False
+            if data & 1:
+                self.snap_busy = True
+                self.snap_flight = True
+                self.snap_certain = 1
+            return 0, False
+        return 1, False
+
+    def read(self, address):
+        """Expected (data, mask) of a read, or None where it depends on status."""
+        user, name = register_user(address)
+        if name is not None:
+            if not self.staging_known:
+                raise CaseError(f"read of {address:03x} before the bank has cleared its staging image")
+            mask = UCTRL_MASK if name == "uctrl" else USCR_MASK
+            return self.staging[address], mask
+        if address == ADDR_ID:
+            return ID_VALUE, 0xFFFFFFFF
+        if address in (ADDR_HSTAT, ADDR_STAT0, ADDR_STAT1):
+            return None
+        return 0, 0xFFFFFFFF
+
+    def wait(self, address, mask, value):
+        if address != ADDR_HSTAT:
+            return
+        if mask & HSTAT_HELD and not value & HSTAT_HELD:
+            self.held = False
+            self.settling = False
+            self.certain = 0
+            self.staging_known = True
+            if not self.snap_flight:
+                self.snap_busy = False
+        if mask & HSTAT_SNAP_BUSY and not value & HSTAT_SNAP_BUSY:
+            self.snap_busy = False
+            self.snap_flight = False
+
+    def reset(self, certain, staging_cleared):
+        """Either reset: the staging image is clear at the latest when the bank arms."""
+        self.staging = cleared_staging()
+        self.staging_known = staging_cleared
+        self.held = True
+        self.settling = True
+        self.certain = certain
+        self.snap_busy = True
+        self.snap_flight = False
+
+
+# ------------------------------------------------------------------------------
+# Event walk
+# ------------------------------------------------------------------------------
+
+@dataclass
+class Timeline:
+    updates: list
+    resets: list
+    events: list
+    end_line: int
+
+
+def walk_events(events, line_count):
+    """Expected APB responses, setting changes and resets of a stimulus.
+
+    APB response fields given as None are filled in, given ones are checked.
+    """
+    registers = RegisterModel()
+    updates = []
+    resets = []
+    filled = []
+    free_line = 0
+    end_line = line_count
+    previous_sample = None
+    commit_open = False
+
+    for event in events:
+        name = event.name
+        args = list(event.args)
+        first = event.sample - EARLY_LINES
+        last = max(event.sample, free_line)
+        registers.next_event(event.sample == previous_sample)
+        if registers.held is not True:
+            commit_open = registers.held is None and commit_open
+
+        if name == "APBW":
+            error, commit = registers.write(args[0], args[1])
+            if commit:
+                commit_open = True
+                updates.append(Update(len(updates), "image", image_of(registers.staging),
+                                      first, last + SETTLE_LINES))
+            args = fill(event, args, 2, error)
+        elif name == "APBR":
+            if len(args) < 4 or args[1] is None:
+                expected = registers.read(args[0])
+                if expected is None:
+                    raise CaseError(f"read of {args[0]:03x} at line {event.sample} needs its value")
+                args = [args[0], expected[0] & expected[1], expected[1], 0]
+        elif name == "APBWAIT":
+            registers.wait(args[0], args[1], args[2])
+            if registers.held is False:
+                commit_open = False
+        elif name == "CCD":
+            user, format_number, beta_c, beta_sf2, beta_sf4 = args
+            word = {"format": format_number, "beta_c": beta_c,
+                    "beta_ed_sf2": beta_sf2, "beta_ed_sf4": beta_sf4}
+            updates.append(Update(len(updates), "north", word, first, last + SETTLE_LINES, user=user))
+        elif name in ("RSTN", "PRESETN"):
+            if name == "RSTN":
+                span = math.ceil(args[0] * CORE_NS / LINE_NS) + 1
+            else:
+                span = math.ceil((args[0] + 2) * PCLK_NS / LINE_NS) + 1
+            if commit_open:
+                mark_maybe(updates, last + span)
+            commit_open = False
+            if name == "RSTN":
+                registers.reset(2, staging_cleared=True)
+            else:
+                registers.reset(1, staging_cleared=False)
+            if name == "RSTN":
+                resets.append(Reset("rst_n", first, last + span + RESET_SETTLE_LINES))
+                updates.append(Update(len(updates), "image", image_of(cleared_staging()),
+                                      first, last + span))
+                for user in range(USERS):
+                    updates.append(Update(len(updates), "north", dict(NORTH_DEFAULT),
+                                          first, last + span, user=user))
+            else:
+                resets.append(Reset("presetn", first, last + span))
+        elif name == "END":
+            end_line = event.sample
+        elif name != "SBREADY":
+            raise CaseError(f"unknown event {name}")
+
+        if name in ("RSTN", "PRESETN"):
+            duration = span
+        else:
+            duration = EVENT_LINES[name]
+        free_line = last + duration
+        previous_sample = event.sample
+        filled.append(Event(event.sample, name, args))
+
+    return Timeline(updates, resets, filled, min(end_line, line_count))
+
+
+def fill(event, args, position, value):
+    if len(args) <= position or args[position] is None:
+        return args[:position] + [value]
+    if args[position] != value:
+        raise CaseError(f"line {event.sample} {event.name} {args[0]:03x}: "
+                        f"stimulus expects {args[position]}, model gives {value}")
+    return args
+
+
+def mark_maybe(updates, last):
+    """A commit cut by a reset may load before the reset or never."""
+    for update in reversed(updates):
+        if update.kind == "image":
+            update.maybe = True
+            update.last = max(update.last, last)
+            return
+
+
+# ------------------------------------------------------------------------------
+# Samples, frame lock and slot starts
+# ------------------------------------------------------------------------------
+
+@dataclass
+class SlotStart:
+    user: int
+    epoch: int
+    line: int
+    position: int
+    frame_sample: int
+    slot: int
+    block: int
+
+
+@dataclass
+class Epoch:
+    index: int
+    lock_line: int
+    lock_position: int
+    end_line: int
+
+
+def valid_lines(lines):
+    return np.nonzero(((lines >> 33) & 1) == 0)[0]
+
+
+def epochs_of(lines, valid, timeline):
+    """Lock periods: from a dfe_frame to the next rst_n or the end."""
+    core_resets = [reset for reset in timeline.resets if reset.kind == "rst_n"]
+    bounds = [0] + [reset.last for reset in core_resets]
+    ends = [reset.first for reset in core_resets] + [timeline.end_line]
+    frames = [line for line in valid if (lines[line] >> 32) & 1 and line < timeline.end_line]
+    for reset in core_resets:
+        for line in frames:
+            if reset.first - 1 <= line <= reset.last:
+                raise CaseError(f"dfe_frame at line {line} falls inside an rst_n pulse")
+    epochs = []
+    positions = {line: p for p, line in enumerate(valid)}
+    for index, (begin, end) in enumerate(zip(bounds, ends)):
+        locks = [line for line in frames if begin <= line < end]
+        if not locks:
+            continue
+        if len(locks) > 1:
+            raise CaseError("a second dfe_frame within one lock period is not modelled")
+        epochs.append(Epoch(index, locks[0], positions[locks[0]], end))
+    return epochs
+
+
+# ------------------------------------------------------------------------------
+# Settings seen at a line
+# ------------------------------------------------------------------------------
+
+def settings_at(updates, kind, user, line, choices):
+    """Value of a setting latched at line, and the first update left open.
+
+    An update whose window holds the line, or one that may never land, is
+    taken as landed unless choices says otherwise.
+    """
+    value = image_of(cleared_staging()) if kind == "image" else dict(NORTH_DEFAULT)
+    open_update = None
+    for update in updates:
+        if update.kind != kind or (kind == "north" and update.user != user):
+            continue
+        if line < update.first:
+            continue
+        if not update.maybe and line > update.last:
+            value = update.value
+            continue
+        if update.ident in choices:
+            if choices[update.ident]:
+                value = update.value
+            continue
+        if open_update is None:
+            open_update = update
+        value = update.value
+    return value, open_update
+
+
+def context_at(updates, start, choices):
+    image, open_image = settings_at(updates, "image", start.user, start.line, choices)
+    north, open_north = settings_at(updates, "north", start.user, start.line, choices)
+    ctx = front.slot_context(image[start.user], north, start.slot, start.block)
+    return ctx, open_image or open_north
+
+
+def offset_of(updates, user, line):
+    image, open_update = settings_at(updates, "image", user, line, {})
+    if open_update is not None:
+        other, _ = settings_at(updates, "image", user, line, {open_update.ident: False})
+        if other[user]["offset"] != image[user]["offset"]:
+            raise CaseError(f"user {user} offset is not settled at line {line}")
+    return image[user]["offset"]
+
+
+def slot_starts(epoch, valid, timeline, user):
+    offset = offset_of(timeline.updates, user, epoch.lock_line)
+    for update in timeline.updates:
+        overlaps = update.first < epoch.end_line and (update.maybe or update.last >= epoch.lock_line)
+        if update.kind == "image" and overlaps and update.value[user]["offset"] != offset:
+            raise CaseError(f"user {user} offset changes while the frame is locked")
+
+    starts = []
+    frame_sample = front.frame_start(offset) % SLOT_SAMPLES
+    while epoch.lock_position + frame_sample < len(valid):
+        position = epoch.lock_position + frame_sample
+        line = int(valid[position])
+        if line >= epoch.end_line:
+            break
+        slot, _ = front.slot_position(frame_sample % FRAME_SAMPLES, offset)
+        starts.append(SlotStart(user, epoch.index, line, position, frame_sample, slot,
+                                front.slot_block(offset)))
+        frame_sample += SLOT_SAMPLES
+    return starts
+
+
+# ------------------------------------------------------------------------------
+# Per-user slot processing
+# ------------------------------------------------------------------------------
+
+@dataclass
+class LaneState:
+    user: int
+    tracker: object
+    taps: object = None
+
+
+@dataclass
+class SlotResult:
+    start: SlotStart
+    ctx: dict
+    words: list
+    symbols: list
+    taps: np.ndarray
+    cycles: int
+    noise_var: int
+    prev_energy: object
+    choices: dict
+
+
+def new_lane(user):
+    return LaneState(user, back.UserBack(user))
+
+
+def process_slot(state, start, ctx, samples, choices):
+    first = start.position
+    if first + LANE_FIRST < 0 or first + LANE_FIRST + LANE_READS > samples.shape[1]:
+        raise CaseError(f"user {start.user} slot at line {start.line} runs past the samples")
+    rx_estimate = tuple(samples[i, first:first + SLOT_SAMPLES] for i in range(4))
+    rx_lane = tuple(samples[i, first + LANE_FIRST:first + LANE_FIRST + LANE_READS] for i in range(4))
+
+    acc = front.estimate(rx_estimate, ctx)
+    prev_energy = None if state.taps is None else solver.tap_energy(state.taps)
+    noise_var = state.tracker.noise_var
+    taps, cycles = solver.solve(acc, ctx, noise_var, prev_energy)
+    symbols = lane.equalize(rx_lane, taps, ctx)
+    words = state.tracker.slot(symbols, ctx)
+    state.taps = taps
+    return SlotResult(start, ctx, words, symbols, taps, cycles, noise_var, prev_energy, dict(choices))
+
+
+def user_stream(starts, updates, samples, state, choices, lock_position):
+    """Items of one lock period: ("slot", result) and ("alt", items, items)."""
+    items = []
+    for index, start in enumerate(starts):
+        ctx, open_update = context_at(updates, start, choices)
+        if open_update is not None:
+            worlds = []
+            for applied in (True, False):
+                branch = dict(choices)
+                branch[open_update.ident] = applied
+                worlds.append(branch)
+            contexts = [context_at(updates, start, world)[0] for world in worlds]
+            if contexts[0] != contexts[1]:
+                blocks = []
+                for world in worlds:
+                    blocks.append(user_stream(starts[index:], updates, samples,
+                                              copy.deepcopy(state), world, lock_position))
+                if any(item[0] == "alt" for block in blocks for item in block):
+                    raise CaseError(f"user {start.user}: two open settings in one lock period")
+                items.append(("alt", blocks[0], blocks[1]))
+                return items
+        if not ctx["enable"]:
+            continue
+        if start.position + LANE_FIRST < lock_position:
+            raise CaseError(f"user {start.user} slot at line {start.line} needs samples from before the frame lock")
+        items.append(("slot", process_slot(state, start, ctx, samples, choices)))
+    return items
+
+
+# ------------------------------------------------------------------------------
+# Solver schedule
+# ------------------------------------------------------------------------------
+
+@dataclass
+class Solve:
+    user: int
+    epoch: int
+    line: int
+    slot: int
+    cycles: int
+    release: float
+    deadline: float
+    start: float = 0.0
+    finish: float = 0.0
+    missed: bool = False
+
+    @property
+    def margin(self):
+        return self.deadline - self.finish
+
+
+def div2_cycle(line):
+    return (FIRST_SAMPLE_CYCLES + SAMPLE_CYCLES * line) / 2
+
+
+def solve_jobs(results, valid, epochs):
+    """One solve per slot, released at est_done; slots cut by rst_n first are left out."""
+    ends = {epoch.index: epoch.end_line for epoch in epochs}
+    jobs = {}
+    for result in results:
+        start = result.start
+        pilots = PILOT_COUNT[result.ctx["format"]]
+        done_position = start.position + front.MACRO_WORDS * pilots + 6 + ESTIMATOR_LAG
+        deadline_position = start.position + DEADLINE_SAMPLE
+        if valid[deadline_position] >= ends[start.epoch]:
+            continue
+        key = (start.epoch, start.user, start.line)
+        job = Solve(start.user, start.epoch, start.line, start.slot, result.cycles,
+                    div2_cycle(valid[done_position]) + SOLVE_START_DIV2,
+                    div2_cycle(valid[deadline_position]))
+        if key not in jobs or jobs[key].cycles < job.cycles:
+            jobs[key] = job
+    return sorted(jobs.values(), key=lambda job: (job.release, job.user))
+
+
+def schedule(jobs):
+    """Earliest deadline first on the one solver, one lock period at a time.
+
+    A user's next solve waits until its lane has finished the slot before.
+    """
+    done = []
+    for epoch in sorted({job.epoch for job in jobs}):
+        waiting = [job for job in jobs if job.epoch == epoch]
+        lane_free = {}
+        now = 0.0
+        while waiting:
+            heads = {}
+            for job in waiting:
+                if job.user not in heads or job.line < heads[job.user].line:
+                    heads[job.user] = job
+            release = {user: max(job.release, lane_free.get(user, 0.0)) for user, job in heads.items()}
+            ready = [job for job in heads.values() if release[job.user] <= now]
+            if not ready:
+                now = min(release.values())
+                continue
+            job = min(ready, key=lambda item: (item.deadline, item.user))
+            job.start = now
+            job.finish = now + job.cycles
+            job.missed = job.finish > job.deadline or job.cycles > SOLVE_CYCLES_MAX
+            lane_start = job.deadline if job.missed else job.finish
+            lane_free[job.user] = lane_start + LANE_BUSY_DIV2
+            now = min(job.finish, job.deadline)
+            waiting.remove(job)
+            done.append(job)
+    return done
+
+
+# ------------------------------------------------------------------------------
+# Whole case
+# ------------------------------------------------------------------------------
+
+@dataclass
+class CaseResult:
+    timeline: Timeline
+    epochs: list
+    streams: dict
+    results: list
+    solves: list
+
+    def slot_results(self, user=None):
+        return [r for r in self.results if user is None or r.start.user == user]
+
+
+def flatten(items, results):
+    for item in items:
+        if item[0] == "slot":
+            results.append(item[1])
+        elif item[0] == "alt":
+            flatten(item[1], results)
+            flatten(item[2], results)
+
+
+def run(lines, events):
+    lines = np.asarray(lines, dtype=np.int64)
+    timeline = walk_events(events, len(lines))
+    valid = valid_lines(lines[:timeline.end_line])
+    samples = np.array(front.unpack_samples(lines[valid] & 0xFFFFFFFF))
+    epochs = epochs_of(lines, valid, timeline)
+
+    core_resets = sum(1 for reset in timeline.resets if reset.kind == "rst_n")
+    streams = {}
+    results = []
+    for user in range(USERS):
+        items = []
+        for period in range(core_resets + 1):
+            if period > 0:
+                items.append(("break",))
+            for epoch in epochs:
+                if epoch.index == period:
+                    starts = slot_starts(epoch, valid, timeline, user)
+                    items += user_stream(starts, timeline.updates, samples, new_lane(user), {},
+                                         epoch.lock_position)
+        streams[user] = items
+        flatten(items, results)
+
+    solves = schedule(solve_jobs(results, valid, epochs))
+    return CaseResult(timeline, epochs, streams, results, solves)
+
+
+# ------------------------------------------------------------------------------
+# Expected stream text
+# ------------------------------------------------------------------------------
+
+def stream_lines(items):
+    text = []
+    for item in items:
+        if item[0] == "slot":
+            text += [f"{word:07x}" for word in item[1].words]
+        elif item[0] == "break":
+            text.append("BREAK")
+        else:
+            text.append("ALT")
+            text += stream_lines(item[1])
+            text.append("OR")
+            text += stream_lines(item[2])
+            text.append("END")
+    return text
+
+
+def has_words(items):
+    return any(item[0] == "slot" or (item[0] == "alt" and (has_words(item[1]) or has_words(item[2])))
+               for item in items)

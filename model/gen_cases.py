@@ -1,0 +1,509 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# gen_cases.py  Writes the testbench cases under tests/cases
+# ==============================================================================
+
+"""Each case folder holds dfe.mem, stim.txt, one expect_u<k>.txt per user and meta.txt.
+
+The files follow the testbench case format with these additions. Each file
+starts with a comment line ("//" in dfe.mem, "#" elsewhere). An ALT or OR
+block holds the rest of that user's lock period, which may be several whole
+slots or none. meta.txt gives users as a decimal mask and adds the keys case
+(name), lanes (users needed), slots_u<k> (whole slots expected, an
+alternative counted once), alt_blocks and breaks. channel_change also has
+taps_u<k>.txt with one "SLOT <line> <slot>" line per slot, followed by the
+64 tap words {im, re} that the lane holds from its start, in tap address
+order.
+"""
+
+import argparse
+import pathlib
+import sys
+
+import numpy as np
+
+from ceq import channel, top
+
+ROOT             = pathlib.Path(__file__).resolve().parents[1]
+CASES            = ROOT / "tests" / "cases"
+GENERATOR        = "model/gen_cases.py"
+PRE_FRAME_LINES  = 48
+END_MARGIN_LINES = 24
+
+
+# ------------------------------------------------------------------------------
+# Case builder
+# ------------------------------------------------------------------------------
+
+class Case:
+
+    def __init__(self, name, seed, snr_db=20.0):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.snr_db = snr_db
+        self.links = {}
+        self.settings = {}
+        self.events = []
+        self.segments = [(0, PRE_FRAME_LINES)]
+        self.meta = {}
+        self.taps_file = False
+        self.solve_check = None
+        self.total_lines = 0
+        self.received = []
+
+    # user and link set-up
+    def user(self, user, offset, code, format_number=0, beta_c=15, beta_sf2=12, beta_sf4=8,
+             profile=None, enable=True, noise_shift=2, amp_shift=2, llr_shift=0):
+        plan = channel.SlotPlan(code, format_number, beta_c, beta_sf2, beta_sf4)
+        taps = channel.fixed_channel(profile) if profile else channel.rayleigh_channel(self.rng)
+        self.links[user] = channel.UserLink(offset, plan, taps)
+        self.settings[user] = dict(enable=int(enable), offset=offset, noise_shift=noise_shift,
+                                   amp_shift=amp_shift, llr_shift=llr_shift, code=code)
+
+    def start(self, user, k, chip=0, segment=0):
+        """Line of chip `chip` of slot k of a user, in a frame segment."""
+        frame_line = self.segments[segment][1]
+        return frame_line + self.links[user].slot_start(k) + 2 * chip
+
+    def plan_from(self, user, k, **changes):
+        """The UE sends with changed settings from its slot k on."""
+        link = self.links[user]
+        for later in range(k, k + 8):
+            link.plans[later] = channel.SlotPlan(**{**vars(link.plan_of(later)), **changes})
+
+    # stimulus events
+    def add(self, line, name, *args):
+        self.events.append(top.Event(line, name, list(args)))
+
+    def write(self, line, address, data, error=None):
+        self.add(line, "APBW", address, data, error)
+
+    def write_user(self, line, user, code=True):
+        settings = self.settings[user]
+        control = top.uctrl_value(settings["enable"], settings["offset"], settings["noise_shift"],
+                                  settings["amp_shift"], settings["llr_shift"])
+        self.write(line, top.uctrl_address(user), control)
+        if code:
+            self.write(line, top.uscr_address(user), settings["code"])
+
+    def wait_idle(self, line):
+        self.add(line, "APBWAIT", top.ADDR_HSTAT, top.HSTAT_HELD | top.HSTAT_CORE_RESET, 0)
+
+    def commit(self, line, users, code=True):
+        """Staging writes, the commit and a wait for its end, all from one line."""
+        for user in users:
+            self.write_user(line, user, code)
+        self.write(line, top.ADDR_COMMIT, 1)
+        self.wait_idle(line)
+
+    def north(self, line, user, format_number, beta_c, beta_sf2, beta_sf4):
+        self.add(line, "CCD", user, format_number, beta_c, beta_sf2, beta_sf4)
+
+    def setup(self, line=0):
+        """Configure every user and send its north word before the frame lock."""
+        self.wait_idle(line)
+        self.commit(line + 1, sorted(self.links))
+        for user, link in sorted(self.links.items()):
+            plan = link.plan
+            self.north(line + 12, user, plan.format, plan.beta_c, plan.beta_ed_sf2, plan.beta_ed_sf4)
+
+    def status_check(self, line):
+        """Snapshot: no deadline miss, no overflow, and the last solve's cycles."""
+        self.write(line, top.ADDR_SNAP, 1)
+        self.add(line, "APBWAIT", top.ADDR_HSTAT, top.HSTAT_SNAP_BUSY | top.HSTAT_SNAP_VALID,
+                 top.HSTAT_SNAP_VALID)
+        self.add(line, "APBR", top.ADDR_STAT0, 0, 0xF1, 0)
+        self.solve_check = line
+
+    def stop(self, line, last_slot_line):
+        """Disable every user, then run until the last enabled slot is whole."""
+        for user in self.settings:
+            self.settings[user]["enable"] = 0
+        self.commit(line, sorted(self.links), code=False)
+        end = last_slot_line + top.LANE_FIRST + top.LANE_READS + END_MARGIN_LINES
+        self.add(end, "END")
+        self.total_lines = end
+
+    # samples
+    def dfe_lines(self):
+        bounds = [segment[0] for segment in self.segments[1:]] + [self.total_lines]
+        parts = []
+        received = []
+        for (first_line, frame_line), end_line in zip(self.segments, bounds):
+            count = end_line - first_line
+            record = channel.receive(self.links, first_line - frame_line, count, self.snr_db, self.rng)
+            received.append(record)
+        gain = channel.dfe_gain(received[0].samples)
+        for index, record in enumerate(received):
+            words = channel.pack_words(channel.quantize(record.samples, gain))
+            flags = np.zeros(len(words), dtype=np.int64)
+            frame_offset = self.segments[index][1] - self.segments[index][0]
+            if 0 <= frame_offset < len(words):
+                flags[frame_offset] = 1
+            parts.append(words | (flags << 32))
+        self.received = received
+        return np.concatenate(parts)
+
+    def build(self):
+        lines = self.dfe_lines()
+        events = sorted(self.events, key=lambda event: event.sample)
+        result = top.run(lines, events)
+        missed = [solve for solve in result.solves if solve.missed]
+        if missed:
+            raise top.CaseError(f"{self.name}: the solver misses the deadline of user {missed[0].user} "
+                                f"at line {missed[0].line}, which the expectations do not model")
+
+        # The last solve's cycle count is checked only where every solve
+        # before the snapshot took the same number of cycles.
+        if self.solve_check is not None:
+            done = top.div2_cycle(self.solve_check)
+            cycles = {solve.cycles for solve in result.solves if solve.finish < done}
+            if len(cycles) == 1:
+                position = max(i for i, event in enumerate(events) if event.sample == self.solve_check)
+                events.insert(position + 1, top.Event(self.solve_check, "APBR",
+                                                      [top.ADDR_STAT1, cycles.pop() << 16, 0x07FFFFFF, 0]))
+                result.timeline = top.walk_events(events, len(lines))
+        return lines, result
+
+
+# ------------------------------------------------------------------------------
+# Output files
+# ------------------------------------------------------------------------------
+
+def case_files(case, lines, result):
+    """Text of every file of a case folder, by file name."""
+    comment = f"generated by {GENERATOR}"
+    files = {}
+    files["dfe.mem"] = [f"// {comment}"] + [f"{int(value):09x}" for value in lines]
+    files["stim.txt"] = [f"# {comment}"] + [event.text() for event in result.timeline.events]
+
+    mask = 0
+    for user in range(top.USERS):
+        items = result.streams[user]
+        if top.has_words(items):
+            mask |= 1 << user
+        files[f"expect_u{user}.txt"] = [f"# {comment}"] + top.stream_lines(items)
+
+    if case.taps_file:
+        for user in range(top.USERS):
+            text = [f"# {comment}"]
+            for slot in result.slot_results(user):
+                text.append(f"SLOT {slot.start.line} {slot.start.slot}")
+                for antenna in range(2):
+                    for k in range(32):
+                        real, imag = (int(value) & 0x3FF for value in slot.taps[antenna, k])
+                        text.append(f"{(imag << 10) | real:05x}")
+            files[f"taps_u{user}.txt"] = text
+
+    meta = {"samples": len(lines), "users": mask, "lanes": 1 + max(case.links), "fifo_full_test": 0}
+    meta.update(case.meta)
+    for user in range(top.USERS):
+        meta[f"slots_u{user}"] = count_slots(result.streams[user])
+    meta["alt_blocks"] = sum(count_alts(result.streams[user]) for user in range(top.USERS))
+    meta["breaks"] = sum(1 for reset in result.timeline.resets if reset.kind == "rst_n")
+    files["meta.txt"] = [f"# {comment}", f"case {case.name}"] + [f"{key} {value}" for key, value in meta.items()]
+    return {name: "\n".join(text) + "\n" for name, text in files.items()}
+
+
+def write_case(case, lines, result):
+    folder = CASES / case.name
+    folder.mkdir(parents=True, exist_ok=True)
+    files = case_files(case, lines, result)
+    for stale in folder.iterdir():
+        if stale.name not in files:
+            stale.unlink()
+    for name, text in files.items():
+        (folder / name).write_text(text)
+
+
+def count_slots(items):
+    total = 0
+    for item in items:
+        if item[0] == "slot":
+            total += 1
+        elif item[0] == "alt":
+            total += max(count_slots(item[1]), count_slots(item[2]))
+    return total
+
+
+def count_alts(items):
+    return sum(1 for item in items if item[0] == "alt")
+
+
+# ------------------------------------------------------------------------------
+# Cases
+# ------------------------------------------------------------------------------
+
+def workload():
+    case = Case("workload", seed=101)
+    case.user(0, offset=1, code=0x0A1B2C, format_number=0)
+    case.user(1, offset=4, code=0x13579B, format_number=1, beta_sf2=14, beta_sf4=10)
+    case.user(2, offset=6, code=0x2468AC, format_number=2, beta_c=12)
+    case.setup()
+
+    # users 0 to 2 three slots each
+    last = case.start(2, 2)
+    case.status_check(last + 40)
+    case.stop(last + 60, last)
+    return case
+
+
+def coincident():
+    case = Case("coincident", seed=202)
+    for user, code in enumerate((0x111111, 0x222222, 0x333333)):
+        case.user(user, offset=1, code=code, format_number=1, beta_c=14 - user, beta_sf2=12, beta_sf4=8)
+    case.setup()
+    last = case.start(0, 2)
+    case.status_check(last + 40)
+    case.stop(last + 60, last)
+    return case
+
+
+def channel_change():
+    case = Case("channel_change", seed=303)
+    case.user(0, offset=1, code=0x3C3C3C, format_number=0)
+    case.user(1, offset=2, code=0x5A5A5A, format_number=2, beta_sf2=14, beta_sf4=10)
+    # a new channel in every slot of both users
+    for user in (0, 1):
+        for k in range(-1, 4):
+            case.links[user].channels[k] = channel.rayleigh_channel(case.rng, decay=1.0 + k % 3)
+    case.setup()
+    last = case.start(1, 2)
+    case.stop(last + 40, last)
+    case.taps_file = True
+    return case
+
+
+def gains():
+    case = Case("gains", seed=404, snr_db=30.0)
+
+    # SF2 gain 7 against 5 is a ratio of 1.40, close to sqrt(2). The strong
+    # DPCCH keeps the estimate clean enough for error-free decisions.
+    case.user(0, offset=1, code=0x1D2E3F, format_number=1, beta_c=15, beta_sf2=7, beta_sf4=5,
+              profile="echo")
+    case.setup()
+    last = case.start(0, 1)
+    case.stop(last + 40, last)
+    return case
+
+
+def commits():
+    case = Case("commits", seed=505)
+    case.user(0, offset=1, code=0x0C0FFE, format_number=2)
+    case.user(1, offset=2, code=0x15EED5, format_number=1, beta_sf2=14, beta_sf4=10)
+    case.user(2, offset=8, code=0x2BEEF0, format_number=3, enable=False)
+    case.setup()
+
+    # enable at chip 100
+    case.settings[2]["enable"] = 1
+    case.commit(case.start(2, 0, chip=100), [2], code=False)
+
+    # shift change at chip 0, lands on either side of the slot start
+    case.settings[0]["llr_shift"] = 1
+    case.settings[0]["noise_shift"] = 1
+    case.commit(case.start(0, 1, chip=0), [0], code=False)
+
+    # disable at chip 2200
+    case.settings[2]["enable"] = 0
+    case.commit(case.start(2, 1, chip=2200), [2], code=False)
+
+    # code change at chip 1000
+    case.settings[0]["code"] = 0x0C1FFE
+    case.commit(case.start(0, 1, chip=1000), [0])
+    case.plan_from(0, 2, code=0x0C1FFE)
+
+    # code change at chip 2559, lands on either side of the slot start
+    case.settings[1]["code"] = 0x15EED6
+    case.commit(case.start(1, 1, chip=2559), [1])
+    case.plan_from(1, 2, code=0x15EED6)
+
+    last = case.start(1, 2)
+    case.stop(last + 40, last)
+    return case
+
+
+def presetn():
+    case = Case("presetn", seed=606)
+    case.user(0, offset=1, code=0x600DF0, format_number=0)
+    case.user(1, offset=3, code=0x0DDBA1, format_number=1, beta_sf2=14, beta_sf4=10)
+    case.setup()
+
+    def pulse_in_commit(line, reads, width):
+        """presetn at a phase of a commit, a refused commit right after it, then a clean one."""
+        case.write_user(line, 0, code=False)
+        case.write(line, top.ADDR_COMMIT, 1)
+        for _ in range(reads):
+            case.add(line, "APBR", top.ADDR_ID, None)
+        case.add(line, "PRESETN", width)
+        case.write(line, top.ADDR_COMMIT, 1)
+        case.wait_idle(line)
+        case.commit(line, [0, 1])
+
+    # sweep of handshake phases and pulse widths, each image new for user 0
+    case.settings[1]["llr_shift"] = 1
+    for step, (reads, width) in enumerate(((0, 1), (1, 3), (2, 2), (3, 1), (4, 6), (6, 12))):
+        case.settings[0]["amp_shift"] = 3 - step % 2
+        pulse_in_commit(case.start(0, 0, chip=600 + 300 * step), reads, width)
+
+    # pulse with the bank idle
+    line = case.start(0, 1, chip=100)
+    case.add(line, "PRESETN", 8)
+    case.write(line, top.ADDR_COMMIT, 1)
+    case.wait_idle(line)
+    case.commit(line, [0, 1])
+
+    # pulse in a commit during the second slot
+    case.settings[0]["noise_shift"] = 3
+    pulse_in_commit(case.start(0, 1, chip=300), 1, 3)
+
+    last = case.start(1, 1)
+    case.stop(last + 40, last)
+    return case
+
+
+def rst_n():
+    case = Case("rst_n", seed=707)
+    case.user(0, offset=1, code=0x7E57ED, format_number=0)
+    case.user(1, offset=3, code=0x0BEEF7, format_number=1, beta_sf2=14, beta_sf4=10)
+    case.setup()
+
+    # reset in a commit while user 0 delivers its first slot, then accesses right after it
+    line = case.start(0, 0, chip=2250)
+    case.write(line, top.ADDR_COMMIT, 1)
+    case.add(line, "RSTN", 200)
+    case.add(line, "APBR", top.ADDR_ID, None)
+    case.write(line, top.ADDR_COMMIT, 1)
+    for user, link in sorted(case.links.items()):
+        plan = link.plan
+        case.north(line, user, plan.format, plan.beta_c, plan.beta_ed_sf2, plan.beta_ed_sf4)
+    case.wait_idle(line)
+    case.commit(line, [0, 1])
+
+    # the front end restarts its frame after the reset
+    restart = line + 120
+    case.segments.append((restart, restart))
+    last = case.start(1, 0, segment=1)
+    case.stop(last + 40, last)
+    return case
+
+
+def fifo_full():
+    case = Case("fifo_full", seed=808)
+    case.user(0, offset=1, code=0x0F1F0F, format_number=0)
+    case.user(1, offset=2, code=0x1F0F1F, format_number=2)
+    case.user(2, offset=4, code=0x2F2F2F, format_number=1, beta_sf2=14, beta_sf4=10)
+    case.setup()
+
+    # decoder stalls until the FIFO has filled and words are dropped
+    case.add(case.start(0, 0) + 3440, "SBREADY", 0)
+    case.add(case.start(0, 0) + 6940, "SBREADY", 1)
+    last = case.start(2, 1)
+    case.stop(last + 40, last)
+    case.meta["fifo_full_test"] = 1
+    return case
+
+
+def north_words():
+    case = Case("north_words", seed=909)
+    case.user(0, offset=2, code=0x4E0001, format_number=0)
+    case.user(1, offset=4, code=0x4E0002, format_number=2, beta_sf2=14, beta_sf4=10)
+    case.setup()
+
+    # user 0: new format and gains in mid-slot
+    case.north(case.start(0, 0, chip=1300), 0, 1, 12, 14, 10)
+    case.plan_from(0, 1, format=1, beta_c=12, beta_ed_sf2=14, beta_ed_sf4=10)
+
+    # user 1: two words in one slot, the later one counts
+    case.north(case.start(1, 0, chip=750), 1, 3, 15, 9, 6)
+    case.north(case.start(1, 0, chip=1500), 1, 0, 13, 11, 11)
+    case.plan_from(1, 1, format=0, beta_c=13, beta_ed_sf2=11, beta_ed_sf4=11)
+
+    # a word for a disabled user
+    case.north(case.start(1, 0, chip=1600), 3, 5, 9, 9, 9)
+
+    last = case.start(1, 1)
+    case.stop(last + 40, last)
+    return case
+
+
+def apb_rules():
+    case = Case("apb_rules", seed=1010)
+    case.user(0, offset=1, code=0x0A0B0C, format_number=0)
+    case.user(1, offset=6, code=0x0C0B0A, format_number=1, beta_sf2=14, beta_sf4=10)
+    case.setup()
+    line = case.start(0, 0, chip=300)
+
+    # identification, read-only and unmapped addresses
+    case.add(line, "APBR", top.ADDR_ID, None)
+    case.write(line, top.ADDR_ID, 0x12345678)
+    for address in (0x018, 0x0FC, 0x108, 0x10C, 0x140, 0xFFC):
+        case.add(line, "APBR", address, None)
+        case.write(line, address, 0xFFFFFFFF)
+    case.add(line, "APBR", top.ADDR_HSTAT, 0, top.HSTAT_HELD | top.HSTAT_CORE_RESET, 0)
+
+    # staging read-back, reserved bits read as zero
+    case.write(line + 4, top.uctrl_address(2), 0xFFFFFFFE)
+    case.write(line + 4, top.uscr_address(2), 0xFFFFFFFF)
+    case.add(line + 4, "APBR", top.uctrl_address(2), None)
+    case.add(line + 4, "APBR", top.uscr_address(2), None)
+    case.write(line + 4, top.uctrl_address(2), 0)
+    case.write(line + 4, top.uscr_address(2), 0)
+
+    # staging writes and a second commit while a commit is held
+    line += 40
+    case.write(line, top.ADDR_COMMIT, 1)
+    case.write(line, top.uctrl_address(1), 0)
+    case.wait_idle(line)
+    case.add(line, "APBR", top.uctrl_address(1), None)
+    line += 20
+    case.write(line, top.ADDR_COMMIT, 1)
+    case.write(line, top.uscr_address(1), 0x0FFFFF)
+    case.wait_idle(line)
+    case.add(line, "APBR", top.uscr_address(1), None)
+    line += 20
+    case.write(line, top.ADDR_COMMIT, 1)
+    case.write(line, top.ADDR_COMMIT, 1)
+    case.wait_idle(line)
+
+    # a second snapshot request while one is pending, then a commit and a
+    # snapshot pending together
+    line += 20
+    case.write(line, top.ADDR_SNAP, 1)
+    case.write(line, top.ADDR_SNAP, 1)
+    case.add(line, "APBWAIT", top.ADDR_HSTAT, top.HSTAT_SNAP_BUSY, 0)
+    case.write(line, top.ADDR_COMMIT, 1)
+    case.write(line, top.ADDR_SNAP, 1)
+    case.add(line, "APBWAIT", top.ADDR_HSTAT, top.HSTAT_HELD | top.HSTAT_SNAP_BUSY, 0)
+
+    last = case.start(1, 0)
+    case.status_check(last + 40)
+    case.stop(last + 60, last)
+    return case
+
+
+CASE_BUILDERS = [workload, coincident, channel_change, gains, commits, presetn, rst_n,
+                 fifo_full, north_words, apb_rules]
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases.")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    options = parser.parse_args()
+    wanted = set(options.names)
+    for builder in CASE_BUILDERS:
+        if wanted and builder.__name__ not in wanted:
+            continue
+        case = builder()
+        lines, result = case.build()
+        write_case(case, lines, result)
+        print(f"{case.name}: {len(lines)} lines, "
+              + ", ".join(f"u{u} {count_slots(result.streams[u])}" for u in range(top.USERS)))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
