@@ -1,0 +1,1017 @@
+// ==============================================================================
+// ceq_tb.sv  Self-checking top-level testbench of the equalizer
+// ==============================================================================
+
+`timescale 1ns / 1ps
+
+module ceq_tb;
+
+  // ---------------------------------------------------------------------------
+  // Constants
+  // ---------------------------------------------------------------------------
+
+  localparam int USERS               = 4;
+  localparam int SAMPLE_CYCLES       = 15;
+  localparam int FIRST_SAMPLE_CYCLES = 64;
+  localparam int PRE_RESET_CYCLES    = 24;
+  localparam int SLOT_WORDS          = 1920;
+  localparam int SLOT_CHIP_SPAN      = 2558;
+  localparam int APB_TIMEOUT         = 64;
+  localparam int POLL_LIMIT          = 4000;
+  localparam int NORTH_TIMEOUT       = 4096;
+  localparam int QUIET_CYCLES        = 130000;
+  localparam int SETTLE_CYCLES       = 2000;
+  localparam int ERRORS_SHOWN        = 20;
+
+  localparam int ENTRY_BREAK = -1;
+  localparam int ENTRY_ALT   = -2;
+  localparam int ENTRY_OR    = -3;
+  localparam int ENTRY_END   = -4;
+
+  localparam int EVENT_APBW    = 0;
+  localparam int EVENT_APBR    = 1;
+  localparam int EVENT_APBWAIT = 2;
+  localparam int EVENT_CCD     = 3;
+  localparam int EVENT_RSTN    = 4;
+  localparam int EVENT_PRESETN = 5;
+  localparam int EVENT_SBREADY = 6;
+  localparam int EVENT_END     = 7;
+
+  localparam logic [11:0] ADDR_HSTAT = 12'h008;
+  localparam logic [11:0] ADDR_SNAP  = 12'h00C;
+  localparam logic [11:0] ADDR_STAT0 = 12'h010;
+  localparam logic [11:0] ADDR_STAT1 = 12'h014;
+
+  typedef struct packed {
+    int          sample;
+    int          kind;
+    int          line;
+    logic [31:0] arg0;
+    logic [31:0] arg1;
+    logic [31:0] arg2;
+    logic [31:0] arg3;
+    logic [31:0] arg4;
+  } stim_event_t;
+
+  // ---------------------------------------------------------------------------
+  // Ports
+  // ---------------------------------------------------------------------------
+
+  logic        clk_core = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        pclk = 1'b0;
+  logic        presetn = 1'b1;
+  logic        scan_clk = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+  logic [31:0] dfe_data = '0;
+  logic        dfe_valid = 1'b0;
+  logic        dfe_frame = 1'b0;
+  logic        ccd_valid = 1'b0;
+  logic        ccd_ready;
+  logic [1:0]  ccd_user = '0;
+  logic [2:0]  ccd_format = '0;
+  logic [3:0]  ccd_beta_c = '0;
+  logic [4:0]  ccd_beta_ed_sf2 = '0;
+  logic [4:0]  ccd_beta_ed_sf4 = '0;
+  logic        clk_div4_out;
+  logic [26:0] sb_data;
+  logic        sb_valid;
+  logic        sb_ready = 1'b1;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+
+  ourense_ceq dut (
+    .clk_core        (clk_core),
+    .rst_n           (rst_n),
+    .pclk            (pclk),
+    .presetn         (presetn),
+    .scan_clk        (scan_clk),
+    .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .dfe_data        (dfe_data),
+    .dfe_valid       (dfe_valid),
+    .dfe_frame       (dfe_frame),
+    .ccd_valid       (ccd_valid),
+    .ccd_ready       (ccd_ready),
+    .ccd_user        (ccd_user),
+    .ccd_format      (ccd_format),
+    .ccd_beta_c      (ccd_beta_c),
+    .ccd_beta_ed_sf2 (ccd_beta_ed_sf2),
+    .ccd_beta_ed_sf4 (ccd_beta_ed_sf4),
+    .clk_div4_out    (clk_div4_out),
+    .sb_data         (sb_data),
+    .sb_valid        (sb_valid),
+    .sb_ready        (sb_ready),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_paddr       (apb_paddr),
+    .apb_pwdata      (apb_pwdata),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Run state
+  // ---------------------------------------------------------------------------
+
+  string   test_name;
+  string   case_dir;
+  real     period_ns = 8.680;
+  int      error_count = 0;
+  int      mismatch_count = 0;
+  longint  core_cycle = 0;
+  longint  watchdog_cycles = 0;
+  bit      fifo_full_test = 1'b0;
+  int      meta_samples = -1;
+  int      sample_lines = 0;
+  int      next_sample = -1;
+  bit      driving_done = 1'b0;
+  bit      monitors_armed = 1'b0;
+  int      rst_pulses = 0;
+  int      ready_drops = 0;
+  longint  last_word_cycle = 0;
+  int      dfe_file;
+  realtime last_core_rise = 0.0;
+  realtime last_div4_edge = 0.0;
+  bit      div4_edge_seen = 1'b0;
+
+  stim_event_t stim_events[$];
+
+  int entry [USERS][$];
+  int entry_line [USERS][$];
+  int entry_offset [USERS][$];
+  int next_break [USERS][$];
+  int block_link [USERS][$];
+  int last_before [USERS][$];
+  int candidates [USERS][$];
+  bit user_loaded [USERS];
+  int words_received [USERS];
+  int user_mismatches [USERS];
+
+  int      fifo_position [USERS];
+  int      fillers_pending [USERS];
+  int      words_dropped = 0;
+  int      lasts_dropped = 0;
+
+  realtime slot_first_time [USERS];
+  int      slot_matched [USERS];
+  int      slot_resets [USERS];
+  int      slot_drops [USERS];
+  real     chip_cycles_sum = 0.0;
+  int      chip_cycles_slots = 0;
+
+  // ---------------------------------------------------------------------------
+  // Error reporting
+  // ---------------------------------------------------------------------------
+
+  // Every failure is printed as an ERROR line and counted. One $error follows
+  // BENCH FAIL at the end, because Verilator stops at the first $error.
+  function automatic void fail(input string message);
+    error_count++;
+    if (error_count <= ERRORS_SHOWN) begin
+      $display("ERROR at %0.3f ns: %s", $realtime, message);
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 8.680;
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  // The low phase is 1 ps longer than the high phase, so pclk keeps drifting
+  // against clk_core even for a period_ns that divides 25 ns.
+  initial begin
+    #3.7;
+    forever begin
+      pclk = 1'b1;
+      #12.500;
+      pclk = 1'b0;
+      #12.501;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+    last_core_rise = $realtime;
+  end
+
+  // ---------------------------------------------------------------------------
+  // File reading
+  // ---------------------------------------------------------------------------
+
+  function automatic bit skip_line(input string text);
+    if (text.len() == 0) return 1'b1;
+    if (text[0] == "#" || text[0] == "\n" || text[0] == "\r") return 1'b1;
+    if (text.len() >= 2 && text[0] == "/" && text[1] == "/") return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic read_meta();
+    int    file;
+    string text;
+    string key;
+    int    value;
+    file = $fopen({case_dir, "/meta.txt"}, "r");
+    if (file == 0) begin
+      fail({"cannot open ", case_dir, "/meta.txt"});
+      return;
+    end
+    while (!$feof(file)) begin
+      text = "";
+      void'($fgets(text, file));
+      if (skip_line(text)) continue;
+      if ($sscanf(text, "%s %d", key, value) != 2) continue;
+      if (key == "samples") meta_samples = value;
+      if (key == "fifo_full_test") fifo_full_test = (value != 0);
+    end
+    $fclose(file);
+  endtask
+
+  function automatic int event_kind(input string name);
+    case (name)
+      "APBW":    return EVENT_APBW;
+      "APBR":    return EVENT_APBR;
+      "APBWAIT": return EVENT_APBWAIT;
+      "CCD":     return EVENT_CCD;
+      "RSTN":    return EVENT_RSTN;
+      "PRESETN": return EVENT_PRESETN;
+      "SBREADY": return EVENT_SBREADY;
+      "END":     return EVENT_END;
+      default:   return -1;
+    endcase
+  endfunction
+
+  task automatic read_stim();
+    int          file;
+    int          line_number;
+    int          fields;
+    string       text;
+    string       name;
+    stim_event_t item;
+    file = $fopen({case_dir, "/stim.txt"}, "r");
+    if (file == 0) begin
+      fail({"cannot open ", case_dir, "/stim.txt"});
+      return;
+    end
+    line_number = 0;
+    while (!$feof(file)) begin
+      text = "";
+      void'($fgets(text, file));
+      line_number++;
+      if (skip_line(text)) continue;
+      item = '0;
+      item.line = line_number;
+      if ($sscanf(text, "%d %s", item.sample, name) != 2) begin
+        fail($sformatf("stim.txt line %0d is not an event", line_number));
+        continue;
+      end
+      item.kind = event_kind(name);
+
+      // argument parsing by kind
+      case (item.kind)
+        EVENT_APBW:    fields = $sscanf(text, "%d %s %h %h %d", item.sample, name, item.arg0, item.arg1, item.arg2) - 5;
+        EVENT_APBR:    fields = $sscanf(text, "%d %s %h %h %h %d", item.sample, name, item.arg0, item.arg1, item.arg2, item.arg3) - 6;
+        EVENT_APBWAIT: fields = $sscanf(text, "%d %s %h %h %h", item.sample, name, item.arg0, item.arg1, item.arg2) - 5;
+        EVENT_CCD:     fields = $sscanf(text, "%d %s %d %d %d %d %d", item.sample, name, item.arg0, item.arg1, item.arg2, item.arg3, item.arg4) - 7;
+        EVENT_RSTN:    fields = $sscanf(text, "%d %s %d", item.sample, name, item.arg0) - 3;
+        EVENT_PRESETN: fields = $sscanf(text, "%d %s %d", item.sample, name, item.arg0) - 3;
+        EVENT_SBREADY: fields = $sscanf(text, "%d %s %d", item.sample, name, item.arg0) - 3;
+        EVENT_END:     fields = 0;
+        default:       fields = -1;
+      endcase
+      if (fields != 0) begin
+        fail($sformatf("stim.txt line %0d cannot be read: %s", line_number, text));
+        continue;
+      end
+      if (stim_events.size() > 0 && item.sample < stim_events[$].sample) begin
+        fail($sformatf("stim.txt line %0d is out of sample order", line_number));
+      end
+      stim_events.push_back(item);
+    end
+    $fclose(file);
+  endtask
+
+  task automatic read_expect(input int user);
+    int    file;
+    int    line_number;
+    int    offset;
+    int    alt_start;
+    int    or_start;
+    int    value;
+    string text;
+    string word;
+    file = $fopen($sformatf("%s/expect_u%0d.txt", case_dir, user), "r");
+    if (file == 0) return;
+    user_loaded[user] = 1'b1;
+    line_number = 0;
+    offset = 0;
+    alt_start = -1;
+    or_start = -1;
+    while (!$feof(file)) begin
+      text = "";
+      void'($fgets(text, file));
+      line_number++;
+      if (skip_line(text)) continue;
+      if ($sscanf(text, "%s", word) != 1) continue;
+
+      // markers and words
+      if (word == "BREAK") begin
+        entry[user].push_back(ENTRY_BREAK);
+        offset = 0;
+      end else if (word == "ALT") begin
+        alt_start = entry[user].size();
+        entry[user].push_back(ENTRY_ALT);
+        offset = 0;
+      end else if (word == "OR") begin
+        or_start = entry[user].size();
+        entry[user].push_back(ENTRY_OR);
+        offset = 0;
+      end else if (word == "END") begin
+        if (alt_start < 0 || or_start < 0) begin
+          fail($sformatf("expect_u%0d.txt line %0d: END without ALT and OR", user, line_number));
+        end else begin
+          block_link[user][alt_start] = or_start;
+          block_link[user][or_start] = entry[user].size();
+        end
+        alt_start = -1;
+        or_start = -1;
+        entry[user].push_back(ENTRY_END);
+        offset = 0;
+      end else if ($sscanf(word, "%h", value) == 1) begin
+        entry[user].push_back(value & 32'h7ff_ffff);
+        if (((value >> 25) & 3) != user) begin
+          fail($sformatf("expect_u%0d.txt line %0d holds another user's word", user, line_number));
+        end
+      end else begin
+        fail($sformatf("expect_u%0d.txt line %0d cannot be read", user, line_number));
+        continue;
+      end
+      entry_line[user].push_back(line_number);
+      entry_offset[user].push_back(offset);
+      block_link[user].push_back(-1);
+      if (entry[user][$] >= 0) begin
+        offset = ((entry[user][$] >> 24) & 1) ? 0 : offset + 1;
+      end
+    end
+    $fclose(file);
+    if (alt_start >= 0) begin
+      fail($sformatf("expect_u%0d.txt: ALT without END", user));
+    end
+  endtask
+
+  // Next BREAK at or after each position, and last words before each position
+  function automatic void link_expect(input int user);
+    int size;
+    int following;
+    int lasts;
+    size = entry[user].size();
+    following = -1;
+    next_break[user].delete();
+    for (int p = 0; p <= size; p++) next_break[user].push_back(-1);
+    for (int p = size - 1; p >= 0; p--) begin
+      if (entry[user][p] == ENTRY_BREAK) following = p;
+      next_break[user][p] = following;
+    end
+    lasts = 0;
+    last_before[user].delete();
+    for (int p = 0; p <= size; p++) begin
+      last_before[user].push_back(lasts);
+      if (p < size && entry[user][p] >= 0 && ((entry[user][p] >> 24) & 1)) lasts++;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Expected stream matching
+  // ---------------------------------------------------------------------------
+
+  // candidates[user] holds every expect position that the words seen so far can
+  // have reached, closed over BREAK skips and ALT branches.
+  function automatic void add_position(input int user, input int position, inout int found[$]);
+    int pending[$];
+    int p;
+    bit known;
+    pending.push_back(position);
+    while (pending.size() > 0) begin
+      p = pending.pop_front();
+      known = 1'b0;
+      foreach (found[i]) if (found[i] == p) known = 1'b1;
+      if (known) continue;
+      found.push_back(p);
+      if (p >= entry[user].size()) continue;
+      if (next_break[user][p] >= 0) pending.push_back(next_break[user][p] + 1);
+      case (entry[user][p])
+        ENTRY_BREAK: pending.push_back(p + 1);
+        ENTRY_ALT: begin
+          pending.push_back(p + 1);
+          pending.push_back(block_link[user][p] + 1);
+        end
+        ENTRY_OR:  pending.push_back(block_link[user][p] + 1);
+        ENTRY_END: pending.push_back(p + 1);
+        default: ;
+      endcase
+    end
+  endfunction
+
+  function automatic bit stream_complete(input int user);
+    for (int i = 0; i < candidates[user].size(); i++) begin
+      if (candidates[user][i] >= entry[user].size()) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic string expected_text(input int user);
+    string text;
+    int    p;
+    text = "";
+    for (int i = 0; i < candidates[user].size(); i++) begin
+      p = candidates[user][i];
+      if (p < entry[user].size() && entry[user][p] >= 0) begin
+        text = {text, $sformatf(" %07h (line %0d)", entry[user][p], entry_line[user][p])};
+      end
+    end
+    return (text == "") ? " nothing" : text;
+  endfunction
+
+  // Throughput at the east port. A slot's first word (s2[0]) follows chip 1
+  // and its last word (s4[639]) follows chip 2559, so the time between them
+  // in clk_core cycles over the 2558 chips between them is the lane's cycles
+  // per chip, with the pipeline delays cancelled. Only slots that arrive
+  // whole, with no reset and no sb_ready drop in between, are counted. Both
+  // times are clk_div4_out rises that can wait behind other users' words, so
+  // one slot is good to a few clk_div4 periods, about 0.005 cycles a chip.
+  function automatic void measure_slot(input int user, input int position);
+    int offset;
+    offset = entry_offset[user][position];
+    if (offset == 0) begin
+      slot_first_time[user] = $realtime;
+      slot_matched[user] = 0;
+      slot_resets[user] = rst_pulses;
+      slot_drops[user] = ready_drops;
+    end
+    slot_matched[user]++;
+    if (offset == SLOT_WORDS - 1 && slot_matched[user] == SLOT_WORDS
+        && slot_resets[user] == rst_pulses && slot_drops[user] == ready_drops) begin
+      chip_cycles_sum += ($realtime - slot_first_time[user]) / period_ns / real'(SLOT_CHIP_SPAN);
+      chip_cycles_slots++;
+    end
+  endfunction
+
+  function automatic void match_ordered(input int user, input int word);
+    int reached[$];
+    int p;
+    for (int i = 0; i < candidates[user].size(); i++) begin
+      p = candidates[user][i];
+      if (p < entry[user].size() && entry[user][p] == word) begin
+        measure_slot(user, p);
+        add_position(user, p + 1, reached);
+      end
+    end
+    if (reached.size() == 0) begin
+      user_mismatches[user]++;
+      mismatch_count++;
+      fail($sformatf("user %0d word %0d: got %07h, expected%s", user, words_received[user], word, expected_text(user)));
+
+      // resume after the word that was replaced
+      for (int i = 0; i < candidates[user].size(); i++) begin
+        p = candidates[user][i];
+        if (p < entry[user].size() && entry[user][p] >= 0) add_position(user, p + 1, reached);
+      end
+      if (reached.size() == 0) return;
+    end
+    candidates[user] = reached;
+  endfunction
+
+  // FIFO overflow: delivered words are the expected stream with gaps, and every
+  // last word that fell in a gap is replaced by one zero filler before the next word.
+  function automatic void match_with_gaps(input int user, input int word);
+    int size;
+    int start;
+    int skipped_lasts;
+    int earliest;
+    bit filler;
+    size = entry[user].size();
+    start = fifo_position[user];
+    filler = (word & 32'h1ff_ffff) == 32'h100_0000;
+    earliest = -1;
+    for (int q = start; q < size; q++) begin
+      if (entry[user][q] != word) continue;
+      if (earliest < 0) earliest = q;
+      skipped_lasts = last_before[user][q] - last_before[user][start];
+      if (skipped_lasts != fillers_pending[user]) continue;
+      words_dropped += q - start;
+      lasts_dropped += skipped_lasts;
+      fillers_pending[user] = 0;
+      fifo_position[user] = q + 1;
+      return;
+    end
+    if (filler) begin
+      fillers_pending[user]++;
+      return;
+    end
+    user_mismatches[user]++;
+    mismatch_count++;
+    if (earliest >= 0) begin
+      fail($sformatf("user %0d word %0d: %07h (line %0d) follows %0d fillers where %0d last words were dropped",
+                     user, words_received[user], word, entry_line[user][earliest], fillers_pending[user],
+                     last_before[user][earliest] - last_before[user][start]));
+
+      // resume at the word
+      words_dropped += earliest - start;
+      lasts_dropped += last_before[user][earliest] - last_before[user][start];
+      fillers_pending[user] = 0;
+      fifo_position[user] = earliest + 1;
+    end else begin
+      fail($sformatf("user %0d word %0d: got %07h, not in the expected stream after line %0d",
+                     user, words_received[user], word, (start < size) ? entry_line[user][start] : -1));
+    end
+  endfunction
+
+  function automatic void take_word(input logic [26:0] data);
+    int user;
+    user = data[26:25];
+    words_received[user]++;
+    last_word_cycle = core_cycle;
+    if (!user_loaded[user]) begin
+      fail($sformatf("word %07h of user %0d, which has no expected stream", data, user));
+      return;
+    end
+    if (fifo_full_test) match_with_gaps(user, int'(data));
+    else match_ordered(user, int'(data));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // East port, the decoder side
+  // ---------------------------------------------------------------------------
+
+  // Outputs are sampled 1 step before each edge, as a register at the far end
+  // takes them, so that a zero-delay netlist cannot race the bench.
+  clocking east_port @(posedge clk_div4_out);
+    default input #1step;
+    input sb_data, sb_valid, sb_ready, ccd_ready;
+  endclocking
+
+  always @(east_port) begin
+    if (monitors_armed && east_port.sb_valid === 1'b1 && east_port.sb_ready === 1'b1) begin
+      if ($isunknown(east_port.sb_data)) fail($sformatf("sb_data is unknown: %07h", east_port.sb_data));
+      else take_word(east_port.sb_data);
+    end else if (monitors_armed && rst_n && $isunknown(east_port.sb_valid)) begin
+      fail("sb_valid is unknown");
+    end
+  end
+
+  task automatic set_ready(input bit level);
+    @(posedge clk_div4_out or negedge rst_n);
+    #1.0;
+    if (!level && sb_ready) ready_drops++;
+    sb_ready = level;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Reset and clock monitors
+  // ---------------------------------------------------------------------------
+
+  function automatic void check_reset_ports();
+    if (ccd_ready !== 1'b0) fail($sformatf("ccd_ready is %b while rst_n is asserted", ccd_ready));
+    if (sb_valid !== 1'b0) fail($sformatf("sb_valid is %b while rst_n is asserted", sb_valid));
+  endfunction
+
+  always @(clk_core) begin
+    if (monitors_armed && !rst_n) check_reset_ports();
+  end
+
+  always @(negedge rst_n) begin
+    #0.01;
+    if (monitors_armed) check_reset_ports();
+  end
+
+  // clk_div4_out may rise only with clk_core, and no phase may be shorter than
+  // one clk_core period.
+  always @(clk_div4_out) begin
+    string ended;
+    if (monitors_armed) begin
+      if (clk_div4_out !== 1'b0 && clk_div4_out !== 1'b1) begin
+        fail("clk_div4_out is unknown");
+      end else begin
+        if (clk_div4_out && $realtime - last_core_rise > 0.001) begin
+          fail($sformatf("clk_div4_out rose %0.3f ns after a clk_core rising edge", $realtime - last_core_rise));
+        end
+        if (div4_edge_seen && $realtime - last_div4_edge < period_ns - 0.001) begin
+          ended = clk_div4_out ? "low" : "high";
+          fail($sformatf("clk_div4_out %s phase of %0.3f ns", ended, $realtime - last_div4_edge));
+        end
+      end
+      div4_edge_seen = 1'b1;
+    end
+    last_div4_edge = $realtime;
+  end
+
+  always @(posedge clk_core) begin
+    if (watchdog_cycles > 0 && core_cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: no end after %0d clk_core cycles", core_cycle));
+      finish_run();
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // APB master
+  // ---------------------------------------------------------------------------
+
+  clocking apb_port @(posedge pclk);
+    default input #1step;
+    input apb_prdata, apb_pready, apb_pslverr;
+  endclocking
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic error);
+    int    waits;
+    string direction;
+    direction = write ? "write" : "read";
+
+    // setup phase
+    @(posedge pclk);
+    #1.0;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? wdata : 32'h0;
+
+    // access phase
+    @(posedge pclk);
+    #1.0;
+    apb_penable = 1'b1;
+    waits = 0;
+    do begin
+      @(apb_port);
+      waits++;
+    end while (apb_port.apb_pready !== 1'b1 && waits < APB_TIMEOUT);
+    rdata = apb_port.apb_prdata;
+    error = apb_port.apb_pslverr;
+    if (apb_port.apb_pready !== 1'b1) begin
+      fail($sformatf("APB %s of %03h: no pready", direction, address));
+    end
+    #1.0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input logic error_expected, input int line);
+    logic [31:0] read_data;
+    logic        error;
+    apb_access(1'b1, address, data, read_data, error);
+    if (error !== error_expected) begin
+      fail($sformatf("stim line %0d: write %03h = %08h gave pslverr %b, expected %b", line, address, data, error, error_expected));
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output logic error);
+    apb_access(1'b0, address, 32'h0, data, error);
+    if ($isunknown(data) || $isunknown(error)) begin
+      fail($sformatf("read of %03h is unknown: %08h pslverr %b", address, data, error));
+    end
+  endtask
+
+  task automatic apb_check(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask,
+                           input logic error_expected, input int line);
+    logic [31:0] data;
+    logic        error;
+    apb_read(address, data, error);
+    if ((data & mask) !== value || error !== error_expected) begin
+      fail($sformatf("stim line %0d: read %03h = %08h pslverr %b, expected %08h under mask %08h, pslverr %b",
+                     line, address, data, error, value, mask, error_expected));
+    end
+  endtask
+
+  task automatic apb_wait(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value, input int line);
+    logic [31:0] data;
+    logic        error;
+    int          polls;
+    polls = 0;
+    do begin
+      apb_read(address, data, error);
+      polls++;
+    end while ((data & mask) !== value && polls < POLL_LIMIT);
+    if ((data & mask) !== value) begin
+      fail($sformatf("stim line %0d: %03h never read %08h under mask %08h (last %08h)", line, address, value, mask, data));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // North port and resets
+  // ---------------------------------------------------------------------------
+
+  task automatic north_word(input stim_event_t item);
+    @(posedge clk_div4_out);
+    #1.0;
+    ccd_valid = 1'b1;
+    ccd_user = item.arg0[1:0];
+    ccd_format = item.arg1[2:0];
+    ccd_beta_c = item.arg2[3:0];
+    ccd_beta_ed_sf2 = item.arg3[4:0];
+    ccd_beta_ed_sf4 = item.arg4[4:0];
+    fork
+      begin : handshake
+        do begin
+          @(east_port);
+        end while (east_port.ccd_ready !== 1'b1);
+      end
+      begin : limit
+        repeat (NORTH_TIMEOUT) @(posedge clk_core);
+        fail($sformatf("stim line %0d: north word for user %0d never accepted", item.line, item.arg0));
+      end
+    join_any
+    disable fork;
+    #1.0;
+    ccd_valid = 1'b0;
+  endtask
+
+  // Each pulse lands at another fraction of the clk_core period.
+  task automatic core_reset(input int cycles);
+    real fraction;
+    fraction = 0.15 + 0.7 * ((rst_pulses * 0.618034) - $floor(rst_pulses * 0.618034));
+    @(posedge clk_core);
+    #(fraction * period_ns);
+    rst_n = 1'b0;
+    rst_pulses++;
+    repeat (cycles) @(posedge clk_core);
+    #((1.0 - fraction) * period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset(input int cycles);
+    @(posedge pclk);
+    #5.0;
+    presetn = 1'b0;
+    repeat (cycles) @(posedge pclk);
+    #1.0;
+    presetn = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sample driver and event sequencer
+  // ---------------------------------------------------------------------------
+
+  event events_start;
+  bit   events_done = 1'b0;
+
+  initial begin : event_process
+    @(events_start);
+    run_events();
+    events_done = 1'b1;
+  end
+
+  task automatic drive_samples(input int end_sample);
+    string       text;
+    logic [35:0] line_value;
+    int          line_number;
+    int          sample;
+    line_number = 0;
+    sample = 0;
+    repeat (FIRST_SAMPLE_CYCLES) @(posedge clk_core);
+    while (!$feof(dfe_file) && sample < end_sample) begin
+      text = "";
+      void'($fgets(text, dfe_file));
+      line_number++;
+      if (skip_line(text)) continue;
+      if ($sscanf(text, "%h", line_value) != 1) begin
+        fail($sformatf("dfe.mem line %0d cannot be read", line_number));
+        break;
+      end
+
+      // events of this sample start as it is driven
+      next_sample = sample;
+      #1.0;
+      dfe_valid = !line_value[33];
+      dfe_frame = line_value[32];
+      dfe_data = line_value[31:0];
+      @(posedge clk_core);
+      #1.0;
+      dfe_valid = 1'b0;
+      dfe_frame = 1'b0;
+      sample++;
+      repeat (SAMPLE_CYCLES - 1) @(posedge clk_core);
+    end
+    next_sample = sample;
+    sample_lines = sample;
+    driving_done = 1'b1;
+  endtask
+
+  task automatic run_events();
+    stim_event_t item;
+    while (stim_events.size() > 0) begin
+      item = stim_events.pop_front();
+      wait (next_sample >= item.sample || driving_done);
+      case (item.kind)
+        EVENT_APBW:    apb_write(item.arg0[11:0], item.arg1, item.arg2[0], item.line);
+        EVENT_APBR:    apb_check(item.arg0[11:0], item.arg1, item.arg2, item.arg3[0], item.line);
+        EVENT_APBWAIT: apb_wait(item.arg0[11:0], item.arg1, item.arg2, item.line);
+        EVENT_CCD:     north_word(item);
+        EVENT_RSTN:    core_reset(item.arg0);
+        EVENT_PRESETN: apb_reset(item.arg0);
+        EVENT_SBREADY: set_ready(item.arg0[0]);
+        EVENT_END:     break;
+        default: ;
+      endcase
+    end
+  endtask
+
+  function automatic int end_sample_of_stim();
+    foreach (stim_events[i]) begin
+      if (stim_events[i].kind == EVENT_END) return stim_events[i].sample;
+    end
+    return 32'h7fff_ffff;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Drain and final checks
+  // ---------------------------------------------------------------------------
+
+  function automatic bit all_complete();
+    for (int u = 0; u < USERS; u++) begin
+      if (!user_loaded[u]) continue;
+      if (fifo_full_test && fifo_position[u] < entry[u].size()) return 1'b0;
+      if (!fifo_full_test && !stream_complete(u)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic drain();
+    if (!sb_ready) set_ready(1'b1);
+    while (!all_complete() && core_cycle - last_word_cycle < QUIET_CYCLES) begin
+      repeat (500) @(posedge clk_core);
+    end
+    repeat (SETTLE_CYCLES) @(posedge clk_core);
+  endtask
+
+  task automatic check_streams();
+    int size;
+    int p;
+    for (int u = 0; u < USERS; u++) begin
+      if (!user_loaded[u]) continue;
+      size = entry[u].size();
+      if (fifo_full_test) begin
+        p = fifo_position[u];
+        if (last_before[u][size] - last_before[u][p] != fillers_pending[u]) begin
+          fail($sformatf("user %0d: %0d last words missing at the end, %0d fillers seen",
+                         u, last_before[u][size] - last_before[u][p], fillers_pending[u]));
+        end
+        words_dropped += size - p;
+        lasts_dropped += fillers_pending[u];
+      end else if (!stream_complete(u)) begin
+        fail($sformatf("user %0d: stream ends after %0d words, next expected%s", u, words_received[u], expected_text(u)));
+      end
+      $display("user %0d: %0d words received, %0d expected entries, %0d mismatches", u, words_received[u], size, user_mismatches[u]);
+    end
+  endtask
+
+  // The snapshot clears what it captured, so this reads every drop since reset
+  // provided the stimulus took no snapshot after the first drop.
+  task automatic check_drop_status();
+    logic [31:0] data;
+    logic        error;
+    apb_write(ADDR_SNAP, 32'h1, 1'b0, 0);
+    apb_wait(ADDR_HSTAT, 32'h6, 32'h4, 0);
+    apb_read(ADDR_STAT0, data, error);
+    if (data[0] !== (words_dropped > 0)) begin
+      fail($sformatf("overflow status %b after %0d dropped words", data[0], words_dropped));
+    end
+    apb_read(ADDR_STAT1, data, error);
+    if (data[15:0] !== 16'(words_dropped)) begin
+      fail($sformatf("drop count %0d, the stream shows %0d dropped words (%0d of them last words)",
+                     data[15:0], words_dropped, lasts_dropped));
+    end
+    $display("fifo: %0d words dropped, %0d of them last words, drop count %0d", words_dropped, lasts_dropped, data[15:0]);
+  endtask
+
+  task automatic finish_run();
+    if (chip_cycles_slots > 0) begin
+      $display("chip cycles %0.4f over %0d slots", chip_cycles_sum / chip_cycles_slots, chip_cycles_slots);
+      $display("FIGURE chip_cycles %0.2f", chip_cycles_sum / chip_cycles_slots);
+    end
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors, %0d of them soft-bit words that differ from the expected streams", error_count, mismatch_count);
+      $display("BENCH FAIL");
+      $error("%0d checks failed", error_count);
+    end
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main sequence
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    int end_sample;
+
+    // case files
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail("no +test=<case> given");
+      finish_run();
+    end
+    if (!$value$plusargs("case_root=%s", case_dir)) case_dir = "tests/cases";
+    case_dir = {case_dir, "/", test_name};
+    for (int u = 0; u < USERS; u++) begin
+      user_loaded[u] = 1'b0;
+      words_received[u] = 0;
+      user_mismatches[u] = 0;
+      fifo_position[u] = 0;
+      fillers_pending[u] = 0;
+      slot_first_time[u] = 0.0;
+      slot_matched[u] = 0;
+      slot_resets[u] = -1;
+      slot_drops[u] = -1;
+    end
+    read_meta();
+    read_stim();
+    for (int u = 0; u < USERS; u++) begin
+      read_expect(u);
+      link_expect(u);
+      for (int p = 0; p < entry[u].size(); p++) begin
+        if (fifo_full_test && entry[u][p] < 0) begin
+          fail($sformatf("expect_u%0d.txt line %0d: BREAK or ALT in a FIFO full case", u, entry_line[u][p]));
+        end
+      end
+      candidates[u].delete();
+      add_position(u, 0, candidates[u]);
+    end
+    dfe_file = $fopen({case_dir, "/dfe.mem"}, "r");
+    if (dfe_file == 0) fail({"cannot open ", case_dir, "/dfe.mem"});
+    if (error_count > 0) finish_run();
+    end_sample = end_sample_of_stim();
+    $display("case %s: %0d events, fifo_full_test %0d, clk_core %0.3f ns", test_name, stim_events.size(), fifo_full_test, period_ns);
+    if (meta_samples > 0) begin
+      watchdog_cycles = longint'(meta_samples) * SAMPLE_CYCLES + 3 * QUIET_CYCLES;
+    end else begin
+      watchdog_cycles = 3_000_000;
+    end
+
+    // power-on reset
+    // Both resets are pulsed twice. In a two-state run a synchronizer can start
+    // low, so its first fall gives no clearing edge, and a register whose clock
+    // is gated or held in reset keeps its start value. The second pulse finds
+    // every synchronized reset high, so each one falls and clears its domain.
+    #2.0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (16) @(posedge clk_core);
+    #(0.4 * period_ns);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    repeat (PRE_RESET_CYCLES) @(posedge clk_core);
+    #(0.3 * period_ns);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (16) @(posedge clk_core);
+    apb_reset(1);
+    @(posedge clk_core);
+    #(0.4 * period_ns);
+    rst_n = 1'b1;
+
+    // Monitors start after the first reset, because a register that starts at a
+    // random value in a two-state run sees no clearing edge in the first one.
+    monitors_armed = 1'b1;
+
+    // stimulus
+    // The events run in a process of their own, started here and joined
+    // through a flag, because a fork inside this initial block does not build
+    // with the split output that the sign-off simulation uses.
+    -> events_start;
+    drive_samples(end_sample);
+    wait (events_done);
+
+    // wait for the last words
+    drain();
+    check_streams();
+    if (fifo_full_test) check_drop_status();
+    if (meta_samples >= 0 && sample_lines != meta_samples && end_sample == 32'h7fff_ffff) begin
+      fail($sformatf("dfe.mem holds %0d samples, meta.txt says %0d", sample_lines, meta_samples));
+    end
+    finish_run();
+  end
+
+endmodule
