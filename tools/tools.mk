@@ -47,10 +47,16 @@ LAYOUT_RUN = /usr/local/bin/laypnr -exit -no_init $(1) > $(2) 2>&1
 SIMULATE = poppy sim -f $(1) --top $(2) --seed $(3)
 VERILATE = poppy verilate
 
+# Scan shift run: netlist writer, two-state build and four-state run
+SCAN_SHIFT_TOOLS = NETLIST_WRITER="/usr/local/bin/laypnr -exit -no_init" \
+    VERILATE="$(VERILATE)" \
+    FOUR_STATE_SIM="poppy sim -nospecify --seed 1 --top ceq_scan_tb -f"
+
 # The testbench's own runs, each a full command line
-BENCH_COMMAND    ?=
-DIVPHASE_COMMAND ?=
-RESET_X_COMMAND  ?=
+FOUR_STATE = poppy sim --seed 1 --threads 1 --build-threads 4
+BENCH_COMMAND    ?= FOUR_STATE_SIM="$(FOUR_STATE) --top ceq_tb -f" tests/bench/run.sh
+DIVPHASE_COMMAND ?= FOUR_STATE_SIM="$(FOUR_STATE) --top ceq_divphase_tb -f" tests/divphase/run.sh
+RESET_X_COMMAND  ?= FOUR_STATE_SIM="$(FOUR_STATE) --top ceq_reset_x_tb -f" tests/reset_x/run.sh
 
 # ------------------------------------------------------------------------------
 # Equivalence
