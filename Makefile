@@ -26,10 +26,10 @@ FLOOR_INPUTS := flow/config.mk flow/pins.tcl flow/floorplan.tcl flow/macros.tcl 
                 flow/pdn.tcl flow/fastroute.tcl $(FUNC_SDC)
 PLACE_INPUTS := flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl flow/padding.tcl \
                 tools/copy_registers_on.tcl tools/copy_registers_off.tcl
-CTS_INPUTS   := flow/config.mk flow/post_cts.tcl flow/padding.tcl tools/tools.mk
+CTS_INPUTS   := flow/config.mk flow/post_cts.tcl flow/clock_tree.tcl flow/padding.tcl tools/tools.mk
 
-.PHONY: all synth timing-place timing-cts timing-route timing-shift floorplan place cts route gds early check-floorplan check-floorplan-test picture \
-        bench divphase reset-x clean FORCE
+.PHONY: all synth timing-place timing-cts timing-route timing-shift clock-report floorplan place cts route gds early check-floorplan check-floorplan-test picture \
+        crossing-report bench divphase reset-x scan-shift routed-check flow-check ci units clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -173,8 +173,56 @@ timing-shift: $(DB_DIR)/routed.odb
 	@sed -n '/per capturing clock/,/^$$/p' $(BUILD)/timing_shift.txt
 
 # ------------------------------------------------------------------------------
+# Crossing report
+# ------------------------------------------------------------------------------
+
+CROSSING_DIR     := $(CURDIR)/build/crossing
+CROSSING_DB      ?= $(firstword $(wildcard build/flow/db/routed.odb) build/flow/db/cts.odb)
+CROSSING_CORNERS := ss_100C_1v60 ff_n40C_1v95
+
+crossing-report: $(CROSSING_CORNERS:%=$(CROSSING_DIR)/%.tsv)
+	python3 scripts/crossing_summary.py $^ --database $(CROSSING_DB) \
+	    --full $(CROSSING_DIR)/crossings.txt --excerpt signoff/reports/crossings.txt
+
+# Each corner is timed in a session of its own and afresh on every call,
+# because the database can change under the same name.
+$(CROSSING_DIR)/%.tsv: $(VIEWS) FORCE
+	@mkdir -p $(CROSSING_DIR)
+	CROSSING_CORNER=$* CROSSING_DB=$(CROSSING_DB) CROSSING_TABLE=$@ CEQ_SDC=$(FUNC_SDC) CEQ_VIEWS=$(VIEWS_DIR) \
+	    FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+	    $(call LAYOUT_RUN,scripts/crossing_report.tcl,$(CROSSING_DIR)/$*.log) \
+	    || { grep -i error $(CROSSING_DIR)/$*.log >&2; exit 1; }
+
+# Insertion delay and skew of the clock trees at both corners, on the tree
+# stage unless another database is named (CLOCK_REPORT_ROUTED=1 extracts)
+CLOCK_REPORT_DB     ?= $(DB_DIR)/cts.odb
+CLOCK_REPORT_ROUTED ?= 0
+
+clock-report: $(CLOCK_REPORT_DB)
+	@status=0; for corner in slow fast; do \
+	    STAGE_DB=$< STAGE_ROUTED=$(CLOCK_REPORT_ROUTED) CORNER=$$corner CEQ_SDC=$(CURDIR)/$(FUNC_SDC) \
+	        CEQ_VIEWS=$(VIEWS_DIR) FLOW_HOME=$(FLOW_HOME) \
+	        $(call LAYOUT_RUN,scripts/clock_report.tcl,$(BUILD)/clock_report_$$corner.txt) || status=1; \
+	    sed -n '/^clock_report:/,$$p' $(BUILD)/clock_report_$$corner.txt; \
+	done; exit $$status
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
+
+# Signal nets without wires on the routed database
+routed-check: $(DB_DIR)/routed.odb
+	STAGE_DB=$< $(call LAYOUT_RUN,flow/check_routed.tcl,$(BUILD)/unrouted.txt)
+	@tail -1 $(BUILD)/unrouted.txt
+
+flow-check: routed-check timing-route timing-shift
+	python3 scripts/check_flow.py --build $(BUILD) --pending signoff/pending
+
+ci:
+	scripts/ci.sh
+
+units:
+	@for unit in tests/unit/*/run.sh; do bash $$unit || exit 1; done
 
 early: $(DB_DIR)/placed.def
 	signoff run signoff/ourense_ceq.toml --early $< --out $(BUILD)/early
@@ -210,6 +258,10 @@ divphase:
 reset-x:
 	@mkdir -p build/bench
 	$(if $(RESET_X_COMMAND),$(RESET_X_COMMAND),@echo "reset-x: no command line is set" >&2; exit 1)
+
+# Shift through every chain of the latest saved placement or routing
+scan-shift:
+	STITCH_LOG=$(LAYOUT_WORK)/logs/sky130hd/$(TOP)/base/3_3_place_gp.log $(SCAN_SHIFT_TOOLS) tests/scan/run.sh
 
 clean:
 	rm -rf $(BUILD)

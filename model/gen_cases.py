@@ -390,13 +390,17 @@ def rst_n():
 def fifo_full():
     case = Case("fifo_full", seed=808)
     case.user(0, offset=1, code=0x0F1F0F, format_number=0)
-    case.user(1, offset=2, code=0x1F0F1F, format_number=2)
+    case.user(1, offset=2, code=0x1F0F1F, format_number=1)
     case.user(2, offset=4, code=0x2F2F2F, format_number=1, beta_sf2=14, beta_sf4=10)
     case.setup()
 
-    # decoder stalls until the FIFO has filled and words are dropped
+    # Decoder stalls until the FIFO has filled and words are dropped. The first
+    # stall takes the slot end of user 0 alone, the second those of users 1
+    # and 2, so a marker owed by one user never stands for another's.
     case.add(case.start(0, 0) + 3440, "SBREADY", 0)
     case.add(case.start(0, 0) + 6940, "SBREADY", 1)
+    case.add(case.start(0, 0) + 7100, "SBREADY", 0)
+    case.add(case.start(0, 0) + 9400, "SBREADY", 1)
     last = case.start(2, 1)
     case.stop(last + 40, last)
     case.meta["fifo_full_test"] = 1
@@ -410,13 +414,13 @@ def north_words():
     case.setup()
 
     # user 0: new format and gains in mid-slot
-    case.north(case.start(0, 0, chip=1300), 0, 1, 12, 14, 10)
-    case.plan_from(0, 1, format=1, beta_c=12, beta_ed_sf2=14, beta_ed_sf4=10)
+    case.north(case.start(0, 0, chip=1300), 0, 3, 12, 21, 10)
+    case.plan_from(0, 1, format=3, beta_c=12, beta_ed_sf2=21, beta_ed_sf4=10)
 
     # user 1: two words in one slot, the later one counts
     case.north(case.start(1, 0, chip=750), 1, 3, 15, 9, 6)
-    case.north(case.start(1, 0, chip=1500), 1, 0, 13, 11, 11)
-    case.plan_from(1, 1, format=0, beta_c=13, beta_ed_sf2=11, beta_ed_sf4=11)
+    case.north(case.start(1, 0, chip=1500), 1, 0, 13, 18, 11)
+    case.plan_from(1, 1, format=0, beta_c=13, beta_ed_sf2=18, beta_ed_sf4=11)
 
     # a word for a disabled user
     case.north(case.start(1, 0, chip=1600), 3, 5, 9, 9, 9)

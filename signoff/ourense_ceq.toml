@@ -9,10 +9,14 @@ design  = "design.json"
 # Files
 # ------------------------------------------------------------------------------
 
+# The flow's folder; another run's with -D build=build/NAME
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/netlist.v"
-def   = "build/flow/db/final.def"
-gds   = "build/flow/db/final.gds"
+synth = "$build/synth/netlist.v"
+def   = "$build/db/final.def"
+gds   = "$build/db/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -67,7 +71,7 @@ output_ns = [0.0, 10.0]
 # The flow reads a copy of the LEF with antenna gate areas on the inputs.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef  = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef  = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name   = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/din0*", "*u_macro/wmask0*",

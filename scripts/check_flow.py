@@ -1,0 +1,118 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# check_flow.py  Routed flow results against the pending list
+# ==============================================================================
+
+import argparse
+import fnmatch
+import json
+import pathlib
+import re
+import sys
+
+BLOCK = "ourense_ceq"
+SLOW_CORNER = "ss_100C_1v60"
+
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+def read_pending(path):
+    keys = []
+    if not path.exists():
+        return keys
+    for line in path.read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            keys.append(line.split()[0])
+    return keys
+
+
+def read_metrics(path):
+    if not path.exists():
+        raise SystemExit(f"check_flow: {path} is missing")
+    return json.loads(path.read_text())
+
+
+def read_slack_table(path):
+    """Rows of the stage report: clock, setup WNS, TNS, failing count, hold WNS."""
+    if not path.exists():
+        raise SystemExit(f"check_flow: {path} is missing")
+    rows = {}
+    in_table = False
+    for line in path.read_text().splitlines():
+        if line.startswith("slow corner, per capturing clock"):
+            in_table = True
+            continue
+        if not in_table:
+            continue
+        if line.startswith("clock") or line.startswith("[INFO"):
+            continue
+        fields = line.split()
+        if len(fields) != 5:
+            break
+        name, setup, total, count, hold = fields
+        rows[name] = (float(setup) if setup != "none" else None, float(total), int(count),
+                      float(hold) if hold != "none" else None)
+    if not rows:
+        raise SystemExit(f"check_flow: no slack table in {path}")
+    return rows
+
+
+def read_unrouted(path):
+    if not path.exists():
+        raise SystemExit(f"check_flow: {path} is missing")
+    match = re.search(r"unrouted nets (\d+)", path.read_text())
+    if not match:
+        raise SystemExit(f"check_flow: no unrouted count in {path}")
+    return int(match.group(1))
+
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", type=pathlib.Path, required=True)
+    parser.add_argument("--pending", type=pathlib.Path, required=True)
+    arguments = parser.parse_args()
+
+    logs = arguments.build / "layout/logs/sky130hd" / BLOCK / "base"
+    pending = read_pending(arguments.pending)
+    misses = []
+
+    route = read_metrics(logs / "5_2_route.json")
+    misses.append((f"{BLOCK}:routing:rules", route["detailedroute__route__drc_errors"],
+                   "router DRC violations"))
+    misses.append((f"{BLOCK}:antenna", route["detailedroute__antenna__violating__nets"],
+                   "nets with antenna violations"))
+    misses.append((f"{BLOCK}:routing:opens", read_unrouted(arguments.build / "unrouted.txt"),
+                   "signal nets without wires"))
+
+    for mode, report in (("func", "timing_route.txt"), ("shift", "timing_shift.txt")):
+        for clock, (setup, total, count, hold) in read_slack_table(arguments.build / report).items():
+            if setup is not None and setup < 0:
+                misses.append((f"{BLOCK}:slack:setup/{mode}/{SLOW_CORNER}", setup,
+                               f"{clock} setup WNS {setup:.3f} ns, TNS {total:.2f} ns, {count} endpoints"))
+            if hold is not None and hold < 0:
+                misses.append((f"{BLOCK}:slack:hold/{mode}/{SLOW_CORNER}", hold,
+                               f"{clock} hold WNS {hold:.3f} ns"))
+
+    failures = 0
+    for key, value, text in misses:
+        if value == 0:
+            print(f"PASS {key:44s} {text}: 0")
+            continue
+        listed = any(fnmatch.fnmatch(key, row) for row in pending)
+        state = "OPEN" if listed else "FAIL"
+        failures += 0 if listed else 1
+        print(f"{state} {key:44s} {text}: {value}")
+
+    print(f"check_flow: {failures} misses not listed in {arguments.pending}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
