@@ -14,13 +14,24 @@ set dbu [$block getDbUnitsPerMicron]
 set regions {
     clock_generator {u_clkgen\.}                                           2440 1980 2637 2137
     ingress         {u_ingress\.}                                          10   2090 335  2370
-    lane_0          {g_lane\\?\[0\\?\]\.}                                   2080 1015 2440 2137
-    lane_1          {g_lane\\?\[1\\?\]\.}                                   1720 1015 2080 2137
-    lane_2          {g_lane\\?\[2\\?\]\.}                                   1360 1015 1720 2137
-    lane_3          {g_lane\\?\[3\\?\]\.}                                   1000 1015 1360 2137
     solver          {u_chan_est\.|u_tap_solver\.}                          10   1015 1000 2090
     back_end        {u_tracker\.|u_demapper\.|u_softbit_fifo\.|u_ctrl_port\.} 2440 1015 3290 1980
     apb             {u_apb_regs\.}                                         2560 10   3290 590
+}
+
+# The lanes share the band from x 1000 to 2440 equally, lane 0 at its east end
+set lane_ids {}
+foreach inst [$block getInsts] {
+    if {[regexp {^g_lane\\?\[([0-9]+)\\?\]\.} [$inst getName] -> lane]} {
+        dict set lane_ids $lane 1
+    }
+}
+set lanes [dict size $lane_ids]
+set lane_width [expr {1440.0 / $lanes}]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set east [expr {2440.0 - $lane * $lane_width}]
+    lappend regions lane_$lane [format {g_lane\\?\[%d\\?\]\.} $lane] \
+        [format %.0f [expr {$east - $lane_width}]] 1015 [format %.0f $east] 2137
 }
 
 set groups {}
