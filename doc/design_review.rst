@@ -13,7 +13,8 @@ The block's plan was reviewed before design work by reviewers who had no part
 in it and worked from the requirements and the plan alone. A second reading of
 the plan raised six more cases (C1 to C6). Every finding that held is listed
 below with the failing case, its severity, the fix and the test or run that
-covers it. A row stays open until that test or run has landed and passes.
+covers it. A row stays open until that test or run has landed and passes. The states
+below are those of the runs named in the project's README.
 
 2. Findings
 ===========
@@ -192,20 +193,20 @@ The second reading's cases are listed in the following table.
      - Bench run ``apb_rules``.
      - |C6|
 
-.. |R1| replace:: open
-.. |R2| replace:: open
-.. |R3| replace:: open
-.. |R4| replace:: open
-.. |R5| replace:: open
-.. |R6| replace:: open
-.. |R7| replace:: open
-.. |R8| replace:: open
-.. |R9| replace:: open
-.. |R10| replace:: open
-.. |R11| replace:: open
-.. |C1| replace:: open
-.. |C2| replace:: open
-.. |C3| replace:: open
-.. |C4| replace:: open
-.. |C5| replace:: open
-.. |C6| replace:: open
+.. |R1| replace:: simulation passes, timing report open
+.. |R2| replace:: passes
+.. |R3| replace:: passes with three users
+.. |R4| replace:: passes
+.. |R5| replace:: passes
+.. |R6| replace:: passes
+.. |R7| replace:: passes
+.. |R8| replace:: passes
+.. |R9| replace:: open, insertion missed
+.. |R10| replace:: closed
+.. |R11| replace:: passes
+.. |C1| replace:: passes
+.. |C2| replace:: passes
+.. |C3| replace:: simulation passes, crossing check open
+.. |C4| replace:: passes
+.. |C5| replace:: passes
+.. |C6| replace:: passes

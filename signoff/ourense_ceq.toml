@@ -119,6 +119,11 @@ stage  = "layout"
 reason = "scan flops, chains and lockup latches are added in the layout flow"
 
 [[allow]]
+what   = "unread_input"
+names  = ["apb_penable", "apb_pwdata[31]", "apb_pwdata[30]", "apb_pwdata[29]", "apb_pwdata[28]", "apb_pwdata[27]"]
+reason = "the register bank answers every selected cycle that has no response yet, so it needs no penable, and no register has a field above bit 26"
+
+[[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"

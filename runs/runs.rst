@@ -1,0 +1,120 @@
+.. ============================================================================
+.. runs.rst  Table of layout and synthesis runs
+.. ============================================================================
+
+==========================
+Ourense-CEQ Run Table
+==========================
+
+1. Runs
+=======
+
+Every run that reached a figure worth keeping is listed below. Slack is at the
+slow corner (ss, 1.60 V, 100 C) with the sign-off constraints, 5% OCV and the
+3% setup uncertainty. WNS and TNS are clk_core's unless a note says otherwise,
+and hold is the worst over the functional clocks. Overflow is the global
+router's final count, DRC the detailed router's, and area the cell and macro
+area of the synthesized netlist. R01 to R06 ran on working trees of their time
+at four lanes, and their commit is the last one before the run. They are kept
+for the decisions they led to.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 6 12 14 9 9 9 10 7 12 12
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (mm2)
+     - Record
+   * - R01
+     - 4a17932
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r02_lane_count
+   * - R02
+     - 4a17932
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4.685
+     - r02_lane_count
+   * - R03
+     - 70a82c9
+     - placement
+     - +0.500
+     - 0
+     - +0.36
+     - 
+     - 
+     - 4.684
+     - r03_first_placement
+   * - R04
+     - 70a82c9
+     - clock tree
+     - -0.450
+     - 
+     - 
+     - 
+     - 
+     - 4.484
+     - r04_trial_clock_tree
+   * - R05
+     - 70a82c9
+     - routing
+     - -0.703
+     - -47.8
+     - 
+     - 16,578
+     - 0
+     - 4.484
+     - r04_trial_clock_tree
+   * - R06
+     - c646e48
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4.484
+     - r02_lane_count
+   * - R07
+     - 424d587
+     - placement
+     - +0.473
+     - 0
+     - +0.575
+     - 
+     - 
+     - 4.454
+     - r03_first_placement
+   * - R08
+     - 424d587
+     - routing, GDS
+     - -1.093
+     - -29.78
+     - +0.608
+     - 12,468
+     - 0
+     - 4.454
+     - r04_trial_clock_tree
+
+R01 was a flat synthesis (107,725 cells) and R02 the first with units kept as
+hierarchy (99,818 cells). R04 and R05 ran on the clock-gated RTL of R06
+(90,792 cells). R07 and R08 are the first runs at three lanes (81,452 cells).
+The hold figure of R08 is the functional one; scan shift missed hold by
+0.484 ns on that layout.
