@@ -11,7 +11,7 @@ database after each stage. The tools that run each step are listed in
 ^^^^^^^^^^^^
 
 1.1 Outline and utilization
----------------------------
+"""""""""""""""""""""""""""
 
 The die is 3300 by 2640 um and the core lies 10 um inside it. The PLL
 keep-out takes the east fifth of the width and the north quarter of the
@@ -39,7 +39,7 @@ of about 3385 by 2710 um at the same aspect ratio. The outline is left at
 the plan's size until it is set again at RTL freeze.
 
 1.2 Macro rows
---------------
+""""""""""""""
 
 The ten slot-buffer macros (SB0 to SB9) and the two soft-bit FIFO macros
 (SBF0, SBF1) are found by instance name and placed as listed below. Each y
@@ -72,7 +72,7 @@ Soft placement blockages cover the gaps between the macros of a row, whose
 side pins need the routing, and the macro placer's halo is 10 um.
 
 1.3 Unit regions
-----------------
+""""""""""""""""
 
 During global placement each unit's cells are held in a region, chosen by
 the unit's clock and its distance from the clk_core pin. The regions are
@@ -91,7 +91,7 @@ apb                 ceq_apb_regs                           2560,10 3290,590
 ==================  =====================================  ======================
 
 1.4 Distances from the clk_core pin
------------------------------------
+"""""""""""""""""""""""""""""""""""
 
 The clk_core pin stands on the keep-out's west face at (2636, 2010). The
 plan allows 3.0 mm (Manhattan) to any clk_core register and 4.3 mm to any
@@ -167,6 +167,46 @@ The flow times the functional mode with scan_en free, so that the shift
 paths get hold repair on the functional trees. Sign-off and the stage
 reports hold scan_en low.
 
+4.1 Shift test
+""""""""""""""
+
+``make scan-shift`` writes the netlist of the latest saved layout, follows
+each chain from scan_in to scan_out through its buffers and lockup latches,
+and simulates the shift in zero delay with the kit's cell models. scan_mode
+and scan_en are held high, rst_n and presetn inactive, and a repeated 0011
+pattern enters all eight chains on a 40 ns scan_clk. Each scan_out must
+return the pattern exactly one chain length later, with no unknown value
+once its chain is flushed, while no reset or set pin of any flop leaves its
+inactive level. With scan_clk stopped, every reset pin must then follow rst_n
+and presetn at once, which is the synchronizer bypass in scan mode. A broken
+copy of the netlist (one link open, two flops of other chains swapped and one
+reset pin driven by a shifting flop) must fail on exactly those chains. The
+test is described in ``tests/scan/README.rst``.
+
+The routed layout at four lanes gave the results below. The chain lengths
+match the stitch report, and every one of the 26,798 scan flops, among them
+the 26 synchronizer stages, is on a chain.
+
+===================================  ==========================================
+Check                                Result
+===================================  ==========================================
+Chains (flops)                       3,353, 3,349 (six chains), 3,351
+Shift, two-state from random values  8 of 8 chains pass, 6,714 cycles
+Shift, four-state from X             8 of 8 chains pass, no X after the flush
+Resets during the shift              none of 493 reset and set pins moved
+Reset bypass with scan_clk stopped   493 of 493 pins follow rst_n and presetn
+SRAM chip selects                    held inactive in every cycle
+Broken copy                          fails on exactly the four broken chains
+===================================  ==========================================
+
+The simulation has no delays and so says nothing of the shift timing, which
+the shift-mode report of section 6.5 covers. A separate query of that
+report on the routed layout, taken over the 26,824 scan data pins alone (the
+flops' scan inputs and the lockup latch inputs), found no setup or hold
+miss. The worst hold slack was +0.116 ns at the fast corner and +0.522 ns at
+the slow one, so the hold misses of section 6.5 lie on functional inputs,
+which shift does not select.
+
 5. Flow stages
 ^^^^^^^^^^^^^^
 
@@ -181,8 +221,8 @@ floorplan         outline, keep-out, pins, scan swap, macros, regions,    floorp
                   taps, power grid
 place             global placement, region release, scan stitch,          placed.odb, placed.def
                   repair, detailed placement, timing repair
-cts               clock tree, divider moved to the root, constraints      cts.odb, cts.def
-                  read again, repair
+cts               clock tree, roots reshaped and trees aligned (section   cts.odb, cts.def
+                  8), constraints read again, repair
 route, gds        routing and the GDS (not kept by content)               routed and final .odb, .def, final.gds
 timing-place      slow-corner timing of the placement, sign-off SDC       timing_place.txt
 timing-cts        the same on the tree, with insertion delay              timing_cts.txt
@@ -190,6 +230,10 @@ timing-route      the same on the routed layout, extracted                timing
 timing-shift      the routed layout with the shift constraints            timing_shift.txt
 check-floorplan   the floorplan and scan targets on the placed DEF        check_floorplan.txt
 early             sign-off's early checks on the placed DEF               build/flow/early
+crossing-report   crossing endpoints of the synchronous clocks at both    signoff/reports/crossings.txt
+                  corners (section 7)
+clock-report      insertion delay and skew of the trees at both corners   clock_report_slow.txt, _fast
+                  (section 8), on cts.odb or CLOCK_REPORT_DB
 picture           placement picture                                       placement.png
 ================  ======================================================  ===========================
 
@@ -206,7 +250,7 @@ from the first netlist with units kept (99,818 cells), and the layout figures
 from a later one (90,792 cells, 26,798 registers, 657 clock gates).
 
 6.1 Synthesis
--------------
+"""""""""""""
 
 The first synthesis of the full design with its units kept gave the counts
 below, at the slow corner against the functional constraints.
@@ -230,7 +274,7 @@ Total             99,818         27,016     4,684,833
 ================  =============  =========  ===================
 
 6.2 Placement
--------------
+"""""""""""""
 
 The placed design was timed at ss_100C_1v60 with ideal clocks, 5% derates,
 10% on the SRAMs, the 3% setup uncertainty and scan_en held low. The results
@@ -250,7 +294,7 @@ Sign-off's early checks (lock, sdc, constrained, exceptions and taps) pass on
 the placed DEF with the settings of ``flow/signoff_draft.toml``.
 
 6.3 Trial clock tree
---------------------
+""""""""""""""""""""
 
 The clock tree was built on the placement by the flow's tree step, without
 copies of clock gates and root muxes, and the divider flops were then moved
@@ -281,7 +325,7 @@ lanes' sample windows, and clk_div2 at -0.019 ns, while every clock meets
 hold.
 
 6.4 Routing
------------
+"""""""""""
 
 The layout was routed and streamed to GDS. Detailed routing left no
 violation and no antenna fault, with 10.16 m of wire and 1.10 million vias.
@@ -301,7 +345,7 @@ pclk            +6.239      0           0           +0.733
 ==============  ==========  ==========  ==========  ===============
 
 6.5 Shift mode
---------------
+""""""""""""""
 
 The routed layout was also timed with the shift constraints. Setup meets
 (+7.614 ns at the slow corner), but hold fails on 98 endpoints at the slow
@@ -313,7 +357,7 @@ hold on the functional trees only, so these misses stay until the trees are
 balanced or the shift mode is repaired too.
 
 6.6 Run times
--------------
+"""""""""""""
 
 The stage times of the last run on six threads are listed below. The whole
 run, from the RTL to the GDS and the three timing reports, took 7 minutes.
@@ -330,3 +374,225 @@ Global routing              37
 Detailed routing            40
 Fill, GDS and report        38
 ==========================  ==========
+
+7. Crossing report
+^^^^^^^^^^^^^^^^^^
+
+clk_core, clk_div2 and clk_div4 rise together, so every path between them is
+timed by STA as a synchronous path, and its hold check at the common edge
+rests on how closely the trees meet at the two registers.
+``make crossing-report`` lists every endpoint of such a path at both corners
+with its worst paths and the skew between its two registers, and writes a
+summary to ``signoff/reports/crossings.txt``.
+
+7.1 Running
+"""""""""""
+
+The report reads ``build/flow/db/routed.odb``, or ``cts.odb`` when no routed
+database exists, and ``CROSSING_DB`` names another one. It never writes to the
+database. Each corner is timed in a session of its own, because with both
+corners loaded a divided clock takes the slow corner's latency up to its
+divider at the fast corner too. The corners are listed below.
+
+=============  ===================  ===================================
+Corner         Cell library         Parasitics
+=============  ===================  ===================================
+ss_100C_1v60   ss, 1.60 V, 100 C    extracted with the kit's max RC rules
+ff_n40C_1v95   ff, 1.95 V, -40 C    extracted with the kit's min RC rules
+=============  ===================  ===================================
+
+The kit's calibre rule sets are used. A database without routing, or one on
+which extraction fails, is timed on placement estimates, and the report's
+header then says so for that corner. Both corners read the functional
+constraints with propagated clocks and scan_en held low. ``NUM_CORES`` sets
+the threads of each session. On the routed database of 2,822 endpoints both
+corners took 32 s together.
+
+7.2 Endpoints and skew
+""""""""""""""""""""""
+
+A crossing endpoint is a timing check whose capture clock is one of the three
+clocks and into which some path is launched from a register by another of
+them. Paths from input ports are left out, because their clock stands only
+for a budget. Scan data pins are endpoints too, since the functional
+constraints keep their setup checks. For each endpoint the worst setup path
+and the worst hold path are found separately.
+
+The skew of a register pair is the capture clock's latency at the capture
+register's clock pin less the launch clock's latency at the launch register's
+clock pin. Each latency is the mean of the early and late arrival of the
+active edge, less the ideal edge time, so that the derates cancel and the
+clk_core port is the common origin. Positive skew means that the capture
+register is clocked later, which helps setup and costs hold.
+
+An endpoint violates when its setup or hold slack is negative, or when the
+skew of either of its two worst paths exceeds 0.6 ns in magnitude. The
+larger of the two magnitudes is the endpoint's skew in the counts and in the
+skew columns of the summary. The summary exits with 1 on any violation,
+after the files are written. A table that is
+missing or malformed, or a database or view that can't be read, ends the
+report with a non-zero exit and no summary.
+
+7.3 Output
+""""""""""
+
+The files of a run are listed below. Only the summary is committed.
+
+===================================  ============================================
+File                                 Content
+===================================  ============================================
+build/crossing/CORNER.tsv            every endpoint with both worst paths
+build/crossing/CORNER.log            the timing session's log
+build/crossing/crossings.txt         the summary with every endpoint ranked
+signoff/reports/crossings.txt        the summary with the worst ten per corner
+===================================  ============================================
+
+The summary names the database with its time and checksum, the checkout at
+report time, and the parasitics of each corner. Its table per clock pair has
+the columns below.
+
+==========  ===============================================================
+Column      Meaning
+==========  ===============================================================
+Endpoints   crossing endpoints of the pair
+Setup       worst setup slack (ns)
+Hold        worst hold slack (ns)
+Skew max    largest skew magnitude over the endpoints (ns)
+mean        mean skew magnitude (ns)
+>0.6        endpoints whose skew exceeds the target
+Slack<0     endpoints with negative setup or hold slack
+==========  ===============================================================
+
+The endpoint lists are ranked by the lower of the two slacks. Each line gives
+the endpoint pin, the launch register and the skew of whichever of its two
+worst paths has less slack, and both slacks. The skew of the other path is in
+the corner's table.
+
+8. Clock tree
+^^^^^^^^^^^^^
+
+The trees are built by the tree builder in the CTS stage. The stage's post
+hook then sources ``flow/clock_tree.tcl``, which reshapes the roots and
+aligns the three synchronous trees before the constraints are read again and
+timing is repaired. The script finds every object by query: the four root
+muxes by instance name among the kit's mux cells, each divider register
+behind its divided mux's functional input, and the clk_div4_out buffer as the
+driver of that port.
+
+8.1 Structure
+"""""""""""""
+
+The script's steps are listed below in the order in which they run.
+
+==============  ===========================================  ==============================================
+Step            Change                                       Reason
+==============  ===========================================  ==============================================
+Root mux        placed again 40 um west of the clk_core      The builder moves the mux 1.3 mm towards the
+                pin, and the two inverters that the          middle of its sinks and feeds it through two
+                builder puts ahead of it removed             inverters, 2.1 ns from the pin instead of 0.4
+Divider         both divider registers, sized to _4, and     The builder clocks them at the leaves of the
+                the lockup latch behind each, on the root    clk_core tree, a whole clk_core insertion late
+                mux's own net
+clk_core root   every other load of that net behind one      The mux drives a short net, so the dividers see
+                clkbuf_16 beside the mux                     an edge of 0.15 ns rather than 0.8 ns
+Alignment       delay cells (clkdlybuf4s50_1,                Each tree is balanced by itself and clk_div2
+                clkdlybuf4s25_1, clkbuf_2) ahead of the      arrives last. clk_core and clk_div4 are brought
+                clk_core and clk_div4 tree roots             to 0.3 ns ahead of it, the planned crossing skew
+clk_div4_out    port buffer made clkbuf_8 and fed from the   The port must lie within 0.3 ns of the clk_div4
+                clk_div4 tree net whose arrival fits, with   registers whose ports are timed against it
+                delay cells for the rest
+==============  ===========================================  ==============================================
+
+The alignment works on the mean late arrival of each clock's rising-edge
+registers at the slow corner. A delay cell that overshoots the aim by more
+than 0.05 ns is taken out again and a smaller one is tried, because the
+cells' delays at the root differ from their nominal values. Every cell that
+the script adds is marked dont_touch, so that timing repair keeps it.
+
+8.2 Settings
+""""""""""""
+
+The builder runs with the options listed in ``tools/README.rst``, which allow
+no copies of clock gates or root muxes, because a copy of the root mux put
+the divider behind it. Its own trees are kept, since within each clock they
+are balanced to 0.06 ns at the slow corner, gated branches included. Three
+other structures were built on the same placement and dropped:
+
+* The root and gate nets built as separate trees. The builder then leaves
+  gated branches unbalanced (2.2 to 2.6 ns of skew within a domain), and its
+  root trees were no faster.
+* A tree of the project's own, with clkbuf_8 leaves for up to 24 sinks
+  within 160 um and clkbuf_16 branches above them. Each branch level costs
+  0.35 to 0.5 ns at the slow corner, so registers were reached at up to
+  7.8 ns (clk_core) and 10.2 ns (clk_div2).
+* The gates moved to the middle of their sinks ahead of the builder, which
+  made clk_div2 later (4.7 to 4.9 ns from its mux against 4.2).
+
+The builder prices clock wires by their routing layers (met3 and met4), so no
+separate clock wire values are set.
+
+8.3 Measurement
+"""""""""""""""
+
+``make clock-report`` runs ``scripts/clock_report.tcl`` on ``cts.odb`` at
+the slow and the fast corner, one corner per session, because with both
+loaded a divided clock takes the slow corner's latency up to its divider at
+the fast corner too. ``CLOCK_REPORT_DB`` names another database and
+``CLOCK_REPORT_ROUTED=1`` extracts its parasitics. Times run from the clk_core
+pin and are the mean of early and late arrival. The report measures the
+following, and exits with status 1 when a limit is missed or the database
+cannot be read.
+
+==============================  ============================================  ===========
+Figure                          Sinks                                          Limit (ns)
+==============================  ============================================  ===========
+Insertion, clk_core             rising-edge registers, divider excluded        4.0 (ss)
+Insertion, clk_div2, clk_div4   rising-edge registers                          4.8 (ss)
+Skew within a domain            largest less smallest insertion                0.6
+Crossing skew                   launch less capture register, over the         0.6
+                                worst setup and hold path to every endpoint
+                                between two of the three clocks
+clk_div4_out                    clk_div4 registers on the north and east       0.3
+                                port paths, against the port
+==============================  ============================================  ===========
+
+Scan data pins are left out of the crossings, because their paths carry data
+only in shift. SRAM clock pins are listed for reference without a limit.
+
+8.4 Results
+"""""""""""
+
+The results at the slow corner are listed below. The trial tree of section
+6.3 was built on the 90,792-cell netlist, the present tree on the current
+81,452-cell netlist. The tree figures use placement parasitics, and the routed
+ones extracted parasitics.
+
+=================================  ========================  ========================  ========================
+Figure (ns)                        Trial tree                Present tree              Present, routed
+=================================  ========================  ========================  ========================
+clk_core min / mean / max          4.530 / 4.589 / 4.673     4.723 / 4.735 / 4.746     4.629 / 4.704 / 4.775
+clk_div2 min / mean / max          7.264 / 7.305 / 7.360     5.023 / 5.032 / 5.076     4.844 / 4.992 / 5.119
+clk_div4 min / mean / max          5.696 / 5.713 / 5.746     4.668 / 4.677 / 4.685     4.586 / 4.668 / 4.718
+Skew, clk_core / div2 / div4       0.143 / 0.096 / 0.050     0.023 / 0.053 / 0.017     0.146 / 0.276 / 0.132
+Crossing skew, largest             2.796                     0.372                     0.490
+clk_div4_out less port registers   +1.480 to +1.492          -0.062 to -0.045          -0.034 to +0.080
+Setup WNS, clk_core                -0.450                    +0.599                    +0.408
+Setup WNS, clk_div2                -0.019                    +0.976                    +0.796
+Setup WNS, clk_div4                +0.908                    +2.050                    +1.279
+Worst hold, slow / fast corner     +0.569 / not run          +0.455 / +0.147           +0.586 / +0.121
+=================================  ========================  ========================  ========================
+
+At the fast corner the three clocks reach their registers at 1.73 to 1.96 ns
+on the routed layout, with crossing skew within 0.21 ns and clk_div4_out
+within 0.08 ns of its registers. Detailed routing left no violation. The
+tree stage took 70 s (25 s for the builder, 26 s for repair) and routing
+89 s on six threads.
+
+clk_div4 meets its insertion target, clk_div2 misses it by 0.32 ns and
+clk_core by 0.78 ns on the routed layout. The clk_div2 tree spans the whole
+die, because the ten slot-buffer macros and their capture registers stand in
+three rows, and it takes 3.6 ns from its mux. With the divider and its two
+muxes, 1.7 ns from the pin, clk_div2 arrives at 5.0 ns. clk_core is held
+0.3 ns ahead of it for the crossings, which puts it at 4.7 ns, while the
+builder's own clk_core tree ends at 3.0 ns. Routing widened the crossing
+skew from 0.37 to 0.49 ns, against 0.6 allowed and 0.3 planned.

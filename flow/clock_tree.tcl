@@ -1,0 +1,311 @@
+# ==============================================================================
+# clock_tree.tcl  Clock roots, divider tap and tree alignment
+# ==============================================================================
+
+set ::block [ord::get_db_block]
+set ::db [ord::get_db]
+
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc move_loads {iterms net} {
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# A new clock cell goes beside the given instance, takes its input from
+# input_net and drives the given loads on a net of its own.
+set ::clock_cells {}
+proc add_clock_cell {master_name input_net loads beside} {
+    set index [llength $::clock_cells]
+    set inst [odb::dbInst_create $::block [$::db findMaster $master_name] clock_align_$index]
+    set output_net [odb::dbNet_create $::block clock_align_$index]
+    $output_net setSigType CLOCK
+    lassign [$beside getLocation] x y
+    $inst setLocation [expr {$x - 6000}] $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm X] connect $output_net
+    move_loads $loads $output_net
+    lappend ::clock_cells $inst
+    return $inst
+}
+
+# ------------------------------------------------------------------------------
+# Root muxes and divider
+# ------------------------------------------------------------------------------
+
+set roots {}
+foreach inst [$::block getInsts] {
+    if {[string match *__mux2_* [[$inst getMaster] getName]] &&
+        [regexp {u_clkgen.u_(core|div2|div4|pclk)_mux} [$inst getName] -> root]} {
+        dict set roots $root $inst
+    }
+}
+if {[dict size $roots] != 4} {
+    error "clock_tree: expected four root muxes, found [dict keys $roots]"
+}
+set core_mux [dict get $roots core]
+set core_net [[$core_mux findITerm X] getNet]
+
+# Each divider register is found behind its mux's functional input
+set dividers {}
+foreach root {div2 div4} {
+    set net [[[dict get $roots $root] findITerm A0] getNet]
+    set divider ""
+    while {$divider eq ""} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            error "clock_tree: no divider register ahead of the $root mux"
+        }
+        set driver [$driver getInst]
+        if {[$driver findITerm CLK] ne "NULL"} {
+            set divider $driver
+        } else {
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    lappend dividers $divider
+}
+
+# ------------------------------------------------------------------------------
+# clk_core port
+# ------------------------------------------------------------------------------
+
+# The tree builder moves the root mux towards the middle of its sinks and
+# feeds it from the clk_core pin through two inverters. The mux goes back
+# beside the pin, next to the dividers, and the inverters are taken out.
+set port [$::block findBTerm clk_core]
+set port_box [$port getBBox]
+$core_mux setLocation [expr {[$port_box xMin] - 40000}] [expr {[$port_box yMin] - 2000}]
+set port_net [$port getNet]
+set mux_input [$core_mux findITerm A0]
+set chain {}
+set net [$mux_input getNet]
+while {$net ne $port_net} {
+    set driver [net_driver $net]
+    if {$driver eq "" || [llength [net_loads $net]] != 1} {
+        error "clock_tree: clk_core pin does not reach the root mux through one chain"
+    }
+    lappend chain [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+}
+set inverters [llength [lsearch -all [lmap inst $chain {[$inst getMaster] getName}] *inv*]]
+if {$inverters % 2} {
+    error "clock_tree: odd number of inverters between the clk_core pin and the root mux"
+}
+if {[llength $chain]} {
+    move_loads [list $mux_input] $port_net
+    foreach inst $chain {
+        set output [$inst findITerm Y]
+        if {$output eq "NULL"} {
+            set output [$inst findITerm X]
+        }
+        set output_net [$output getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Divider on the tree root
+# ------------------------------------------------------------------------------
+
+# The tree builder clocks the two divider registers at the leaves of the
+# clk_core tree, so the divided clocks would start a whole clk_core insertion
+# late. They are moved onto the root mux's own net, and every other load of
+# that net moves behind one strong buffer beside the mux. The mux then drives
+# a short net and the dividers see a sharp edge. The lockup latch behind a
+# divider in its scan chain moves with it.
+set early_pins {}
+foreach divider $dividers {
+    lappend early_pins [$divider findITerm CLK]
+    foreach iterm [[[$divider findITerm Q] getNet] getITerms] {
+        set latch [$iterm getInst]
+        if {[string match scan_lockup_* [$latch getName]] && [[$iterm getMTerm] getName] eq "D"} {
+            lappend early_pins [$latch findITerm GATE_N]
+        }
+    }
+    regsub {_[0-9]+$} [[$divider getMaster] getName] _4 stronger
+    $divider swapMaster [$::db findMaster $stronger]
+}
+set tree_loads {}
+foreach iterm [net_loads $core_net] {
+    if {$iterm ni $early_pins} {
+        lappend tree_loads $iterm
+    }
+}
+set core_root [add_clock_cell sky130_fd_sc_hd__clkbuf_16 $core_net $tree_loads $core_mux]
+move_loads $early_pins $core_net
+puts "clock_tree: dividers and [llength $early_pins] pins on [$core_net getName]"
+
+# ------------------------------------------------------------------------------
+# Timing of the trees
+# ------------------------------------------------------------------------------
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc late_arrival {pin} {
+    get_property $pin arrival_max_rise
+}
+
+proc mean_arrival {clock} {
+    set times {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {![get_property [get_cells -of_objects $pin] is_macro]} {
+            lappend times [late_arrival $pin]
+        }
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# ------------------------------------------------------------------------------
+# One arrival for the synchronous trees
+# ------------------------------------------------------------------------------
+
+# The tree builder balances each clock on its own. clk_div2 reaches its
+# registers last, so clk_core and clk_div4 are delayed at their roots until
+# their mean arrival at the slow corner lies just below an aim 0.3 ns ahead of
+# clk_div2's. That is the planned skew at crossing registers, and it
+# keeps clk_core and clk_div4 as early as the crossings allow.
+set delay_cells {
+    sky130_fd_sc_hd__clkdlybuf4s50_1 0.60
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.30
+    sky130_fd_sc_hd__clkbuf_2        0.15
+}
+set latest [mean_arrival clk_div2]
+set aim [expr {$latest - 0.3}]
+set root_nets [dict create clk_core $core_net clk_div4 [[[dict get $roots div4] findITerm X] getNet]]
+set root_muxes [dict create clk_core $core_mux clk_div4 [dict get $roots div4]]
+foreach clock {clk_core clk_div4} {
+    set root_net [dict get $root_nets $clock]
+    for {set step 0} {$step < 12} {incr step} {
+        set short [expr {$aim - [mean_arrival $clock]}]
+        set master ""
+        foreach {name delay} $delay_cells {
+            if {$delay <= $short} {
+                set master $name
+                break
+            }
+        }
+        if {$master eq ""} {
+            break
+        }
+        set loads {}
+        foreach iterm [net_loads $root_net] {
+            if {$iterm ni $early_pins} {
+                lappend loads $iterm
+            }
+        }
+        set before [mean_arrival $clock]
+        set cell [add_clock_cell $master $root_net $loads [dict get $root_muxes $clock]]
+        estimate_parasitics -placement
+        set delay [expr {[mean_arrival $clock] - $before}]
+        dict set delay_cells $master $delay
+
+        # A cell slower than its listed delay that passes the aim is taken out
+        # again, and the smaller cells are tried with the delay it showed
+        if {$delay > $short + 0.05} {
+            move_loads $loads $root_net
+            set output_net [[$cell findITerm X] getNet]
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $output_net
+            set ::clock_cells [lrange $::clock_cells 0 end-1]
+            estimate_parasitics -placement
+        }
+    }
+    puts [format "clock_tree: %s mean arrival %.3f ns against clk_div2 %.3f ns" $clock [mean_arrival $clock] $latest]
+}
+
+# ------------------------------------------------------------------------------
+# clk_div4_out branch
+# ------------------------------------------------------------------------------
+
+# The exported clock leaves through a port buffer that the tree builder hangs
+# at a leaf, so the port sees the clock after the registers whose ports are
+# timed against it. The buffer is made strong and takes its input from the
+# clk_div4 tree net whose arrival, plus the buffer's own delay to the port,
+# comes nearest the registers' mean.
+set export_port [get_ports clk_div4_out]
+set export_buffer [net_driver [[$::block findBTerm clk_div4_out] getNet]]
+set export_buffer [$export_buffer getInst]
+$export_buffer swapMaster [$::db findMaster sky130_fd_sc_hd__clkbuf_8]
+estimate_parasitics -placement
+set export_input [$export_buffer findITerm A]
+set export_pin [get_pins [$export_buffer getName]/A]
+
+# Candidate nets are those of the clk_div4 tree down to its gates. The
+# buffer moves beside the chosen net's driver, and the choice is made twice
+# because the buffer's own delay changes with its place.
+set candidates {}
+set pending [list [[[dict get $roots div4] findITerm X] getNet]]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set driver [net_driver $net]
+    if {$net ne [[[dict get $roots div4] findITerm X] getNet]} {
+        lappend candidates [list $net $driver]
+    }
+    foreach iterm [net_loads $net] {
+        set inst [$iterm getInst]
+        if {[regexp {__(clkbuf|clkdlybuf4s[0-9]+|buf)_} [[$inst getMaster] getName]] && $inst ne $export_buffer} {
+            lappend pending [[$inst findITerm X] getNet]
+        }
+    }
+}
+for {set round 0} {$round < 2} {incr round} {
+    set export_delay [expr {[late_arrival $export_port] - [late_arrival $export_pin]}]
+    set wanted [expr {[mean_arrival clk_div4] - $export_delay}]
+    set ranked {}
+    foreach candidate $candidates {
+        lassign $candidate net driver
+        set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        lappend ranked [list $net $driver [expr {abs([late_arrival $pin] - $wanted)}]]
+    }
+    lassign [lindex [lsort -real -index 2 $ranked] 0] best driver
+    move_loads [list $export_input] $best
+    lassign [[$driver getInst] getLocation] x y
+    $export_buffer setLocation [expr {$x + 6000}] $y
+    estimate_parasitics -placement
+}
+
+# What the tree leaves short is made up with delay cells ahead of the buffer
+for {set step 0} {$step < 8} {incr step} {
+    set short [expr {[mean_arrival clk_div4] - [late_arrival $export_port]}]
+    set master ""
+    foreach {name delay} $delay_cells {
+        if {$short >= 0.1 && $delay <= $short + 0.05} {
+            set master $name
+            break
+        }
+    }
+    if {$master eq ""} {
+        break
+    }
+    add_clock_cell $master [$export_input getNet] [list $export_input] $export_buffer
+    estimate_parasitics -placement
+}
+puts [format "clock_tree: clk_div4_out at %.3f ns, clk_div4 registers at %.3f ns" \
+          [late_arrival $export_port] [mean_arrival clk_div4]]
+
+foreach inst $::clock_cells {
+    set_dont_touch [get_cells [$inst getName]]
+}
