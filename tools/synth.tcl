@@ -2,7 +2,7 @@
 # synth.tcl  Synthesis script for gatesyn
 # ==============================================================================
 
-lassign $argv top file_list sdc_file out_dir
+lassign $argv top file_list sdc_file out_dir stages_dir
 
 set pdk $::env(PDK_ROOT)/sky130A/libs.ref
 set_thread_count $::env(NUM_CORES)
@@ -54,7 +54,12 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Build and reports
 # ------------------------------------------------------------------------------
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is
+if {$stages_dir eq ""} {
+    synthesize
+} else {
+    synthesize -stages $stages_dir
+}
 write_netlist -flat -paths $out_dir/netlist.v
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cell_usage.rpt

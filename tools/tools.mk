@@ -9,9 +9,9 @@ NUM_CORES ?= 6
 # Synthesis
 # ------------------------------------------------------------------------------
 
-# synthesize TOP FILE_LIST SDC OUT_DIR
+# synthesize TOP FILE_LIST SDC OUT_DIR [STAGES_DIR]
 SYNTHESIZE = EDA_NO_STAMP=1 NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
-    gatesyn --run-record $(4)/run.json tools/synth.tcl $(1) $(2) $(3) $(4) > $(4)/synth.log 2>&1
+    gatesyn --run-record $(4)/run.json tools/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(4)/synth.log 2>&1
 
 # ------------------------------------------------------------------------------
 # Layout
@@ -62,5 +62,30 @@ RESET_X_COMMAND  ?= FOUR_STATE_SIM="$(FOUR_STATE) --top ceq_reset_x_tb -f" tests
 # Equivalence
 # ------------------------------------------------------------------------------
 
-# equivalence JOB
-EQUIVALENCE = eqcheck --config $(1)
+# Reference, routed netlist, job and proof of the last layout against the RTL.
+# The scan outputs leave both sides, because the RTL ties them low.
+EQUIVALENCE_CLOCKS    = clk_core pclk scan_clk
+EQUIVALENCE_CONSTANT  = scan_en=0
+EQUIVALENCE_REMOVED   = scan_out
+EQUIVALENCE_BUDGET    = 900
+EQUIVALENCE_LIBRARIES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+                        $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+
+# equivalence_reference TOP FILES OUT_DIR
+EQUIVALENCE_REFERENCE = gatesyn ref --top $(1) $(addprefix --lib ,$(EQUIVALENCE_LIBRARIES)) \
+    $(addprefix --remove-port ,$(EQUIVALENCE_REMOVED)) --findings $(3)/reference.findings \
+    -o $(3)/inputs/reference.v $(2) > $(3)/reference.log 2>&1
+
+# equivalence_write_netlist DATABASE NETLIST
+EQUIVALENCE_WRITE_NETLIST = STAGE_DB=$(1) NETLIST_OUT=$(2) \
+    $(call LAYOUT_RUN,tools/equivalence_netlist.tcl,$(2).log)
+
+# equivalence_job TOP NETLIST WORK_DIR
+EQUIVALENCE_JOB = python3 tools/equivalence_job.py --top $(1) --netlist $(2) --work $(3) \
+    $(addprefix --library ,$(EQUIVALENCE_LIBRARIES)) $(addprefix --clock ,$(EQUIVALENCE_CLOCKS)) \
+    $(addprefix --constant ,$(EQUIVALENCE_CONSTANT)) $(addprefix --remove-port ,$(EQUIVALENCE_REMOVED)) \
+    --budget $(EQUIVALENCE_BUDGET) --threads $(NUM_CORES)
+
+# equivalence WORK_DIR, where the checker exits 0 only on a proof
+EQUIVALENCE = cd $(1) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+    grep -h Verdict eqcheck.out; exit $$status
