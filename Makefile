@@ -28,7 +28,7 @@ PLACE_INPUTS := flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl flow/p
                 tools/copy_registers_on.tcl tools/copy_registers_off.tcl
 CTS_INPUTS   := flow/config.mk flow/post_cts.tcl flow/clock_tree.tcl flow/padding.tcl tools/tools.mk
 
-.PHONY: all synth timing-place timing-cts timing-route timing-shift clock-report floorplan place cts route gds early check-floorplan check-floorplan-test picture \
+.PHONY: all synth timing-place timing-cts timing-route timing-shift clock-report floorplan place cts route gds early check-floorplan check-floorplan-test picture equivalence \
         crossing-report bench divphase reset-x scan-shift routed-check flow-check ci units clean FORCE
 .DELETE_ON_ERROR:
 
@@ -241,6 +241,32 @@ picture: $(PICTURE_DEF) $(VIEWS)
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(BUILD)/placement.png CEQ_VIEWS=$(VIEWS_DIR) \
 	    FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -no_splash scripts/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+# The routed netlist is proved against the RTL, with a fresh synthesis of the
+# RTL as a guide. The checker refuses a path through a symbolic link, so it
+# works under the real path of build/eq. EQUIVALENCE_NETLIST may name another
+# netlist of the layout in place of the one written from routed.odb.
+EQUIVALENCE_DIR     := $(or $(realpath build),$(CURDIR)/build)/eq/$(notdir $(patsubst %/,%,$(BUILD)))
+EQUIVALENCE_NETLIST ?= $(EQUIVALENCE_DIR)/routed.v
+
+equivalence:
+	rm -rf $(EQUIVALENCE_DIR)/synth $(EQUIVALENCE_DIR)/inputs $(EQUIVALENCE_DIR)/job.yaml $(EQUIVALENCE_DIR)/report.json
+	@mkdir -p $(EQUIVALENCE_DIR)/synth $(EQUIVALENCE_DIR)/inputs
+	printf '%s\n' $(abspath $(RTL_FILES)) > $(EQUIVALENCE_DIR)/synth/files.f
+	$(call SYNTHESIZE,$(TOP),$(EQUIVALENCE_DIR)/synth/files.f,$(FUNC_SDC),$(EQUIVALENCE_DIR)/synth,$(EQUIVALENCE_DIR)/inputs/stages)
+	@cmp -s $(EQUIVALENCE_DIR)/synth/netlist.v $(SYNTH_DIR)/netlist.v || \
+	    echo "equivalence: the RTL no longer gives $(SYNTH_DIR)/netlist.v" >&2
+	$(call EQUIVALENCE_REFERENCE,$(TOP),$(abspath $(RTL_FILES)),$(EQUIVALENCE_DIR))
+ifeq ($(EQUIVALENCE_NETLIST),$(EQUIVALENCE_DIR)/routed.v)
+	@test -f $(DB_DIR)/routed.odb || { echo "equivalence: $(DB_DIR)/routed.odb is missing" >&2; exit 1; }
+	$(call EQUIVALENCE_WRITE_NETLIST,$(DB_DIR)/routed.odb,$(EQUIVALENCE_NETLIST))
+endif
+	$(call EQUIVALENCE_JOB,$(TOP),$(EQUIVALENCE_NETLIST),$(EQUIVALENCE_DIR))
+	$(call EQUIVALENCE,$(EQUIVALENCE_DIR))
 
 # ------------------------------------------------------------------------------
 # Simulation

@@ -49,6 +49,7 @@ step reset_x make reset-x
 step flow make gds
 step flow_check make flow-check
 step scan_shift make scan-shift
+step equivalence make equivalence
 step early make early
 step check_floorplan make check-floorplan
 step check_floorplan_fails make check-floorplan-test
