@@ -73,9 +73,8 @@ set_output_delay {*}$scan_edge -min 0.000 $functional_outputs
 # Asynchronous resets
 # ------------------------------------------------------------------------------
 
-# The tester holds rst_n and presetn inactive during shift, and every
-# synchronized reset follows the raw input while scan_mode is high. The bound
-# keeps the raw reset within a quarter of the shift period of every register.
-set reset_inputs [get_ports {rst_n presetn}]
-set_max_delay 10.000 -ignore_clock_latency -from $reset_inputs
-set_false_path -hold -from $reset_inputs
+# The tester holds rst_n and presetn inactive (high) through shift, and every
+# synchronized reset follows the raw input while scan_mode is high, so both are
+# constants in this mode and start no timing path.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports presetn]
