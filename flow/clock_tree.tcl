@@ -37,7 +37,7 @@ set ::clock_cells {}
 proc add_clock_cell {master_name input_net loads beside} {
     set index [llength $::clock_cells]
     set inst [odb::dbInst_create $::block [$::db findMaster $master_name] clock_align_$index]
-    set output_net [odb::dbNet_create $::block clock_align_$index]
+    set output_net [odb::dbNet_create $::block clock_align_net_$index]
     $output_net setSigType CLOCK
     lassign [$beside getLocation] x y
     $inst setLocation [expr {$x - 6000}] $y
