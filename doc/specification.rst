@@ -432,8 +432,38 @@ are given below.
 
 .. include:: units/flow.rst
 
-9. Verification
-===============
+9. RTL freeze
+=============
+
+The RTL is frozen at commit e892cc6, with LANES = 3. Coverage of the
+testbench's runs reached 90% of lines and branches in the first whole
+sign-off run (S01), and no report, review finding or failing test called for
+an RTL change since. After the freeze an RTL change needs a reason from a
+report, a review or a failing test. The measured areas at the freeze are
+listed below, from which the outline is to be fixed as a limit.
+
+.. list-table:: Area at RTL freeze
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Content
+     - Area (mm2)
+     - Source
+   * - Twelve SRAM macros
+     - 3.414
+     - 683.1 by 416.5 um each
+   * - Standard cells after synthesis (81,452 cells)
+     - 1.040
+     - synthesis of the frozen RTL (R07)
+   * - Standard cells after placement, with scan flops, taps and repair
+     - 1.350
+     - placement of run R09
+   * - Cells and macros as placed
+     - 4.764
+     - 58.3% of the core less the keep-out (8.171 mm2)
+
+10. Verification
+================
 
 The reference model (model/ceq/top.py) is bit-exact and timing-free. It gives
 the soft-bit words of every user and slot from the DFE samples, the APB

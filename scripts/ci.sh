@@ -32,7 +32,7 @@ step() {
 # Function
 # ------------------------------------------------------------------------------
 
-step signoff_function signoff run signoff/ourense_ceq.toml --only lock,design,bench,mutants \
+step signoff_function signoff run signoff/ourense_ceq.toml --only lock,design,bench,coverage,mutants \
   --out "$log_dir/function"
 step model_check python3 model/report.py
 for unit in tests/unit/*/run.sh; do
