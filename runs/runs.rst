@@ -112,9 +112,22 @@ for the decisions they led to.
      - 0
      - 4.454
      - r04_trial_clock_tree
+   * - R09
+     - 9fec9e5
+     - routing, GDS
+     - +0.408
+     - 0
+     - +0.586
+     - 11,931
+     - 0
+     - 4.454
+     - r05_clock_tree
 
 R01 was a flat synthesis (107,725 cells) and R02 the first with units kept as
 hierarchy (99,818 cells). R04 and R05 ran on the clock-gated RTL of R06
 (90,792 cells). R07 and R08 are the first runs at three lanes (81,452 cells).
-The hold figure of R08 is the functional one; scan shift missed hold by
-0.484 ns on that layout.
+The hold figures of R08 and R09 are the functional ones. Scan shift missed
+hold by 0.484 ns on R08's layout and by 0.742 ns on R09's. R09 is the first
+run with the project's own clock-tree script. It was first made at commit
+6f35bea and made again at 9fec9e5, which only renames the script's nets, with
+the same figures.

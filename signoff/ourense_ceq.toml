@@ -89,12 +89,6 @@ modes  = ["func"]
 reason = "asynchronous resets, released through a reset synchronizer in each domain"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "presetn"]
-modes  = ["shift"]
-reason = "in shift every synchronized reset follows the raw input, which the tester holds inactive"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_apb_regs.commit_req", "u_apb_regs.commit_ack", "u_apb_regs.snap_req",
           "u_apb_regs.snap_ack", "u_apb_regs.end_ready"]
