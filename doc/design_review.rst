@@ -193,7 +193,7 @@ The second reading's cases are listed in the following table.
      - Bench run ``apb_rules``.
      - |C6|
 
-.. |R1| replace:: simulation passes, timing report open
+.. |R1| replace:: simulation passes, path report in the crossing report
 .. |R2| replace:: passes
 .. |R3| replace:: passes with three users
 .. |R4| replace:: passes
@@ -206,7 +206,7 @@ The second reading's cases are listed in the following table.
 .. |R11| replace:: passes
 .. |C1| replace:: passes
 .. |C2| replace:: passes
-.. |C3| replace:: simulation passes, crossing check open
+.. |C3| replace:: passes
 .. |C4| replace:: passes
 .. |C5| replace:: passes
 .. |C6| replace:: passes
