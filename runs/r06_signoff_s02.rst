@@ -56,8 +56,13 @@ The static IR drop was 0.31% on VDD and 0.33% on VSS at the workload's power,
 against 3%. It rests on the SRAMs taken as 6 mW each and on the typical view,
 so it is an estimate. Routing, LVS, antennas, the grid, placement, equivalence,
 crossings (rerun alone after the shift entry was dropped), coverage, the
-testbench, gate-level simulation and the DRC deck passed. The
-register-by-register RTL comparison had not reported when this record was
-written, so S02 is not yet a whole run; the equivalence proof of the routed
-netlist stands in for that comparison meanwhile. The summary is excerpted in
+testbench, gate-level simulation and the DRC deck passed, and the power of
+the workload was 191.9 mW. The register-by-register RTL comparison still
+left 17,475 array registers unpaired and found 263 tracker registers and 56
+inputs of the FIFO's SRAMs different. The equivalence proof of the routed
+netlist (make equivalence) finds the two equal, so the tracker and the FIFO
+were added to the retimed list after S02, which has not been rerun. S02 ended
+SIGNOFF FAIL with rtl, crossings (fixed and rerun), slack and clocks failing;
+every failing item is now in signoff/pending. The figures were recorded in
+runs/signoff.csv, and the summary is excerpted in
 signoff/reports/signoff_s02.txt.

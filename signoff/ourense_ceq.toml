@@ -120,7 +120,7 @@ reason = "scan flops, chains and lockup latches are added in the layout flow"
 # register-by-register comparison cannot pair their bits with the netlist's
 # flops; make equivalence proves the routed netlist equal to the RTL.
 [[retimed]]
-registers = ["g_lane*", "u_ingress.*", "u_chan_est.*", "u_tap_solver.*", "u_demapper.*"]
+registers = ["g_lane*", "u_ingress.*", "u_chan_est.*", "u_tap_solver.*", "u_demapper.*", "u_tracker.*", "u_softbit_fifo.*"]
 reason    = "tap bank, sample window, symbol FIFO, contexts, accumulators and solver stores are register arrays that the comparison reads as memories; the equivalence job proves the routed netlist equal to the RTL"
 
 [[allow]]

@@ -39,8 +39,9 @@ runs/runs.rst, and the sign-off runs are recorded in runs/r06_signoff_s02.rst.
 | Throughput | 16 clk_core cycles per chip | 16.00 | testbench, workload |
 | Router DRC, antennas, unrouted nets | none | 0, 0, 0 | R09 |
 | Routed netlist equal to the RTL | proved | proved | R08, CI |
+| Power of the workload | | 191.9 mW, estimate | S02 |
 | Static IR drop, SRAMs at 6 mW | 3% per rail | 0.31% (VDD), 0.33% (VSS), estimate | S02 |
-| Sign-off, both modes, ss and ff | SIGNOFF PASS | not signed off: every check but the RTL comparison reported, and each failing item is listed | S02 |
+| Sign-off, both modes, ss and ff | SIGNOFF PASS | SIGNOFF FAIL: rtl, slack, clocks, crossings; each failing item now listed | S02 |
 
 ## State of the work
 
@@ -62,8 +63,10 @@ Open, each listed in signoff/pending with its figure:
 - The mutant check catches 25 of 30 mutants where 26 are needed.
 - Sign-off run S02 also misses APB output hold and scan_clk port skew in
   shift.
-- The register-by-register RTL comparison of S02 had not reported at the
-  time of this commit, and runs/signoff.csv is not recorded yet.
+- S02's register-by-register RTL comparison could not pair the register
+  arrays and flagged the tracker and FIFO; the equivalence proof finds the
+  routed netlist equal to the RTL, and the comparison is to be rerun with
+  the extended retimed list.
 
 ## Building and testing
 
