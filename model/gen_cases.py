@@ -22,13 +22,14 @@ import sys
 
 import numpy as np
 
-from ceq import channel, top
+from ceq import channel, solver, top
 
 ROOT             = pathlib.Path(__file__).resolve().parents[1]
 CASES            = ROOT / "tests" / "cases"
 GENERATOR        = "model/gen_cases.py"
 PRE_FRAME_LINES  = 48
 END_MARGIN_LINES = 24
+STORE_BIT        = 14
 
 
 # ------------------------------------------------------------------------------
@@ -48,6 +49,7 @@ class Case:
         self.meta = {}
         self.taps_file = False
         self.solve_check = None
+        self.store_rows = 0
         self.total_lines = 0
         self.received = []
 
@@ -147,7 +149,14 @@ class Case:
     def build(self):
         lines = self.dfe_lines()
         events = sorted(self.events, key=lambda event: event.sample)
+        solver.TRACE = [] if self.store_rows else None
         result = top.run(lines, events)
+        if self.store_rows:
+            rows = store_rows(solver.TRACE)
+            solver.TRACE = None
+            if len(rows) < self.store_rows:
+                raise top.CaseError(f"{self.name}: bit {STORE_BIT} of y and v differs in tail rows "
+                                    f"{sorted(rows)} only, {self.store_rows} are needed")
         missed = [solve for solve in result.solves if solve.missed]
         if missed:
             raise top.CaseError(f"{self.name}: the solver misses the deadline of user {missed[0].user} "
@@ -164,6 +173,24 @@ class Case:
                                                       [top.ADDR_STAT1, cycles.pop() << 16, 0x07FFFFFF, 0]))
                 result.timeline = top.walk_events(events, len(lines))
         return lines, result
+
+
+def store_rows(trace):
+    """Tail rows (from the target row on) where y and v differ in bit STORE_BIT of either part.
+
+    The solver keeps y and v in one store, each v[i] starting from y[i] in
+    place, so a fault on a bit of that store shows only where the two values
+    differ in it. Below the target row they differ in most bits; in the tail
+    the solution is small and bit 14 differs only where back substitution
+    changes a sign or crosses 2^14.
+    """
+    rows = set()
+    for y, v in trace:
+        for row in range(solver.TARGET_ROW, solver.ROWS - 1):
+            for part in range(2):
+                if (y[row][part] >> STORE_BIT) & 1 != (v[row][part] >> STORE_BIT) & 1:
+                    rows.add(row)
+    return rows
 
 
 # ------------------------------------------------------------------------------
@@ -260,7 +287,10 @@ def coincident():
 
 
 def channel_change():
-    case = Case("channel_change", seed=303)
+    # The seed gives channels whose solutions cross bit 14 of the solver's
+    # y and v store in 8 of the 9 tail rows (checked in build).
+    case = Case("channel_change", seed=742)
+    case.store_rows = 8
     case.user(0, offset=1, code=0x3C3C3C, format_number=0)
     case.user(1, offset=2, code=0x5A5A5A, format_number=2, beta_sf2=14, beta_sf4=10)
     # a new channel in every slot of both users

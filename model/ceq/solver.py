@@ -27,6 +27,10 @@ TAP_EXPONENT = 11       # E: common tap scale 2^E * beta_c / max(beta_ed)
 DIVIDE_BITS = 17
 RECIPROCAL_SCALE = 32    # q ~ 2^32 / pivot mantissa
 
+# A list here receives (y, v) of every solve, the forward and backward
+# substitution results, which share one store in the RTL.
+TRACE = None
+
 # ------------------------------------------------------------------------------
 # Schedule in clk_div2 cycles
 # ------------------------------------------------------------------------------
@@ -288,6 +292,8 @@ def solve(acc, ctx, noise_var, prev_energy):
             if row <= ROWS - 1:
                 terms.append((v[row], L[row][back], True, -1))
         v[i] = group((y[i][0] << L_FRACTION, y[i][1] << L_FRACTION), terms, L_FRACTION, WIDE_BITS)
+    if TRACE is not None:
+        TRACE.append((list(y), list(v)))
 
     # taps, w = conj(H v) scaled
     taps = np.zeros((2, TAPS, 2), dtype=np.int64)
