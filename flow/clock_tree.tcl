@@ -179,29 +179,25 @@ proc mean_arrival {clock} {
 }
 
 # ------------------------------------------------------------------------------
-# One arrival for the synchronous trees
+# Delay chains
 # ------------------------------------------------------------------------------
 
-# The tree builder balances each clock on its own. clk_div2 reaches its
-# registers last, so clk_core and clk_div4 are delayed at their roots until
-# their mean arrival at the slow corner lies just below an aim 0.3 ns ahead of
-# clk_div2's. That is the planned skew at crossing registers, and it
-# keeps clk_core and clk_div4 as early as the crossings allow.
-set delay_cells {
+# Delay cells with their expected delay, corrected by each use
+set ::delay_cells {
     sky130_fd_sc_hd__clkdlybuf4s50_1 0.60
     sky130_fd_sc_hd__clkdlybuf4s25_1 0.30
     sky130_fd_sc_hd__clkbuf_2        0.15
 }
-set latest [mean_arrival clk_div2]
-set aim [expr {$latest - 0.3}]
-set root_nets [dict create clk_core $core_net clk_div4 [[[dict get $roots div4] findITerm X] getNet]]
-set root_muxes [dict create clk_core $core_mux clk_div4 [dict get $roots div4]]
-foreach clock {clk_core clk_div4} {
-    set root_net [dict get $root_nets $clock]
+
+# Cells go in ahead of the loads until the measured time lies just below the
+# aim. A cell that passes the aim by more than 50 ps is taken out again, and
+# the smaller cells are tried with the delay that it showed.
+proc delay_loads {input_net loads beside measure aim} {
     for {set step 0} {$step < 12} {incr step} {
-        set short [expr {$aim - [mean_arrival $clock]}]
+        set before [{*}$measure]
+        set short [expr {$aim - $before}]
         set master ""
-        foreach {name delay} $delay_cells {
+        foreach {name delay} $::delay_cells {
             if {$delay <= $short} {
                 set master $name
                 break
@@ -210,31 +206,79 @@ foreach clock {clk_core clk_div4} {
         if {$master eq ""} {
             break
         }
-        set loads {}
-        foreach iterm [net_loads $root_net] {
-            if {$iterm ni $early_pins} {
-                lappend loads $iterm
-            }
-        }
-        set before [mean_arrival $clock]
-        set cell [add_clock_cell $master $root_net $loads [dict get $root_muxes $clock]]
+        set cell [add_clock_cell $master $input_net $loads $beside]
         estimate_parasitics -placement
-        set delay [expr {[mean_arrival $clock] - $before}]
-        dict set delay_cells $master $delay
-
-        # A cell slower than its listed delay that passes the aim is taken out
-        # again, and the smaller cells are tried with the delay it showed
+        set delay [expr {[{*}$measure] - $before}]
+        dict set ::delay_cells $master $delay
         if {$delay > $short + 0.05} {
-            move_loads $loads $root_net
+            move_loads $loads $input_net
             set output_net [[$cell findITerm X] getNet]
             odb::dbInst_destroy $cell
             odb::dbNet_destroy $output_net
             set ::clock_cells [lrange $::clock_cells 0 end-1]
             estimate_parasitics -placement
+        } else {
+            set loads [list [$cell findITerm A]]
         }
     }
-    puts [format "clock_tree: %s mean arrival %.3f ns against clk_div2 %.3f ns" $clock [mean_arrival $clock] $latest]
 }
+
+# ------------------------------------------------------------------------------
+# One arrival for the synchronous trees
+# ------------------------------------------------------------------------------
+
+# The tree builder balances each clock on its own. clk_div2 reaches its
+# registers last, because of the divider, so clk_core and clk_div4 are delayed
+# at their roots to an aim 0.3 ns ahead of clk_div2, the planned skew at
+# crossing registers. The aim is held to 3.95 ns of insertion for clk_core.
+# Late arrivals carry the 5% derate of the constraints, so that limit reads
+# 4.15 ns here. pclk is asynchronous and is brought to the same aim, so that
+# in scan shift its registers sit with the others on scan_clk.
+set latest [mean_arrival clk_div2]
+set aim [expr {min($latest - 0.3, 3.95 * 1.05)}]
+set root_muxes [dict create clk_core $core_mux clk_div4 [dict get $roots div4] pclk [dict get $roots pclk]]
+dict for {clock mux} $root_muxes {
+    set root_net [[$mux findITerm X] getNet]
+    set loads {}
+    foreach iterm [net_loads $root_net] {
+        if {$iterm ni $early_pins} {
+            lappend loads $iterm
+        }
+    }
+    delay_loads $root_net $loads $mux [list mean_arrival $clock] $aim
+    puts [format "clock_tree: %s mean arrival %.3f ns, aim %.3f ns, clk_div2 %.3f ns" \
+              $clock [mean_arrival $clock] $aim $latest]
+}
+
+# ------------------------------------------------------------------------------
+# Scan clock inputs of the root muxes
+# ------------------------------------------------------------------------------
+
+# In shift every root mux takes scan_clk on A1 from one net, so the divided
+# trees would lose the divider's delay against the clk_core tree and the
+# crossings would fail hold. Each mux's A1 is delayed until its lead over the
+# clk_core mux's A1 matches the lead of its functional A0 over that mux's A0,
+# measured from each clock's own pin. A probe clock on scan_clk gives the A1
+# arrivals while the functional constraints stay in force.
+create_clock -name shift_probe -period 40.000 [get_ports scan_clk]
+set_propagated_clock [get_clocks shift_probe]
+estimate_parasitics -placement
+
+proc input_lead {mux reference pin} {
+    set own [get_pins [$mux getName]/$pin]
+    set other [get_pins [$reference getName]/$pin]
+    expr {[late_arrival $own] - [late_arrival $other]}
+}
+
+foreach root {div2 div4 pclk} {
+    set mux [dict get $roots $root]
+    set input [$mux findITerm A1]
+    set aim [input_lead $mux $core_mux A0]
+    delay_loads [$input getNet] [list $input] $mux [list input_lead $mux $core_mux A1] $aim
+    puts [format "clock_tree: %s mux scan input %.3f ns after the clk_core mux's, functional input %.3f ns" \
+              $root [input_lead $mux $core_mux A1] $aim]
+}
+delete_clock [get_clocks shift_probe]
 
 # ------------------------------------------------------------------------------
 # clk_div4_out branch
@@ -291,7 +335,7 @@ for {set round 0} {$round < 2} {incr round} {
 for {set step 0} {$step < 8} {incr step} {
     set short [expr {[mean_arrival clk_div4] - [late_arrival $export_port]}]
     set master ""
-    foreach {name delay} $delay_cells {
+    foreach {name delay} $::delay_cells {
         if {$short >= 0.1 && $delay <= $short + 0.05} {
             set master $name
             break
