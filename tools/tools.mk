@@ -32,10 +32,10 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # behind a copy of the clk_core root mux, so cloning is off. At its default
 # slew aim (163 ps at ss) the clk_div2 tree took 14 levels and 3.6 ns. A load
 # ratio of 1.2 with the register pins held to 250 ps, and clusters of up to 64
-# sinks within 200 um, gave 8 levels and 2.7 to 2.9 ns, and the clock pins stay
-# near 200 ps at ss.
+# sinks within 120 um, gave 2.9 to 3.0 ns on the R10 placement (3.1 with
+# clusters within 200 um), and the clock pins stay near 200 ps at ss.
 CLOCK_TREE_OPTIONS = -no_gate_clones -load_ratio 1.2 -max_sink_slew 0.25 \
-    -sink_clustering_size 64 -sink_clustering_max_diameter 200
+    -sink_clustering_size 64 -sink_clustering_max_diameter 120
 
 # layout_def DATABASE DEF
 LAYOUT_WRITE_DEF = printf 'read_db %s\nwrite_def %s\n' $(1) $(2) > $(2).tcl && \
