@@ -147,6 +147,13 @@ foreach divider $dividers {
     regsub {_[0-9]+$} [[$divider getMaster] getName] _4 stronger
     $divider swapMaster [$::db findMaster $stronger]
 }
+
+# Each divided clock's mux drives the first inverter of a tree that spans the
+# die, so it is made as strong as the clk_core mux
+foreach root {div2 div4} {
+    [dict get $roots $root] swapMaster [$::db findMaster sky130_fd_sc_hd__mux2_8]
+}
+
 set tree_loads {}
 foreach iterm [net_loads $core_net] {
     if {$iterm ni $early_pins} {
@@ -186,21 +193,29 @@ proc mean_arrival {clock} {
 set ::delay_cells {
     sky130_fd_sc_hd__clkdlybuf4s50_1 0.60
     sky130_fd_sc_hd__clkdlybuf4s25_1 0.30
+    sky130_fd_sc_hd__clkdlybuf4s15_1 0.20
     sky130_fd_sc_hd__clkbuf_2        0.15
+    sky130_fd_sc_hd__clkbuf_1        0.10
 }
 
-# Cells go in ahead of the loads until the measured time lies just below the
-# aim. A cell that passes the aim by more than 50 ps is taken out again, and
-# the smaller cells are tried with the delay that it showed.
+# Cells go in ahead of the loads while the measured time lies more than 50 ps
+# below the aim, each time the largest cell whose listed delay passes the aim
+# by 50 ps at most. A cell stays if it brings the time nearer to the aim
+# without passing it by more than 50 ps. Otherwise it is taken out again and listed
+# with the delay that it showed, so that a smaller one is tried next.
 proc delay_loads {input_net loads beside measure aim} {
-    for {set step 0} {$step < 12} {incr step} {
+    for {set step 0} {$step < 16} {incr step} {
         set before [{*}$measure]
         set short [expr {$aim - $before}]
+        if {$short <= 0.05} {
+            break
+        }
         set master ""
+        set best 0.0
         foreach {name delay} $::delay_cells {
-            if {$delay <= $short} {
+            if {$delay <= $short + 0.05 && $delay > $best} {
                 set master $name
-                break
+                set best $delay
             }
         }
         if {$master eq ""} {
@@ -208,9 +223,9 @@ proc delay_loads {input_net loads beside measure aim} {
         }
         set cell [add_clock_cell $master $input_net $loads $beside]
         estimate_parasitics -placement
-        set delay [expr {[{*}$measure] - $before}]
-        dict set ::delay_cells $master $delay
-        if {$delay > $short + 0.05} {
+        set after [{*}$measure]
+        dict set ::delay_cells $master [expr {$after - $before}]
+        if {$after > $aim + 0.05 || abs($aim - $after) >= abs($short)} {
             move_loads $loads $input_net
             set output_net [[$cell findITerm X] getNet]
             odb::dbInst_destroy $cell
@@ -230,12 +245,14 @@ proc delay_loads {input_net loads beside measure aim} {
 # The tree builder balances each clock on its own. clk_div2 reaches its
 # registers last, because of the divider, so clk_core and clk_div4 are delayed
 # at their roots to an aim 0.3 ns ahead of clk_div2, the planned skew at
-# crossing registers. The aim is held to 3.95 ns of insertion for clk_core.
-# Late arrivals carry the 5% derate of the constraints, so that limit reads
-# 4.15 ns here. pclk is asynchronous and is brought to the same aim, so that
-# in scan shift its registers sit with the others on scan_clk.
+# crossing registers. The aim is held to 3.95 ns of insertion for clk_core,
+# but never more than 0.5 ns ahead of clk_div2, which leaves 0.1 ns of the
+# crossing skew limit to the spread of the trees. Late arrivals carry the 5%
+# derate of the constraints, so these times read 5% longer here. pclk is
+# asynchronous and is brought to the same aim, so that in scan shift its
+# registers sit with the others on scan_clk.
 set latest [mean_arrival clk_div2]
-set aim [expr {min($latest - 0.3, 3.95 * 1.05)}]
+set aim [expr {max(min($latest - 0.3 * 1.05, 3.95 * 1.05), $latest - 0.5 * 1.05)}]
 set root_muxes [dict create clk_core $core_mux clk_div4 [dict get $roots div4] pclk [dict get $roots pclk]]
 dict for {clock mux} $root_muxes {
     set root_net [[$mux findITerm X] getNet]

@@ -69,7 +69,10 @@ export PRE_CTS_TCL                        = $(FLOW_SETTINGS)padding.tcl
 export SKIP_CTS_REPAIR_TIMING             = 1
 export POST_CTS_TCL                       = $(FLOW_SETTINGS)post_cts.tcl
 export HOLD_SLACK_MARGIN                  = 0.15
-export SETUP_SLACK_MARGIN                 = 0.0
+
+# Sign-off extracts the slow corner at its maximum RC, and its setup slack came
+# out 0.43 ns below the flow's on the slot buffer's lane-select paths (S02).
+export SETUP_SLACK_MARGIN                 = 0.2
 
 # ------------------------------------------------------------------------------
 # Routing
