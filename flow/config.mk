@@ -79,3 +79,10 @@ export SETUP_SLACK_MARGIN                 = 0.2
 # ------------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL               = $(FLOW_SETTINGS)padding.tcl
+
+# The channels of the south macro row stay over capacity in global routing
+# (about 12,000 gcell edges since R07), which the detailed router has cleared
+# in every run. The global router would stop at about that figure, so it may
+# finish with the overflow, and the detailed router's violation count decides.
+export GLOBAL_ROUTE_ARGS                  = -congestion_iterations 30 -congestion_report_iter_step 5 \
+                                            -verbose -allow_congestion
