@@ -189,7 +189,7 @@ proc mean_arrival {clock} {
 # Delay chains
 # ------------------------------------------------------------------------------
 
-# Delay cells with their expected delay, corrected by each use
+# Delay cells with their expected delay
 set ::delay_cells {
     sky130_fd_sc_hd__clkdlybuf4s50_1 0.60
     sky130_fd_sc_hd__clkdlybuf4s25_1 0.30
@@ -201,9 +201,12 @@ set ::delay_cells {
 # Cells go in ahead of the loads while the measured time lies more than 50 ps
 # below the aim, each time the largest cell whose listed delay passes the aim
 # by 50 ps at most. A cell stays if it brings the time nearer to the aim
-# without passing it by more than 50 ps. Otherwise it is taken out again and listed
-# with the delay that it showed, so that a smaller one is tried next.
+# without passing it by more than 50 ps. Otherwise it is taken out again and
+# listed with the delay that it showed, so that a smaller one is tried next.
+# The delays depend on the edge and the load at each place, so each chain
+# starts from the nominal list.
 proc delay_loads {input_net loads beside measure aim} {
+    set cells $::delay_cells
     for {set step 0} {$step < 16} {incr step} {
         set before [{*}$measure]
         set short [expr {$aim - $before}]
@@ -212,7 +215,7 @@ proc delay_loads {input_net loads beside measure aim} {
         }
         set master ""
         set best 0.0
-        foreach {name delay} $::delay_cells {
+        foreach {name delay} $cells {
             if {$delay <= $short + 0.05 && $delay > $best} {
                 set master $name
                 set best $delay
@@ -224,7 +227,7 @@ proc delay_loads {input_net loads beside measure aim} {
         set cell [add_clock_cell $master $input_net $loads $beside]
         estimate_parasitics -placement
         set after [{*}$measure]
-        dict set ::delay_cells $master [expr {$after - $before}]
+        dict set cells $master [expr {$after - $before}]
         if {$after > $aim + 0.05 || abs($aim - $after) >= abs($short)} {
             move_loads $loads $input_net
             set output_net [[$cell findITerm X] getNet]
