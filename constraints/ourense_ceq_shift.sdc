@@ -20,6 +20,30 @@ set_clock_uncertainty -setup 1.200 [get_clocks scan_clk]
 set_clock_uncertainty -hold  0.050 [get_clocks scan_clk]
 
 # ------------------------------------------------------------------------------
+# clk_div4_out
+# ------------------------------------------------------------------------------
+
+# The clk_div4 tree carries scan_clk in shift, and clk_div4_out forwards it as
+# it forwards clk_div4 in functional mode. It is a generated clock here too,
+# because as a data output its edge would be held against a register clock pin
+# across the whole unshared tree. The mux is found by name among the kit's mux
+# cells, as in the functional constraints.
+set div4_mux {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__mux2*" *] {
+    if {[regexp {u_clkgen.u_div4_mux} [get_full_name $cell]]} {
+        lappend div4_mux $cell
+    }
+}
+if {[llength $div4_mux] != 1} {
+    error "expected one clock mux for div4, found [llength $div4_mux]"
+}
+set div4_pin [get_pins -of_objects $div4_mux -filter "direction == output"]
+create_generated_clock -name clk_div4_out -source $div4_pin \
+    -master_clock scan_clk -divide_by 1 [get_ports clk_div4_out]
+set_clock_uncertainty -setup 1.200 [get_clocks clk_div4_out]
+set_clock_uncertainty -hold  0.050 [get_clocks clk_div4_out]
+
+# ------------------------------------------------------------------------------
 # Derates
 # ------------------------------------------------------------------------------
 
@@ -63,7 +87,7 @@ set_output_delay {*}$scan_edge -min 0.000 [get_ports scan_out*]
 # The tester holds the functional inputs steady during shift, and the outputs
 # are not strobed. They keep the scan clock so that no endpoint is left open.
 set functional_inputs [get_ports {dfe_* ccd_valid ccd_user* ccd_format* ccd_beta_* sb_ready apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set functional_outputs [get_ports {ccd_ready sb_data* sb_valid apb_prdata* apb_pready apb_pslverr clk_div4_out}]
+set functional_outputs [get_ports {ccd_ready sb_data* sb_valid apb_prdata* apb_pready apb_pslverr}]
 set_input_delay {*}$scan_edge -max 10.000 $functional_inputs
 set_input_delay {*}$scan_edge -min 0.000 $functional_inputs
 set_output_delay {*}$scan_edge -max 10.000 $functional_outputs
