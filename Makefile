@@ -29,7 +29,7 @@ PLACE_INPUTS := flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl flow/p
 CTS_INPUTS   := flow/config.mk flow/post_cts.tcl flow/clock_tree.tcl flow/padding.tcl tools/tools.mk
 
 .PHONY: all synth timing-place timing-cts timing-route timing-shift clock-report floorplan place cts route gds early check-floorplan check-floorplan-test picture equivalence \
-        crossing-report bench divphase reset-x scan-shift routed-check flow-check ci units clean FORCE
+        crossing-report bench divphase reset-x scan-shift routed-check flow-check flow-check-test ci units clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -130,13 +130,23 @@ $(DB_DIR)/cts.odb: $(STAMPS)/cts
 $(DB_DIR)/cts.def: $(DB_DIR)/cts.odb
 	$(call LAYOUT_WRITE_DEF,$<,$@)
 
-# Routing and the GDS follow the clock tree stage by file times, without
-# stamps of their own.
+# Routing, the ECO stage and the GDS follow the clock tree stage by file
+# times, without stamps of their own. The ECO stage repairs setup on the routed
+# database with the kit's maximum RC extraction, and the GDS is made from its
+# result.
 route: $(DB_DIR)/routed.def
 
-$(DB_DIR)/routed.odb: $(DB_DIR)/cts.odb
+$(DB_DIR)/routed_flow.odb: $(DB_DIR)/cts.odb
 	$(LAYOUT_FLOW) $(SKIP_FLOW_SYNTH) route
 	cp $(RESULTS)/5_route.odb $@
+
+$(DB_DIR)/routed.odb: $(DB_DIR)/routed_flow.odb flow/eco.tcl flow/fastroute.tcl flow/padding.tcl
+	ECO_IN=$< ECO_OUT=$@.new ECO_REPORT=$(BUILD)/eco.txt CEQ_SDC=$(CURDIR)/$(FUNC_SDC) \
+	    CEQ_VIEWS=$(VIEWS_DIR) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+	    $(call LAYOUT_RUN,flow/eco.tcl,$(BUILD)/eco.log) || { tail -5 $(BUILD)/eco.log >&2; exit 1; }
+	cat $(BUILD)/eco.txt
+	mv $@.new $@
+	cp $@ $(RESULTS)/5_route.odb
 
 $(DB_DIR)/routed.def: $(DB_DIR)/routed.odb
 	$(call LAYOUT_WRITE_DEF,$<,$@)
@@ -217,6 +227,18 @@ routed-check: $(DB_DIR)/routed.odb
 
 flow-check: routed-check timing-route timing-shift
 	python3 scripts/check_flow.py --build $(BUILD) --pending signoff/pending
+
+# The check must fail on router violations left by the ECO stage
+FLOW_CHECK_TEST := $(BUILD)/flow_check_test
+ROUTE_METRICS   := layout/logs/sky130hd/$(TOP)/base/5_2_route.json
+
+flow-check-test: flow-check
+	rm -rf $(FLOW_CHECK_TEST)
+	mkdir -p $(FLOW_CHECK_TEST)/$(dir $(ROUTE_METRICS))
+	cp $(BUILD)/$(ROUTE_METRICS) $(FLOW_CHECK_TEST)/$(ROUTE_METRICS)
+	cp $(BUILD)/unrouted.txt $(BUILD)/timing_route.txt $(BUILD)/timing_shift.txt $(FLOW_CHECK_TEST)
+	sed 's/^router violations .*/router violations 3/' $(BUILD)/eco.txt > $(FLOW_CHECK_TEST)/eco.txt
+	! python3 scripts/check_flow.py --build $(FLOW_CHECK_TEST) --pending signoff/pending
 
 ci:
 	scripts/ci.sh

@@ -60,6 +60,20 @@ def read_slack_table(path):
     return rows
 
 
+def read_eco_report(path):
+    """Router violations and antenna nets after the ECO stage's own routing."""
+    if not path.exists():
+        raise SystemExit(f"check_flow: {path} is missing")
+    text = path.read_text()
+    counts = {}
+    for key in ("router violations", "antenna nets"):
+        match = re.search(rf"^{key} (\d+)$", text, re.MULTILINE)
+        if not match:
+            raise SystemExit(f"check_flow: no '{key}' line in {path}")
+        counts[key] = int(match.group(1))
+    return counts
+
+
 def read_unrouted(path):
     if not path.exists():
         raise SystemExit(f"check_flow: {path} is missing")
@@ -83,11 +97,15 @@ def main():
     pending = read_pending(arguments.pending)
     misses = []
 
+    # The routed database is the ECO stage's, which routes its changed nets again
     route = read_metrics(logs / "5_2_route.json")
+    eco = read_eco_report(arguments.build / "eco.txt")
     misses.append((f"{BLOCK}:routing:rules", route["detailedroute__route__drc_errors"],
-                   "router DRC violations"))
-    misses.append((f"{BLOCK}:antenna", route["detailedroute__antenna__violating__nets"],
-                   "nets with antenna violations"))
+                   "router DRC violations before the ECO stage"))
+    misses.append((f"{BLOCK}:routing:rules", eco["router violations"],
+                   "router DRC violations after the ECO stage"))
+    misses.append((f"{BLOCK}:antenna", eco["antenna nets"],
+                   "nets with antenna violations after the ECO stage"))
     misses.append((f"{BLOCK}:routing:opens", read_unrouted(arguments.build / "unrouted.txt"),
                    "signal nets without wires"))
 

@@ -48,6 +48,7 @@ step reset_x make reset-x
 
 step flow make gds
 step flow_check make flow-check
+step flow_check_fails make flow-check-test
 step scan_shift make scan-shift
 step equivalence make equivalence
 step early make early

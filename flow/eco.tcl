@@ -1,0 +1,129 @@
+# ==============================================================================
+# eco.tcl  Setup repair on the routed layout
+# ==============================================================================
+
+proc fail {message} {
+    puts "eco: $message"
+    exit 1
+}
+
+proc slack_line {label} {
+    format "%-8s setup %.3f ns, TNS %.2f ns, hold %.3f ns" $label \
+        [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]
+}
+
+# ------------------------------------------------------------------------------
+# Design at the slow corner
+# ------------------------------------------------------------------------------
+
+set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set settings [file dirname [info script]]
+set report_dir [file dirname $::env(ECO_REPORT)]
+
+if {[info exists ::env(NUM_CORES)]} {
+    set_thread_count $::env(NUM_CORES)
+}
+read_liberty $kit/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty $::env(CEQ_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib
+read_db $::env(ECO_IN)
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(CEQ_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
+source $settings/padding.tcl
+source $settings/fastroute.tcl
+
+# Sign-off extracts the slow corner with the kit's maximum RC rules, which the
+# flow's own stages do not, and on R09 its setup slack still came out 0.26 ns
+# below that of this extraction. The repair therefore aims at 0.3 ns.
+set setup_margin 0.3
+extract_parasitics -for_timing -ext_model_file $rules
+set lines [list [slack_line before]]
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# The cells as they stand are locked during legalization, so that only the
+# cells that the repair adds or resizes move.
+set block [ord::get_db_block]
+set standing [dict create]
+foreach inst [$block getInsts] {
+    dict set standing [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $standing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Every net on a new, resized or moved cell loses its wires and is routed again
+set changed_cells 0
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $standing $name] &&
+        [dict get $standing $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed_nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+lappend lines [format "changed  %d cells, %d nets routed again" $changed_cells [dict size $changed_nets]]
+
+global_route -end_incremental
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement sky130_fd_sc_hd__fill_*
+global_connect
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+
+set violations 0
+if {[file exists $report_dir/eco_drc.rpt]} {
+    set channel [open $report_dir/eco_drc.rpt]
+    set violations [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+} else {
+    fail "the router wrote no violation report"
+}
+set antenna_nets [check_antennas]
+if {![string is integer -strict $antenna_nets]} {
+    fail "the antenna check returned no count"
+}
+
+extract_parasitics -for_timing -ext_model_file $rules
+lappend lines [slack_line after]
+lappend lines "router violations $violations"
+lappend lines "antenna nets $antenna_nets"
+write_db $::env(ECO_OUT)
+
+set channel [open $::env(ECO_REPORT) w]
+puts $channel [join $lines \n]
+close $channel
+puts "eco: [join $lines "\neco: "]"
