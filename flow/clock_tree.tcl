@@ -248,14 +248,15 @@ proc delay_loads {input_net loads beside measure aim} {
 # The tree builder balances each clock on its own. clk_div2 reaches its
 # registers last, because of the divider, so clk_core and clk_div4 are delayed
 # at their roots to an aim 0.3 ns ahead of clk_div2, the planned skew at
-# crossing registers. The aim is held to 3.95 ns of insertion for clk_core,
+# crossing registers. The aim is held to a mean of 3.85 ns for clk_core, which
+# leaves 0.15 ns of its 4.0 ns insertion limit to the spread that routing adds,
 # but never more than 0.5 ns ahead of clk_div2, which leaves 0.1 ns of the
-# crossing skew limit to the spread of the trees. Late arrivals carry the 5%
-# derate of the constraints, so these times read 5% longer here. pclk is
-# asynchronous and is brought to the same aim, so that in scan shift its
-# registers sit with the others on scan_clk.
+# crossing skew limit. Late arrivals carry the 5% derate of the constraints, so
+# these times read 5% longer here. pclk is asynchronous and is brought to the
+# same aim, so that in scan shift its registers sit with the others on
+# scan_clk.
 set latest [mean_arrival clk_div2]
-set aim [expr {max(min($latest - 0.3 * 1.05, 3.95 * 1.05), $latest - 0.5 * 1.05)}]
+set aim [expr {max(min($latest - 0.3 * 1.05, 3.85 * 1.05), $latest - 0.5 * 1.05)}]
 set root_muxes [dict create clk_core $core_mux clk_div4 [dict get $roots div4] pclk [dict get $roots pclk]]
 dict for {clock mux} $root_muxes {
     set root_net [[$mux findITerm X] getNet]
