@@ -201,11 +201,11 @@ set ::delay_cells {
 # Cells go in ahead of the loads while the measured time lies more than 50 ps
 # below the aim, each time the largest cell whose listed delay passes the aim
 # by 50 ps at most. A cell stays if it brings the time nearer to the aim
-# without passing it by more than 50 ps. Otherwise it is taken out again and
-# listed with the delay that it showed, so that a smaller one is tried next.
-# The delays depend on the edge and the load at each place, so each chain
-# starts from the nominal list.
-proc delay_loads {input_net loads beside measure aim} {
+# without passing it by more than the allowance. Otherwise it is taken out
+# again and listed with the delay that it showed, so that a smaller one is
+# tried next. The delays depend on the edge and the load at each place, so
+# each chain starts from the nominal list.
+proc delay_loads {input_net loads beside measure aim {allowance 0.05}} {
     set cells $::delay_cells
     for {set step 0} {$step < 16} {incr step} {
         set before [{*}$measure]
@@ -228,7 +228,7 @@ proc delay_loads {input_net loads beside measure aim} {
         estimate_parasitics -placement
         set after [{*}$measure]
         dict set cells $master [expr {$after - $before}]
-        if {$after > $aim + 0.05 || abs($aim - $after) >= abs($short)} {
+        if {$after > $aim + $allowance || abs($aim - $after) >= abs($short)} {
             move_loads $loads $input_net
             set output_net [[$cell findITerm X] getNet]
             odb::dbInst_destroy $cell
@@ -280,7 +280,9 @@ dict for {clock mux} $root_muxes {
 # crossings would fail hold. Each mux's A1 is delayed until its lead over the
 # clk_core mux's A1 matches the lead of its functional A0 over that mux's A0,
 # measured from each clock's own pin. A probe clock on scan_clk gives the A1
-# arrivals while the functional constraints stay in force.
+# arrivals while the functional constraints stay in force. The scan clock
+# reaches these inputs with a slow edge, which makes even the smallest cell
+# slow, so a chain may pass its aim by 0.2 ns, well within shift's margins.
 create_clock -name shift_probe -period 40.000 [get_ports scan_clk]
 set_propagated_clock [get_clocks shift_probe]
 estimate_parasitics -placement
@@ -295,7 +297,7 @@ foreach root {div2 div4 pclk} {
     set mux [dict get $roots $root]
     set input [$mux findITerm A1]
     set aim [input_lead $mux $core_mux A0]
-    delay_loads [$input getNet] [list $input] $mux [list input_lead $mux $core_mux A1] $aim
+    delay_loads [$input getNet] [list $input] $mux [list input_lead $mux $core_mux A1] $aim 0.2
     puts [format "clock_tree: %s mux scan input %.3f ns after the clk_core mux's, functional input %.3f ns" \
               $root [input_lead $mux $core_mux A1] $aim]
 }

@@ -54,8 +54,11 @@ foreach inst [$block getInsts] {
     dict set standing [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Slew repair comes first, because nets that the estimates passed can exceed
+# the 1.5 ns limit in this extraction (three pins in S02's successor).
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
 
 set locked {}
