@@ -149,9 +149,17 @@ foreach divider $dividers {
 }
 
 # Each divided clock's mux drives the first inverter of a tree that spans the
-# die, so it is made as strong as the clk_core mux
-foreach root {div2 div4} {
-    [dict get $roots $root] swapMaster [$::db findMaster sky130_fd_sc_hd__mux2_8]
+# die, so it is made as strong as the clk_core mux. The divider register goes
+# beside its mux and the net between them is kept from repair, because a
+# buffer that repair put on that net after the tree was built moved the whole
+# clk_div4 tree 0.6 ns earlier on one trial placement.
+foreach root {div2 div4} divider $dividers {
+    set mux [dict get $roots $root]
+    $mux swapMaster [$::db findMaster sky130_fd_sc_hd__mux2_8]
+    lassign [$mux getLocation] x y
+    $divider setLocation [expr {$x - 12000}] $y
+    $divider setPlacementStatus PLACED
+    set_dont_touch [get_nets -of_objects [get_pins [$divider getName]/Q]]
 }
 
 set tree_loads {}
@@ -251,8 +259,9 @@ proc delay_loads {input_net loads beside measure aim {allowance 0.05}} {
 # crossing registers. The aim is held to a mean of 3.85 ns for clk_core, which
 # leaves 0.15 ns of its 4.0 ns insertion limit to the spread that routing adds,
 # but never more than 0.5 ns ahead of clk_div2, which leaves 0.1 ns of the
-# crossing skew limit. Late arrivals carry the 5% derate of the constraints, so
-# these times read 5% longer here. pclk is asynchronous and is brought to the
+# crossing skew limit. The last delay cell may pass the aim by 80 ps, because
+# the smallest cell gives about 0.15 ns at the root. Late arrivals carry the 5%
+# derate of the constraints, so these times read 5% longer here. pclk is asynchronous and is brought to the
 # same aim, so that in scan shift its registers sit with the others on
 # scan_clk.
 set latest [mean_arrival clk_div2]
@@ -266,7 +275,7 @@ dict for {clock mux} $root_muxes {
             lappend loads $iterm
         }
     }
-    delay_loads $root_net $loads $mux [list mean_arrival $clock] $aim
+    delay_loads $root_net $loads $mux [list mean_arrival $clock] $aim 0.08
     puts [format "clock_tree: %s mean arrival %.3f ns, aim %.3f ns, clk_div2 %.3f ns" \
               $clock [mean_arrival $clock] $aim $latest]
 }
@@ -320,17 +329,16 @@ estimate_parasitics -placement
 set export_input [$export_buffer findITerm A]
 set export_pin [get_pins [$export_buffer getName]/A]
 
-# Candidate nets are those of the clk_div4 tree down to its gates. The
-# buffer moves beside the chosen net's driver, and the choice is made twice
-# because the buffer's own delay changes with its place.
+# Candidate nets are the mux's own net and those of the clk_div4 tree below
+# it through buffers, down to its first inverter or gate. The buffer moves
+# beside the chosen net's driver, and the choice is made twice because the
+# buffer's own delay changes with its place.
 set candidates {}
 set pending [list [[[dict get $roots div4] findITerm X] getNet]]
 while {[llength $pending]} {
     set pending [lassign $pending net]
     set driver [net_driver $net]
-    if {$net ne [[[dict get $roots div4] findITerm X] getNet]} {
-        lappend candidates [list $net $driver]
-    }
+    lappend candidates [list $net $driver]
     foreach iterm [net_loads $net] {
         set inst [$iterm getInst]
         if {[regexp {__(clkbuf|clkdlybuf4s[0-9]+|buf)_} [[$inst getMaster] getName]] && $inst ne $export_buffer} {
