@@ -84,6 +84,24 @@ foreach root {div2 div4} {
         }
     }
     lappend dividers $divider
+
+    # Buffers that placement repair put between the divider and its mux are
+    # taken out of the clock's way. The mux takes the divider's output net,
+    # and a buffer left without loads is removed.
+    set mux_input [[dict get $roots $root] findITerm A0]
+    set old_net [$mux_input getNet]
+    set q_net [[$divider findITerm Q] getNet]
+    if {$old_net ne $q_net} {
+        $mux_input disconnect
+        $mux_input connect $q_net
+        while {$old_net ne $q_net && [llength [net_loads $old_net]] == 0} {
+            set buffer [[net_driver $old_net] getInst]
+            set input_net [[$buffer findITerm A] getNet]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $old_net
+            set old_net $input_net
+        }
+    }
 }
 
 # ------------------------------------------------------------------------------
