@@ -80,6 +80,16 @@ def read_table(path):
 # Figures per endpoint and per pair
 # ------------------------------------------------------------------------------
 
+def endpoint_kind(endpoint):
+    """register, gate (a clock gate's enable) or scan (a scan data pin)."""
+    instance, _, pin = endpoint.rpartition("/")
+    if pin == "GATE":
+        return "gate"
+    if pin == "SCD" or instance.startswith("scan_lockup_"):
+        return "scan"
+    return "register"
+
+
 def endpoint_figures(row, target):
     setup, hold = row["setup_slack"], row["hold_slack"]
     skews = [skew for skew in (row["setup_skew"], row["hold_skew"]) if skew is not None]
@@ -96,7 +106,8 @@ def endpoint_figures(row, target):
         "largest_skew": largest,
         "setup_fails": setup is not None and setup < 0,
         "hold_fails": hold is not None and hold < 0,
-        "skew_fails": largest > target,
+        "kind": endpoint_kind(row["endpoint"]),
+        "skew_fails": endpoint_kind(row["endpoint"]) == "register" and largest > target,
         "slack": min(slacks),
     }
 
@@ -104,7 +115,7 @@ def endpoint_figures(row, target):
 def pair_summary(endpoints):
     setups = [item["setup"] for item in endpoints if item["setup"] is not None]
     holds = [item["hold"] for item in endpoints if item["hold"] is not None]
-    skews = [item["largest_skew"] for item in endpoints]
+    skews = [item["largest_skew"] for item in endpoints if item["kind"] == "register"]
     return {
         "count": len(endpoints),
         "setup": min(setups) if setups else None,
@@ -215,13 +226,15 @@ def main():
         head.append(f"{header['corner']:<12} {header['stage']} database, parasitics {header['parasitics']}")
         head += [f"{'':<12} note: {note}" for note in notes]
     head.append(f"Skew         capture clock latency less launch clock latency, target {options.skew_target:.3f} ns")
-    head.append("Columns      worst slacks, largest and mean skew magnitude, endpoints over the skew target"
-                " and with negative slack")
+    head.append("Columns      worst slacks, largest and mean skew magnitude of the register endpoints,"
+                " endpoints over the skew target and with negative slack")
+    head.append("Not held     clock gate enables, clocked at the top of their gated trees, and scan data pins,")
+    head.append("             which carry data only in shift, keep their slacks but not the skew target")
 
     summary_lines = rule("Per clock pair (ns)")
     worst_lines = []
     full_lines = []
-    totals = {"endpoints": 0, "setup": 0, "hold": 0, "skew": 0}
+    totals = {"endpoints": 0, "setup": 0, "hold": 0, "skew": 0, "gate": 0, "scan": 0}
     for header, _, rows in corners:
         corner = header["corner"]
         endpoints = [endpoint_figures(row, options.skew_target) for row in rows]
@@ -236,10 +249,15 @@ def main():
         totals["setup"] += sum(item["setup_fails"] for item in endpoints)
         totals["hold"] += sum(item["hold_fails"] for item in endpoints)
         totals["skew"] += sum(item["skew_fails"] for item in endpoints)
+        for kind in ("gate", "scan"):
+            totals[kind] += sum(item["kind"] == kind and item["largest_skew"] > options.skew_target
+                                for item in endpoints)
 
     failed = totals["setup"] + totals["hold"] + totals["skew"] > 0
     closing = (f"crossings {'FAIL' if failed else 'PASS'}: {totals['endpoints']} endpoints at {len(corners)} corners, "
-               f"{totals['setup']} setup, {totals['hold']} hold and {totals['skew']} skew violations")
+               f"{totals['setup']} setup, {totals['hold']} hold and {totals['skew']} skew violations; "
+               f"over the skew target but not held to it: {totals['gate']} clock gate enables, "
+               f"{totals['scan']} scan data pins")
 
     excerpt = head + summary_lines + worst_lines + ["", closing]
     full = head + summary_lines + full_lines + ["", closing]

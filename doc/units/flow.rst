@@ -223,7 +223,8 @@ place             global placement, region release, scan stitch,          placed
                   repair, detailed placement, timing repair
 cts               clock tree, roots reshaped and trees aligned (section   cts.odb, cts.def
                   8), constraints read again, repair
-route, gds        routing and the GDS (not kept by content)               routed and final .odb, .def, final.gds
+route             routing, then the ECO stage (section 9)                 routed_flow.odb, routed.odb, .def, eco.txt
+gds               fill and the GDS (route and gds not kept by content)    final .odb, .def, final.gds
 timing-place      slow-corner timing of the placement, sign-off SDC       timing_place.txt
 timing-cts        the same on the tree, with insertion delay              timing_cts.txt
 timing-route      the same on the routed layout, extracted                timing_route.txt
@@ -356,6 +357,12 @@ control port to the ingress) and the output ports miss hold. The flow repairs
 hold on the functional trees only, so these misses stay until the trees are
 balanced or the shift mode is repaired too.
 
+Since R10 the tree script delays the scan clock input of each divided and of
+the pclk mux by the lead of its functional input, so that the trees stand to
+one another in shift as in functional mode (section 8.1), and since S03
+clk_div4_out is a forwarded clock in shift too. Sign-off run S03 on R12 found
+no setup or hold miss in shift at any corner.
+
 6.6 Run times
 """""""""""""
 
@@ -428,7 +435,13 @@ register is clocked later, which helps setup and costs hold.
 An endpoint violates when its setup or hold slack is negative, or when the
 skew of either of its two worst paths exceeds 0.6 ns in magnitude. The
 larger of the two magnitudes is the endpoint's skew in the counts and in the
-skew columns of the summary. The summary exits with 1 on any violation,
+skew columns of the summary. The skew target applies to register endpoints
+alone. A clock gate's enable (GATE) is timed against the gate's own clock
+pin, which stands at the top of its gated tree, so its skew is the depth of
+that tree by design (2.1 ns at ss on the lane gates). A scan data pin (SCD,
+or the data pin of a lockup latch) carries data only in shift. Both kinds
+keep their slack checks, and the summary counts those over the skew target
+separately. The summary exits with 1 on any violation,
 after the files are written. A table that is
 missing or malformed, or a database or view that can't be read, ends the
 report with a non-zero exit and no summary.
@@ -492,31 +505,54 @@ Root mux        placed again 40 um west of the clk_core      The builder moves t
                 builder puts ahead of it removed             inverters, 2.1 ns from the pin instead of 0.4
 Divider         both divider registers, sized to _4, and     The builder clocks them at the leaves of the
                 the lockup latch behind each, on the root    clk_core tree, a whole clk_core insertion late
-                mux's own net
+                mux's own net, and the divided clocks'
+                muxes sized to mux2_8
 clk_core root   every other load of that net behind one      The mux drives a short net, so the dividers see
                 clkbuf_16 beside the mux                     an edge of 0.15 ns rather than 0.8 ns
-Alignment       delay cells (clkdlybuf4s50_1,                Each tree is balanced by itself and clk_div2
-                clkdlybuf4s25_1, clkbuf_2) ahead of the      arrives last. clk_core and clk_div4 are brought
-                clk_core and clk_div4 tree roots             to 0.3 ns ahead of it, the planned crossing skew
+Alignment       delay cells ahead of the clk_core,           clk_div2 arrives last because of the divider.
+                clk_div4 and pclk tree roots                 The others are brought to an aim 0.3 ns ahead
+                                                             of it, held to 3.85 ns for clk_core and never
+                                                             more than 0.5 ns ahead of clk_div2
+Scan inputs     delay cells ahead of the scan_clk input of   In shift every root mux takes scan_clk from one
+                the clk_div2, clk_div4 and pclk muxes        net, so the divided trees would lose the
+                                                             divider's 1.2 ns against clk_core
 clk_div4_out    port buffer made clkbuf_8 and fed from the   The port must lie within 0.3 ns of the clk_div4
                 clk_div4 tree net whose arrival fits, with   registers whose ports are timed against it
                 delay cells for the rest
 ==============  ===========================================  ==============================================
 
 The alignment works on the mean late arrival of each clock's rising-edge
-registers at the slow corner. A delay cell that overshoots the aim by more
-than 0.05 ns is taken out again and a smaller one is tried, because the
-cells' delays at the root differ from their nominal values. Every cell that
-the script adds is marked dont_touch, so that timing repair keeps it.
+registers at the slow corner. The delay cells are clkdlybuf4s50_1,
+clkdlybuf4s25_1, clkdlybuf4s15_1, clkbuf_2 and clkbuf_1, of about 0.6, 0.3,
+0.2, 0.15 and 0.1 ns. Each chain takes the largest cell that does not pass
+its aim, keeps it only if the arrival comes nearer to the aim, and otherwise
+takes it out and tries a smaller one, because a cell's delay depends on the
+edge and load at its place. pclk is asynchronous to the other clocks, so its
+alignment costs nothing in functional mode, and in shift it keeps the APB
+registers with the other port registers on scan_clk.
+
+The scan input of each of the three muxes is delayed until its lead over the
+clk_core mux's scan input matches the lead of its functional input over the
+clk_core mux's functional input, each measured from its own clock pin with a
+probe clock on scan_clk. In shift the trees then stand to one another as in
+functional mode, so the hold repair of the functional crossings holds in
+shift too. Every cell that the script adds is marked dont_touch, so that
+timing repair keeps it.
 
 8.2 Settings
 """"""""""""
 
-The builder runs with the options listed in ``tools/README.rst``, which allow
-no copies of clock gates or root muxes, because a copy of the root mux put
-the divider behind it. Its own trees are kept, since within each clock they
-are balanced to 0.06 ns at the slow corner, gated branches included. Three
-other structures were built on the same placement and dropped:
+The builder allows no copies of clock gates or root muxes, because a copy of
+the root mux put the divider behind it. At its default slew aim (163 ps at
+the slow corner) it built the clk_div2 tree with 14 levels and 3.6 ns from
+its mux, which put clk_div2 at 5.0 ns and forced clk_core to 4.7 ns for the
+crossings (R09). A load ratio of 1.2, the register clock pins held to
+250 ps, and sink clusters of up to 64 sinks within 120 um gave 2.9 to 3.0 ns
+from the mux on the R10 placement, with the clock pins near 200 ps at the
+slow corner, which sign-off's limit of 150 ps at the typical corner allows.
+Clusters within 200 um gave 3.1 ns on that placement. The options are listed
+in ``tools/README.rst``. Three other structures were built on an earlier
+placement and dropped:
 
 * The root and gate nets built as separate trees. The builder then leaves
   gated branches unbalanced (2.2 to 2.6 ns of skew within a domain), and its
@@ -562,37 +598,48 @@ only in shift. SRAM clock pins are listed for reference without a limit.
 8.4 Results
 """""""""""
 
-The results at the slow corner are listed below. The trial tree of section
-6.3 was built on the 90,792-cell netlist, the present tree on the current
-81,452-cell netlist. The tree figures use placement parasitics, and the routed
-ones extracted parasitics.
+The results at the slow corner of run R17 are listed below, at the tree with
+placement parasitics and after routing and the ECO stage with parasitics
+extracted by the kit's maximum RC rules. The R09 column is the earlier
+script's tree on the same netlist.
 
 =================================  ========================  ========================  ========================
-Figure (ns)                        Trial tree                Present tree              Present, routed
+Figure (ns)                        R09 tree                  R17 tree                  R17 routed
 =================================  ========================  ========================  ========================
-clk_core min / mean / max          4.530 / 4.589 / 4.673     4.723 / 4.735 / 4.746     4.629 / 4.704 / 4.775
-clk_div2 min / mean / max          7.264 / 7.305 / 7.360     5.023 / 5.032 / 5.076     4.844 / 4.992 / 5.119
-clk_div4 min / mean / max          5.696 / 5.713 / 5.746     4.668 / 4.677 / 4.685     4.586 / 4.668 / 4.718
-Skew, clk_core / div2 / div4       0.143 / 0.096 / 0.050     0.023 / 0.053 / 0.017     0.146 / 0.276 / 0.132
-Crossing skew, largest             2.796                     0.372                     0.490
-clk_div4_out less port registers   +1.480 to +1.492          -0.062 to -0.045          -0.034 to +0.080
-Setup WNS, clk_core                -0.450                    +0.599                    +0.408
-Setup WNS, clk_div2                -0.019                    +0.976                    +0.796
-Setup WNS, clk_div4                +0.908                    +2.050                    +1.279
-Worst hold, slow / fast corner     +0.569 / not run          +0.455 / +0.147           +0.586 / +0.121
+clk_core min / mean / max          4.723 / 4.735 / 4.746     3.868 / 3.917 / 3.937     3.789 / 3.898 / 3.985
+clk_div2 min / mean / max          5.023 / 5.032 / 5.076     4.240 / 4.301 / 4.414     4.113 / 4.260 / 4.391
+clk_div4 min / mean / max          4.668 / 4.677 / 4.685     3.885 / 3.894 / 3.905     3.777 / 3.925 / 3.975
+Skew, clk_core / div2 / div4       0.023 / 0.053 / 0.017     0.069 / 0.174 / 0.020     0.196 / 0.278 / 0.198
+Crossing skew, largest             0.372                     0.496                     0.503
+clk_div4_out less port registers   -0.062 to -0.045          -0.024 to -0.009          +0.029 to +0.217
 =================================  ========================  ========================  ========================
 
-At the fast corner the three clocks reach their registers at 1.73 to 1.96 ns
-on the routed layout, with crossing skew within 0.21 ns and clk_div4_out
-within 0.08 ns of its registers. Detailed routing left no violation. The
-tree stage took 70 s (25 s for the builder, 26 s for repair) and routing
-89 s on six threads.
+Every target is met at the tree and after routing. At the fast corner the
+three clocks reach their registers at 1.43 to 1.73 ns on the routed layout,
+with crossing skew within 0.22 ns and clk_div4_out within 0.10 ns of its
+registers. clk_core has little room. It must stay within 4.0 ns with the
+0.05 to 0.12 ns that routing adds to its spread, and within 0.6 ns of the
+latest clk_div2 registers at crossings. The same script on a placement made
+with six threads (R18) left clk_div2 0.05 ns later and crossing pairs at up
+to 0.88 ns after routing, so the layout is built at eight threads, at which
+its runs repeat exactly.
 
-clk_div4 meets its insertion target, clk_div2 misses it by 0.32 ns and
-clk_core by 0.78 ns on the routed layout. The clk_div2 tree spans the whole
-die, because the ten slot-buffer macros and their capture registers stand in
-three rows, and it takes 3.6 ns from its mux. With the divider and its two
-muxes, 1.7 ns from the pin, clk_div2 arrives at 5.0 ns. clk_core is held
-0.3 ns ahead of it for the crossings, which puts it at 4.7 ns, while the
-builder's own clk_core tree ends at 3.0 ns. Routing widened the crossing
-skew from 0.37 to 0.49 ns, against 0.6 allowed and 0.3 planned.
+9. ECO stage
+^^^^^^^^^^^^
+
+``flow/eco.tcl`` runs on the routed database as the last part of ``make
+route``, and the GDS is made from its result. It reads the slow corner
+alone, extracts the layout with the kit's maximum RC rules, as sign-off
+does, and repairs slew and capacitance and then setup to a margin of 0.3 ns,
+with every standing cell locked so that only new and resized cells move.
+The nets of every new, resized or moved cell lose their wires and are routed
+again, the rows are filled, and the slacks are extracted again. The stage
+writes ``eco.txt`` with its slacks, the changed cells and nets, the router's
+violations and the nets with antenna faults, which the routed-flow check
+reads.
+
+The margin answers sign-off's extraction, which on R09 read 0.26 ns less
+setup slack than this one on the slot buffer's lane-select paths, and the
+slew repair answers the three pins over 1.5 ns that S03 found on R12. On R17
+the stage took the worst setup slack from +0.138 to +0.278 ns, changed 220
+cells and routed 703 nets again, with no router violation or antenna fault.
