@@ -122,6 +122,96 @@ for the decisions they led to.
      - 0
      - 4.454
      - r05_clock_tree
+   * - R10
+     - 2a8dba6
+     - routing, GDS
+     - 
+     - 
+     - 
+     - 11,831
+     - 0
+     - 4.454
+     - r07_insertion
+   * - R11
+     - fed4a85
+     - routing, GDS
+     - 
+     - 
+     - 
+     - 12,674
+     - 0
+     - 4.454
+     - r07_insertion
+   * - R12
+     - 44bbcd0
+     - routing, GDS, S03
+     - +0.105
+     - 0
+     - +0.597
+     - 
+     - 0
+     - 4.454
+     - r07_insertion
+   * - R13
+     - 35cf065
+     - ECO, GDS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 4.454
+     - r07_insertion
+   * - R14
+     - e2b97e2
+     - ECO, GDS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 4.454
+     - r07_insertion
+   * - R15
+     - e2b97e2
+     - ECO, GDS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 4.454
+     - r07_insertion
+   * - R16
+     - b6af013
+     - ECO, GDS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 4.454
+     - r07_insertion
+   * - R17
+     - aa7b299
+     - ECO, GDS, S04
+     - +0.356
+     - 0
+     - +0.586
+     - 13,820
+     - 0
+     - 4.454
+     - r07_insertion
+   * - R18
+     - aa7b299
+     - ECO, GDS
+     - 
+     - 
+     - 
+     - 14,104
+     - 0
+     - 4.454
+     - r07_insertion
 
 R01 was a flat synthesis (107,725 cells) and R02 the first with units kept as
 hierarchy (99,818 cells). R04 and R05 ran on the clock-gated RTL of R06
@@ -131,3 +221,9 @@ hold by 0.484 ns on R08's layout and by 0.742 ns on R09's. R09 is the first
 run with the project's own clock-tree script. It was first made at commit
 6f35bea and made again at 9fec9e5, which only renames the script's nets, with
 the same figures.
+
+From R13 on, routing ends with the ECO stage, and WNS, hold and DRC are those
+of its result. R15 ran on the working tree after e2b97e2 with the change
+that b6af013 commits. R10 to R17 share one placement, made at eight threads,
+and R18's placement was made at six. R17 is a clean run of every stage, and
+its figures equal R16's. The overflow of R12 to R16 was not recorded.
