@@ -3,7 +3,9 @@
 # ==============================================================================
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 6
+# Placement repeats exactly only at one thread count, and the layout's clock
+# figures were reached at eight (R17).
+NUM_CORES ?= 8
 
 # ------------------------------------------------------------------------------
 # Synthesis
