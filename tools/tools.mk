@@ -39,6 +39,10 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 CLOCK_TREE_OPTIONS = -no_gate_clones -load_ratio 1.2 -max_sink_slew 0.25 \
     -sink_clustering_size 64 -sink_clustering_max_diameter 120
 
+# The ECO stage's setup repair moves no standing cells, so that only the cells
+# that it adds or resizes need routing again.
+ECO_REPAIR_OPTIONS = -skip_cell_moves
+
 # layout_def DATABASE DEF
 LAYOUT_WRITE_DEF = printf 'read_db %s\nwrite_def %s\n' $(1) $(2) > $(2).tcl && \
     /usr/local/bin/laypnr -exit -no_init $(2).tcl > $(2).log 2>&1
