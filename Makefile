@@ -143,6 +143,7 @@ $(DB_DIR)/routed_flow.odb: $(DB_DIR)/cts.odb
 $(DB_DIR)/routed.odb: $(DB_DIR)/routed_flow.odb flow/eco.tcl flow/fastroute.tcl flow/padding.tcl
 	ECO_IN=$< ECO_OUT=$@.new ECO_REPORT=$(BUILD)/eco.txt CEQ_SDC=$(CURDIR)/$(FUNC_SDC) \
 	    CEQ_VIEWS=$(VIEWS_DIR) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+	    ECO_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)" \
 	    $(call LAYOUT_RUN,flow/eco.tcl,$(BUILD)/eco.log) || { tail -5 $(BUILD)/eco.log >&2; exit 1; }
 	cat $(BUILD)/eco.txt
 	mv $@.new $@

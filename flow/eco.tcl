@@ -59,7 +59,8 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+set options [expr {[info exists ::env(ECO_REPAIR_OPTIONS)] ? $::env(ECO_REPAIR_OPTIONS) : ""}]
+repair_timing -setup -setup_margin $setup_margin {*}$options
 
 set locked {}
 foreach inst [$block getInsts] {
