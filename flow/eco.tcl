@@ -54,11 +54,13 @@ foreach inst [$block getInsts] {
     dict set standing [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Slew repair comes first, because nets that the estimates passed can exceed
-# the 1.5 ns limit in this extraction (three pins in S02's successor).
+# Slew and capacitance repair come first, because nets that the estimates
+# passed exceeded the limits in sign-off's extraction (three pins on R12), and
+# that extraction read one lane net 10% above this one (R17), so the margins
+# are 20%.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 set options [expr {[info exists ::env(ECO_REPAIR_OPTIONS)] ? $::env(ECO_REPAIR_OPTIONS) : ""}]
 repair_timing -setup -setup_margin $setup_margin {*}$options
 
