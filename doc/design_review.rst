@@ -114,7 +114,7 @@ The first review's findings are listed in the following table.
        The project's tree script aligns the trees, holds clk_core to
        3.85 ns and builds clk_div2 with fewer levels.
      - Clock report on the tree and on the routed layout (make
-       clock-report). R17 reaches 3.94, 4.41 and 3.91 ns at the tree and
+       clock-report). R19 reaches 3.94, 4.41 and 3.91 ns at the tree and
        3.99, 4.39 and 3.98 ns routed for clk_core, clk_div2 and clk_div4.
      - |R9|
    * - R10

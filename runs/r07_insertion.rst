@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =======================================
-R10 to R18 Clock insertion and the ECO
+R10 to R19 Clock insertion and the ECO
 =======================================
 
 R09 met setup and crossing skew at the registers, but clk_core reached its
@@ -81,32 +81,38 @@ the flow, each for a cause read from the run before.
      - The same script on the six-thread placement. clk_div2 came 0.05 ns
        later there, and crossing register pairs reached 0.60 ns at the tree
        and 0.67 and 0.88 ns after routing.
+   * - R19
+     - 4291547
+     - The ECO stage's slew and capacitance repair takes 20% margins, after
+       sign-off run S04 on R17 found one lane net 10% over its capacitance
+       limit. The tree is R17's, and routing and the ECO stage give the
+       figures below.
 
 2. Results
 ==========
 
-The clock report's figures at ss for R09 and R17 are listed below, at the
+The clock report's figures at ss for R09 and R19 are listed below, at the
 tree with placement parasitics and after routing and the ECO stage with
-extracted parasitics (the kit's maximum RC rules).
+extracted parasitics (the kit's maximum RC rules). R19's tree is R17's.
 
-.. list-table:: Clock report at ss, R09 against R17
+.. list-table:: Clock report at ss, R09 against R19
    :header-rows: 1
    :widths: 40 15 15 15 15
 
    * - Figure (ns)
      - R09 tree
-     - R17 tree
-     - R17 routed
+     - R19 tree
+     - R19 routed
      - Target
    * - clk_core insertion, largest
      - 4.746
      - 3.937
-     - 3.985
+     - 3.992
      - 4.0
    * - clk_div2 insertion, largest
      - 5.076
      - 4.414
-     - 4.391
+     - 4.393
      - 4.8
    * - clk_div4 insertion, largest
      - 4.685
@@ -129,17 +135,19 @@ extracted parasitics (the kit's maximum RC rules).
      - +0.03 to +0.22
      - 0.3
 
-The ECO stage of R17 found a worst setup slack of +0.138 ns in its
-extraction, resized or added 220 cells, routed 703 nets again without a
-router violation or an antenna fault, and left +0.278 ns. Its aim of 0.3 ns
-was not reached in full.
+The ECO stage of R19 found a worst setup slack of +0.138 ns in its
+extraction, resized or added 263 cells, routed 764 nets again without a
+router violation or an antenna fault, and left +0.276 ns. Its aim of 0.3 ns
+was not reached in full. R17's ECO stage, with 10% slew and capacitance
+margins, had changed 220 cells and left +0.278 ns.
 
 3. Open points
 ==============
 
 The window for clk_core is narrow. It must stay within 4.0 ns with the
 spread that routing adds (0.05 to 0.12 ns), and within 0.6 ns of the latest
-clk_div2 registers at crossings. R18 shows that another placement of the
+clk_div2 registers at crossings. R19's latest clk_core register is 8 ps
+inside the limit. R18 shows that another placement of the
 same netlist misses the crossing target after routing, so the layout is
 built at eight threads, at which the runs repeat exactly, and the six-thread
 result is listed as a weakness. A faster or tighter clk_div2 tree would widen

@@ -598,26 +598,26 @@ only in shift. SRAM clock pins are listed for reference without a limit.
 8.4 Results
 """""""""""
 
-The results at the slow corner of run R17 are listed below, at the tree with
+The results at the slow corner of run R19 are listed below, at the tree with
 placement parasitics and after routing and the ECO stage with parasitics
 extracted by the kit's maximum RC rules. The R09 column is the earlier
 script's tree on the same netlist.
 
 =================================  ========================  ========================  ========================
-Figure (ns)                        R09 tree                  R17 tree                  R17 routed
+Figure (ns)                        R09 tree                  R19 tree                  R19 routed
 =================================  ========================  ========================  ========================
-clk_core min / mean / max          4.723 / 4.735 / 4.746     3.868 / 3.917 / 3.937     3.789 / 3.898 / 3.985
-clk_div2 min / mean / max          5.023 / 5.032 / 5.076     4.240 / 4.301 / 4.414     4.113 / 4.260 / 4.391
-clk_div4 min / mean / max          4.668 / 4.677 / 4.685     3.885 / 3.894 / 3.905     3.777 / 3.925 / 3.975
-Skew, clk_core / div2 / div4       0.023 / 0.053 / 0.017     0.069 / 0.174 / 0.020     0.196 / 0.278 / 0.198
-Crossing skew, largest             0.372                     0.496                     0.503
-clk_div4_out less port registers   -0.062 to -0.045          -0.024 to -0.009          +0.029 to +0.217
+clk_core min / mean / max          4.723 / 4.735 / 4.746     3.868 / 3.917 / 3.937     3.788 / 3.897 / 3.992
+clk_div2 min / mean / max          5.023 / 5.032 / 5.076     4.240 / 4.301 / 4.414     4.113 / 4.260 / 4.393
+clk_div4 min / mean / max          4.668 / 4.677 / 4.685     3.885 / 3.894 / 3.905     3.777 / 3.924 / 3.975
+Skew, clk_core / div2 / div4       0.023 / 0.053 / 0.017     0.069 / 0.174 / 0.020     0.204 / 0.280 / 0.198
+Crossing skew, largest             0.372                     0.496                     0.502
+clk_div4_out less port registers   -0.062 to -0.045          -0.024 to -0.009          +0.030 to +0.218
 =================================  ========================  ========================  ========================
 
 Every target is met at the tree and after routing. At the fast corner the
 three clocks reach their registers at 1.43 to 1.73 ns on the routed layout,
 with crossing skew within 0.22 ns and clk_div4_out within 0.10 ns of its
-registers. clk_core has little room. It must stay within 4.0 ns with the
+registers. clk_core has little room, 8 ps at its latest register. It must stay within 4.0 ns with the
 0.05 to 0.12 ns that routing adds to its spread, and within 0.6 ns of the
 latest clk_div2 registers at crossings. The same script on a placement made
 with six threads (R18) left clk_div2 0.05 ns later and crossing pairs at up
@@ -630,7 +630,8 @@ its runs repeat exactly.
 ``flow/eco.tcl`` runs on the routed database as the last part of ``make
 route``, and the GDS is made from its result. It reads the slow corner
 alone, extracts the layout with the kit's maximum RC rules, as sign-off
-does, and repairs slew and capacitance and then setup to a margin of 0.3 ns,
+does, and repairs slew and capacitance with 20% margins and then setup to a
+margin of 0.3 ns,
 with every standing cell locked so that only new and resized cells move.
 The nets of every new, resized or moved cell lose their wires and are routed
 again, the rows are filled, and the slacks are extracted again. The stage
@@ -638,8 +639,10 @@ writes ``eco.txt`` with its slacks, the changed cells and nets, the router's
 violations and the nets with antenna faults, which the routed-flow check
 reads.
 
-The margin answers sign-off's extraction, which on R09 read 0.26 ns less
-setup slack than this one on the slot buffer's lane-select paths, and the
-slew repair answers the three pins over 1.5 ns that S03 found on R12. On R17
-the stage took the worst setup slack from +0.138 to +0.278 ns, changed 220
-cells and routed 703 nets again, with no router violation or antenna fault.
+The setup margin answers sign-off's extraction, which on R09 read 0.26 ns
+less setup slack than this one on the slot buffer's lane-select paths. The
+slew and capacitance repair answers the three pins over 1.5 ns that S03 found
+on R12, and its margins the lane net that S04 read 10% over its capacitance
+limit on R17. On R19 the stage took the worst setup slack from +0.138 to
++0.276 ns, changed 263 cells and routed 764 nets again, with no router
+violation or antenna fault.
