@@ -64,6 +64,11 @@ repair_design -slew_margin 20 -cap_margin 20
 set options [expr {[info exists ::env(ECO_REPAIR_OPTIONS)] ? $::env(ECO_REPAIR_OPTIONS) : ""}]
 repair_timing -setup -setup_margin $setup_margin {*}$options
 
+# Setup repair sizes down the drivers of side loads, which left one lane net
+# over its capacitance limit in sign-off (S04, S05), so the limits are
+# repaired once more.
+repair_design -slew_margin 20 -cap_margin 20
+
 set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $standing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
