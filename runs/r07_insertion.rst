@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =======================================
-R10 to R19 Clock insertion and the ECO
+R10 to R20 Clock insertion and the ECO
 =======================================
 
 R09 met setup and crossing skew at the registers, but clk_core reached its
@@ -87,6 +87,11 @@ the flow, each for a cause read from the run before.
        sign-off run S04 on R17 found one lane net 10% over its capacitance
        limit. The tree is R17's, and routing and the ECO stage give the
        figures below.
+   * - R20
+     - 836ceca
+     - Slew and capacitance repaired again after the ECO stage's setup
+       repair, which had sized the same net's driver down again (S05). The
+       clock report's figures equal R19's to the picosecond but one.
 
 2. Results
 ==========

@@ -222,6 +222,16 @@ for the decisions they led to.
      - 0
      - 4.454
      - r07_insertion
+   * - R20
+     - 836ceca
+     - ECO, GDS, S06
+     - +0.356
+     - 0
+     - +0.585
+     - 13,820
+     - 0
+     - 4.454
+     - r07_insertion
 
 R01 was a flat synthesis (107,725 cells) and R02 the first with units kept as
 hierarchy (99,818 cells). R04 and R05 ran on the clock-gated RTL of R06
@@ -236,5 +246,5 @@ From R13 on, routing ends with the ECO stage, and WNS, hold and DRC are those
 of its result. R15 ran on the working tree after e2b97e2 with the change
 that b6af013 commits. R10 to R17 share one placement, made at eight threads,
 and R18's placement was made at six. R17 is a clean run of every stage, and
-its figures equal R16's. R19 shares R17's tree and global routing. The
+its figures equal R16's. R19 and R20 share R17's tree and global routing. The
 overflow of R12 to R16 was not recorded.
