@@ -279,9 +279,9 @@ proc delay_loads {input_net loads beside measure aim {allowance 0.05}} {
 # but never more than 0.5 ns ahead of clk_div2, which leaves 0.1 ns of the
 # crossing skew limit. The last delay cell may pass the aim by 80 ps, because
 # the smallest cell gives about 0.15 ns at the root. Late arrivals carry the 5%
-# derate of the constraints, so these times read 5% longer here. pclk is asynchronous and is brought to the
-# same aim, so that in scan shift its registers sit with the others on
-# scan_clk.
+# derate of the constraints, so these times read 5% longer here. pclk is
+# asynchronous and is brought to the same aim, so that in scan shift its
+# registers sit with the others on scan_clk.
 set latest [mean_arrival clk_div2]
 set aim [expr {max(min($latest - 0.3 * 1.05, 3.85 * 1.05), $latest - 0.5 * 1.05)}]
 set root_muxes [dict create clk_core $core_mux clk_div4 [dict get $roots div4] pclk [dict get $roots pclk]]
