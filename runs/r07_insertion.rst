@@ -19,7 +19,7 @@ port skew in S02.
 1. Changes
 ==========
 
-The tree builder was tried on the R07 placement with six settings, each
+The tree builder was tried on the R09 placement with eight settings, each
 measured by the clock report after the project's alignment. A load ratio of
 1.2 with register pins held to 250 ps and clusters of 64 sinks brought the
 clk_div2 tree from 3.6 to 2.7 to 2.9 ns, with clock pins near 200 ps at ss.
