@@ -100,7 +100,9 @@ needs a configured user, a frame lock and samples through the whole
 pipeline. S03 passed the same comparison on R12, an earlier layout of the
 same netlist without the ECO stage. The item is listed in signoff/pending
 with a reason that starts with 'tool:', and the equivalence proof of the
-routed netlist (make equivalence) stands in for it. A rerun of the comparison
-alone with another draw (--seed 1) was started to see whether the outcome
-depends on the draw; its result is not part of this record.
+routed netlist (make equivalence) stands in for it. A rerun of the
+comparison alone with another draw (--seed 1) ended the same way, with 64
+FIFO SRAM data inputs unmoved, so the outcome does not hang on the draw.
+Why S03 passed on R12, and whether these inputs rested on the random runs
+there, was not examined.
 
