@@ -437,10 +437,10 @@ are given below.
 
 The RTL is frozen at commit e892cc6, with LANES = 3. Coverage of the
 testbench's runs reached 90% of lines and branches in the first whole
-sign-off run (S01), and no report, review finding or failing test called for
-an RTL change since. After the freeze an RTL change needs a reason from a
-report, a review or a failing test. The measured areas at the freeze are
-listed below, from which the outline is to be fixed as a limit.
+sign-off run (S01). After the freeze an RTL change needs a reason from a
+report, a review or a failing test, and it is checked against the frozen RTL
+by the equivalence checker (make freeze-equivalence). The measured areas at the freeze are listed below,
+from which the outline is fixed as a limit of 3300 by 2640 um.
 
 .. list-table:: Area at RTL freeze
    :header-rows: 1
@@ -461,6 +461,65 @@ listed below, from which the outline is to be fixed as a limit.
    * - Cells and macros as placed
      - 4.764
      - 58.3% of the core less the keep-out (8.171 mm2)
+
+9.1 Change after the freeze
+---------------------------
+
+One change was made after the freeze, for a reason from sign-off run S06. Its
+RTL comparison ended undecided. Without the whole-unit exception that S06
+carried, 4,624 flip-flops of the RTL and 3,336 of the netlist found no partner
+by name (run R20, commit aed0311), for three causes:
+
+* The comparison's reader took register arrays indexed by a variable as
+  memories and gave their flip-flops names of its own.
+* It flattened other unpacked arrays into single vectors (``pilot_re[15]``),
+  where synthesis named each element (``pilot_re[0][15]``).
+* Synthesis named the flip-flops behind an unpacked array port by the port's
+  bit, which counts from the other end (``lane_deadline_tgl[2]`` for lane 0).
+
+Every register array and every per-lane array port was therefore recoded as a
+packed array with the same element order, widths and indexing. Signed elements
+that are widened are read through $signed. Reads of a per-lane array with a
+2-bit user index, which could name a fourth lane and read unknown, now take
+lane 0 there (ceq_pkg::present_lane). Behaviour for the three lanes present
+is unchanged, and the recoded RTL synthesizes to the same 22,118 registers.
+Its equivalence to the frozen RTL is checked by make freeze-equivalence, which
+renames the frozen arrays' elements as bits of the packed vectors so that the
+checker can pair them. The result is given in the project's README.
+
+.. list-table:: Arrays recoded as packed arrays
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Module
+     - Arrays
+   * - ourense_ceq
+     - every per-lane signal between units (33)
+   * - ceq_apb_regs
+     - stage_offset, stage_noise_shift, stage_amp_shift, stage_llr_shift,
+       stage_code, and its per-lane ports
+   * - ceq_ingress
+     - offset_block, offset_slot, start_slot, and its per-lane ports
+   * - ceq_slot_buffer
+     - a_capture, b_capture, read_address, reads_left, lane_address
+   * - ceq_chan_est
+     - accumulator, bank_sum, bank_chip, window, term_sum, term_difference
+   * - ceq_tap_solver
+     - prev_energy, deadline, pending, and its per-lane ports
+   * - ceq_tap_solver_core
+     - hn_re, hn_im, product_re, product_im, z_re, z_im, l_re, l_im, v_re,
+       v_im
+   * - ceq_lane_window, ceq_lane_taps, ceq_lane_fifo
+     - window, bank, storage
+   * - ceq_lane_fir
+     - sample_re, sample_im, tap_re, tap_im, high_re, high_im, low_re, low_im
+   * - ceq_tracker
+     - pilots_seen, pilot_re, pilot_im, pilot_power, sum_sf2, sum_sf4,
+       queue_user, and its per-lane ports
+   * - ceq_demapper, ceq_ctrl_port, ceq_softbit_fifo
+     - per-lane ports, owed
+   * - ceq_sync
+     - stage
 
 10. Verification
 ================

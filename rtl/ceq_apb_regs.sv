@@ -5,31 +5,31 @@
 module ceq_apb_regs #(
   parameter int LANES = 4
 ) (
-  input  logic        pclk,
-  input  logic        rst_pclk_n,
-  input  logic        core_rst_pclk_n,
-  input  logic        apb_psel,
-  input  logic        apb_penable,
-  input  logic        apb_pwrite,
-  input  logic [11:0] apb_paddr,
-  input  logic [31:0] apb_pwdata,
-  output logic [31:0] apb_prdata,
-  output logic        apb_pready,
-  output logic        apb_pslverr,
-  input  logic        clk_div4,
-  input  logic        rst_div4_n,
-  input  logic        prst_div4_n,
-  output logic        act_enable      [LANES],
-  output logic [23:0] act_code        [LANES],
-  output logic [7:0]  act_offset      [LANES],
-  output logic [2:0]  act_noise_shift [LANES],
-  output logic [2:0]  act_amp_shift   [LANES],
-  output logic [2:0]  act_llr_shift   [LANES],
-  input  logic        miss_tgl        [LANES],
-  input  logic        fifo_overflow,
-  input  logic [15:0] drop_count,
-  input  logic [10:0] solve_cycles,
-  output logic        status_capture
+  input  logic                   pclk,
+  input  logic                   rst_pclk_n,
+  input  logic                   core_rst_pclk_n,
+  input  logic                   apb_psel,
+  input  logic                   apb_penable,
+  input  logic                   apb_pwrite,
+  input  logic [11:0]            apb_paddr,
+  input  logic [31:0]            apb_pwdata,
+  output logic [31:0]            apb_prdata,
+  output logic                   apb_pready,
+  output logic                   apb_pslverr,
+  input  logic                   clk_div4,
+  input  logic                   rst_div4_n,
+  input  logic                   prst_div4_n,
+  output logic [LANES-1:0]       act_enable,
+  output logic [LANES-1:0][23:0] act_code,
+  output logic [LANES-1:0][7:0]  act_offset,
+  output logic [LANES-1:0][2:0]  act_noise_shift,
+  output logic [LANES-1:0][2:0]  act_amp_shift,
+  output logic [LANES-1:0][2:0]  act_llr_shift,
+  input  logic [LANES-1:0]       miss_tgl,
+  input  logic                   fifo_overflow,
+  input  logic [15:0]            drop_count,
+  input  logic [10:0]            solve_cycles,
+  output logic                   status_capture
 );
 
   // ---------------------------------------------------------------------------
@@ -194,12 +194,12 @@ module ceq_apb_regs #(
   // Staging image
   // ---------------------------------------------------------------------------
 
-  logic        stage_enable      [LANES];
-  logic [7:0]  stage_offset      [LANES];
-  logic [2:0]  stage_noise_shift [LANES];
-  logic [2:0]  stage_amp_shift   [LANES];
-  logic [2:0]  stage_llr_shift   [LANES];
-  logic [23:0] stage_code        [LANES];
+  logic                   stage_enable      [LANES];
+  logic [LANES-1:0][7:0]  stage_offset;
+  logic [LANES-1:0][2:0]  stage_noise_shift;
+  logic [LANES-1:0][2:0]  stage_amp_shift;
+  logic [LANES-1:0][2:0]  stage_llr_shift;
+  logic [LANES-1:0][23:0] stage_code;
 
   // rst_n clears the image at once, because the clk_div4 end is then in
   // reset too. presetn clears it only when the pclk end arms, so that an

@@ -14,10 +14,10 @@ module ceq_chan_est
   input  logic [12:0] est_addr,
   input  logic [31:0] est_data,
 
-  input  user_ctx_t   ctx          [LANES],
-  input  logic        ctx_ready    [LANES],
+  input user_ctx_t [LANES-1:0] ctx,
+  input logic [LANES-1:0]      ctx_ready,
 
-  output logic        est_done_tgl [LANES],
+  output logic [LANES-1:0] est_done_tgl,
 
   input  logic [1:0]  est_rd_user,
   input  logic        est_rd_ant,
@@ -88,13 +88,13 @@ module ceq_chan_est
   // ---------------------------------------------------------------------------
 
   // Every product r * conj(j * S) is plus or minus (I + Q) or (I - Q)
-  logic signed [8:0] term_sum        [2];
-  logic signed [8:0] term_difference [2];
+  logic [1:0][8:0] term_sum;
+  logic [1:0][8:0] term_difference;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      term_sum <= '{default: '0};
-      term_difference <= '{default: '0};
+      term_sum <= '0;
+      term_difference <= '0;
     end else if (sample_valid) begin
       for (int a = 0; a < 2; a++) begin
         term_sum[a] <= 9'(signed'(sample_data[16*a +: 8])) + 9'(signed'(sample_data[16*a + 8 +: 8]));
@@ -107,10 +107,10 @@ module ceq_chan_est
   // Per-user pilot window and code generator
   // ---------------------------------------------------------------------------
 
-  window_chip_t window     [LANES][TAP_PAIRS];
-  logic         user_go    [LANES];
-  logic         user_odd   [LANES];
-  logic         user_last  [LANES];
+  window_chip_t [LANES-1:0][TAP_PAIRS-1:0] window;
+  logic                                    user_go    [LANES];
+  logic                                    user_odd   [LANES];
+  logic                                    user_last  [LANES];
 
   for (genvar u = 0; u < LANES; u++) begin : g_user
     logic [3:0]  relative_macro;
@@ -156,7 +156,7 @@ module ceq_chan_est
         x_state <= '0;
         y_state <= '0;
         held_c2 <= 1'b0;
-        window[u] <= '{default: '0};
+        window[u] <= '0;
         user_go[u] <= 1'b0;
         user_odd[u] <= 1'b0;
         user_last[u] <= 1'b0;
@@ -214,14 +214,14 @@ module ceq_chan_est
     end
   end
 
-  logic signed [ACC_BITS-1:0] accumulator [LANES][2][TAP_PAIRS][2][2];
-  logic signed [ACC_BITS-1:0] bank_sum    [TAP_PAIRS][2][2];
-  window_chip_t               bank_chip   [TAP_PAIRS];
+  logic [LANES-1:0][1:0][TAP_PAIRS-1:0][1:0][1:0][ACC_BITS-1:0] accumulator;
+  logic [TAP_PAIRS-1:0][1:0][1:0][ACC_BITS-1:0]                 bank_sum;
+  window_chip_t [TAP_PAIRS-1:0]                                 bank_chip;
 
   always_comb begin
     bank_go = 1'b0;
     bank_odd = 1'b0;
-    bank_chip = '{default: '0};
+    bank_chip = '0;
     for (int u = 0; u < LANES; u++) begin
       if (bank_user == 2'(u)) begin
         bank_go = bank_run && user_go[u];

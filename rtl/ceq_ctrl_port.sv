@@ -16,10 +16,10 @@ module ceq_ctrl_port #(
   input  logic [4:0] ccd_beta_ed_sf2,
   input  logic [4:0] ccd_beta_ed_sf4,
 
-  output logic [2:0] nw_format      [LANES],
-  output logic [3:0] nw_beta_c      [LANES],
-  output logic [4:0] nw_beta_ed_sf2 [LANES],
-  output logic [4:0] nw_beta_ed_sf4 [LANES]
+  output logic [LANES-1:0][2:0] nw_format,
+  output logic [LANES-1:0][3:0] nw_beta_c,
+  output logic [LANES-1:0][4:0] nw_beta_ed_sf2,
+  output logic [LANES-1:0][4:0] nw_beta_ed_sf4
 );
 
   // ---------------------------------------------------------------------------

@@ -10,13 +10,13 @@ module ceq_demapper
   input  logic             clk,
   input  logic             rst_n,
 
-  input  logic             sym_valid [LANES],
-  input  logic [34:0]      sym_data  [LANES],
-  output logic             sym_pop   [LANES],
-  input  user_ctx_t        lane_ctx  [LANES],
+  input  logic [LANES-1:0]       sym_valid,
+  input  logic [LANES-1:0][34:0] sym_data,
+  output logic [LANES-1:0]       sym_pop,
+  input  user_ctx_t [LANES-1:0]  lane_ctx,
 
-  input  logic [20:0]      ref_sf2   [LANES],
-  input  logic [20:0]      ref_sf4   [LANES],
+  input logic [LANES-1:0][20:0] ref_sf2,
+  input logic [LANES-1:0][20:0] ref_sf4,
 
   output logic             taken_valid,
   output logic [1:0]       taken_user,
@@ -108,11 +108,11 @@ module ceq_demapper
       if (grant_found) begin
         last_grant <= grant;
         taken_user <= grant;
-        taken_format <= lane_ctx[grant].format;
-        taken_symbol <= head[grant];
-        taken_llr_shift <= lane_ctx[grant].llr_shift;
-        taken_beta_sf2 <= lane_ctx[grant].beta_ed_sf2;
-        taken_beta_sf4 <= lane_ctx[grant].beta_ed_sf4;
+        taken_format <= lane_ctx[present_lane(grant, LANES)].format;
+        taken_symbol <= head[present_lane(grant, LANES)];
+        taken_llr_shift <= lane_ctx[present_lane(grant, LANES)].llr_shift;
+        taken_beta_sf2 <= lane_ctx[present_lane(grant, LANES)].beta_ed_sf2;
+        taken_beta_sf4 <= lane_ctx[present_lane(grant, LANES)].beta_ed_sf4;
       end
     end
   end
@@ -142,7 +142,7 @@ module ceq_demapper
 
   // The taps scale each pair by beta / max(beta_ed), so the reference is
   // kept for the strongest pair and each pair takes its share of it.
-  assign pair_ref = (taken_symbol.kind == KIND_SF4) ? ref_sf4[taken_user] : ref_sf2[taken_user];
+  assign pair_ref = (taken_symbol.kind == KIND_SF4) ? ref_sf4[present_lane(taken_user, LANES)] : ref_sf2[present_lane(taken_user, LANES)];
   assign gain_sf2 = (taken_beta_sf2 == 5'd0) ? 5'd1 : taken_beta_sf2;
   assign gain_sf4 = (taken_beta_sf4 == 5'd0) ? 5'd1 : taken_beta_sf4;
   assign strongest = (gain_sf2 > gain_sf4) ? gain_sf2 : gain_sf4;

@@ -16,28 +16,28 @@ module ceq_ingress
   input  logic        dfe_valid,
   input  logic        dfe_frame,
 
-  input  logic        act_enable      [LANES],
-  input  logic [23:0] act_code        [LANES],
-  input  logic [7:0]  act_offset      [LANES],
-  input  logic [2:0]  act_noise_shift [LANES],
-  input  logic [2:0]  act_amp_shift   [LANES],
-  input  logic [2:0]  act_llr_shift   [LANES],
+  input logic [LANES-1:0]       act_enable,
+  input logic [LANES-1:0][23:0] act_code,
+  input logic [LANES-1:0][7:0]  act_offset,
+  input logic [LANES-1:0][2:0]  act_noise_shift,
+  input logic [LANES-1:0][2:0]  act_amp_shift,
+  input logic [LANES-1:0][2:0]  act_llr_shift,
 
-  input  logic [2:0]  nw_format       [LANES],
-  input  logic [3:0]  nw_beta_c       [LANES],
-  input  logic [4:0]  nw_beta_ed_sf2  [LANES],
-  input  logic [4:0]  nw_beta_ed_sf4  [LANES],
+  input logic [LANES-1:0][2:0] nw_format,
+  input logic [LANES-1:0][3:0] nw_beta_c,
+  input logic [LANES-1:0][4:0] nw_beta_ed_sf2,
+  input logic [LANES-1:0][4:0] nw_beta_ed_sf4,
 
   output logic        wr_valid,
   output logic [12:0] wr_addr,
   output logic [31:0] wr_data,
 
-  output user_ctx_t   ctx             [LANES],
-  output logic        ctx_ready       [LANES],
-  output logic        ctx_seq         [LANES],
-  output logic        deadline_tgl    [LANES],
-  output logic        slot_start_tgl  [LANES],
-  output logic        frame_locked
+  output user_ctx_t [LANES-1:0] ctx,
+  output logic [LANES-1:0]      ctx_ready,
+  output logic [LANES-1:0]      ctx_seq,
+  output logic [LANES-1:0]      deadline_tgl,
+  output logic [LANES-1:0]      slot_start_tgl,
+  output logic                  frame_locked
 );
 
   // ---------------------------------------------------------------------------
@@ -145,16 +145,16 @@ module ceq_ingress
   // User slot boundaries
   // ---------------------------------------------------------------------------
 
-  logic [3:0] offset_block [LANES];
-  logic [3:0] offset_slot  [LANES];
-  logic       start_hit    [LANES];
-  logic       deadline_hit [LANES];
-  logic [3:0] start_slot   [LANES];
-  logic       write_pending;
-  logic [7:0] selected_offset;
-  logic [1:0] split_user;
-  logic [7:0] split_offset;
-  logic [7:0] split_result;
+  logic [LANES-1:0][3:0] offset_block;
+  logic [LANES-1:0][3:0] offset_slot;
+  logic                  start_hit    [LANES];
+  logic                  deadline_hit [LANES];
+  logic [LANES-1:0][3:0] start_slot;
+  logic                  write_pending;
+  logic [7:0]            selected_offset;
+  logic [1:0]            split_user;
+  logic [7:0]            split_offset;
+  logic [7:0]            split_result;
 
   // One shared divider refreshes the offset of one user a cycle, in the order
   // of phase[1:0]. A new offset is in use at most five cycles after it is loaded.

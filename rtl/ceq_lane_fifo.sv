@@ -16,7 +16,7 @@ module ceq_lane_fifo
 
   localparam int DEPTH = 8;
 
-  symbol_t     storage [DEPTH];
+  symbol_t [DEPTH-1:0] storage;
   logic [2:0]  write_index;
   logic [2:0]  read_index;
   logic [3:0]  count;

@@ -53,15 +53,15 @@ module ceq_lane_fir (
   logic [2:0]         half_tag;
   logic [2:0]         sum_tag;
 
-  logic signed [7:0]  sample_re [MACS];
-  logic signed [7:0]  sample_im [MACS];
-  logic [9:0]         tap_re [MACS];
-  logic [9:0]         tap_im [MACS];
+  logic [MACS-1:0][7:0] sample_re;
+  logic [MACS-1:0][7:0] sample_im;
+  logic [MACS-1:0][9:0] tap_re;
+  logic [MACS-1:0][9:0] tap_im;
 
-  logic signed [13:0] high_re [MACS];
-  logic signed [13:0] high_im [MACS];
-  logic signed [13:0] low_re [MACS];
-  logic signed [13:0] low_im [MACS];
+  logic [MACS-1:0][13:0] high_re;
+  logic [MACS-1:0][13:0] high_im;
+  logic [MACS-1:0][13:0] low_re;
+  logic [MACS-1:0][13:0] low_im;
 
   logic signed [15:0] high_sum_re;
   logic signed [15:0] high_sum_im;
@@ -128,10 +128,10 @@ module ceq_lane_fir (
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    high_sum_re <= 16'(high_re[0]) + 16'(high_re[1]) + 16'(high_re[2]) + 16'(high_re[3]);
-    high_sum_im <= 16'(high_im[0]) + 16'(high_im[1]) + 16'(high_im[2]) + 16'(high_im[3]);
-    low_sum_re <= 16'(low_re[0]) + 16'(low_re[1]) + 16'(low_re[2]) + 16'(low_re[3]);
-    low_sum_im <= 16'(low_im[0]) + 16'(low_im[1]) + 16'(low_im[2]) + 16'(low_im[3]);
+    high_sum_re <= 16'($signed(high_re[0])) + 16'($signed(high_re[1])) + 16'($signed(high_re[2])) + 16'($signed(high_re[3]));
+    high_sum_im <= 16'($signed(high_im[0])) + 16'($signed(high_im[1])) + 16'($signed(high_im[2])) + 16'($signed(high_im[3]));
+    low_sum_re <= 16'($signed(low_re[0])) + 16'($signed(low_re[1])) + 16'($signed(low_re[2])) + 16'($signed(low_re[3]));
+    low_sum_im <= 16'($signed(low_im[0])) + 16'($signed(low_im[1])) + 16'($signed(low_im[2])) + 16'($signed(low_im[3]));
   end
 
   // --------------------------------------------------------------------------

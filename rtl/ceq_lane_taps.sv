@@ -12,7 +12,7 @@ module ceq_lane_taps (
   output logic [79:0] tap_quad
 );
 
-  logic [19:0] bank [64];
+  logic [63:0][19:0] bank;
 
   // --------------------------------------------------------------------------
   // Write port

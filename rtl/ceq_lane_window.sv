@@ -21,17 +21,17 @@ module ceq_lane_window
   localparam int WORDS = 32;
   localparam logic [12:0] SLOT_WORDS = 13'(LANE_READS);
 
-  logic [12:0] words_left;
-  logic        captured_valid;
-  logic [31:0] captured_word;
-  logic [31:0] window [WORDS];
-  logic [4:0]  write_slot;
-  logic [5:0]  fill;
-  logic        computing;
-  logic [3:0]  step;
-  logic [3:0]  read_pair;
-  logic [3:0]  chip_pair;
-  logic        chip_start;
+  logic [12:0]            words_left;
+  logic                   captured_valid;
+  logic [31:0]            captured_word;
+  logic [WORDS-1:0][31:0] window;
+  logic [4:0]             write_slot;
+  logic [5:0]             fill;
+  logic                   computing;
+  logic [3:0]             step;
+  logic [3:0]             read_pair;
+  logic [3:0]             chip_pair;
+  logic                   chip_start;
 
   // --------------------------------------------------------------------------
   // Word capture

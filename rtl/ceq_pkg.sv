@@ -56,6 +56,17 @@ package ceq_pkg;
   } symbol_t;
 
   // ---------------------------------------------------------------------------
+  // User index within the lanes present
+  // ---------------------------------------------------------------------------
+
+  // With three lanes a 2-bit user index can name a fourth. A read there is
+  // unknown in simulation and differs between synthesis runs, so such reads
+  // take lane 0 instead.
+  function automatic logic [1:0] present_lane(input logic [1:0] user, input int lanes);
+    present_lane = (int'(user) < lanes) ? user : 2'd0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Pilot symbols per DPCCH slot format
   // ---------------------------------------------------------------------------
 

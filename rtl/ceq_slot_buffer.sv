@@ -16,15 +16,15 @@ module ceq_slot_buffer
   input  logic [12:0] wr_addr,
   input  logic [31:0] wr_data,
 
-  input  logic        lane_rd_start_tgl [LANES],
-  input  logic [12:0] lane_rd_base      [LANES],
+  input logic [LANES-1:0]       lane_rd_start_tgl,
+  input logic [LANES-1:0][12:0] lane_rd_base,
 
   output logic        est_valid,
   output logic [12:0] est_addr,
   output logic [31:0] est_data,
 
-  output logic        lane_rd_valid     [LANES],
-  output logic [31:0] lane_rd_data
+  output logic [LANES-1:0] lane_rd_valid,
+  output logic [31:0]      lane_rd_data
 );
 
   // ---------------------------------------------------------------------------
@@ -134,13 +134,13 @@ module ceq_slot_buffer
 
   // The engine that issues at an edge serves the lane whose macro access
   // starts one clk_div2 cycle later, at phase 2k.
-  logic [1:0]  issue_lane;
-  logic        start_seen   [LANES];
-  logic        start_last   [LANES];
-  logic [12:0] read_address [LANES];
-  logic [12:0] reads_left   [LANES];
-  logic        lane_ready   [4];
-  logic [12:0] lane_address [4];
+  logic [1:0]             issue_lane;
+  logic                   start_seen   [LANES];
+  logic                   start_last   [LANES];
+  logic [LANES-1:0][12:0] read_address;
+  logic [LANES-1:0][12:0] reads_left;
+  logic                   lane_ready   [4];
+  logic [3:0][12:0]       lane_address;
 
   assign issue_lane = phase[2:1] + 2'd2;
 
@@ -237,10 +237,10 @@ module ceq_slot_buffer
 
   // The capture registers take dout with no logic in front, because the macro
   // returns data only after the falling edge of its access cycle.
-  logic [31:0] a_rdata [SLOT_MACROS];
-  logic [31:0] b_rdata [SLOT_MACROS];
-  logic [31:0] a_capture [SLOT_MACROS];
-  logic [31:0] b_capture [SLOT_MACROS];
+  logic [31:0]                  a_rdata [SLOT_MACROS];
+  logic [31:0]                  b_rdata [SLOT_MACROS];
+  logic [SLOT_MACROS-1:0][31:0] a_capture;
+  logic [SLOT_MACROS-1:0][31:0] b_capture;
 
   for (genvar m = 0; m < SLOT_MACROS; m++) begin : g_macro
     ceq_sram_512x32 u_sram (

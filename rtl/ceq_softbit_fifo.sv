@@ -33,27 +33,27 @@ module ceq_softbit_fifo #(
   // Write side
   // ---------------------------------------------------------------------------
 
-  logic [9:0]  write_pointer;
-  logic [9:0]  read_pointer;
-  logic [10:0] stored;
-  logic        space;
-  logic [2:0]  owed [LANES];
-  logic [1:0]  word_user;
-  logic        word_last;
-  logic        word_owes;
-  logic        marker_found;
-  logic [1:0]  marker_user;
-  logic        write_word;
-  logic        write_marker;
-  logic [1:0]  write_marker_user;
-  logic        write_enable;
-  logic [26:0] write_data;
-  logic        drop;
+  logic [9:0]            write_pointer;
+  logic [9:0]            read_pointer;
+  logic [10:0]           stored;
+  logic                  space;
+  logic [LANES-1:0][2:0] owed;
+  logic [1:0]            word_user;
+  logic                  word_last;
+  logic                  word_owes;
+  logic                  marker_found;
+  logic [1:0]            marker_user;
+  logic                  write_word;
+  logic                  write_marker;
+  logic [1:0]            write_marker_user;
+  logic                  write_enable;
+  logic [26:0]           write_data;
+  logic                  drop;
 
   assign space = stored != DEPTH;
   assign word_user = word_data[26:25];
   assign word_last = word_data[24];
-  assign word_owes = owed[word_user] != 3'd0;
+  assign word_owes = owed[ceq_pkg::present_lane(word_user, LANES)] != 3'd0;
 
   always_comb begin
     marker_found = 1'b0;

@@ -14,7 +14,7 @@ module ceq_sync #(
   output logic [WIDTH-1:0] q
 );
 
-  logic [WIDTH-1:0] stage [STAGES];
+  logic [STAGES-1:0][WIDTH-1:0] stage;
 
   if (CLEAR) begin : g_clear
     always_ff @(posedge clk or negedge rst_n) begin

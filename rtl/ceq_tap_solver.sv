@@ -10,28 +10,28 @@ module ceq_tap_solver
   input  logic               clk,
   input  logic               rst_n,
 
-  input  logic               est_done_tgl      [LANES],
+  input  logic [LANES-1:0]   est_done_tgl,
   output logic [1:0]         est_rd_user,
   output logic               est_rd_ant,
   output logic [2:0]         est_rd_tap,
   input  logic signed [20:0] est_rd_re,
   input  logic signed [20:0] est_rd_im,
 
-  input  user_ctx_t          ctx               [LANES],
-  input  logic [23:0]        noise_var         [LANES],
-  input  logic               deadline_tgl      [LANES],
-  input  logic               lane_busy         [LANES],
-  input  logic               track_idle        [LANES],
+  input user_ctx_t [LANES-1:0]  ctx,
+  input logic [LANES-1:0][23:0] noise_var,
+  input logic [LANES-1:0]       deadline_tgl,
+  input logic [LANES-1:0]       lane_busy,
+  input logic [LANES-1:0]       track_idle,
 
-  output logic               tap_wr_valid,
-  output logic [1:0]         tap_wr_lane,
-  output logic [5:0]         tap_wr_addr,
-  output logic [19:0]        tap_wr_data,
-  output logic               tap_load          [LANES],
-  output logic               tap_done_tgl      [LANES],
-  output logic               miss_tgl          [LANES],
-  output logic               lane_deadline_tgl [LANES],
-  output logic [10:0]        solve_cycles
+  output logic             tap_wr_valid,
+  output logic [1:0]       tap_wr_lane,
+  output logic [5:0]       tap_wr_addr,
+  output logic [19:0]      tap_wr_data,
+  output logic [LANES-1:0] tap_load,
+  output logic [LANES-1:0] tap_done_tgl,
+  output logic [LANES-1:0] miss_tgl,
+  output logic [LANES-1:0] lane_deadline_tgl,
+  output logic [10:0]      solve_cycles
 );
 
   // ---------------------------------------------------------------------------
@@ -110,20 +110,21 @@ module ceq_tap_solver
   // Queue and selection
   // ---------------------------------------------------------------------------
 
-  logic        pending  [LANES];
-  logic [15:0] deadline [LANES];
-  logic        active;
-  logic [USER_BITS-1:0] running;
-  logic        eligible [LANES];
-  logic        found;
-  logic [USER_BITS-1:0] chosen;
-  logic        launch;
-  logic        core_start;
-  logic        core_done;
-  logic        core_tap_phase;
-  logic        transfer;
-  logic        protect  [LANES];
-  logic        cancel;
+  logic [LANES-1:0]       pending;
+  logic [LANES-1:0][15:0] deadline;
+  logic                   active;
+  logic [USER_BITS-1:0]   running;
+  logic [USER_BITS-1:0]   running_lane;
+  logic                   eligible [LANES];
+  logic                   found;
+  logic [USER_BITS-1:0]   chosen;
+  logic                   launch;
+  logic                   core_start;
+  logic                   core_done;
+  logic                   core_tap_phase;
+  logic                   transfer;
+  logic                   protect  [LANES];
+  logic                   cancel;
 
   always_comb begin
     found  = 1'b0;
@@ -146,7 +147,8 @@ module ceq_tap_solver
     end
   end
 
-  assign cancel = active && expire[running] && !transfer;
+  assign running_lane = USER_BITS'(present_lane(2'(running), LANES));
+  assign cancel = active && expire[running_lane] && !transfer;
   assign launch = !active && found;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -183,17 +185,17 @@ module ceq_tap_solver
   // Solve context, held for the whole solve
   // ---------------------------------------------------------------------------
 
-  logic [2:0]  hold_format;
-  logic [3:0]  hold_beta_c;
-  logic [4:0]  hold_beta_sf2;
-  logic [4:0]  hold_beta_sf4;
-  logic [23:0] hold_noise_var;
-  logic [25:0] hold_prev_energy;
-  logic        hold_prev_valid;
-  logic [25:0] prev_energy [LANES];
-  logic        prev_valid  [LANES];
-  logic [10:0] cycle_count;
-  logic [25:0] tap_energy;
+  logic [2:0]             hold_format;
+  logic [3:0]             hold_beta_c;
+  logic [4:0]             hold_beta_sf2;
+  logic [4:0]             hold_beta_sf4;
+  logic [23:0]            hold_noise_var;
+  logic [25:0]            hold_prev_energy;
+  logic                   hold_prev_valid;
+  logic [LANES-1:0][25:0] prev_energy;
+  logic                   prev_valid  [LANES];
+  logic [10:0]            cycle_count;
+  logic [25:0]            tap_energy;
 
   logic        core_loading;
   logic        core_tap_valid;
@@ -242,7 +244,7 @@ module ceq_tap_solver
           active                <= 1'b0;
           solve_cycles          <= cycle_count + 11'd1;
           prev_valid[running]   <= 1'b1;
-          tap_done_tgl[running] <= !tap_done_tgl[running];
+          tap_done_tgl[running] <= !tap_done_tgl[running_lane];
         end
       end
     end

@@ -298,8 +298,8 @@ module ceq_tap_solver_core (
   assign read_abs_im = read_im[20] ? 21'(-read_im) : 21'(read_im);
   assign read_abs    = read_abs_re > read_abs_im ? read_abs_re : read_abs_im;
 
-  logic [15:0] hn_re [16];
-  logic [15:0] hn_im [16];
+  logic [15:0][15:0] hn_re;
+  logic [15:0][15:0] hn_im;
 
   logic signed [15:0] scaled_re;
   logic signed [15:0] scaled_im;
@@ -584,24 +584,24 @@ module ceq_tap_solver_core (
   // Working storage
   // ---------------------------------------------------------------------------
 
-  logic signed [23:0] product_re [10];
-  logic signed [23:0] product_im [10];
-  logic signed [23:0] t3_now_re;
-  logic signed [23:0] t3_now_im;
-  logic signed [23:0] t3_next_re;
-  logic signed [23:0] t3_next_im;
-  logic signed [23:0] t2_re;
-  logic signed [23:0] t2_im;
-  logic signed [23:0] t1_re;
-  logic signed [23:0] t1_im;
-  logic signed [23:0] z_re [3];
-  logic signed [23:0] z_im [3];
-  logic signed [17:0] l_re [19][3];
-  logic signed [17:0] l_im [19][3];
-  logic signed [23:0] v_re [19];
-  logic signed [23:0] v_im [19];
-  logic signed [23:0] matrix_re;
-  logic signed [23:0] matrix_im;
+  logic [9:0][23:0]       product_re;
+  logic [9:0][23:0]       product_im;
+  logic signed [23:0]     t3_now_re;
+  logic signed [23:0]     t3_now_im;
+  logic signed [23:0]     t3_next_re;
+  logic signed [23:0]     t3_next_im;
+  logic signed [23:0]     t2_re;
+  logic signed [23:0]     t2_im;
+  logic signed [23:0]     t1_re;
+  logic signed [23:0]     t1_im;
+  logic [2:0][23:0]       z_re;
+  logic [2:0][23:0]       z_im;
+  logic [18:0][2:0][17:0] l_re;
+  logic [18:0][2:0][17:0] l_im;
+  logic [18:0][23:0]      v_re;
+  logic [18:0][23:0]      v_im;
+  logic signed [23:0]     matrix_re;
+  logic signed [23:0]     matrix_im;
 
   // ---------------------------------------------------------------------------
   // Matrix entries A[row][row - back]
@@ -625,8 +625,8 @@ module ceq_tap_solver_core (
     if (matrix_row - $signed({4'd0, matrix_back}) >= 6'sd0 && matrix_row <= 6'sd18) begin
       for (int n1 = 0; n1 < 4; n1++) begin
         if (6'(n1) >= first_n && 6'(n1) <= last_n) begin
-          entry_re = entry_re + 26'(product_re[product_index(2'(n1), 2'(n1) + matrix_back)]);
-          entry_im = entry_im + 26'(product_im[product_index(2'(n1), 2'(n1) + matrix_back)]);
+          entry_re = entry_re + 26'($signed(product_re[product_index(2'(n1), 2'(n1) + matrix_back)]));
+          entry_im = entry_im + 26'($signed(product_im[product_index(2'(n1), 2'(n1) + matrix_back)]));
         end
       end
       if (matrix_back == 2'd0) begin

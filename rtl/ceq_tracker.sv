@@ -10,17 +10,17 @@ module ceq_tracker
   input  logic        clk,
   input  logic        rst_n,
 
-  input  user_ctx_t   lane_ctx     [LANES],
+  input  user_ctx_t [LANES-1:0] lane_ctx,
 
   input  logic        taken_valid,
   input  logic [1:0]  taken_user,
   input  logic [2:0]  taken_format,
   input  symbol_t     taken_symbol,
 
-  output logic [23:0] noise_var    [LANES],
-  output logic        track_idle   [LANES],
-  output logic [20:0] ref_sf2      [LANES],
-  output logic [20:0] ref_sf4      [LANES]
+  output logic [LANES-1:0][23:0] noise_var,
+  output logic [LANES-1:0]       track_idle,
+  output logic [LANES-1:0][20:0] ref_sf2,
+  output logic [LANES-1:0][20:0] ref_sf4
 );
 
   // ---------------------------------------------------------------------------
@@ -63,11 +63,11 @@ module ceq_tracker
   logic [3:0]  taken_target;
   logic        pilot_accept;
 
-  logic [3:0]         pilots_seen [LANES];
-  logic               pilot_done      [LANES];
-  logic signed [18:0] pilot_re        [LANES];
-  logic signed [18:0] pilot_im        [LANES];
-  logic [34:0]        pilot_power     [LANES];
+  logic [LANES-1:0][3:0]  pilots_seen;
+  logic                   pilot_done [LANES];
+  logic [LANES-1:0][18:0] pilot_re;
+  logic [LANES-1:0][18:0] pilot_im;
+  logic [LANES-1:0][34:0] pilot_power;
 
   assign taken_re_magnitude = taken_symbol.re[15] ? 16'(-taken_symbol.re) : taken_symbol.re;
   assign taken_im_magnitude = taken_symbol.im[15] ? 16'(-taken_symbol.im) : taken_symbol.im;
@@ -76,7 +76,7 @@ module ceq_tracker
   assign taken_sf2 = taken_valid && taken_symbol.kind == KIND_SF2;
   assign taken_sf4 = taken_valid && taken_symbol.kind == KIND_SF4;
   assign taken_target = pilot_count(taken_format);
-  assign pilot_accept = taken_pilot && !pilot_done[taken_user];
+  assign pilot_accept = taken_pilot && !pilot_done[present_lane(taken_user, LANES)];
 
   // ---------------------------------------------------------------------------
   // Shared squarer
@@ -129,22 +129,24 @@ module ceq_tracker
   // Slot-end queue
   // ---------------------------------------------------------------------------
 
-  logic       slot_end;
-  logic [1:0] queue_user [4];
-  logic [2:0] queue_count;
-  logic [1:0] queue_head;
-  logic [1:0] queue_tail;
-  logic       queue_pair;
-  logic       queue_pop;
-  logic [1:0] head_user;
+  logic            slot_end;
+  logic [3:0][1:0] queue_user;
+  logic [2:0]      queue_count;
+  logic [1:0]      queue_head;
+  logic [1:0]      queue_tail;
+  logic            queue_pair;
+  logic            queue_pop;
+  logic [1:0]      head_user;
+  logic [1:0]      head_lane;
 
   assign slot_end = taken_valid && taken_symbol.last;
   assign queue_pop = queue_count != 3'd0 && queue_pair;
   assign head_user = queue_user[queue_head];
+  assign head_lane = present_lane(head_user, LANES);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_user <= '{default: '0};
+      queue_user <= '0;
       queue_count <= '0;
       queue_head <= '0;
       queue_tail <= '0;
@@ -180,8 +182,8 @@ module ceq_tracker
   logic [4:0] head_gain_sf2;
   logic [4:0] head_gain_sf4;
 
-  assign head_gain_sf2 = (lane_ctx[head_user].beta_ed_sf2 == 5'd0) ? 5'd1 : lane_ctx[head_user].beta_ed_sf2;
-  assign head_gain_sf4 = (lane_ctx[head_user].beta_ed_sf4 == 5'd0) ? 5'd1 : lane_ctx[head_user].beta_ed_sf4;
+  assign head_gain_sf2 = (lane_ctx[head_lane].beta_ed_sf2 == 5'd0) ? 5'd1 : lane_ctx[head_lane].beta_ed_sf2;
+  assign head_gain_sf4 = (lane_ctx[head_lane].beta_ed_sf4 == 5'd0) ? 5'd1 : lane_ctx[head_lane].beta_ed_sf4;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -196,12 +198,12 @@ module ceq_tracker
       if (queue_count != 3'd0) begin
         job_pair <= queue_pair;
         job_user <= head_user;
-        job_shift <= lane_ctx[head_user].amp_shift;
+        job_shift <= lane_ctx[head_lane].amp_shift;
         job_strongest <= (head_gain_sf2 > head_gain_sf4) ? head_gain_sf2 : head_gain_sf4;
         if (queue_pair) begin
-          job_beta <= lane_ctx[head_user].beta_ed_sf4;
+          job_beta <= lane_ctx[head_lane].beta_ed_sf4;
         end else begin
-          job_beta <= lane_ctx[head_user].beta_ed_sf2;
+          job_beta <= lane_ctx[head_lane].beta_ed_sf2;
         end
       end
     end
@@ -211,16 +213,16 @@ module ceq_tracker
   // Pair measure
   // ---------------------------------------------------------------------------
 
-  logic [26:0] sum_sf2 [LANES];
-  logic [25:0] sum_sf4 [LANES];
-  logic [17:0] pair_mean;
-  logic [26:0] pair_scaled;
-  logic [20:0] pair_measure;
+  logic [LANES-1:0][26:0] sum_sf2;
+  logic [LANES-1:0][25:0] sum_sf4;
+  logic [17:0]            pair_mean;
+  logic [26:0]            pair_scaled;
+  logic [20:0]            pair_measure;
 
   // Both sums hold 2560 times the mean level over their shifts (1280 SF2
   // and 640 SF4 symbols), so the table folds the factor 5 into 1/beta.
   // The measure is scaled by max(beta_ed) / beta to the strongest pair.
-  assign pair_mean = job_pair ? 18'(sum_sf4[job_user] >> 8) : 18'(sum_sf2[job_user] >> 9);
+  assign pair_mean = job_pair ? 18'(sum_sf4[present_lane(job_user, LANES)] >> 8) : 18'(sum_sf2[present_lane(job_user, LANES)] >> 9);
   assign pair_scaled = 27'((39'(pair_mean) * 39'(job_strongest) * 39'(RECIPROCAL_TABLE[job_beta])) >> MEASURE_DROP);
   assign pair_measure = (pair_scaled > 27'(REF_MAX)) ? REF_MAX : pair_scaled[20:0];
 
@@ -259,10 +261,10 @@ module ceq_tracker
   logic [20:0]        ref_filtered;
   logic [20:0]        ref_next;
 
-  assign update_ref = update_pair ? ref_sf4[update_user] : ref_sf2[update_user];
+  assign update_ref = update_pair ? ref_sf4[present_lane(update_user, LANES)] : ref_sf2[present_lane(update_user, LANES)];
   assign ref_step = (signed'({1'b0, update_measure}) - signed'({1'b0, update_ref})) >>> update_shift;
   assign ref_filtered = 21'(signed'({1'b0, update_ref}) + ref_step);
-  assign ref_next = ref_seen[update_user] ? ref_filtered : update_measure;
+  assign ref_next = ref_seen[present_lane(update_user, LANES)] ? ref_filtered : update_measure;
 
   for (genvar user = 0; user < LANES; user++) begin : g_reference
     logic update_here;
@@ -305,6 +307,7 @@ module ceq_tracker
 
   engine_state_t          engine_state;
   logic [1:0]             engine_user;
+  logic [1:0]             engine_lane;
   logic [2:0]             engine_shift;
   logic [5:0]             engine_steps;
   logic [5:0]             engine_divisor;
@@ -317,6 +320,8 @@ module ceq_tracker
   logic                   noise_request [LANES];
   logic                   request_found;
   logic [1:0]             request_user;
+
+  assign engine_lane = present_lane(engine_user, LANES);
 
   always_comb begin
     request_found = 1'b0;
@@ -331,9 +336,9 @@ module ceq_tracker
 
   always_comb begin
     if (engine_state == ENGINE_REAL) begin
-      engine_operand = pilot_re[engine_user][18] ? 19'(-pilot_re[engine_user]) : 19'(pilot_re[engine_user]);
+      engine_operand = pilot_re[engine_lane][18] ? 19'(-pilot_re[engine_lane]) : 19'(pilot_re[engine_lane]);
     end else begin
-      engine_operand = pilot_im[engine_user][18] ? 19'(-pilot_im[engine_user]) : 19'(pilot_im[engine_user]);
+      engine_operand = pilot_im[engine_lane][18] ? 19'(-pilot_im[engine_lane]) : 19'(pilot_im[engine_lane]);
     end
   end
 
@@ -417,7 +422,7 @@ module ceq_tracker
   logic               noise_seen [LANES];
 
   assign residual = (spread > SPREAD_BITS'(NOISE_VAR_MAX)) ? NOISE_VAR_MAX : spread[23:0];
-  assign engine_noise = noise_var[engine_user];
+  assign engine_noise = noise_var[engine_lane];
   assign noise_step = (signed'({1'b0, residual}) - signed'({1'b0, engine_noise})) >>> engine_shift;
   assign noise_filtered = 24'(signed'({1'b0, engine_noise}) + noise_step);
 
@@ -446,11 +451,11 @@ module ceq_tracker
 
   // One symbol is taken a cycle, so all users share one adder per sum.
   assign level_sum = (taken_sf4 ? 27'(sum_sf4[taken_user]) : sum_sf2[taken_user]) + 27'(taken_magnitude);
-  assign pilots_next = pilots_seen[taken_user] + 4'd1;
+  assign pilots_next = pilots_seen[present_lane(taken_user, LANES)] + 4'd1;
   assign pilot_re_next = pilot_re[taken_user] + 19'(signed'(taken_symbol.re));
   assign pilot_im_next = pilot_im[taken_user] + 19'(signed'(taken_symbol.im));
   assign power_user = pilot_accept ? taken_user : pending_user;
-  assign power_next = pilot_power[power_user] + 35'(square[31:0]);
+  assign power_next = pilot_power[present_lane(power_user, LANES)] + 35'(square[31:0]);
 
   for (genvar user = 0; user < LANES; user++) begin : g_accumulate
     logic here;

@@ -89,18 +89,18 @@ module ourense_ceq
   // Settings and status
   // ---------------------------------------------------------------------------
 
-  logic        act_enable      [LANES];
-  logic [23:0] act_code        [LANES];
-  logic [7:0]  act_offset      [LANES];
-  logic [2:0]  act_noise_shift [LANES];
-  logic [2:0]  act_amp_shift   [LANES];
-  logic [2:0]  act_llr_shift   [LANES];
-  logic        miss_tgl        [LANES];
-  logic        fifo_overflow;
-  logic [15:0] drop_count;
-  logic        drop_event;
-  logic [10:0] solve_cycles;
-  logic        status_capture;
+  logic [LANES-1:0]       act_enable;
+  logic [LANES-1:0][23:0] act_code;
+  logic [LANES-1:0][7:0]  act_offset;
+  logic [LANES-1:0][2:0]  act_noise_shift;
+  logic [LANES-1:0][2:0]  act_amp_shift;
+  logic [LANES-1:0][2:0]  act_llr_shift;
+  logic [LANES-1:0]       miss_tgl;
+  logic                   fifo_overflow;
+  logic [15:0]            drop_count;
+  logic                   drop_event;
+  logic [10:0]            solve_cycles;
+  logic                   status_capture;
 
   ceq_apb_regs #(
     .LANES (LANES)
@@ -136,10 +136,10 @@ module ourense_ceq
   // North control words
   // ---------------------------------------------------------------------------
 
-  logic [2:0] nw_format      [LANES];
-  logic [3:0] nw_beta_c      [LANES];
-  logic [4:0] nw_beta_ed_sf2 [LANES];
-  logic [4:0] nw_beta_ed_sf4 [LANES];
+  logic [LANES-1:0][2:0] nw_format;
+  logic [LANES-1:0][3:0] nw_beta_c;
+  logic [LANES-1:0][4:0] nw_beta_ed_sf2;
+  logic [LANES-1:0][4:0] nw_beta_ed_sf4;
 
   ceq_ctrl_port #(
     .LANES (LANES)
@@ -163,15 +163,15 @@ module ourense_ceq
   // Sample ingress
   // ---------------------------------------------------------------------------
 
-  logic        wr_valid;
-  logic [12:0] wr_addr;
-  logic [31:0] wr_data;
-  user_ctx_t   ctx            [LANES];
-  logic        ctx_ready      [LANES];
-  logic        ctx_seq        [LANES];
-  logic        deadline_tgl   [LANES];
-  logic        slot_start_tgl [LANES];
-  logic        frame_locked;
+  logic                  wr_valid;
+  logic [12:0]           wr_addr;
+  logic [31:0]           wr_data;
+  user_ctx_t [LANES-1:0] ctx;
+  logic [LANES-1:0]      ctx_ready;
+  logic [LANES-1:0]      ctx_seq;
+  logic [LANES-1:0]      deadline_tgl;
+  logic [LANES-1:0]      slot_start_tgl;
+  logic                  frame_locked;
 
   ceq_ingress #(
     .LANES (LANES)
@@ -207,13 +207,13 @@ module ourense_ceq
   // Slot buffer
   // ---------------------------------------------------------------------------
 
-  logic        lane_rd_start_tgl [LANES];
-  logic [12:0] lane_rd_base      [LANES];
-  logic        lane_rd_valid     [LANES];
-  logic [31:0] lane_rd_data;
-  logic        est_valid;
-  logic [12:0] est_addr;
-  logic [31:0] est_data;
+  logic [LANES-1:0]       lane_rd_start_tgl;
+  logic [LANES-1:0][12:0] lane_rd_base;
+  logic [LANES-1:0]       lane_rd_valid;
+  logic [31:0]            lane_rd_data;
+  logic                   est_valid;
+  logic [12:0]            est_addr;
+  logic [31:0]            est_data;
 
   ceq_slot_buffer #(
     .LANES (LANES)
@@ -238,12 +238,12 @@ module ourense_ceq
   // Channel estimator and tap solver
   // ---------------------------------------------------------------------------
 
-  logic        est_done_tgl [LANES];
-  logic [1:0]  est_rd_user;
-  logic        est_rd_ant;
-  logic [2:0]  est_rd_tap;
-  logic [20:0] est_rd_re;
-  logic [20:0] est_rd_im;
+  logic [LANES-1:0] est_done_tgl;
+  logic [1:0]       est_rd_user;
+  logic             est_rd_ant;
+  logic [2:0]       est_rd_tap;
+  logic [20:0]      est_rd_re;
+  logic [20:0]      est_rd_im;
 
   ceq_chan_est #(
     .LANES (LANES)
@@ -263,16 +263,16 @@ module ourense_ceq
     .est_rd_im    (est_rd_im)
   );
 
-  logic [23:0] noise_var         [LANES];
-  logic        track_idle        [LANES];
-  logic        lane_busy         [LANES];
-  logic        tap_wr_valid;
-  logic [1:0]  tap_wr_lane;
-  logic [5:0]  tap_wr_addr;
-  logic [19:0] tap_wr_data;
-  logic        tap_load          [LANES];
-  logic        tap_done_tgl      [LANES];
-  logic        lane_deadline_tgl [LANES];
+  logic [LANES-1:0][23:0] noise_var;
+  logic [LANES-1:0]       track_idle;
+  logic [LANES-1:0]       lane_busy;
+  logic                   tap_wr_valid;
+  logic [1:0]             tap_wr_lane;
+  logic [5:0]             tap_wr_addr;
+  logic [19:0]            tap_wr_data;
+  logic [LANES-1:0]       tap_load;
+  logic [LANES-1:0]       tap_done_tgl;
+  logic [LANES-1:0]       lane_deadline_tgl;
 
   ceq_tap_solver #(
     .LANES (LANES)
@@ -305,11 +305,11 @@ module ourense_ceq
   // User lanes
   // ---------------------------------------------------------------------------
 
-  logic        sym_valid [LANES];
-  logic [34:0] sym_data  [LANES];
-  logic        sym_pop   [LANES];
-  user_ctx_t   lane_ctx  [LANES];
-  logic        gate_en   [LANES];
+  logic [LANES-1:0]       sym_valid;
+  logic [LANES-1:0][34:0] sym_data;
+  logic [LANES-1:0]       sym_pop;
+  user_ctx_t [LANES-1:0]  lane_ctx;
+  logic [LANES-1:0]       gate_en;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     ceq_lane #(
@@ -345,14 +345,14 @@ module ourense_ceq
   // Tracker, demapper and soft-bit FIFO
   // ---------------------------------------------------------------------------
 
-  logic        taken_valid;
-  logic [1:0]  taken_user;
-  logic [2:0]  taken_format;
-  symbol_t     taken_symbol;
-  logic [20:0] ref_sf2 [LANES];
-  logic [20:0] ref_sf4 [LANES];
-  logic        word_valid;
-  logic [26:0] word_data;
+  logic                   taken_valid;
+  logic [1:0]             taken_user;
+  logic [2:0]             taken_format;
+  symbol_t                taken_symbol;
+  logic [LANES-1:0][20:0] ref_sf2;
+  logic [LANES-1:0][20:0] ref_sf4;
+  logic                   word_valid;
+  logic [26:0]            word_data;
 
   ceq_demapper #(
     .LANES (LANES)

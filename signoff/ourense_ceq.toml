@@ -76,7 +76,7 @@ lef  = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 [[timing.macro_pin]]
 name   = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/din0*", "*u_macro/wmask0*",
           "*u_macro/csb0", "*u_macro/csb1", "*u_macro/web0"]
-reason = "the SRAM view sets a 0.04 ns input slew limit that no cell of the kit meets; the pins are held to the SDC's 1.5 ns"
+reason = "the SRAM view sets a 0.04 ns input slew limit that no cell of the kit meets; the layout holds these pins to 0.25 ns (a kit buffer at the macro's edge at ss) through its copy of the view, and the routed-flow check measures them, but the timer takes no slew limit on a pin from the constraints, so the SDC's 1.5 ns applies here"
 
 # ------------------------------------------------------------------------------
 # Crossings
@@ -111,17 +111,6 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and lockup latches are added in the layout flow"
-
-# ------------------------------------------------------------------------------
-# RTL comparison
-# ------------------------------------------------------------------------------
-
-# The register arrays below are read from the RTL as memories, so the
-# register-by-register comparison cannot pair their bits with the netlist's
-# flops; make equivalence proves the routed netlist equal to the RTL.
-[[retimed]]
-registers = ["g_lane*", "u_ingress.*", "u_chan_est.*", "u_tap_solver.*", "u_demapper.*", "u_tracker.*", "u_softbit_fifo.*"]
-reason    = "tap bank, sample window, symbol FIFO, contexts, accumulators and solver stores are register arrays that the comparison reads as memories; the equivalence job proves the routed netlist equal to the RTL"
 
 [[allow]]
 what   = "unread_input"

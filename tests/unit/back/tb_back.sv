@@ -85,22 +85,22 @@ module tb_back;
   // Device under test
   // ---------------------------------------------------------------------------
 
-  logic        sym_valid [LANES];
-  logic [34:0] sym_data  [LANES];
-  logic        sym_pop   [LANES];
-  user_ctx_t   lane_ctx  [LANES];
-  logic [20:0] ref_sf2   [LANES];
-  logic [20:0] ref_sf4   [LANES];
-  logic [23:0] noise_var [LANES];
-  logic        track_idle [LANES];
-  logic        taken_valid;
-  logic [1:0]  taken_user;
-  logic [2:0]  taken_format;
-  symbol_t     taken_symbol;
-  logic        word_valid;
-  logic [26:0] word_data;
-  logic [26:0] sb_data;
-  logic        sb_valid;
+  logic [LANES-1:0]       sym_valid;
+  logic [LANES-1:0][34:0] sym_data;
+  logic [LANES-1:0]       sym_pop;
+  user_ctx_t [LANES-1:0]  lane_ctx;
+  logic [LANES-1:0][20:0] ref_sf2;
+  logic [LANES-1:0][20:0] ref_sf4;
+  logic [LANES-1:0][23:0] noise_var;
+  logic [LANES-1:0]       track_idle;
+  logic                   taken_valid;
+  logic [1:0]             taken_user;
+  logic [2:0]             taken_format;
+  symbol_t                taken_symbol;
+  logic                   word_valid;
+  logic [26:0]            word_data;
+  logic [26:0]            sb_data;
+  logic                   sb_valid;
   logic        sb_ready = 1'b0;
   logic        status_capture;
   logic        fifo_overflow;

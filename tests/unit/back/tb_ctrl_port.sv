@@ -17,10 +17,10 @@ module tb_ctrl_port;
   logic [3:0] ccd_beta_c = '0;
   logic [4:0] ccd_beta_ed_sf2 = '0;
   logic [4:0] ccd_beta_ed_sf4 = '0;
-  logic [2:0] nw_format      [LANES];
-  logic [3:0] nw_beta_c      [LANES];
-  logic [4:0] nw_beta_ed_sf2 [LANES];
-  logic [4:0] nw_beta_ed_sf4 [LANES];
+  logic [LANES-1:0][2:0] nw_format;
+  logic [LANES-1:0][3:0] nw_beta_c;
+  logic [LANES-1:0][4:0] nw_beta_ed_sf2;
+  logic [LANES-1:0][4:0] nw_beta_ed_sf4;
   int         errors = 0;
   int         accepted = 0;
 

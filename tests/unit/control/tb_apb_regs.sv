@@ -48,17 +48,17 @@ module tb_apb_regs;
   logic        apb_pready;
   logic        apb_pslverr;
 
-  logic        act_enable      [LANES];
-  logic [23:0] act_code        [LANES];
-  logic [7:0]  act_offset      [LANES];
-  logic [2:0]  act_noise_shift [LANES];
-  logic [2:0]  act_amp_shift   [LANES];
-  logic [2:0]  act_llr_shift   [LANES];
-  logic        miss_tgl        [LANES];
-  logic        fifo_overflow;
-  logic [15:0] drop_count;
-  logic [10:0] solve_cycles;
-  logic        status_capture;
+  logic [LANES-1:0]       act_enable;
+  logic [LANES-1:0][23:0] act_code;
+  logic [LANES-1:0][7:0]  act_offset;
+  logic [LANES-1:0][2:0]  act_noise_shift;
+  logic [LANES-1:0][2:0]  act_amp_shift;
+  logic [LANES-1:0][2:0]  act_llr_shift;
+  logic [LANES-1:0]       miss_tgl;
+  logic                   fifo_overflow;
+  logic [15:0]            drop_count;
+  logic [10:0]            solve_cycles;
+  logic                   status_capture;
 
   ceq_clkgen u_clkgen (
     .clk_core        (clk_core),

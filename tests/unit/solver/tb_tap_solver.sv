@@ -30,26 +30,26 @@ module tb_tap_solver;
   // Device under test
   // ---------------------------------------------------------------------------
 
-  logic               est_done_tgl [LANES];
-  logic [1:0]         est_rd_user;
-  logic               est_rd_ant;
-  logic [2:0]         est_rd_tap;
-  logic signed [20:0] est_rd_re;
-  logic signed [20:0] est_rd_im;
-  user_ctx_t          ctx          [LANES];
-  logic [23:0]        noise_var    [LANES];
-  logic               deadline_tgl [LANES];
-  logic               lane_busy    [LANES];
-  logic               track_idle   [LANES];
-  logic               tap_wr_valid;
-  logic [1:0]         tap_wr_lane;
-  logic [5:0]         tap_wr_addr;
-  logic [19:0]        tap_wr_data;
-  logic               tap_load          [LANES];
-  logic               tap_done_tgl      [LANES];
-  logic               miss_tgl          [LANES];
-  logic               lane_deadline_tgl [LANES];
-  logic [10:0]        solve_cycles;
+  logic [LANES-1:0]       est_done_tgl;
+  logic [1:0]             est_rd_user;
+  logic                   est_rd_ant;
+  logic [2:0]             est_rd_tap;
+  logic signed [20:0]     est_rd_re;
+  logic signed [20:0]     est_rd_im;
+  user_ctx_t [LANES-1:0]  ctx;
+  logic [LANES-1:0][23:0] noise_var;
+  logic [LANES-1:0]       deadline_tgl;
+  logic [LANES-1:0]       lane_busy;
+  logic [LANES-1:0]       track_idle;
+  logic                   tap_wr_valid;
+  logic [1:0]             tap_wr_lane;
+  logic [5:0]             tap_wr_addr;
+  logic [19:0]            tap_wr_data;
+  logic [LANES-1:0]       tap_load;
+  logic [LANES-1:0]       tap_done_tgl;
+  logic [LANES-1:0]       miss_tgl;
+  logic [LANES-1:0]       lane_deadline_tgl;
+  logic [10:0]            solve_cycles;
 
   ceq_tap_solver #(
     .LANES (LANES)
