@@ -27,9 +27,13 @@ FLOOR_INPUTS := flow/config.mk flow/pins.tcl flow/floorplan.tcl flow/macros.tcl 
 PLACE_INPUTS := flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl flow/padding.tcl \
                 tools/copy_registers_on.tcl tools/copy_registers_off.tcl
 CTS_INPUTS   := flow/config.mk flow/post_cts.tcl flow/clock_tree.tcl flow/padding.tcl tools/tools.mk
+ROUTE_INPUTS := flow/config.mk flow/fastroute.tcl flow/padding.tcl tools/tools.mk
+ECO_INPUTS   := flow/eco.tcl flow/fastroute.tcl flow/padding.tcl $(FUNC_SDC) tools/tools.mk
+GDS_INPUTS   := flow/config.mk tools/tools.mk
 
 .PHONY: all synth timing-place timing-cts timing-route timing-shift clock-report floorplan place cts route gds early check-floorplan check-floorplan-test picture equivalence \
-        crossing-report bench divphase reset-x scan-shift routed-check flow-check flow-check-test ci units clean FORCE
+        crossing-report bench divphase reset-x scan-shift routed-check flow-check flow-check-test ci units clean FORCE \
+        check-utilization signoff freeze-equivalence
 .DELETE_ON_ERROR:
 
 all: place
@@ -40,10 +44,13 @@ all: place
 
 # A stamp holds the checksum of a stage's inputs and is rewritten only when the
 # checksum changes, so a stage is redone only when its inputs' content does.
+# The stamps are worked out under make -n too (+), or a dry run would plan
+# every stage. A stamp that changes in a dry run stays changed, so its stage is
+# redone by the next real run even if the input is set back.
 define content_stamp
-	@mkdir -p $(STAMPS)
-	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	+@mkdir -p $(STAMPS)
+	+@cat $(filter-out FORCE,$^) | sha256sum > $@.new
+	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 $(STAMPS)/synth: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl FORCE
@@ -56,6 +63,15 @@ $(STAMPS)/place: $(DB_DIR)/floorplan.odb $(PLACE_INPUTS) FORCE
 	$(content_stamp)
 
 $(STAMPS)/cts: $(DB_DIR)/placed.odb $(CTS_INPUTS) FORCE
+	$(content_stamp)
+
+$(STAMPS)/route: $(DB_DIR)/cts.odb $(ROUTE_INPUTS) FORCE
+	$(content_stamp)
+
+$(STAMPS)/eco: $(DB_DIR)/routed_flow.odb $(ECO_INPUTS) $(SRAM_INPUT_LIB) FORCE
+	$(content_stamp)
+
+$(STAMPS)/gds: $(DB_DIR)/routed.odb $(GDS_INPUTS) FORCE
 	$(content_stamp)
 
 FORCE:
@@ -80,9 +96,27 @@ $(SYNTH_DIR)/netlist.v: $(STAMPS)/synth
 
 # The SRAM's own 0.04 ns pin slew limit would stop slew repair at the slow
 # corner, and its LEF has no antenna gate areas, so the flow reads copies.
+# Placement and the clock tree read a copy without pin limits. The ECO stage
+# reads one that holds every SRAM input but the clocks to 0.25 ns. A kit
+# buffer of size 2 or more gives 0.10 to 0.17 ns at ss into one pin and 20 fF
+# of wire, and the route from a buffer at the macro's edge to its pin adds up
+# to 0.05 ns. With the limit at placement, the clk_div2 tree came out 0.8 ns
+# slower on R21's placement than on one placed without it.
+SRAM_INPUT_SLEW := 0.250
+SRAM_INPUT_LIB  := $(VIEWS_DIR)/$(SRAM)_inputs.lib
+
 $(VIEWS_DIR)/$(SRAM).lib: $(KIT_SRAM)/lib/$(SRAM)_TT_1p8V_25C.lib
 	@mkdir -p $(VIEWS_DIR)
 	sed '/^ *max_transition *: *0.04 *;/d' $< > $@
+
+$(SRAM_INPUT_LIB): $(KIT_SRAM)/lib/$(SRAM)_TT_1p8V_25C.lib Makefile
+	@mkdir -p $(VIEWS_DIR)
+	awk '/^ *max_transition *: *0.04 *;/ {next} \
+	     /^    (bus|pin)\(/ {group = $$0} \
+	     {print} \
+	     /^ *direction *: *input *;/ && group !~ /clk[01]/ {print "        max_transition : $(SRAM_INPUT_SLEW) ;"}' $< > $@.new
+	@test $$(grep -c 'max_transition : $(SRAM_INPUT_SLEW) ;' $@.new) -eq 7 || { echo "expected 7 SRAM input groups in $@" >&2; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(VIEWS_DIR)/$(SRAM).lef: $(KIT_SRAM)/lef/$(SRAM).lef
 	@mkdir -p $(VIEWS_DIR)
@@ -98,7 +132,7 @@ VIEWS := $(VIEWS_DIR)/$(SRAM).lib $(VIEWS_DIR)/$(SRAM).lef
 # which -o keeps it from rerunning.
 SKIP_FLOW_SYNTH = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-floorplan: $(DB_DIR)/floorplan.odb
+floorplan: $(DB_DIR)/floorplan.def
 
 $(DB_DIR)/floorplan.odb: $(STAMPS)/floorplan $(VIEWS)
 	@mkdir -p $(RESULTS) $(DB_DIR)
@@ -107,7 +141,9 @@ $(DB_DIR)/floorplan.odb: $(STAMPS)/floorplan $(VIEWS)
 	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_FLOW) $(SKIP_FLOW_SYNTH) floorplan
 	cp $(RESULTS)/2_floorplan.odb $@
-	$(call LAYOUT_WRITE_DEF,$@,$(DB_DIR)/floorplan.def)
+
+$(DB_DIR)/floorplan.def: $(DB_DIR)/floorplan.odb
+	$(call LAYOUT_WRITE_DEF,$<,$@)
 
 place: $(DB_DIR)/placed.def
 
@@ -130,19 +166,20 @@ $(DB_DIR)/cts.odb: $(STAMPS)/cts
 $(DB_DIR)/cts.def: $(DB_DIR)/cts.odb
 	$(call LAYOUT_WRITE_DEF,$<,$@)
 
-# Routing, the ECO stage and the GDS follow the clock tree stage by file
-# times, without stamps of their own. The ECO stage repairs setup on the routed
-# database with the kit's maximum RC extraction, and the GDS is made from its
-# result.
+# The ECO stage repairs setup on the routed database with the kit's maximum RC
+# extraction, and the GDS is made from its result. The flow's own results are
+# removed first, because the flow goes by file times and would keep them after
+# a change to the settings alone.
 route: $(DB_DIR)/routed.def
 
-$(DB_DIR)/routed_flow.odb: $(DB_DIR)/cts.odb
+$(DB_DIR)/routed_flow.odb: $(STAMPS)/route
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
 	$(LAYOUT_FLOW) $(SKIP_FLOW_SYNTH) route
 	cp $(RESULTS)/5_route.odb $@
 
-$(DB_DIR)/routed.odb: $(DB_DIR)/routed_flow.odb flow/eco.tcl flow/fastroute.tcl flow/padding.tcl
-	ECO_IN=$< ECO_OUT=$@.new ECO_REPORT=$(BUILD)/eco.txt CEQ_SDC=$(CURDIR)/$(FUNC_SDC) \
-	    CEQ_VIEWS=$(VIEWS_DIR) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+$(DB_DIR)/routed.odb: $(STAMPS)/eco
+	ECO_IN=$(DB_DIR)/routed_flow.odb ECO_OUT=$@.new ECO_REPORT=$(BUILD)/eco.txt CEQ_SDC=$(CURDIR)/$(FUNC_SDC) \
+	    CEQ_SRAM_LIB=$(SRAM_INPUT_LIB) SRAM_INPUT_SLEW=$(SRAM_INPUT_SLEW) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
 	    ECO_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)" \
 	    $(call LAYOUT_RUN,flow/eco.tcl,$(BUILD)/eco.log) || { tail -5 $(BUILD)/eco.log >&2; exit 1; }
 	cat $(BUILD)/eco.txt
@@ -154,7 +191,11 @@ $(DB_DIR)/routed.def: $(DB_DIR)/routed.odb
 
 gds: $(DB_DIR)/final.gds $(DB_DIR)/final.def
 
-$(DB_DIR)/final.gds: $(DB_DIR)/routed.odb
+# The flow's copy of the routed database is renewed, so that the GDS is made
+# from the ECO stage's result whatever the file times in the flow's folder.
+$(DB_DIR)/final.gds: $(STAMPS)/gds
+	rm -f $(RESULTS)/6_*
+	cp $(DB_DIR)/routed.odb $(RESULTS)/5_route.odb
 	$(LAYOUT_FLOW) $(SKIP_FLOW_SYNTH) finish
 	cp $(RESULTS)/6_final.gds $@
 	cp $(RESULTS)/6_final.odb $(DB_DIR)/final.odb
@@ -174,7 +215,7 @@ timing-cts: $(DB_DIR)/cts.odb
 	@sed -n '/per capturing clock/,/^$$/p' $(BUILD)/timing_cts.txt
 
 timing-route: $(DB_DIR)/routed.odb
-	STAGE_DB=$< CLOCK_TREE_BUILT=1 STAGE_ROUTED=1 CEQ_SDC=$(CURDIR)/$(FUNC_SDC) CEQ_VIEWS=$(VIEWS_DIR) FLOW_HOME=$(FLOW_HOME) \
+	STAGE_DB=$< CLOCK_TREE_BUILT=1 STAGE_ROUTED=1 SRAM_INPUT_SLEW=$(SRAM_INPUT_SLEW) CEQ_SDC=$(CURDIR)/$(FUNC_SDC) CEQ_VIEWS=$(VIEWS_DIR) FLOW_HOME=$(FLOW_HOME) \
 	    $(call LAYOUT_RUN,flow/report_timing.tcl,$(BUILD)/timing_route.txt)
 	@sed -n '/per capturing clock/,/^$$/p' $(BUILD)/timing_route.txt
 
@@ -188,7 +229,7 @@ timing-shift: $(DB_DIR)/routed.odb
 # ------------------------------------------------------------------------------
 
 CROSSING_DIR     := $(CURDIR)/build/crossing
-CROSSING_DB      ?= $(firstword $(wildcard build/flow/db/routed.odb) build/flow/db/cts.odb)
+CROSSING_DB      ?= $(firstword $(wildcard $(DB_DIR)/routed.odb) $(DB_DIR)/cts.odb)
 CROSSING_CORNERS := ss_100C_1v60 ff_n40C_1v95
 
 crossing-report: $(CROSSING_CORNERS:%=$(CROSSING_DIR)/%.tsv)
@@ -250,20 +291,30 @@ units:
 early: $(DB_DIR)/placed.def
 	signoff run signoff/ourense_ceq.toml --early $< --out $(BUILD)/early
 
-check-floorplan: $(DB_DIR)/placed.def
-	python3 scripts/check_floorplan.py --def $< --config flow/config.mk \
-	    --report $(BUILD)/check_floorplan.txt
+check-floorplan: $(DB_DIR)/placed.def $(NETLIST) $(DB_DIR)/floorplan.def
+	python3 scripts/check_floorplan.py --def $< --netlist $(NETLIST) --floorplan-def $(DB_DIR)/floorplan.def \
+	    --config flow/config.mk --report $(BUILD)/check_floorplan.txt
 
-# The check must fail on a macro moved into the keep-out and on a missing DEF
-check-floorplan-test: $(DB_DIR)/placed.def
-	python3 scripts/check_floorplan.py --self-test --def $< --config flow/config.mk
+# Starting utilization of the synthesized netlist in the floorplan, with the
+# placed figure beside it once there is a placement
+check-utilization: $(NETLIST) $(DB_DIR)/floorplan.def
+	python3 scripts/check_floorplan.py --netlist $(NETLIST) --floorplan-def $(DB_DIR)/floorplan.def \
+	    $(addprefix --def ,$(wildcard $(DB_DIR)/placed.def)) --utilization --config flow/config.mk \
+	    --report $(BUILD)/check_utilization.txt
 
-PICTURE_DEF ?= $(DB_DIR)/placed.def
+# The check must fail on a macro moved into the keep-out, on a missing DEF, on
+# a netlist with cells added and on a cell of no known size
+check-floorplan-test: $(DB_DIR)/placed.def $(NETLIST) $(DB_DIR)/floorplan.def
+	python3 scripts/check_floorplan.py --self-test --def $< --netlist $(NETLIST) \
+	    --floorplan-def $(DB_DIR)/floorplan.def --config flow/config.mk
+
+PICTURE_DEF   ?= $(DB_DIR)/final.def
+PICTURE_TITLE ?= $(notdir $(BUILD)), final layout
 
 picture: $(PICTURE_DEF) $(VIEWS)
-	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(BUILD)/placement.png CEQ_VIEWS=$(VIEWS_DIR) \
-	    FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_init -no_splash scripts/picture.tcl > $(BUILD)/picture.log 2>&1
+	python3 scripts/picture.py --def $(PICTURE_DEF) \
+	    --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	    --lef $(VIEWS_DIR)/$(SRAM).lef --out $(BUILD)/layout.png --title "$(PICTURE_TITLE)"
 
 # ------------------------------------------------------------------------------
 # Equivalence
@@ -291,6 +342,37 @@ endif
 	$(call EQUIVALENCE_JOB,$(TOP),$(EQUIVALENCE_NETLIST),$(EQUIVALENCE_DIR))
 	$(call EQUIVALENCE,$(EQUIVALENCE_DIR))
 
+# The RTL as recoded after the freeze is proved equal to the frozen RTL. A
+# netlist synthesized from the recoded RTL is compared with the frozen RTL's
+# reference, whose register arrays are renamed as the packed vectors that
+# replaced them, so that the checker can pair their flip-flops by name.
+RTL_FREEZE     := e892cc6
+FREEZE_DIR     := $(or $(realpath build),$(CURDIR)/build)/eq/freeze
+PACKED_ARRAYS  := $(addprefix u_apb_regs.,stage_offset stage_noise_shift stage_amp_shift stage_llr_shift stage_code) \
+                  $(addprefix u_chan_est.,term_sum term_difference window accumulator bank_sum bank_chip) \
+                  $(addprefix u_ingress.,offset_block offset_slot start_slot) \
+                  $(addprefix g_lane[*].u_lane.,symbol_fifo.storage tap_bank.bank sample_window.window) \
+                  $(addprefix g_lane[*].u_lane.fir.,sample_re sample_im tap_re tap_im high_re high_im low_re low_im) \
+                  $(addprefix u_slot_buffer.,read_address reads_left lane_address a_capture b_capture) \
+                  u_softbit_fifo.owed *.stage \
+                  $(addprefix u_tap_solver.,pending deadline prev_energy) \
+                  $(addprefix u_tap_solver.core.,hn_re hn_im product_re product_im z_re z_im l_re l_im v_re v_im) \
+                  $(addprefix u_tracker.,pilots_seen pilot_re pilot_im pilot_power sum_sf2 sum_sf4 queue_user)
+
+freeze-equivalence:
+	rm -rf $(FREEZE_DIR)
+	@mkdir -p $(FREEZE_DIR)/frozen $(FREEZE_DIR)/synth $(FREEZE_DIR)/inputs
+	git archive $(RTL_FREEZE) rtl design.json | tar -x -C $(FREEZE_DIR)/frozen
+	printf '%s\n' $(abspath $(RTL_FILES)) > $(FREEZE_DIR)/synth/files.f
+	$(call SYNTHESIZE,$(TOP),$(FREEZE_DIR)/synth/files.f,$(FUNC_SDC),$(FREEZE_DIR)/synth,$(FREEZE_DIR)/inputs/stages)
+	cd $(FREEZE_DIR)/frozen && $(call EQUIVALENCE_REFERENCE,$(TOP),$(shell git show $(RTL_FREEZE):design.json | \
+	    python3 -c "import json, sys; print(' '.join(json.load(sys.stdin)['files']))"),$(FREEZE_DIR))
+	mv $(FREEZE_DIR)/inputs/reference.v $(FREEZE_DIR)/inputs/frozen.v
+	python3 scripts/pack_arrays.py --netlist $(FREEZE_DIR)/inputs/frozen.v --output $(FREEZE_DIR)/inputs/reference.v \
+	    $(foreach array,$(PACKED_ARRAYS),--array '$(array)') > $(FREEZE_DIR)/pack_arrays.log
+	$(call EQUIVALENCE_JOB,$(TOP),$(FREEZE_DIR)/synth/netlist.v,$(FREEZE_DIR))
+	$(call EQUIVALENCE,$(FREEZE_DIR))
+
 # ------------------------------------------------------------------------------
 # Simulation
 # ------------------------------------------------------------------------------
@@ -309,8 +391,53 @@ reset-x:
 	$(if $(RESET_X_COMMAND),$(RESET_X_COMMAND),@echo "reset-x: no command line is set" >&2; exit 1)
 
 # Shift through every chain of the latest saved placement or routing
+SCAN_SHIFT_DB ?= $(firstword $(wildcard $(DB_DIR)/routed.odb $(DB_DIR)/placed.odb) $(DB_DIR)/routed.odb)
+
 scan-shift:
-	STITCH_LOG=$(LAYOUT_WORK)/logs/sky130hd/$(TOP)/base/3_3_place_gp.log $(SCAN_SHIFT_TOOLS) tests/scan/run.sh
+	STAGE_DB=$(SCAN_SHIFT_DB) STITCH_LOG=$(LAYOUT_WORK)/logs/sky130hd/$(TOP)/base/3_3_place_gp.log \
+	    $(SCAN_SHIFT_TOOLS) tests/scan/run.sh
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The layout is built as make gds builds it, then the sign-off command and the
+# project's own checks run on it, each into a log of its own. Every item runs
+# whatever the others gave, and the summary fails on a failed item and on a
+# missing or unread result. It runs outside CI.
+SIGNOFF_CONFIG := signoff/ourense_ceq.toml
+SIGNOFF_LOGS   ?= $(CURDIR)/build/signoff_make
+SIGNOFF_OUT    ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+SIGNOFF_BUILD  := $(patsubst $(CURDIR)/%,%,$(BUILD))
+SIGNOFF_MAKE    = $(MAKE) --no-print-directory
+
+# signoff_item NAME,COMMAND: log, exit status, start and end of one item
+signoff_item = start=$$(date +%s); ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+    echo "$$? $$start $$(date +%s)" > $(SIGNOFF_LOGS)/$(1).status
+
+signoff:
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+	python3 scripts/signoff_summary.py --begin --logs $(SIGNOFF_LOGS) --build $(BUILD) --signoff-out $(SIGNOFF_OUT)
+	$(call signoff_item,gds,$(SIGNOFF_MAKE) gds)
+	$(call signoff_item,signoff,signoff run $(SIGNOFF_CONFIG) -D build=$(SIGNOFF_BUILD) --out $(SIGNOFF_OUT))
+	$(call signoff_item,scan-shift,$(SIGNOFF_MAKE) scan-shift SCAN_SHIFT_DB=$(DB_DIR)/routed.odb)
+	$(call signoff_item,reset-x,$(SIGNOFF_MAKE) reset-x)
+	$(call signoff_item,divphase,$(SIGNOFF_MAKE) divphase)
+	$(call signoff_item,clock-report,$(SIGNOFF_MAKE) clock-report CLOCK_REPORT_DB=$(DB_DIR)/routed.odb CLOCK_REPORT_ROUTED=1)
+	$(call signoff_item,crossing-report,$(SIGNOFF_MAKE) crossing-report CROSSING_DB=$(DB_DIR)/routed.odb)
+	$(call signoff_item,check-floorplan,$(SIGNOFF_MAKE) check-floorplan)
+	$(call signoff_item,check-utilization,$(SIGNOFF_MAKE) check-utilization)
+	$(call signoff_item,flow-check,$(SIGNOFF_MAKE) flow-check)
+	$(call signoff_item,equivalence,$(SIGNOFF_MAKE) equivalence)
+	python3 scripts/signoff_summary.py --logs $(SIGNOFF_LOGS) --build $(BUILD) --signoff-out $(SIGNOFF_OUT) \
+	    --summary $(SIGNOFF_LOGS)/summary.txt
 
 clean:
 	rm -rf $(BUILD)
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+include flow/views.mk

@@ -64,8 +64,11 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
-# The SRAM input pins carry a 0.04 ns limit that no cell meets. They are held
-# to this design limit instead, with the pins listed in the sign-off settings.
+# The SRAM inputs carry a 0.04 ns limit that no cell meets, and the timer sets
+# slew limits only on the design, its ports and clocks. The flow's copy of the
+# SRAM view holds those pins to 0.25 ns, what a kit buffer at the macro's edge
+# gives at ss, and the routed-flow check measures them. Sign-off holds them to the
+# design limit below, with the pins listed in its settings.
 set_max_transition 1.500 [current_design]
 
 # ------------------------------------------------------------------------------

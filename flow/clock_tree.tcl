@@ -50,6 +50,45 @@ proc add_clock_cell {master_name input_net loads beside} {
 }
 
 # ------------------------------------------------------------------------------
+# Sink cluster diameter
+# ------------------------------------------------------------------------------
+
+# Where the sink clusters fall decides the depth of the clk_div2 tree. Clusters
+# within 120 um gave the faster tree on the R10 placement, and clusters within
+# 200 um one 0.9 ns faster on R22's. The tree is built for each diameter given,
+# and the one with the earliest mean clk_div2 arrival is kept.
+proc divided_arrival {} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set times {}
+    foreach pin [all_registers -rise_clock clk_div2 -edge_triggered -clock_pins] {
+        if {![get_property [get_cells -of_objects $pin] is_macro]} {
+            lappend times [get_property $pin arrival_max_rise]
+        }
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+proc build_tree {diameter} {
+    clock_tree_synthesis {*}$::env(CEQ_TREE_OPTIONS) -sink_clustering_max_diameter $diameter
+    detailed_placement
+}
+
+set diameters $::env(CEQ_TREE_DIAMETERS)
+set built [lindex $diameters 0]
+set arrivals [list $built [divided_arrival]]
+foreach diameter [lrange $diameters 1 end] {
+    build_tree $diameter
+    set built $diameter
+    lappend arrivals $diameter [divided_arrival]
+}
+set best [lindex [lsort -real -stride 2 -index 1 $arrivals] 0]
+if {$best != $built} {
+    build_tree $best
+}
+puts "clock_tree: clk_div2 mean arrival by cluster diameter (um, ns): $arrivals, kept $best"
+
+# ------------------------------------------------------------------------------
 # Root muxes and divider
 # ------------------------------------------------------------------------------
 
@@ -162,8 +201,10 @@ foreach divider $dividers {
             lappend early_pins [$latch findITerm GATE_N]
         }
     }
-    regsub {_[0-9]+$} [[$divider getMaster] getName] _4 stronger
-    $divider swapMaster [$::db findMaster $stronger]
+    # With the mux as its only clock load, size 2 gives the earliest output
+    # (0.66 ns at ss, 0.69 ns for size 4).
+    regsub {_[0-9]+$} [[$divider getMaster] getName] _2 sized
+    $divider swapMaster [$::db findMaster $sized]
 }
 
 # Each divided clock's mux drives the first inverter of a tree that spans the
@@ -177,6 +218,34 @@ foreach root {div2 div4} divider $dividers {
     lassign [$mux getLocation] x y
     $divider setLocation [expr {$x - 12000}] $y
     $divider setPlacementStatus PLACED
+}
+
+# The divider's output also fed its own next state, the other divider, the
+# scan path and an inverter that repair had put in, 35 fF in all, which gave a
+# clock-to-output of 0.78 ns at ss (R21). Those loads move behind one small
+# buffer beside the divider, so that its output drives the mux alone.
+set ::divider_buffers {}
+foreach root {div2 div4} divider $dividers {
+    set mux_input [[dict get $roots $root] findITerm A0]
+    set q_net [[$divider findITerm Q] getNet]
+    set loads {}
+    foreach iterm [net_loads $q_net] {
+        if {$iterm ne $mux_input} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads]} {
+        set index [llength $::divider_buffers]
+        set buffer [odb::dbInst_create $::block [$::db findMaster sky130_fd_sc_hd__buf_2] divider_load_$index]
+        set output_net [odb::dbNet_create $::block divider_load_net_$index]
+        lassign [$divider getLocation] x y
+        $buffer setLocation [expr {$x - 4000}] $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $q_net
+        [$buffer findITerm X] connect $output_net
+        move_loads $loads $output_net
+        lappend ::divider_buffers $buffer
+    }
     set_dont_touch [get_nets -of_objects [get_pins [$divider getName]/Q]]
 }
 
@@ -224,19 +293,19 @@ set ::delay_cells {
     sky130_fd_sc_hd__clkbuf_1        0.10
 }
 
-# Cells go in ahead of the loads while the measured time lies more than 50 ps
-# below the aim, each time the largest cell whose listed delay passes the aim
-# by 50 ps at most. A cell stays if it brings the time nearer to the aim
-# without passing it by more than the allowance. Otherwise it is taken out
-# again and listed with the delay that it showed, so that a smaller one is
-# tried next. The delays depend on the edge and the load at each place, so
-# each chain starts from the nominal list.
-proc delay_loads {input_net loads beside measure aim {allowance 0.05}} {
+# Cells go in ahead of the loads while the measured time lies more than the
+# tolerance (50 ps unless given) below the aim, each time the largest cell
+# whose listed delay passes the aim by 50 ps at most. A cell stays if it brings
+# the time nearer to the aim without passing it by more than the allowance.
+# Otherwise it is taken out again and listed with the delay that it showed, or
+# as too long for the time short, so that a smaller one is tried next. The delays depend on the edge and the load
+# at each place, so each chain starts from the nominal list.
+proc delay_loads {input_net loads beside measure aim {allowance 0.05} {tolerance 0.05}} {
     set cells $::delay_cells
     for {set step 0} {$step < 16} {incr step} {
         set before [{*}$measure]
         set short [expr {$aim - $before}]
-        if {$short <= 0.05} {
+        if {$short <= $tolerance} {
             break
         }
         set master ""
@@ -255,6 +324,7 @@ proc delay_loads {input_net loads beside measure aim {allowance 0.05}} {
         set after [{*}$measure]
         dict set cells $master [expr {$after - $before}]
         if {$after > $aim + $allowance || abs($aim - $after) >= abs($short)} {
+            dict set cells $master [expr {max($after - $before, $short + 0.06)}]
             move_loads $loads $input_net
             set output_net [[$cell findITerm X] getNet]
             odb::dbInst_destroy $cell
@@ -268,22 +338,62 @@ proc delay_loads {input_net loads beside measure aim {allowance 0.05}} {
 }
 
 # ------------------------------------------------------------------------------
+# Chain trim
+# ------------------------------------------------------------------------------
+
+# At the root the smallest delay cell still gives about 0.15 ns, so a chain
+# ends up to 80 ps past its aim. The cell that drives the tree, and later the
+# one nearest the mux, are tried in each size of the clock buffers and delay
+# cells, and the size whose mean lies nearest the aim without passing it by
+# more than the allowance is kept. clk_core has 20 ps, because its limits
+# bind, and the other roots keep the chain's 80 ps.
+set ::trim_cells {
+    sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2
+    sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2
+    sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s18_2
+    sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s15_2
+    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+}
+
+proc trim_chain {cell measure aim allowance} {
+    set best [[$cell getMaster] getName]
+    set best_time [{*}$measure]
+    foreach name $::trim_cells {
+        $cell swapMaster [$::db findMaster $name]
+        set time [{*}$measure]
+        set fits [expr {$time <= $aim + $allowance}]
+        set best_fits [expr {$best_time <= $aim + $allowance}]
+        if {($fits && (!$best_fits || abs($time - $aim) < abs($best_time - $aim))) ||
+            (!$fits && !$best_fits && $time < $best_time)} {
+            set best $name
+            set best_time $time
+        }
+    }
+    $cell swapMaster [$::db findMaster $best]
+    return $best
+}
+
+# ------------------------------------------------------------------------------
 # One arrival for the synchronous trees
 # ------------------------------------------------------------------------------
 
 # The tree builder balances each clock on its own. clk_div2 reaches its
-# registers last, because of the divider, so clk_core and clk_div4 are delayed
-# at their roots to an aim 0.3 ns ahead of clk_div2, the planned skew at
-# crossing registers. The aim is held to a mean of 3.85 ns for clk_core, which
-# leaves 0.15 ns of its 4.0 ns insertion limit to the spread that routing adds,
-# but never more than 0.5 ns ahead of clk_div2, which leaves 0.1 ns of the
-# crossing skew limit. The last delay cell may pass the aim by 80 ps, because
-# the smallest cell gives about 0.15 ns at the root. Late arrivals carry the 5%
-# derate of the constraints, so these times read 5% longer here. pclk is
-# asynchronous and is brought to the same aim, so that in scan shift its
-# registers sit with the others on scan_clk.
+# registers last, because of the divider, so clk_core, clk_div4 and pclk are
+# delayed at their roots. Two limits bound the aim for clk_core. After repair
+# and routing its latest register came 0.02 ns after the mean aimed at here,
+# so a mean of 3.93 ns keeps 50 ps of the 4.0 ns insertion limit. The latest
+# crossing pair came 0.075 ns beyond the gap between the two means, so a gap
+# of 0.475 ns keeps 50 ps of the 0.6 ns crossing skew limit (both on R25). The
+# aim lies halfway between the two bounds, which gives each limit the same
+# margin. Late arrivals carry the 5% derate of the constraints, so these times
+# read 5% longer here. pclk is asynchronous and is brought to the same aim, so
+# that in scan shift its registers sit with the others on scan_clk.
 set latest [mean_arrival clk_div2]
-set aim [expr {max(min($latest - 0.3 * 1.05, 3.85 * 1.05), $latest - 0.5 * 1.05)}]
+set insertion_aim [expr {3.93 * 1.05}]
+set crossing_aim [expr {$latest - 0.475 * 1.05}]
+set aim [expr {($insertion_aim + $crossing_aim) / 2.0}]
+puts [format "clock_tree: insertion bound %.3f ns, crossing bound %.3f ns" $insertion_aim $crossing_aim]
 set root_muxes [dict create clk_core $core_mux clk_div4 [dict get $roots div4] pclk [dict get $roots pclk]]
 dict for {clock mux} $root_muxes {
     set root_net [[$mux findITerm X] getNet]
@@ -293,9 +403,24 @@ dict for {clock mux} $root_muxes {
             lappend loads $iterm
         }
     }
+    set allowance [expr {$clock eq "clk_core" ? 0.02 : 0.08}]
+    set first [llength $::clock_cells]
     delay_loads $root_net $loads $mux [list mean_arrival $clock] $aim 0.08
-    puts [format "clock_tree: %s mean arrival %.3f ns, aim %.3f ns, clk_div2 %.3f ns" \
-              $clock [mean_arrival $clock] $aim $latest]
+    set trimmed {}
+    if {[llength $::clock_cells] > $first} {
+        lappend trimmed [trim_chain [lindex $::clock_cells $first] [list mean_arrival $clock] $aim $allowance]
+
+        # What the trim left short is made up ahead of the chain, where a cell
+        # drives one input and its sizes lie closer together.
+        set head [lindex $::clock_cells end]
+        set count [llength $::clock_cells]
+        delay_loads $root_net [list [$head findITerm A]] $mux [list mean_arrival $clock] $aim $allowance 0.02
+        if {[llength $::clock_cells] > $count} {
+            lappend trimmed [trim_chain [lindex $::clock_cells end] [list mean_arrival $clock] $aim $allowance]
+        }
+    }
+    puts [format "clock_tree: %s mean arrival %.3f ns, aim %.3f ns, clk_div2 %.3f ns, last cell %s" \
+              $clock [mean_arrival $clock] $aim $latest $trimmed]
 }
 
 # ------------------------------------------------------------------------------

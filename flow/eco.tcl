@@ -25,7 +25,7 @@ if {[info exists ::env(NUM_CORES)]} {
     set_thread_count $::env(NUM_CORES)
 }
 read_liberty $kit/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty $::env(CEQ_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib
+read_liberty $::env(CEQ_SRAM_LIB)
 read_db $::env(ECO_IN)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set ::clock_tree_built 1
@@ -69,6 +69,24 @@ repair_timing -setup -setup_margin $setup_margin {*}$options
 # repaired once more.
 repair_design -slew_margin 20 -cap_margin 20
 
+# An SRAM input whose net runs on to far loads kept a slow edge through both
+# repairs (0.29 ns on R27). Every SRAM input still above 80% of its limit gets
+# a buffer of its own at the pin.
+set sram_limit $::env(SRAM_INPUT_SLEW)
+set sram_buffers 0
+foreach instance [get_cells -hierarchical -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8"] {
+    foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
+        if {[regexp {/clk[01]$} [get_full_name $pin]] || [get_property $pin slew_max] <= 0.8 * $sram_limit} {
+            continue
+        }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [list $pin] \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name sram_input_$sram_buffers -net_name sram_input_net_$sram_buffers
+        incr sram_buffers
+    }
+}
+
 set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $standing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -104,7 +122,8 @@ dict for {name net} $changed_nets {
         odb::dbWire_destroy $wire
     }
 }
-lappend lines [format "changed  %d cells, %d nets routed again" $changed_cells [dict size $changed_nets]]
+lappend lines [format "changed  %d cells, %d nets routed again, %d SRAM input buffers" $changed_cells \
+                   [dict size $changed_nets] $sram_buffers]
 
 global_route -end_incremental
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1

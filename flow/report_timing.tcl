@@ -3,14 +3,13 @@
 # ==============================================================================
 
 # The stage is timed with the sign-off constraints, so scan_en is held low
-# here, unlike in the flow's own runs.
+# here, unlike in the flow's own runs. Only the slow corner is loaded, because
+# with both loaded the divided trees took the slow delays at the fast corner
+# too and scan_clk hold read 0.3 ns too low (R27).
 set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-define_corners slow fast
+define_corners slow
 read_liberty -corner slow $kit/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty -corner fast $kit/sky130_fd_sc_hd__ff_n40C_1v95.lib
-foreach corner {slow fast} {
-    read_liberty -corner $corner $::env(CEQ_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib
-}
+read_liberty -corner slow $::env(CEQ_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 read_db $::env(STAGE_DB)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
@@ -56,6 +55,36 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     report_checks -path_delay max -corner slow -path_group $clock -group_path_count 1 \
         -format full_clock_expanded -fields {fanout cap slew} -digits 3
+}
+
+# ------------------------------------------------------------------------------
+# SRAM input slew
+# ------------------------------------------------------------------------------
+
+if {[info exists ::env(SRAM_INPUT_SLEW)]} {
+    set limit $::env(SRAM_INPUT_SLEW)
+    set count 0
+    set over 0
+    set worst 0.0
+    set worst_pin none
+    foreach instance [get_cells -hierarchical -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8"] {
+        foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
+            if {[regexp {/(clk0|clk1)$} [get_full_name $pin]]} {
+                continue
+            }
+            set slew [get_property $pin slew_max]
+            incr count
+            if {$slew > $limit} {
+                incr over
+            }
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin [get_full_name $pin]
+            }
+        }
+    }
+    puts "\nslow corner, SRAM input slew"
+    puts [format "sram inputs %d over %d worst %.3f limit %.3f at %s" $count $over $worst $limit $worst_pin]
 }
 
 # ------------------------------------------------------------------------------

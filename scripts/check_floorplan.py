@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# check_floorplan.py  Floorplan and scan targets on a placed DEF
+# check_floorplan.py  Floorplan, utilization and scan targets of the layout
 # ==============================================================================
 
 import argparse
@@ -24,8 +24,9 @@ LEF_FILES = [
 # Targets
 # ------------------------------------------------------------------------------
 
-UTILIZATION_NET_MAX = 62.0
-UTILIZATION_NET_MIN = 40.0
+UTILIZATION_START = 55.0
+UTILIZATION_START_SPAN = 1.0
+SRAM_COUNT = 12
 CHAIN_COUNT = 8
 CLOCK_PIN = (2640.0, 2010.0)
 CLOCK_PIN_REACH = 20.0
@@ -243,7 +244,7 @@ def check(def_path, settings_path, lef_paths):
     record("placement/all_placed", not unplaced,
            f"{len(unplaced)} unplaced components" + (f", first {unplaced[0]}" if unplaced else ""))
 
-    # Utilization both ways
+    # Placed utilization, reported beside the starting figure
     used = 0.0
     for name, box in boxes.items():
         master = design["components"][name]["master"]
@@ -252,12 +253,9 @@ def check(def_path, settings_path, lef_paths):
         used += (box[2] - box[0]) * (box[3] - box[1])
     core_total = (core[2] - core[0]) * (core[3] - core[1])
     core_net = core_total - intersection_area(core, keepout)
-    net_pct = 100.0 * used / core_net
-    whole_pct = 100.0 * used / core_total
-    record("utilization/net_of_keepout",
-           UTILIZATION_NET_MIN <= net_pct <= UTILIZATION_NET_MAX,
-           f"{net_pct:.1f}% of the core less the keep-out (target {UTILIZATION_NET_MIN:.0f} to {UTILIZATION_NET_MAX:.0f}%)")
-    record("utilization/whole_core", True, f"{whole_pct:.1f}% of the whole core (reported)")
+    record("utilization/placed", True,
+           f"placed: {100.0 * used / core_net:.1f}% of the core less the keep-out, "
+           f"{100.0 * used / core_total:.1f}% of the whole core, with scan, taps and repair (reported)")
 
     # Keep-out
     inside = [name for name, box in boxes.items() if overlap(box, keepout)]
@@ -364,6 +362,76 @@ def check(def_path, settings_path, lef_paths):
     record("routing/grid_layers", GRID_LAYERS <= grid and "met1" in grid,
            f"supply wires on {sorted(grid)}, planned met1 rails and met4, met5 straps")
     return results
+
+
+def read_netlist_masters(path):
+    if not os.path.exists(path):
+        raise Failure(f"cannot read netlist {path}")
+    masters = {}
+    modules = 0
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "module":
+                modules += 1
+                continue
+            match = re.match(r"\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(", line)
+            if match and match.group(1) not in ("input", "output", "inout", "wire", "assign"):
+                masters[match.group(1)] = masters.get(match.group(1), 0) + 1
+    if modules != 1 or not masters:
+        raise Failure(f"{path} holds {modules} modules and {sum(masters.values())} instances, "
+                      "not one flat module")
+    return masters
+
+
+def keepout_of(design):
+    """The hard placement blockage in the north-east corner of the die."""
+    corner = (design["die"][2], design["die"][3])
+    hard = [box for kind, box in design["blockages"] if kind == "hard" and (box[2], box[3]) == corner]
+    if len(hard) != 1:
+        raise Failure(f"the floorplan DEF has {len(hard)} hard placement blockages in the north-east corner, "
+                      "not the one keep-out")
+    return tuple(v / design["dbu"] for v in hard[0])
+
+
+def starting_utilization(record, netlist_path, floorplan_path, settings_path, lef_paths):
+    """Synthesized cells and macros over the core less the keep-out."""
+    sizes, classes = read_lef_sizes(lef_paths)
+    masters = read_netlist_masters(netlist_path)
+    design = read_def(floorplan_path)
+    settings = read_settings(settings_path)
+    core = tuple(float(v) for v in settings.get("CORE_AREA", "").split())
+    if len(core) != 4:
+        raise Failure("CORE_AREA is not set in the flow settings")
+    unknown = sorted(master for master in masters if master not in sizes)
+    if unknown:
+        raise Failure(f"no LEF size for {len(unknown)} of the netlist's cell types, first {unknown[0]}")
+
+    macro_count = sum(count for master, count in masters.items() if classes.get(master) == "BLOCK")
+    macro_area = sum(count * sizes[master][0] * sizes[master][1]
+                     for master, count in masters.items() if classes.get(master) == "BLOCK")
+    cell_count = sum(count for master, count in masters.items() if classes.get(master) != "BLOCK")
+    cell_area = sum(count * sizes[master][0] * sizes[master][1]
+                    for master, count in masters.items() if classes.get(master) != "BLOCK")
+    die = tuple(v / design["dbu"] for v in design["die"])
+    keepout = keepout_of(design)
+    core_total = (core[2] - core[0]) * (core[3] - core[1])
+    core_net = core_total - intersection_area(core, keepout)
+    net_pct = 100.0 * (macro_area + cell_area) / core_net
+    low, high = UTILIZATION_START - UTILIZATION_START_SPAN, UTILIZATION_START + UTILIZATION_START_SPAN
+
+    record("utilization/macros", macro_count == SRAM_COUNT,
+           f"{macro_count} SRAMs in the netlist, planned {SRAM_COUNT}")
+    record("utilization/starting", low <= net_pct <= high,
+           f"starting: {net_pct:.1f}% of the core less the keep-out ({core_net / 1e6:.3f} mm2), "
+           f"target {low:.0f} to {high:.0f}%: {macro_count} SRAMs {macro_area / 1e6:.3f} mm2, "
+           f"{cell_count} synthesized cells {cell_area / 1e6:.3f} mm2, "
+           f"die {die[2] - die[0]:.0f} x {die[3] - die[1]:.0f} um")
+    record("utilization/starting_whole", True,
+           f"starting: {100.0 * (macro_area + cell_area) / core_total:.1f}% of the whole core "
+           f"({core_total / 1e6:.3f} mm2, reported)")
 
 
 def record_reach(record, design, boxes, sizes):
@@ -517,10 +585,23 @@ def record_chains(record, design):
 # Self-test
 # ------------------------------------------------------------------------------
 
-def self_test(def_path, settings_path, lef_paths):
-    """Runs the check on a bad copy of a good DEF and on a missing file."""
+def self_test(def_path, netlist_path, floorplan_path, settings_path):
+    """Runs the check on bad copies of good inputs and on a missing file."""
     folder = tempfile.mkdtemp(prefix="check_floorplan_")
+    verdicts = []
+
+    def run(label, arguments, expected):
+        outcome = subprocess.run([sys.executable, __file__, *arguments, "--config", settings_path],
+                                 capture_output=True, text=True)
+        caught = outcome.returncode != 0 and expected in outcome.stdout
+        shown = [line for line in outcome.stdout.splitlines() if line.startswith(expected)]
+        print(f"self-test {label}: exit {outcome.returncode}, {'caught' if caught else 'missed'}")
+        for line in shown[:1]:
+            print(f"    {line}")
+        verdicts.append(caught)
+
     try:
+        # Macro moved into the keep-out
         bad = os.path.join(folder, "macro_in_keepout.def")
         moved = False
         with open(def_path) as source, open(bad, "w") as target:
@@ -532,16 +613,28 @@ def self_test(def_path, settings_path, lef_paths):
         if not moved:
             print("self-test: no FIFO macro found to move")
             return 1
-        outcome = subprocess.run([sys.executable, __file__, "--def", bad, "--config", settings_path],
-                                 capture_output=True, text=True)
-        caught = outcome.returncode != 0 and "FAIL keepout/cells" in outcome.stdout
-        print(f"self-test macro in keep-out: exit {outcome.returncode}, "
-              f"{'caught' if caught else 'missed'}")
-        outcome = subprocess.run([sys.executable, __file__, "--def", os.path.join(folder, "none.def"),
-                                  "--config", settings_path], capture_output=True, text=True)
-        unreadable = outcome.returncode != 0
-        print(f"self-test missing DEF: exit {outcome.returncode}, {'caught' if unreadable else 'missed'}")
-        return 0 if caught and unreadable else 1
+        run("macro in keep-out", ["--def", bad], "FAIL keepout/cells")
+        run("missing DEF", ["--def", os.path.join(folder, "none.def")], "FAIL input")
+
+        # 10,000 flops added to the synthesized netlist, about 2.5 points
+        grown = os.path.join(folder, "grown.v")
+        with open(netlist_path) as source, open(grown, "w") as target:
+            for line in source:
+                if line.strip() == "endmodule":
+                    target.writelines(f"  sky130_fd_sc_hd__dfxtp_1 added_{index} ( );\n" for index in range(10000))
+                target.write(line)
+        run("netlist with cells added", ["--netlist", grown, "--floorplan-def", floorplan_path],
+            "FAIL utilization/starting")
+
+        # A cell that no LEF sizes
+        unknown = os.path.join(folder, "unknown.v")
+        with open(netlist_path) as source, open(unknown, "w") as target:
+            for line in source:
+                if line.strip() == "endmodule":
+                    target.write("  sky130_fd_sc_hd__nosuchcell_1 added ( );\n")
+                target.write(line)
+        run("cell of no known size", ["--netlist", unknown, "--floorplan-def", floorplan_path], "FAIL input")
+        return 0 if all(verdicts) else 1
     finally:
         shutil.rmtree(folder)
 
@@ -551,29 +644,46 @@ def self_test(def_path, settings_path, lef_paths):
 # ------------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description="Floorplan and scan targets on a placed DEF")
-    parser.add_argument("--def", dest="def_path", required=True)
+    parser = argparse.ArgumentParser(description="Floorplan, utilization and scan targets of the layout")
+    parser.add_argument("--def", dest="def_path", help="placed DEF")
+    parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
+    parser.add_argument("--floorplan-def", help="floorplan DEF, for the starting utilization")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--lef", nargs="*", default=LEF_FILES)
     parser.add_argument("--report")
+    parser.add_argument("--utilization", action="store_true", help="report the utilization items alone")
     parser.add_argument("--self-test", action="store_true")
     arguments = parser.parse_args()
+    if bool(arguments.netlist) != bool(arguments.floorplan_def):
+        parser.error("--netlist and --floorplan-def go together")
+    if not arguments.def_path and not arguments.netlist:
+        parser.error("give --def, or --netlist and --floorplan-def, or both")
 
     if arguments.self_test:
-        return self_test(arguments.def_path, arguments.config, arguments.lef)
+        if not (arguments.def_path and arguments.netlist):
+            parser.error("the self-test needs --def, --netlist and --floorplan-def")
+        return self_test(arguments.def_path, arguments.netlist, arguments.floorplan_def, arguments.config)
 
+    results = []
     try:
-        results = check(arguments.def_path, arguments.config, arguments.lef)
+        if arguments.netlist:
+            starting_utilization(lambda *result: results.append(result), arguments.netlist,
+                                 arguments.floorplan_def, arguments.config, arguments.lef)
+        if arguments.def_path:
+            placed = check(arguments.def_path, arguments.config, arguments.lef)
+            at = next((index for index, result in enumerate(placed) if result[0] == "utilization/placed"), 0)
+            results = placed[:at] + results + placed[at:]
+        if arguments.utilization:
+            results = [result for result in results if result[0].startswith("utilization/")]
     except (Failure, OSError, ValueError, IndexError, KeyError) as error:
-        print(f"FAIL input: {error}")
-        return 1
+        results = [("input", False, str(error))]
     lines = [f"{'PASS' if passed else 'FAIL'} {item:30s} {text}" for item, passed, text in results]
+    failed = [item for item, passed, text in results if not passed]
+    lines.append(f"{len(results) - len(failed)} passed, {len(failed)} failed")
     print("\n".join(lines))
     if arguments.report:
         with open(arguments.report, "w") as handle:
             handle.write("\n".join(lines) + "\n")
-    failed = [item for item, passed, text in results if not passed]
-    print(f"{len(results) - len(failed)} passed, {len(failed)} failed")
     return 1 if failed else 0
 
 

@@ -74,6 +74,14 @@ def read_eco_report(path):
     return counts
 
 
+def read_sram_slew(path):
+    """Count of SRAM inputs over their slew limit, and the worst slew."""
+    match = re.search(r"^sram inputs (\d+) over (\d+) worst ([\d.]+) limit ([\d.]+)", path.read_text(), re.MULTILINE)
+    if not match or int(match.group(1)) == 0:
+        raise SystemExit(f"check_flow: no SRAM input slew line in {path}")
+    return int(match.group(2)), float(match.group(3)), float(match.group(4))
+
+
 def read_unrouted(path):
     if not path.exists():
         raise SystemExit(f"check_flow: {path} is missing")
@@ -108,6 +116,10 @@ def main():
                    "nets with antenna violations after the ECO stage"))
     misses.append((f"{BLOCK}:routing:opens", read_unrouted(arguments.build / "unrouted.txt"),
                    "signal nets without wires"))
+
+    over, worst, limit = read_sram_slew(arguments.build / "timing_route.txt")
+    misses.append((f"{BLOCK}:electrical:sram_slew/func/{SLOW_CORNER}", over,
+                   f"SRAM inputs over {limit:.3f} ns (worst {worst:.3f} ns)"))
 
     for mode, report in (("func", "timing_route.txt"), ("shift", "timing_shift.txt")):
         for clock, (setup, total, count, hold) in read_slack_table(arguments.build / report).items():

@@ -188,9 +188,15 @@ foreach launch $clocks {
 # Table
 # ------------------------------------------------------------------------------
 
+# Paths are named from the top of the checkout
+set shown $database
+if {[string first "[pwd]/" $database] == 0} {
+    set shown [string range $database [string length "[pwd]/"] end]
+}
+
 set stream [open $table w]
 puts $stream "# corner      $corner"
-puts $stream "# database    $database"
+puts $stream "# database    $shown"
 puts $stream "# stage       [expr {$routed ? {routed} : {clock tree}}]"
 puts $stream "# parasitics  $parasitics"
 puts $stream "# constraints $::env(CEQ_SDC)"

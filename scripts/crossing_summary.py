@@ -131,12 +131,31 @@ def pair_summary(endpoints):
 # Run identity
 # ------------------------------------------------------------------------------
 
+CHECKOUT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+
 def git(*arguments):
     try:
-        result = subprocess.run(["git", *arguments], capture_output=True, text=True, check=True)
+        result = subprocess.run(["git", *arguments], cwd=CHECKOUT, capture_output=True, text=True, check=True)
     except (OSError, subprocess.CalledProcessError):
         return None
     return result.stdout.strip()
+
+
+def checkout_path(path):
+    """The path from the top of the checkout, also through its build link."""
+    for top in (CHECKOUT, os.path.realpath(CHECKOUT)):
+        relative = os.path.relpath(os.path.abspath(path), top)
+        if not relative.startswith(".."):
+            return relative
+    real = os.path.realpath(path)
+    for link in os.listdir(CHECKOUT):
+        linked = os.path.join(CHECKOUT, link)
+        if os.path.islink(linked) and os.path.isdir(linked):
+            relative = os.path.relpath(real, os.path.realpath(linked))
+            if not relative.startswith(".."):
+                return os.path.join(link, relative)
+    return os.path.basename(path) + " (outside the checkout)"
 
 
 def run_name(database):
@@ -147,11 +166,16 @@ def run_name(database):
             digest.update(block)
     commit = git("rev-parse", "--short=12", "HEAD") or "unknown"
     changed = git("status", "--porcelain", "--untracked-files=no")
-    checkout = commit + (" with uncommitted changes" if changed else "")
+    if changed is None:
+        state = "state unknown"
+    elif changed:
+        state = f"with uncommitted changes in {len(changed.splitlines())} files"
+    else:
+        state = "clean"
     now = datetime.datetime.now(datetime.timezone.utc)
     return [
-        f"Database     {database}, written {stamp:%Y-%m-%d %H:%M} UTC, sha256 {digest.hexdigest()[:16]}",
-        f"Checkout     {checkout} (at report time)",
+        f"Database     {checkout_path(database)}, written {stamp:%Y-%m-%d %H:%M} UTC, sha256 {digest.hexdigest()[:16]}",
+        f"Checkout     {commit}, {state} (at report time)",
         f"Reported     {now:%Y-%m-%d %H:%M} UTC",
     ]
 

@@ -101,3 +101,10 @@ output_ns = [0.0, 12.5]
 [[goal]]
 figure = "bench_chip_cycles"
 max    = 16.0
+
+# Outline at RTL freeze: 3300 x 2640 um with the keep-out. Twelve SRAMs
+# (3.414 mm2) and the synthesized cells (1.040 mm2) fill 54.5% of the core
+# less the keep-out, the specification's starting utilization of 55%.
+[[goal]]
+figure = "die_area_um2"
+max    = 8712000
