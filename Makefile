@@ -22,6 +22,17 @@ NETLIST     ?= $(SYNTH_DIR)/netlist.v
 
 RTL_FILES   := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
+# The SRAM's own 0.04 ns pin slew limit would stop slew repair at the slow
+# corner, and its LEF has no antenna gate areas, so the flow reads copies.
+# Placement and the clock tree read a copy without pin limits. The ECO stage
+# reads one that holds every SRAM input but the clocks to 0.25 ns. A kit
+# buffer of size 2 or more gives 0.10 to 0.17 ns at ss into one pin and 20 fF
+# of wire, and the route from a buffer at the macro's edge to its pin adds up
+# to 0.05 ns. With the limit at placement, the clk_div2 tree came out 0.8 ns
+# slower on R21's placement than on one placed without it.
+SRAM_INPUT_SLEW := 0.250
+SRAM_INPUT_LIB  := $(VIEWS_DIR)/$(SRAM)_inputs.lib
+
 FLOOR_INPUTS := flow/config.mk flow/pins.tcl flow/floorplan.tcl flow/macros.tcl flow/regions.tcl \
                 flow/pdn.tcl flow/fastroute.tcl $(FUNC_SDC)
 PLACE_INPUTS := flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl flow/padding.tcl \
@@ -93,17 +104,6 @@ $(SYNTH_DIR)/netlist.v: $(STAMPS)/synth
 # ------------------------------------------------------------------------------
 # Run-time views
 # ------------------------------------------------------------------------------
-
-# The SRAM's own 0.04 ns pin slew limit would stop slew repair at the slow
-# corner, and its LEF has no antenna gate areas, so the flow reads copies.
-# Placement and the clock tree read a copy without pin limits. The ECO stage
-# reads one that holds every SRAM input but the clocks to 0.25 ns. A kit
-# buffer of size 2 or more gives 0.10 to 0.17 ns at ss into one pin and 20 fF
-# of wire, and the route from a buffer at the macro's edge to its pin adds up
-# to 0.05 ns. With the limit at placement, the clk_div2 tree came out 0.8 ns
-# slower on R21's placement than on one placed without it.
-SRAM_INPUT_SLEW := 0.250
-SRAM_INPUT_LIB  := $(VIEWS_DIR)/$(SRAM)_inputs.lib
 
 $(VIEWS_DIR)/$(SRAM).lib: $(KIT_SRAM)/lib/$(SRAM)_TT_1p8V_25C.lib
 	@mkdir -p $(VIEWS_DIR)
