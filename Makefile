@@ -402,7 +402,8 @@ scan-shift:
 # ------------------------------------------------------------------------------
 
 # The layout is built as make gds builds it, then the sign-off command and the
-# project's own checks run on it, each into a log of its own. Every item runs
+# project's own checks run on it, each into a log of its own. The sign-off
+# run is the run of record, so it writes its figures to runs/signoff.csv. Every item runs
 # whatever the others gave, and the summary fails on a failed item and on a
 # missing or unread result. It runs outside CI.
 SIGNOFF_CONFIG := signoff/ourense_ceq.toml
@@ -420,7 +421,7 @@ signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	python3 scripts/signoff_summary.py --begin --logs $(SIGNOFF_LOGS) --build $(BUILD) --signoff-out $(SIGNOFF_OUT)
 	$(call signoff_item,gds,$(SIGNOFF_MAKE) gds)
-	$(call signoff_item,signoff,signoff run $(SIGNOFF_CONFIG) -D build=$(SIGNOFF_BUILD) --out $(SIGNOFF_OUT))
+	$(call signoff_item,signoff,signoff run $(SIGNOFF_CONFIG) -D build=$(SIGNOFF_BUILD) --out $(SIGNOFF_OUT) --record)
 	$(call signoff_item,scan-shift,$(SIGNOFF_MAKE) scan-shift SCAN_SHIFT_DB=$(DB_DIR)/routed.odb)
 	$(call signoff_item,reset-x,$(SIGNOFF_MAKE) reset-x)
 	$(call signoff_item,divphase,$(SIGNOFF_MAKE) divphase)
