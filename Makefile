@@ -25,12 +25,13 @@ RTL_FILES   := $(shell python3 -c "import json; print(' '.join(json.load(open('d
 # The SRAM's own 0.04 ns pin slew limit would stop slew repair at the slow
 # corner, and its LEF has no antenna gate areas, so the flow reads copies.
 # Placement and the clock tree read a copy without pin limits. The ECO stage
-# reads one that holds every SRAM input but the clocks to 0.25 ns. A kit
+# reads one that holds every SRAM input but the clocks to 0.30 ns. A kit
 # buffer of size 2 or more gives 0.10 to 0.17 ns at ss into one pin and 20 fF
-# of wire, and the route from a buffer at the macro's edge to its pin adds up
-# to 0.05 ns. With the limit at placement, the clk_div2 tree came out 0.8 ns
-# slower on R21's placement than on one placed without it.
-SRAM_INPUT_SLEW := 0.250
+# of wire, and routes into the macros' crowded pin edges measured up to
+# 0.25 ns from a buffer at the pin (R27, R29). With the limit at placement, the
+# clk_div2 tree came out 0.8 ns slower on R21's placement than on one placed
+# without it.
+SRAM_INPUT_SLEW := 0.300
 SRAM_INPUT_LIB  := $(VIEWS_DIR)/$(SRAM)_inputs.lib
 
 FLOOR_INPUTS := flow/config.mk flow/pins.tcl flow/floorplan.tcl flow/macros.tcl flow/regions.tcl \

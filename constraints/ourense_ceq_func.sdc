@@ -99,7 +99,7 @@ set_load 0.010 [all_outputs]
 
 # The SRAM inputs carry a 0.04 ns limit that no cell meets, and the timer sets
 # slew limits only on the design, its ports and clocks. The flow's copy of the
-# SRAM view holds those pins to 0.25 ns, what a kit buffer at the macro's edge
+# SRAM view holds those pins to 0.30 ns, what a kit buffer at the macro's edge
 # gives at ss, and the routed-flow check measures them. Sign-off holds them to the
 # design limit below, with the pins listed in its settings.
 set_max_transition 1.500 [current_design]

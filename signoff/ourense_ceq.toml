@@ -76,7 +76,7 @@ lef  = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 [[timing.macro_pin]]
 name   = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/din0*", "*u_macro/wmask0*",
           "*u_macro/csb0", "*u_macro/csb1", "*u_macro/web0"]
-reason = "the SRAM view sets a 0.04 ns input slew limit that no cell of the kit meets; the layout holds these pins to 0.25 ns (a kit buffer at the macro's edge at ss) through its copy of the view, and the routed-flow check measures them, but the timer takes no slew limit on a pin from the constraints, so the SDC's 1.5 ns applies here"
+reason = "the SRAM view sets a 0.04 ns input slew limit that no cell of the kit meets; the layout holds these pins to 0.30 ns (a kit buffer at the macro's edge at ss) through its copy of the view, and the routed-flow check measures them, but the timer takes no slew limit on a pin from the constraints, so the SDC's 1.5 ns applies here"
 
 # ------------------------------------------------------------------------------
 # Crossings
