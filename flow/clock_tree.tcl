@@ -346,7 +346,9 @@ proc delay_loads {input_net loads beside measure aim {allowance 0.05} {tolerance
 # one nearest the mux, are tried in each size of the clock buffers and delay
 # cells, and the size whose mean lies nearest the aim without passing it by
 # more than the allowance is kept. clk_core has 20 ps, because its limits
-# bind, and the other roots keep the chain's 80 ps.
+# bind, and the other roots 80 ps. The chains themselves are built to the same
+# allowances, because a clk_core chain kept one cell 72 ps past its aim that no
+# size of it brought back (first make signoff run on 524d641).
 set ::trim_cells {
     sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2
     sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2
@@ -405,7 +407,7 @@ dict for {clock mux} $root_muxes {
     }
     set allowance [expr {$clock eq "clk_core" ? 0.02 : 0.08}]
     set first [llength $::clock_cells]
-    delay_loads $root_net $loads $mux [list mean_arrival $clock] $aim 0.08
+    delay_loads $root_net $loads $mux [list mean_arrival $clock] $aim $allowance
     set trimmed {}
     if {[llength $::clock_cells] > $first} {
         lappend trimmed [trim_chain [lindex $::clock_cells $first] [list mean_arrival $clock] $aim $allowance]
