@@ -12,6 +12,58 @@ proc slack_line {label} {
         [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]
 }
 
+# The cells as they stand, by name, with their master and place
+proc standing_cells {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $cells
+}
+
+# Legalization with the standing cells locked, so that only new and resized
+# cells move
+proc legalize_new {standing} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $standing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Every net on a new, resized or moved cell loses its wires, to be routed again
+proc unroute_changed {standing} {
+    set changed_cells 0
+    set changed_nets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $standing $name] &&
+            [dict get $standing $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            continue
+        }
+        incr changed_cells
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set changed_nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $changed_nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    return [list $changed_cells [dict size $changed_nets]]
+}
+
 # ------------------------------------------------------------------------------
 # Design at the slow corner
 # ------------------------------------------------------------------------------
@@ -49,10 +101,7 @@ set lines [list [slack_line before]]
 # The cells as they stand are locked during legalization, so that only the
 # cells that the repair adds or resizes move.
 set block [ord::get_db_block]
-set standing [dict create]
-foreach inst [$block getInsts] {
-    dict set standing [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set standing [standing_cells]
 
 # Slew and capacitance repair come first, because nets that the estimates
 # passed exceeded the limits in sign-off's extraction (three pins on R12), and
@@ -89,46 +138,50 @@ foreach instance [get_cells -hierarchical -filter "ref_name == sky130_sram_2kbyt
     }
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-    if {[dict exists $standing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
+# In scan shift the pclk and clk_div4 trees both carry scan_clk, and the APB
+# handshake's synchronizers then take their data from the other tree with no
+# hold margin of their own: commit_req missed hold by 9 ps at ff in shift
+# (first sign-off run of d830156). The functional crossing is asynchronous
+# and bounded by a 25 ns maximum delay, so each first stage gets a delay cell
+# on its data input.
+set sync_delays 0
+foreach pin [get_pins -quiet {u_apb_regs.u_*_sync.stage[0]*/D}] {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s25_1 -load_pins [list $pin] \
+        -buffer_name sync_delay_$sync_delays -net_name sync_delay_net_$sync_delays
+    incr sync_delays
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+if {$sync_delays != 5} {
+    fail "expected the data inputs of five APB synchronizers, found $sync_delays"
 }
 
-# Every net on a new, resized or moved cell loses its wires and is routed again
-set changed_cells 0
-set changed_nets [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $standing $name] &&
-        [dict get $standing $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        continue
-    }
-    incr changed_cells
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set changed_nets [$net getName] $net
-        }
-    }
-}
-dict for {name net} $changed_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
+legalize_new $standing
+lassign [unroute_changed $standing] changed_cells changed_nets
 lappend lines [format "changed  %d cells, %d nets routed again, %d SRAM input buffers" $changed_cells \
-                   [dict size $changed_nets] $sram_buffers]
+                   $changed_nets $sram_buffers]
 
 global_route -end_incremental
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# ------------------------------------------------------------------------------
+# Second round
+# ------------------------------------------------------------------------------
+
+# A net routed again round the new cells in the macro channels can come out
+# far longer than its global route, and once cost 0.8 ns of setup (R35). When
+# the routed layout keeps less than 0.1 ns, setup is repaired once more on the
+# extracted layout and the changed nets are routed again.
+extract_parasitics -for_timing -ext_model_file $rules
+if {[sta::worst_slack -max] < 0.1} {
+    lappend lines [slack_line routed]
+    set standing [standing_cells]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin {*}$options
+    legalize_new $standing
+    lassign [unroute_changed $standing] changed_cells changed_nets
+    lappend lines [format "second   %d cells, %d nets routed again" $changed_cells $changed_nets]
+    global_route -end_incremental
+    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
 filler_placement sky130_fd_sc_hd__fill_*
 global_connect
 
