@@ -384,16 +384,17 @@ proc trim_chain {cell measure aim allowance} {
 # registers last, because of the divider, so clk_core, clk_div4 and pclk are
 # delayed at their roots. Two limits bound the aim for clk_core. After repair
 # and routing its latest register came 0.02 ns after the mean aimed at here,
-# so a mean of 3.93 ns keeps 50 ps of the 4.0 ns insertion limit. The latest
-# crossing pair came 0.075 ns beyond the gap between the two means, so a gap
-# of 0.475 ns keeps 50 ps of the 0.6 ns crossing skew limit (both on R25). The
-# aim lies halfway between the two bounds, which gives each limit the same
-# margin. Late arrivals carry the 5% derate of the constraints, so these times
+# so a mean of 3.93 ns keeps 50 ps of the 4.0 ns insertion limit (R25). The
+# latest crossing pair came up to 0.15 ns beyond the gap between the two
+# means, where the clk_core reset synchronizer feeds the clk_div2 one beside
+# the root (first make signoff run of d830156), so a gap of 0.40 ns keeps
+# 50 ps of the 0.6 ns crossing skew limit. The aim lies halfway between the
+# two bounds, which gives each limit the same margin. Late arrivals carry the 5% derate of the constraints, so these times
 # read 5% longer here. pclk is asynchronous and is brought to the same aim, so
 # that in scan shift its registers sit with the others on scan_clk.
 set latest [mean_arrival clk_div2]
 set insertion_aim [expr {3.93 * 1.05}]
-set crossing_aim [expr {$latest - 0.475 * 1.05}]
+set crossing_aim [expr {$latest - 0.40 * 1.05}]
 set aim [expr {($insertion_aim + $crossing_aim) / 2.0}]
 puts [format "clock_tree: insertion bound %.3f ns, crossing bound %.3f ns" $insertion_aim $crossing_aim]
 set root_muxes [dict create clk_core $core_mux clk_div4 [dict get $roots div4] pclk [dict get $roots pclk]]
