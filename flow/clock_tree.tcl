@@ -345,10 +345,12 @@ proc delay_loads {input_net loads beside measure aim {allowance 0.05} {tolerance
 # ends up to 80 ps past its aim. The cell that drives the tree, and later the
 # one nearest the mux, are tried in each size of the clock buffers and delay
 # cells, and the size whose mean lies nearest the aim without passing it by
-# more than the allowance is kept. clk_core has 20 ps, because its limits
+# more than the allowance is kept. clk_core has 40 ps, because its limits
 # bind, and the other roots 80 ps. The chains themselves are built to the same
 # allowances, because a clk_core chain kept one cell 72 ps past its aim that no
-# size of it brought back (first make signoff run on 524d641).
+# size of it brought back (first make signoff run on 524d641). With 20 ps a
+# chain stopped 64 ps short, because the smallest step there was 0.09 ns
+# (make signoff run on 948125b).
 set ::trim_cells {
     sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2
     sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2
@@ -406,7 +408,7 @@ dict for {clock mux} $root_muxes {
             lappend loads $iterm
         }
     }
-    set allowance [expr {$clock eq "clk_core" ? 0.02 : 0.08}]
+    set allowance [expr {$clock eq "clk_core" ? 0.04 : 0.08}]
     set first [llength $::clock_cells]
     delay_loads $root_net $loads $mux [list mean_arrival $clock] $aim $allowance
     set trimmed {}
