@@ -119,15 +119,15 @@ repair_timing -setup -setup_margin $setup_margin {*}$options
 repair_design -slew_margin 20 -cap_margin 20
 
 # An SRAM input whose net runs on to far loads kept a slow edge through both
-# repairs (0.29 ns on R27). Every SRAM input still above two thirds of its
-# limit gets a buffer of its own at the pin. Buffering every input above 60%
-# of it put 400 buffers into the macro channels, and one net rerouted around
-# them cost 0.8 ns of setup (R31).
+# repairs (0.29 ns on R27). Every SRAM input still above 80% of its limit
+# gets a buffer of its own at the pin. Buffering from 60% or two thirds of it
+# put 190 to 400 buffers into the macro channels, and single nets routed round
+# them lost 0.8 ns (R31) and 2.7 ns (make signoff run on 90c357d) of setup.
 set sram_limit $::env(SRAM_INPUT_SLEW)
 set sram_buffers 0
 foreach instance [get_cells -hierarchical -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8"] {
     foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
-        if {[regexp {/clk[01]$} [get_full_name $pin]] || [get_property $pin slew_max] <= 2.0 / 3.0 * $sram_limit} {
+        if {[regexp {/clk[01]$} [get_full_name $pin]] || [get_property $pin slew_max] <= 0.8 * $sram_limit} {
             continue
         }
         lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
