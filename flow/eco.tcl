@@ -125,18 +125,22 @@ repair_design -slew_margin 20 -cap_margin 20
 # them lost 0.8 ns (R31) and 2.7 ns (make signoff run on 90c357d) of setup.
 set sram_limit $::env(SRAM_INPUT_SLEW)
 set sram_buffers 0
-foreach instance [get_cells -hierarchical -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8"] {
-    foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
-        if {[regexp {/clk[01]$} [get_full_name $pin]] || [get_property $pin slew_max] <= 0.8 * $sram_limit} {
-            continue
+proc buffer_sram_inputs {share} {
+    foreach instance [get_cells -hierarchical -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8"] {
+        foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
+            if {[regexp {/clk[01]$} [get_full_name $pin]] ||
+                [get_property $pin slew_max] <= $share * $::sram_limit} {
+                continue
+            }
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [list $pin] \
+                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name sram_input_$::sram_buffers -net_name sram_input_net_$::sram_buffers
+            incr ::sram_buffers
         }
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [list $pin] \
-            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-            -buffer_name sram_input_$sram_buffers -net_name sram_input_net_$sram_buffers
-        incr sram_buffers
     }
 }
+buffer_sram_inputs 0.8
 
 # In scan shift the pclk and clk_div4 trees both carry scan_clk, and the APB
 # handshake's synchronizers then take their data from the other tree with no
@@ -167,20 +171,28 @@ detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 
 # ------------------------------------------------------------------------------
 
 # A net routed again round the new cells in the macro channels can come out
-# far longer than its global route, and once cost 0.8 ns of setup (R35). When
-# the routed layout keeps less than 0.1 ns, setup is repaired once more on the
-# extracted layout and the changed nets are routed again.
+# far longer than its global route, and once cost 0.8 ns of setup (R35), and
+# an SRAM input that the estimate passed reached its limit once routed (R39).
+# When the routed layout keeps less than 0.1 ns of setup, or an SRAM input
+# stands above 90% of its limit, those inputs get buffers at their pins, setup
+# is repaired once more on the extracted layout and the changed nets are
+# routed again.
 extract_parasitics -for_timing -ext_model_file $rules
-if {[sta::worst_slack -max] < 0.1} {
+set before_second $sram_buffers
+set standing [standing_cells]
+global_route -start_incremental
+buffer_sram_inputs 0.9
+if {[sta::worst_slack -max] < 0.1 || $sram_buffers > $before_second} {
     lappend lines [slack_line routed]
-    set standing [standing_cells]
-    global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin {*}$options
     legalize_new $standing
     lassign [unroute_changed $standing] changed_cells changed_nets
-    lappend lines [format "second   %d cells, %d nets routed again" $changed_cells $changed_nets]
+    lappend lines [format "second   %d cells, %d nets routed again, %d SRAM input buffers" $changed_cells \
+                       $changed_nets [expr {$sram_buffers - $before_second}]]
     global_route -end_incremental
     detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+} else {
+    global_route -end_incremental
 }
 filler_placement sky130_fd_sc_hd__fill_*
 global_connect
