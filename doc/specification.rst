@@ -465,7 +465,8 @@ from which the outline is fixed as a limit of 3300 by 2640 um.
 9.1 Change after the freeze
 ---------------------------
 
-One change was made after the freeze, for a reason from sign-off run S06. Its
+Two changes were made after the freeze, both for the RTL comparison of the
+sign-off command. The first has its reason from sign-off run S06. Its
 RTL comparison ended undecided. Without the whole-unit exception that S06
 carried, 4,624 flip-flops of the RTL and 3,336 of the netlist found no partner
 by name (run R20, commit aed0311), for three causes:
@@ -477,7 +478,7 @@ by name (run R20, commit aed0311), for three causes:
 * Synthesis named the flip-flops behind an unpacked array port by the port's
   bit, which counts from the other end (``lane_deadline_tgl[2]`` for lane 0).
 
-Every register array and every per-lane array port was therefore recoded as a
+Every register array of multi-bit elements and every per-lane array port was therefore recoded as a
 packed array with the same element order, widths and indexing. Signed elements
 that are widened are read through $signed. Reads of a per-lane array with a
 2-bit user index, which could name a fourth lane and read unknown, now take
@@ -486,6 +487,42 @@ is unchanged, and the recoded RTL synthesizes to the same 22,118 registers.
 Its equivalence to the frozen RTL is checked by make freeze-equivalence, which
 renames the frozen arrays' elements as bits of the packed vectors so that the
 checker can pair them. The result is given in the project's README.
+
+The second change packs the arrays of one-bit elements and the arrays of
+macro read data, which the first had left unpacked. With every flip-flop
+paired by name, the comparison still found 9,521 of 22,077 registers
+differing (on the floorplan netlist of run R25), those of lanes 0 and 2 and
+users 0 and 2 but none of lane 1 or user 1. Its reader flattens an unpacked
+array ``x [LANES]`` into one vector whose bit 0 holds the last element, while
+synthesis names element 0 ``x[0]``. The comparison therefore paired lane 0's
+flip-flops with lane 2's. Reading the RTL with that reader and listing every
+flip-flop whose name's index differs from its bit gave 40 before the change
+and none after it. These arrays are listed in the second table. Behaviour is
+unchanged; the unit testbenches and the ten bench runs pass on the result.
+
+.. list-table:: Arrays packed in the second change
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Module
+     - Arrays
+   * - ceq_apb_regs
+     - stage_enable
+   * - ceq_chan_est
+     - user_go, user_odd, user_last
+   * - ceq_demapper
+     - head, request
+   * - ceq_ingress
+     - start_hit, deadline_hit, jump_pending
+   * - ceq_slot_buffer
+     - start_seen, start_last, lane_ready, a_rdata, b_rdata
+   * - ceq_softbit_fifo
+     - read_data
+   * - ceq_tap_solver
+     - est_sample, deadline_sample, busy_sample, idle_sample, est_seen,
+       deadline_seen, arrive, expire, eligible, protect, prev_valid
+   * - ceq_tracker
+     - pilot_done, ref_seen, ref_busy, noise_request, noise_seen
 
 .. list-table:: Arrays recoded as packed arrays
    :header-rows: 1

@@ -194,7 +194,7 @@ module ceq_apb_regs #(
   // Staging image
   // ---------------------------------------------------------------------------
 
-  logic                   stage_enable      [LANES];
+  logic [LANES-1:0]       stage_enable;
   logic [LANES-1:0][7:0]  stage_offset;
   logic [LANES-1:0][2:0]  stage_noise_shift;
   logic [LANES-1:0][2:0]  stage_amp_shift;

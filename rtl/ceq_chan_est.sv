@@ -108,9 +108,9 @@ module ceq_chan_est
   // ---------------------------------------------------------------------------
 
   window_chip_t [LANES-1:0][TAP_PAIRS-1:0] window;
-  logic                                    user_go    [LANES];
-  logic                                    user_odd   [LANES];
-  logic                                    user_last  [LANES];
+  logic [LANES-1:0]                        user_go;
+  logic [LANES-1:0]                        user_odd;
+  logic [LANES-1:0]                        user_last;
 
   for (genvar u = 0; u < LANES; u++) begin : g_user
     logic [3:0]  relative_macro;

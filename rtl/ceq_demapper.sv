@@ -46,8 +46,8 @@ module ceq_demapper
   // Round-robin arbiter
   // ---------------------------------------------------------------------------
 
-  symbol_t    head        [LANES];
-  logic       request     [LANES];
+  symbol_t [LANES-1:0] head;
+  logic [LANES-1:0]    request;
   logic       pilot_block;
   logic [1:0] last_grant;
   logic [1:0] grant;

@@ -147,8 +147,8 @@ module ceq_ingress
 
   logic [LANES-1:0][3:0] offset_block;
   logic [LANES-1:0][3:0] offset_slot;
-  logic                  start_hit    [LANES];
-  logic                  deadline_hit [LANES];
+  logic [LANES-1:0]      start_hit;
+  logic [LANES-1:0]      deadline_hit;
   logic [LANES-1:0][3:0] start_slot;
   logic                  write_pending;
   logic [7:0]            selected_offset;
@@ -240,7 +240,7 @@ module ceq_ingress
   // Long-code state sequencer
   // ---------------------------------------------------------------------------
 
-  logic             jump_pending [LANES];
+  logic [LANES-1:0] jump_pending;
   logic             jump_busy;
   logic [1:0]       jump_user;
   logic [3:0]       jump_left;

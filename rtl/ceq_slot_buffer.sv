@@ -135,11 +135,11 @@ module ceq_slot_buffer
   // The engine that issues at an edge serves the lane whose macro access
   // starts one clk_div2 cycle later, at phase 2k.
   logic [1:0]             issue_lane;
-  logic                   start_seen   [LANES];
-  logic                   start_last   [LANES];
+  logic [LANES-1:0]       start_seen;
+  logic [LANES-1:0]       start_last;
   logic [LANES-1:0][12:0] read_address;
   logic [LANES-1:0][12:0] reads_left;
-  logic                   lane_ready   [4];
+  logic [3:0]             lane_ready;
   logic [3:0][12:0]       lane_address;
 
   assign issue_lane = phase[2:1] + 2'd2;
@@ -237,8 +237,8 @@ module ceq_slot_buffer
 
   // The capture registers take dout with no logic in front, because the macro
   // returns data only after the falling edge of its access cycle.
-  logic [31:0]                  a_rdata [SLOT_MACROS];
-  logic [31:0]                  b_rdata [SLOT_MACROS];
+  logic [SLOT_MACROS-1:0][31:0] a_rdata;
+  logic [SLOT_MACROS-1:0][31:0] b_rdata;
   logic [SLOT_MACROS-1:0][31:0] a_capture;
   logic [SLOT_MACROS-1:0][31:0] b_capture;
 

@@ -117,7 +117,7 @@ module ceq_softbit_fifo #(
   logic [1:0]  occupancy;
   logic [26:0] skid_data;
   logic        skid_valid;
-  logic [31:0] read_data [2];
+  logic [1:0][31:0] read_data;
   logic [26:0] arrival;
 
   // The macros are read at the read pointer in every cycle with data stored

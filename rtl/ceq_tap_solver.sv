@@ -72,14 +72,14 @@ module ceq_tap_solver
 
   // Every event input is registered first, because the toggles and levels
   // come from clk_core and clk_div4 registers far from the solver.
-  logic est_sample      [LANES];
-  logic deadline_sample [LANES];
-  logic busy_sample     [LANES];
-  logic idle_sample     [LANES];
-  logic est_seen        [LANES];
-  logic deadline_seen   [LANES];
-  logic arrive          [LANES];
-  logic expire          [LANES];
+  logic [LANES-1:0] est_sample;
+  logic [LANES-1:0] deadline_sample;
+  logic [LANES-1:0] busy_sample;
+  logic [LANES-1:0] idle_sample;
+  logic [LANES-1:0] est_seen;
+  logic [LANES-1:0] deadline_seen;
+  logic [LANES-1:0] arrive;
+  logic [LANES-1:0] expire;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -115,7 +115,7 @@ module ceq_tap_solver
   logic                   active;
   logic [USER_BITS-1:0]   running;
   logic [USER_BITS-1:0]   running_lane;
-  logic                   eligible [LANES];
+  logic [LANES-1:0]       eligible;
   logic                   found;
   logic [USER_BITS-1:0]   chosen;
   logic                   launch;
@@ -123,7 +123,7 @@ module ceq_tap_solver
   logic                   core_done;
   logic                   core_tap_phase;
   logic                   transfer;
-  logic                   protect  [LANES];
+  logic [LANES-1:0]       protect;
   logic                   cancel;
 
   always_comb begin
@@ -193,7 +193,7 @@ module ceq_tap_solver
   logic [25:0]            hold_prev_energy;
   logic                   hold_prev_valid;
   logic [LANES-1:0][25:0] prev_energy;
-  logic                   prev_valid  [LANES];
+  logic [LANES-1:0]       prev_valid;
   logic [10:0]            cycle_count;
   logic [25:0]            tap_energy;
 

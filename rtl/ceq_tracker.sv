@@ -64,7 +64,7 @@ module ceq_tracker
   logic        pilot_accept;
 
   logic [LANES-1:0][3:0]  pilots_seen;
-  logic                   pilot_done [LANES];
+  logic [LANES-1:0]       pilot_done;
   logic [LANES-1:0][18:0] pilot_re;
   logic [LANES-1:0][18:0] pilot_im;
   logic [LANES-1:0][34:0] pilot_power;
@@ -254,8 +254,8 @@ module ceq_tracker
   // Reference update
   // ---------------------------------------------------------------------------
 
-  logic               ref_seen [LANES];
-  logic               ref_busy [LANES];
+  logic [LANES-1:0]   ref_seen;
+  logic [LANES-1:0]   ref_busy;
   logic [20:0]        update_ref;
   logic signed [21:0] ref_step;
   logic [20:0]        ref_filtered;
@@ -317,7 +317,7 @@ module ceq_tracker
   logic                   quotient_bit;
   logic                   engine_active;
   logic                   engine_clear;
-  logic                   noise_request [LANES];
+  logic [LANES-1:0]       noise_request;
   logic                   request_found;
   logic [1:0]             request_user;
 
@@ -419,7 +419,7 @@ module ceq_tracker
   logic [23:0]        engine_noise;
   logic signed [24:0] noise_step;
   logic [23:0]        noise_filtered;
-  logic               noise_seen [LANES];
+  logic [LANES-1:0]   noise_seen;
 
   assign residual = (spread > SPREAD_BITS'(NOISE_VAR_MAX)) ? NOISE_VAR_MAX : spread[23:0];
   assign engine_noise = noise_var[engine_lane];
