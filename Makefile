@@ -271,7 +271,8 @@ routed-check: $(DB_DIR)/routed.odb
 flow-check: routed-check timing-route timing-shift
 	python3 scripts/check_flow.py --build $(BUILD) --pending signoff/pending
 
-# The check must fail on router violations left by the ECO stage
+# The check must fail on router violations, and on slew violations, left by
+# the ECO stage
 FLOW_CHECK_TEST := $(BUILD)/flow_check_test
 ROUTE_METRICS   := layout/logs/sky130hd/$(TOP)/base/5_2_route.json
 
@@ -281,6 +282,8 @@ flow-check-test: flow-check
 	cp $(BUILD)/$(ROUTE_METRICS) $(FLOW_CHECK_TEST)/$(ROUTE_METRICS)
 	cp $(BUILD)/unrouted.txt $(BUILD)/timing_route.txt $(BUILD)/timing_shift.txt $(FLOW_CHECK_TEST)
 	sed 's/^router violations .*/router violations 3/' $(BUILD)/eco.txt > $(FLOW_CHECK_TEST)/eco.txt
+	! python3 scripts/check_flow.py --build $(FLOW_CHECK_TEST) --pending signoff/pending
+	sed 's/^slew violations .*/slew violations 2/' $(BUILD)/eco.txt > $(FLOW_CHECK_TEST)/eco.txt
 	! python3 scripts/check_flow.py --build $(FLOW_CHECK_TEST) --pending signoff/pending
 
 ci:

@@ -194,6 +194,32 @@ if {[sta::worst_slack -max] < 0.1 || $sram_buffers > $before_second} {
 } else {
     global_route -end_incremental
 }
+
+# ------------------------------------------------------------------------------
+# Third round
+# ------------------------------------------------------------------------------
+
+# Routing again can also leave a net longer than the repair assumed: a buffer
+# of the first round drove 1.2 mm of wire between cells 0.4 mm apart, at
+# 1.83 ns slew and 0.24 pF, and four more pins were over 1.5 ns (R41,
+# sign-off run S08). Slew and capacitance are therefore counted on the
+# extracted layout, and repaired once more and routed again where any is over.
+proc electrical_counts {} {
+    list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
+}
+extract_parasitics -for_timing -ext_model_file $rules
+lassign [electrical_counts] slew_over cap_over
+if {$slew_over > 0 || $cap_over > 0} {
+    lappend lines [format "over     %d slew and %d capacitance violations after routing" $slew_over $cap_over]
+    set standing [standing_cells]
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 20
+    legalize_new $standing
+    lassign [unroute_changed $standing] changed_cells changed_nets
+    lappend lines [format "third    %d cells, %d nets routed again" $changed_cells $changed_nets]
+    global_route -end_incremental
+    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
 filler_placement sky130_fd_sc_hd__fill_*
 global_connect
 
@@ -215,7 +241,10 @@ if {![string is integer -strict $antenna_nets]} {
 }
 
 extract_parasitics -for_timing -ext_model_file $rules
+lassign [electrical_counts] slew_over cap_over
 lappend lines [slack_line after]
+lappend lines "slew violations $slew_over"
+lappend lines "capacitance violations $cap_over"
 lappend lines "router violations $violations"
 lappend lines "antenna nets $antenna_nets"
 write_db $::env(ECO_OUT)

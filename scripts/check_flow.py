@@ -61,12 +61,13 @@ def read_slack_table(path):
 
 
 def read_eco_report(path):
-    """Router violations and antenna nets after the ECO stage's own routing."""
+    """Router violations, antenna nets, and slew and capacitance violations at
+    the slow corner after the ECO stage's own routing and extraction."""
     if not path.exists():
         raise SystemExit(f"check_flow: {path} is missing")
     text = path.read_text()
     counts = {}
-    for key in ("router violations", "antenna nets"):
+    for key in ("router violations", "antenna nets", "slew violations", "capacitance violations"):
         match = re.search(rf"^{key} (\d+)$", text, re.MULTILINE)
         if not match:
             raise SystemExit(f"check_flow: no '{key}' line in {path}")
@@ -114,6 +115,10 @@ def main():
                    "router DRC violations after the ECO stage"))
     misses.append((f"{BLOCK}:antenna", eco["antenna nets"],
                    "nets with antenna violations after the ECO stage"))
+    misses.append((f"{BLOCK}:electrical:slew/func/{SLOW_CORNER}", eco["slew violations"],
+                   "pins over their slew limit after the ECO stage"))
+    misses.append((f"{BLOCK}:electrical:capacitance/func/{SLOW_CORNER}", eco["capacitance violations"],
+                   "pins over their capacitance limit after the ECO stage"))
     misses.append((f"{BLOCK}:routing:opens", read_unrouted(arguments.build / "unrouted.txt"),
                    "signal nets without wires"))
 
