@@ -43,7 +43,7 @@ ROUTE_INPUTS := flow/config.mk flow/fastroute.tcl flow/padding.tcl tools/tools.m
 ECO_INPUTS   := flow/eco.tcl flow/fastroute.tcl flow/padding.tcl $(FUNC_SDC) tools/tools.mk
 GDS_INPUTS   := flow/config.mk tools/tools.mk
 
-.PHONY: all synth timing-place timing-cts timing-route timing-shift clock-report floorplan place cts route gds early check-floorplan check-floorplan-test picture equivalence \
+.PHONY: all array-order array-order-test synth timing-place timing-cts timing-route timing-shift clock-report floorplan place cts route gds early check-floorplan check-floorplan-test picture equivalence \
         crossing-report bench divphase reset-x scan-shift routed-check flow-check flow-check-test ci units clean FORCE \
         check-utilization signoff freeze-equivalence
 .DELETE_ON_ERROR:
@@ -291,6 +291,17 @@ ci:
 
 units:
 	@for unit in tests/unit/*/run.sh; do bash $$unit || exit 1; done
+
+# Flip-flop names against their bits, as the RTL comparison's reader sees them
+array-order:
+	python3 scripts/check_array_order.py --design design.json --stubs tests/array_order/cells.sv
+
+# The check must fail on an unpacked register array, for that reason
+array-order-test:
+	@mkdir -p $(BUILD)
+	python3 scripts/check_array_order.py --top unpacked tests/array_order/unpacked.sv \
+	    > $(BUILD)/array_order_test.txt; test $$? -eq 1
+	grep -q ' 2 not at their own index$$' $(BUILD)/array_order_test.txt
 
 early: $(DB_DIR)/placed.def
 	signoff run signoff/ourense_ceq.toml --early $< --out $(BUILD)/early

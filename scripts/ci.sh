@@ -35,6 +35,8 @@ step() {
 step signoff_function signoff run signoff/ourense_ceq.toml --only lock,design,bench,coverage,mutants \
   --out "$log_dir/function"
 step model_check python3 model/report.py
+step array_order make array-order
+step array_order_fails make array-order-test
 for unit in tests/unit/*/run.sh; do
   step "unit_$(basename "$(dirname "$unit")")" bash "$unit"
 done
