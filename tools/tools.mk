@@ -28,24 +28,29 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     CEQ_VIEWS=$(VIEWS_DIR) \
     CEQ_TOOLS=$(CURDIR)/tools \
     SYNTH_NETLIST_FILES=$(NETLIST) \
-    CTS_ARGS="$(CLOCK_TREE_OPTIONS) -sink_clustering_max_diameter $(firstword $(CLOCK_TREE_DIAMETERS))" \
-    CEQ_TREE_OPTIONS="$(CLOCK_TREE_OPTIONS)" \
-    CEQ_TREE_DIAMETERS="$(CLOCK_TREE_DIAMETERS)"
+    CTS_ARGS="$(CLOCK_TREE_OPTIONS) -sink_clustering_max_diameter $(CLOCK_TREE_DIAMETER)" \
+    CEQ_TREE_DIAMETER="$(CLOCK_TREE_DIAMETER)"
 
 # laypnr clones a gate or root mux that drives far sinks, which put the divider
 # behind a copy of the clk_core root mux, so cloning is off. At its default
 # slew aim (163 ps at ss) the clk_div2 tree took 14 levels and 3.6 ns. A load
 # ratio of 1.2 with the register pins held to 250 ps, and clusters of up to 64
 # sinks, gave 2.9 to 3.0 ns on the R10 placement, and the clock pins stay near
-# 200 ps at ss. The clock tree script builds the tree with clusters of each
-# diameter below, in um, and keeps the fastest clk_div2 tree: 120 um served
-# R10's placement best and 200 um R22's, by 0.9 ns. Every level of the trees
+# 200 ps at ss. A tree is tried with clusters of each diameter below, in um,
+# each in a session of its own on the placed layout, and the stage builds the
+# fastest clk_div2 tree once: 120 um served R10's placement best and 200 um
+# R22's, by 0.9 ns. Every level of the trees
 # but the nets at the registers is routed with the non-default rule, which took
 # 0.1 ns and a third of the routed spread off clk_div2 on R25's tree. A skew
 # limit of 80 ps took another 0.12 ns off the clk_div2 mean on R26's placement.
 CLOCK_TREE_OPTIONS   = -no_gate_clones -load_ratio 1.2 -max_sink_slew 0.25 -sink_clustering_size 64 \
                        -apply_ndr full -max_skew 0.08
-CLOCK_TREE_DIAMETERS = 120 160 200 240
+CLOCK_TREE_DIAMETERS = 100 120 140 160 180 200 220 240
+
+# One trial tree: TRIAL_DIAMETER, TRIAL_DB, TRIAL_SDC and TRIAL_OUT are set by
+# the caller
+TREE_TRIAL = CEQ_TREE_OPTIONS="$(CLOCK_TREE_OPTIONS)" CEQ_VIEWS=$(VIEWS_DIR) FLOW_HOME=$(FLOW_HOME) \
+    /usr/local/bin/laypnr -threads 2 -exit -no_init flow/tree_trial.tcl
 
 # The ECO stage's setup repair moves no standing cells, so that only the cells
 # that it adds or resizes need routing again.
