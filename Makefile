@@ -11,6 +11,7 @@ STAMPS      := $(BUILD)/stamps
 DB_DIR      := $(BUILD)/db
 LAYOUT_WORK := $(BUILD)/layout
 RESULTS     := $(LAYOUT_WORK)/results/sky130hd/ourense_ceq/base
+TREE_TRIALS := $(BUILD)/tree_trials.txt
 
 TOP         := ourense_ceq
 FUNC_SDC    := constraints/ourense_ceq_func.sdc
@@ -74,7 +75,10 @@ $(STAMPS)/floorplan: $(NETLIST) $(FLOOR_INPUTS) FORCE
 $(STAMPS)/place: $(DB_DIR)/floorplan.odb $(PLACE_INPUTS) FORCE
 	$(content_stamp)
 
-$(STAMPS)/cts: $(DB_DIR)/placed.odb $(CTS_INPUTS) FORCE
+$(STAMPS)/trials: $(DB_DIR)/placed.odb flow/tree_trial.tcl flow/padding.tcl tools/tools.mk FORCE
+	$(content_stamp)
+
+$(STAMPS)/cts: $(DB_DIR)/placed.odb $(TREE_TRIALS) $(CTS_INPUTS) FORCE
 	$(content_stamp)
 
 $(STAMPS)/route: $(DB_DIR)/cts.odb $(ROUTE_INPUTS) FORCE
@@ -159,8 +163,24 @@ $(DB_DIR)/placed.def: $(DB_DIR)/placed.odb
 
 cts: $(DB_DIR)/cts.def
 
+# A clock tree is tried at each cluster diameter on the placed layout, each in
+# a session of its own, and the clock-tree stage builds the one whose clk_div2
+# tree is the least deep. The trials are listed by depth.
+CLOCK_TREE_DIAMETER = $(word 2,$(shell head -1 $(TREE_TRIALS) 2>/dev/null))
+$(TREE_TRIALS): $(STAMPS)/trials
+	rm -rf $(BUILD)/trials
+	mkdir -p $(BUILD)/trials
+	printf '%s\n' $(CLOCK_TREE_DIAMETERS) | xargs -P 4 -I {} sh -c \
+	    'TRIAL_DIAMETER={} TRIAL_DB=$(RESULTS)/3_place.odb TRIAL_SDC=$(RESULTS)/3_place.sdc \
+	     TRIAL_OUT=$(BUILD)/trials/{}.txt PDK_ROOT=$(PDK_ROOT) \
+	     $(TREE_TRIAL) > $(BUILD)/trials/{}.log 2>&1'
+	test $$(cat $(BUILD)/trials/*.txt | wc -l) -eq $(words $(CLOCK_TREE_DIAMETERS))
+	sort -g -k 4 $(BUILD)/trials/*.txt > $@
+	cat $@
+
 $(DB_DIR)/cts.odb: $(STAMPS)/cts
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	test -n "$(CLOCK_TREE_DIAMETER)"
 	$(LAYOUT_FLOW) $(SKIP_FLOW_SYNTH) cts
 	cp $(RESULTS)/4_cts.odb $@
 

@@ -53,11 +53,12 @@ proc add_clock_cell {master_name input_net loads beside} {
 # Sink cluster diameter
 # ------------------------------------------------------------------------------
 
-# Where the sink clusters fall decides the depth of the clk_div2 tree. Clusters
-# within 120 um gave the faster tree on the R10 placement, and clusters within
-# 200 um one 0.9 ns faster on R22's. The tree is built for each diameter given,
-# and the one with the earliest mean clk_div2 arrival is kept.
-proc divided_arrival {} {
+# Where the sink clusters fall decides the depth of the clk_div2 tree. The
+# stage builds the tree once, with the diameter that trials on the placed
+# layout found fastest (flow/tree_trial.tcl). Trees built again in the same
+# session came out up to 1.2 ns deeper at the same diameter (R42), so the
+# tree is kept as built, and its depth is printed to compare with the trial.
+proc divided_depth {} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     set times {}
@@ -66,27 +67,11 @@ proc divided_arrival {} {
             lappend times [get_property $pin arrival_max_rise]
         }
     }
-    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    expr {$mean - [get_property [get_pins u_clkgen.u_div2_mux.u_cell/X] arrival_max_rise]}
 }
-
-proc build_tree {diameter} {
-    clock_tree_synthesis {*}$::env(CEQ_TREE_OPTIONS) -sink_clustering_max_diameter $diameter
-    detailed_placement
-}
-
-set diameters $::env(CEQ_TREE_DIAMETERS)
-set built [lindex $diameters 0]
-set arrivals [list $built [divided_arrival]]
-foreach diameter [lrange $diameters 1 end] {
-    build_tree $diameter
-    set built $diameter
-    lappend arrivals $diameter [divided_arrival]
-}
-set best [lindex [lsort -real -stride 2 -index 1 $arrivals] 0]
-if {$best != $built} {
-    build_tree $best
-}
-puts "clock_tree: clk_div2 mean arrival by cluster diameter (um, ns): $arrivals, kept $best"
+puts [format "clock_tree: clk_div2 tree %.3f ns deep at a cluster diameter of %s um" [divided_depth] \
+          $::env(CEQ_TREE_DIAMETER)]
 
 # ------------------------------------------------------------------------------
 # Root muxes and divider
