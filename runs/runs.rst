@@ -232,6 +232,236 @@ for the decisions they led to.
      - 0
      - 4.454
      - r07_insertion
+   * - R21
+     - aed0311, tree
+     - GDS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 4.454
+     - r09_closure
+   * - R22
+     - aed0311, tree
+     - GDS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 4.450
+     - r09_closure
+   * - R23
+     - aed0311, tree
+     - GDS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 4.450
+     - r09_closure
+   * - R24
+     - aed0311, tree
+     - GDS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 4.450
+     - r09_closure
+   * - R25
+     - aed0311, tree
+     - GDS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 4.450
+     - r09_closure
+   * - R26
+     - aed0311, tree
+     - GDS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 4.450
+     - r09_closure
+   * - R27
+     - 7c1e923
+     - ECO, GDS
+     - +0.340
+     - 0
+     - +0.505
+     - 11,694
+     - 0
+     - 4.450
+     - r09_closure
+   * - R28
+     - 5c89010
+     - ECO, GDS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 4.450
+     - r09_closure
+   * - R29
+     - after 5c89010
+     - ECO, GDS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 4.450
+     - r09_closure
+   * - R30
+     - 524d641
+     - tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4.450
+     - r09_closure
+   * - R31
+     - after 524d641
+     - ECO, GDS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 4.450
+     - r09_closure
+   * - R32
+     - after 524d641
+     - ECO, GDS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 4.450
+     - r09_closure
+   * - R33
+     - d830156
+     - ECO, GDS, S07
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 4.450
+     - r09_closure
+   * - R34
+     - after d830156
+     - ECO
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 4.450
+     - r09_closure
+   * - R35
+     - after d830156
+     - ECO
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 4.450
+     - r09_closure
+   * - R36
+     - after 1133efe
+     - ECO
+     - +0.286
+     - 0
+     - 
+     - 
+     - 0
+     - 4.450
+     - r09_closure
+   * - R37
+     - 948125b
+     - tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4.450
+     - r09_closure
+   * - R38
+     - 90c357d
+     - ECO
+     - -2.70
+     - 
+     - 
+     - 
+     - 0
+     - 4.450
+     - r09_closure
+   * - R39
+     - 338ed5d
+     - ECO, GDS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 4.450
+     - r09_closure
+   * - R40
+     - after 338ed5d
+     - ECO, GDS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 4.450
+     - r09_closure
+   * - R41
+     - 55f55ea
+     - ECO, GDS, S08
+     - +0.377
+     - 0
+     - +0.595
+     - 11,750
+     - 0
+     - 4.450
+     - r09_closure
+   * - R42
+     - 2744fb3 to dad19f0
+     - ECO, GDS
+     - +0.386
+     - 0
+     - +0.445
+     - 
+     - 0
+     - 4.450
+     - r09_closure
+   * - R43
+     - 13e3479
+     - ECO, GDS, S09
+     - +0.511
+     - 0
+     - +0.480
+     - 10,085
+     - 0
+     - 4.450
+     - r09_closure
 
 R01 was a flat synthesis (107,725 cells) and R02 the first with units kept as
 hierarchy (99,818 cells). R04 and R05 ran on the clock-gated RTL of R06
@@ -248,3 +478,20 @@ that b6af013 commits. R10 to R17 share one placement, made at eight threads,
 and R18's placement was made at six. R17 is a clean run of every stage, and
 its figures equal R16's. R19 and R20 share R17's tree and global routing. The
 overflow of R12 to R16 was not recorded.
+
+R21 to R26 ran on working trees after aed0311 while the RTL was recoded and
+the clock tree script changed. The record R21 to R43 Register comparison and clock margins lists what each
+of R21 to R43 changed and found, and only their clock and ECO figures were
+read, so blank cells were not recorded. R23's layout was replaced by R24's
+before its routed figures were read. R27 is the first run of commit 7c1e923's
+content. R28, R30, R33, R37, R38, R39 and R41 were built by make signoff on a
+clean checkout of the commit named, and those named "after" a commit ran on a
+working tree with the change that the next commit holds. R30 and R37 were
+stopped at the clock tree, and R38 and R39 after the ECO stage. R36's WNS is
+that of the ECO stage's second round. R42 was built by make gds in one
+checkout that was moved from 2744fb3 to 904a919 while placement ran, so its
+ECO stage ran with the third round of d839904, and to dad19f0 afterwards,
+which changes no stage input. R43 reuses R42's synthesis, floorplan and placement, whose
+inputs 13e3479 leaves unchanged, and make signoff on 13e3479 found every stage
+current. The overflow of R27 to R43 is that of global routing, which the
+detailed router clears.

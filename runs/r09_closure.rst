@@ -1,0 +1,382 @@
+.. ============================================================================
+.. r09_closure.rst  Register comparison, clock margins and SRAM input slew
+.. ============================================================================
+
+===================================================
+R21 to R43 Register comparison and clock margins
+===================================================
+
+Sign-off run S06 on R20 left the register comparison (rtl) undecided, with
+seven whole units listed as retimed, and R20's clock trees met their targets
+with 8 ps to spare on clk_core insertion. The SRAM inputs were held only to
+the design's 1.5 ns slew, 37 times the range of the SRAM's timing view.
+
+1. Register comparison
+======================
+
+The comparison was first run on R20 without the retimed list, to see which
+registers fail to pair (``signoff run --only rtl``, out folder rtl_before).
+
+.. code-block:: text
+
+   fail registers: 5433 of 18750 registers' next states differ from the RTL
+   note: 4624 registers of the RTL have no partner: u_chan_est.accumulator[2][670], ...
+   note: 3336 registers of the final netlist have no partner: g_lane[0].u_lane.tap_bank.bank[0][0], ...
+
+Reading the RTL with the comparison's own reader script showed three causes.
+Arrays indexed by a variable became memories (sample windows, FIR operands,
+symbol FIFOs, accumulators, solver stores, synchronizer stages), whose
+flip-flops get names of the reader's own. Other unpacked arrays were
+flattened into one vector (``pilot_re[15]``) where synthesis kept the element
+(``pilot_re[0][15]``). Synthesis named the flip-flops behind an unpacked
+array port by the port's bit, counted from the other end, so that lane 0's
+``lane_deadline_tgl`` register was called ``lane_deadline_tgl[2]``. The RTL
+was recoded in five steps, each checked by the testbench, the unit
+testbenches and a comparison run.
+
+.. list-table:: Register comparison after each step
+   :header-rows: 1
+   :widths: 10 45 15 15 15
+
+   * - Layout
+     - RTL
+     - Unpaired RTL
+     - Unpaired netlist
+     - Differing
+   * - R20
+     - frozen, no retimed list
+     - 4,624
+     - 3,336
+     - 5,433 of 18,750
+   * - R21
+     - memories as packed arrays
+     - 2,890
+     - 1,610
+     - 7,826 of 20,481
+   * - R22
+     - every register array packed
+     - 0
+     - 0
+     - 10,154 of 22,079
+   * - floorplan of R25
+     - per-lane ports packed, reads past lane 3 held to lane 0
+     - 0
+     - 0
+     - 9,521 of 22,077
+   * - placement of R42
+     - one-bit and macro read-data arrays packed
+     - 0
+     - 0
+     - 0 of 22,118
+
+After the fourth step every flip-flop paired by name, and ports, outputs,
+clocks, resets and the SRAM inputs were proved, but the registers of lanes 0
+and 2 and of users 0 and 2 were reported as differing while those of lane 1
+and user 1 passed. The item was then listed as a tool item, on the ground
+that ``g_lane[0].u_lane.deadline_seen`` takes the output of
+``u_tap_solver.lane_deadline_tgl[0]`` with no logic between in both designs.
+That reading was wrong. Reading the RTL with the comparison's front end
+(Yosys's read_slang) and lowering its processes showed that it flattens an
+unpacked array ``x [LANES]`` into one vector whose bit 0 holds the last
+element: the flip-flop of ``u_tap_solver.deadline_sample[0]`` drives bit 2.
+Synthesis names element 0 ``x[0]``. The comparison therefore paired lane 0's
+flip-flops of the one-bit arrays with lane 2's, and everything that they
+feed differed. 40 flip-flops of the RTL were named by another index than
+their bit. The one-bit arrays and the SRAM read-data arrays, which the earlier
+steps had left unpacked, were packed (commit 2744fb3; Ourense-CEQ Block
+Specification, section 9.1), and ``make array-order``, now in CI, lists every flip-flop
+whose name's index differs from its bit as that front end reads it: 40
+before the change, none after it, and two on a small unpacked array that its
+failing case reads. On the placed netlist of that RTL the comparison passed
+all seven items, with 1,274 of 67,126 compare points resting on random
+cycles (multiplier and accumulator bits), and the command noted that nothing
+failed under the pending row, which was then removed. Sign-off run S09
+passes it on the layout of record (section 4).
+
+The recoded RTL was checked against the frozen RTL with the equivalence
+checker (make freeze-equivalence), the frozen reference's array elements
+renamed as bits of the packed vectors. Without the renaming, 5,841 registers
+found no partner and the check ended without an answer. With it every
+register paired, and the check ended without an answer within its budget
+(1,404 compare points open after 2,400 s). Section 5 lists the later jobs.
+The testbench's ten runs and the unit testbenches pass unchanged on the
+recoded RTL, and the mutant draw over it gives the same survivors.
+
+2. SRAM input slew
+==================
+
+A kit buffer of size 2 or more gives 0.10 to 0.17 ns at ss into one SRAM pin
+and 20 fF of wire. The timer takes a slew limit only on the design, its ports
+and clocks, so the limit lives in the ECO stage's copy of the SRAM view, and
+the routed-flow check measures the pins. With the limit in the view read at
+placement (R21), the clk_div2 tree came out 0.8 ns slower than on a placement
+made without it at the same thread count, so placement reads the view
+without pin limits. A first limit of 0.25 ns was missed by one input at
+0.287 ns on R27 and 0.252 ns on R28, nets into the macros' crowded pin edges
+whose estimate in the ECO stage was near 0.2 ns. Buffering every input above
+60% of the limit at its pin put 400 buffers into the macro channels, and a
+slot-buffer net routed round them lost 0.8 ns of setup (R31). The limit is
+now 0.30 ns. The ECO stage repairs setup once more when the routed layout
+keeps less than 0.1 ns (R36: -0.852 to +0.286 ns with 17 cells changed), but
+buffering every input above two thirds of the limit (192 buffers) still left
+a slot-buffer read net 2.7 ns short after that repair (R38), so only inputs
+above 80% of the limit are buffered. On R41 the stage put one buffer at an
+SRAM input in its first round and one in its second, and the worst SRAM input
+read 0.263 ns at ss. On R43 it put two in its first round, and the worst SRAM
+input reads 0.235 ns.
+
+3. Clock trees
+==============
+
+The clk_div2 path at ss on R21 showed where the time goes: the core mux
+(0.30 ns), the divider (0.78 ns with 35 fF of data loads and a repair
+inverter on its output), the divided mux (0.38 ns) and the tree, whose depth
+and latency change with the placement and with the folder the layout is
+built in (2.9 to 3.9 ns for the same options). Routing then spreads the
+trees, so that R24's clk_core register came 0.15 ns after the mean aimed at,
+and R25's crossing pairs grew by 0.18 ns over the tree's figures.
+
+.. list-table:: Runs and their changes
+   :header-rows: 1
+   :widths: 8 70 22
+
+   * - Run
+     - Change and finding
+     - Result at ss, routed
+   * - R21
+     - Memories packed, SRAM limit at placement. clk_div2 tree 3.8 ns.
+     - insertion misses
+   * - R22
+     - All arrays packed, SRAM limit in the ECO stage, divider output drives
+       the mux alone (0.66 ns). Clusters within 200 um gave a clk_div2 tree
+       0.9 ns faster than within 120 um on this placement.
+     - not routed
+   * - R23
+     - The tree built at 120 and 200 um and the faster kept. Replaced by R24
+       before its routed figures were read.
+     - not read
+   * - R24
+     - Reads past lane 3 held to lane 0. Root chains trimmed by resizing.
+     - clk_core 4.034 ns
+   * - R25
+     - Per-lane ports packed, four diameters, aim between the two bounds.
+       The same tree with the non-default rule on every level but the
+       register nets met every target.
+     - pairs 0.702 ns; with the rule 0.595 ns
+   * - R26
+     - Non-default rule. The same placement with an 80 ps skew limit met
+       every target with about 50 ps to spare.
+     - pairs 0.611 ns
+   * - R27
+     - Skew limit, SRAM input buffers, stage timing at one corner.
+     - every target met
+   * - R28 to R32
+     - SRAM input limit and buffering (section 2). R30, the first make
+       signoff run on 524d641, was stopped when its clk_core chain kept a
+       cell 72 ps past its aim, and the chains were then built to their
+       allowances (R31).
+     - every target met (R32)
+   * - R33
+     - make signoff on d830156. The tree in the checkout's folder differed
+       from R32's in the project's folder. Sign-off run S07 found scan
+       shift hold 9 ps short at ff, and the clock report found the clk_core
+       reset synchronizer 0.609 ns ahead of the clk_div2 one. Stopped.
+     - pairs 0.609 ns
+   * - R34 to R36
+     - Delay cells on the APB synchronizers' data, a second setup repair in
+       the ECO stage, and a crossing bound that allows 0.15 ns beyond the
+       mean gap.
+     - S07's slack check passes on R36
+   * - R37
+     - make signoff on 948125b. Its clk_core chain stopped 64 ps short of
+       the aim, because the smallest step left at the root was 0.09 ns, so
+       the chain may now pass its aim by 40 ps. Stopped.
+     - not routed
+   * - R38
+     - make signoff on 90c357d. The ECO stage put 192 buffers at SRAM
+       inputs and one slot-buffer read net lost 2.7 ns of setup. Stopped.
+     - setup -2.70 ns
+   * - R39
+     - make signoff on 338ed5d. Every clock target met (clk_core 3.921 ns,
+       pairs 0.527 ns), but one SRAM input reached 0.300 ns, which the ECO
+       stage's estimate had passed. Stopped.
+     - every target met
+   * - R40
+     - The ECO stage buffers SRAM inputs found above 90% of the limit after
+       its route.
+     - worst SRAM input 0.265 ns
+   * - R41
+     - make signoff on 55f55ea. Sign-off run S08 found slew and
+       capacitance over their limits after the ECO stage (section 4).
+     - every target met, 73 ps or more
+   * - R42
+     - The one-bit arrays packed (2744fb3), and the ECO stage's third round
+       (d839904). The tree built again at 120 um after trials at four
+       diameters in the same session came out 4.7 ns deep where the first
+       build at 120 um had been 3.5 ns.
+     - clk_core 4.768, clk_div2 5.919, clk_div4 4.835 ns
+   * - R43
+     - Trials in sessions of their own at eight diameters, one build at the
+       least deep (200 um, 2.928 ns in the trial and in the stage), commit
+       13e3479. make signoff ran on it (section 4).
+     - every target met, 123 ps or more
+
+The clock report's figures at ss after routing and the ECO stage are listed
+below for R20, R41 and R43.
+
+.. list-table:: Clock report at ss, routed, R20, R41 and R43
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11
+
+   * - Figure (ns)
+     - R20
+     - R41
+     - R43
+     - Limit
+     - R43 margin
+   * - clk_core insertion, largest
+     - 3.992
+     - 3.921
+     - 3.877
+     - 4.0
+     - 0.123
+   * - clk_div2 insertion, largest
+     - 4.393
+     - 4.365
+     - 4.179
+     - 4.8
+     - 0.621
+   * - clk_div4 insertion, largest
+     - 3.975
+     - 3.900
+     - 3.945
+     - 4.8
+     - 0.855
+   * - Skew within a domain, largest
+     - 0.28
+     - 0.251
+     - 0.237
+     - 0.6
+     - 0.363
+   * - Crossing register pairs, largest
+     - 0.50
+     - 0.527
+     - 0.426
+     - 0.6
+     - 0.174
+   * - clk_div4_out against port registers
+     - +0.22
+     - +0.055
+     - +0.169
+     - 0.3
+     - 0.131
+
+On R43 every target keeps 123 ps or more. What set the margins is clk_div2's
+tree. Its mean arrival moved by up to 0.4 ns between placements with the same
+options, and by 0.06 ns between builds of the same placement in two folders
+(R27 in the project's folder, R33 in the checkout that make signoff used).
+R42 showed why: the tree builder does not repeat a tree that it builds again
+in the same session, so the old script's rebuild of the fastest diameter was
+a new draw. A tree built in a session of its own repeats, so the stage now
+builds the trial that was least deep. The two bounds on the clk_core aim
+(insertion below 4.0 ns, crossing pairs below 0.6 ns) leave no room when
+clk_div2's mean at the tree passes about 4.45 ns at ss, and on R43 it was
+4.43 ns with the 5% derate. A layout built in another folder, as CI builds
+it, was not measured against these figures.
+
+4. Sign-off
+===========
+
+Three sign-off runs decided something in this record, each made by ``make
+signoff`` on a clean checkout. Their command summaries are kept in
+signoff/reports, and the figures of S09 in runs/signoff.csv.
+
+S07 ran on R33 (commit d830156) and was stopped after its timing checks. Its
+hold slack in scan shift at ff was -0.009 ns, from commit_req into the first
+stage of its synchronizer, which both ends of the APB handshake clock from
+scan_clk in shift. Every other check that ran passed. The ECO stage now puts
+a delay cell on each APB synchronizer's data input (1133efe).
+
+S08 ran on R41 (commit 55f55ea). 26 checks passed. The electrical check
+failed: five pins over the 1.5 ns slew limit and two over their capacitance
+limit at ss in both modes, on two chains of buffers that the ECO stage's
+first repair had put in and whose nets came out far longer once routed
+again. The ECO stage now counts slew and capacitance on its routed result
+and repairs them once more where any is over (d839904; Ourense-CEQ layout flow,
+section 9). The register
+comparison stayed open under its tool row with 9,522 of 22,077 registers
+differing (section 1). Worst setup was +0.051 ns and worst hold +0.068 ns.
+The project's own items all passed, among them the clock report (3.921,
+4.365 and 3.900 ns, crossing pairs 0.527 ns) and the crossing report.
+
+S09 ran on R43 (commit 13e3479). Every layout stage was current by its
+content stamps, because make gds had built them in the same checkout from
+inputs that 13e3479 holds unchanged (Ourense-CEQ Run Table). The command gave
+SIGNOFF PASS with 28 checks passed and none failed, open or pending. Lock,
+frozen, rebuilt, levels, faults and record were not applicable. The lock was
+not applicable because the checkout has no copy of the specification's
+locked limits beside it, and the same command's lock check passes in the
+project's folder on the committed limits. Its main figures are listed below.
+
+.. list-table:: Sign-off run S09 on R43
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - Setup, func (ss, tt, ff)
+     - +0.324, +2.330, +2.885 ns
+   * - Hold, func (ss, tt, ff)
+     - +0.636, +0.261, +0.126 ns
+   * - Setup, shift (ss, tt, ff)
+     - +8.503, +15.468, +16.568 ns
+   * - Hold, shift (ss, tt, ff)
+     - +0.530, +0.227, +0.102 ns
+   * - Register comparison (rtl)
+     - 7 of 7 items; 20,810 of 22,118 registers proved, 1,308 of 67,126
+       compare points on random cycles, no difference in 64 runs of
+       20,000 cycles
+   * - Electrical
+     - no pin over its slew, capacitance or fanout limit in either mode at
+       any corner; worst slew 0.250 ns at an SRAM address pin at ss
+   * - Routing, antennas, DRC, LVS
+     - 0 violations, 0 nets, 0 violations (236 rules), clean
+   * - IR drop, power (estimates)
+     - 0.314% on VDD, 0.330% on VSS; 189.6 mW for the workload
+   * - Mutants, coverage
+     - 27 of 30 and 18 of 20 caught; lines 98.8%, branches 96.4%
+   * - Size, goals
+     - 81,032 cells; die 8,712,000 um2 (goal at most 8,712,000)
+
+The project's own items in the same make signoff all passed (11 of 11): the
+GDS current, scan shift through all eight chains (22,118 flops), the reset
+check, the divider phase simulation, the clock report (3.877, 4.179 and
+3.945 ns, crossing pairs 0.426 ns at ss), the crossing report at both
+corners (11,430 endpoints, no violation), the floorplan check, the
+utilization check (54.5% starting, 58.3% placed, net of the keep-out), the
+routed-flow check (worst SRAM input 0.235 ns) and the equivalence proof of
+the routed netlist against the RTL.
+
+A partial run on R43 before make signoff, with the slack and electrical
+checks alone, gave the same figures as S09. CI's clean checkout, in another folder,
+built a layout whose trials, ECO report and clock report at both corners
+equal R43's line for line.
+
+5. Not run or not met
+=====================
+
+The check of the recoded RTL against the frozen RTL ended without an answer
+in every job: with the frozen arrays renamed, 1,404 compare points stayed
+open after 2,400 s; with the RTL of the first change, 39 registers of the
+frozen reference (unread upper fields of each lane's context, which synthesis
+removes) found no partner and no relation was found in 5,400 s; started from
+reset, none in 3,000 s either. A fourth job, on the RTL of the second change (2744fb3), ended the same way
+after 2,800 s of its 5,400 s budget: 39 registers of the frozen reference
+without partner, random runs that made paired registers differ with no port
+showing a difference, and no relation found. The register comparison of S09
+proves the final netlist against the recoded RTL, and the testbench and unit
+testbenches pass on it, but no proof ties the recoded RTL to the frozen one.
+
+A layout made at another thread count than eight was not judged by
+sign-off, and CI's layout, though equal in its reports, was not signed off
+itself.
