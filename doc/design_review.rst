@@ -13,8 +13,9 @@ The block's plan was reviewed before design work by reviewers who had no part
 in it and worked from the requirements and the plan alone. A second reading of
 the plan raised six more cases (C1 to C6). Every finding that held is listed
 below with the failing case, its severity, the fix and the test or run that
-covers it. A row stays open until that test or run has landed and passes. The states
-below are those of the runs named in the project's README.
+covers it. A row stays open until that test or run has landed and passes.
+Each state names the run or test that shows it. R43 is the layout of record,
+and S09 the sign-off run that make signoff ran on it.
 
 2. Findings
 ===========
@@ -111,11 +112,13 @@ The first review's findings are listed in the following table.
      - serious
      - Floorplan redrawn by distance from the pin, with every clk_core
        register within 3.0 mm and every divided-clock sink within 4.3 mm.
-       The project's tree script aligns the trees, holds clk_core to
-       3.85 ns and builds clk_div2 with fewer levels.
+       The clk_div2 tree is built at the cluster diameter whose trial tree,
+       of eight built in sessions of their own, was least deep, on the
+       non-default rule, and the project's tree script sets clk_core halfway
+       between its insertion and crossing-skew bounds.
      - Clock report on the tree and on the routed layout (make
-       clock-report). R19 reaches 3.94, 4.41 and 3.91 ns at the tree and
-       3.99, 4.39 and 3.98 ns routed for clk_core, clk_div2 and clk_div4.
+       clock-report). R43 reaches 3.877, 4.179 and 3.945 ns routed for
+       clk_core, clk_div2 and clk_div4, and 0.426 ns at crossing pairs.
      - |R9|
    * - R10
      - The cell ceiling of 170,000 lies above the 150,000 cells that
@@ -129,8 +132,10 @@ The first review's findings are listed in the following table.
      - Utilization was stated net of the keep-out while sign-off counts
        the whole core.
      - minor
-     - Both figures are reported.
-     - Floorplan check script on the placed database.
+     - Starting utilization is held within one point of 55% net of the
+       keep-out, with the whole-core and placed figures reported beside it.
+     - Floorplan check (make check-utilization) on the synthesized netlist
+       and the floorplan.
      - |R11|
 
 The second reading's cases are listed in the following table.
@@ -196,20 +201,20 @@ The second reading's cases are listed in the following table.
      - Bench run ``apb_rules``.
      - |C6|
 
-.. |R1| replace:: simulation passes, path report in the crossing report
-.. |R2| replace:: passes
-.. |R3| replace:: passes with three users
-.. |R4| replace:: passes
-.. |R5| replace:: passes
-.. |R6| replace:: passes
-.. |R7| replace:: passes
-.. |R8| replace:: passes
-.. |R9| replace:: passes
-.. |R10| replace:: closed
-.. |R11| replace:: passes
-.. |C1| replace:: passes
-.. |C2| replace:: passes
-.. |C3| replace:: passes
-.. |C4| replace:: passes
-.. |C5| replace:: passes
-.. |C6| replace:: passes
+.. |R1| replace:: passes (make divphase; path in the crossing report of R43)
+.. |R2| replace:: passes (make divphase)
+.. |R3| replace:: passes with three users (bench run coincident, S09)
+.. |R4| replace:: passes (lane assertion and bench run channel_change, S09)
+.. |R5| replace:: passes (bench run gains, S09)
+.. |R6| replace:: passes (bench run commits, S09)
+.. |R7| replace:: passes (bench run presetn, control unit test)
+.. |R8| replace:: passes (make scan-shift on R43)
+.. |R9| replace:: passes (make clock-report on R43, 123 ps or more on every target)
+.. |R10| replace:: closed (synthesis R07)
+.. |R11| replace:: passes (make check-utilization on R43)
+.. |C1| replace:: passes (solver unit test)
+.. |C2| replace:: passes (bench run north_words, S09)
+.. |C3| replace:: passes (make divphase, crossing check of S09)
+.. |C4| replace:: passes (control unit test, bench run presetn)
+.. |C5| replace:: passes (bench run fifo_full, S09)
+.. |C6| replace:: passes (bench run apb_rules, S09)

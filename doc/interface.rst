@@ -368,7 +368,7 @@ exist for users 0 to LANES - 1, and every other address is unmapped.
 OFFSET is the user's frame offset in units of 256 chips, 0 to 149 (larger
 values are taken modulo 150). NOISE_SHIFT and AMP_SHIFT set the time constants
 of the noise and amplitude trackers, and LLR_SHIFT the scale of the LLRs
-(doc/specification.rst, back end).
+(Ourense-CEQ Block Specification, back end).
 
 5.2 Settings and commit
 -----------------------

@@ -478,15 +478,16 @@ by name (run R20, commit aed0311), for three causes:
 * Synthesis named the flip-flops behind an unpacked array port by the port's
   bit, which counts from the other end (``lane_deadline_tgl[2]`` for lane 0).
 
-Every register array of multi-bit elements and every per-lane array port was therefore recoded as a
-packed array with the same element order, widths and indexing. Signed elements
-that are widened are read through $signed. Reads of a per-lane array with a
-2-bit user index, which could name a fourth lane and read unknown, now take
-lane 0 there (ceq_pkg::present_lane). Behaviour for the three lanes present
-is unchanged, and the recoded RTL synthesizes to the same 22,118 registers.
-Its equivalence to the frozen RTL is checked by make freeze-equivalence, which
-renames the frozen arrays' elements as bits of the packed vectors so that the
-checker can pair them. The result is given in the project's README.
+Every register array of multi-bit elements and every per-lane array port was
+therefore recoded as a packed array with the same element order, widths and
+indexing. Signed elements that are widened are read through $signed. Reads of
+a per-lane array with a 2-bit user index, which could name a fourth lane and
+read unknown, now take lane 0 there (ceq_pkg::present_lane). Behaviour for the
+three lanes present is unchanged, and the recoded RTL synthesizes to the same
+22,118 registers. Its equivalence to the frozen RTL is checked by ``make
+freeze-equivalence``, which renames the frozen arrays' elements as bits of the
+packed vectors so that the checker can pair them. The check has ended without
+an answer within its budget in every job, as the project's README states.
 
 The second change packs the arrays of one-bit elements and the arrays of
 macro read data, which the first had left unpacked. With every flip-flop
@@ -497,8 +498,10 @@ array ``x [LANES]`` into one vector whose bit 0 holds the last element, while
 synthesis names element 0 ``x[0]``. The comparison therefore paired lane 0's
 flip-flops with lane 2's. Reading the RTL with that reader and listing every
 flip-flop whose name's index differs from its bit gave 40 before the change
-and none after it. These arrays are listed in the second table. Behaviour is
-unchanged; the unit testbenches and the ten bench runs pass on the result.
+and none after it (``make array-order``). These arrays are listed in the
+second table. Behaviour is unchanged: the unit testbenches and the ten bench
+runs pass on the result, and the register comparison passes on the layout
+built from it (sign-off run S09).
 
 .. list-table:: Arrays packed in the second change
    :header-rows: 1

@@ -33,10 +33,13 @@ Floorplan total, scan flops and taps    4.730         57.9         55.0
 Placed total, repair and lockups        4.824         59.0         56.1
 ======================================  ============  ===========  ===========
 
-The scan swap adds 16% to the logic area, and the taps 0.079 mm2. The
-starting figure of 55% would need a net core of 8.61 mm2, that is an outline
-of about 3385 by 2710 um at the same aspect ratio. The outline is left at
-the plan's size until it is set again at RTL freeze.
+The scan swap adds 16% to the logic area, and the taps 0.079 mm2. At RTL
+freeze the outline was fixed at 3300 by 2640 um, where the twelve SRAMs
+(3.414 mm2) and the synthesized cells (1.040 mm2) start at 54.5% of the core
+less the keep-out, the specification's starting utilization of 55%. The
+floorplan check (``make check-utilization``) measures the starting figure
+from the synthesized netlist and the floorplan and holds it within one point
+of 55%, and reports the placed figure beside it.
 
 1.2 Macro rows
 """"""""""""""
@@ -221,10 +224,11 @@ floorplan         outline, keep-out, pins, scan swap, macros, regions,    floorp
                   taps, power grid
 place             global placement, region release, scan stitch,          placed.odb, placed.def
                   repair, detailed placement, timing repair
-cts               clock tree, roots reshaped and trees aligned (section   cts.odb, cts.def
-                  8), constraints read again, repair
+cts               clock tree trials at eight cluster diameters, then      tree_trials.txt, cts.odb,
+                  the tree at the chosen one, roots reshaped and trees    cts.def
+                  aligned (section 8), constraints read again, repair
 route             routing, then the ECO stage (section 9)                 routed_flow.odb, routed.odb, .def, eco.txt
-gds               fill and the GDS (route and gds not kept by content)    final .odb, .def, final.gds
+gds               fill and the GDS                                        final .odb, .def, final.gds
 timing-place      slow-corner timing of the placement, sign-off SDC       timing_place.txt
 timing-cts        the same on the tree, with insertion delay              timing_cts.txt
 timing-route      the same on the routed layout, extracted                timing_route.txt
@@ -235,12 +239,18 @@ crossing-report   crossing endpoints of the synchronous clocks at both    signof
                   corners (section 7)
 clock-report      insertion delay and skew of the trees at both corners   clock_report_slow.txt, _fast
                   (section 8), on cts.odb or CLOCK_REPORT_DB
-picture           placement picture                                       placement.png
+picture           final layout, cells colored by unit                     layout.png
+signoff           the layout, the sign-off command and the project's      build/signoff_make/summary.txt
+                  own checks, one line per item
+views             hand-off views and their checks                         handoff/
 ================  ======================================================  ===========================
 
-Both corners (ss_100C_1v60 and ff_n40C_1v95) read a run-time copy of the
-SRAM's typical Liberty view without its 0.04 ns pin slew limit, which no cell
-of the kit meets, and a copy of its LEF with antenna gate areas on the inputs.
+Every stage is redone only when the content of its inputs changes. Both
+corners (ss_100C_1v60 and ff_n40C_1v95) read a run-time copy of the SRAM's
+typical Liberty view without its 0.04 ns pin slew limit, which no cell of the
+kit meets, and a copy of its LEF with antenna gate areas on the inputs. The
+ECO stage reads a second copy that holds every SRAM input but the clocks to
+0.30 ns (section 9).
 Signals route on met1 to met4 and clocks on met3 to met4.
 
 6. Results
@@ -503,16 +513,18 @@ Step            Change                                       Reason
 Root mux        placed again 40 um west of the clk_core      The builder moves the mux 1.3 mm towards the
                 pin, and the two inverters that the          middle of its sinks and feeds it through two
                 builder puts ahead of it removed             inverters, 2.1 ns from the pin instead of 0.4
-Divider         both divider registers, sized to _4, and     The builder clocks them at the leaves of the
-                the lockup latch behind each, on the root    clk_core tree, a whole clk_core insertion late
-                mux's own net, and the divided clocks'
-                muxes sized to mux2_8
+Divider         both divider registers, sized to _2, and     The builder clocks them at the leaves of the
+                the lockup latch behind each, on the root    clk_core tree, a whole clk_core insertion late.
+                mux's own net, the divided clocks' muxes     The divider's other loads had made its
+                sized to mux2_8, and every load of a         clock-to-output 0.78 ns at ss, against 0.66
+                divider but its mux behind one buffer
 clk_core root   every other load of that net behind one      The mux drives a short net, so the dividers see
                 clkbuf_16 beside the mux                     an edge of 0.15 ns rather than 0.8 ns
 Alignment       delay cells ahead of the clk_core,           clk_div2 arrives last because of the divider.
-                clk_div4 and pclk tree roots                 The others are brought to an aim 0.3 ns ahead
-                                                             of it, held to 3.85 ns for clk_core and never
-                                                             more than 0.5 ns ahead of clk_div2
+                clk_div4 and pclk tree roots, the chain's    The others are brought to an aim halfway
+                first and last cell then resized to the      between the clk_core insertion bound and the
+                size nearest the aim, within 40 ps for       crossing skew bound, both measured after
+                clk_core and 80 ps for the others            routing
 Scan inputs     delay cells ahead of the scan_clk input of   In shift every root mux takes scan_clk from one
                 the clk_div2, clk_div4 and pclk muxes        net, so the divided trees would lose the
                                                              divider's 1.2 ns against clk_core
@@ -550,8 +562,27 @@ crossings (R09). A load ratio of 1.2, the register clock pins held to
 250 ps, and sink clusters of up to 64 sinks within 120 um gave 2.9 to 3.0 ns
 from the mux on the R10 placement, with the clock pins near 200 ps at the
 slow corner, which sign-off's limit of 150 ps at the typical corner allows.
-Clusters within 200 um gave 3.1 ns on that placement. The options are listed
-in ``tools/README.rst``. Three other structures were built on an earlier
+Clusters within 200 um gave 3.1 ns on that placement, but on R22's placement
+they gave 2.8 to 3.0 ns where 120 um gave 3.7 to 3.9 ns. Before the stage,
+therefore, a tree is built on the placed layout at each cluster diameter from
+100 to 240 um in steps of 20 um, each in a session of its own
+(``flow/tree_trial.tcl``), and the depth of its clk_div2 tree is measured: the
+mean arrival at the registers less the arrival at the clk_div2 mux's output.
+The stage builds its tree once, at the diameter with the least depth. A tree
+built in a fresh session on the same layout with the same options repeats
+exactly (8.840 ns mean at 120 um in a trial and in the stage on R42's
+placement). Trees built one after another in one session do not: the script
+used to build all four diameters in the stage and then the fastest again,
+and on R42 the same 120 um gave a clk_div2 tree 3.5 ns deep first and 4.7 ns
+deep when built again, which missed every insertion target at ss. The old
+pick also counted the clk_core tree up to the divider, which the script
+replaces. On R43's placement the trials gave depths from 2.93 ns (200 um)
+to 5.34 ns (100 um), and the stage's tree at 200 um measured 2.928 ns, as in
+its trial. Every level
+but the register nets is routed on the non-default rule, which took 0.1 ns
+and a third of the routed spread off clk_div2 (R25), and the builder holds
+skew to 80 ps, which took another 0.12 ns off clk_div2's mean on R26's
+placement. The options are listed in ``tools/README.rst``. Three other structures were built on an earlier
 placement and dropped:
 
 * The root and gate nets built as separate trees. The builder then leaves
@@ -598,31 +629,29 @@ only in shift. SRAM clock pins are listed for reference without a limit.
 8.4 Results
 """""""""""
 
-The results at the slow corner of run R19 are listed below, at the tree with
-placement parasitics and after routing and the ECO stage with parasitics
-extracted by the kit's maximum RC rules. The R09 column is the earlier
-script's tree on the same netlist.
+The results at the slow corner are listed below for R20, the layout of
+record before the RTL was recoded, R41, the last layout whose tree was chosen
+by builds in one session, and R43, the layout of record, all after routing
+and the ECO stage with parasitics extracted by the kit's maximum RC rules.
 
-=================================  ========================  ========================  ========================
-Figure (ns)                        R09 tree                  R19 tree                  R19 routed
-=================================  ========================  ========================  ========================
-clk_core min / mean / max          4.723 / 4.735 / 4.746     3.868 / 3.917 / 3.937     3.788 / 3.897 / 3.992
-clk_div2 min / mean / max          5.023 / 5.032 / 5.076     4.240 / 4.301 / 4.414     4.113 / 4.260 / 4.393
-clk_div4 min / mean / max          4.668 / 4.677 / 4.685     3.885 / 3.894 / 3.905     3.777 / 3.924 / 3.975
-Skew, clk_core / div2 / div4       0.023 / 0.053 / 0.017     0.069 / 0.174 / 0.020     0.204 / 0.280 / 0.198
-Crossing skew, largest             0.372                     0.496                     0.502
-clk_div4_out less port registers   -0.062 to -0.045          -0.024 to -0.009          +0.030 to +0.218
-=================================  ========================  ========================  ========================
+=================================  ========================  ========================  ========================  ======
+Figure (ns)                        R20 routed                R41 routed                R43 routed                Limit
+=================================  ========================  ========================  ========================  ======
+clk_core min / mean / max          3.788 / 3.897 / 3.992     3.837 / 3.885 / 3.921     3.713 / 3.803 / 3.877     4.0
+clk_div2 min / mean / max          4.113 / 4.260 / 4.393     4.113 / 4.253 / 4.365     3.942 / 4.132 / 4.179     4.8
+clk_div4 min / mean / max          3.777 / 3.924 / 3.975     3.782 / 3.864 / 3.900     3.817 / 3.910 / 3.945     4.8
+Skew, clk_core / div2 / div4       0.204 / 0.280 / 0.198     0.083 / 0.251 / 0.118     0.164 / 0.237 / 0.128     0.6
+Crossing skew, largest             0.502                     0.527                     0.426                     0.6
+clk_div4_out less port registers   +0.030 to +0.218          -0.041 to +0.055          +0.057 to +0.169          0.3
+=================================  ========================  ========================  ========================  ======
 
-Every target is met at the tree and after routing. At the fast corner the
-three clocks reach their registers at 1.43 to 1.73 ns on the routed layout,
-with crossing skew within 0.22 ns and clk_div4_out within 0.10 ns of its
-registers. clk_core has little room, 8 ps at its latest register. It must stay within 4.0 ns with the
-0.05 to 0.12 ns that routing adds to its spread, and within 0.6 ns of the
-latest clk_div2 registers at crossings. The same script on a placement made
-with six threads (R18) left clk_div2 0.05 ns later and crossing pairs at up
-to 0.88 ns after routing, so the layout is built at eight threads, at which
-its runs repeat exactly.
+On R43 every target is met with 123 ps or more at ss, clk_core insertion
+having the least, and the crossing pairs keep 174 ps. At the fast corner the
+three clocks reach their registers at 1.44 to 1.67 ns, with crossing skew
+within 0.21 ns. clk_div2's tree sets the margins: with its tree chosen by
+trials (section 8.2) its mean came 0.12 ns earlier than on R41, and clk_core
+is aimed halfway between its insertion bound and its crossing bound. The
+layout is built at eight threads, and each trial at two.
 
 9. ECO stage
 ^^^^^^^^^^^^
@@ -631,18 +660,57 @@ its runs repeat exactly.
 route``, and the GDS is made from its result. It reads the slow corner
 alone, extracts the layout with the kit's maximum RC rules, as sign-off
 does, and repairs slew and capacitance with 20% margins and then setup to a
-margin of 0.3 ns,
-with every standing cell locked so that only new and resized cells move.
-The nets of every new, resized or moved cell lose their wires and are routed
-again, the rows are filled, and the slacks are extracted again. The stage
-writes ``eco.txt`` with its slacks, the changed cells and nets, the router's
-violations and the nets with antenna faults, which the routed-flow check
-reads.
+margin of 0.3 ns, with every standing cell locked so that only new and
+resized cells move. It reads the SRAM view that holds every SRAM input but
+the clocks to 0.30 ns, and every SRAM input still above 80% of that limit
+after the repairs gets a buffer of its own at the pin. Each APB
+handshake synchronizer's first stage gets a delay cell on its data input,
+because in scan shift the pclk and clk_div4 trees both carry scan_clk and
+commit_req missed hold by 9 ps at ff there (sign-off run S07). The nets of
+every new, resized or moved cell lose their wires and are routed again. When
+the routed layout then keeps less than 0.1 ns of setup, setup is repaired
+once more on the extracted layout and the changed nets are routed again,
+because one net routed round the new cells in the macro channels lost 0.85 ns
+(R35). That round also buffers every SRAM input that the routed layout shows
+above 90% of the limit, because one that the estimate had passed reached
+0.300 ns (R39). The rows are then filled and the slacks extracted again. The stage
+writes ``eco.txt`` with its slacks, the changed cells and nets, the slew and
+capacitance violations at ss, the router's violations and the nets with
+antenna faults, which the routed-flow check reads.
+
+The 0.30 ns limit is what a kit buffer of size 2 or more gives at ss into one
+SRAM pin and 20 fF of wire (0.10 to 0.17 ns), with the routes into the
+macros' crowded pin edges, which measured up to 0.29 ns (R27). The SRAM's timing view is characterized up
+to 0.04 ns of input slew, and its setup and hold tables are flat over that
+range. The timer takes a slew limit only on the design, its ports and
+clocks, so the limit is set in the view rather than the constraints, and the
+routed-flow check (``make flow-check``) measures every SRAM input at ss.
+With the limit in the view that placement reads, the clk_div2 tree came out
+0.8 ns slower (R21), so placement keeps the view without pin limits.
+Buffering every input above 60% or two thirds of the limit put 190 to 400
+buffers into the macro channels, and single nets routed round them lost 0.8
+and 2.7 ns of setup (R31, R38), so only inputs above 80% of it are buffered.
 
 The setup margin answers sign-off's extraction, which on R09 read 0.26 ns
 less setup slack than this one on the slot buffer's lane-select paths. The
 slew and capacitance repair answers the three pins over 1.5 ns that S03 found
 on R12, and its margins the lane net that S04 read 10% over its capacitance
-limit on R17. On R19 the stage took the worst setup slack from +0.138 to
-+0.276 ns, changed 263 cells and routed 764 nets again, with no router
-violation or antenna fault.
+limit on R17. On R41 the stage took the worst setup slack
+from +0.168 ns to +0.023 ns after its route, with one buffer at an SRAM input,
+and its second round to +0.315 ns with seven cells and one more SRAM input
+buffer, with no router violation or antenna fault. The worst SRAM input then
+reads 0.263 ns.
+
+A net routed again can also come out far longer than the repair assumed: on
+R41 a buffer of the first round drove 1.2 mm of wire to a cell 0.4 mm away
+once routed, at 1.83 ns slew and 0.24 pF, and sign-off run S08 found five
+pins over the 1.5 ns slew limit and two over their capacitance limit at ss,
+which the stage did not look for. A third round therefore counts slew and
+capacitance violations on the extracted layout after the stage's routing,
+and where any is over it repairs them again with the same margins and routes
+the changed nets again. On R41's database that round changed 33 cells and
+left none over. The stage's report ends with the final counts, which the
+routed-flow check reads. On R43 the stage took setup from +0.187 ns to
++0.206 ns with two SRAM input buffers, needed no second round, and its third
+round repaired four slew and one capacitance violation with 18 cells, with no
+router violation, antenna fault, or slew or capacitance violation left.

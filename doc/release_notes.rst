@@ -1,0 +1,88 @@
+.. ============================================================================
+.. release_notes.rst  Ourense-CEQ release 1.0
+.. ============================================================================
+
+===========================
+Ourense-CEQ Release 1.0
+===========================
+
+1. Content
+==========
+
+Release 1.0 is tag v1.0 on commit 13e3479, on which ``make signoff`` ran on
+a clean checkout (layout R43, sign-off run S09). It holds the RTL of the
+block with LANES = 3, the reference model and its cases, the testbench and
+unit testbenches, the constraints of the functional and scan shift modes,
+the layout flow from synthesis to GDS with its clock tree trials and ECO
+stage, the sign-off configuration and the project's own checks. The hand-off
+views are not committed. ``make views`` builds them from the layout of
+record, and the Ourense-CEQ Integration Notes describe them for the chip
+team. ``make views`` ran on v1.0's checkout after ``make signoff`` and built
+80 files, among them the GDS, DEF, LEF, six Liberty abstracts (func and shift
+at ss, tt and ff), six standalone SDC files, the netlists, three SPEF files,
+the crossing report and the divider phase result, with a manifest that names
+commit 13e3479 and a clean tree. Its LEF check passed against the DEF, and
+its Liberty check passed with every port arc within 7.7 ps of flat timing
+(10 ps allowed).
+
+The commits after v1.0 on the main branch change only documents and run
+records.
+
+2. Signed off
+=============
+
+Sign-off run S09 gave SIGNOFF PASS: all 28 checks that apply passed, among
+them DRC, LVS, antennas, routing, the power grid and IR drop, setup, hold and
+port skew in both modes at ss, tt and ff (worst setup +0.324 ns, worst hold
++0.102 ns), slew, capacitance and fanout, crossings, the register comparison
+of the final netlist with the RTL, equivalence with the synthesized netlist,
+the testbench on the RTL and on both netlists, coverage, mutants, size and
+the die area goal. The pending list is empty. The project's own checks in the
+same ``make signoff`` passed, 11 of 11: the scan shift through all eight
+chains, the four-state reset check, the divider phase simulation, the clock
+report and the crossing report at both corners, the floorplan and
+utilization check, the routed-flow check and the equivalence proof of the
+routed netlist against the RTL. Every clock insertion and skew target keeps
+123 ps or more at ss. The figures are in the README, runs/signoff.csv and the
+record R21 to R43 Register comparison and clock margins, section 4.
+
+3. Open items and estimates
+===========================
+
+No sign-off item is open and signoff/pending lists none. The items below are
+not failing checks, but the chip team should know them.
+
+.. list-table:: Open items and estimates of release 1.0
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Figure and cause
+   * - Recoded RTL against the frozen RTL
+     - ``make freeze-equivalence`` ended without an answer within its
+       budget in every job (record R21 to R43 Register comparison and
+       clock margins, section 5). The sign-off
+       register comparison proves the final netlist against the recoded
+       RTL, and the testbench and the unit testbenches pass unchanged on it.
+   * - SRAM timing views
+     - Typical only, so paths through the SRAMs, the power and the IR drop
+       are estimates, and SRAM input slews of up to 0.30 ns lie beyond the
+       view's 0.04 ns range (worst 0.235 ns at ss).
+   * - Mutant survivors
+     - Three of 30 over all modules and two of 20 in control logic survive,
+       each listed in the Ourense-CEQ testbench description, section 6,
+       with what was found.
+   * - Register comparison by random runs
+     - 1,308 of 67,126 compare points of the register comparison rest on
+       random cycles rather than a proof (multiplier and accumulator bits).
+   * - Timing views
+     - They carry no arc for clk_div4_out, and their clock-to-output arcs
+       carry no derate (Ourense-CEQ Integration Notes, section 8).
+   * - Hand-off port budgets
+     - The standalone SDC counts each budget from the mean clock arrival
+       read on the views' own extraction, 0.06 to 0.25 ns below the
+       sign-off command's clock arrival figures (Ourense-CEQ Integration
+       Notes, section 4.3).
+   * - Layouts elsewhere
+     - Sign-off judged R43 only. A layout made at another thread count than
+       eight was not judged.

@@ -12,109 +12,165 @@ SRAMs. clk_core runs at 115.2 MHz, with clk_div2 and clk_div4 from an on-block
 divider, and an APB bank on pclk holds the per-user settings. LANES is 3,
 set from the first synthesis' cell count (runs/r02_lane_count.rst).
 
-![Placement of runs R17 to R20, from make picture, resized](doc/placement.png)
+![Final layout of run R43, cells colored by unit, macros in grey (make picture)](doc/layout.png)
 
-The block is **not signed off**: the sign-off command's register comparison
-ended undecided (see the last row of the table and below). The figures
-below come from run R20 of commit 836ceca (RTL frozen at commit e892cc6) and
-from the whole sign-off run S06 on R20's layout, unless a row names another
-run. The run table is runs/runs.rst, and the sign-off runs are recorded in
-runs/r06_signoff_s02.rst and runs/r08_signoff_s03_to_s06.rst.
+The block is **signed off**: one `make signoff` on a clean checkout of
+commit 13e3479 built layout R43, ran sign-off run S09 to SIGNOFF PASS and
+passed all eleven of its items. That commit is tagged v1.0
+(doc/release_notes.rst, Ourense-CEQ Release 1.0). The figures below come
+from that run. The run table is runs/runs.rst, and the runs of this release
+are recorded in runs/r09_closure.rst.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| clk_core period | 8.680 ns | 8.680 ns | all |
-| Setup after placement, clk_core | within 5% of the period | +0.473 ns | R07 |
-| Setup after routing, every clock | 0 ns or more | +0.374 ns (func, ss), +7.720 ns (shift, ss) | S06 |
-| Hold after routing, both modes | 0 ns or more | +0.126 ns (func, ff), +0.067 ns (shift, ff) | S06 |
-| Insertion, clk_core, ss | 4.0 ns at most | 3.94 ns at the tree, 3.99 ns routed | R20 |
-| Insertion, divided clocks, ss | 4.8 ns at most | clk_div2 4.41 and 4.39 ns, clk_div4 3.91 and 3.98 ns | R20 |
-| Skew within each domain, ss | 0.6 ns at most | 0.28 ns or less routed | R20 |
-| Skew at crossing register pairs, ss | 0.6 ns at most | 0.50 ns routed | R20 |
-| clk_div4_out against the port registers | 0.3 ns at most | +0.03 to +0.22 ns routed | R20 |
-| Crossing report, both corners | no violation | no setup, hold or register skew violation | R20 |
-| Starting utilization | 55% | 58.3% net of the keep-out, 55.4% of the core | R20 |
-| Cells | about 85,000 | 81,452 at three lanes | R07 |
-| Throughput | 16 clk_core cycles per chip | 16.00 | testbench, workload |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, 18 of 20 | S06 |
-| Router DRC, antennas, unrouted nets | none | 0, 0, 0 | R20 |
-| Routed netlist equal to the RTL | proved | proved | CI |
-| Power of the workload | | 188.7 mW, estimate | S06 |
-| Static IR drop, SRAMs at 6 mW | 3% per rail | 0.31% (VDD), 0.33% (VSS), estimate | S06 |
-| Sign-off, both modes, ss and ff | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass; the RTL comparison ended undecided, listed as a tool item | S06 |
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| clk_core period | 8.680 ns | 8.680 ns | all | 13e3479 |
+| Setup after routing, every clock | 0 ns or more | +0.324 ns (func, ss), +8.503 ns (shift, ss) | S09 | 13e3479 |
+| Hold after routing, both modes | 0 ns or more | +0.126 ns (func, ff), +0.102 ns (shift, ff) | S09 | 13e3479 |
+| Insertion, clk_core, ss | 4.0 ns at most | 3.877 ns routed | R43 | 13e3479 |
+| Insertion, divided clocks, ss | 4.8 ns at most | clk_div2 4.179 ns, clk_div4 3.945 ns routed | R43 | 13e3479 |
+| Skew within each domain, ss | 0.6 ns at most | 0.237 ns or less routed | R43 | 13e3479 |
+| Skew at crossing register pairs, ss | 0.6 ns at most | 0.426 ns routed | R43 | 13e3479 |
+| clk_div4_out against the port registers, ss | 0.3 ns at most | +0.057 to +0.169 ns routed | R43 | 13e3479 |
+| Clock margins, ss | 50 ps aimed at on every insertion and skew target | 123 ps or more | R43 | 13e3479 |
+| Crossing report, both corners | no violation | 11,430 endpoints, no setup, hold or register skew violation | R43 | 13e3479 |
+| Starting utilization | 55% (one point either way) | 54.5% net of the keep-out (placed: 58.3%) | R43 | 13e3479 |
+| Die area | 8,712,000 um2 at most | 8,712,000 um2 (3300 x 2640 um) | S09 | 13e3479 |
+| Cells | about 85,000 | 81,032 at three lanes | S09 | 13e3479 |
+| Throughput | 16 clk_core cycles per chip | 16.00 | S09, testbench | 13e3479 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 | S09 | 13e3479 |
+| Coverage | 90% of lines and branches | 98.8% of lines, 96.4% of branches | S09 | 13e3479 |
+| Router DRC, antennas, unrouted nets | none | 0, 0, 0 | R43, S09 | 13e3479 |
+| Slew, capacitance, fanout, both modes | within limits | no pin over; worst slew 0.250 ns at ss | S09 | 13e3479 |
+| SRAM input slew, ss | 0.30 ns at most | 0.235 ns worst | R43 | 13e3479 |
+| Register comparison with the RTL | proved | 7 of 7 items; 1,308 of 67,126 points on random runs | S09 | 13e3479 |
+| Routed netlist equal to the RTL | proved | proved | make signoff | 13e3479 |
+| DRC and LVS | clean | 0 violations, LVS clean | S09 | 13e3479 |
+| Power of the workload |  | 189.6 mW, estimate | S09 | 13e3479 |
+| Static IR drop, SRAMs at 6 mW | 3% per rail | 0.31% (VDD), 0.33% (VSS), estimate | S09 | 13e3479 |
+| Sign-off, both modes, ss, tt and ff | SIGNOFF PASS | SIGNOFF PASS, 28 checks | S09 | 13e3479 |
+| make signoff | every item passes | 11 of 11 items pass | S09 | 13e3479 |
+
+Figures marked as estimates rest on the SRAM's typical-only timing view or on
+the 6 mW taken for each SRAM.
 
 ## State of the work
 
-The RTL is frozen at commit e892cc6 (doc/specification.rst, section 9).
-Landed and passing: the RTL of every unit at full size, the bit-exact model
-and ten test cases, the self-checking testbench (ten runs in two- and
-four-state simulation, and on the synthesized and final netlists from random
-starts in sign-off), coverage, mutants, the divider phase simulation, the
-reset check, the unit testbenches, the scan shift test through all eight
-chains, the constraints of both modes, the flow from synthesis to GDS with
-its floorplan, grid, scan and clock-tree hooks and the ECO stage on the
-routed layout, the floorplan check, the routed-flow check, the equivalence
-proof, the clock report and the crossing report.
+Closed: the closure of the block to SIGNOFF PASS from `make signoff` on a
+clean checkout, and the hand-off views, integration notes and release 1.0.
+Nothing of the planned work is open; the items at the end of this section
+are known weaknesses, none of them a failing check. The README's figures
+come from commit 13e3479 (layout R43, sign-off run S09), and later commits
+change only documents and run records.
 
-Open, listed in signoff/pending: in S06 the sign-off command's register
-comparison (rtl) ended undecided. Its random runs never moved 40 data inputs
-of the soft-bit FIFO's SRAMs, which are fed by registers that the comparison
-cannot pair and which only configured traffic through the whole pipeline
-reaches. The same comparison passed in S03 on R12. The row's reason starts
-with 'tool:', and the project's equivalence proof of the routed netlist
-against the RTL (make equivalence, in CI) stands in for it. Every other
-sign-off check passed in S06, among them DRC, LVS, setup, hold and port skew
-in both modes at ss, tt and ff, slew and capacitance, IR drop, crossings,
-gate-level simulation, coverage and mutants.
+The RTL was frozen at commit e892cc6 and changed twice after the freeze, both
+times for the sign-off command's register comparison (doc/specification.rst,
+section 9.1). Landed and passing: the RTL of every unit at full size, the
+bit-exact model and ten test cases, the self-checking testbench (ten runs in
+two- and four-state simulation, and on the synthesized and final netlists
+from random starts in sign-off), coverage, mutants, the divider phase
+simulation, the reset check, the unit testbenches, the check of flip-flop
+names against their bits as the register comparison reads the RTL, the scan
+shift test through all eight chains, the constraints of both modes, the flow
+from synthesis to GDS with its floorplan, grid, scan and clock-tree hooks,
+the clock tree trials and the ECO stage, the floorplan and utilization check,
+the routed-flow check, the equivalence proof, the clock report, the crossing
+report, `make signoff` and `make views` with the hand-off views' checks.
 
 Known weaknesses, none of them a failing check:
 
-- clk_core's latest register is 8 ps inside its 4.0 ns insertion limit, and
-  a placement made at six threads instead of eight misses the crossing skew
-  target after routing (R18, runs/r07_insertion.rst). The layout is built at
-  eight threads, at which its runs repeat exactly.
-- Four mutants of the first draw survive the testbench; what was found for
-  each is listed in tb/README.rst, section 6.
-- Sign-off's register comparison rests on random simulation for 1,537 of
-  67,249 compare points, and the SRAMs have a typical timing view only, so
-  paths through them are estimates.
+- The check of the recoded RTL against the frozen RTL
+  (`make freeze-equivalence`) ended without an answer within its budget in
+  every job. The sign-off register comparison proves the final netlist
+  against the recoded RTL, and the testbench and unit testbenches pass on
+  it, but no proof ties the recoded RTL to the frozen one.
+- 1,308 of the register comparison's 67,126 compare points (multiplier and
+  accumulator bits) rest on 64 random runs of 20,000 cycles, not on a proof.
+- Three mutants over all modules and two in control logic survive the
+  testbench (27 of 30 and 18 of 20 caught), each listed in tb/README.rst,
+  section 6; no case was added for them.
+- The SRAMs have a typical timing view only, so paths through them, the power
+  and the IR drop are estimates, and the SRAM inputs' slews of up to 0.30 ns
+  lie beyond the view's 0.04 ns range.
+- The hand-off constraints count the port budgets from mean clock arrivals
+  0.06 to 0.25 ns below the sign-off command's own figures
+  (doc/integration.rst, section 4.3).
+- Sign-off judged layout R43 only. CI builds the layout again in its own
+  folder; on a clean clone the trials, the ECO report and the clock report
+  came out equal to R43's, but that layout was not signed off.
 
-## Building and testing
+## Tools
 
 The project needs the sign-off command `signoff`, the kit sky130A
-(sky130_fd_sc_hd and sky130_sram_macros) and OpenROAD-flow-scripts as
-installed on the build machine, and Python 3 with NumPy. The team's
-synthesis, layout, simulation and equivalence tools, their versions and the
-step each one runs are listed in [tools/README.rst](tools/README.rst).
+(sky130_fd_sc_hd and sky130_sram_macros), OpenROAD-flow-scripts as installed
+on the build machine, Yosys with its read_slang front end for the array order
+check, KLayout's Python module for the layout picture, and Python 3 with
+NumPy. The team's synthesis, layout, simulation and equivalence tools, their
+versions and the step each one runs are listed in
+[tools/README.rst](tools/README.rst).
+
+## Hand-off views
+
+`make views` builds the views below from the layout of record into
+`build/flow/handoff`, with a manifest that names the commit and run and a
+checksum of every file. doc/integration.rst gives the chip team the clocks,
+resets, port budgets, scan hook-up, power feeds and keep-out that go with
+them. On v1.0's checkout, after `make signoff`, it built 80 files with a
+manifest naming commit 13e3479 and a clean tree; the LEF check passed, and
+every Liberty port arc came within 7.7 ps of flat timing.
+
+| View | Content | Target | Check |
+|---|---|---|---|
+| GDS | full layout, the SRAM layouts merged in | `make views` | twelve SRAM instances in the GDS and the DEF |
+| DEF | placed and routed layout | `make views` | none of its own |
+| LEF | outline, pins, met5 supply pins, obstructions on met1 to met4 but not over the keep-out | `make views` | outline, pins and obstructions against the DEF (`make views-check`) |
+| Liberty | timing model per mode (func, shift) at ss, tt and ff | `make views` | port arcs within 10 ps of flat timing at the same mode and corner (`make views-check`) |
+| Netlist | Verilog, with and without supply pins | `make views` | none of its own |
+| SPEF | parasitics at ss, tt and ff | `make views` | none of its own |
+| SDC | standalone constraints per mode and corner, port budgets as plain numbers from the clock ports | `make views` | read in the Liberty check's flat timing |
+| Crossing report | worst path and skew at every crossing endpoint, both corners | `make views` | fails on any violation |
+| Divider phase | result of the divider phase simulation | `make views` | fails unless both simulators pass |
+
+Both view checks have self-tests that corrupt a copy and must fail
+(`make views-check-test`).
+
+## Building and testing
 
 The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It ends with a line that counts the checks that passed and failed. The main
-targets are listed below, and every result goes under `build/`.
+It ends with a line that counts the checks that passed and failed. `make
+signoff` runs outside CI: it builds the layout, runs the sign-off command and
+the project's own checks, and ends with one line per item. The main targets
+are listed below, and every result goes under `build/`.
 
 | Target | Result |
 |---|---|
 | `make synth` | netlist and cell count by unit |
-| `make place`, `make route`, `make gds` | layout stages, a database after each; route ends with the ECO stage |
-| `make timing-place`, `timing-cts`, `timing-route`, `timing-shift` | slack per clock at ss |
+| `make place`, `make cts`, `make route`, `make gds` | layout stages, a database after each; cts starts with the clock tree trials, route ends with the ECO stage |
+| `make timing-place`, `timing-cts`, `timing-route`, `timing-shift` | slack per clock at ss, SRAM input slews |
 | `make early` | sign-off's early checks on the placed DEF |
-| `make check-floorplan` | floorplan and scan targets on the placed DEF |
-| `make flow-check` | router DRC, antennas, unrouted nets and slack against the pending list |
+| `make check-floorplan`, `check-utilization` | floorplan, scan and starting utilization targets |
+| `make flow-check` | router DRC, antennas, unrouted nets, slew and capacitance after the ECO stage, SRAM input slews and slack against the pending list |
 | `make clock-report` | insertion delay and skew of the clock trees, both corners |
 | `make crossing-report` | worst path and skew at every crossing endpoint, both corners |
 | `make scan-shift` | shift through every chain of the latest layout |
 | `make bench`, `divphase`, `reset-x`, `units` | testbench, divider phase, reset and unit simulations |
-| `make picture` | placement picture |
+| `make array-order` | flip-flop names against their bits as the register comparison reads the RTL |
+| `make equivalence`, `freeze-equivalence` | routed netlist against the RTL, recoded RTL against the frozen RTL |
+| `make signoff` | the whole sign-off of record |
+| `make views`, `views-check` | hand-off views and their checks |
+| `make picture` | picture of the final layout |
 
 ## Documents
 
 - `doc/specification.rst`: the block specification, with the floorplan and
   clocking and each unit's section.
 - `doc/interface.rst`: ports, registers and outcomes at the boundary.
+- `doc/integration.rst`: integration notes for the chip team.
 - `doc/design_review.rst`: the review findings and their cover.
+- `doc/release_notes.rst`: release 1.0.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `signoff/reports/`: excerpts of the sign-off and crossing reports.
