@@ -79,7 +79,8 @@
       "+test=gains",
       "+test=north_words",
       "+test=presetn",
-      "+test=rst_n"
+      "+test=rst_n",
+      "+test=north_words +dfe_delay=3"
     ]
   },
   "spec": "doc/specification.rst",

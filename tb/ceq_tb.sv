@@ -788,9 +788,14 @@ module ceq_tb;
     logic [35:0] line_value;
     int          line_number;
     int          sample;
+    int          dfe_delay;
     line_number = 0;
     sample = 0;
-    repeat (FIRST_SAMPLE_CYCLES) @(posedge clk_core);
+    // +dfe_delay=N starts the stream N clk_core cycles later. A sample then
+    // meets another phase of the clock divider, whose phase count also picks
+    // the user whose frame offset the ingress refreshes in that cycle.
+    if (!$value$plusargs("dfe_delay=%d", dfe_delay)) dfe_delay = 0;
+    repeat (FIRST_SAMPLE_CYCLES + dfe_delay) @(posedge clk_core);
     while (!$feof(dfe_file) && sample < end_sample) begin
       text = "";
       void'($fgets(text, dfe_file));
