@@ -16,8 +16,8 @@ samples, the control-channel decoder's north words and the resets, and takes
 the soft-bit stream and the forwarded clock clk_div4_out to the decoder. The
 PLL itself sits in a keep-out at the block's north-east corner.
 
-The figures in these notes come from layout run R43 and sign-off run S09,
-which ``make signoff`` ran on a clean checkout of commit 13e3479 (release
+The figures in these notes come from layout run R43 and sign-off run S10,
+which ``make signoff`` ran on a clean checkout of commit c1feeef (release
 1.0), unless a table names another source. Port behaviour, registers
 and the outcome of each transfer are specified in the Ourense-CEQ Interface
 Manual, and the block's internals in the Ourense-CEQ Block Specification.
@@ -45,7 +45,7 @@ clk_div4_out    out     34.720       func, shift     clk_core divided by 4 (func
 
 The block's registers see each clock late by the insertion delay of its tree.
 The mean arrival of each clock at its rising-edge registers, measured from the
-clock's port by S09 (report figures ``clock_arrival_*``), is given below. The
+clock's port by S10 (report figures ``clock_arrival_*``), is given below. The
 mean excludes macros, clock gates and the divider. Section 4.3 uses these
 arrivals to restate the port budgets.
 
@@ -100,7 +100,7 @@ The divider phase simulation (``make divphase``) checks this behaviour on the
 clock generator and on a whole block. It asserts rst_n 56 times, at each of
 the eight phase counts and at seven offsets within the clk_core period, and
 checks every divided clock edge against clk_core. Its result on the RTL of
-commit 13e3479, in make signoff, is listed below, in two-state and
+commit c1feeef, in make signoff, is listed below, in two-state and
 four-state simulation. The
 timing diagram it prints shows the first rise of clk_div4_out in the fifth
 clk_core cycle after the release.
@@ -239,12 +239,12 @@ and east budgets already count from the clk_div4_out port and carry over
 unchanged.
 
 The plain budgets below are those of the hand-off constraints of R43, which
-``make views`` wrote on commit 13e3479. Their mean arrivals A were read by
+``make views`` wrote on commit 13e3479, with the same layout. Their mean arrivals A were read by
 sign-off's own constraint helper (mean_clock_arrival) in a session with R43's
 database and the views' SPEF at each corner: clk_core 3.982, 2.151 and
 1.420 ns, pclk 4.034, 2.277 and 1.538 ns, and scan_clk in shift 6.507, 3.503
 and 2.278 ns at ss, tt and ff. They lie 0.06 to 0.25 ns below the sign-off
-command's clock arrival figures in section 2.1, which S09 read on its own
+command's clock arrival figures in section 2.1, which S10 read on its own
 extraction. The gap was not traced further, so the chip team should allow
 for it when it times the block's ports with these plain numbers.
 
@@ -360,7 +360,7 @@ met5     3.20       27.20      horizontal  whole width, x 0 to 3300, over the ke
 The chip's core ring must feed every met5 strap at both its west end
 (x 0 to 1.6 um) and its east end (x 3298.4 to 3300 um), 384 feed points in
 all. The static drop was judged with ideal supplies at exactly those points,
-and S09 measured 0.31% on VDD and 0.33% on VSS (5.3 mV) at ss, 1.60 V, with
+and S10 measured 0.31% on VDD and 0.33% on VSS (5.3 mV) at ss, 1.60 V, with
 each SRAM taken as 6 mW. The workload's power was 189.6 mW, about 118 mA
 at 1.60 V. The chip grid's own drop up to the strap ends adds to the block's, so
 the two must share the drop that the chip allows at the block's cells.
@@ -405,7 +405,7 @@ not check density, which the chip-level run must cover.
 7.2 Items not signed off
 ------------------------
 
-None. Sign-off run S09 on R43 passed every check that applies, and the
+None. Sign-off run S10 on R43 passed every check that applies, and the
 pending list is empty. Two items are open without being a sign-off check.
 The recoded RTL has not been proved equal to the frozen RTL: the
 equivalence job ended without an answer in every attempt, while the

@@ -9,19 +9,21 @@ Ourense-CEQ Release 1.0
 1. Content
 ==========
 
-Release 1.0 is tag v1.0 on commit 13e3479, on which ``make signoff`` ran on
-a clean checkout (layout R43, sign-off run S09). It holds the RTL of the
+Release 1.0 is tag v1.0 on commit c1feeef, on which ``make signoff`` ran on
+a clean checkout (layout R43, sign-off run S10). It holds the RTL of the
 block with LANES = 3, the reference model and its cases, the testbench and
 unit testbenches, the constraints of the functional and scan shift modes,
 the layout flow from synthesis to GDS with its clock tree trials and ECO
 stage, the sign-off configuration and the project's own checks. The hand-off
 views are not committed. ``make views`` builds them from the layout of
 record, and the Ourense-CEQ Integration Notes describe them for the chip
-team. ``make views`` ran on v1.0's checkout after ``make signoff`` and built
-80 files, among them the GDS, DEF, LEF, six Liberty abstracts (func and shift
-at ss, tt and ff), six standalone SDC files, the netlists, three SPEF files,
-the crossing report and the divider phase result, with a manifest that names
-commit 13e3479 and a clean tree. Its LEF check passed against the DEF, and
+team. ``make views`` ran on a clean checkout of commit 13e3479 after its
+``make signoff`` (S09), on the same layout R43 as v1.0, and built 80 files,
+among them the GDS, DEF, LEF, six Liberty abstracts (func and shift at ss, tt
+and ff), six standalone SDC files, the netlists, three SPEF files, the
+crossing report and the divider phase result, with a manifest that names
+commit 13e3479 and a clean tree. A run on v1.0's own checkout was cut off
+when the build machine stopped, and has not been repeated yet. Its LEF check passed against the DEF, and
 its Liberty check passed with every port arc within 7.7 ps of flat timing
 (10 ps allowed).
 
@@ -31,7 +33,7 @@ records.
 2. Signed off
 =============
 
-Sign-off run S09 gave SIGNOFF PASS: all 28 checks that apply passed, among
+Sign-off run S10 gave SIGNOFF PASS: all 28 checks that apply passed, among
 them DRC, LVS, antennas, routing, the power grid and IR drop, setup, hold and
 port skew in both modes at ss, tt and ff (worst setup +0.324 ns, worst hold
 +0.102 ns), slew, capacitance and fanout, crossings, the register comparison
@@ -44,7 +46,9 @@ report and the crossing report at both corners, the floorplan and
 utilization check, the routed-flow check and the equivalence proof of the
 routed netlist against the RTL. Every clock insertion and skew target keeps
 123 ps or more at ss. The figures are in the README, runs/signoff.csv and the
-record R21 to R43 Register comparison and clock margins, section 4.
+record R21 to R43 Register comparison and clock margins, section 4. Sign-off
+run S09 on commit 13e3479, the same layout without the last bench run, gave
+the same figures but 18 of 20 control mutants.
 
 3. Open items and estimates
 ===========================
@@ -69,7 +73,7 @@ not failing checks, but the chip team should know them.
        are estimates, and SRAM input slews of up to 0.30 ns lie beyond the
        view's 0.04 ns range (worst 0.235 ns at ss).
    * - Mutant survivors
-     - Three of 30 over all modules and two of 20 in control logic survive,
+     - Three of 30 over all modules and one of 20 in control logic survive,
        each listed in the Ourense-CEQ testbench description, section 6,
        with what was found.
    * - Register comparison by random runs

@@ -90,8 +90,8 @@ before the change, none after it, and two on a small unpacked array that its
 failing case reads. On the placed netlist of that RTL the comparison passed
 all seven items, with 1,274 of 67,126 compare points resting on random
 cycles (multiplier and accumulator bits), and the command noted that nothing
-failed under the pending row, which was then removed. Sign-off run S09
-passes it on the layout of record (section 4).
+failed under the pending row, which was then removed. Sign-off runs S09
+and S10 pass it on the layout of record (section 4).
 
 The recoded RTL was checked against the frozen RTL with the equivalence
 checker (make freeze-equivalence), the frozen reference's array elements
@@ -287,9 +287,9 @@ it, was not measured against these figures.
 4. Sign-off
 ===========
 
-Three sign-off runs decided something in this record, each made by ``make
+Four sign-off runs decided something in this record, each made by ``make
 signoff`` on a clean checkout. Their command summaries are kept in
-signoff/reports, and the figures of S09 in runs/signoff.csv.
+signoff/reports, and the figures of S10 in runs/signoff.csv.
 
 S07 ran on R33 (commit d830156) and was stopped after its timing checks. Its
 hold slack in scan shift at ff was -0.009 ns, from commit_req into the first
@@ -356,6 +356,15 @@ corners (11,430 endpoints, no violation), the floorplan check, the
 utilization check (54.5% starting, 58.3% placed, net of the keep-out), the
 routed-flow check (worst SRAM input 0.235 ns) and the equivalence proof of
 the routed netlist against the RTL.
+
+S10 ran on R43 again, on commit c1feeef, which adds one bench run: the
+north_words case with the DFE stream three clk_core cycles late, a better
+test for the survivor that wrote every user's frame offset into one user's
+register (the testbench description, section 6). make signoff again found
+every stage current. S10 gave SIGNOFF PASS with 28 checks and the same
+figures as S09, but for the control mutants, 19 of 20 caught, and the
+eleven runs' simulation time. Its 11 project items passed with S09's
+figures. v1.0 tags c1feeef.
 
 A partial run on R43 before make signoff, with the slack and electrical
 checks alone, gave the same figures as S09. CI's clean checkout, in another folder,

@@ -454,7 +454,7 @@ for the decisions they led to.
      - r09_closure
    * - R43
      - 13e3479
-     - ECO, GDS, S09
+     - ECO, GDS, S09, S10
      - +0.511
      - 0
      - +0.480
@@ -492,6 +492,6 @@ that of the ECO stage's second round. R42 was built by make gds in one
 checkout that was moved from 2744fb3 to 904a919 while placement ran, so its
 ECO stage ran with the third round of d839904, and to dad19f0 afterwards,
 which changes no stage input. R43 reuses R42's synthesis, floorplan and placement, whose
-inputs 13e3479 leaves unchanged, and make signoff on 13e3479 found every stage
-current. The overflow of R27 to R43 is that of global routing, which the
+inputs 13e3479 leaves unchanged, and make signoff on 13e3479 and on c1feeef found
+every stage current. The overflow of R27 to R43 is that of global routing, which the
 detailed router clears.
