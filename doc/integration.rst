@@ -16,8 +16,8 @@ samples, the control-channel decoder's north words and the resets, and takes
 the soft-bit stream and the forwarded clock clk_div4_out to the decoder. The
 PLL itself sits in a keep-out at the block's north-east corner.
 
-The figures in these notes come from layout run R43 and sign-off run S10,
-which ``make signoff`` ran on a clean checkout of commit c1feeef (release
+The figures in these notes come from layout run R43 and sign-off run S12,
+which ``make signoff`` ran on a clean checkout of commit b2c992d (release
 1.0), unless a table names another source. Port behaviour, registers
 and the outcome of each transfer are specified in the Ourense-CEQ Interface
 Manual, and the block's internals in the Ourense-CEQ Block Specification.
@@ -45,9 +45,10 @@ clk_div4_out    out     34.720       func, shift     clk_core divided by 4 (func
 
 The block's registers see each clock late by the insertion delay of its tree.
 The mean arrival of each clock at its rising-edge registers, measured from the
-clock's port by S10 (report figures ``clock_arrival_*``), is given below. The
-mean excludes macros, clock gates and the divider. Section 4.3 uses these
-arrivals to restate the port budgets.
+clock's port by S12 (report figures ``clock_arrival_*``), is given below. The
+mean excludes macros, clock gates and the divider. Section 4.3 compares these
+arrivals with those from which the hand-off constraints count the port
+budgets.
 
 ==============  ========  ===========  ===========  ===========
 Clock           Mode      ss (ns)      tt (ns)      ff (ns)
@@ -100,7 +101,7 @@ The divider phase simulation (``make divphase``) checks this behaviour on the
 clock generator and on a whole block. It asserts rst_n 56 times, at each of
 the eight phase counts and at seven offsets within the clk_core period, and
 checks every divided clock edge against clk_core. Its result on the RTL of
-commit c1feeef, in make signoff, is listed below, in two-state and
+commit b2c992d, in make signoff, is listed below, in two-state and
 four-state simulation. The
 timing diagram it prints shows the first rise of clk_div4_out in the fifth
 clk_core cycle after the release.
@@ -239,28 +240,52 @@ and east budgets already count from the clk_div4_out port and carry over
 unchanged.
 
 The plain budgets below are those of the hand-off constraints of R43, which
-``make views`` wrote on commit 13e3479, with the same layout. Their mean arrivals A were read by
-sign-off's own constraint helper (mean_clock_arrival) in a session with R43's
-database and the views' SPEF at each corner: clk_core 3.982, 2.151 and
-1.420 ns, pclk 4.034, 2.277 and 1.538 ns, and scan_clk in shift 6.507, 3.503
-and 2.278 ns at ss, tt and ff. They lie 0.06 to 0.25 ns below the sign-off
-command's clock arrival figures in section 2.1, which S10 read on its own
-extraction. The gap was not traced further, so the chip team should allow
-for it when it times the block's ports with these plain numbers.
+``make views`` wrote on a clean checkout of commit b2c992d after its ``make
+signoff``. Their mean arrivals A were read by sign-off's own constraint
+helper (mean_clock_arrival) in a session with R43's database and the views'
+SPEF at each corner: clk_core 3.985, 2.154 and 1.423 ns, pclk 4.043, 2.285
+and 1.545 ns, and scan_clk in shift 6.516, 3.512 and 2.286 ns at ss, tt and
+ff. A chip team that times the block with the handed-over netlist and SPEF
+sees these arrivals, and the plain budgets hold as written.
 
 ============================  ======  ================  ================  ================
 Ports                         Dir     ss max / min      tt max / min      ff max / min
 ============================  ======  ================  ================  ================
-dfe_*                         in      7.882 / 3.982     6.051 / 2.151     5.320 / 1.420
-apb_* inputs                  in      16.534 / 4.034    14.777 / 2.277    14.038 / 1.538
-apb_* outputs                 out     8.466 / -4.034    10.223 / -2.277   10.962 / -1.538
-scan_in (func)                in      8.322 / 3.982     6.491 / 2.151     5.760 / 1.420
-scan_out (func)               out     0.358 / -3.982    2.189 / -2.151    2.920 / -1.420
+dfe_*                         in      7.885 / 3.985     6.054 / 2.154     5.323 / 1.423
+apb_* inputs                  in      16.543 / 4.043    14.785 / 2.285    14.045 / 1.545
+apb_* outputs                 out     8.457 / -4.043    10.215 / -2.285   10.955 / -1.545
+scan_in (func)                in      8.325 / 3.985     6.494 / 2.154     5.763 / 1.423
+scan_out (func)               out     0.355 / -3.985    2.186 / -2.154    2.917 / -1.423
 ccd_* inputs, sb_ready        in      17.400 / 0.000    17.400 / 0.000    17.400 / 0.000
 ccd_ready, sb_data, sb_valid  out     13.900 / 0.000    13.900 / 0.000    13.900 / 0.000
-every input (shift)           in      16.507 / 6.507    13.503 / 3.503    12.278 / 2.278
-every output (shift)          out     3.493 / -6.507    6.497 / -3.503    7.722 / -2.278
+every input (shift)           in      16.516 / 6.516    13.512 / 3.512    12.286 / 2.286
+every output (shift)          out     3.484 / -6.516    6.488 / -3.512    7.714 / -2.286
 ============================  ======  ================  ================  ================
+
+The sign-off command reads later arrivals on its own extraction of the same
+database (section 2.1). The table below gives, for each clock and corner,
+sign-off's figure of S12 less the arrival A above. The difference lies in
+the extraction, not in the constraints or the timer: read in the same kind of
+session from sign-off's own parasitics of R43, the mean arrivals of clk_core
+and pclk in func came to 4.095 and 4.145 ns at ss and 1.482 and 1.598 ns at
+ff, within 6 ps of sign-off's figures. Both extractions use the kit's rule
+files of the corner and the kit's nominal cut resistances; the router's
+extraction, which writes the views' SPEF, gives the clock nets about 7% more
+capacitance and 3% less resistance at ss, and clocks that arrive earlier. A
+chip team that extracts the block as sign-off does should add the difference
+to each input budget of the clock and take it from each output budget. The
+shift differences rest on sign-off's figures alone; the session with
+sign-off's parasitics was run in func only.
+
+==========  =====  ===========  ===========  ===========
+Clock       Mode   ss (ns)      tt (ns)      ff (ns)
+==========  =====  ===========  ===========  ===========
+clk_core    func   0.111        0.090        0.060
+pclk        func   0.097        0.069        0.049
+clk_div2    func   0.098        0.081        0.058
+clk_div4    func   0.119        0.093        0.063
+scan_clk    shift  0.243        0.172        0.111
+==========  =====  ===========  ===========  ===========
 
 Values are in ns. The constraints refer each budget to the register whose
 arrival is nearest the mean, so the plain numbers can differ from the timed
@@ -360,7 +385,7 @@ met5     3.20       27.20      horizontal  whole width, x 0 to 3300, over the ke
 The chip's core ring must feed every met5 strap at both its west end
 (x 0 to 1.6 um) and its east end (x 3298.4 to 3300 um), 384 feed points in
 all. The static drop was judged with ideal supplies at exactly those points,
-and S10 measured 0.31% on VDD and 0.33% on VSS (5.3 mV) at ss, 1.60 V, with
+and S12 measured 0.31% on VDD and 0.33% on VSS (5.3 mV) at ss, 1.60 V, with
 each SRAM taken as 6 mW. The workload's power was 189.6 mW, about 118 mA
 at 1.60 V. The chip grid's own drop up to the strap ends adds to the block's, so
 the two must share the drop that the chip allows at the block's cells.
@@ -405,14 +430,16 @@ not check density, which the chip-level run must cover.
 7.2 Items not signed off
 ------------------------
 
-None. Sign-off run S10 on R43 passed every check that applies, and the
+None. Sign-off run S12 on R43 passed every check that applies, and the
 pending list is empty. Two items are open without being a sign-off check.
 The recoded RTL has not been proved equal to the frozen RTL: the
 equivalence job ended without an answer in every attempt, while the
 sign-off register comparison proves the final netlist against the recoded
 RTL. And 1,308 of the register comparison's 67,126 compare points, bits of
 multipliers and accumulators, rest on 64 random runs of 20,000 cycles
-rather than a proof.
+rather than a proof. The mean clock arrivals of the hand-off constraints,
+read on the views' own extraction, lie 0.049 to 0.243 ns below sign-off's
+figures, with the cause and the differences in section 4.3.
 
 8. Hand-off views
 =================

@@ -9,23 +9,23 @@ Ourense-CEQ Release 1.0
 1. Content
 ==========
 
-Release 1.0 is tag v1.0 on commit c1feeef, on which ``make signoff`` ran on
-a clean checkout (layout R43, sign-off run S10). It holds the RTL of the
-block with LANES = 3, the reference model and its cases, the testbench and
-unit testbenches, the constraints of the functional and scan shift modes,
-the layout flow from synthesis to GDS with its clock tree trials and ECO
-stage, the sign-off configuration and the project's own checks. The hand-off
-views are not committed. ``make views`` builds them from the layout of
-record, and the Ourense-CEQ Integration Notes describe them for the chip
-team. ``make views`` ran on a clean checkout of commit 13e3479 after its
-``make signoff`` (S09), on the same layout R43 as v1.0, and built 80 files,
-among them the GDS, DEF, LEF, six Liberty abstracts (func and shift at ss, tt
-and ff), six standalone SDC files, the netlists, three SPEF files, the
-crossing report and the divider phase result, with a manifest that names
-commit 13e3479 and a clean tree. A run on v1.0's own checkout was cut off
-when the build machine stopped, and has not been repeated yet. Its LEF check passed against the DEF, and
-its Liberty check passed with every port arc within 7.7 ps of flat timing
-(10 ps allowed).
+Release 1.0 is tag v1.0 on commit b2c992d, on which ``make signoff`` ran on
+a clean checkout with an empty build folder (layout R43, sign-off run S12).
+It holds the RTL of the block with LANES = 3, the reference model and its
+cases, the testbench and unit testbenches, the constraints of the functional
+and scan shift modes, the layout flow from synthesis to GDS with its clock
+tree trials and ECO stage, the sign-off configuration and the project's own
+checks. The hand-off views are not committed. ``make views`` builds them
+from the layout of record, and the Ourense-CEQ Integration Notes describe
+them for the chip team. ``make views`` ran on v1.0's checkout after its
+``make signoff`` and built 80 files, among them the GDS, DEF, LEF, six
+Liberty abstracts (func and shift at ss, tt and ff), six standalone SDC
+files, the netlists, three SPEF files, the crossing report and the divider
+phase result, with a manifest that names commit b2c992d and a clean tree.
+Its LEF check passed against the DEF, and its Liberty check passed with
+every port arc within 7.7 ps of flat timing (10 ps allowed). Both checks
+failed on their self-tests' bad inputs, as they must
+(``make views-check-test``).
 
 The commits after v1.0 on the main branch change only documents and run
 records.
@@ -33,8 +33,8 @@ records.
 2. Signed off
 =============
 
-Sign-off run S10 gave SIGNOFF PASS: all 28 checks that apply passed, among
-them DRC, LVS, antennas, routing, the power grid and IR drop, setup, hold and
+Sign-off run S12 gave SIGNOFF PASS: all 29 checks that apply passed, among
+them the comparison with the specification's locked limits, DRC, LVS, antennas, routing, the power grid and IR drop, setup, hold and
 port skew in both modes at ss, tt and ff (worst setup +0.324 ns, worst hold
 +0.102 ns), slew, capacitance and fanout, crossings, the register comparison
 of the final netlist with the RTL, equivalence with the synthesized netlist,
@@ -47,8 +47,10 @@ utilization check, the routed-flow check and the equivalence proof of the
 routed netlist against the RTL. Every clock insertion and skew target keeps
 123 ps or more at ss. The figures are in the README, runs/signoff.csv and the
 record R21 to R43 Register comparison and clock margins, section 4. Sign-off
-run S09 on commit 13e3479, the same layout without the last bench run, gave
-the same figures but 18 of 20 control mutants.
+runs S09 (commit 13e3479, without the last bench run), S10 (c1feeef) and S11
+(7796a3a) gave the same figures on the same layout, but for 18 of 20 control
+mutants in S09, and ran in a folder without the locked limits, so that their
+lock comparison did not apply.
 
 3. Open items and estimates
 ===========================
@@ -84,9 +86,12 @@ not failing checks, but the chip team should know them.
        carry no derate (Ourense-CEQ Integration Notes, section 8).
    * - Hand-off port budgets
      - The standalone SDC counts each budget from the mean clock arrival
-       read on the views' own extraction, 0.06 to 0.25 ns below the
-       sign-off command's clock arrival figures (Ourense-CEQ Integration
-       Notes, section 4.3).
+       read on the views' own extraction, 0.049 to 0.243 ns below the
+       sign-off command's clock arrival figures. The difference lies in
+       the two extractions of the same database; the Ourense-CEQ
+       Integration Notes, section 4.3, give it per clock and corner.
    * - Layouts elsewhere
      - Sign-off judged R43 only. A layout made at another thread count than
-       eight was not judged.
+       eight was not judged. R43 built again from an empty build folder on
+       a replaced build machine came out with the same routed database
+       checksum (S11, S12).

@@ -287,9 +287,9 @@ it, was not measured against these figures.
 4. Sign-off
 ===========
 
-Four sign-off runs decided something in this record, each made by ``make
+Six sign-off runs decided something in this record, each made by ``make
 signoff`` on a clean checkout. Their command summaries are kept in
-signoff/reports, and the figures of S10 in runs/signoff.csv.
+signoff/reports, and the figures of S12 in runs/signoff.csv.
 
 S07 ran on R33 (commit d830156) and was stopped after its timing checks. Its
 hold slack in scan shift at ff was -0.009 ns, from commit_req into the first
@@ -364,7 +364,40 @@ register (the testbench description, section 6). make signoff again found
 every stage current. S10 gave SIGNOFF PASS with 28 checks and the same
 figures as S09, but for the control mutants, 19 of 20 caught, and the
 eleven runs' simulation time. Its 11 project items passed with S09's
-figures. v1.0 tags c1feeef.
+figures.
+
+The build machine was then replaced, and its build folders were lost. S11
+ran make signoff on a clean checkout of 7796a3a, which changes only records
+after c1feeef, from an empty build folder. Synthesis, the floorplan,
+placement, the tree trials, the tree, routing, the ECO stage and the GDS
+were all built again at eight threads, and the routed database came out
+with R43's checksum (sha256 4c4287d643ff8960 in the crossing report), with
+the same trial table and ECO report. S11 gave SIGNOFF PASS with 28 checks
+and S10's figures, and its 11 project items passed with S09's figures. Like
+S08 to S10, it ran in a folder without the locked limits beside it.
+
+The hand-off views of that checkout gave mean clock arrivals 0.05 to 0.25 ns
+below sign-off's clock arrival figures. Read in the same session from
+sign-off's own parasitics instead of the views', the mean arrivals of
+clk_core and pclk in func came to 4.095 and 4.145 ns at ss and 1.482 and
+1.598 ns at ff, within 6 ps of sign-off's 4.096, 4.139, 1.483 and 1.594 ns
+(the comment in the views' extraction script rounds this to 5 ps), so the
+gap lies in the extraction. The views' extraction had taken the
+platform's cut resistances, lower than the kit's on via3 and via4; with the
+kit's (b2c992d) the arrivals moved by 1 to 9 ps only. The rest is between
+the two extraction programs on the same database and rule files: on the
+clock nets at ss, the views' SPEF has about 7% more capacitance and 3% less
+resistance than sign-off's. The Ourense-CEQ Integration Notes, section 4.3,
+give the difference for each clock and corner.
+
+S12 ran make signoff on a clean checkout of b2c992d, again from an empty
+build folder, in a folder beside the specification's locked limits. The
+layout was R43 once more, by checksum. S12 gave SIGNOFF PASS with 29 checks,
+the lock comparison among them, and the same figures as S10 and S11; its 11
+project items passed with S09's figures. make views on the same checkout
+then built 80 files with a manifest naming b2c992d and a clean tree, and
+both view checks passed and failed on their self-tests' bad inputs. v1.0
+tags b2c992d.
 
 A partial run on R43 before make signoff, with the slack and electrical
 checks alone, gave the same figures as S09. CI's clean checkout, in another folder,

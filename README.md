@@ -15,9 +15,9 @@ set from the first synthesis' cell count (runs/r02_lane_count.rst).
 ![Final layout of run R43, cells colored by unit, macros in grey (make picture)](doc/layout.png)
 
 The block is **signed off**: one `make signoff` on a clean checkout of
-commit c1feeef built layout R43, ran sign-off run S10 to SIGNOFF PASS and
-passed all eleven of its items. That commit is tagged v1.0
-(doc/release_notes.rst, Ourense-CEQ Release 1.0). The figures below come
+commit b2c992d, with an empty build folder, built layout R43, ran sign-off
+run S12 to SIGNOFF PASS and passed all eleven of its items. That commit is
+tagged v1.0 (doc/release_notes.rst, Ourense-CEQ Release 1.0). The figures below come
 from that run. The run table is runs/runs.rst, and the runs of this release
 are recorded in runs/r09_closure.rst.
 
@@ -25,32 +25,32 @@ are recorded in runs/r09_closure.rst.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| clk_core period | 8.680 ns | 8.680 ns | all | c1feeef |
-| Setup after routing, every clock | 0 ns or more | +0.324 ns (func, ss), +8.503 ns (shift, ss) | S10 | c1feeef |
-| Hold after routing, both modes | 0 ns or more | +0.126 ns (func, ff), +0.102 ns (shift, ff) | S10 | c1feeef |
-| Insertion, clk_core, ss | 4.0 ns at most | 3.877 ns routed | R43 | c1feeef |
-| Insertion, divided clocks, ss | 4.8 ns at most | clk_div2 4.179 ns, clk_div4 3.945 ns routed | R43 | c1feeef |
-| Skew within each domain, ss | 0.6 ns at most | 0.237 ns or less routed | R43 | c1feeef |
-| Skew at crossing register pairs, ss | 0.6 ns at most | 0.426 ns routed | R43 | c1feeef |
-| clk_div4_out against the port registers, ss | 0.3 ns at most | +0.057 to +0.169 ns routed | R43 | c1feeef |
-| Clock margins, ss | 50 ps aimed at on every insertion and skew target | 123 ps or more | R43 | c1feeef |
-| Crossing report, both corners | no violation | 11,430 endpoints, no setup, hold or register skew violation | R43 | c1feeef |
-| Starting utilization | 55% (one point either way) | 54.5% net of the keep-out (placed: 58.3%) | R43 | c1feeef |
-| Die area | 8,712,000 um2 at most | 8,712,000 um2 (3300 x 2640 um) | S10 | c1feeef |
-| Cells | about 85,000 | 81,032 at three lanes | S10 | c1feeef |
-| Throughput | 16 clk_core cycles per chip | 16.00 | S10, testbench | c1feeef |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | S10 | c1feeef |
-| Coverage | 90% of lines and branches | 98.8% of lines, 96.4% of branches | S10 | c1feeef |
-| Router DRC, antennas, unrouted nets | none | 0, 0, 0 | R43, S10 | c1feeef |
-| Slew, capacitance, fanout, both modes | within limits | no pin over; worst slew 0.250 ns at ss | S10 | c1feeef |
-| SRAM input slew, ss | 0.30 ns at most | 0.235 ns worst | R43 | c1feeef |
-| Register comparison with the RTL | proved | 7 of 7 items; 1,308 of 67,126 points on random runs | S10 | c1feeef |
-| Routed netlist equal to the RTL | proved | proved | make signoff | c1feeef |
-| DRC and LVS | clean | 0 violations, LVS clean | S10 | c1feeef |
-| Power of the workload |  | 189.6 mW, estimate | S10 | c1feeef |
-| Static IR drop, SRAMs at 6 mW | 3% per rail | 0.31% (VDD), 0.33% (VSS), estimate | S10 | c1feeef |
-| Sign-off, both modes, ss, tt and ff | SIGNOFF PASS | SIGNOFF PASS, 28 checks | S10 | c1feeef |
-| make signoff | every item passes | 11 of 11 items pass | S10 | c1feeef |
+| clk_core period | 8.680 ns | 8.680 ns | all | b2c992d |
+| Setup after routing, every clock | 0 ns or more | +0.324 ns (func, ss), +8.503 ns (shift, ss) | S12 | b2c992d |
+| Hold after routing, both modes | 0 ns or more | +0.126 ns (func, ff), +0.102 ns (shift, ff) | S12 | b2c992d |
+| Insertion, clk_core, ss | 4.0 ns at most | 3.877 ns routed | R43 | b2c992d |
+| Insertion, divided clocks, ss | 4.8 ns at most | clk_div2 4.179 ns, clk_div4 3.945 ns routed | R43 | b2c992d |
+| Skew within each domain, ss | 0.6 ns at most | 0.237 ns or less routed | R43 | b2c992d |
+| Skew at crossing register pairs, ss | 0.6 ns at most | 0.426 ns routed | R43 | b2c992d |
+| clk_div4_out against the port registers, ss | 0.3 ns at most | +0.057 to +0.169 ns routed | R43 | b2c992d |
+| Clock margins, ss | 50 ps aimed at on every insertion and skew target | 123 ps or more | R43 | b2c992d |
+| Crossing report, both corners | no violation | 11,430 endpoints, no setup, hold or register skew violation | R43 | b2c992d |
+| Starting utilization | 55% (one point either way) | 54.5% net of the keep-out (placed: 58.3%) | R43 | b2c992d |
+| Die area | 8,712,000 um2 at most | 8,712,000 um2 (3300 x 2640 um) | S12 | b2c992d |
+| Cells | about 85,000 | 81,032 at three lanes | S12 | b2c992d |
+| Throughput | 16 clk_core cycles per chip | 16.00 | S12, testbench | b2c992d |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | S12 | b2c992d |
+| Coverage | 90% of lines and branches | 98.8% of lines, 96.4% of branches | S12 | b2c992d |
+| Router DRC, antennas, unrouted nets | none | 0, 0, 0 | R43, S12 | b2c992d |
+| Slew, capacitance, fanout, both modes | within limits | no pin over; worst slew 0.250 ns at ss | S12 | b2c992d |
+| SRAM input slew, ss | 0.30 ns at most | 0.235 ns worst | R43 | b2c992d |
+| Register comparison with the RTL | proved | 7 of 7 items; 1,308 of 67,126 points on random runs | S12 | b2c992d |
+| Routed netlist equal to the RTL | proved | proved | make signoff | b2c992d |
+| DRC and LVS | clean | 0 violations, LVS clean | S12 | b2c992d |
+| Power of the workload |  | 189.6 mW, estimate | S12 | b2c992d |
+| Static IR drop, SRAMs at 6 mW | 3% per rail | 0.31% (VDD), 0.33% (VSS), estimate | S12 | b2c992d |
+| Sign-off, both modes, ss, tt and ff | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S12 | b2c992d |
+| make signoff | every item passes | 11 of 11 items pass | S12 | b2c992d |
 
 Figures marked as estimates rest on the SRAM's typical-only timing view or on
 the 6 mW taken for each SRAM.
@@ -61,7 +61,7 @@ Closed: the closure of the block to SIGNOFF PASS from `make signoff` on a
 clean checkout, and the hand-off views, integration notes and release 1.0.
 Nothing of the planned work is open; the items at the end of this section
 are known weaknesses, none of them a failing check. The README's figures
-come from commit c1feeef (layout R43, sign-off run S10), and later commits
+come from commit b2c992d (layout R43, sign-off run S12), and later commits
 change only documents and run records.
 
 The RTL was frozen at commit e892cc6 and changed twice after the freeze, both
@@ -95,11 +95,15 @@ Known weaknesses, none of them a failing check:
   and the IR drop are estimates, and the SRAM inputs' slews of up to 0.30 ns
   lie beyond the view's 0.04 ns range.
 - The hand-off constraints count the port budgets from mean clock arrivals
-  0.06 to 0.25 ns below the sign-off command's own figures
-  (doc/integration.rst, section 4.3).
-- Sign-off judged layout R43 only. CI builds the layout again in its own
-  folder; on a clean clone the trials, the ECO report and the clock report
-  came out equal to R43's, but that layout was not signed off.
+  read on the views' own extraction, which lie 0.049 to 0.243 ns below the
+  sign-off command's figures. The difference was traced to the two
+  extractions of the same database (doc/integration.rst, section 4.3, which
+  gives it per clock and corner), and which one is nearer the silicon is not
+  known.
+- Sign-off judged layout R43 only, at eight threads. Built again from an
+  empty build folder on a replaced build machine (S11 and S12), the routed
+  database came out with the same checksum; CI builds it in a folder of its
+  own, which sign-off does not judge.
 
 ## Tools
 
@@ -117,12 +121,11 @@ versions and the step each one runs are listed in
 `build/flow/handoff`, with a manifest that names the commit and run and a
 checksum of every file. doc/integration.rst gives the chip team the clocks,
 resets, port budgets, scan hook-up, power feeds and keep-out that go with
-them. On a clean checkout of commit 13e3479, after that commit's `make
-signoff` (S09, the same layout R43 as v1.0), it built 80 files with a
-manifest naming commit 13e3479 and a clean tree; the LEF check passed, and
-every Liberty port arc came within 7.7 ps of flat timing. A run on v1.0's
-own checkout was cut off when the build machine stopped, and has not been
-repeated yet.
+them. On v1.0's clean checkout (commit b2c992d), after its `make signoff`
+(S12), it built 80 files with a manifest naming commit b2c992d and a clean
+tree; the LEF check passed, every Liberty port arc came within 7.7 ps of
+flat timing, and both checks' self-tests failed on their bad inputs, as
+they must.
 
 | View | Content | Target | Check |
 |---|---|---|---|
