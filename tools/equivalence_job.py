@@ -38,6 +38,7 @@ def main():
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--budget", type=int, required=True)
     parser.add_argument("--threads", type=int, required=True)
+    parser.add_argument("--memory", type=float, help="memory budget in GB")
     args = parser.parse_args()
 
     work = pathlib.Path(args.work)
@@ -69,6 +70,7 @@ def main():
         "hints: ['inputs/stages']",
         f"threads: {args.threads}",
         f"budget_wall_s: {args.budget}",
+        *([f"budget_rss_gb: {args.memory}"] if args.memory else []),
         "report_json: report.json",
         "log_file: eqcheck.log",
     ]

@@ -34,8 +34,18 @@ set_keep_registers
 # Each unit keeps its hierarchy, so that every cell's name begins with its
 # unit's instance path. The floorplan's regions select cells by that name.
 set_flatten_separator .
-set_keep_hierarchy ceq_clkgen ceq_ingress ceq_slot_buffer ceq_chan_est ceq_tap_solver \
-    ceq_lane ceq_tracker ceq_demapper ceq_softbit_fifo ceq_ctrl_port ceq_apb_regs
+set units {ceq_clkgen ceq_ingress ceq_slot_buffer ceq_chan_est ceq_tap_solver
+    ceq_lane ceq_tracker ceq_demapper ceq_softbit_fifo ceq_ctrl_port ceq_apb_regs}
+
+# A unit synthesized as its own top holds none of the others, and units taken
+# as boxes have no hierarchy. Naming an absent module to keep is an error.
+set boxes {}
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+    set boxes $::env(SYNTH_BLACKBOXES)
+}
+if {$top eq "ourense_ceq" && [llength $boxes] == 0} {
+    set_keep_hierarchy {*}$units
+}
 
 # ------------------------------------------------------------------------------
 # Design
@@ -46,7 +56,19 @@ foreach line [split [string trim [read [set handle [open $file_list]]]] \n] {
     if {[string trim $line] ne ""} { lappend sources [string trim $line] }
 }
 close $handle
-read_rtl -top $top -include [file dirname [lindex $sources 0]] {*}$sources
+
+# A unit synthesized as its own top takes the parameters that the top gives it
+# (SYNTH_PARAMETERS, name=value words). The top's own logic is synthesized
+# with its units as boxes named by their parameters (SYNTH_BLACKBOXES).
+set options {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach value $::env(SYNTH_PARAMETERS) { lappend options -parameter $value }
+}
+if {[llength $boxes] > 0} {
+    lappend options -boxes_by_parameters
+    foreach module $boxes { lappend options -blackbox $module }
+}
+read_rtl -top $top {*}$options -include [file dirname [lindex $sources 0]] {*}$sources
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc_file
 

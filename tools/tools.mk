@@ -113,3 +113,29 @@ EQUIVALENCE_JOB = python3 tools/equivalence_job.py --top $(1) --netlist $(2) --w
 # equivalence WORK_DIR, where the checker exits 0 only on a proof
 EQUIVALENCE = cd $(1) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
     grep -h Verdict eqcheck.out; exit $$status
+
+# ------------------------------------------------------------------------------
+# Equivalence to the frozen RTL, unit by unit
+# ------------------------------------------------------------------------------
+
+# Three unit jobs run side by side at two threads each, and each stops at its
+# own wall and memory budget.
+FREEZE_UNIT_THREADS = 2
+FREEZE_UNIT_BUDGET  = 1800
+FREEZE_UNIT_MEMORY  = 3.5
+
+# freeze_unit_synthesize TOP FILE_LIST SDC OUT_DIR STAGES_DIR PARAMETERS BOXES
+FREEZE_UNIT_SYNTHESIZE = SYNTH_PARAMETERS="$(6)" SYNTH_BLACKBOXES="$(7)" \
+    $(call SYNTHESIZE,$(1),$(2),$(3),$(4),$(5))
+
+# freeze_unit_reference TOP FILES OUT_DIR PARAMETERS BOXES REMOVED_PORTS
+FREEZE_UNIT_REFERENCE = gatesyn ref --top $(1) $(addprefix -G ,$(4)) \
+    $(if $(5),--boxes-by-parameters $(addprefix --blackbox ,$(5))) \
+    $(addprefix --lib ,$(EQUIVALENCE_LIBRARIES)) $(addprefix --remove-port ,$(6)) \
+    --findings $(3)/reference.findings -o $(3)/inputs/reference.v $(2) > $(3)/reference.log 2>&1
+
+# freeze_unit_job TOP NETLIST WORK_DIR CLOCKS REMOVED_PORTS
+FREEZE_UNIT_JOB = python3 tools/equivalence_job.py --top $(1) --netlist $(2) --work $(3) \
+    $(addprefix --library ,$(EQUIVALENCE_LIBRARIES)) $(addprefix --clock ,$(4)) \
+    $(addprefix --remove-port ,$(5)) --budget $(FREEZE_UNIT_BUDGET) --memory $(FREEZE_UNIT_MEMORY) \
+    --threads $(NUM_CORES)
