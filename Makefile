@@ -46,7 +46,7 @@ GDS_INPUTS   := flow/config.mk tools/tools.mk
 
 .PHONY: all array-order array-order-test synth timing-place timing-cts timing-route timing-shift clock-report floorplan place cts route gds early check-floorplan check-floorplan-test picture equivalence \
         crossing-report bench divphase reset-x scan-shift routed-check flow-check flow-check-test ci units clean FORCE \
-        check-utilization signoff freeze-equivalence
+        check-utilization signoff freeze-equivalence freeze-equivalence-units
 .DELETE_ON_ERROR:
 
 all: place
@@ -394,6 +394,11 @@ PACKED_ARRAYS  := $(addprefix u_apb_regs.,stage_offset stage_noise_shift stage_a
                   $(addprefix u_tap_solver.core.,hn_re hn_im product_re product_im z_re z_im l_re l_im v_re v_im) \
                   $(addprefix u_tracker.,pilots_seen pilot_re pilot_im pilot_power sum_sf2 sum_sf4 queue_user)
 
+# The reference writer joins an array's inner unpacked dimension into each
+# element with element 0 in the top bits, so these are renamed in packed order
+# as groups of the given width.
+PACKED_INNER   := $(addprefix u_tap_solver.core.,l_re=18 l_im=18)
+
 freeze-equivalence:
 	rm -rf $(FREEZE_DIR)
 	@mkdir -p $(FREEZE_DIR)/frozen $(FREEZE_DIR)/synth $(FREEZE_DIR)/inputs
@@ -404,9 +409,83 @@ freeze-equivalence:
 	    python3 -c "import json, sys; print(' '.join(json.load(sys.stdin)['files']))"),$(FREEZE_DIR))
 	mv $(FREEZE_DIR)/inputs/reference.v $(FREEZE_DIR)/inputs/frozen.v
 	python3 scripts/pack_arrays.py --netlist $(FREEZE_DIR)/inputs/frozen.v --output $(FREEZE_DIR)/inputs/reference.v \
-	    $(foreach array,$(PACKED_ARRAYS),--array '$(array)') > $(FREEZE_DIR)/pack_arrays.log
+	    $(foreach array,$(PACKED_ARRAYS),--array '$(array)') $(foreach array,$(PACKED_INNER),--inner '$(array)') \
+	    > $(FREEZE_DIR)/pack_arrays.log
 	$(call EQUIVALENCE_JOB,$(TOP),$(FREEZE_DIR)/synth/netlist.v,$(FREEZE_DIR))
 	$(call EQUIVALENCE,$(FREEZE_DIR))
+
+# The same comparison unit by unit. Each unit instantiated by the top is
+# synthesized alone with the parameters that the top gives it and compared
+# with its frozen reference, and the top's own logic is compared with every
+# unit kept as a box. The frozen units' unpacked array ports, and the top's
+# connections to them, list element 0 in their top bits where the packed ports
+# list it in their bottom bits, so the reference takes them in packed order.
+FREEZE_UNITS_DIR  := $(or $(realpath build),$(CURDIR)/build)/eq/freeze_units
+FREEZE_UNITS      := tap_solver lane0 lane1 lane2 chan_est slot_buffer ingress tracker \
+                     demapper softbit_fifo apb_regs ctrl_port clkgen top
+FREEZE_UNIT_JOBS  := 3
+FREEZE_FILES      := $(shell git show $(RTL_FREEZE):design.json 2>/dev/null | \
+                       python3 -c "import json, sys; print(' '.join(json.load(sys.stdin)['files']))")
+FREEZE_BOXES      := ceq_clkgen ceq_apb_regs ceq_ctrl_port ceq_ingress ceq_slot_buffer ceq_chan_est \
+                     ceq_tap_solver ceq_lane ceq_demapper ceq_tracker ceq_softbit_fifo
+
+# Clocks by domain, as name:period in ns
+freeze_clocks_clkgen   := clk_core:8.680 pclk:25.000 scan_clk:40.000
+freeze_clocks_apb_regs := pclk:25.000 clk_div4:34.720
+freeze_clocks_top      := clk_core:8.680 pclk:25.000 scan_clk:40.000
+freeze_core_units      := ingress lane0 lane1 lane2
+freeze_div2_units      := slot_buffer chan_est tap_solver
+freeze_boxes_top       := $(FREEZE_BOXES)
+
+freeze_module     = $(if $(filter lane%,$(1)),ceq_lane,$(if $(filter top,$(1)),$(TOP),ceq_$(1)))
+freeze_parameters = $(if $(filter lane%,$(1)),LANE=$(1:lane%=%),$(if $(filter clkgen top,$(1)),,LANES=3))
+freeze_clocks     = $(or $(freeze_clocks_$(1)),$(if $(filter $(freeze_core_units),$(1)),clk:8.680, \
+                    $(if $(filter $(freeze_div2_units),$(1)),clk:17.360,clk:34.720)))
+freeze_prefix     = $(if $(filter lane%,$(1)),g_lane[*].u_lane.,u_$(1).)
+freeze_arrays     = $(patsubst $(call freeze_prefix,$(1))%,%,$(filter $(call freeze_prefix,$(1))%,$(PACKED_ARRAYS))) \
+                    $(if $(filter clkgen apb_regs,$(1)),*.stage)
+freeze_inner      = $(patsubst $(call freeze_prefix,$(1))%,%,$(filter $(call freeze_prefix,$(1))%,$(PACKED_INNER)))
+
+freeze-equivalence-units:
+	rm -rf $(FREEZE_UNITS_DIR)
+	@mkdir -p $(FREEZE_UNITS_DIR)/frozen
+	git archive $(RTL_FREEZE) rtl design.json | tar -x -C $(FREEZE_UNITS_DIR)/frozen
+	-@$(MAKE) --no-print-directory -k -j $(FREEZE_UNIT_JOBS) NUM_CORES=$(FREEZE_UNIT_THREADS) \
+	    $(addprefix freeze-unit-,$(FREEZE_UNITS))
+	@python3 tools/freeze_summary.py --work $(FREEZE_UNITS_DIR) $(FREEZE_UNITS)
+
+# One unit's job, whose outcome file holds the checker's exit status and the
+# seconds that the check took
+freeze-unit-%: unit_dir = $(FREEZE_UNITS_DIR)/$*
+freeze-unit-%: module = $(call freeze_module,$*)
+freeze-unit-%: boxes = $(freeze_boxes_$*)
+freeze-unit-%: removed = $(if $(filter top,$*),scan_out)
+freeze-unit-%:
+	@rm -rf $(unit_dir)
+	@mkdir -p $(unit_dir)/synth $(unit_dir)/inputs
+	@printf '%s\n' $(abspath $(RTL_FILES)) > $(unit_dir)/synth/files.f
+	@$(foreach clock,$(call freeze_clocks,$*),printf 'create_clock -name %s -period %s [get_ports %s]\n' \
+	    $(word 1,$(subst :, ,$(clock))) $(word 2,$(subst :, ,$(clock))) $(word 1,$(subst :, ,$(clock))) \
+	    >> $(unit_dir)/synth/unit.sdc;)
+
+	$(call FREEZE_UNIT_SYNTHESIZE,$(module),$(unit_dir)/synth/files.f,$(unit_dir)/synth/unit.sdc,$(unit_dir)/synth,$(unit_dir)/inputs/stages,$(call freeze_parameters,$*),$(boxes))
+
+	cd $(FREEZE_UNITS_DIR)/frozen && $(call FREEZE_UNIT_REFERENCE,$(module),$(FREEZE_FILES),$(unit_dir),$(call freeze_parameters,$*),$(boxes),$(removed))
+	mv $(unit_dir)/inputs/reference.v $(unit_dir)/inputs/frozen.v
+	python3 scripts/unpacked_ports.py --netlist $(unit_dir)/inputs/frozen.v --parameter LANES=3 \
+	    --source $(FREEZE_UNITS_DIR)/frozen/rtl/$(module).sv --module $(module) \
+	    $(foreach box,$(boxes),--box $(box)=$(FREEZE_UNITS_DIR)/frozen/rtl/$(box).sv) \
+	    --boxes $(unit_dir)/inputs/reference.v.boxes --output $(unit_dir)/inputs/ports.v > $(unit_dir)/ports.log
+	$(if $(strip $(call freeze_arrays,$*)), \
+	    python3 scripts/pack_arrays.py --netlist $(unit_dir)/inputs/ports.v --output $(unit_dir)/inputs/reference.v \
+	        $(foreach array,$(call freeze_arrays,$*),--array '$(array)') \
+	        $(foreach array,$(call freeze_inner,$*),--inner '$(array)') > $(unit_dir)/pack_arrays.log, \
+	    cp $(unit_dir)/inputs/ports.v $(unit_dir)/inputs/reference.v)
+
+	$(call FREEZE_UNIT_JOB,$(module),$(unit_dir)/synth/netlist.v,$(unit_dir),$(foreach clock,$(call freeze_clocks,$*),$(word 1,$(subst :, ,$(clock)))),$(removed))
+	@start=$$(date +%s); ( $(call EQUIVALENCE,$(unit_dir)) ) > $(unit_dir)/verdict.txt; status=$$?; \
+	    echo "$$status $$(( $$(date +%s) - start ))" > $(unit_dir)/outcome; \
+	    echo "$*: $$(cat $(unit_dir)/verdict.txt)"; exit $$status
 
 # ------------------------------------------------------------------------------
 # Simulation

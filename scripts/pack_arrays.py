@@ -30,6 +30,8 @@ def main():
     parser.add_argument("--netlist", type=pathlib.Path, required=True)
     parser.add_argument("--array", action="append", default=[], required=True,
                         help="name of an array that the packed design holds as one vector, * as a wildcard")
+    parser.add_argument("--inner", action="append", default=[],
+                        help="array=width of an array whose elements hold an unpacked dimension of that width")
     parser.add_argument("--output", type=pathlib.Path, required=True)
     arguments = parser.parse_args()
 
@@ -83,6 +85,39 @@ def main():
             offsets[(base, index)] = (linear * width, width)
         sizes[base] = math.prod(shape) * width
 
+    # Inner dimensions
+    inner = {}
+    for item in arguments.inner:
+        pattern, width = item.rsplit("=", 1)
+        bases = [base for base in wanted if wildcard(pattern).match(base)]
+        if not bases:
+            raise SystemExit(f"pack_arrays: no array matches {pattern}")
+        for base in bases:
+            inner[base] = int(width)
+
+    def pieces(base, offset, width, high, low):
+        """Bit range of one element as ranges of the packed vector, highest first."""
+        group = inner.get(base)
+        if group is None:
+            return [(offset + high, offset + low)]
+        if width % group:
+            raise SystemExit(f"pack_arrays: elements of {base} have {width} bits, not groups of {group}")
+        # The writer puts element 0 of an inner unpacked dimension in the top
+        # bits, while the packed vector puts it in the bottom bits.
+        groups = width // group
+        result = []
+        bit = high
+        while bit >= low:
+            start = max(low, bit - bit % group)
+            moved = (groups - 1 - bit // group) * group
+            result.append((offset + moved + bit % group, offset + moved + start % group))
+            bit = start - 1
+        return result
+
+    def select(base, ranges):
+        texts = [f"\\{base} [{high}]" if high == low else f"\\{base} [{high}:{low}]" for high, low in ranges]
+        return texts[0] if len(texts) == 1 else "{" + " , ".join(texts) + " }"
+
     # References, with and without a bit or part select
     def replace(match):
         base, index_text = match.group("base"), match.group("index")
@@ -90,19 +125,17 @@ def main():
         if (base, index) not in offsets:
             return match.group(0)
         offset, width = offsets[(base, index)]
-        return f"\\{base} [{offset + width - 1}:{offset}] " if width > 1 else f"\\{base} [{offset}] "
+        return select(base, pieces(base, offset, width, width - 1, 0)) + " "
 
     def replace_select(match):
         base, index_text = match.group("base"), match.group("index")
         index = tuple(int(value) for value in re.findall(r"\[(\d+)\]", index_text))
         if (base, index) not in offsets:
             return match.group(0)
-        offset, _ = offsets[(base, index)]
+        offset, width = offsets[(base, index)]
         high = int(match.group("high"))
-        low = match.group("low")
-        if low is None:
-            return f"\\{base} [{offset + high}]"
-        return f"\\{base} [{offset + high}:{offset + int(low)}]"
+        low = int(match.group("low")) if match.group("low") is not None else high
+        return select(base, pieces(base, offset, width, high, low))
 
     # Declarations first: each array gets one vector in place of its elements
     lines = []
@@ -127,7 +160,8 @@ def main():
         raise SystemExit(f"pack_arrays: references left unpacked: {', '.join(sorted(left))}")
     arguments.output.write_text(text_after)
     for base in sorted(wanted):
-        print(f"pack_arrays: {base} {len(elements[base])} elements, {sizes[base]} bits")
+        order = f", inner groups of {inner[base]} bits reversed" if base in inner else ""
+        print(f"pack_arrays: {base} {len(elements[base])} elements, {sizes[base]} bits{order}")
     return 0
 
 

@@ -166,7 +166,7 @@ are listed below, and every result goes under `build/`.
 | `make scan-shift` | shift through every chain of the latest layout |
 | `make bench`, `divphase`, `reset-x`, `units` | testbench, divider phase, reset and unit simulations |
 | `make array-order` | flip-flop names against their bits as the register comparison reads the RTL |
-| `make equivalence`, `freeze-equivalence` | routed netlist against the RTL, recoded RTL against the frozen RTL |
+| `make equivalence`, `freeze-equivalence`, `freeze-equivalence-units` | routed netlist against the RTL, recoded RTL against the frozen RTL, whole and unit by unit |
 | `make signoff` | the whole sign-off of record |
 | `make views`, `views-check` | hand-off views and their checks |
 | `make picture` | picture of the final layout |
