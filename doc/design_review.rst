@@ -15,7 +15,7 @@ the plan raised six more cases (C1 to C6). Every finding that held is listed
 below with the failing case, its severity, the fix and the test or run that
 covers it. A row stays open until that test or run has landed and passes.
 Each state names the run or test that shows it. R43 is the layout of record,
-and S12 the sign-off run that make signoff ran on it.
+and S13 the sign-off run that make signoff ran on it.
 
 2. Findings
 ===========
@@ -203,18 +203,18 @@ The second reading's cases are listed in the following table.
 
 .. |R1| replace:: passes (make divphase; path in the crossing report of R43)
 .. |R2| replace:: passes (make divphase)
-.. |R3| replace:: passes with three users (bench run coincident, S12)
-.. |R4| replace:: passes (lane assertion and bench run channel_change, S12)
-.. |R5| replace:: passes (bench run gains, S12)
-.. |R6| replace:: passes (bench run commits, S12)
+.. |R3| replace:: passes with three users (bench run coincident, S13)
+.. |R4| replace:: passes (lane assertion and bench run channel_change, S13)
+.. |R5| replace:: passes (bench run gains, S13)
+.. |R6| replace:: passes (bench run commits, S13)
 .. |R7| replace:: passes (bench run presetn, control unit test)
 .. |R8| replace:: passes (make scan-shift on R43)
 .. |R9| replace:: passes (make clock-report on R43, 123 ps or more on every target)
 .. |R10| replace:: closed (synthesis R07)
 .. |R11| replace:: passes (make check-utilization on R43)
 .. |C1| replace:: passes (solver unit test)
-.. |C2| replace:: passes (bench run north_words, S12)
-.. |C3| replace:: passes (make divphase, crossing check of S12)
+.. |C2| replace:: passes (bench run north_words, S13)
+.. |C3| replace:: passes (make divphase, crossing check of S13)
 .. |C4| replace:: passes (control unit test, bench run presetn)
-.. |C5| replace:: passes (bench run fifo_full, S12)
-.. |C6| replace:: passes (bench run apb_rules, S12)
+.. |C5| replace:: passes (bench run fifo_full, S13)
+.. |C6| replace:: passes (bench run apb_rules, S13)

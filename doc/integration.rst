@@ -16,8 +16,8 @@ samples, the control-channel decoder's north words and the resets, and takes
 the soft-bit stream and the forwarded clock clk_div4_out to the decoder. The
 PLL itself sits in a keep-out at the block's north-east corner.
 
-The figures in these notes come from layout run R43 and sign-off run S12,
-which ``make signoff`` ran on a clean checkout of commit b2c992d (release
+The figures in these notes come from layout run R43 and sign-off run S13,
+which ``make signoff`` ran on a clean checkout of commit 828e691 (release
 1.0), unless a table names another source. Port behaviour, registers
 and the outcome of each transfer are specified in the Ourense-CEQ Interface
 Manual, and the block's internals in the Ourense-CEQ Block Specification.
@@ -45,7 +45,7 @@ clk_div4_out    out     34.720       func, shift     clk_core divided by 4 (func
 
 The block's registers see each clock late by the insertion delay of its tree.
 The mean arrival of each clock at its rising-edge registers, measured from the
-clock's port by S12 (report figures ``clock_arrival_*``), is given below. The
+clock's port by S13 (report figures ``clock_arrival_*``), is given below. The
 mean excludes macros, clock gates and the divider. Section 4.3 compares these
 arrivals with those from which the hand-off constraints count the port
 budgets.
@@ -101,7 +101,7 @@ The divider phase simulation (``make divphase``) checks this behaviour on the
 clock generator and on a whole block. It asserts rst_n 56 times, at each of
 the eight phase counts and at seven offsets within the clk_core period, and
 checks every divided clock edge against clk_core. Its result on the RTL of
-commit b2c992d, in make signoff, is listed below, in two-state and
+commit 828e691, in make signoff, is listed below, in two-state and
 four-state simulation. The
 timing diagram it prints shows the first rise of clk_div4_out in the fifth
 clk_core cycle after the release.
@@ -240,7 +240,7 @@ and east budgets already count from the clk_div4_out port and carry over
 unchanged.
 
 The plain budgets below are those of the hand-off constraints of R43, which
-``make views`` wrote on a clean checkout of commit b2c992d after its ``make
+``make views`` wrote on a clean checkout of commit 828e691 after its ``make
 signoff``. Their mean arrivals A were read by sign-off's own constraint
 helper (mean_clock_arrival) in a session with R43's database and the views'
 SPEF at each corner: clk_core 3.985, 2.154 and 1.423 ns, pclk 4.043, 2.285
@@ -264,7 +264,7 @@ every output (shift)          out     3.484 / -6.516    6.488 / -3.512    7.714 
 
 The sign-off command reads later arrivals on its own extraction of the same
 database (section 2.1). The table below gives, for each clock and corner,
-sign-off's figure of S12 less the arrival A above. The difference lies in
+sign-off's figure of S13 less the arrival A above. The difference lies in
 the extraction, not in the constraints or the timer: read in the same kind of
 session from sign-off's own parasitics of R43, the mean arrivals of clk_core
 and pclk in func came to 4.095 and 4.145 ns at ss and 1.482 and 1.598 ns at
@@ -385,7 +385,7 @@ met5     3.20       27.20      horizontal  whole width, x 0 to 3300, over the ke
 The chip's core ring must feed every met5 strap at both its west end
 (x 0 to 1.6 um) and its east end (x 3298.4 to 3300 um), 384 feed points in
 all. The static drop was judged with ideal supplies at exactly those points,
-and S12 measured 0.31% on VDD and 0.33% on VSS (5.3 mV) at ss, 1.60 V, with
+and S13 measured 0.31% on VDD and 0.33% on VSS (5.3 mV) at ss, 1.60 V, with
 each SRAM taken as 6 mW. The workload's power was 189.6 mW, about 118 mA
 at 1.60 V. The chip grid's own drop up to the strap ends adds to the block's, so
 the two must share the drop that the chip allows at the block's cells.
@@ -430,14 +430,12 @@ not check density, which the chip-level run must cover.
 7.2 Items not signed off
 ------------------------
 
-None. Sign-off run S12 on R43 passed every check that applies, and the
-pending list is empty. Two items are open without being a sign-off check.
-The recoded RTL has not been proved equal to the frozen RTL: the
-equivalence job ended without an answer in every attempt, while the
-sign-off register comparison proves the final netlist against the recoded
-RTL. And 1,308 of the register comparison's 67,126 compare points, bits of
-multipliers and accumulators, rest on 64 random runs of 20,000 cycles
-rather than a proof. The mean clock arrivals of the hand-off constraints,
+None. Sign-off run S13 on R43 passed every check that applies, and the
+pending list is empty. Three items are open without being a sign-off
+check. The recoded RTL is proved equal to the frozen RTL unit by unit, but
+the whole-design comparison ends without an answer. 1,308 of the register
+comparison's 67,126 compare points, bits of multipliers and accumulators,
+rest on 64 random runs of 20,000 cycles rather than a proof. The mean clock arrivals of the hand-off constraints,
 read on the views' own extraction, lie 0.049 to 0.243 ns below sign-off's
 figures, with the cause and the differences in section 4.3.
 

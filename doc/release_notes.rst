@@ -9,8 +9,8 @@ Ourense-CEQ Release 1.0
 1. Content
 ==========
 
-Release 1.0 is tag v1.0 on commit b2c992d, on which ``make signoff`` ran on
-a clean checkout with an empty build folder (layout R43, sign-off run S12).
+Release 1.0 is tag v1.0 on commit 828e691, on which ``make signoff`` ran on
+a clean checkout with an empty build folder (layout R43, sign-off run S13).
 It holds the RTL of the block with LANES = 3, the reference model and its
 cases, the testbench and unit testbenches, the constraints of the functional
 and scan shift modes, the layout flow from synthesis to GDS with its clock
@@ -21,7 +21,7 @@ them for the chip team. ``make views`` ran on v1.0's checkout after its
 ``make signoff`` and built 80 files, among them the GDS, DEF, LEF, six
 Liberty abstracts (func and shift at ss, tt and ff), six standalone SDC
 files, the netlists, three SPEF files, the crossing report and the divider
-phase result, with a manifest that names commit b2c992d and a clean tree.
+phase result, with a manifest that names commit 828e691 and a clean tree.
 Its LEF check passed against the DEF, and its Liberty check passed with
 every port arc within 7.7 ps of flat timing (10 ps allowed). Both checks
 failed on their self-tests' bad inputs, as they must
@@ -33,7 +33,7 @@ records.
 2. Signed off
 =============
 
-Sign-off run S12 gave SIGNOFF PASS: all 29 checks that apply passed, among
+Sign-off run S13 gave SIGNOFF PASS: all 29 checks that apply passed, among
 them the comparison with the specification's locked limits, DRC, LVS, antennas, routing, the power grid and IR drop, setup, hold and
 port skew in both modes at ss, tt and ff (worst setup +0.324 ns, worst hold
 +0.102 ns), slew, capacitance and fanout, crossings, the register comparison
@@ -47,10 +47,10 @@ utilization check, the routed-flow check and the equivalence proof of the
 routed netlist against the RTL. Every clock insertion and skew target keeps
 123 ps or more at ss. The figures are in the README, runs/signoff.csv and the
 record R21 to R43 Register comparison and clock margins, section 4. Sign-off
-runs S09 (commit 13e3479, without the last bench run), S10 (c1feeef) and S11
-(7796a3a) gave the same figures on the same layout, but for 18 of 20 control
-mutants in S09, and ran in a folder without the locked limits, so that their
-lock comparison did not apply.
+runs S09 (commit 13e3479, without the last bench run), S10 (c1feeef), S11
+(7796a3a) and S12 (b2c992d) gave the same figures on the same layout, but for
+18 of 20 control mutants in S09. S09 to S11 ran in a folder without the
+locked limits, so that their lock comparison did not apply.
 
 3. Open items and estimates
 ===========================
@@ -65,11 +65,12 @@ not failing checks, but the chip team should know them.
    * - Item
      - Figure and cause
    * - Recoded RTL against the frozen RTL
-     - ``make freeze-equivalence`` ended without an answer within its
-       budget in every job (record R21 to R43 Register comparison and
-       clock margins, section 5). The sign-off
-       register comparison proves the final netlist against the recoded
-       RTL, and the testbench and the unit testbenches pass unchanged on it.
+     - Proved unit by unit (``make freeze-equivalence-units``, 14 of 14
+       equivalent), with the frozen side free to start in any state and
+       its unknown values taken as any value. The whole-design comparison
+       (``make freeze-equivalence``) still ends without an answer within
+       its budget (record R21 to R43 Register comparison and clock
+       margins, section 5).
    * - SRAM timing views
      - Typical only, so paths through the SRAMs, the power and the IR drop
        are estimates, and SRAM input slews of up to 0.30 ns lie beyond the
@@ -94,4 +95,4 @@ not failing checks, but the chip team should know them.
      - Sign-off judged R43 only. A layout made at another thread count than
        eight was not judged. R43 built again from an empty build folder on
        a replaced build machine came out with the same routed database
-       checksum (S11, S12).
+       checksum (S11 to S13).

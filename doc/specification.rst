@@ -484,10 +484,23 @@ indexing. Signed elements that are widened are read through $signed. Reads of
 a per-lane array with a 2-bit user index, which could name a fourth lane and
 read unknown, now take lane 0 there (ceq_pkg::present_lane). Behaviour for the
 three lanes present is unchanged, and the recoded RTL synthesizes to the same
-22,118 registers. Its equivalence to the frozen RTL is checked by ``make
-freeze-equivalence``, which renames the frozen arrays' elements as bits of the
-packed vectors so that the checker can pair them. The check has ended without
-an answer within its budget in every job, as the project's README states.
+22,118 registers.
+
+The recoded RTL, with both changes, is proved equal to the frozen RTL unit by
+unit (``make freeze-equivalence-units``). Each of the 13 unit instances is
+synthesized from the recoded RTL as its own top, with the parameters that
+the top gives it, and compared with a reference of the frozen unit. The top's
+own logic is compared with every unit as a box, at the units' pins. The
+frozen reference is rewritten in packed order first, at the units' array
+ports, at the top's connections to them and at the inner dimension of the
+tap solver core's ``l_re`` and ``l_im``. All 14 comparisons end equivalent,
+with every register paired. They are sequential comparisons in which the
+frozen side may start in any state, its unknown values (the fourth-lane
+reads) may take any value, and glitches on clocks and resets are not looked
+for. The whole-design comparison (``make freeze-equivalence``) still ends
+without an answer within its budget, on 39 frozen registers that synthesis
+removes and that find no partner. With one operator of a frozen lane FIR
+changed, the lane's comparison ends not equivalent.
 
 The second change packs the arrays of one-bit elements and the arrays of
 macro read data, which the first had left unpacked. With every flip-flop
@@ -500,8 +513,9 @@ flip-flops with lane 2's. Reading the RTL with that reader and listing every
 flip-flop whose name's index differs from its bit gave 40 before the change
 and none after it (``make array-order``). These arrays are listed in the
 second table. Behaviour is unchanged: the unit testbenches and the ten bench
-runs pass on the result, and the register comparison passes on the layout
-built from it (sign-off run S09).
+runs pass on the result, the register comparison passes on the layout
+built from it (sign-off run S09), and the unit-by-unit comparison above
+covers it.
 
 .. list-table:: Arrays packed in the second change
    :header-rows: 1

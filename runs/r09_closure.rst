@@ -287,9 +287,9 @@ it, was not measured against these figures.
 4. Sign-off
 ===========
 
-Six sign-off runs decided something in this record, each made by ``make
+Seven sign-off runs decided something in this record, each made by ``make
 signoff`` on a clean checkout. Their command summaries are kept in
-signoff/reports, and the figures of S12 in runs/signoff.csv.
+signoff/reports, and the figures of S13 in runs/signoff.csv.
 
 S07 ran on R33 (commit d830156) and was stopped after its timing checks. Its
 hold slack in scan shift at ff was -0.009 ns, from commit_req into the first
@@ -396,8 +396,16 @@ layout was R43 once more, by checksum. S12 gave SIGNOFF PASS with 29 checks,
 the lock comparison among them, and the same figures as S10 and S11; its 11
 project items passed with S09's figures. make views on the same checkout
 then built 80 files with a manifest naming b2c992d and a clean tree, and
-both view checks passed and failed on their self-tests' bad inputs. v1.0
-tags b2c992d.
+both view checks passed and failed on their self-tests' bad inputs.
+
+S13 ran make signoff on a clean checkout of 828e691, which adds the
+unit-by-unit comparison with the frozen RTL of section 5 and extends the
+synthesis script for it, again from an empty build folder beside the locked
+limits. Synthesis gave the same netlist, the layout was R43 by checksum, and
+S13 gave SIGNOFF PASS with 29 checks and S12's figures; its 11 project items
+passed with S09's figures. make views on the same checkout built 80 files
+with a manifest naming 828e691 and a clean tree, and both view checks passed.
+v1.0 tags 828e691.
 
 A partial run on R43 before make signoff, with the slack and electrical
 checks alone, gave the same figures as S09. CI's clean checkout, in another folder,
@@ -415,9 +423,104 @@ removes) found no partner and no relation was found in 5,400 s; started from
 reset, none in 3,000 s either. A fourth job, on the RTL of the second change (2744fb3), ended the same way
 after 2,800 s of its 5,400 s budget: 39 registers of the frozen reference
 without partner, random runs that made paired registers differ with no port
-showing a difference, and no relation found. The register comparison of S09
-proves the final netlist against the recoded RTL, and the testbench and unit
-testbenches pass on it, but no proof ties the recoded RTL to the frozen one.
+showing a difference, and no relation found.
+
+The comparison was then made unit by unit (``make
+freeze-equivalence-units``, commits 8cdea67 and 828e691). Each of the 13 unit
+instances was synthesized from the recoded RTL as its own top with the top's
+parameters, and the top's own logic with every unit as a box. The first
+unit jobs showed why the whole-design job had stalled. The reference writer
+joins an unpacked array, and an array's inner unpacked dimension, into one
+vector with element 0 in its top bits, while the packed vectors hold it in
+their bottom bits. The renaming had therefore paired the tap solver core's
+``l_re`` and ``l_im`` columns in reverse order. The tap solver's job ended
+without an answer after 447 s, and the core alone left 1,404 compare points
+open, the first whole-design job's figure. The ctrl_port and top jobs, whose
+ports changed type, ended not equivalent until the reference took those
+ports in packed order too. With both fixed, every job proved.
+
+.. list-table:: Unit-by-unit comparison with the frozen RTL, clean checkout of 828e691
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Job
+     - Verdict
+     - Check time
+     - Compare points
+     - Register bits
+   * - ceq_tap_solver
+     - equivalent
+     - 11.9 s
+     - 58
+     - 6,006
+   * - ceq_lane, LANE 0, 1, 2
+     - equivalent
+     - 5.1, 4.9, 5.6 s
+     - 140 each
+     - 3,681 each
+   * - ceq_chan_est
+     - equivalent
+     - 3.8 s
+     - 45
+     - 2,318
+   * - ceq_slot_buffer
+     - equivalent
+     - 0.6 s
+     - 671
+     - 900
+   * - ceq_ingress
+     - equivalent
+     - 0.8 s
+     - 314
+     - 445
+   * - ceq_tracker
+     - equivalent
+     - 4.6 s
+     - 201
+     - 744
+   * - ceq_demapper
+     - equivalent
+     - 4.1 s
+     - 72
+     - 144
+   * - ceq_softbit_fifo
+     - equivalent
+     - 0.4 s
+     - 164
+     - 116
+   * - ceq_apb_regs
+     - equivalent
+     - 0.5 s
+     - 161
+     - 375
+   * - ceq_ctrl_port
+     - equivalent
+     - 0.3 s
+     - 52
+     - 52
+   * - ceq_clkgen
+     - equivalent
+     - 0.2 s
+     - 13
+     - 21
+   * - ourense_ceq, 13 units as boxes
+     - equivalent
+     - 0.3 s
+     - 2,477
+     - none
+
+The target took 23 s in all, synthesis included, with three jobs at two
+threads. Every register of either side was paired. The proofs let the
+frozen side start in any state, take its unknown values (the fourth-lane
+reads that the recoded RTL sends to lane 0) as any value, and do not look
+for glitches on clocks and resets or judge crossings. A copy of the frozen
+RTL with the last ``+`` of the lane FIR's ``high_sum_im`` made ``-`` ended not
+equivalent in the lane 0 job after 35 s, with the difference at
+``sym_data[10]``. The top's netlist from the extended synthesis script is
+identical to the one before it. With the reordering, the whole-design job
+still ended without an answer at its 900 s budget, on the 39 unpaired frozen
+registers, and it stays open. Neither job runs in CI, because both read the
+frozen commit from the history, which a shallow checkout lacks.
 
 A layout made at another thread count than eight was not judged by
 sign-off, and CI's layout, though equal in its reports, was not signed off

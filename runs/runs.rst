@@ -454,7 +454,7 @@ for the decisions they led to.
      - r09_closure
    * - R43
      - 13e3479
-     - ECO, GDS, S09 to S12
+     - ECO, GDS, S09 to S13
      - +0.511
      - 0
      - +0.480
@@ -493,7 +493,7 @@ checkout that was moved from 2744fb3 to 904a919 while placement ran, so its
 ECO stage ran with the third round of d839904, and to dad19f0 afterwards,
 which changes no stage input. R43 reuses R42's synthesis, floorplan and placement, whose
 inputs 13e3479 leaves unchanged, and make signoff on 13e3479 and on c1feeef found
-every stage current. make signoff on 7796a3a and on b2c992d, on a replaced
-build machine, built every stage again from an empty build folder, and both
-routed databases had R43's checksum, so R43 names them too. The overflow of R27 to R43 is that of global routing, which the
+every stage current. make signoff on 7796a3a, b2c992d and 828e691, on a
+replaced build machine, built every stage again from an empty build folder,
+and every routed database had R43's checksum, so R43 names them too. The overflow of R27 to R43 is that of global routing, which the
 detailed router clears.

@@ -15,8 +15,8 @@ set from the first synthesis' cell count (runs/r02_lane_count.rst).
 ![Final layout of run R43, cells colored by unit, macros in grey (make picture)](doc/layout.png)
 
 The block is **signed off**: one `make signoff` on a clean checkout of
-commit b2c992d, with an empty build folder, built layout R43, ran sign-off
-run S12 to SIGNOFF PASS and passed all eleven of its items. That commit is
+commit 828e691, with an empty build folder, built layout R43, ran sign-off
+run S13 to SIGNOFF PASS and passed all eleven of its items. That commit is
 tagged v1.0 (doc/release_notes.rst, Ourense-CEQ Release 1.0). The figures below come
 from that run. The run table is runs/runs.rst, and the runs of this release
 are recorded in runs/r09_closure.rst.
@@ -25,32 +25,32 @@ are recorded in runs/r09_closure.rst.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| clk_core period | 8.680 ns | 8.680 ns | all | b2c992d |
-| Setup after routing, every clock | 0 ns or more | +0.324 ns (func, ss), +8.503 ns (shift, ss) | S12 | b2c992d |
-| Hold after routing, both modes | 0 ns or more | +0.126 ns (func, ff), +0.102 ns (shift, ff) | S12 | b2c992d |
-| Insertion, clk_core, ss | 4.0 ns at most | 3.877 ns routed | R43 | b2c992d |
-| Insertion, divided clocks, ss | 4.8 ns at most | clk_div2 4.179 ns, clk_div4 3.945 ns routed | R43 | b2c992d |
-| Skew within each domain, ss | 0.6 ns at most | 0.237 ns or less routed | R43 | b2c992d |
-| Skew at crossing register pairs, ss | 0.6 ns at most | 0.426 ns routed | R43 | b2c992d |
-| clk_div4_out against the port registers, ss | 0.3 ns at most | +0.057 to +0.169 ns routed | R43 | b2c992d |
-| Clock margins, ss | 50 ps aimed at on every insertion and skew target | 123 ps or more | R43 | b2c992d |
-| Crossing report, both corners | no violation | 11,430 endpoints, no setup, hold or register skew violation | R43 | b2c992d |
-| Starting utilization | 55% (one point either way) | 54.5% net of the keep-out (placed: 58.3%) | R43 | b2c992d |
-| Die area | 8,712,000 um2 at most | 8,712,000 um2 (3300 x 2640 um) | S12 | b2c992d |
-| Cells | about 85,000 | 81,032 at three lanes | S12 | b2c992d |
-| Throughput | 16 clk_core cycles per chip | 16.00 | S12, testbench | b2c992d |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | S12 | b2c992d |
-| Coverage | 90% of lines and branches | 98.8% of lines, 96.4% of branches | S12 | b2c992d |
-| Router DRC, antennas, unrouted nets | none | 0, 0, 0 | R43, S12 | b2c992d |
-| Slew, capacitance, fanout, both modes | within limits | no pin over; worst slew 0.250 ns at ss | S12 | b2c992d |
-| SRAM input slew, ss | 0.30 ns at most | 0.235 ns worst | R43 | b2c992d |
-| Register comparison with the RTL | proved | 7 of 7 items; 1,308 of 67,126 points on random runs | S12 | b2c992d |
-| Routed netlist equal to the RTL | proved | proved | make signoff | b2c992d |
-| DRC and LVS | clean | 0 violations, LVS clean | S12 | b2c992d |
-| Power of the workload |  | 189.6 mW, estimate | S12 | b2c992d |
-| Static IR drop, SRAMs at 6 mW | 3% per rail | 0.31% (VDD), 0.33% (VSS), estimate | S12 | b2c992d |
-| Sign-off, both modes, ss, tt and ff | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S12 | b2c992d |
-| make signoff | every item passes | 11 of 11 items pass | S12 | b2c992d |
+| clk_core period | 8.680 ns | 8.680 ns | all | 828e691 |
+| Setup after routing, every clock | 0 ns or more | +0.324 ns (func, ss), +8.503 ns (shift, ss) | S13 | 828e691 |
+| Hold after routing, both modes | 0 ns or more | +0.126 ns (func, ff), +0.102 ns (shift, ff) | S13 | 828e691 |
+| Insertion, clk_core, ss | 4.0 ns at most | 3.877 ns routed | R43 | 828e691 |
+| Insertion, divided clocks, ss | 4.8 ns at most | clk_div2 4.179 ns, clk_div4 3.945 ns routed | R43 | 828e691 |
+| Skew within each domain, ss | 0.6 ns at most | 0.237 ns or less routed | R43 | 828e691 |
+| Skew at crossing register pairs, ss | 0.6 ns at most | 0.426 ns routed | R43 | 828e691 |
+| clk_div4_out against the port registers, ss | 0.3 ns at most | +0.057 to +0.169 ns routed | R43 | 828e691 |
+| Clock margins, ss | 50 ps aimed at on every insertion and skew target | 123 ps or more | R43 | 828e691 |
+| Crossing report, both corners | no violation | 11,430 endpoints, no setup, hold or register skew violation | R43 | 828e691 |
+| Starting utilization | 55% (one point either way) | 54.5% net of the keep-out (placed: 58.3%) | R43 | 828e691 |
+| Die area | 8,712,000 um2 at most | 8,712,000 um2 (3300 x 2640 um) | S13 | 828e691 |
+| Cells | about 85,000 | 81,032 at three lanes | S13 | 828e691 |
+| Throughput | 16 clk_core cycles per chip | 16.00 | S13, testbench | 828e691 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | S13 | 828e691 |
+| Coverage | 90% of lines and branches | 98.8% of lines, 96.4% of branches | S13 | 828e691 |
+| Router DRC, antennas, unrouted nets | none | 0, 0, 0 | R43, S13 | 828e691 |
+| Slew, capacitance, fanout, both modes | within limits | no pin over; worst slew 0.250 ns at ss | S13 | 828e691 |
+| SRAM input slew, ss | 0.30 ns at most | 0.235 ns worst | R43 | 828e691 |
+| Register comparison with the RTL | proved | 7 of 7 items; 1,308 of 67,126 points on random runs | S13 | 828e691 |
+| Routed netlist equal to the RTL | proved | proved | make signoff | 828e691 |
+| DRC and LVS | clean | 0 violations, LVS clean | S13 | 828e691 |
+| Power of the workload |  | 189.6 mW, estimate | S13 | 828e691 |
+| Static IR drop, SRAMs at 6 mW | 3% per rail | 0.31% (VDD), 0.33% (VSS), estimate | S13 | 828e691 |
+| Sign-off, both modes, ss, tt and ff | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S13 | 828e691 |
+| make signoff | every item passes | 11 of 11 items pass | S13 | 828e691 |
 
 Figures marked as estimates rest on the SRAM's typical-only timing view or on
 the 6 mW taken for each SRAM.
@@ -61,7 +61,7 @@ Closed: the closure of the block to SIGNOFF PASS from `make signoff` on a
 clean checkout, and the hand-off views, integration notes and release 1.0.
 Nothing of the planned work is open; the items at the end of this section
 are known weaknesses, none of them a failing check. The README's figures
-come from commit b2c992d (layout R43, sign-off run S12), and later commits
+come from commit 828e691 (layout R43, sign-off run S13), and later commits
 change only documents and run records.
 
 The RTL was frozen at commit e892cc6 and changed twice after the freeze, both
@@ -75,16 +75,20 @@ names against their bits as the register comparison reads the RTL, the scan
 shift test through all eight chains, the constraints of both modes, the flow
 from synthesis to GDS with its floorplan, grid, scan and clock-tree hooks,
 the clock tree trials and the ECO stage, the floorplan and utilization check,
-the routed-flow check, the equivalence proof, the clock report, the crossing
-report, `make signoff` and `make views` with the hand-off views' checks.
+the routed-flow check, the equivalence proof, the unit-by-unit proof of the
+recoded RTL against the frozen RTL, the clock report, the crossing report,
+`make signoff` and `make views` with the hand-off views' checks.
 
 Known weaknesses, none of them a failing check:
 
-- The check of the recoded RTL against the frozen RTL
-  (`make freeze-equivalence`) ended without an answer within its budget in
-  every job. The sign-off register comparison proves the final netlist
-  against the recoded RTL, and the testbench and unit testbenches pass on
-  it, but no proof ties the recoded RTL to the frozen one.
+- The recoded RTL is proved equal to the frozen RTL unit by unit (`make
+  freeze-equivalence-units`, 14 of 14 comparisons equivalent), but the
+  whole-design comparison (`make freeze-equivalence`) still ends without an
+  answer within its budget. The unit proofs let the frozen side start in any
+  state, take its unknown values as any value and do not look for glitches
+  on clocks and resets (doc/specification.rst, section 9.1). Neither
+  comparison runs in CI, since both read the frozen commit from the
+  repository's history.
 - 1,308 of the register comparison's 67,126 compare points (multiplier and
   accumulator bits) rest on 64 random runs of 20,000 cycles, not on a proof.
 - Three mutants over all modules and one in control logic survive the
@@ -101,7 +105,7 @@ Known weaknesses, none of them a failing check:
   gives it per clock and corner), and which one is nearer the silicon is not
   known.
 - Sign-off judged layout R43 only, at eight threads. Built again from an
-  empty build folder on a replaced build machine (S11 and S12), the routed
+  empty build folder on a replaced build machine (S11 to S13), the routed
   database came out with the same checksum; CI builds it in a folder of its
   own, which sign-off does not judge.
 
@@ -121,8 +125,8 @@ versions and the step each one runs are listed in
 `build/flow/handoff`, with a manifest that names the commit and run and a
 checksum of every file. doc/integration.rst gives the chip team the clocks,
 resets, port budgets, scan hook-up, power feeds and keep-out that go with
-them. On v1.0's clean checkout (commit b2c992d), after its `make signoff`
-(S12), it built 80 files with a manifest naming commit b2c992d and a clean
+them. On v1.0's clean checkout (commit 828e691), after its `make signoff`
+(S13), it built 80 files with a manifest naming commit 828e691 and a clean
 tree; the LEF check passed, every Liberty port arc came within 7.7 ps of
 flat timing, and both checks' self-tests failed on their bad inputs, as
 they must.
