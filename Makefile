@@ -41,10 +41,11 @@ PLACE_INPUTS := flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl flow/p
                 tools/copy_registers_on.tcl tools/copy_registers_off.tcl
 CTS_INPUTS   := flow/config.mk flow/post_cts.tcl flow/clock_tree.tcl flow/padding.tcl tools/tools.mk
 ROUTE_INPUTS := flow/config.mk flow/fastroute.tcl flow/padding.tcl tools/tools.mk
-ECO_INPUTS   := flow/eco.tcl flow/fastroute.tcl flow/padding.tcl $(FUNC_SDC) tools/tools.mk
+ECO_INPUTS   := flow/eco.tcl flow/fastroute.tcl flow/padding.tcl flow/extract.tcl flow/read_parasitics.tcl \
+                $(FUNC_SDC) tools/tools.mk
 GDS_INPUTS   := flow/config.mk tools/tools.mk
 
-.PHONY: all array-order array-order-test synth timing-place timing-cts timing-route timing-shift clock-report floorplan place cts route gds early check-floorplan check-floorplan-test picture equivalence \
+.PHONY: all array-order array-order-test synth parasitics timing-place timing-cts timing-route timing-shift clock-report floorplan place cts route gds early check-floorplan check-floorplan-test picture equivalence \
         crossing-report bench divphase reset-x scan-shift routed-check flow-check flow-check-test ci units clean FORCE \
         check-utilization signoff freeze-equivalence freeze-equivalence-units
 .DELETE_ON_ERROR:
@@ -201,6 +202,7 @@ $(DB_DIR)/routed_flow.odb: $(STAMPS)/route
 $(DB_DIR)/routed.odb: $(STAMPS)/eco
 	ECO_IN=$(DB_DIR)/routed_flow.odb ECO_OUT=$@.new ECO_REPORT=$(BUILD)/eco.txt CEQ_SDC=$(CURDIR)/$(FUNC_SDC) \
 	    CEQ_SRAM_LIB=$(SRAM_INPUT_LIB) SRAM_INPUT_SLEW=$(SRAM_INPUT_SLEW) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+	    CEQ_VIEWS=$(VIEWS_DIR) EXTRACT_COMMAND="$(EXTRACT_COMMAND)" \
 	    ECO_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)" \
 	    $(call LAYOUT_RUN,flow/eco.tcl,$(BUILD)/eco.log) || { tail -5 $(BUILD)/eco.log >&2; exit 1; }
 	cat $(BUILD)/eco.txt
@@ -224,6 +226,40 @@ $(DB_DIR)/final.gds: $(STAMPS)/gds
 $(DB_DIR)/final.def: $(DB_DIR)/final.gds
 	$(call LAYOUT_WRITE_DEF,$(DB_DIR)/final.odb,$@)
 
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# Every figure of record at a corner is timed on one extraction of that corner,
+# made as sign-off makes it: the DEF read back with the platform's LEFs, the
+# kit's calibre rules of the corner and the kit's nominal cut resistances. The
+# router's own extraction of R43 gave the clock trunks 9% less capacitance
+# than sign-off's, so OpenROAD extracts (runs/r10_extraction.rst). A routed
+# stage's parasitics are build/flow/parasitics/STAGE/CORNER.spef.
+PARASITICS      := $(BUILD)/parasitics
+EXTRACT_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+ROUTED_STAGES   := routed final
+EXTRACT_COMMAND := openroad -no_splash -no_init -threads 4 -exit $(CURDIR)/flow/extract.tcl
+
+# stage_spef DATABASE CORNER: the parasitics of a routed stage, empty for
+# an unrouted one
+stage_spef = $(if $(filter $(ROUTED_STAGES),$(basename $(notdir $(1)))),$(PARASITICS)/$(basename $(notdir $(1)))/$(2).spef)
+
+define extract_corner
+$(PARASITICS)/%/$(1).spef: $(DB_DIR)/%.def $(VIEWS) flow/extract.tcl
+	@mkdir -p $$(@D)
+	EXTRACT_DEF=$$< EXTRACT_CORNER=$(1) EXTRACT_SPEF=$$@ CEQ_VIEWS=$(VIEWS_DIR) FLOW_HOME=$(FLOW_HOME) \
+	    $(EXTRACT_COMMAND) > $$@.log 2>&1 || { tail -3 $$@.log >&2; exit 1; }
+	@grep '^extract: $(1),' $$@.log
+endef
+$(foreach corner,$(EXTRACT_CORNERS),$(eval $(call extract_corner,$(corner))))
+
+# Kept when a report's pattern rule asked for them. The script writes each
+# file whole or not at all.
+.PRECIOUS: $(PARASITICS)/%.spef
+
+parasitics: $(foreach corner,$(EXTRACT_CORNERS),$(PARASITICS)/routed/$(corner).spef)
+
 # Slow-corner timing of a saved stage with the sign-off constraints
 timing-place: $(DB_DIR)/placed.odb
 	STAGE_DB=$< CEQ_SDC=$(CURDIR)/$(FUNC_SDC) CEQ_VIEWS=$(VIEWS_DIR) FLOW_HOME=$(FLOW_HOME) \
@@ -235,13 +271,15 @@ timing-cts: $(DB_DIR)/cts.odb
 	    $(call LAYOUT_RUN,flow/report_timing.tcl,$(BUILD)/timing_cts.txt)
 	@sed -n '/per capturing clock/,/^$$/p' $(BUILD)/timing_cts.txt
 
-timing-route: $(DB_DIR)/routed.odb
-	STAGE_DB=$< CLOCK_TREE_BUILT=1 STAGE_ROUTED=1 SRAM_INPUT_SLEW=$(SRAM_INPUT_SLEW) CEQ_SDC=$(CURDIR)/$(FUNC_SDC) CEQ_VIEWS=$(VIEWS_DIR) FLOW_HOME=$(FLOW_HOME) \
+timing-route: $(DB_DIR)/routed.odb $(PARASITICS)/routed/ss_100C_1v60.spef
+	STAGE_DB=$< STAGE_SPEF=$(word 2,$^) CLOCK_TREE_BUILT=1 STAGE_ROUTED=1 SRAM_INPUT_SLEW=$(SRAM_INPUT_SLEW) \
+	    CEQ_SDC=$(CURDIR)/$(FUNC_SDC) CEQ_VIEWS=$(VIEWS_DIR) CEQ_FLOW=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
 	    $(call LAYOUT_RUN,flow/report_timing.tcl,$(BUILD)/timing_route.txt)
 	@sed -n '/per capturing clock/,/^$$/p' $(BUILD)/timing_route.txt
 
-timing-shift: $(DB_DIR)/routed.odb
-	STAGE_DB=$< CLOCK_TREE_BUILT=1 STAGE_ROUTED=1 CEQ_SDC=$(CURDIR)/$(SHIFT_SDC) CEQ_VIEWS=$(VIEWS_DIR) FLOW_HOME=$(FLOW_HOME) \
+timing-shift: $(DB_DIR)/routed.odb $(PARASITICS)/routed/ss_100C_1v60.spef
+	STAGE_DB=$< STAGE_SPEF=$(word 2,$^) CLOCK_TREE_BUILT=1 STAGE_ROUTED=1 CEQ_SDC=$(CURDIR)/$(SHIFT_SDC) \
+	    CEQ_VIEWS=$(VIEWS_DIR) CEQ_FLOW=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
 	    $(call LAYOUT_RUN,flow/report_timing.tcl,$(BUILD)/timing_shift.txt)
 	@sed -n '/per capturing clock/,/^$$/p' $(BUILD)/timing_shift.txt
 
@@ -259,22 +297,28 @@ crossing-report: $(CROSSING_CORNERS:%=$(CROSSING_DIR)/%.tsv)
 
 # Each corner is timed in a session of its own and afresh on every call,
 # because the database can change under the same name.
-$(CROSSING_DIR)/%.tsv: $(VIEWS) FORCE
+$(CROSSING_DIR)/%.tsv: $(VIEWS) $(call stage_spef,$(CROSSING_DB),%) FORCE
 	@mkdir -p $(CROSSING_DIR)
-	CROSSING_CORNER=$* CROSSING_DB=$(CROSSING_DB) CROSSING_TABLE=$@ CEQ_SDC=$(FUNC_SDC) CEQ_VIEWS=$(VIEWS_DIR) \
-	    FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+	CROSSING_CORNER=$* CROSSING_DB=$(CROSSING_DB) CROSSING_SPEF=$(call stage_spef,$(CROSSING_DB),$*) CROSSING_TABLE=$@ \
+	    CEQ_SDC=$(FUNC_SDC) CEQ_VIEWS=$(VIEWS_DIR) CEQ_FLOW=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
 	    $(call LAYOUT_RUN,scripts/crossing_report.tcl,$(CROSSING_DIR)/$*.log) \
 	    || { grep -i error $(CROSSING_DIR)/$*.log >&2; exit 1; }
 
 # Insertion delay and skew of the clock trees at both corners, on the tree
-# stage unless another database is named (CLOCK_REPORT_ROUTED=1 extracts)
+# stage unless another database is named. A routed stage (CLOCK_REPORT_ROUTED=1)
+# is timed on its extraction at each corner.
 CLOCK_REPORT_DB     ?= $(DB_DIR)/cts.odb
 CLOCK_REPORT_ROUTED ?= 0
+CLOCK_REPORT_SPEFS   = $(if $(filter 1,$(CLOCK_REPORT_ROUTED)),$(or $(strip $(call stage_spef,$(CLOCK_REPORT_DB),ss_100C_1v60) \
+                       $(call stage_spef,$(CLOCK_REPORT_DB),ff_n40C_1v95)),$(error $(CLOCK_REPORT_DB) is no routed stage)))
 
-clock-report: $(CLOCK_REPORT_DB)
+clock-report: $(CLOCK_REPORT_DB) $(CLOCK_REPORT_SPEFS)
 	@status=0; for corner in slow fast; do \
-	    STAGE_DB=$< STAGE_ROUTED=$(CLOCK_REPORT_ROUTED) CORNER=$$corner CEQ_SDC=$(CURDIR)/$(FUNC_SDC) \
-	        CEQ_VIEWS=$(VIEWS_DIR) FLOW_HOME=$(FLOW_HOME) \
+	    spef=$(call stage_spef,$(CLOCK_REPORT_DB),ss_100C_1v60); \
+	    test $$corner = fast && spef=$(call stage_spef,$(CLOCK_REPORT_DB),ff_n40C_1v95); \
+	    STAGE_DB=$< STAGE_ROUTED=$(CLOCK_REPORT_ROUTED) STAGE_SPEF=$$spef CORNER=$$corner CEQ_SDC=$(CURDIR)/$(FUNC_SDC) \
+	        CEQ_VIEWS=$(VIEWS_DIR) CEQ_FLOW=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
+	        CLOCK_REPORT_SINKS=$(BUILD)/clock_sinks_$$corner.tsv \
 	        $(call LAYOUT_RUN,scripts/clock_report.tcl,$(BUILD)/clock_report_$$corner.txt) || status=1; \
 	    sed -n '/^clock_report:/,$$p' $(BUILD)/clock_report_$$corner.txt; \
 	done; exit $$status

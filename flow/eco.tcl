@@ -64,12 +64,27 @@ proc unroute_changed {standing} {
     return [list $changed_cells [dict size $changed_nets]]
 }
 
+# The layout as it stands is written as a DEF, extracted at the slow corner by
+# extract.tcl as sign-off extracts it, and read back for the timer
+proc extract_routed {round} {
+    set def $::report_dir/eco_$round.def
+    set spef $::report_dir/eco_$round.spef
+    write_def $def
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_CORNER) ss_100C_1v60
+    set ::env(EXTRACT_SPEF) $spef
+    if {[catch {exec {*}$::env(EXTRACT_COMMAND) > $spef.log 2>@1} message]} {
+        fail "extraction of round $round failed: $message (see $spef.log)"
+    }
+    read_parasitics $spef
+    file delete $def $spef
+}
+
 # ------------------------------------------------------------------------------
 # Design at the slow corner
 # ------------------------------------------------------------------------------
 
 set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set settings [file dirname [info script]]
 set report_dir [file dirname $::env(ECO_REPORT)]
 
@@ -86,12 +101,13 @@ set_propagated_clock [all_clocks]
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 source $settings/padding.tcl
 source $settings/fastroute.tcl
+source $settings/read_parasitics.tcl
 
-# Sign-off extracts the slow corner with the kit's maximum RC rules, which the
-# flow's own stages do not, and on R09 its setup slack still came out 0.26 ns
-# below that of this extraction. The repair therefore aims at 0.3 ns.
+# The repair aims at 0.3 ns, which once covered sign-off's setup slack coming
+# out 0.26 ns below that of the router's own extraction (R09). Since the
+# stage times on sign-off's extraction, it is margin only.
 set setup_margin 0.3
-extract_parasitics -for_timing -ext_model_file $rules
+extract_routed first
 set lines [list [slack_line before]]
 
 # ------------------------------------------------------------------------------
@@ -177,7 +193,7 @@ detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 
 # stands above 90% of its limit, those inputs get buffers at their pins, setup
 # is repaired once more on the extracted layout and the changed nets are
 # routed again.
-extract_parasitics -for_timing -ext_model_file $rules
+extract_routed second
 set before_second $sram_buffers
 set standing [standing_cells]
 global_route -start_incremental
@@ -207,7 +223,7 @@ if {[sta::worst_slack -max] < 0.1 || $sram_buffers > $before_second} {
 proc electrical_counts {} {
     list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
 }
-extract_parasitics -for_timing -ext_model_file $rules
+extract_routed third
 lassign [electrical_counts] slew_over cap_over
 if {$slew_over > 0 || $cap_over > 0} {
     lappend lines [format "over     %d slew and %d capacitance violations after routing" $slew_over $cap_over]
@@ -240,7 +256,7 @@ if {![string is integer -strict $antenna_nets]} {
     fail "the antenna check returned no count"
 }
 
-extract_parasitics -for_timing -ext_model_file $rules
+extract_routed result
 lassign [electrical_counts] slew_over cap_over
 lappend lines [slack_line after]
 lappend lines "slew violations $slew_over"

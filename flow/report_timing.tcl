@@ -13,6 +13,14 @@ read_liberty -corner slow $::env(CEQ_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.li
 read_db $::env(STAGE_DB)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
+# A routed stage is timed on the slow corner's extraction that extract.tcl
+# made from its DEF, read before the constraints as sign-off reads it.
+set routed [expr {[info exists ::env(STAGE_ROUTED)] && $::env(STAGE_ROUTED)}]
+if {$routed} {
+    source [file join [file dirname [info script]] read_parasitics.tcl]
+    read_parasitics $::env(STAGE_SPEF)
+}
+
 set tree [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
 if {$tree} {
     set ::clock_tree_built 1
@@ -21,9 +29,7 @@ read_sdc $::env(CEQ_SDC)
 if {$tree} {
     set_propagated_clock [all_clocks]
 }
-if {[info exists ::env(STAGE_ROUTED)] && $::env(STAGE_ROUTED)} {
-    extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-} else {
+if {!$routed} {
     estimate_parasitics -placement
 }
 

@@ -39,12 +39,17 @@ if {[catch {
     read_liberty $::env(CEQ_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib
     read_db $::env(STAGE_DB)
     source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+
+    # A routed stage is timed on the extraction of the corner that
+    # flow/extract.tcl made from its DEF, as sign-off times it.
+    if {$routed} {
+        source $::env(CEQ_FLOW)/read_parasitics.tcl
+        read_parasitics $::env(STAGE_SPEF)
+    }
     set ::clock_tree_built 1
     read_sdc $::env(CEQ_SDC)
     set_propagated_clock [all_clocks]
-    if {$routed} {
-        extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-    } else {
+    if {!$routed} {
         estimate_parasitics -placement
     }
 } message]} {
@@ -109,6 +114,17 @@ foreach clock $domains {
     if {![dict exists $sinks $clock]} {
         fail "no registers on $clock"
     }
+}
+
+# Every sink's insertion, for comparison with sign-off's arrivals
+if {[info exists ::env(CLOCK_REPORT_SINKS)]} {
+    set stream [open $::env(CLOCK_REPORT_SINKS) w]
+    dict for {clock pins} $sinks {
+        dict for {pin time} $pins {
+            puts $stream [join [list $clock $pin [format %.6f $time]] \t]
+        }
+    }
+    close $stream
 }
 
 set misses 0

@@ -6,9 +6,8 @@ set corner   $::env(CROSSING_CORNER)
 set database $::env(CROSSING_DB)
 set table    $::env(CROSSING_TABLE)
 
-set rule_sets {ss_100C_1v60 max ff_n40C_1v95 min}
-if {![dict exists $rule_sets $corner]} {
-    error "unknown corner $corner, expected one of [dict keys $rule_sets]"
+if {$corner ni {ss_100C_1v60 ff_n40C_1v95}} {
+    error "unknown corner $corner, expected ss_100C_1v60 or ff_n40C_1v95"
 }
 if {![file readable $database]} {
     error "cannot read the database $database"
@@ -39,18 +38,17 @@ foreach net [[ord::get_db_block] getNets] {
 # Parasitics
 # ------------------------------------------------------------------------------
 
-# The kit's calibre rule sets are those of sign-off, max RC at ss and min RC
-# at ff.
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $rule_sets $corner].calibre
+# A routed database is timed on the extraction of the corner that
+# flow/extract.tcl made from its DEF, as sign-off times it.
 set notes {}
+set spef [expr {[info exists ::env(CROSSING_SPEF)] ? $::env(CROSSING_SPEF) : ""}]
 if {$routed} {
-    if {[catch {extract_parasitics -for_timing -ext_model_file $rules} message]} {
-        estimate_parasitics -placement
-        set parasitics "placement estimate, extraction failed"
-        lappend notes "extraction failed: [string map {\n " "} $message]"
-    } else {
-        set parasitics "extracted, [file tail $rules]"
+    if {$spef eq ""} {
+        error "[file tail $database] is routed, and no extraction of it is named"
     }
+    source $::env(CEQ_FLOW)/read_parasitics.tcl
+    read_parasitics $spef
+    set parasitics "extracted, [file tail [file dirname $spef]]/[file tail $spef]"
 } else {
     estimate_parasitics -placement
     set parasitics "placement estimate, the database is not routed"
