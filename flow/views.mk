@@ -11,6 +11,7 @@ HANDOFF_GDS     := $(BUILD)/db/final.gds
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES   := func shift
 HANDOFF_CHECKS  := $(HANDOFF)/checks
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)/report.json
 
 # Every session reads the same database, run-time SRAM views and flow home
 HANDOFF_SESSION = VIEWS_DB=$(HANDOFF_DB) CEQ_VIEWS=$(VIEWS_DIR) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
@@ -50,10 +51,11 @@ views-inputs:
 # Parasitics and netlists
 # ------------------------------------------------------------------------------
 
-views-parasitics: views-inputs
-	$(call each_corner,VIEWS_CORNER=$$corner VIEWS_SPEF=$(HANDOFF)/$(TOP)_$$corner.spef $(HANDOFF_SESSION) \
-	    $(call LAYOUT_RUN,flow/views/parasitics.tcl,$(HANDOFF_WORK)/parasitics_$$corner.log) \
-	    || { echo "views: parasitics at $$corner failed (see $(HANDOFF_WORK)/parasitics_$$corner.log)" >&2; exit 1; })
+# The SPEF of each corner is the final layout's extraction of record, which
+# sign-off's own extraction equals
+views-parasitics: views-inputs $(HANDOFF_CORNERS:%=$(PARASITICS)/final/%.spef)
+	@for corner in $(HANDOFF_CORNERS); do \
+	    cp $(PARASITICS)/final/$$corner.spef $(HANDOFF)/$(TOP)_$$corner.spef || exit 1; done
 
 # ------------------------------------------------------------------------------
 # Constraints
@@ -119,11 +121,12 @@ views-layout: views-inputs
 
 HANDOFF_CROSSING := $(HANDOFF)/crossings
 
-views-crossing: views-inputs
+views-crossing: views-inputs $(CROSSING_CORNERS:%=$(PARASITICS)/final/%.spef)
 	@mkdir -p $(HANDOFF_CROSSING)
 	@status=0; jobs=""; for corner in $(CROSSING_CORNERS); do \
 	    ( CROSSING_CORNER=$$corner CROSSING_DB=$(HANDOFF_DB) CROSSING_TABLE=$(HANDOFF_CROSSING)/$$corner.tsv \
-	        CEQ_SDC=$(FUNC_SDC) CEQ_VIEWS=$(VIEWS_DIR) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+	        CROSSING_SPEF=$(PARASITICS)/final/$$corner.spef CEQ_SDC=$(FUNC_SDC) CEQ_VIEWS=$(VIEWS_DIR) \
+	        CEQ_FLOW=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
 	        $(call LAYOUT_RUN,scripts/crossing_report.tcl,$(HANDOFF_WORK)/crossing_$$corner.log) \
 	        || { grep -i error $(HANDOFF_WORK)/crossing_$$corner.log >&2; exit 1; } ) & jobs="$$jobs $$!"; \
 	done; for job in $$jobs; do wait $$job || status=1; done; exit $$status
@@ -149,7 +152,8 @@ define check_lef
 endef
 
 # Flat port arcs of each mode and corner, timed with the abstract's own
-# constraints, against the abstract's tables
+# constraints, against the abstract's tables, and the views' mean clock
+# arrivals against sign-off's of the same layout
 define check_liberty
 	@mkdir -p $(HANDOFF_CHECKS)
 	$(call each_mode_and_corner,VIEWS_CORNER=$$corner VIEWS_SPEF=$(HANDOFF)/$(TOP)_$$corner.spef \
@@ -158,7 +162,8 @@ define check_liberty
 	    $(HANDOFF_SESSION) $(call LAYOUT_RUN,flow/views/flat_arcs.tcl,$(HANDOFF_WORK)/flat_$${mode}_$$corner.log) \
 	    || { echo "views: flat arcs of $$mode at $$corner failed" >&2; exit 1; })
 	python3 scripts/check_liberty.py --folder $(HANDOFF) --work $(HANDOFF_WORK) --top $(TOP) \
-	    --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --report $(HANDOFF_CHECKS)/liberty.txt
+	    --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --signoff $(HANDOFF_SIGNOFF) \
+	    --report $(HANDOFF_CHECKS)/liberty.txt
 endef
 
 views-check: views-check-lef views-check-liberty
@@ -179,8 +184,9 @@ views-manifest: views-liberty views-lef views-layout views-crossing views-divpha
 	$(check_liberty)
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --run $(BUILD) --database $(HANDOFF_DB)
 
-# Both checks must fail on a pin moved by 2 um and on one arc shifted by 50 ps
+# Both checks must fail on a pin moved by 2 um, on one arc shifted by 50 ps,
+# on a sign-off arrival moved by 20 ps and without the sign-off report
 views-check-test:
 	python3 scripts/check_lef.py --self-test --lef $(HANDOFF)/$(TOP).lef --def $(HANDOFF)/$(TOP).def
 	python3 scripts/check_liberty.py --self-test --folder $(HANDOFF) --work $(HANDOFF_WORK) --top $(TOP) \
-	    --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS)
+	    --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --signoff $(HANDOFF_SIGNOFF)

@@ -5,6 +5,7 @@
 
 import argparse
 import bisect
+import json
 import os
 import re
 import shutil
@@ -16,6 +17,7 @@ import tempfile
 # missing derate (5%) or a period's offset is far outside this.
 LIMIT_NS = 0.010
 FLAT_COLUMNS = ["port", "kind", "edge", "related", "value_ns", "endpoint"]
+ARRIVAL_COLUMNS = ["clock", "mean_ns", "reference", "early_ns", "late_ns"]
 TABLES = {"setup": "constraint", "hold": "constraint", "output_max": "cell", "output_min": "cell",
           "max_delay": None}
 
@@ -148,6 +150,79 @@ def read_flat(path):
 
 
 # ------------------------------------------------------------------------------
+# Clock arrivals
+# ------------------------------------------------------------------------------
+
+def read_signoff(path, modes, corners):
+    """Sign-off's mean clock arrivals, {(mode, corner): {clock: ns}}."""
+    if not path or not os.path.isfile(path):
+        raise CheckError(f"{path}: no sign-off report")
+    try:
+        with open(path) as stream:
+            figures = json.load(stream)["figures"]
+    except (ValueError, KeyError, TypeError) as error:
+        raise CheckError(f"{path}: no figures in the sign-off report ({error})")
+    arrivals = {}
+    for key, value in figures.items():
+        for mode in modes:
+            for corner in corners:
+                suffix = f"_{mode}_{corner}_ns"
+                if key.startswith("clock_arrival_") and key.endswith(suffix):
+                    clock = key[len("clock_arrival_"):-len(suffix)]
+                    arrivals.setdefault((mode, corner), {})[clock] = float(value)
+    return arrivals
+
+
+def read_arrivals(path):
+    """The views' mean clock arrivals, {clock: ns}."""
+    if not os.path.isfile(path):
+        raise CheckError(f"{path}: no such file")
+    with open(path) as stream:
+        lines = [line.rstrip("\n") for line in stream if not line.startswith("#")]
+    if not lines or lines[0].split("\t") != ARRIVAL_COLUMNS:
+        raise CheckError(f"{path}: the column line is missing or differs")
+    arrivals = {}
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        try:
+            arrivals[fields[0]] = float(fields[1])
+        except (IndexError, ValueError):
+            raise CheckError(f"{path}: line {number} not understood")
+    return arrivals
+
+
+def compare_arrivals(arguments, signoff_path):
+    """Rows of mode, corner, clock, views, sign-off and difference, and failures."""
+    rows = []
+    failures = []
+    try:
+        signoff = read_signoff(signoff_path, arguments.modes, arguments.corners)
+    except CheckError as error:
+        return rows, [str(error)]
+    for mode in arguments.modes:
+        for corner in arguments.corners:
+            expected = signoff.get((mode, corner))
+            if not expected:
+                failures.append(f"{mode} {corner}: no clock arrival in the sign-off report")
+                continue
+            try:
+                views = read_arrivals(os.path.join(arguments.work, f"arrivals_{mode}_{corner}.tsv"))
+            except CheckError as error:
+                failures.append(str(error))
+                continue
+            for clock, reference in sorted(expected.items()):
+                if clock not in views:
+                    failures.append(f"{mode} {corner} {clock}: no mean arrival in the views")
+                    continue
+                difference = views[clock] - reference
+                rows.append((mode, corner, clock, views[clock], reference, difference))
+                if abs(difference) > LIMIT_NS:
+                    failures.append(f"{mode} {corner} {clock}: views {views[clock]:.4f}, sign-off "
+                                    f"{reference:.4f} ns ({difference * 1000:+.1f} ps)")
+    return rows, failures
+
+
+# ------------------------------------------------------------------------------
 # Comparison
 # ------------------------------------------------------------------------------
 
@@ -224,8 +299,10 @@ def compare(liberty_path, flat_path, sdc_path):
     return compared, missing, sorted(set(unmatched)), sorted(set(excused)), bare
 
 
-def run(arguments, liberty_shift=None):
-    lines = [f"An arc passes within {LIMIT_NS * 1000:.0f} ps of flat timing at the same mode and corner.",
+def run(arguments, liberty_shift=None, signoff=None):
+    lines = [f"An arc passes within {LIMIT_NS * 1000:.0f} ps of flat timing at the same mode and corner, and a",
+             f"mean clock arrival of the views within {LIMIT_NS * 1000:.0f} ps of sign-off's "
+             f"({signoff or arguments.signoff}).",
              "", f"{'abstract':<34} {'arcs':>5} {'worst':>8} {'limit':>7} {'failed':>6} {'missing':>7} {'unmatched':>9}"]
     details = []
     failed = False
@@ -260,6 +337,14 @@ def run(arguments, liberty_shift=None):
             for key in excused:
                 details.append(f"NOTE {name} {key[0]} {key[1]} to {key[2]}: not compared, flat timing bounds "
                                f"{key[0]} by set_max_delay")
+    rows, failures = compare_arrivals(arguments, signoff or arguments.signoff)
+    failed |= bool(failures) or not rows
+    lines += ["", f"{'mode':<6} {'corner':<13} {'clock':<9} {'views':>8} {'sign-off':>9} {'diff':>8}"]
+    for mode, corner, clock, views, reference, difference in rows:
+        lines.append(f"{mode:<6} {corner:<13} {clock:<9} {views:8.4f} {reference:9.4f} {difference * 1000:7.1f}p")
+    details += [f"FAIL arrival {failure}" for failure in failures]
+    if not rows and not failures:
+        details.append("FAIL arrival: no clock arrival compared")
     lines += [""] + details
     lines.append(f"check_liberty: {'failed' if failed else 'passed'}")
     return failed, lines
@@ -270,7 +355,8 @@ def run(arguments, liberty_shift=None):
 # ------------------------------------------------------------------------------
 
 def self_test(arguments):
-    """The check must pass the abstracts and fail a copy with one arc shifted."""
+    """The check must pass the abstracts, and fail a copy with one arc shifted and a
+    sign-off arrival moved."""
     name = f"{arguments.top}_{arguments.modes[0]}_{arguments.corners[0]}"
     source = os.path.join(arguments.folder, f"{name}.lib")
     failures = 0
@@ -304,6 +390,29 @@ def self_test(arguments):
                 if line.startswith("FAIL") or " FAIL " in line:
                     print(f"    {line}")
                     break
+        # Sign-off's first arrival of the first mode and corner moves 20 ps
+        with open(arguments.signoff) as stream:
+            report = json.load(stream)
+        moved = sorted(key for key in report["figures"]
+                       if key.startswith("clock_arrival_") and key.endswith(f"_{arguments.modes[0]}_{arguments.corners[0]}_ns"))
+        if moved:
+            report["figures"][moved[0]] += 0.020
+        arrival_cases = [
+            (f"sign-off's {moved[0] if moved else 'arrival'} moved by 20 ps", report),
+            ("no sign-off report", None),
+        ]
+        for label, content in arrival_cases:
+            path = os.path.join(folder, "missing.json" if content is None else "report.json")
+            if content is not None:
+                with open(path, "w") as stream:
+                    json.dump(content, stream)
+            failed, lines = run(arguments, signoff=path)
+            failures += not failed
+            print(f"self-test {label}: {'fail' if failed else 'pass'}, {'as expected' if failed else 'NOT as expected'}")
+            for line in lines:
+                if line.startswith("FAIL arrival"):
+                    print(f"    {line}")
+                    break
     finally:
         shutil.rmtree(folder)
     print(f"check_liberty self-test: {'passed' if not failures else 'failed'}")
@@ -317,6 +426,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--signoff", required=True, help="sign-off report (report.json) of the same layout")
     parser.add_argument("--report")
     parser.add_argument("--self-test", action="store_true")
     arguments = parser.parse_args()

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
-read_spef $::env(VIEWS_SPEF)
+read_parasitics $::env(VIEWS_SPEF)
 
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
-read_spef $::env(VIEWS_SPEF)
+read_parasitics $::env(VIEWS_SPEF)
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
