@@ -117,8 +117,9 @@ The first review's findings are listed in the following table.
        non-default rule, and the project's tree script sets clk_core halfway
        between its insertion and crossing-skew bounds.
      - Clock report on the tree and on the routed layout (make
-       clock-report). R43 reaches 3.877, 4.179 and 3.945 ns routed for
-       clk_core, clk_div2 and clk_div4, and 0.426 ns at crossing pairs.
+       clock-report). On sign-off's extraction R43 reaches 4.210, 4.527
+       and 4.288 ns routed for clk_core, clk_div2 and clk_div4, and
+       0.520 ns at crossing pairs.
      - |R9|
    * - R10
      - The cell ceiling of 170,000 lies above the 150,000 cells that
@@ -209,7 +210,7 @@ The second reading's cases are listed in the following table.
 .. |R6| replace:: passes (bench run commits, S13)
 .. |R7| replace:: passes (bench run presetn, control unit test)
 .. |R8| replace:: passes (make scan-shift on R43)
-.. |R9| replace:: passes (make clock-report on R43, 123 ps or more on every target)
+.. |R9| replace:: fails at ss, clk_core insertion 4.210 ns on R43 (make clock-report, signoff/pending)
 .. |R10| replace:: closed (synthesis R07)
 .. |R11| replace:: passes (make check-utilization on R43)
 .. |C1| replace:: passes (solver unit test)

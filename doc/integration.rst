@@ -46,9 +46,8 @@ clk_div4_out    out     34.720       func, shift     clk_core divided by 4 (func
 The block's registers see each clock late by the insertion delay of its tree.
 The mean arrival of each clock at its rising-edge registers, measured from the
 clock's port by S13 (report figures ``clock_arrival_*``), is given below. The
-mean excludes macros, clock gates and the divider. Section 4.3 compares these
-arrivals with those from which the hand-off constraints count the port
-budgets.
+mean excludes macros and clock gates. The hand-off constraints count the port
+budgets from the same arrivals (section 4.3).
 
 ==============  ========  ===========  ===========  ===========
 Clock           Mode      ss (ns)      tt (ns)      ff (ns)
@@ -75,14 +74,15 @@ and of clk_div2, and every high and low phase lasts two clk_core periods.
 
 The edge leaves the port later than the clk_core edge at the clk_core port by
 the delay of the divider and its tree branch. The project's clock report on
-R43 gives the port's arrival, as the mean of early and late, and the clk_div4
-port registers' arrivals against it, as listed below.
+R43, with sign-off's extraction, gives the port's arrival, as the mean of
+early and late, and the clk_div4 port registers' arrivals against it, as
+listed below.
 
 ========  ==============  ==================================
 Corner    Port (ns)       Registers less port (ns)
 ========  ==============  ==================================
-ss        3.760           +0.057 to +0.169
-ff        1.402           +0.049 to +0.112
+ss        3.901           +0.157 to +0.276
+ff        1.410           +0.065 to +0.108
 ========  ==============  ==================================
 
 The divider takes rst_n through a synchronizer and a second pair of plain
@@ -420,7 +420,7 @@ block's timing views for such paths at ss and ff, are estimates. The power
 and IR drop figures take each SRAM as 6 mW and are estimates too. The macro's
 own 0.04 ns limit on its input transitions, which no kit cell meets, is
 replaced by a limit of 0.30 ns that the layout holds and the routed-flow
-check measures (worst 0.235 ns at ss on R43). Sign-off holds these pins to
+check measures (worst 0.251 ns at ss on R43). Sign-off holds these pins to
 the block's 1.5 ns design limit, because the timer takes no slew limit on a
 pin from the constraints. The view's setup and hold tables are flat over
 their range, so the figures at 0.2 ns rest on an extrapolation of a flat
@@ -430,14 +430,15 @@ not check density, which the chip-level run must cover.
 7.2 Items not signed off
 ------------------------
 
-None. Sign-off run S13 on R43 passed every check that applies, and the
-pending list is empty. Three items are open without being a sign-off
-check. The recoded RTL is proved equal to the frozen RTL unit by unit, but
-the whole-design comparison ends without an answer. 1,308 of the register
-comparison's 67,126 compare points, bits of multipliers and accumulators,
-rest on 64 random runs of 20,000 cycles rather than a proof. The mean clock arrivals of the hand-off constraints,
-read on the views' own extraction, lie 0.049 to 0.243 ns below sign-off's
-figures, with the cause and the differences in section 4.3.
+Sign-off run S13 on R43 passed every check that applies, but R43 misses the
+specification's clk_core insertion target at ss, which the sign-off command
+does not measure. On sign-off's extraction the latest clk_core register sits
+4.210 ns after the clk_core pin (4.0 ns allowed), and signoff/pending lists
+the miss. Two items are open without being a sign-off check. The recoded
+RTL is proved equal to the frozen RTL unit by unit, but the whole-design
+comparison ends without an answer. 1,308 of the register comparison's 67,126
+compare points, bits of multipliers and accumulators, rest on 64 random runs
+of 20,000 cycles rather than a proof.
 
 8. Hand-off views
 =================

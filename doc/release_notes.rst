@@ -27,8 +27,10 @@ every port arc within 7.7 ps of flat timing (10 ps allowed). Both checks
 failed on their self-tests' bad inputs, as they must
 (``make views-check-test``).
 
-The commits after v1.0 on the main branch change only documents and run
-records.
+The commits after v1.0 change documents and run records, and the
+extraction that the clock report, the crossing report, the routed timing
+reports, the ECO stage and the views use, which now equals sign-off's
+(section 3).
 
 2. Signed off
 =============
@@ -44,9 +46,11 @@ same ``make signoff`` passed, 11 of 11: the scan shift through all eight
 chains, the four-state reset check, the divider phase simulation, the clock
 report and the crossing report at both corners, the floorplan and
 utilization check, the routed-flow check and the equivalence proof of the
-routed netlist against the RTL. Every clock insertion and skew target keeps
-123 ps or more at ss. The figures are in the README, runs/signoff.csv and the
-record R21 to R43 Register comparison and clock margins, section 4. Sign-off
+routed netlist against the RTL. That clock report timed the trees on the
+router's own extraction, on which every clock target kept 123 ps or more at
+ss. Timed on sign-off's extraction, R43 misses one of them (section 3). The
+figures are in the README, runs/signoff.csv and the record R21 to R43
+Register comparison and clock margins, section 4. Sign-off
 runs S09 (commit 13e3479, without the last bench run), S10 (c1feeef), S11
 (7796a3a) and S12 (b2c992d) gave the same figures on the same layout, but for
 18 of 20 control mutants in S09. S09 to S11 ran in a folder without the
@@ -55,8 +59,16 @@ locked limits, so that their lock comparison did not apply.
 3. Open items and estimates
 ===========================
 
-No sign-off item is open and signoff/pending lists none. The items below are
-not failing checks, but the chip team should know them.
+Release 1.0 misses the specification's clk_core insertion target at ss.
+On sign-off's extraction of R43 the latest clk_core register sits 4.210 ns
+after the clk_core pin, 0.210 ns over the 4.0 ns target, and the mean is
+4.096 ns (record R43 Clock figures on sign-off's extraction, section 4).
+Sign-off run S13's own arrivals agree within 1.3 ps. The sign-off command does
+not hold insertion delay to a limit, so S13 passed, but the project's clock
+report fails at ss and signoff/pending lists the miss. The divided clocks
+(4.527 and 4.288 ns against 4.8 ns), the skews and clk_div4_out (+0.276 ns
+against 0.3 ns) meet their targets. The other items below are not failing
+checks, but the chip team should know them.
 
 .. list-table:: Open items and estimates of release 1.0
    :header-rows: 1
@@ -74,7 +86,7 @@ not failing checks, but the chip team should know them.
    * - SRAM timing views
      - Typical only, so paths through the SRAMs, the power and the IR drop
        are estimates, and SRAM input slews of up to 0.30 ns lie beyond the
-       view's 0.04 ns range (worst 0.235 ns at ss).
+       view's 0.04 ns range (worst 0.251 ns at ss).
    * - Mutant survivors
      - Three of 30 over all modules and one of 20 in control logic survive,
        each listed in the Ourense-CEQ testbench description, section 6,
@@ -86,11 +98,11 @@ not failing checks, but the chip team should know them.
      - They carry no arc for clk_div4_out, and their clock-to-output arcs
        carry no derate (Ourense-CEQ Integration Notes, section 8).
    * - Hand-off port budgets
-     - The standalone SDC counts each budget from the mean clock arrival
-       read on the views' own extraction, 0.049 to 0.243 ns below the
-       sign-off command's clock arrival figures. The difference lies in
-       the two extractions of the same database; the Ourense-CEQ
-       Integration Notes, section 4.3, give it per clock and corner.
+     - The views built on v1.0 counted each budget from mean clock arrivals
+       on the router's own extraction, 0.049 to 0.243 ns below sign-off's.
+       ``make views`` now writes the SPEF and the budgets from sign-off's
+       extraction, and the Ourense-CEQ Integration Notes, section 4.3,
+       give the budgets of R43 so made.
    * - Layouts elsewhere
      - Sign-off judged R43 only. A layout made at another thread count than
        eight was not judged. R43 built again from an empty build folder on

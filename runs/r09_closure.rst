@@ -271,7 +271,9 @@ below for R20, R41 and R43.
      - 0.3
      - 0.131
 
-On R43 every target keeps 123 ps or more. What set the margins is clk_div2's
+On R43 every target keeps 123 ps or more on the router's extraction. On
+sign-off's extraction clk_core insertion is 4.210 ns and misses its target
+(record R43 Clock figures on sign-off's extraction). What set the margins is clk_div2's
 tree. Its mean arrival moved by up to 0.4 ns between placements with the same
 options, and by 0.06 ns between builds of the same placement in two folders
 (R27 in the project's folder, R33 in the checkout that make signoff used).
@@ -387,8 +389,9 @@ platform's cut resistances, lower than the kit's on via3 and via4; with the
 kit's (b2c992d) the arrivals moved by 1 to 9 ps only. The rest is between
 the two extraction programs on the same database and rule files: on the
 clock nets at ss, the views' SPEF has about 7% more capacitance and 3% less
-resistance than sign-off's. The Ourense-CEQ Integration Notes, section 4.3,
-give the difference for each clock and corner.
+resistance than sign-off's. The Ourense-CEQ Integration Notes of release 1.0,
+section 4.3, gave the difference for each clock and corner, and the record R43
+Clock figures on sign-off's extraction traces it to the clock trunks.
 
 S12 ran make signoff on a clean checkout of b2c992d, again from an empty
 build folder, in a folder beside the specification's locked limits. The

@@ -495,5 +495,8 @@ which changes no stage input. R43 reuses R42's synthesis, floorplan and placemen
 inputs 13e3479 leaves unchanged, and make signoff on 13e3479 and on c1feeef found
 every stage current. make signoff on 7796a3a, b2c992d and 828e691, on a
 replaced build machine, built every stage again from an empty build folder,
-and every routed database had R43's checksum, so R43 names them too. The overflow of R27 to R43 is that of global routing, which the
+and every routed database had R43's checksum, so R43 names them too. R43's
+clock, crossing and SRAM slew figures on sign-off's extraction, which the
+table's slack does not use, are in the record R43 Clock figures on
+sign-off's extraction. The overflow of R27 to R43 is that of global routing, which the
 detailed router clears.

@@ -231,6 +231,7 @@ route             routing, then the ECO stage (section 9)                 routed
 gds               fill and the GDS                                        final .odb, .def, final.gds
 timing-place      slow-corner timing of the placement, sign-off SDC       timing_place.txt
 timing-cts        the same on the tree, with insertion delay              timing_cts.txt
+parasitics        routed.def extracted at ss, tt and ff as sign-off does  ``parasitics/routed/*.spef``
 timing-route      the same on the routed layout, extracted                timing_route.txt
 timing-shift      the routed layout with the shift constraints            timing_shift.txt
 check-floorplan   the floorplan and scan targets on the placed DEF        check_floorplan.txt
@@ -252,6 +253,19 @@ kit meets, and a copy of its LEF with antenna gate areas on the inputs. The
 ECO stage reads a second copy that holds every SRAM input but the clocks to
 0.30 ns (section 9).
 Signals route on met1 to met4 and clocks on met3 to met4.
+
+Every figure of a routed stage at a corner is timed on one extraction,
+``build/flow/parasitics/STAGE/CORNER.spef``, which ``flow/extract.tcl``
+writes from the stage's DEF as sign-off extracts it. OpenROAD reads the DEF
+with the platform's technology and cell LEFs and the SRAM LEF, sets the kit's
+nominal cut resistances from its nominal technology LEF and extracts with the
+kit's calibre rules of the corner (max at ss, nom at tt, min at ff). The
+timing reports, the clock and crossing reports, the ECO stage and the views
+read the file and stop when a routed net has no parasitics in it. On R43 the
+files equal sign-off's. The router's own extraction gave the clock trunks
+9% less capacitance and the clock arrivals up to 0.24 ns less, and the
+platform's pattern rules up to 0.33 ns less (record R43 Clock figures on
+sign-off's extraction).
 
 6. Results
 ^^^^^^^^^^
@@ -418,9 +432,10 @@ ss_100C_1v60   ss, 1.60 V, 100 C    extracted with the kit's max RC rules
 ff_n40C_1v95   ff, 1.95 V, -40 C    extracted with the kit's min RC rules
 =============  ===================  ===================================
 
-The kit's calibre rule sets are used. A database without routing, or one on
-which extraction fails, is timed on placement estimates, and the report's
-header then says so for that corner. Both corners read the functional
+A routed database is timed on its extraction of the corner (section 5), and
+the report stops when that file is missing or leaves a routed net without
+parasitics. A database without routing is timed on placement estimates, and
+the report's header then says so for that corner. Both corners read the functional
 constraints with propagated clocks and scan_en held low. ``NUM_CORES`` sets
 the threads of each session. On the routed database of 2,822 endpoints both
 corners took 32 s together.
@@ -604,8 +619,9 @@ separate clock wire values are set.
 ``make clock-report`` runs ``scripts/clock_report.tcl`` on ``cts.odb`` at
 the slow and the fast corner, one corner per session, because with both
 loaded a divided clock takes the slow corner's latency up to its divider at
-the fast corner too. ``CLOCK_REPORT_DB`` names another database and
-``CLOCK_REPORT_ROUTED=1`` extracts its parasitics. Times run from the clk_core
+the fast corner too. ``CLOCK_REPORT_DB`` names another database, and
+with ``CLOCK_REPORT_ROUTED=1`` a routed stage is timed on its extraction of
+each corner (section 5). Times run from the clk_core
 pin and are the mean of early and late arrival. The report measures the
 following, and exits with status 1 when a limit is missed or the database
 cannot be read.
@@ -632,23 +648,26 @@ only in shift. SRAM clock pins are listed for reference without a limit.
 The results at the slow corner are listed below for R20, the layout of
 record before the RTL was recoded, R41, the last layout whose tree was chosen
 by builds in one session, and R43, the layout of record, all after routing
-and the ECO stage with parasitics extracted by the kit's maximum RC rules.
+and the ECO stage. The first three columns were extracted in the router with
+the platform's pattern rules, and the last is R43 on sign-off's extraction
+(section 5), which the report now reads.
 
-=================================  ========================  ========================  ========================  ======
-Figure (ns)                        R20 routed                R41 routed                R43 routed                Limit
-=================================  ========================  ========================  ========================  ======
-clk_core min / mean / max          3.788 / 3.897 / 3.992     3.837 / 3.885 / 3.921     3.713 / 3.803 / 3.877     4.0
-clk_div2 min / mean / max          4.113 / 4.260 / 4.393     4.113 / 4.253 / 4.365     3.942 / 4.132 / 4.179     4.8
-clk_div4 min / mean / max          3.777 / 3.924 / 3.975     3.782 / 3.864 / 3.900     3.817 / 3.910 / 3.945     4.8
-Skew, clk_core / div2 / div4       0.204 / 0.280 / 0.198     0.083 / 0.251 / 0.118     0.164 / 0.237 / 0.128     0.6
-Crossing skew, largest             0.502                     0.527                     0.426                     0.6
-clk_div4_out less port registers   +0.030 to +0.218          -0.041 to +0.055          +0.057 to +0.169          0.3
-=================================  ========================  ========================  ========================  ======
+=================================  ======================  ======================  ======================  ======================  ======
+Figure (ns)                        R20 routed              R41 routed              R43 routed              R43, sign-off's         Limit
+=================================  ======================  ======================  ======================  ======================  ======
+clk_core min / mean / max          3.788 / 3.897 / 3.992   3.837 / 3.885 / 3.921   3.713 / 3.803 / 3.877   3.973 / 4.096 / 4.210   4.0
+clk_div2 min / mean / max          4.113 / 4.260 / 4.393   4.113 / 4.253 / 4.365   3.942 / 4.132 / 4.179   4.313 / 4.442 / 4.527   4.8
+clk_div4 min / mean / max          3.777 / 3.924 / 3.975   3.782 / 3.864 / 3.900   3.817 / 3.910 / 3.945   4.058 / 4.173 / 4.288   4.8
+Skew, clk_core / div2 / div4       0.204 / 0.280 / 0.198   0.083 / 0.251 / 0.118   0.164 / 0.237 / 0.128   0.236 / 0.214 / 0.230   0.6
+Crossing skew, largest             0.502                   0.527                   0.426                   0.520                   0.6
+clk_div4_out less port registers   +0.030 to +0.218        -0.041 to +0.055        +0.057 to +0.169        +0.157 to +0.276        0.3
+=================================  ======================  ======================  ======================  ======================  ======
 
-On R43 every target is met with 123 ps or more at ss, clk_core insertion
-having the least, and the crossing pairs keep 174 ps. At the fast corner the
-three clocks reach their registers at 1.44 to 1.67 ns, with crossing skew
-within 0.21 ns. clk_div2's tree sets the margins: with its tree chosen by
+On sign-off's extraction R43 misses the clk_core insertion target by
+0.210 ns at ss, and clk_div4_out keeps 24 ps and the crossing pairs 80 ps.
+On the router's extraction every target had kept 123 ps or more. At the fast
+corner the three clocks reach their registers at 1.42 to 1.65 ns, with
+crossing skew within 0.21 ns. clk_div2's tree sets the margins: with its tree chosen by
 trials (section 8.2) its mean came 0.12 ns earlier than on R41, and clk_core
 is aimed halfway between its insertion bound and its crossing bound. The
 layout is built at eight threads, and each trial at two.
@@ -658,8 +677,8 @@ layout is built at eight threads, and each trial at two.
 
 ``flow/eco.tcl`` runs on the routed database as the last part of ``make
 route``, and the GDS is made from its result. It reads the slow corner
-alone, extracts the layout with the kit's maximum RC rules, as sign-off
-does, and repairs slew and capacitance with 20% margins and then setup to a
+alone, writes the layout as a DEF and extracts it as sign-off does (section
+5), and repairs slew and capacitance with 20% margins and then setup to a
 margin of 0.3 ns, with every standing cell locked so that only new and
 resized cells move. It reads the SRAM view that holds every SRAM input but
 the clocks to 0.30 ns, and every SRAM input still above 80% of that limit
@@ -673,7 +692,8 @@ once more on the extracted layout and the changed nets are routed again,
 because one net routed round the new cells in the macro channels lost 0.85 ns
 (R35). That round also buffers every SRAM input that the routed layout shows
 above 90% of the limit, because one that the estimate had passed reached
-0.300 ns (R39). The rows are then filled and the slacks extracted again. The stage
+0.300 ns (R39). The rows are then filled and the slacks extracted again. Each
+extraction is written and read back as at the start. The stage
 writes ``eco.txt`` with its slacks, the changed cells and nets, the slew and
 capacitance violations at ss, the router's violations and the nets with
 antenna faults, which the routed-flow check reads.
@@ -692,7 +712,8 @@ buffers into the macro channels, and single nets routed round them lost 0.8
 and 2.7 ns of setup (R31, R38), so only inputs above 80% of it are buffered.
 
 The setup margin answers sign-off's extraction, which on R09 read 0.26 ns
-less setup slack than this one on the slot buffer's lane-select paths. The
+less setup slack than the router's own on the slot buffer's lane-select
+paths, and is kept now that the stage times on sign-off's extraction. The
 slew and capacitance repair answers the three pins over 1.5 ns that S03 found
 on R12, and its margins the lane net that S04 read 10% over its capacitance
 limit on R17. On R41 the stage took the worst setup slack
@@ -713,4 +734,8 @@ left none over. The stage's report ends with the final counts, which the
 routed-flow check reads. On R43 the stage took setup from +0.187 ns to
 +0.206 ns with two SRAM input buffers, needed no second round, and its third
 round repaired four slew and one capacitance violation with 18 cells, with no
-router violation, antenna fault, or slew or capacitance violation left.
+router violation, antenna fault, or slew or capacitance violation left. With
+sign-off's extraction in every round, the stage took R43's routed_flow.odb
+from +0.325 ns to +0.329 ns with 1,268 changed cells and one SRAM input
+buffer, needed no second or third round and left no violation. That was a
+trial at four threads, and its result is no layout of record.

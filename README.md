@@ -14,12 +14,18 @@ set from the first synthesis' cell count (runs/r02_lane_count.rst).
 
 ![Final layout of run R43, cells colored by unit, macros in grey (make picture)](doc/layout.png)
 
-The block is **signed off**: one `make signoff` on a clean checkout of
+The block is **not signed off**. One `make signoff` on a clean checkout of
 commit 828e691, with an empty build folder, built layout R43, ran sign-off
-run S13 to SIGNOFF PASS and passed all eleven of its items. That commit is
-tagged v1.0 (doc/release_notes.rst, Ourense-CEQ Release 1.0). The figures below come
-from that run. The run table is runs/runs.rst, and the runs of this release
-are recorded in runs/r09_closure.rst.
+run S13 to SIGNOFF PASS and passed all eleven of its items, and that commit
+is tagged v1.0 (doc/release_notes.rst, Ourense-CEQ Release 1.0). Its clock
+report, however, timed the trees on the router's own extraction. Timed on
+sign-off's extraction, clk_core insertion at ss is 4.210 ns against the
+specification's 4.0 ns, so release 1.0 misses that target
+(runs/r10_extraction.rst, signoff/pending). The figures below come from S13
+and, for the clock trees, the crossings and the SRAM slews, from R43 timed on
+sign-off's extraction after the release (runs/r10_extraction.rst). The run
+table is runs/runs.rst, and the runs of this release are recorded in
+runs/r09_closure.rst.
 
 ## Targets and results
 
@@ -28,12 +34,12 @@ are recorded in runs/r09_closure.rst.
 | clk_core period | 8.680 ns | 8.680 ns | all | 828e691 |
 | Setup after routing, every clock | 0 ns or more | +0.324 ns (func, ss), +8.503 ns (shift, ss) | S13 | 828e691 |
 | Hold after routing, both modes | 0 ns or more | +0.126 ns (func, ff), +0.102 ns (shift, ff) | S13 | 828e691 |
-| Insertion, clk_core, ss | 4.0 ns at most | 3.877 ns routed | R43 | 828e691 |
-| Insertion, divided clocks, ss | 4.8 ns at most | clk_div2 4.179 ns, clk_div4 3.945 ns routed | R43 | 828e691 |
-| Skew within each domain, ss | 0.6 ns at most | 0.237 ns or less routed | R43 | 828e691 |
-| Skew at crossing register pairs, ss | 0.6 ns at most | 0.426 ns routed | R43 | 828e691 |
-| clk_div4_out against the port registers, ss | 0.3 ns at most | +0.057 to +0.169 ns routed | R43 | 828e691 |
-| Clock margins, ss | 50 ps aimed at on every insertion and skew target | 123 ps or more | R43 | 828e691 |
+| Insertion, clk_core, ss | 4.0 ns at most | **4.210 ns routed, missed** | R43 | 828e691 |
+| Insertion, divided clocks, ss | 4.8 ns at most | clk_div2 4.527 ns, clk_div4 4.288 ns routed | R43 | 828e691 |
+| Skew within each domain, ss | 0.6 ns at most | 0.236 ns or less routed | R43 | 828e691 |
+| Skew at crossing register pairs, ss | 0.6 ns at most | 0.520 ns routed | R43 | 828e691 |
+| clk_div4_out against the port registers, ss | 0.3 ns at most | +0.157 to +0.276 ns routed | R43 | 828e691 |
+| Clock margins, ss | 50 ps aimed at on every insertion and skew target | clk_core insertion 210 ps over its target; 24 ps at clk_div4_out, 80 ps at crossing pairs | R43 | 828e691 |
 | Crossing report, both corners | no violation | 11,430 endpoints, no setup, hold or register skew violation | R43 | 828e691 |
 | Starting utilization | 55% (one point either way) | 54.5% net of the keep-out (placed: 58.3%) | R43 | 828e691 |
 | Die area | 8,712,000 um2 at most | 8,712,000 um2 (3300 x 2640 um) | S13 | 828e691 |
@@ -43,7 +49,7 @@ are recorded in runs/r09_closure.rst.
 | Coverage | 90% of lines and branches | 98.8% of lines, 96.4% of branches | S13 | 828e691 |
 | Router DRC, antennas, unrouted nets | none | 0, 0, 0 | R43, S13 | 828e691 |
 | Slew, capacitance, fanout, both modes | within limits | no pin over; worst slew 0.250 ns at ss | S13 | 828e691 |
-| SRAM input slew, ss | 0.30 ns at most | 0.235 ns worst | R43 | 828e691 |
+| SRAM input slew, ss | 0.30 ns at most | 0.251 ns worst | R43 | 828e691 |
 | Register comparison with the RTL | proved | 7 of 7 items; 1,308 of 67,126 points on random runs | S13 | 828e691 |
 | Routed netlist equal to the RTL | proved | proved | make signoff | 828e691 |
 | DRC and LVS | clean | 0 violations, LVS clean | S13 | 828e691 |
@@ -57,12 +63,15 @@ the 6 mW taken for each SRAM.
 
 ## State of the work
 
-Closed: the closure of the block to SIGNOFF PASS from `make signoff` on a
-clean checkout, and the hand-off views, integration notes and release 1.0.
-Nothing of the planned work is open; the items at the end of this section
-are known weaknesses, none of them a failing check. The README's figures
-come from commit 828e691 (layout R43, sign-off run S13), and later commits
-change only documents and run records.
+Open: clk_core insertion at ss, 4.210 ns on R43 against the specification's
+4.0 ns, which the clock report measures on sign-off's extraction and
+signoff/pending lists (runs/r10_extraction.rst). The sign-off command itself
+passes on R43 (S13), and every other clock target holds. Closed: the
+hand-off views, integration notes and release 1.0. The README's figures come
+from commit 828e691 (layout R43, sign-off run S13). Later commits change
+documents, run records and the extraction that the clock, crossing and timing
+reports, the ECO stage and the views use, which now equals sign-off's. A
+rebuild's ECO stage therefore times on another extraction than R43's did.
 
 The RTL was frozen at commit e892cc6 and changed twice after the freeze, both
 times for the sign-off command's register comparison (doc/specification.rst,
@@ -79,7 +88,7 @@ the routed-flow check, the equivalence proof, the unit-by-unit proof of the
 recoded RTL against the frozen RTL, the clock report, the crossing report,
 `make signoff` and `make views` with the hand-off views' checks.
 
-Known weaknesses, none of them a failing check:
+Known weaknesses:
 
 - The recoded RTL is proved equal to the frozen RTL unit by unit (`make
   freeze-equivalence-units`, 14 of 14 comparisons equivalent), but the
@@ -98,11 +107,11 @@ Known weaknesses, none of them a failing check:
 - The SRAMs have a typical timing view only, so paths through them, the power
   and the IR drop are estimates, and the SRAM inputs' slews of up to 0.30 ns
   lie beyond the view's 0.04 ns range.
-- The hand-off constraints count the port budgets from mean clock arrivals
-  read on the views' own extraction, which lie 0.049 to 0.243 ns below the
-  sign-off command's figures. The difference was traced to the two
-  extractions of the same database (doc/integration.rst, section 4.3, which
-  gives it per clock and corner), and which one is nearer the silicon is not
+- Release 1.0's clock report, crossing report, ECO stage and views timed on
+  the router's own extraction, which gave the clock trunks of R43 9% less
+  capacitance than sign-off's and its clock arrivals 0.05 to 0.33 ns early.
+  Every figure of record now uses sign-off's extraction
+  (runs/r10_extraction.rst). Which extraction is nearer the silicon is not
   known.
 - Sign-off judged layout R43 only, at eight threads. Built again from an
   empty build folder on a replaced build machine (S11 to S13), the routed
@@ -161,6 +170,7 @@ are listed below, and every result goes under `build/`.
 |---|---|
 | `make synth` | netlist and cell count by unit |
 | `make place`, `make cts`, `make route`, `make gds` | layout stages, a database after each; cts starts with the clock tree trials, route ends with the ECO stage |
+| `make parasitics` | extraction of the routed layout at ss, tt and ff, as sign-off extracts |
 | `make timing-place`, `timing-cts`, `timing-route`, `timing-shift` | slack per clock at ss, SRAM input slews |
 | `make early` | sign-off's early checks on the placed DEF |
 | `make check-floorplan`, `check-utilization` | floorplan, scan and starting utilization targets |
