@@ -240,52 +240,29 @@ and east budgets already count from the clk_div4_out port and carry over
 unchanged.
 
 The plain budgets below are those of the hand-off constraints of R43, which
-``make views`` wrote on a clean checkout of commit 828e691 after its ``make
-signoff``. Their mean arrivals A were read by sign-off's own constraint
-helper (mean_clock_arrival) in a session with R43's database and the views'
-SPEF at each corner: clk_core 3.985, 2.154 and 1.423 ns, pclk 4.043, 2.285
-and 1.545 ns, and scan_clk in shift 6.516, 3.512 and 2.286 ns at ss, tt and
-ff. A chip team that times the block with the handed-over netlist and SPEF
-sees these arrivals, and the plain budgets hold as written.
+``make views`` wrote on commit 13a7589 from R43's final database. Their mean
+arrivals A were read by sign-off's own constraint helper (mean_clock_arrival)
+in a session with R43's database and the views' SPEF at each corner, which is
+sign-off's extraction: clk_core 4.095, 2.243 and 1.482 ns, pclk 4.145, 2.359
+and 1.598 ns, and scan_clk in shift 6.763, 3.685 and 2.397 ns at ss, tt and
+ff. They agree with sign-off's arrivals of section 2.1 within 5.2 ps, and the
+views check holds them to 10 ps. A chip team that times the block with the
+handed-over netlist and SPEF sees these arrivals, and the plain budgets hold
+as written.
 
 ============================  ======  ================  ================  ================
 Ports                         Dir     ss max / min      tt max / min      ff max / min
 ============================  ======  ================  ================  ================
-dfe_*                         in      7.885 / 3.985     6.054 / 2.154     5.323 / 1.423
-apb_* inputs                  in      16.543 / 4.043    14.785 / 2.285    14.045 / 1.545
-apb_* outputs                 out     8.457 / -4.043    10.215 / -2.285   10.955 / -1.545
-scan_in (func)                in      8.325 / 3.985     6.494 / 2.154     5.763 / 1.423
-scan_out (func)               out     0.355 / -3.985    2.186 / -2.154    2.917 / -1.423
+dfe_*                         in      7.995 / 4.095     6.143 / 2.243     5.382 / 1.482
+apb_* inputs                  in      16.645 / 4.145    14.859 / 2.359    14.098 / 1.598
+apb_* outputs                 out     8.355 / -4.145    10.141 / -2.359   10.902 / -1.598
+scan_in (func)                in      8.435 / 4.095     6.583 / 2.243     5.822 / 1.482
+scan_out (func)               out     0.245 / -4.095    2.097 / -2.243    2.858 / -1.482
 ccd_* inputs, sb_ready        in      17.400 / 0.000    17.400 / 0.000    17.400 / 0.000
 ccd_ready, sb_data, sb_valid  out     13.900 / 0.000    13.900 / 0.000    13.900 / 0.000
-every input (shift)           in      16.516 / 6.516    13.512 / 3.512    12.286 / 2.286
-every output (shift)          out     3.484 / -6.516    6.488 / -3.512    7.714 / -2.286
+every input (shift)           in      16.763 / 6.763    13.685 / 3.685    12.398 / 2.397
+every output (shift)          out     3.237 / -6.763    6.315 / -3.685    7.603 / -2.397
 ============================  ======  ================  ================  ================
-
-The sign-off command reads later arrivals on its own extraction of the same
-database (section 2.1). The table below gives, for each clock and corner,
-sign-off's figure of S13 less the arrival A above. The difference lies in
-the extraction, not in the constraints or the timer: read in the same kind of
-session from sign-off's own parasitics of R43, the mean arrivals of clk_core
-and pclk in func came to 4.095 and 4.145 ns at ss and 1.482 and 1.598 ns at
-ff, within 6 ps of sign-off's figures. Both extractions use the kit's rule
-files of the corner and the kit's nominal cut resistances; the router's
-extraction, which writes the views' SPEF, gives the clock nets about 7% more
-capacitance and 3% less resistance at ss, and clocks that arrive earlier. A
-chip team that extracts the block as sign-off does should add the difference
-to each input budget of the clock and take it from each output budget. The
-shift differences rest on sign-off's figures alone; the session with
-sign-off's parasitics was run in func only.
-
-==========  =====  ===========  ===========  ===========
-Clock       Mode   ss (ns)      tt (ns)      ff (ns)
-==========  =====  ===========  ===========  ===========
-clk_core    func   0.111        0.090        0.060
-pclk        func   0.097        0.069        0.049
-clk_div2    func   0.098        0.081        0.058
-clk_div4    func   0.119        0.093        0.063
-scan_clk    shift  0.243        0.172        0.111
-==========  =====  ===========  ===========  ===========
 
 Values are in ns. The constraints refer each budget to the register whose
 arrival is nearest the mean, so the plain numbers can differ from the timed
@@ -466,8 +443,12 @@ Divider phase result              log of ``make divphase`` (section 2.2)
 The LEF is checked against the final DEF (outline, every pin's layer and
 shapes, obstructions over the block and none below met5 over the keep-out),
 and each Liberty view's port arcs against flat timing of the routed layout at
-the same mode and corner, within 10 ps (``make views-check``). Both checks
-have self-tests that corrupt a copy and must fail (``make views-check-test``).
+the same mode and corner, within 10 ps (``make views-check``). The same check
+holds the views' mean clock arrivals at every mode and corner to sign-off's
+report of the same layout within 10 ps, and fails without that report. The
+SPEF of each corner is the project's extraction of the final layout, made as
+sign-off makes its own. Both checks have self-tests that corrupt a copy and
+must fail (``make views-check-test``).
 The views' manifest names the commit and the run, with a checksum of every
 file.
 

@@ -211,7 +211,34 @@ Release 1.0 therefore misses the clk_core insertion target at ss by
 the closest is clk_div4_out, 24 ps inside its 0.3 ns. The clock report fails
 at ss on R43 as it must.
 
-5. Not checked
+5. Hand-off views
+=================
+
+``make views`` on commit 13a7589, with R43's final database and S13's report
+copied into a build folder of its own, wrote the SPEF of each corner from
+final.def with the same extraction and built 77 files in 4.5 minutes at four
+threads a session. The views' mean clock arrivals, which the hand-off
+constraints count their budgets from, now agree with S13's at every mode and
+corner, where those of release 1.0 lay 0.049 to 0.243 ns below them. The
+Liberty check, which now also holds the arrivals to sign-off's report,
+passed, and its self-test failed on an arrival moved by 20 ps and on a
+missing report, as it must.
+
+.. code-block:: text
+
+   ourense_ceq_func_ss_100C_1v60        700     8.4p   10.0p      0       0         0
+   ourense_ceq_shift_ss_100C_1v60       700    -7.5p   10.0p      0       0         0
+   func   ss_100C_1v60  clk_core    4.0950    4.0961    -1.1p
+   func   ss_100C_1v60  pclk        4.1446    4.1394     5.2p
+   func   ff_n40C_1v95  clk_core    1.4820    1.4828    -0.8p
+   shift  ss_100C_1v60  scan_clk    6.7632    6.7591     4.1p
+   check_liberty: passed
+
+The largest arrival difference over the 15 clocks, modes and corners is
+5.2 ps (pclk at ss), and the largest port arc difference from flat timing
+8.4 ps.
+
+6. Not checked
 ==============
 
 The clock figures are of R43 as built. The ECO stage was run once with the

@@ -134,20 +134,23 @@ versions and the step each one runs are listed in
 `build/flow/handoff`, with a manifest that names the commit and run and a
 checksum of every file. doc/integration.rst gives the chip team the clocks,
 resets, port budgets, scan hook-up, power feeds and keep-out that go with
-them. On v1.0's clean checkout (commit 828e691), after its `make signoff`
-(S13), it built 80 files with a manifest naming commit 828e691 and a clean
-tree; the LEF check passed, every Liberty port arc came within 7.7 ps of
-flat timing, and both checks' self-tests failed on their bad inputs, as
-they must.
+them. Its SPEF is the final layout's extraction as sign-off makes it
+(`make parasitics`), and its checks read sign-off's report of the same
+layout (`HANDOFF_SIGNOFF`, by default that of `make signoff`). On commit
+13a7589, with R43's final database and S13's report, it built 77 files with
+a manifest naming that commit and a clean tree. The LEF check passed, every
+Liberty port arc came within 8.4 ps of flat timing, every mean clock arrival
+within 5.2 ps of S13's, and both checks' self-tests failed on their bad
+inputs, as they must.
 
 | View | Content | Target | Check |
 |---|---|---|---|
 | GDS | full layout, the SRAM layouts merged in | `make views` | twelve SRAM instances in the GDS and the DEF |
 | DEF | placed and routed layout | `make views` | none of its own |
 | LEF | outline, pins, met5 supply pins, obstructions on met1 to met4 but not over the keep-out | `make views` | outline, pins and obstructions against the DEF (`make views-check`) |
-| Liberty | timing model per mode (func, shift) at ss, tt and ff | `make views` | port arcs within 10 ps of flat timing at the same mode and corner (`make views-check`) |
+| Liberty | timing model per mode (func, shift) at ss, tt and ff | `make views` | port arcs within 10 ps of flat timing at the same mode and corner, mean clock arrivals within 10 ps of sign-off's (`make views-check`) |
 | Netlist | Verilog, with and without supply pins | `make views` | none of its own |
-| SPEF | parasitics at ss, tt and ff | `make views` | none of its own |
+| SPEF | parasitics at ss, tt and ff, extracted as sign-off extracts | `make views` | none of its own |
 | SDC | standalone constraints per mode and corner, port budgets as plain numbers from the clock ports | `make views` | read in the Liberty check's flat timing |
 | Crossing report | worst path and skew at every crossing endpoint, both corners | `make views` | fails on any violation |
 | Divider phase | result of the divider phase simulation | `make views` | fails unless both simulators pass |
