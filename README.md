@@ -56,7 +56,7 @@ runs/r09_closure.rst.
 | Power of the workload |  | 189.6 mW, estimate | S13 | 828e691 |
 | Static IR drop, SRAMs at 6 mW | 3% per rail | 0.31% (VDD), 0.33% (VSS), estimate | S13 | 828e691 |
 | Sign-off, both modes, ss, tt and ff | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S13 | 828e691 |
-| make signoff | every item passes | 11 of 11 items pass | S13 | 828e691 |
+| make signoff | every item passes | 11 of 11 items passed in S13; the clock report now fails on R43 (clk_core insertion) | S13 | 828e691 |
 
 Figures marked as estimates rest on the SRAM's typical-only timing view or on
 the 6 mW taken for each SRAM.
