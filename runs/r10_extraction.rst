@@ -82,6 +82,13 @@ routed net has no parasitics in them. The ECO stage writes a DEF after each
 round and extracts it the same way. On R43 the three SPEFs equal sign-off's
 line for line past the header.
 
+Each new stop was seen to act once on a bad input. The reader stopped the
+clock and crossing reports on sign-off's SPEF with one routed net's entry
+removed, the extraction stopped on the placed DEF and on an unknown corner,
+the ECO stage stopped when its extraction command failed, the crossing report
+stopped on a routed database without its extraction, and ``make
+clock-report`` refused an unrouted stage with ``CLOCK_REPORT_ROUTED=1``.
+
 3. Agreement with sign-off
 ==========================
 
