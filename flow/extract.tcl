@@ -28,8 +28,7 @@ foreach file [concat $lefs [list $rules $::env(EXTRACT_DEF)]] {
 # ------------------------------------------------------------------------------
 
 # The layout is read back from its DEF with the platform's LEFs, as sign-off
-# reads it. The router's own database and extraction gave clock arrivals 0.05
-# to 0.24 ns below sign-off's on R43.
+# reads it
 foreach lef $lefs {
     read_lef $lef
 }
