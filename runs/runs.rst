@@ -462,6 +462,36 @@ for the decisions they led to.
      - 0
      - 4.450
      - r09_closure
+   * - R44
+     - after f5c1226
+     - ECO
+     - +0.290
+     - 0
+     - +0.398
+     - 
+     - 0
+     - 
+     - r12_clock_attempts
+   * - R45
+     - after b182937
+     - ECO
+     - +0.302
+     - 0
+     - +0.519
+     - 
+     - 0
+     - 
+     - r12_clock_attempts
+   * - R46
+     - after b182937
+     - ECO
+     - +0.206
+     - 0
+     - +0.615
+     - 
+     - 0
+     - 
+     - r12_clock_attempts
 
 R01 was a flat synthesis (107,725 cells) and R02 the first with units kept as
 hierarchy (99,818 cells). R04 and R05 ran on the clock-gated RTL of R06
@@ -499,4 +529,7 @@ and every routed database had R43's checksum, so R43 names them too. R43's
 clock, crossing and SRAM slew figures on sign-off's extraction, which the
 table's slack does not use, are in the record R43 Clock figures on
 sign-off's extraction. The overflow of R27 to R43 is that of global routing, which the
-detailed router clears.
+detailed router clears. R44 to R46 are the clock attempts of the record R44 to
+R46 Three attempts at clk_core insertion, each on R43's placement. R44's ECO
+stage timed on the router's extraction, and their overflow and area were not
+read.
