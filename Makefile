@@ -37,7 +37,7 @@ SRAM_INPUT_LIB  := $(VIEWS_DIR)/$(SRAM)_inputs.lib
 
 FLOOR_INPUTS := flow/config.mk flow/pins.tcl flow/floorplan.tcl flow/macros.tcl flow/regions.tcl \
                 flow/pdn.tcl flow/fastroute.tcl $(FUNC_SDC)
-PLACE_INPUTS := flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl flow/padding.tcl \
+PLACE_INPUTS := flow/config.mk flow/spares.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/padding.tcl \
                 tools/copy_registers_on.tcl tools/copy_registers_off.tcl
 CTS_INPUTS   := flow/config.mk flow/post_cts.tcl flow/clock_tree.tcl flow/padding.tcl tools/tools.mk
 ROUTE_INPUTS := flow/config.mk flow/fastroute.tcl flow/padding.tcl tools/tools.mk

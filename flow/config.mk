@@ -51,6 +51,7 @@ export MIN_CLK_ROUTING_LAYER              = met3
 # ------------------------------------------------------------------------------
 
 export PLACE_DENSITY                      = 0.55
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL       = $(FLOW_SETTINGS)spares.tcl
 export MACRO_PLACE_HALO                   = 10 10
 export GPL_ROUTABILITY_DRIVEN             = 1
 export GPL_TIMING_DRIVEN                  = 1

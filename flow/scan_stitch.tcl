@@ -77,10 +77,11 @@ proc divides_clock {inst} {
 
 # A synchronizer's stages stay together in stage order, so that its first stage
 # feeds only its second and a chain never ends on a first stage.
+# Spare flops stay off the chains, with every input tied.
 set units {}
 set flop_count 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] eq "NULL"} {
+    if {[$inst findITerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} {
         continue
     }
     set clock_pin [$inst findITerm CLK]
