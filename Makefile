@@ -326,9 +326,9 @@ array-order-test:
 early: $(DB_DIR)/placed.def
 	signoff run signoff/ourense_ceq.toml --early $< --out $(BUILD)/early
 
-check-floorplan: $(DB_DIR)/placed.def $(NETLIST) $(DB_DIR)/floorplan.def
+check-floorplan: $(DB_DIR)/placed.def $(NETLIST) $(DB_DIR)/floorplan.def $(DB_DIR)/final.def
 	python3 scripts/check_floorplan.py --def $< --netlist $(NETLIST) --floorplan-def $(DB_DIR)/floorplan.def \
-	    --config flow/config.mk --report $(BUILD)/check_floorplan.txt
+	    --final-def $(DB_DIR)/final.def --config flow/config.mk --report $(BUILD)/check_floorplan.txt
 
 # Starting utilization of the synthesized netlist in the floorplan, with the
 # placed figure beside it once there is a placement
@@ -338,10 +338,11 @@ check-utilization: $(NETLIST) $(DB_DIR)/floorplan.def
 	    --report $(BUILD)/check_utilization.txt
 
 # The check must fail on a macro moved into the keep-out, on a missing DEF, on
-# a netlist with cells added and on a cell of no known size
-check-floorplan-test: $(DB_DIR)/placed.def $(NETLIST) $(DB_DIR)/floorplan.def
+# a netlist with cells added, on a cell of no known size, and on a spare cell
+# removed, moved or connected
+check-floorplan-test: $(DB_DIR)/placed.def $(NETLIST) $(DB_DIR)/floorplan.def $(DB_DIR)/final.def
 	python3 scripts/check_floorplan.py --self-test --def $< --netlist $(NETLIST) \
-	    --floorplan-def $(DB_DIR)/floorplan.def --config flow/config.mk
+	    --floorplan-def $(DB_DIR)/floorplan.def --final-def $(DB_DIR)/final.def --config flow/config.mk
 
 PICTURE_DEF   ?= $(DB_DIR)/final.def
 PICTURE_TITLE ?= $(notdir $(BUILD)), final layout

@@ -54,6 +54,26 @@ MACRO_ORIENTS = {
 }
 
 
+# Spare cell groups: the clusters of each group and the cells of a cluster,
+# one tie cell each
+SPARE_CLUSTERS = {
+    "standard": {"inv": 2, "nand2": 2, "nor2": 2, "and2": 1, "or2": 1, "mux2": 1, "buf": 1, "sdfxtp": 1, "tie": 1},
+    "logic": {"inv": 3, "nand2": 3, "nor2": 3, "and2": 2, "or2": 2, "mux2": 1, "buf": 1, "tie": 1},
+}
+SPARE_UNIT_GROUPS = {
+    "spare_demapper": ["logic", "logic", "logic", "standard"],
+    "spare_fifo_write": ["standard", "standard"],
+    "spare_apb": ["standard", "standard"],
+    "spare_ingress": ["standard", "standard"],
+}
+SPARE_GRID = r"spare_grid_c\d+_r\d+"
+SPARE_GRID_MIN = 100
+SPARE_SHARE = (0.8, 1.2)
+SPARE_DEMAPPER_GATES = 30
+SPARE_NAME = re.compile(r"^(spare_.+)_(inv|nand2|nor2|and2|or2|mux2|buf|sdfxtp|tie)_(\d+)$")
+SPARE_MASTER = re.compile(r"^sky130_fd_sc_hd__(inv|nand2|nor2|and2|or2|mux2|buf|sdfxtp)_[12]$|^sky130_fd_sc_hd__conb_1$")
+
+
 class Failure(Exception):
     pass
 
@@ -150,6 +170,8 @@ def parse_statement(design, section, text):
         name = text.split()[1]
         body = text.split("+")[0]
         design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", body)
+        use = re.search(r"\+ USE (\w+)", text)
+        design.setdefault("net_use", {})[name] = use.group(1) if use else "SIGNAL"
         for layer, rest in re.findall(r"(?:ROUTED|NEW) (\S+) (.*?)(?= NEW |;)", text):
             design["special"].append(("signal", name, layer, rest))
     elif section == "SPECIALNETS" and text.startswith("-"):
@@ -210,7 +232,7 @@ def points_of(route):
 # Checks
 # ------------------------------------------------------------------------------
 
-def check(def_path, settings_path, lef_paths):
+def check(def_path, settings_path, lef_paths, final_path=None, netlist_path=None):
     results = []
 
     def record(item, passed, text):
@@ -346,6 +368,15 @@ def check(def_path, settings_path, lef_paths):
 
     # Scan chains
     record_chains(record, design)
+
+    # Spare cells
+    cell_area = None
+    if netlist_path:
+        masters = read_netlist_masters(netlist_path)
+        cell_area = sum(count * sizes[master][0] * sizes[master][1]
+                        for master, count in masters.items() if master in sizes and classes.get(master) != "BLOCK")
+    final = read_spare_view(final_path) if final_path else None
+    record_spares(record, design, final, sizes, cell_area)
 
     # Routing layers and grid
     layers = (settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER"))
@@ -568,7 +599,11 @@ def record_chains(record, design):
         if last and re.search(r"\.stage\\?\[0\\?\]", last):
             faults.append(f"chain {index}: ends on synchronizer first stage {last}")
         lengths.append(length)
-    missing = scan_flops - on_chain
+    spares_on_chain = sorted(name for name in on_chain if name.startswith("spare_"))
+    record("spares/scan", not spares_on_chain,
+           f"{len(spares_on_chain)} spare flops on a scan chain" +
+           (f", first {spares_on_chain[0]}" if spares_on_chain else ""))
+    missing = {name for name in scan_flops if not name.startswith("spare_")} - on_chain
     if missing:
         faults.append(f"{len(missing)} scan flops on no chain, first {sorted(missing)[0]}")
     non_scan = [name for name, c in components.items() if re.search(r"__(df|edf)", c["master"])]
@@ -582,10 +617,191 @@ def record_chains(record, design):
 
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+def read_spare_view(path):
+    """Spare components and the nets that reach them, without the wiring."""
+    if not os.path.exists(path):
+        raise Failure(f"cannot read DEF {path}")
+    design = {"components": {}, "nets": {}, "net_use": {}}
+    section = None
+    statement = ""
+    header_done = False
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            if text.startswith("END COMPONENTS") or text.startswith("END NETS"):
+                section = None
+                continue
+            if text.startswith("COMPONENTS ") or text.startswith("NETS "):
+                section = text.split()[0]
+                statement = ""
+                continue
+            if section is None or not text:
+                continue
+            if section == "COMPONENTS":
+                statement += " " + text
+                if text.endswith(";"):
+                    if statement.split()[1].startswith("spare_"):
+                        parse_statement(design, "COMPONENTS", statement.strip())
+                    statement = ""
+                continue
+            # Nets: only the part ahead of the wiring is kept
+            if text.startswith("- "):
+                statement = text
+                header_done = False
+            elif not header_done:
+                statement += " " + text
+            if not header_done and ("+ ROUTED" in statement or text.endswith(";")):
+                header_done = True
+                head = statement.split("+ ROUTED")[0]
+                connections = re.findall(r"\( (\S+) (\S+) \)", head.split("+")[0])
+                name = head.split()[1]
+                if name.startswith("spare_") or any(c.startswith("spare_") for c, p in connections):
+                    design["nets"][name] = connections
+                    use = re.search(r"\+ USE (\w+)", head)
+                    design["net_use"][name] = use.group(1) if use else "SIGNAL"
+    if not design["components"]:
+        raise Failure(f"{path} holds no spare cells")
+    return design
+
+
+def spare_pins(design):
+    """Each spare pin with its net."""
+    pins = {}
+    for net, connections in design["nets"].items():
+        for component, pin in connections:
+            if component.startswith("spare_"):
+                pins[(component, pin)] = net
+    return pins
+
+
+def record_spares(record, placed, final, sizes, cell_area):
+    spares = {name: c for name, c in placed["components"].items() if name.startswith("spare_")}
+
+    # Groups and their contents
+    groups = {}
+    strangers = []
+    for name, component in spares.items():
+        match = SPARE_NAME.match(name)
+        if not match or not SPARE_MASTER.match(component["master"]) or \
+                (match.group(2) == "tie") != (component["master"] == "sky130_fd_sc_hd__conb_1"):
+            strangers.append(f"{name} ({component['master']})")
+            continue
+        kinds = groups.setdefault(match.group(1), {})
+        kinds[match.group(2)] = kinds.get(match.group(2), 0) + 1
+    faults = list(strangers)
+    grid = 0
+    for group, kinds in sorted(groups.items()):
+        if group in SPARE_UNIT_GROUPS:
+            clusters = SPARE_UNIT_GROUPS[group]
+        elif re.fullmatch(SPARE_GRID, group):
+            clusters = ["standard"]
+            grid += 1
+        else:
+            faults.append(f"{group} is no planned group")
+            continue
+        planned = {}
+        for cluster in clusters:
+            for kind, count in SPARE_CLUSTERS[cluster].items():
+                planned[kind] = planned.get(kind, 0) + count
+        if kinds != planned:
+            faults.append(f"{group} holds {kinds}, planned {planned}")
+    absent = sorted(set(SPARE_UNIT_GROUPS) - set(groups))
+    faults += [f"{group} is missing" for group in absent]
+    if grid < SPARE_GRID_MIN:
+        faults.append(f"{grid} spread groups, planned {SPARE_GRID_MIN} or more")
+    record("spares/groups", not faults,
+           f"{len(groups)} groups ({grid} spread, {len(groups) - grid} by unit), {len(spares)} cells" +
+           (f"; {faults[0]}" if faults else ""))
+
+    demapper = groups.get("spare_demapper", {})
+    gates = sum(demapper.get(kind, 0) for kind in ("nand2", "nor2", "and2", "or2"))
+    record("spares/demapper", gates >= SPARE_DEMAPPER_GATES and demapper.get("inv", 0) > 0,
+           f"demapper group: {gates} two-input gates and {demapper.get('inv', 0)} inverters, "
+           f"planned {SPARE_DEMAPPER_GATES} gates or more")
+
+    # Cells by type and their share of the synthesized cell area
+    by_master = {}
+    area = 0.0
+    for component in spares.values():
+        by_master[component["master"]] = by_master.get(component["master"], 0) + 1
+        width, height = sizes[component["master"]]
+        area += width * height
+    listing = ", ".join(f"{master.replace('sky130_fd_sc_hd__', '')} {count}"
+                        for master, count in sorted(by_master.items()))
+    record("spares/cells", bool(spares), f"{len(spares)} cells: {listing}")
+    if cell_area is None:
+        record("spares/area", False, f"{area:.0f} um2 of spares, no netlist given for the share")
+    else:
+        share = 100.0 * area / cell_area
+        record("spares/area", SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
+               f"{area:.0f} um2, {share:.2f}% of the synthesized cells ({cell_area / 1e6:.3f} mm2), "
+               f"planned {SPARE_SHARE[0]} to {SPARE_SHARE[1]}%")
+
+    # Fixed in both layouts, and not moved between them
+    loose = sorted(name for name, c in spares.items() if c["status"] != "FIXED")
+    if final is None:
+        record("spares/unmoved", False, "no final DEF given")
+    else:
+        final_spares = final["components"]
+        changed = []
+        for name, component in spares.items():
+            other = final_spares.get(name)
+            if other is None:
+                changed.append(f"{name} removed")
+            elif (other["master"], other["x"], other["y"], other["orient"]) != \
+                    (component["master"], component["x"], component["y"], component["orient"]):
+                changed.append(f"{name} changed")
+            elif other["status"] != "FIXED":
+                loose.append(f"{name} (final)")
+        changed += [f"{name} added" for name in sorted(set(final_spares) - set(spares))]
+        record("spares/unmoved", not changed,
+               f"{len(changed)} spare cells moved, resized, removed or added between the placed and final layouts" +
+               (f", first {sorted(changed)[0]}" if changed else ""))
+    record("spares/fixed", not loose,
+           f"{len(loose)} spare cells not FIXED" + (f", first {loose[0]}" if loose else ""))
+
+    # Inputs tied within the group, outputs open, no clock net
+    for label, design in (("placed", placed), ("final", final)):
+        if design is None:
+            continue
+        pins = spare_pins(design)
+        faults = []
+        for net, connections in design["nets"].items():
+            if design["net_use"].get(net) == "CLOCK" and any(c.startswith("spare_") for c, p in connections):
+                faults.append(f"clock net {net} reaches a spare cell")
+        for (component, pin), net in sorted(pins.items()):
+            if component not in design["components"]:
+                continue
+            group = SPARE_NAME.match(component)
+            tie = re.match(r"^(spare_.+)_tie_\d+_(hi|lo)$", net)
+            if pin in ("HI", "LO"):
+                outside = [c for c, p in design["nets"][net] if not c.startswith(group.group(1) + "_")]
+                if outside:
+                    faults.append(f"{net} reaches {outside[0]}")
+            elif pin in ("X", "Y", "Q"):
+                faults.append(f"{component}/{pin} drives {net}")
+            elif not tie or not group or tie.group(1) != group.group(1):
+                faults.append(f"{component}/{pin} is on {net}, not a tie net of its group")
+        for name, component in design["components"].items():
+            if not name.startswith("spare_") or component["master"] == "sky130_fd_sc_hd__conb_1":
+                continue
+            inputs = 4 if "sdfxtp" in component["master"] else \
+                3 if "mux2" in component["master"] else 2 if re.search(r"(nand2|nor2|and2|or2)_", component["master"]) else 1
+            tied = sum(1 for (c, p) in pins if c == name and p not in ("X", "Y", "Q"))
+            if tied != inputs:
+                faults.append(f"{name} has {tied} of {inputs} inputs tied")
+        record(f"spares/ties_{label}", not faults,
+               f"{len(faults)} spare pins off their tie nets or connected" + (f", first {faults[0]}" if faults else ""))
+
+
+# ------------------------------------------------------------------------------
 # Self-test
 # ------------------------------------------------------------------------------
 
-def self_test(def_path, netlist_path, floorplan_path, settings_path):
+def self_test(def_path, netlist_path, floorplan_path, settings_path, final_path):
     """Runs the check on bad copies of good inputs and on a missing file."""
     folder = tempfile.mkdtemp(prefix="check_floorplan_")
     verdicts = []
@@ -634,6 +850,59 @@ def self_test(def_path, netlist_path, floorplan_path, settings_path):
                     target.write("  sky130_fd_sc_hd__nosuchcell_1 added ( );\n")
                 target.write(line)
         run("cell of no known size", ["--netlist", unknown, "--floorplan-def", floorplan_path], "FAIL input")
+
+        # Spare cells: the good inputs pass, then a spare removed from the final
+        # layout, one moved in it, and a spare output connected to a design net
+        spare_inputs = ["--def", def_path, "--netlist", netlist_path, "--floorplan-def", floorplan_path]
+        outcome = subprocess.run([sys.executable, __file__, *spare_inputs, "--final-def", final_path,
+                                  "--config", settings_path], capture_output=True, text=True)
+        spare_lines = [line for line in outcome.stdout.splitlines() if " spares/" in line]
+        good = bool(spare_lines) and all(line.startswith("PASS") for line in spare_lines)
+        print(f"self-test good spares: {'pass' if good else 'fail'}, {len(spare_lines)} spare items")
+        for line in spare_lines:
+            if not line.startswith("PASS"):
+                print(f"    {line}")
+        verdicts.append(good)
+
+        removed = os.path.join(folder, "spare_removed.def")
+        dropped = None
+        with open(final_path) as source, open(removed, "w") as target:
+            for line in source:
+                if dropped is None and line.strip().startswith("- spare_demapper_nand2_0 "):
+                    dropped = line
+                    continue
+                target.write(line)
+        run("spare cell removed", [*spare_inputs, "--final-def", removed], "FAIL spares/unmoved")
+
+        moved = os.path.join(folder, "spare_moved.def")
+        shifted = False
+        with open(final_path) as source, open(moved, "w") as target:
+            for line in source:
+                if not shifted and line.strip().startswith("- spare_apb_mux2_0 "):
+                    line = re.sub(r"\( (-?\d+) (-?\d+) \)", lambda m: f"( {int(m.group(1)) + 460} {m.group(2)} )",
+                                  line, count=1)
+                    shifted = True
+                target.write(line)
+        run("spare cell moved", [*spare_inputs, "--final-def", moved], "FAIL spares/unmoved")
+
+        # A spare inverter drives the net of a design register's D pin
+        connected = os.path.join(folder, "spare_connected.def")
+        inverter = None
+        joined = False
+        with open(def_path) as source, open(connected, "w") as target:
+            for line in source:
+                found = re.match(r"\s*- (spare_\S+_inv_\d+) ", line)
+                if inverter is None and found:
+                    inverter = found.group(1)
+                if inverter and not joined and re.match(r"\s*- \S+ .*\( \S+ D \)", line) and "spare_" not in line:
+                    line = line.replace(" ( ", f" ( {inverter} Y ) ( ", 1)
+                    joined = True
+                target.write(line)
+        run("spare output connected", ["--def", connected, "--netlist", netlist_path, "--floorplan-def",
+                                       floorplan_path, "--final-def", final_path], "FAIL spares/ties_placed")
+        if dropped is None or not shifted or not joined:
+            print("self-test: the spare cells to break were not found")
+            return 1
         return 0 if all(verdicts) else 1
     finally:
         shutil.rmtree(folder)
@@ -648,6 +917,7 @@ def main():
     parser.add_argument("--def", dest="def_path", help="placed DEF")
     parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
     parser.add_argument("--floorplan-def", help="floorplan DEF, for the starting utilization")
+    parser.add_argument("--final-def", help="final DEF, for the spare cells")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--lef", nargs="*", default=LEF_FILES)
     parser.add_argument("--report")
@@ -660,9 +930,10 @@ def main():
         parser.error("give --def, or --netlist and --floorplan-def, or both")
 
     if arguments.self_test:
-        if not (arguments.def_path and arguments.netlist):
-            parser.error("the self-test needs --def, --netlist and --floorplan-def")
-        return self_test(arguments.def_path, arguments.netlist, arguments.floorplan_def, arguments.config)
+        if not (arguments.def_path and arguments.netlist and arguments.final_def):
+            parser.error("the self-test needs --def, --netlist, --floorplan-def and --final-def")
+        return self_test(arguments.def_path, arguments.netlist, arguments.floorplan_def, arguments.config,
+                         arguments.final_def)
 
     results = []
     try:
@@ -670,7 +941,8 @@ def main():
             starting_utilization(lambda *result: results.append(result), arguments.netlist,
                                  arguments.floorplan_def, arguments.config, arguments.lef)
         if arguments.def_path:
-            placed = check(arguments.def_path, arguments.config, arguments.lef)
+            placed = check(arguments.def_path, arguments.config, arguments.lef, arguments.final_def,
+                           arguments.netlist)
             at = next((index for index, result in enumerate(placed) if result[0] == "utilization/placed"), 0)
             results = placed[:at] + results + placed[at:]
         if arguments.utilization:
