@@ -221,13 +221,20 @@ def command_trace(arguments):
 
     if stitched and stitched.get("lockups") != lockup_total:
         errors.append(f"{lockup_total} lockup latches in the netlist, {stitched.get('lockups')} in the stitch report")
-    scan_flops = sum(1 for master, pins in cells.values() if SCAN_FLOP.search(master))
+    # Spare flops have every input tied and stay off the chains
+    spares = sum(1 for name, (master, pins) in cells.items()
+                 if SCAN_FLOP.search(master) and name.startswith("spare_"))
+    scan_flops = sum(1 for master, pins in cells.values() if SCAN_FLOP.search(master)) - spares
+    chained_spares = [name for index in range(CHAINS) for kind, name in chained.get(index, [])
+                      if name.startswith("spare_")]
+    if chained_spares:
+        errors.append(f"{len(chained_spares)} spare flops on the chains, first {chained_spares[0]}")
     if on_chains != scan_flops and not errors:
         errors.append(f"{scan_flops} scan flops in the netlist, {on_chains} on the chains")
     stages = sum(1 for index in range(CHAINS) for kind, name in chained.get(index, [])
                  if re.search(r"\.stage\[\d+\]", name))
     lines.append(f"scan flops {scan_flops}, on chains {on_chains}, synchronizer stages among them {stages}, "
-                 f"lockup latches {lockup_total}")
+                 f"lockup latches {lockup_total}, spare flops off the chains {spares}")
 
     resets = reset_nets(cells)
     selects = select_nets(cells)
