@@ -37,7 +37,7 @@ set fifo_pin    csb0
 # The demapper word holds the four 6-bit LLRs in bits 0 to 23
 set llr_bits 24
 
-set grid_pitch      200.0
+set grid_pitch      190.0
 set grid_reach      60.0
 set unit_reach      150.0
 set macro_clearance 30.0
@@ -405,8 +405,11 @@ foreach group [lsort [dict keys $anchors]] {
 # Spread groups
 # ------------------------------------------------------------------------------
 
-# One group on every point of a 200 um lattice over the core that has room
-# within 60 um, skipping macros, the keep-out and the row gaps
+# One group on every point of a 190 um lattice over the core, at the nearest
+# place within 60 um that has room. A point inside a macro's clearance, the
+# keep-out or a row gap gets none: groups moved beside the bottom row's macros
+# took the room of their capture registers and put one 4.301 mm from the
+# clk_core pin, where the plan allows 4.3 mm.
 set core [$block getCoreArea]
 set core_xl [expr {double([$core xMin]) / $dbu}]
 set core_yl [expr {double([$core yMin]) / $dbu}]
@@ -419,7 +422,10 @@ for {set cx [expr {$core_xl + $grid_pitch / 2}]} {$cx < $core_xh} {set cx [expr 
     for {set cy [expr {$core_yl + $grid_pitch / 2}]} {$cy < $core_yh} {set cy [expr {$cy + $grid_pitch}]} {
         set group [format "spare_grid_c%02d_r%02d" $column $row]
         set cells [group_cells $group {standard}]
-        set places [find_place $cells $cx $cy $grid_reach]
+        set x [expr {round($cx * $dbu)}]
+        set y [expr {round($cy * $dbu)}]
+        set places [expr {[is_closed $x $y [expr {$x + 1}] [expr {$y + 1}]] ? {} :
+                          [find_place $cells $cx $cy $grid_reach]}]
         if {[llength $places]} {
             build_group $group $places
         } else {

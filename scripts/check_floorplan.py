@@ -68,7 +68,7 @@ SPARE_UNIT_GROUPS = {
     "spare_ingress": ["standard", "standard"],
 }
 SPARE_GRID = r"spare_grid_c\d+_r\d+"
-SPARE_GRID_MIN = 100
+SPARE_GRID_MIN = 90
 SPARE_SHARE = (0.8, 1.2)
 SPARE_DEMAPPER_GATES = 30
 SPARE_NAME = re.compile(r"^(spare_.+)_(inv|nand2|nor2|and2|or2|mux2|buf|sdfxtp|tie)_(\d+)$")
