@@ -23,21 +23,18 @@ set clusters {
     logic    {inv_2 3 nand2_2 3 nor2_2 3 and2_2 2 or2_2 2 mux2_2 1 buf_2 1}
 }
 
-# Unit groups: name, clusters and their registers. The FIFO's write pointer
-# lies beside either macro's write port from one placement to the next, so
-# each FIFO macro gets a group beside its write port's chip select instead.
+# Unit groups: name, register pattern, clusters
 set unit_groups {
-    demapper   {logic logic logic standard}  {^u_demapper\.word_data\\?\[([0-9]+)\\?\]}
-    apb        {standard standard}            {^u_apb_regs\.}
-    ingress    {standard standard}            {^u_ingress\.}
+    demapper   {^u_demapper\.word_data\\?\[([0-9]+)\\?\]}  {logic logic logic standard}
+    fifo_write {^u_softbit_fifo\.write_pointer}             {standard standard}
+    apb        {^u_apb_regs\.}                               {standard standard}
+    ingress    {^u_ingress\.}                                {standard standard}
 }
-set fifo_macros {^u_softbit_fifo\.g_macro\\?\[([0-9]+)\\?\]}
-set fifo_pin    csb0
 
 # The demapper word holds the four 6-bit LLRs in bits 0 to 23
 set llr_bits 24
 
-set grid_pitch      190.0
+set grid_pitch      200.0
 set grid_reach      60.0
 set unit_reach      150.0
 set macro_clearance 30.0
@@ -65,7 +62,7 @@ proc median {values} {
 }
 
 set anchors {}
-foreach {name contents pattern} $unit_groups {
+foreach {name pattern contents} $unit_groups {
     set xs {}
     set ys {}
     foreach inst [$block getInsts] {
@@ -82,21 +79,13 @@ foreach {name contents pattern} $unit_groups {
     if {![llength $xs]} {
         error "spares: no registers match $pattern"
     }
-    dict set anchors spare_$name [list $contents [median $xs] [median $ys] "[llength $xs] registers"]
+    dict set anchors $name [list [median $xs] [median $ys] [llength $xs]]
 }
 
 foreach entry $saved {
     lassign $entry inst status location
     $inst setLocation {*}$location
     $inst setPlacementStatus $status
-}
-
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [regexp $fifo_macros [$inst getName] -> index]} {
-        lassign [[$inst findITerm $fifo_pin] getAvgXY] found x y
-        dict set anchors spare_fifo_write_$index [list {standard standard} \
-            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] "$fifo_pin of FIFO macro $index"]
-    }
 }
 
 # ------------------------------------------------------------------------------
@@ -304,7 +293,8 @@ proc flop_first {a b} {
 
 # Every input is tied, the clock pin of a flop too, and outputs stay open.
 # Gates, tie cells and tie nets are dont_touch. Flops are held by their fixed
-# place alone, because a dont_touch flop stops the tree builder.
+# place and tied pins alone, because a dont_touch flop has been seen to stop
+# the tree builder (ODB-0370).
 set spare_area 0.0
 set spare_counts {}
 proc build_group {group places} {
@@ -385,8 +375,9 @@ proc tie_of {inst} {
 set tie_cells {}
 set pending_inputs {}
 set report {}
-foreach group [lsort [dict keys $anchors]] {
-    lassign [dict get $anchors $group] contents cx cy found_from
+foreach {name pattern contents} $unit_groups {
+    lassign [dict get $anchors $name] cx cy registers
+    set group spare_$name
     set cells [group_cells $group $contents]
     set places [find_place $cells $cx $cy $unit_reach]
     if {![llength $places]} {
@@ -397,19 +388,16 @@ foreach group [lsort [dict keys $anchors]] {
     set ys [lmap place $places { lindex $place 3 }]
     set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}]
     set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys] + $row_height) / 2.0 / $dbu}]
-    lappend report [format "spares: %-22s %3d cells about (%.1f, %.1f), %s about (%.1f, %.1f)" \
-        $group [llength $cells] $x $y $found_from $cx $cy]
+    lappend report [format "spares: %-22s %3d cells about (%.1f, %.1f), %d registers about (%.1f, %.1f)" \
+        $group [llength $cells] $x $y $registers $cx $cy]
 }
 
 # ------------------------------------------------------------------------------
 # Spread groups
 # ------------------------------------------------------------------------------
 
-# One group on every point of a 190 um lattice over the core, at the nearest
-# place within 60 um that has room. A point inside a macro's clearance, the
-# keep-out or a row gap gets none: groups moved beside the bottom row's macros
-# took the room of their capture registers and put one 4.301 mm from the
-# clk_core pin, where the plan allows 4.3 mm.
+# One group on every point of a 200 um lattice over the core that has room
+# within 60 um, skipping macros, the keep-out and the row gaps
 set core [$block getCoreArea]
 set core_xl [expr {double([$core xMin]) / $dbu}]
 set core_yl [expr {double([$core yMin]) / $dbu}]
@@ -422,10 +410,7 @@ for {set cx [expr {$core_xl + $grid_pitch / 2}]} {$cx < $core_xh} {set cx [expr 
     for {set cy [expr {$core_yl + $grid_pitch / 2}]} {$cy < $core_yh} {set cy [expr {$cy + $grid_pitch}]} {
         set group [format "spare_grid_c%02d_r%02d" $column $row]
         set cells [group_cells $group {standard}]
-        set x [expr {round($cx * $dbu)}]
-        set y [expr {round($cy * $dbu)}]
-        set places [expr {[is_closed $x $y [expr {$x + 1}] [expr {$y + 1}]] ? {} :
-                          [find_place $cells $cx $cy $grid_reach]}]
+        set places [find_place $cells $cx $cy $grid_reach]
         if {[llength $places]} {
             build_group $group $places
         } else {

@@ -62,13 +62,12 @@ SPARE_CLUSTERS = {
 }
 SPARE_UNIT_GROUPS = {
     "spare_demapper": ["logic", "logic", "logic", "standard"],
-    "spare_fifo_write_0": ["standard", "standard"],
-    "spare_fifo_write_1": ["standard", "standard"],
+    "spare_fifo_write": ["standard", "standard"],
     "spare_apb": ["standard", "standard"],
     "spare_ingress": ["standard", "standard"],
 }
 SPARE_GRID = r"spare_grid_c\d+_r\d+"
-SPARE_GRID_MIN = 90
+SPARE_GRID_MIN = 100
 SPARE_SHARE = (0.8, 1.2)
 SPARE_DEMAPPER_GATES = 30
 SPARE_NAME = re.compile(r"^(spare_.+)_(inv|nand2|nor2|and2|or2|mux2|buf|sdfxtp|tie)_(\d+)$")
