@@ -407,6 +407,43 @@ and met5 for its straps across the whole width, with 10.4 um between
 neighbouring straps. sky130 has no layer above met5, so no chip wiring may
 cross the block outside the keep-out.
 
+6.4 Spare cells
+---------------
+
+The block holds 1,512 spare cells in 119 groups for metal-only changes,
+10,364 um2 or 1.00% of its synthesized cells (layout run R44). A group of
+about 83 um2 stands at every point of a 200 um lattice that has room, and
+larger groups stand beside the demapper's LLR output registers, the
+soft-bit FIFO's write port on SBF0, the APB registers and the ingress, as
+given in the Ourense-CEQ Block Specification, section 8.1 (layout flow,
+section 1.5). The cells by type are listed below.
+
+==========================  =====  ==========================
+Cell (sky130_fd_sc_hd)      Count  Of which near the demapper
+==========================  =====  ==========================
+inv_2                       253    11
+nand2_1                     244    2
+nand2_2                     9      9
+nor2_1                      244    2
+nor2_2                      9      9
+and2_2                      128    7
+or2_2                       128    7
+mux2_2                      125    4
+buf_2                       125    4
+sdfxtp_1                    122    1
+conb_1 (tie cells)          125    4
+==========================  =====  ==========================
+
+Every spare instance is named spare_GROUP_TYPE_N (spare_demapper_nand2_3,
+say), and its group's tie nets spare_GROUP_tie_K_hi and _lo. Every input is
+on a tie net of its own group and every output is open. The cells are fixed
+in the DEF, and the floorplan check holds each of them in the same place
+from placement to the final layout. To use a spare, an ECO takes its inputs
+off the tie nets, joins them and its output to the design's nets on metal
+only, and leaves the tie cell in place. A spare flop's clock pin is tied low
+like its other inputs, so a flop that is put to use must be joined to a
+clock tree net and the tree's skew measured again.
+
 7. Estimates and open items
 ===========================
 

@@ -104,6 +104,80 @@ divided-clock register or macro clock pin. The placed design measures
 pins are held to y 2100 to 2360 on the west edge for this reason, since an
 ingress flop at the north-west corner would lie 3.25 mm away.
 
+1.5 Spare cells
+"""""""""""""""
+
+Spare cells for later metal-only changes are placed by ``flow/spares.tcl``
+in the hook ahead of the first placement step, so that global placement
+works around them. They stand in groups of one or more clusters. Each
+cluster has one tie cell (sky130_fd_sc_hd__conb_1) whose HI and LO outputs
+hold all of the cluster's inputs, and every output is left open. The two
+clusters are listed below.
+
+=========  ===============================================================  ==========
+Cluster    Cells (sky130_fd_sc_hd)                                          Area (um2)
+=========  ===============================================================  ==========
+standard   2 inv_2, 2 nand2_1, 2 nor2_1, and2_2, or2_2, mux2_2, buf_2,      82.6
+           sdfxtp_1, conb_1
+logic      3 inv_2, 3 nand2_2, 3 nor2_2, 2 and2_2, 2 or2_2, mux2_2, buf_2,  96.3
+           conb_1
+=========  ===============================================================  ==========
+
+The groups and the places that the script finds for them are listed below,
+as placed in run R44. A place is given as the middle of the group, in um.
+
+==================  ===================  ==============  ==============================================
+Group               Clusters             Place           Found from
+==================  ===================  ==============  ==============================================
+spare_demapper      3 logic, 1 standard  (2542, 1484)    LLR output registers (u_demapper.word_data,
+                                                         bits 0 to 23), median in a first placement
+spare_fifo_write    2 standard           (2538, 1235)    write pointer registers, median in a first
+                                                         placement
+spare_apb           2 standard           (2602, 471)     APB registers, median in a first placement
+spare_ingress       2 standard           (225, 2153)     ingress registers, median in a first placement
+spare_grid_cXX_rYY  1 standard each      115 places      points of a 200 um lattice from (110, 110)
+==================  ===================  ==============  ==============================================
+
+The first placement is a global placement of the unit regions without
+timing or routability, which takes a few seconds. Every cell is then made
+unplaced again, so that the flow's own global placement starts as it would
+without it. A placement made with this step and without spares equalled
+R43's exactly.
+A lattice point gets a group at the nearest place within 60 um that has
+room, and 93 of the 208 points have none. The first placement puts the FIFO's
+write pointer beside SBF0's write port, and the flow's placement beside
+SBF1's, about 400 um further north. Groups beside both write ports, and a
+lattice clear of the macros, were tried and dropped, because each moved the
+placement so that a slot-buffer capture register came to lie beyond the
+4.3 mm of section 1.4 (R45, R46).
+
+A group fills rows outwards from its middle, over 24 um of each row,
+stepping round the taps, on legal sites and in each row's orientation. No
+spare cell lies within 30 um of a macro (its 10 um halo and a margin for
+the pin channels), in the keep-out or under the soft blockages of the macro
+row gaps. Each tie cell keeps one free site on each side, as the flow's
+placement padding for conb_1 does (npc.2). Gate inputs alternate between HI
+and LO, and every flop pin (D, SCD, SCE and CLK) is tied to LO.
+
+Every spare cell is fixed. Gates, tie cells and tie nets are dont_touch, so
+that buffer removal and timing repair leave them alone. Spare flops are held
+by their fixed place and tied pins alone, because a dont_touch flop has been
+seen to stop the tree builder (ODB-0370). A trial tree on R44's placement
+with all 122 spare flops set dont_touch ran without that error and came out
+as deep as without it (3.436 ns at 120 um), but no layout was built so. The
+clock pins are tied, so the flops lie on no clock net, and the scan stitch
+leaves every instance named spare_* off the chains.
+
+R44 holds 119 groups and 1,512 spare cells of 10,364 um2, 1.00% of the
+synthesized cells (1.035 mm2). The demapper group holds 36 two-input gates,
+11 inverters, 4 multiplexers, 4 buffers and one flop, enough for the
+clipping of the four LLRs. The floorplan check counts the groups and their
+cells by type and holds their area to 0.8 to 1.2% of the synthesized cells.
+It fails on a spare cell that is not fixed, that moved, changed or went
+missing between the placed and the final layout, that has an input off its
+group's tie nets or an output connected, or that lies on a scan chain or a
+clock net.
+
 2. Pins
 ^^^^^^^
 
@@ -222,8 +296,8 @@ Target            Work                                                    Output
 synth             synthesis at ss with units kept as named hierarchy      netlist.v, units.txt
 floorplan         outline, keep-out, pins, scan swap, macros, regions,    floorplan.odb, .def
                   taps, power grid
-place             global placement, region release, scan stitch,          placed.odb, placed.def
-                  repair, detailed placement, timing repair
+place             spare cells, global placement, region release, scan     placed.odb, placed.def
+                  stitch, repair, detailed placement, timing repair
 cts               clock tree trials at eight cluster diameters, then      tree_trials.txt, cts.odb,
                   the tree at the chosen one, roots reshaped and trees    cts.def
                   aligned (section 8), constraints read again, repair
@@ -233,7 +307,8 @@ timing-place      slow-corner timing of the placement, sign-off SDC       timing
 timing-cts        the same on the tree, with insertion delay              timing_cts.txt
 timing-route      the same on the routed layout, extracted                timing_route.txt
 timing-shift      the routed layout with the shift constraints            timing_shift.txt
-check-floorplan   the floorplan and scan targets on the placed DEF        check_floorplan.txt
+check-floorplan   the floorplan and scan targets on the placed DEF, and   check_floorplan.txt
+                  the spare cells on the placed and final DEFs
 early             sign-off's early checks on the placed DEF               build/flow/early
 crossing-report   crossing endpoints of the synchronous clocks at both    signoff/reports/crossings.txt
                   corners (section 7)
