@@ -23,13 +23,16 @@ set clusters {
     logic    {inv_2 3 nand2_2 3 nor2_2 3 and2_2 2 or2_2 2 mux2_2 1 buf_2 1}
 }
 
-# Unit groups: name, register pattern, clusters
+# Unit groups: name, clusters and their registers. The FIFO's write pointer
+# lies beside either macro's write port from one placement to the next, so
+# each FIFO macro gets a group beside its write port's chip select instead.
 set unit_groups {
-    demapper   {^u_demapper\.word_data\\?\[([0-9]+)\\?\]}  {logic logic logic standard}
-    fifo_write {^u_softbit_fifo\.write_pointer}             {standard standard}
-    apb        {^u_apb_regs\.}                               {standard standard}
-    ingress    {^u_ingress\.}                                {standard standard}
+    demapper   {logic logic logic standard}  {^u_demapper\.word_data\\?\[([0-9]+)\\?\]}
+    apb        {standard standard}            {^u_apb_regs\.}
+    ingress    {standard standard}            {^u_ingress\.}
 }
+set fifo_macros {^u_softbit_fifo\.g_macro\\?\[([0-9]+)\\?\]}
+set fifo_pin    csb0
 
 # The demapper word holds the four 6-bit LLRs in bits 0 to 23
 set llr_bits 24
@@ -62,7 +65,7 @@ proc median {values} {
 }
 
 set anchors {}
-foreach {name pattern contents} $unit_groups {
+foreach {name contents pattern} $unit_groups {
     set xs {}
     set ys {}
     foreach inst [$block getInsts] {
@@ -79,13 +82,21 @@ foreach {name pattern contents} $unit_groups {
     if {![llength $xs]} {
         error "spares: no registers match $pattern"
     }
-    dict set anchors $name [list [median $xs] [median $ys] [llength $xs]]
+    dict set anchors spare_$name [list $contents [median $xs] [median $ys] "[llength $xs] registers"]
 }
 
 foreach entry $saved {
     lassign $entry inst status location
     $inst setLocation {*}$location
     $inst setPlacementStatus $status
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp $fifo_macros [$inst getName] -> index]} {
+        lassign [[$inst findITerm $fifo_pin] getAvgXY] found x y
+        dict set anchors spare_fifo_write_$index [list {standard standard} \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] "$fifo_pin of FIFO macro $index"]
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -375,9 +386,8 @@ proc tie_of {inst} {
 set tie_cells {}
 set pending_inputs {}
 set report {}
-foreach {name pattern contents} $unit_groups {
-    lassign [dict get $anchors $name] cx cy registers
-    set group spare_$name
+foreach group [lsort [dict keys $anchors]] {
+    lassign [dict get $anchors $group] contents cx cy found_from
     set cells [group_cells $group $contents]
     set places [find_place $cells $cx $cy $unit_reach]
     if {![llength $places]} {
@@ -388,8 +398,8 @@ foreach {name pattern contents} $unit_groups {
     set ys [lmap place $places { lindex $place 3 }]
     set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}]
     set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys] + $row_height) / 2.0 / $dbu}]
-    lappend report [format "spares: %-22s %3d cells about (%.1f, %.1f), %d registers about (%.1f, %.1f)" \
-        $group [llength $cells] $x $y $registers $cx $cy]
+    lappend report [format "spares: %-22s %3d cells about (%.1f, %.1f), %s about (%.1f, %.1f)" \
+        $group [llength $cells] $x $y $found_from $cx $cy]
 }
 
 # ------------------------------------------------------------------------------

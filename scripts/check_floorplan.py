@@ -62,7 +62,8 @@ SPARE_CLUSTERS = {
 }
 SPARE_UNIT_GROUPS = {
     "spare_demapper": ["logic", "logic", "logic", "standard"],
-    "spare_fifo_write": ["standard", "standard"],
+    "spare_fifo_write_0": ["standard", "standard"],
+    "spare_fifo_write_1": ["standard", "standard"],
     "spare_apb": ["standard", "standard"],
     "spare_ingress": ["standard", "standard"],
 }
