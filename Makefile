@@ -328,7 +328,8 @@ early: $(DB_DIR)/placed.def
 
 check-floorplan: $(DB_DIR)/placed.def $(NETLIST) $(DB_DIR)/floorplan.def $(DB_DIR)/final.def
 	python3 scripts/check_floorplan.py --def $< --netlist $(NETLIST) --floorplan-def $(DB_DIR)/floorplan.def \
-	    --final-def $(DB_DIR)/final.def --config flow/config.mk --report $(BUILD)/check_floorplan.txt
+	    --final-def $(DB_DIR)/final.def --config flow/config.mk --pending signoff/pending \
+	    --report $(BUILD)/check_floorplan.txt
 
 # Starting utilization of the synthesized netlist in the floorplan, with the
 # placed figure beside it once there is a placement

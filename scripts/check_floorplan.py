@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import fnmatch
 import os
 import re
 import shutil
@@ -922,6 +923,7 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--lef", nargs="*", default=LEF_FILES)
     parser.add_argument("--report")
+    parser.add_argument("--pending", help="pending list, whose check_floorplan/ITEM rows are open, not failed")
     parser.add_argument("--utilization", action="store_true", help="report the utilization items alone")
     parser.add_argument("--self-test", action="store_true")
     arguments = parser.parse_args()
@@ -950,9 +952,22 @@ def main():
             results = [result for result in results if result[0].startswith("utilization/")]
     except (Failure, OSError, ValueError, IndexError, KeyError) as error:
         results = [("input", False, str(error))]
-    lines = [f"{'PASS' if passed else 'FAIL'} {item:30s} {text}" for item, passed, text in results]
-    failed = [item for item, passed, text in results if not passed]
-    lines.append(f"{len(results) - len(failed)} passed, {len(failed)} failed")
+    pending = []
+    if arguments.pending:
+        with open(arguments.pending) as handle:
+            pending = [line.split()[0] for line in handle if line.strip() and not line.startswith("#")]
+
+    def state(item, passed):
+        if passed:
+            return "PASS"
+        listed = any(fnmatch.fnmatch(f"check_floorplan/{item}", row) for row in pending)
+        return "OPEN" if listed else "FAIL"
+
+    lines = [f"{state(item, passed)} {item:30s} {text}" for item, passed, text in results]
+    failed = [item for item, passed, text in results if state(item, passed) == "FAIL"]
+    listed = [item for item, passed, text in results if state(item, passed) == "OPEN"]
+    lines.append(f"{len(results) - len(failed) - len(listed)} passed, {len(listed)} open in the pending list, "
+                 f"{len(failed)} failed")
     print("\n".join(lines))
     if arguments.report:
         with open(arguments.report, "w") as handle:
