@@ -340,7 +340,7 @@ check-utilization: $(NETLIST) $(DB_DIR)/floorplan.def
 
 # The check must fail on a macro moved into the keep-out, on a missing DEF, on
 # a netlist with cells added, on a cell of no known size, and on a spare cell
-# removed, moved or connected
+# removed, moved, connected or put on a clock net
 check-floorplan-test: $(DB_DIR)/placed.def $(NETLIST) $(DB_DIR)/floorplan.def $(DB_DIR)/final.def
 	python3 scripts/check_floorplan.py --self-test --def $< --netlist $(NETLIST) \
 	    --floorplan-def $(DB_DIR)/floorplan.def --final-def $(DB_DIR)/final.def --config flow/config.mk

@@ -902,7 +902,20 @@ def self_test(def_path, netlist_path, floorplan_path, settings_path, final_path)
                 target.write(line)
         run("spare output connected", ["--def", connected, "--netlist", netlist_path, "--floorplan-def",
                                        floorplan_path, "--final-def", final_path], "FAIL spares/ties_placed")
-        if dropped is None or not shifted or not joined:
+        # A spare tie net taken for a clock net
+        clocked = os.path.join(folder, "spare_clocked.def")
+        state = "looking"
+        with open(def_path) as source, open(clocked, "w") as target:
+            for line in source:
+                if state == "looking" and re.match(r"\s*- spare_\S+_tie_\d+_(hi|lo) ", line):
+                    state = "inside"
+                if state == "inside" and "+ USE SIGNAL" in line:
+                    line = line.replace("+ USE SIGNAL", "+ USE CLOCK")
+                    state = "done"
+                target.write(line)
+        run("spare cell on a clock net", ["--def", clocked, "--netlist", netlist_path, "--floorplan-def",
+                                          floorplan_path, "--final-def", final_path], "FAIL spares/ties_placed")
+        if dropped is None or not shifted or not joined or state != "done":
             print("self-test: the spare cells to break were not found")
             return 1
         return 0 if all(verdicts) else 1
