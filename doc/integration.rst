@@ -410,28 +410,28 @@ cross the block outside the keep-out.
 6.4 Spare cells
 ---------------
 
-The block holds 1,512 spare cells in 119 groups for metal-only changes,
-10,364 um2 or 1.00% of its synthesized cells (layout run R44). A group of
+The block holds 1,536 spare cells in 120 groups for metal-only changes,
+10,529 um2 or 1.02% of its synthesized cells (layout run R45). A group of
 about 83 um2 stands at every point of a 200 um lattice that has room, and
-larger groups stand beside the demapper's LLR output registers, the
-soft-bit FIFO's write port on SBF0, the APB registers and the ingress, as
+larger groups stand beside the demapper's LLR output registers, the write
+port of each soft-bit FIFO macro, the APB registers and the ingress, as
 given in the Ourense-CEQ Block Specification, section 8.1 (layout flow,
 section 1.5). The cells by type are listed below.
 
 ==========================  =====  ==========================
 Cell (sky130_fd_sc_hd)      Count  Of which near the demapper
 ==========================  =====  ==========================
-inv_2                       253    11
-nand2_1                     244    2
+inv_2                       257    11
+nand2_1                     248    2
 nand2_2                     9      9
-nor2_1                      244    2
+nor2_1                      248    2
 nor2_2                      9      9
-and2_2                      128    7
-or2_2                       128    7
-mux2_2                      125    4
-buf_2                       125    4
-sdfxtp_1                    122    1
-conb_1 (tie cells)          125    4
+and2_2                      130    7
+or2_2                       130    7
+mux2_2                      127    4
+buf_2                       127    4
+sdfxtp_1                    124    1
+conb_1 (tie cells)          127    4
 ==========================  =====  ==========================
 
 Every spare instance is named spare_GROUP_TYPE_N (spare_demapper_nand2_3,

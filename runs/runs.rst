@@ -462,6 +462,36 @@ for the decisions they led to.
      - 0
      - 4.450
      - r09_closure
+   * - R44
+     - 2a559da
+     - ECO, GDS
+     - +0.330
+     - 0
+     - +0.455
+     - 9,824
+     - 0
+     - 4.450
+     - r11_spare_cells
+   * - R45
+     - 525e69f
+     - ECO, GDS
+     - +0.422
+     - 0
+     - +0.305
+     - 12,408
+     - 0
+     - 4.450
+     - r11_spare_cells
+   * - R46
+     - 2ee8978
+     - ECO, GDS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 4.450
+     - r11_spare_cells
 
 R01 was a flat synthesis (107,725 cells) and R02 the first with units kept as
 hierarchy (99,818 cells). R04 and R05 ran on the clock-gated RTL of R06
@@ -497,3 +527,11 @@ every stage current. make signoff on 7796a3a, b2c992d and 828e691, on a
 replaced build machine, built every stage again from an empty build folder,
 and every routed database had R43's checksum, so R43 names them too. The overflow of R27 to R43 is that of global routing, which the
 detailed router clears.
+
+R44 to R46 add spare cells ahead of global placement, in three arrangements,
+each built by make gds at four threads in one build folder, whose synthesis
+and floorplan the first build made from an empty folder. R44 was
+built twice, at 0d1753b and at 2a559da, which changes only the hook's report,
+with the same ECO report, and R45 twice, at c805871 and 525e69f, which
+changes only a comment. R46's timing and overflow were not read, because its
+ECO stage left slew and capacitance violations and it was replaced.

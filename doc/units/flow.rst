@@ -124,15 +124,15 @@ logic      3 inv_2, 3 nand2_2, 3 nor2_2, 2 and2_2, 2 or2_2, mux2_2, buf_2,  96.3
 =========  ===============================================================  ==========
 
 The groups and the places that the script finds for them are listed below,
-as placed in run R44. A place is given as the middle of the group, in um.
+as placed in run R45. A place is given as the middle of the group, in um.
 
 ==================  ===================  ==============  ==============================================
 Group               Clusters             Place           Found from
 ==================  ===================  ==============  ==============================================
 spare_demapper      3 logic, 1 standard  (2542, 1484)    LLR output registers (u_demapper.word_data,
                                                          bits 0 to 23), median in a first placement
-spare_fifo_write    2 standard           (2538, 1235)    write pointer registers, median in a first
-                                                         placement
+spare_fifo_write_0  2 standard           (2537, 1108)    csb0 pin of SBF0's write port
+spare_fifo_write_1  2 standard           (2537, 1563)    csb0 pin of SBF1's write port
 spare_apb           2 standard           (2602, 471)     APB registers, median in a first placement
 spare_ingress       2 standard           (225, 2153)     ingress registers, median in a first placement
 spare_grid_cXX_rYY  1 standard each      115 places      points of a 200 um lattice from (110, 110)
@@ -145,11 +145,17 @@ without it. A placement made with this step and without spares equalled
 R43's exactly.
 A lattice point gets a group at the nearest place within 60 um that has
 room, and 93 of the 208 points have none. The first placement puts the FIFO's
-write pointer beside SBF0's write port, and the flow's placement beside
-SBF1's, about 400 um further north. Groups beside both write ports, and a
-lattice clear of the macros, were tried and dropped, because each moved the
-placement so that a slot-buffer capture register came to lie beyond the
-4.3 mm of section 1.4 (R45, R46).
+write pointer beside SBF0's write port and the flow's placement beside
+SBF1's, about 400 um further north, so each FIFO macro has a group beside the
+chip select of its own write port.
+
+Any change to the placement moves the clock trees and the farthest registers
+by more than their margins. On R45 every clock target of section 8 is met
+after routing, but the farthest divided-clock sink, a slot-buffer capture
+register, lies 4.301 mm from the clk_core pin, 1 um over the 4.3 mm of
+section 1.4. Over the five spare arrangements that were placed, three of
+them routed as R44 to R46, it lay 4.244 to 4.320 mm away, against 4.275 mm
+on R43.
 
 A group fills rows outwards from its middle, over 24 um of each row,
 stepping round the taps, on legal sites and in each row's orientation. No
@@ -162,13 +168,13 @@ and LO, and every flop pin (D, SCD, SCE and CLK) is tied to LO.
 Every spare cell is fixed. Gates, tie cells and tie nets are dont_touch, so
 that buffer removal and timing repair leave them alone. Spare flops are held
 by their fixed place and tied pins alone, because a dont_touch flop has been
-seen to stop the tree builder (ODB-0370). A trial tree on R44's placement
-with all 122 spare flops set dont_touch ran without that error and came out
-as deep as without it (3.436 ns at 120 um), but no layout was built so. The
+seen to stop the tree builder (ODB-0370). Trial trees on the placements of
+R44 and R46 with every spare flop set dont_touch ran without that error and
+came out as deep as without it, but no layout was built so. The
 clock pins are tied, so the flops lie on no clock net, and the scan stitch
 leaves every instance named spare_* off the chains.
 
-R44 holds 119 groups and 1,512 spare cells of 10,364 um2, 1.00% of the
+R45 holds 120 groups and 1,536 spare cells of 10,529 um2, 1.02% of the
 synthesized cells (1.035 mm2). The demapper group holds 36 two-input gates,
 11 inverters, 4 multiplexers, 4 buffers and one flop, enough for the
 clipping of the four LLRs. The floorplan check counts the groups and their
