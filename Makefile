@@ -37,7 +37,7 @@ SRAM_INPUT_LIB  := $(VIEWS_DIR)/$(SRAM)_inputs.lib
 
 FLOOR_INPUTS := flow/config.mk flow/pins.tcl flow/floorplan.tcl flow/macros.tcl flow/regions.tcl \
                 flow/pdn.tcl flow/fastroute.tcl $(FUNC_SDC)
-PLACE_INPUTS := flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl flow/padding.tcl \
+PLACE_INPUTS := flow/config.mk flow/spares.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/padding.tcl \
                 tools/copy_registers_on.tcl tools/copy_registers_off.tcl
 CTS_INPUTS   := flow/config.mk flow/post_cts.tcl flow/clock_tree.tcl flow/padding.tcl tools/tools.mk
 ROUTE_INPUTS := flow/config.mk flow/fastroute.tcl flow/padding.tcl tools/tools.mk
@@ -370,9 +370,10 @@ array-order-test:
 early: $(DB_DIR)/placed.def
 	signoff run signoff/ourense_ceq.toml --early $< --out $(BUILD)/early
 
-check-floorplan: $(DB_DIR)/placed.def $(NETLIST) $(DB_DIR)/floorplan.def
+check-floorplan: $(DB_DIR)/placed.def $(NETLIST) $(DB_DIR)/floorplan.def $(DB_DIR)/final.def
 	python3 scripts/check_floorplan.py --def $< --netlist $(NETLIST) --floorplan-def $(DB_DIR)/floorplan.def \
-	    --config flow/config.mk --report $(BUILD)/check_floorplan.txt
+	    --final-def $(DB_DIR)/final.def --config flow/config.mk --pending signoff/pending \
+	    --report $(BUILD)/check_floorplan.txt
 
 # Starting utilization of the synthesized netlist in the floorplan, with the
 # placed figure beside it once there is a placement
@@ -382,10 +383,11 @@ check-utilization: $(NETLIST) $(DB_DIR)/floorplan.def
 	    --report $(BUILD)/check_utilization.txt
 
 # The check must fail on a macro moved into the keep-out, on a missing DEF, on
-# a netlist with cells added and on a cell of no known size
-check-floorplan-test: $(DB_DIR)/placed.def $(NETLIST) $(DB_DIR)/floorplan.def
+# a netlist with cells added, on a cell of no known size, and on a spare cell
+# removed, moved, connected or put on a clock net
+check-floorplan-test: $(DB_DIR)/placed.def $(NETLIST) $(DB_DIR)/floorplan.def $(DB_DIR)/final.def
 	python3 scripts/check_floorplan.py --self-test --def $< --netlist $(NETLIST) \
-	    --floorplan-def $(DB_DIR)/floorplan.def --config flow/config.mk
+	    --floorplan-def $(DB_DIR)/floorplan.def --final-def $(DB_DIR)/final.def --config flow/config.mk
 
 PICTURE_DEF   ?= $(DB_DIR)/final.def
 PICTURE_TITLE ?= $(notdir $(BUILD)), final layout

@@ -492,6 +492,36 @@ for the decisions they led to.
      - 0
      - 
      - r12_clock_attempts
+   * - R47
+     - 2a559da
+     - ECO, GDS
+     - +0.330
+     - 0
+     - +0.455
+     - 9,824
+     - 0
+     - 4.450
+     - r11_spare_cells
+   * - R48
+     - 525e69f
+     - ECO, GDS
+     - +0.422
+     - 0
+     - +0.305
+     - 12,408
+     - 0
+     - 4.450
+     - r11_spare_cells
+   * - R49
+     - 2ee8978
+     - ECO, GDS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 4.450
+     - r11_spare_cells
 
 R01 was a flat synthesis (107,725 cells) and R02 the first with units kept as
 hierarchy (99,818 cells). R04 and R05 ran on the clock-gated RTL of R06
@@ -533,3 +563,15 @@ detailed router clears. R44 to R46 are the clock attempts of the record R44 to
 R46 Three attempts at clk_core insertion, each on R43's placement. R44's ECO
 stage timed on the router's extraction, and their overflow and area were not
 read.
+
+R47 to R49 add spare cells ahead of global placement, in three arrangements,
+each built by make gds at four threads in one build folder, whose synthesis
+and floorplan the first build made from an empty folder. R47 was
+built twice, at 0d1753b and at 2a559da, which changes only the hook's report,
+with the same ECO report, and R48 twice, at c805871 and 525e69f, which
+changes only a comment. R49's timing and overflow were not read, because its
+ECO stage left slew and capacitance violations and it was replaced. They
+branched from f5c1226, before the extraction of record, so their ECO stage
+and clock report used the router's extraction and the flow platform's
+pattern rules (the record R43 Clock figures on sign-off's extraction), and
+they were numbered R44 to R46 on their branch.
