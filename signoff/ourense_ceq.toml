@@ -19,6 +19,18 @@ def   = "$build/db/final.def"
 gds   = "$build/db/final.gds"
 
 # ------------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------------
+
+# The main bench with the gated lane clocks probed, which the main bench may
+# not reach. It adds the clock gating checks of the workload and of a run with
+# two lanes idle.
+[[extra_bench]]
+top      = "ceq_tb"
+files    = ["tb/ceq_lane_probe.sv", "tb/ceq_tb.sv"]
+plusargs = ["+test=workload", "+test=gains"]
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 

@@ -22,6 +22,7 @@ module ceq_tb;
   localparam int QUIET_CYCLES        = 130000;
   localparam int SETTLE_CYCLES       = 2000;
   localparam int ERRORS_SHOWN        = 20;
+  localparam int LANE_SLOT_CYCLES    = 40960;
 
   localparam int ENTRY_BREAK = -1;
   localparam int ENTRY_ALT   = -2;
@@ -41,6 +42,7 @@ module ceq_tb;
   localparam logic [11:0] ADDR_SNAP  = 12'h00C;
   localparam logic [11:0] ADDR_STAT0 = 12'h010;
   localparam logic [11:0] ADDR_STAT1 = 12'h014;
+  localparam logic [11:0] ADDR_UCTRL = 12'h100;
 
   typedef struct packed {
     int          sample;
@@ -172,6 +174,15 @@ module ceq_tb;
   int      slot_drops [USERS];
   real     chip_cycles_sum = 0.0;
   int      chip_cycles_slots = 0;
+
+  longint  lane_clock_edges [USERS] = '{default: 0};
+  bit      lane_clock_probed [USERS] = '{default: 1'b0};
+  int      lane_probe_strays = 0;
+  longint  lane_edges_armed [USERS];
+  longint  lane_edges_enabled [USERS];
+  longint  lane_edges_settled [USERS];
+  bit      lane_enabled [USERS];
+  int      slots_received [USERS];
 
   // ---------------------------------------------------------------------------
   // Error reporting
@@ -552,6 +563,7 @@ module ceq_tb;
     int user;
     user = data[26:25];
     words_received[user]++;
+    if (data[24]) slots_received[user]++;
     last_word_cycle = core_cycle;
     if (!user_loaded[user]) begin
       fail($sformatf("word %07h of user %0d, which has no expected stream", data, user));
@@ -633,6 +645,70 @@ module ceq_tb;
       finish_run();
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Lane clock gating
+  // ---------------------------------------------------------------------------
+
+  // The gated clock of each lane is counted by tb/ceq_lane_probe.sv, which is
+  // bound into the clock gate cells in its own file, because the sign-off
+  // command's main bench may not reach inside the design. Without the probe
+  // these checks print a note and judge nothing.
+  function automatic bit lanes_probed();
+    for (int u = 0; u < USERS; u++) begin
+      if (lane_clock_probed[u]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // A user is idle until software first writes its ENABLE bit, so its lane's
+  // clock must not run before that write.
+  function automatic void note_enable(input logic [11:0] address, input logic [31:0] data);
+    int user;
+    if (address < ADDR_UCTRL || address[3:0] != 4'h0 || !data[0]) return;
+    user = int'((address - ADDR_UCTRL) >> 4);
+    if (user >= USERS || lane_enabled[user]) return;
+    lane_enabled[user] = 1'b1;
+    lane_edges_enabled[user] = lane_clock_edges[user];
+    if (lane_clock_probed[user] && lane_edges_enabled[user] != lane_edges_armed[user]) begin
+      fail($sformatf("lane %0d clock had %0d edges before user %0d was first enabled",
+                     user, lane_edges_enabled[user] - lane_edges_armed[user], user));
+    end
+  endfunction
+
+  task automatic check_lane_clocks();
+    longint edges;
+    if (lane_probe_strays > 0) begin
+      fail($sformatf("%0d clock gate cells outside the lanes carry a lane probe", lane_probe_strays));
+    end
+    if (!lanes_probed()) begin
+      $display("lane clocks: not probed in this build, gating unchecked");
+      return;
+    end
+    for (int u = 0; u < USERS; u++) begin
+      if (!lane_clock_probed[u]) continue;
+      edges = lane_clock_edges[u] - lane_edges_armed[u];
+
+      // idle: never enabled, and after every stream is complete
+      if (!lane_enabled[u] && edges != 0) begin
+        fail($sformatf("lane %0d clock had %0d edges, and user %0d was never enabled", u, edges, u));
+      end
+      if (lane_clock_edges[u] != lane_edges_settled[u]) begin
+        fail($sformatf("lane %0d clock had %0d edges in the last %0d cycles, after every stream was complete",
+                       u, lane_clock_edges[u] - lane_edges_settled[u], SETTLE_CYCLES));
+      end
+
+      // working: the whole slot runs on the gated clock
+      if (edges < longint'(LANE_SLOT_CYCLES) * slots_received[u]) begin
+        fail($sformatf("lane %0d clock had %0d edges for %0d slots, at least %0d each are needed",
+                       u, edges, slots_received[u], LANE_SLOT_CYCLES));
+      end
+      $display("lane %0d clock: %0d edges, %0d slots, %0d edges before enable, %0d after completion",
+               u, edges, slots_received[u],
+               (lane_enabled[u] ? lane_edges_enabled[u] : lane_clock_edges[u]) - lane_edges_armed[u],
+               lane_clock_edges[u] - lane_edges_settled[u]);
+    end
+  endtask
 
   // ---------------------------------------------------------------------------
   // APB master
@@ -830,7 +906,10 @@ module ceq_tb;
       item = stim_events.pop_front();
       wait (next_sample >= item.sample || driving_done);
       case (item.kind)
-        EVENT_APBW:    apb_write(item.arg0[11:0], item.arg1, item.arg2[0], item.line);
+        EVENT_APBW: begin
+          note_enable(item.arg0[11:0], item.arg1);
+          apb_write(item.arg0[11:0], item.arg1, item.arg2[0], item.line);
+        end
         EVENT_APBR:    apb_check(item.arg0[11:0], item.arg1, item.arg2, item.arg3[0], item.line);
         EVENT_APBWAIT: apb_wait(item.arg0[11:0], item.arg1, item.arg2, item.line);
         EVENT_CCD:     north_word(item);
@@ -868,6 +947,7 @@ module ceq_tb;
     while (!all_complete() && core_cycle - last_word_cycle < QUIET_CYCLES) begin
       repeat (500) @(posedge clk_core);
     end
+    lane_edges_settled = lane_clock_edges;
     repeat (SETTLE_CYCLES) @(posedge clk_core);
   endtask
 
@@ -950,6 +1030,8 @@ module ceq_tb;
       slot_matched[u] = 0;
       slot_resets[u] = -1;
       slot_drops[u] = -1;
+      lane_enabled[u] = 1'b0;
+      slots_received[u] = 0;
     end
     read_meta();
     read_stim();
@@ -1000,6 +1082,7 @@ module ceq_tb;
     // Monitors start after the first reset, because a register that starts at a
     // random value in a two-state run sees no clearing edge in the first one.
     monitors_armed = 1'b1;
+    lane_edges_armed = lane_clock_edges;
 
     // stimulus
     // The events run in a process of their own, started here and joined
@@ -1012,6 +1095,7 @@ module ceq_tb;
     // wait for the last words
     drain();
     check_streams();
+    check_lane_clocks();
     if (fifo_full_test) check_drop_status();
     if (meta_samples >= 0 && sample_lines != meta_samples && end_sample == 32'h7fff_ffff) begin
       fail($sformatf("dfe.mem holds %0d samples, meta.txt says %0d", sample_lines, meta_samples));
