@@ -47,7 +47,7 @@ GDS_INPUTS   := flow/config.mk tools/tools.mk
 
 .PHONY: all array-order array-order-test synth parasitics timing-place timing-cts timing-route timing-shift clock-report floorplan place cts route gds early check-floorplan check-floorplan-test picture equivalence \
         crossing-report bench divphase reset-x scan-shift routed-check flow-check flow-check-test ci units clean FORCE \
-        check-utilization signoff freeze-equivalence freeze-equivalence-units
+        check-utilization signoff freeze-equivalence freeze-equivalence-units despreader-proof
 .DELETE_ON_ERROR:
 
 all: place
@@ -549,6 +549,11 @@ divphase:
 reset-x:
 	@mkdir -p build/bench
 	$(if $(RESET_X_COMMAND),$(RESET_X_COMMAND),@echo "reset-x: no command line is set" >&2; exit 1)
+
+# Despreader mutant against the original at the lane's chip pace, and two
+# bad inputs that the proof must refuse
+despreader-proof:
+	tests/proof/despreader/run.sh
 
 # Shift through every chain of the latest saved placement or routing
 SCAN_SHIFT_DB ?= $(firstword $(wildcard $(DB_DIR)/routed.odb $(DB_DIR)/placed.odb) $(DB_DIR)/routed.odb)

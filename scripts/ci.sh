@@ -43,6 +43,7 @@ done
 step bench make bench
 step divphase make divphase
 step reset_x make reset-x
+step despreader_proof make despreader-proof
 
 # ------------------------------------------------------------------------------
 # Layout
