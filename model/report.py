@@ -44,12 +44,13 @@ def solver_table(name):
     print(f"{name}: solver cycles per user and slot (clk_div2)")
     print(f"  {'user':>4} {'slot':>4} {'line':>6} {'cycles':>6} {'wait':>6} {'margin':>7}")
     for solve in sorted(result.solves, key=lambda item: (item.line, item.user)):
-        wait = solve.start - solve.release
+        wait = "-" if solve.start is None else f"{solve.start - solve.release:.0f}"
+        margin = "-" if solve.finish is None else f"{solve.margin:.0f}"
         flag = "  MISS" if solve.missed else ""
         print(f"  {solve.user:>4} {solve.slot:>4} {solve.line:>6} {solve.cycles:>6} "
-              f"{wait:>6.0f} {solve.margin:>7.0f}{flag}")
+              f"{wait:>6} {margin:>7}{flag}")
     worst_cycles = max(solve.cycles for solve in result.solves)
-    worst_margin = min(solve.margin for solve in result.solves)
+    worst_margin = min(solve.margin for solve in result.solves if solve.finish is not None)
     misses = sum(solve.missed for solve in result.solves)
     print(f"  worst: {worst_cycles} cycles a solve (limit {top.SOLVE_CYCLES_MAX}), "
           f"least margin {worst_margin:.0f} cycles, {misses} misses")

@@ -492,34 +492,59 @@ def context_at(updates, start, choices):
     return ctx, open_image or open_north
 
 
-def offset_of(updates, user, line):
+def offset_options(updates, user, line):
+    """Offsets that user can have at line: one, or two while a commit is landing."""
     image, open_update = settings_at(updates, "image", user, line, {})
+    options = {image[user]["offset"]}
     if open_update is not None:
         other, _ = settings_at(updates, "image", user, line, {open_update.ident: False})
-        if other[user]["offset"] != image[user]["offset"]:
-            raise CaseError(f"user {user} offset is not settled at line {line}")
-    return image[user]["offset"]
+        options.add(other[user]["offset"])
+    return options
 
 
-def slot_starts(epoch, valid, timeline, user):
-    offset = offset_of(timeline.updates, user, epoch.lock_line)
-    for update in timeline.updates:
-        overlaps = update.first < epoch.end_line and (update.maybe or update.last >= epoch.lock_line)
-        if update.kind == "image" and overlaps and update.value[user]["offset"] != offset:
-            raise CaseError(f"user {user} offset changes while the frame is locked")
+def block_events(epoch, valid, timeline, user, word):
+    """Positions of the epoch at the given buffer word where the user's start
+    (word 0) or deadline (word 384) falls, under the offset in force there.
 
-    starts = []
-    frame_sample = front.frame_start(offset) % SLOT_SAMPLES
+    A commit of a new offset takes effect at once, so slot starts and
+    deadlines follow whichever offset is active at each macro boundary. A
+    boundary where the offsets that can be active disagree is refused.
+    """
+    positions = []
+    frame_sample = word
     while epoch.lock_position + frame_sample < len(valid):
         position = epoch.lock_position + frame_sample
         line = int(valid[position])
         if line >= epoch.end_line:
             break
+        macro = (frame_sample % SLOT_SAMPLES) // front.MACRO_WORDS
+        hits = set()
+        for offset in offset_options(timeline.updates, user, line):
+            block = front.slot_block(offset)
+            target = block if word == 0 else (block - 1) % front.SLOT_MACROS
+            hits.add(macro == target)
+        if len(hits) > 1:
+            raise CaseError(f"user {user} offset is not settled at line {line}")
+        if hits.pop():
+            positions.append((position, frame_sample))
+        frame_sample += front.MACRO_WORDS
+    return positions
+
+
+def slot_starts(epoch, valid, timeline, user):
+    starts = []
+    for position, frame_sample in block_events(epoch, valid, timeline, user, 0):
+        line = int(valid[position])
+        offset = offset_options(timeline.updates, user, line).pop()
         slot, _ = front.slot_position(frame_sample % FRAME_SAMPLES, offset)
         starts.append(SlotStart(user, epoch.index, line, position, frame_sample, slot,
                                 front.slot_block(offset)))
-        frame_sample += SLOT_SAMPLES
     return starts
+
+
+def deadline_positions(epoch, valid, timeline, user):
+    word = DEADLINE_SAMPLE % front.MACRO_WORDS
+    return [position for position, _ in block_events(epoch, valid, timeline, user, word)]
 
 
 # ------------------------------------------------------------------------------
@@ -550,25 +575,35 @@ def new_lane(user):
     return LaneState(user, back.UserBack(user))
 
 
-def process_slot(state, start, ctx, samples, choices):
+def process_slot(state, start, ctx, samples, choices, held=False):
+    """One slot of a lane. held: the solve was dropped or never ran, so the
+    lane runs on the taps of the last complete transfer (zeros after reset)."""
     first = start.position
     if first + LANE_FIRST < 0 or first + LANE_FIRST + LANE_READS > samples.shape[1]:
         raise CaseError(f"user {start.user} slot at line {start.line} runs past the samples")
     rx_estimate = tuple(samples[i, first:first + SLOT_SAMPLES] for i in range(4))
     rx_lane = tuple(samples[i, first + LANE_FIRST:first + LANE_FIRST + LANE_READS] for i in range(4))
 
-    acc = front.estimate(rx_estimate, ctx)
     prev_energy = None if state.taps is None else solver.tap_energy(state.taps)
     noise_var = state.tracker.noise_var
-    taps, cycles = solver.solve(acc, ctx, noise_var, prev_energy)
+    if held:
+        taps = state.taps if state.taps is not None else np.zeros((2, 32, 2), dtype=np.int64)
+        cycles = 0
+    else:
+        acc = front.estimate(rx_estimate, ctx)
+        taps, cycles = solver.solve(acc, ctx, noise_var, prev_energy)
     symbols = lane.equalize(rx_lane, taps, ctx)
     words = state.tracker.slot(symbols, ctx)
-    state.taps = taps
+    if not held:
+        state.taps = taps
     return SlotResult(start, ctx, words, symbols, taps, cycles, noise_var, prev_energy, dict(choices))
 
 
-def user_stream(starts, updates, samples, state, choices, lock_position):
-    """Items of one lock period: ("slot", result) and ("alt", items, items)."""
+def user_stream(starts, updates, samples, state, choices, lock_position, held=frozenset()):
+    """Items of one lock period: ("slot", result) and ("alt", items, items).
+
+    held holds the (user, line) of the slot starts whose lane runs on held taps.
+    """
     items = []
     for index, start in enumerate(starts):
         ctx, open_update = context_at(updates, start, choices)
@@ -583,7 +618,7 @@ def user_stream(starts, updates, samples, state, choices, lock_position):
                 blocks = []
                 for world in worlds:
                     blocks.append(user_stream(starts[index:], updates, samples,
-                                              copy.deepcopy(state), world, lock_position))
+                                              copy.deepcopy(state), world, lock_position, held))
                 if any(item[0] == "alt" for block in blocks for item in block):
                     raise CaseError(f"user {start.user}: two open settings in one lock period")
                 items.append(("alt", blocks[0], blocks[1]))
@@ -592,13 +627,20 @@ def user_stream(starts, updates, samples, state, choices, lock_position):
             continue
         if start.position + LANE_FIRST < lock_position:
             raise CaseError(f"user {start.user} slot at line {start.line} needs samples from before the frame lock")
-        items.append(("slot", process_slot(state, start, ctx, samples, choices)))
+        items.append(("slot", process_slot(state, start, ctx, samples, choices, (start.user, start.line) in held)))
     return items
 
 
 # ------------------------------------------------------------------------------
-# Solver schedule
+# Solver and lane schedule
 # ------------------------------------------------------------------------------
+
+# A deadline drops a solve that is pending or has not yet raised tap_load,
+# which it does in cycle 936. A deadline closer than DECISION_MARGIN cycles to
+# that cycle is refused, because the schedule is exact only to a few cycles.
+TAP_LOAD_CYCLE  = solver.CYCLES - solver.TAP_CYCLES + 1
+DECISION_MARGIN = 60
+
 
 @dataclass
 class Solve:
@@ -609,69 +651,147 @@ class Solve:
     cycles: int
     release: float
     deadline: float
-    start: float = 0.0
-    finish: float = 0.0
+    stamp: float = 0.0
+    start: float = None
+    finish: float = None
     missed: bool = False
+    dropped_at: float = None
 
     @property
     def margin(self):
         return self.deadline - self.finish
+
+    @property
+    def in_flight(self):
+        """Cycles into the solve at which it was dropped, None if it had not begun."""
+        if self.dropped_at is None or self.start is None:
+            return None
+        return self.dropped_at - self.start
 
 
 def div2_cycle(line):
     return (FIRST_SAMPLE_CYCLES + SAMPLE_CYCLES * line) / 2
 
 
-def solve_jobs(results, valid, epochs):
-    """One solve per slot, released at est_done; slots cut by rst_n first are left out."""
-    ends = {epoch.index: epoch.end_line for epoch in epochs}
-    jobs = {}
-    for result in results:
-        start = result.start
-        pilots = PILOT_COUNT[result.ctx["format"]]
-        done_position = start.position + front.MACRO_WORDS * pilots + 6 + ESTIMATOR_LAG
-        deadline_position = start.position + DEADLINE_SAMPLE
-        if valid[deadline_position] >= ends[start.epoch]:
-            continue
-        key = (start.epoch, start.user, start.line)
-        job = Solve(start.user, start.epoch, start.line, start.slot, result.cycles,
-                    div2_cycle(valid[done_position]) + SOLVE_START_DIV2,
-                    div2_cycle(valid[deadline_position]))
-        if key not in jobs or jobs[key].cycles < job.cycles:
-            jobs[key] = job
-    return sorted(jobs.values(), key=lambda job: (job.release, job.user))
+def slack_cycles(pilots):
+    return (4970 - front.MACRO_WORDS * pilots) * 15 // 2
 
 
-def schedule(jobs):
-    """Earliest deadline first on the one solver, one lock period at a time.
+def plan_lanes(slots, deadlines, valid, epochs):
+    """Lane starts of every slot, and the solves that ran or were dropped.
 
-    A user's next solve waits until its lane has finished the slot before.
+    slots holds (start, ctx) of every slot start, deadlines the deadline
+    positions of each (epoch, user). Returns the (user, line) of the starts whose
+    lane runs on held taps, and the solves.
     """
-    done = []
-    for epoch in sorted({job.epoch for job in jobs}):
-        waiting = [job for job in jobs if job.epoch == epoch]
-        lane_free = {}
-        now = 0.0
-        while waiting:
-            heads = {}
-            for job in waiting:
-                if job.user not in heads or job.line < heads[job.user].line:
-                    heads[job.user] = job
-            release = {user: max(job.release, lane_free.get(user, 0.0)) for user, job in heads.items()}
-            ready = [job for job in heads.values() if release[job.user] <= now]
-            if not ready:
-                now = min(release.values())
+    held = set()
+    solves = []
+    for epoch in epochs:
+        events = []
+        for start, ctx in slots:
+            if start.epoch != epoch.index:
                 continue
-            job = min(ready, key=lambda item: (item.deadline, item.user))
-            job.start = now
-            job.finish = now + job.cycles
-            job.missed = job.finish > job.deadline or job.cycles > SOLVE_CYCLES_MAX
-            lane_start = job.deadline if job.missed else job.finish
-            lane_free[job.user] = lane_start + LANE_BUSY_DIV2
-            now = min(job.finish, job.deadline)
-            waiting.remove(job)
-            done.append(job)
-    return done
+            events.append((div2_cycle(valid[start.position]), 0, "open", start.user, (start, ctx)))
+            if not ctx["enable"]:
+                continue
+            pilots = PILOT_COUNT[ctx["format"]]
+            done_position = start.position + front.MACRO_WORDS * pilots + 6 + ESTIMATOR_LAG
+            if done_position < len(valid) and valid[done_position] < epoch.end_line:
+                release = div2_cycle(valid[done_position]) + SOLVE_START_DIV2
+                events.append((release, 1, "estimate", start.user, (start, ctx)))
+        for (index, user), positions in deadlines.items():
+            if index == epoch.index:
+                for position in positions:
+                    events.append((div2_cycle(valid[position]) + 2, 2, "deadline", user, None))
+        events.sort(key=lambda event: (event[0], event[1], event[3]))
+
+        open_slot = {}
+        started = {}
+        latest_ctx = {}
+        lane_free = {}
+        pending = {}
+        running = None
+        solver_free = 0.0
+
+        def start_lane(user, now, taps_held):
+            start, _ = open_slot.pop(user)
+            begin = max(now, lane_free.get(user, 0.0))
+            lane_free[user] = begin + LANE_BUSY_DIV2
+            if taps_held:
+                held.add((start.user, start.line))
+            started[(start.user, start.line)] = begin
+
+        def advance(now):
+            """Run the solver up to now: finish the running solve, start the next."""
+            nonlocal running, solver_free
+            while True:
+                if running is not None:
+                    if running.finish > now:
+                        return
+                    done = running
+                    running = None
+                    solver_free = done.finish
+                    if done.user in open_slot and open_slot[done.user][0].line == done.line:
+                        start_lane(done.user, done.finish, False)
+                    continue
+                eligible = {user: max(job.release, lane_free.get(user, 0.0), solver_free)
+                            for user, job in pending.items()}
+                if not eligible or min(eligible.values()) > now:
+                    return
+                first = min(eligible.values())
+                job = min((pending[user] for user, at in eligible.items() if at <= first),
+                          key=lambda item: (item.stamp, item.user))
+                del pending[job.user]
+                job.start = first
+                job.finish = first + job.cycles + 4
+                running = job
+
+        for time, _, kind, user, item in events:
+            advance(time)
+            if kind == "open":
+                start, ctx = item
+                latest_ctx[user] = ctx
+                if user in open_slot:
+                    raise CaseError(f"user {user} slot at line {start.line} opens while one is still open")
+                if ctx["enable"]:
+                    open_slot[user] = item
+            elif kind == "estimate":
+                start, ctx = item
+                if (start.user, start.line) in started:
+                    raise CaseError(f"user {user} estimate of the slot at line {start.line} comes after its lane started")
+                job = Solve(user, epoch.index, start.line, start.slot, solver.CYCLES, time,
+                            time + slack_cycles(PILOT_COUNT[ctx["format"]]))
+                job.stamp = job.deadline
+                pending[user] = job
+                solves.append(job)
+                advance(time)
+            elif kind == "deadline":
+                if not latest_ctx.get(user, {}).get("enable"):
+                    continue
+                if user in pending:
+                    job = pending.pop(user)
+                    job.missed = True
+                    job.dropped_at = time
+                    if user in open_slot:
+                        start_lane(user, time, True)
+                elif running is not None and running.user == user:
+                    into = time - running.start
+                    if abs(into - TAP_LOAD_CYCLE) < DECISION_MARGIN:
+                        raise CaseError(f"deadline of user {user} at {into:.0f} cycles into its solve, "
+                                        f"too close to tap_load")
+                    if into < TAP_LOAD_CYCLE:
+                        running.missed = True
+                        running.dropped_at = time
+                        running.finish = None
+                        running = None
+                        solver_free = time
+                        if user in open_slot:
+                            start_lane(user, time, True)
+                        advance(time)
+                elif user in open_slot:
+                    start_lane(user, time, True)
+        advance(float("inf"))
+    return held, solves
 
 
 # ------------------------------------------------------------------------------
@@ -706,6 +826,19 @@ def run(lines, events):
     samples = np.array(front.unpack_samples(lines[valid] & 0xFFFFFFFF))
     epochs = epochs_of(lines, valid, timeline)
 
+    # slot starts and deadlines, then the schedule of solves and lane starts
+    starts = {}
+    deadlines = {}
+    planned = []
+    for user in range(USERS):
+        for epoch in epochs:
+            starts[(epoch.index, user)] = slot_starts(epoch, valid, timeline, user)
+            deadlines[(epoch.index, user)] = deadline_positions(epoch, valid, timeline, user)
+            for start in starts[(epoch.index, user)]:
+                ctx, _ = context_at(timeline.updates, start, {})
+                planned.append((start, ctx))
+    held, solves = plan_lanes(planned, deadlines, valid, epochs)
+
     core_resets = sum(1 for reset in timeline.resets if reset.kind == "rst_n")
     streams = {}
     results = []
@@ -716,13 +849,15 @@ def run(lines, events):
                 items.append(("break",))
             for epoch in epochs:
                 if epoch.index == period:
-                    starts = slot_starts(epoch, valid, timeline, user)
-                    items += user_stream(starts, timeline.updates, samples, new_lane(user), {},
-                                         epoch.lock_position)
+                    items += user_stream(starts[(epoch.index, user)], timeline.updates, samples, new_lane(user),
+                                         {}, epoch.lock_position, frozenset(held))
         streams[user] = items
         flatten(items, results)
 
-    solves = schedule(solve_jobs(results, valid, epochs))
+    # solve cycles of the solves that completed, from the slot results
+    cycles = {(result.start.epoch, result.start.user, result.start.line): result.cycles for result in results}
+    for job in solves:
+        job.cycles = cycles.get((job.epoch, job.user, job.line), job.cycles)
     return CaseResult(timeline, epochs, streams, results, solves)
 
 
