@@ -80,7 +80,8 @@
       "+test=north_words",
       "+test=presetn",
       "+test=rst_n",
-      "+test=north_words +dfe_delay=3"
+      "+test=north_words +dfe_delay=3",
+      "+test=deadlines"
     ]
   },
   "spec": "doc/specification.rst",

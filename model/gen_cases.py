@@ -48,6 +48,7 @@ class Case:
         self.segments = [(0, PRE_FRAME_LINES)]
         self.meta = {}
         self.taps_file = False
+        self.drops = 0
         self.solve_check = None
         self.store_rows = 0
         self.total_lines = 0
@@ -158,15 +159,18 @@ class Case:
                 raise top.CaseError(f"{self.name}: bit {STORE_BIT} of y and v differs in tail rows "
                                     f"{sorted(rows)} only, {self.store_rows} are needed")
         missed = [solve for solve in result.solves if solve.missed]
-        if missed:
-            raise top.CaseError(f"{self.name}: the solver misses the deadline of user {missed[0].user} "
-                                f"at line {missed[0].line}, which the expectations do not model")
+        if len(missed) != self.drops:
+            raise top.CaseError(f"{self.name}: the solver drops {len(missed)} solves, the case plans {self.drops}")
+        for solve in missed:
+            flight = solve.in_flight
+            state = "pending" if flight is None else f"{flight:.0f} cycles into the solve"
+            print(f"{self.name}: solve of user {solve.user} for the slot at line {solve.line} dropped, {state}")
 
         # The last solve's cycle count is checked only where every solve
         # before the snapshot took the same number of cycles.
         if self.solve_check is not None:
             done = top.div2_cycle(self.solve_check)
-            cycles = {solve.cycles for solve in result.solves if solve.finish < done}
+            cycles = {solve.cycles for solve in result.solves if solve.finish is not None and solve.finish < done}
             if len(cycles) == 1:
                 position = max(i for i, event in enumerate(events) if event.sample == self.solve_check)
                 events.insert(position + 1, top.Event(self.solve_check, "APBR",
@@ -515,8 +519,57 @@ def apb_rules():
     return case
 
 
+def deadlines():
+    case = Case("deadlines", seed=1212)
+    for user, code in enumerate((0x0DEAD0, 0x0DEAD1, 0x0DEAD2)):
+        case.user(user, offset=1, code=code, format_number=1, beta_c=14 - user, beta_sf2=12, beta_sf4=8)
+    case.setup()
+    case.drops = 1
+
+    def miss_status(line):
+        """Snapshot whose STAT0 shows the miss flag of user 2 alone."""
+        case.write(line, top.ADDR_SNAP, 1)
+        case.add(line, "APBWAIT", top.ADDR_HSTAT, top.HSTAT_SNAP_BUSY | top.HSTAT_SNAP_VALID,
+                 top.HSTAT_SNAP_VALID)
+        case.add(line, "APBR", top.ADDR_STAT0, 0x40, 0xF1, 0)
+
+    # one slot of every user loads every lane's taps, then all are disabled
+    first = case.start(0, 0)
+    for user in case.settings:
+        case.settings[user]["enable"] = 0
+    case.commit(first + 3000, [0, 1, 2], code=False)
+
+    # rst_n with the lanes idle, then the same settings again on a new frame
+    line = first + 7800
+    case.add(line, "RSTN", 200)
+    for user, link in sorted(case.links.items()):
+        plan = link.plan
+        case.north(line, user, plan.format, plan.beta_c, plan.beta_ed_sf2, plan.beta_ed_sf4)
+    case.wait_idle(line)
+    for user in case.settings:
+        case.settings[user]["enable"] = 1
+    case.commit(line, [0, 1, 2])
+    restart = line + 120
+    case.segments.append((restart, restart))
+
+    # First slot after the reset: user 2's solve waits behind users 0 and 1
+    # when all three move to offset 0, whose deadline falls 362 samples after
+    # the estimates. The solve is dropped while pending, and lane 2 runs the
+    # slot on the taps that reset left it.
+    reset_slot = case.start(0, 0, segment=1)
+    for user in case.settings:
+        case.settings[user]["offset"] = 0
+    case.commit(reset_slot + 4250, [0, 1, 2], code=False)
+    miss_status(reset_slot + 4560)
+
+    # one more slot of every user at offset 0, solved as usual
+    last = reset_slot + 4608
+    case.stop(last + 40, last)
+    return case
+
+
 CASE_BUILDERS = [workload, coincident, channel_change, gains, commits, presetn, rst_n,
-                 fifo_full, north_words, apb_rules]
+                 fifo_full, north_words, apb_rules, deadlines]
 
 
 # ------------------------------------------------------------------------------

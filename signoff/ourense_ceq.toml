@@ -22,12 +22,12 @@ gds   = "$build/db/final.gds"
 # Benches
 # ------------------------------------------------------------------------------
 
-# The main bench with the gated lane clocks probed, which the main bench may
-# not reach. It adds the clock gating checks of the workload and of a run with
-# two lanes idle.
+# The main bench with probes on the lanes' clock gates and the solver's
+# pipeline, which the main bench may not reach. It adds the clock gating checks
+# of the workload and of a run with two lanes idle.
 [[extra_bench]]
 top      = "ceq_tb"
-files    = ["tb/ceq_lane_probe.sv", "tb/ceq_tb.sv"]
+files    = ["tb/ceq_lane_probe.sv", "tb/ceq_solver_probe.sv", "tb/ceq_tb.sv"]
 plusargs = ["+test=workload", "+test=gains"]
 
 # ------------------------------------------------------------------------------

@@ -178,6 +178,9 @@ module ceq_tb;
   longint  lane_clock_edges [USERS] = '{default: 0};
   bit      lane_clock_probed [USERS] = '{default: 1'b0};
   int      lane_probe_strays = 0;
+  bit      solver_probed = 1'b0;
+  int      solver_cancels = 0;
+  int      solver_flushes = 0;
   longint  lane_edges_armed [USERS];
   longint  lane_edges_enabled [USERS];
   longint  lane_edges_settled [USERS];
@@ -711,6 +714,26 @@ module ceq_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Solver cancels
+  // ---------------------------------------------------------------------------
+
+  // tb/ceq_solver_probe.sv counts the solves cancelled at their deadline and
+  // those cancelled with products in the multiplier pipeline. No case reaches
+  // the second, so the pipeline flush is untested. The check fails when a
+  // run first reaches it, so that the testbench notes are brought up to date.
+  task automatic check_solver_cancels();
+    if (!solver_probed) begin
+      $display("solver: not probed in this build, cancels uncounted");
+      return;
+    end
+    if (solver_flushes > 0) begin
+      fail($sformatf("%0d solves were cancelled with products in the multiplier pipeline, which the testbench notes list as unreached",
+                     solver_flushes));
+    end
+    $display("solver: %0d solves cancelled at their deadline, %0d of them with products in flight", solver_cancels, solver_flushes);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // APB master
   // ---------------------------------------------------------------------------
 
@@ -1096,6 +1119,7 @@ module ceq_tb;
     drain();
     check_streams();
     check_lane_clocks();
+    check_solver_cancels();
     if (fifo_full_test) check_drop_status();
     if (meta_samples >= 0 && sample_lines != meta_samples && end_sample == 32'h7fff_ffff) begin
       fail($sformatf("dfe.mem holds %0d samples, meta.txt says %0d", sample_lines, meta_samples));

@@ -13,8 +13,9 @@ status=0
 # File list, clock period and runs
 # ------------------------------------------------------------------------------
 
-# The lane probe is bound in, so these runs check the clock gating too.
-python3 tests/sim_files.py tb/ceq_lane_probe.sv tb/ceq_tb.sv > "$work/files.f" || exit 1
+# The probes are bound in, so these runs check the clock gating and count
+# the solver cancels too.
+python3 tests/sim_files.py tb/ceq_lane_probe.sv tb/ceq_solver_probe.sv tb/ceq_tb.sv > "$work/files.f" || exit 1
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null || echo 8.680)
 mapfile -t runs < <(grep -v "^\s*$" "${BENCH_RUNS:-tb/runs.txt}")
 
