@@ -677,12 +677,17 @@ def slack_cycles(pilots):
     return (4970 - front.MACRO_WORDS * pilots) * 15 // 2
 
 
-def plan_lanes(slots, deadlines, valid, epochs):
+def plan_lanes(slots, deadlines, valid, epochs, late_estimates=False, lane_starts=None):
     """Lane starts of every slot, and the solves that ran or were dropped.
 
     slots holds (start, ctx) of every slot start, deadlines the deadline
     positions of each (epoch, user). Returns the (user, line) of the starts whose
-    lane runs on held taps, and the solves.
+    lane runs on held taps, and the solves. An estimate that comes after its
+    slot has started is refused, because the expected streams cannot follow
+    its taps, unless late_estimates is set: the late solve then runs and its
+    tap_done starts whatever slot is open, as the lane does, which serves a
+    search of timings. A start that would wait for the lane's previous slot is
+    refused. lane_starts, if given, receives the start time of each (user, line).
     """
     held = set()
     solves = []
@@ -715,11 +720,15 @@ def plan_lanes(slots, deadlines, valid, epochs):
 
         def start_lane(user, now, taps_held):
             start, _ = open_slot.pop(user)
-            begin = max(now, lane_free.get(user, 0.0))
+            if lane_free.get(user, 0.0) > now:
+                raise CaseError(f"user {user} slot at line {start.line} would start while its lane is busy")
+            begin = now
             lane_free[user] = begin + LANE_BUSY_DIV2
             if taps_held:
                 held.add((start.user, start.line))
             started[(start.user, start.line)] = begin
+            if lane_starts is not None:
+                lane_starts[(start.user, start.line)] = begin
 
         def advance(now):
             """Run the solver up to now: finish the running solve, start the next."""
@@ -731,7 +740,7 @@ def plan_lanes(slots, deadlines, valid, epochs):
                     done = running
                     running = None
                     solver_free = done.finish
-                    if done.user in open_slot and open_slot[done.user][0].line == done.line:
+                    if done.user in open_slot and (late_estimates or open_slot[done.user][0].line == done.line):
                         start_lane(done.user, done.finish, False)
                     continue
                 eligible = {user: max(job.release, lane_free.get(user, 0.0), solver_free)
@@ -757,7 +766,7 @@ def plan_lanes(slots, deadlines, valid, epochs):
                     open_slot[user] = item
             elif kind == "estimate":
                 start, ctx = item
-                if (start.user, start.line) in started:
+                if not late_estimates and (start.user, start.line) in started:
                     raise CaseError(f"user {user} estimate of the slot at line {start.line} comes after its lane started")
                 job = Solve(user, epoch.index, start.line, start.slot, solver.CYCLES, time,
                             time + slack_cycles(PILOT_COUNT[ctx["format"]]))
