@@ -524,7 +524,6 @@ def deadlines():
     for user, code in enumerate((0x0DEAD0, 0x0DEAD1, 0x0DEAD2)):
         case.user(user, offset=1, code=code, format_number=1, beta_c=14 - user, beta_sf2=12, beta_sf4=8)
     case.setup()
-    case.drops = 1
 
     def miss_status(line):
         """Snapshot whose STAT0 shows the miss flag of user 2 alone."""
@@ -553,17 +552,32 @@ def deadlines():
     case.segments.append((restart, restart))
 
     # First slot after the reset: user 2's solve waits behind users 0 and 1
-    # when all three move to offset 0, whose deadline falls 362 samples after
-    # the estimates. The solve is dropped while pending, and lane 2 runs the
-    # slot on the taps that reset left it.
+    # when users 0 and 2 move to offset 0, whose deadline falls 362 samples
+    # after the estimates. The solve is dropped while pending, and lane 2 runs
+    # the slot on the taps that reset left it.
     reset_slot = case.start(0, 0, segment=1)
-    for user in case.settings:
+    for user in (0, 2):
         case.settings[user]["offset"] = 0
-    case.commit(reset_slot + 4250, [0, 1, 2], code=False)
+    case.commit(reset_slot + 4250, [0, 2], code=False)
     miss_status(reset_slot + 4560)
 
-    # one more slot of every user at offset 0, solved as usual
-    last = reset_slot + 4608
+    # Next slot of users 0 and 2, at offset 0: user 2 solves second and its
+    # lane starts at slot sample 4507. Four offset commits then open the
+    # following slot at offset 9 and put an offset 0 deadline on it while the
+    # lane is still busy, so the lane starts that slot as soon as it is free.
+    # The slot's five-pilot estimate has come by then, so its solve waits for
+    # the lane once more, starts in word 277 of a macro and is cancelled by
+    # the deadline in word 384, 107 samples in, with products in flight.
+    slot = reset_slot + 4608
+    case.north(slot + 1000, 2, 2, 12, 12, 8)
+    for line, offset in ((slot + 4486, 9), (slot + 4616, 0), (slot + 5000, 9), (slot + 5200, 0)):
+        case.settings[2]["offset"] = offset
+        case.commit(line, [2], code=False)
+    miss_status(slot + 10180)
+    case.drops = 2
+    case.meta["cancels_in_flight"] = 1
+
+    last = slot + 10240
     case.stop(last + 40, last)
     return case
 

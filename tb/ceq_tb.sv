@@ -181,6 +181,7 @@ module ceq_tb;
   bit      solver_probed = 1'b0;
   int      solver_cancels = 0;
   int      solver_flushes = 0;
+  int      meta_flushes = 0;
   longint  lane_edges_armed [USERS];
   longint  lane_edges_enabled [USERS];
   longint  lane_edges_settled [USERS];
@@ -259,6 +260,7 @@ module ceq_tb;
       if ($sscanf(text, "%s %d", key, value) != 2) continue;
       if (key == "samples") meta_samples = value;
       if (key == "fifo_full_test") fifo_full_test = (value != 0);
+      if (key == "cancels_in_flight") meta_flushes = value;
     end
     $fclose(file);
   endtask
@@ -718,19 +720,20 @@ module ceq_tb;
   // ---------------------------------------------------------------------------
 
   // tb/ceq_solver_probe.sv counts the solves cancelled at their deadline and
-  // those cancelled with products in the multiplier pipeline. No case reaches
-  // the second, so the pipeline flush is untested. The check fails when a
-  // run first reaches it, so that the testbench notes are brought up to date.
+  // those cancelled with products in the multiplier pipeline, which flushes
+  // it. The second count must equal cancels_in_flight of meta.txt (0 where
+  // absent), so the case that plans such a cancel shows that it reached one.
   task automatic check_solver_cancels();
     if (!solver_probed) begin
       $display("solver: not probed in this build, cancels uncounted");
       return;
     end
-    if (solver_flushes > 0) begin
-      fail($sformatf("%0d solves were cancelled with products in the multiplier pipeline, which the testbench notes list as unreached",
-                     solver_flushes));
+    if (solver_flushes != meta_flushes) begin
+      fail($sformatf("%0d solves were cancelled with products in the multiplier pipeline, the case plans %0d",
+                     solver_flushes, meta_flushes));
     end
-    $display("solver: %0d solves cancelled at their deadline, %0d of them with products in flight", solver_cancels, solver_flushes);
+    $display("solver: %0d solves cancelled at their deadline, %0d of them with products in flight",
+             solver_cancels, solver_flushes);
   endtask
 
   // ---------------------------------------------------------------------------

@@ -42,9 +42,10 @@ EVENT_LINES        = {"APBW": 1, "APBR": 1, "APBWAIT": 8, "CCD": 2, "SBREADY": 1
 
 # Solver timing in clk_div2 cycles. A solve starts a few cycles after the
 # estimate is done, and the lane stays busy for 5150 reads of 8 clk_core
-# cycles plus pipeline and tracker update, rounded up.
+# cycles plus its pipeline and the last pop, which the lane clock counts of
+# the bench put at about 20 cycles.
 SOLVE_START_DIV2 = 8
-LANE_BUSY_DIV2   = LANE_READS * 4 + 200
+LANE_BUSY_DIV2   = LANE_READS * 4 + 20
 
 # ------------------------------------------------------------------------------
 # Register map
@@ -656,6 +657,7 @@ class Solve:
     finish: float = None
     missed: bool = False
     dropped_at: float = None
+    late: bool = False
 
     @property
     def margin(self):
@@ -677,17 +679,18 @@ def slack_cycles(pilots):
     return (4970 - front.MACRO_WORDS * pilots) * 15 // 2
 
 
-def plan_lanes(slots, deadlines, valid, epochs, late_estimates=False, lane_starts=None):
+def plan_lanes(slots, deadlines, valid, epochs):
     """Lane starts of every slot, and the solves that ran or were dropped.
 
     slots holds (start, ctx) of every slot start, deadlines the deadline
     positions of each (epoch, user). Returns the (user, line) of the starts whose
-    lane runs on held taps, and the solves. An estimate that comes after its
-    slot has started is refused, because the expected streams cannot follow
-    its taps, unless late_estimates is set: the late solve then runs and its
-    tap_done starts whatever slot is open, as the lane does, which serves a
-    search of timings. A start that would wait for the lane's previous slot is
-    refused. lane_starts, if given, receives the start time of each (user, line).
+    lane runs on held taps, and the solves. A start event that finds the lane
+    busy waits until the lane is free, and the lane then starts its open slot
+    before the solver sees it free. An estimate that comes after its slot has
+    started gives a late solve, which waits for the lane. A late solve that
+    completes is refused, because its tap_done would start the next open slot
+    on taps that the expected streams cannot follow. A lane start outside
+    chips 1,211 to 2,554 of its slot is refused.
     """
     held = set()
     solves = []
@@ -714,46 +717,63 @@ def plan_lanes(slots, deadlines, valid, epochs, late_estimates=False, lane_start
         started = {}
         latest_ctx = {}
         lane_free = {}
+        waiting = {}
         pending = {}
         running = None
         solver_free = 0.0
 
         def start_lane(user, now, taps_held):
-            start, _ = open_slot.pop(user)
             if lane_free.get(user, 0.0) > now:
-                raise CaseError(f"user {user} slot at line {start.line} would start while its lane is busy")
-            begin = now
-            lane_free[user] = begin + LANE_BUSY_DIV2
+                waiting[user] = taps_held
+                return
+            start, _ = open_slot.pop(user)
+            opened = div2_cycle(valid[start.position])
+            chip = (now - opened) / 15
+            if not 1211 <= chip <= 2554:
+                raise CaseError(f"user {user} slot at line {start.line} would start at chip {chip:.0f}")
+            lane_free[user] = now + LANE_BUSY_DIV2
             if taps_held:
                 held.add((start.user, start.line))
-            started[(start.user, start.line)] = begin
-            if lane_starts is not None:
-                lane_starts[(start.user, start.line)] = begin
+            started[(start.user, start.line)] = now
 
         def advance(now):
-            """Run the solver up to now: finish the running solve, start the next."""
+            """Lanes, then the solver, up to now, one step at a time."""
             nonlocal running, solver_free
             while True:
+                steps = []
+                for user, taps_held in waiting.items():
+                    steps.append((lane_free[user], 0, user))
                 if running is not None:
-                    if running.finish > now:
-                        return
+                    steps.append((running.finish, 1, running.user))
+                else:
+                    for user, job in pending.items():
+                        if user not in waiting:
+                            steps.append((max(job.release, lane_free.get(user, 0.0), solver_free), 2, user))
+                if not steps:
+                    return
+                at, kind, user = min(steps)
+                if at > now:
+                    return
+                if kind == 0:
+                    taps_held = waiting.pop(user)
+                    if user in open_slot:
+                        start_lane(user, at, taps_held)
+                elif kind == 1:
                     done = running
                     running = None
                     solver_free = done.finish
-                    if done.user in open_slot and (late_estimates or open_slot[done.user][0].line == done.line):
+                    if done.late:
+                        raise CaseError(f"late solve of user {done.user} for the slot at line {done.line} completes")
+                    if done.user in open_slot and open_slot[done.user][0].line == done.line:
                         start_lane(done.user, done.finish, False)
-                    continue
-                eligible = {user: max(job.release, lane_free.get(user, 0.0), solver_free)
-                            for user, job in pending.items()}
-                if not eligible or min(eligible.values()) > now:
-                    return
-                first = min(eligible.values())
-                job = min((pending[user] for user, at in eligible.items() if at <= first),
-                          key=lambda item: (item.stamp, item.user))
-                del pending[job.user]
-                job.start = first
-                job.finish = first + job.cycles + 4
-                running = job
+                else:
+                    ready = [job for other, job in pending.items() if other not in waiting
+                             and max(job.release, lane_free.get(other, 0.0), solver_free) <= at]
+                    job = min(ready, key=lambda item: (item.stamp, item.user))
+                    del pending[job.user]
+                    job.start = at
+                    job.finish = at + job.cycles + 4
+                    running = job
 
         for time, _, kind, user, item in events:
             advance(time)
@@ -766,10 +786,9 @@ def plan_lanes(slots, deadlines, valid, epochs, late_estimates=False, lane_start
                     open_slot[user] = item
             elif kind == "estimate":
                 start, ctx = item
-                if not late_estimates and (start.user, start.line) in started:
-                    raise CaseError(f"user {user} estimate of the slot at line {start.line} comes after its lane started")
                 job = Solve(user, epoch.index, start.line, start.slot, solver.CYCLES, time,
                             time + slack_cycles(PILOT_COUNT[ctx["format"]]))
+                job.late = (start.user, start.line) in started
                 job.stamp = job.deadline
                 pending[user] = job
                 solves.append(job)
