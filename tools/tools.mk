@@ -82,6 +82,9 @@ BENCH_COMMAND    ?= FOUR_STATE_SIM="$(FOUR_STATE) --top ceq_tb -f" tests/bench/r
 DIVPHASE_COMMAND ?= FOUR_STATE_SIM="$(FOUR_STATE) --top ceq_divphase_tb -f" tests/divphase/run.sh
 RESET_X_COMMAND  ?= FOUR_STATE_SIM="$(FOUR_STATE) --top ceq_reset_x_tb -f" tests/reset_x/run.sh
 
+# Despreader mutant against the RTL at the lane's chip pace, with two bad inputs
+DESPREADER_PROOF_COMMAND ?= tools/despreader_proof.sh
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
