@@ -550,10 +550,10 @@ reset-x:
 	@mkdir -p build/bench
 	$(if $(RESET_X_COMMAND),$(RESET_X_COMMAND),@echo "reset-x: no command line is set" >&2; exit 1)
 
-# Despreader mutant against the original at the lane's chip pace, and two
-# bad inputs that the proof must refuse
+# Despreader mutant against the RTL at the lane's chip pace, and two bad
+# inputs that the proof must refuse
 despreader-proof:
-	tests/proof/despreader/run.sh
+	$(if $(DESPREADER_PROOF_COMMAND),$(DESPREADER_PROOF_COMMAND),@echo "despreader-proof: no command line is set" >&2; exit 1)
 
 # Shift through every chain of the latest saved placement or routing
 SCAN_SHIFT_DB ?= $(firstword $(wildcard $(DB_DIR)/routed.odb $(DB_DIR)/placed.odb) $(DB_DIR)/routed.odb)

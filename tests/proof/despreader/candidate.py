@@ -3,7 +3,7 @@
 # candidate.py  Writes a changed copy of the despreader
 # ==============================================================================
 
-"""The copy is named ceq_lane_despreader_candidate and written to the given file.
+"""The copy keeps the module's name and is written to the given file.
 
 register: bit 3 of sf4_re inverted at the register's output, which every
           reader sees, its own hold path included (mutant 4 of the draw)
@@ -25,8 +25,7 @@ def main():
     parser.add_argument("output")
     options = parser.parse_args()
     text = SOURCE.read_text()
-    text, count = re.subn(r"^module ceq_lane_despreader\b", "module ceq_lane_despreader_candidate", text, flags=re.M)
-    edits = [count]
+    edits = []
 
     if options.change == "register":
         text, count = re.subn(r"^(\s*)logic signed \[19:0\] sf4_re;",

@@ -1,18 +1,19 @@
 // ==============================================================================
-// ceq_despreader_pace.sv  Despreader against a copy, chips at the lane's pace
+// ceq_despreader_pace.sv  Despreader fed chips at the lane's pace
 // ==============================================================================
 
 module ceq_despreader_pace #(
-  parameter int CHIP_CYCLES = 16,
-  parameter bit INVARIANTS  = 1'b1
+  parameter int CHIP_CYCLES = 16
 ) (
-  input logic        clk,
-  input logic        rst_n,
-  input logic        go,
-  input logic        first_chip,
-  input logic [3:0]  pilots,
-  input logic [17:0] d_re,
-  input logic [17:0] d_im
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        go,
+  input  logic        first_chip,
+  input  logic [3:0]  pilots,
+  input  logic [17:0] d_re,
+  input  logic [17:0] d_im,
+  output logic        push_valid,
+  output logic [34:0] push_record
 );
 
   import ceq_pkg::*;
@@ -61,15 +62,12 @@ module ceq_despreader_pace #(
   end
 
   // ---------------------------------------------------------------------------
-  // Two despreaders on the same chips
+  // Despreader
   // ---------------------------------------------------------------------------
 
-  logic    reference_valid;
-  logic    candidate_valid;
-  symbol_t reference_record;
-  symbol_t candidate_record;
+  symbol_t record;
 
-  ceq_lane_despreader reference (
+  ceq_lane_despreader despreader (
     .clk         (clk),
     .rst_n       (rst_n),
     .begin_slot  (begin_slot),
@@ -78,83 +76,11 @@ module ceq_despreader_pace #(
     .d_chip      (chip),
     .d_re        (d_re),
     .d_im        (d_im),
-    .push_valid  (reference_valid),
-    .push_record (reference_record)
+    .push_valid  (push_valid),
+    .push_record (record)
   );
 
-  ceq_lane_despreader_candidate candidate (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .begin_slot  (begin_slot),
-    .pilots      (pilots),
-    .d_valid     (d_valid),
-    .d_chip      (chip),
-    .d_re        (d_re),
-    .d_im        (d_im),
-    .push_valid  (candidate_valid),
-    .push_record (candidate_record)
-  );
-
-  // ---------------------------------------------------------------------------
-  // Claim
-  // ---------------------------------------------------------------------------
-
-  // Both copies start in reset and may start with any register contents.
-  logic started = 1'b0;
-
-  always_ff @(posedge clk) begin
-    started <= 1'b1;
-  end
-
-  always_comb begin
-    if (!started) begin
-      in_reset_first: assume (!rst_n);
-    end
-  end
-
-  // The lane's FIFO takes push_record only with push_valid.
-  always_comb begin
-    if (rst_n) begin
-      same_valid: assert (candidate_valid == reference_valid);
-      same_record: assert (!reference_valid || candidate_record == reference_record);
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Invariants that make the claim inductive
-  // ---------------------------------------------------------------------------
-
-  // flip is high where the candidate's SF4 register reads bit 3 inverted
-  // against the reference: after a write, and again after every second
-  // clock. A chip that reads the register comes an odd number of clocks
-  // after the write before it, so flip is low there. The bad-input runs
-  // leave these invariants out, so that only the claim can fail.
-  logic sf4_write;
-  logic flip = 1'b1;
-
-  assign sf4_write = d_valid && chip[1:0] != 2'd3;
-
-  always_ff @(posedge clk) begin
-    flip <= sf4_write ? 1'b1 : !flip;
-  end
-
-  always_comb begin
-    if (INVARIANTS) begin
-      same_even: assert (candidate.even_re == reference.even_re && candidate.even_im == reference.even_im);
-      same_pilot: assert (candidate.pilot_re == reference.pilot_re && candidate.pilot_im == reference.pilot_im);
-      same_sf4_im: assert (candidate.sf4_im == reference.sf4_im);
-      sf4_re_flipped: assert (candidate.sf4_re == (reference.sf4_re ^ (flip ? 20'sh8 : 20'sh0)));
-      same_ready: assert (candidate.sf2_ready == reference.sf2_ready && candidate.sf4_ready == reference.sf4_ready
-                          && candidate.pilot_ready == reference.pilot_ready);
-      same_records: assert (candidate.sf2_record == reference.sf2_record && candidate.sf4_record == reference.sf4_record
-                            && candidate.pilot_record == reference.pilot_record);
-      if (running && !chipping) begin
-        first_chip_zero: assert (chip == 12'd0);
-      end
-      if (running && chipping && chip[1:0] != 2'd0) begin
-        flip_at_pace: assert (flip == !pace[0]);
-      end
-    end
-  end
+  // The lane's FIFO takes a record only with push_valid.
+  assign push_record = push_valid ? record : '0;
 
 endmodule
