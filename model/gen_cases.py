@@ -10,7 +10,9 @@ starts with a comment line ("//" in dfe.mem, "#" elsewhere). An ALT or OR
 block holds the rest of that user's lock period, which may be several whole
 slots or none. meta.txt gives users as a decimal mask and adds the keys case
 (name), lanes (users needed), slots_u<k> (whole slots expected, an
-alternative counted once), alt_blocks and breaks. channel_change also has
+alternative counted once), alt_blocks, breaks and, where a case plans them,
+cancels_in_flight (solves cancelled at their deadline with products in the
+solver's pipeline). channel_change also has
 taps_u<k>.txt with one "SLOT <line> <slot>" line per slot, followed by the
 64 tap words {im, re} that the lane holds from its start, in tap address
 order.
