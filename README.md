@@ -71,14 +71,18 @@ hand-off views, integration notes and release 1.0. The README's figures come
 from commit 828e691 (layout R43, sign-off run S13). Later commits change
 documents, run records and the extraction that the clock, crossing and timing
 reports, the ECO stage and the views use, which now equals sign-off's. A
-rebuild's ECO stage therefore times on another extraction than R43's did.
+rebuild's ECO stage therefore times on another extraction than R43's did. They also change
+the testbench, its cases and the model, which gained a twelfth bench run,
+probes of the lane clock gates and the solver's pipeline, and a proof for
+one mutant (tb/README.rst, section 6).
 
 The RTL was frozen at commit e892cc6 and changed twice after the freeze, both
 times for the sign-off command's register comparison (doc/specification.rst,
 section 9.1). Landed and passing: the RTL of every unit at full size, the
-bit-exact model and ten test cases, the self-checking testbench (eleven runs in
-two- and four-state simulation, and on the synthesized and final netlists
-from random starts in sign-off), coverage, mutants, the divider phase
+bit-exact model and eleven test cases, the self-checking testbench (twelve runs
+in two- and four-state simulation, and on the synthesized and final netlists
+from random starts in sign-off), coverage, mutants, the despreader mutant
+proof, the divider phase
 simulation, the reset check, the unit testbenches, the check of flip-flop
 names against their bits as the register comparison reads the RTL, the scan
 shift test through all eight chains, the constraints of both modes, the flow
@@ -100,10 +104,17 @@ Known weaknesses:
   repository's history.
 - 1,308 of the register comparison's 67,126 compare points (multiplier and
   accumulator bits) rest on 64 random runs of 20,000 cycles, not on a proof.
-- Three mutants over all modules and one in control logic survive the
-  testbench (27 of 30 and 19 of 20 caught), each listed with what was found
-  in tb/README.rst, section 6. Another control survivor got a better test in
-  this release, a bench run with the DFE stream three cycles late.
+- On release 1.0 three mutants over all modules and one in control logic
+  survived the testbench (27 of 30 and 19 of 20 caught, S13). Since then the
+  function checks of the sign-off command catch 29 of 30 and 19 of 20 on the
+  same draw, with 99.24% of lines and 97.10% of branches covered
+  (tb/README.rst, section 6). The lane clock gate's mutant is caught only by
+  an extra bench with a probe on the gate cells, which does not count at a
+  release, so the main bench alone catches 28 of 30. The despreader's
+  mutant is proved to change no record at the lane's chip pace (`make
+  despreader-proof`). The solver pipeline's flush mutant still survives: the
+  deadlines run cancels a solve with products in flight, and the mutant
+  changes no output there.
 - The SRAMs have a typical timing view only, so paths through them, the power
   and the IR drop are estimates, and the SRAM inputs' slews of up to 0.30 ns
   lie beyond the view's 0.04 ns range.
