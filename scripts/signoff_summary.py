@@ -172,11 +172,12 @@ def crossing_report(item, options):
 def floorplan_lines(path, item):
     text = fresh_text(path, item)
     lines = text.splitlines()
-    results = [line for line in lines if re.match(r"(PASS|FAIL) ", line)]
-    total = number(r"^(\d+) passed, (\d+) failed$", text, "count line")
-    if len(results) != len(lines) - 1 or len(results) != sum(int(value) for value in total):
+    results = [line for line in lines if re.match(r"(PASS|FAIL|OPEN) ", line)]
+    passed, listed, failed = number(r"^(\d+) passed, (\d+) open in the pending list, (\d+) failed$", text,
+                                    "count line")
+    if len(results) != len(lines) - 1 or len(results) != int(passed) + int(listed) + int(failed):
         raise Unreadable(f"{shown(path)} has lines that are not results")
-    return results, total
+    return results, (passed, failed)
 
 
 def check_floorplan(item, options):
