@@ -63,18 +63,22 @@ the 6 mW taken for each SRAM.
 
 ## State of the work
 
-Open: clk_core insertion at ss, 4.210 ns on R43 against the specification's
-4.0 ns, which the clock report measures on sign-off's extraction and
-signoff/pending lists (runs/r10_extraction.rst). The sign-off command itself
-passes on R43 (S13), and every other clock target holds. Closed: the
-hand-off views, integration notes and release 1.0. The README's figures come
-from commit 828e691 (layout R43, sign-off run S13). Later commits change
-documents, run records and the extraction that the clock, crossing and timing
-reports, the ECO stage and the views use, which now equals sign-off's. A
-rebuild's ECO stage therefore times on another extraction than R43's did. They also change
-the testbench, its cases and the model, which gained a twelfth bench run,
-probes of the lane clock gates and the solver's pipeline, and a proof for
-one mutant (tb/README.rst, section 6).
+Open: clk_core insertion at ss and, on the layout with spare cells, the
+crossing skew at ss, both listed in signoff/pending. The figures above come
+from commit 828e691 (layout R43, sign-off run S13). Since then the spare cell
+groups (runs/r11_spare_cells.rst), the clock gating checks, the deadlines
+bench run and the despreader mutant proof (tb/README.rst, section 6) have
+landed, and the clock, crossing and timing reports, the ECO stage and the
+views time on sign-off's extraction. `make signoff` on a clean checkout of
+commit 1935142 (layout R50, with 120 spare groups, sign-off run S14) gave
+SIGNOFF PASS with 29 checks (setup +0.196 ns, hold +0.011 ns, 190.5 mW),
+and 9 of its 11 items passed. The clock report and the crossing report
+failed at ss: clk_core insertion 4.192 ns (4.0 ns allowed), and 13
+clk_core to clk_div2 endpoints at up to 0.610 ns of crossing skew (0.6 ns
+allowed). The second is traced to one clk_div2 tree buffer that the tree
+builder placed north of a slot buffer macro for leaves on both sides of it,
+and is not fixed yet. Release 1.0.1 is not tagged, and the block is not
+signed off at either target.
 
 The RTL was frozen at commit e892cc6 and changed twice after the freeze, both
 times for the sign-off command's register comparison (doc/specification.rst,
