@@ -522,6 +522,26 @@ for the decisions they led to.
      - 0
      - 4.450
      - r11_spare_cells
+   * - R50
+     - 1935142
+     - ECO, GDS
+     - +0.210
+     - 0
+     - +0.286
+     - 12,408
+     - 0
+     - 4.450
+     - r13_crossing_branches
+   * - R51
+     - 6d67b94
+     - ECO, GDS
+     - +0.429
+     - 0
+     - +0.242
+     - 12,413
+     - 0
+     - 4.450
+     - r13_crossing_branches
 
 R01 was a flat synthesis (107,725 cells) and R02 the first with units kept as
 hierarchy (99,818 cells). R04 and R05 ran on the clock-gated RTL of R06
@@ -575,3 +595,10 @@ branched from f5c1226, before the extraction of record, so their ECO stage
 and clock report used the router's extraction and the flow platform's
 pattern rules (the record R43 Clock figures on sign-off's extraction), and
 they were numbered R44 to R46 on their branch.
+
+R50 is the first layout of record with spare cells, built by make signoff
+run S14 on a clean checkout of 1935142 and again from an empty build folder
+at 9afcec8 on a replaced build machine, with the same clock and crossing
+figures. R51 reuses R50's synthesis, floorplan, placement and tree trials
+and changes the clock tree stage (record R50 and R51 Clock branches round
+the SRAMs). From R50 on, the ECO stage times on sign-off's extraction.

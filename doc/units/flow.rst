@@ -616,6 +616,11 @@ Divider         both divider registers, sized to _2, and     The builder clocks 
                 divider but its mux behind one buffer
 clk_core root   every other load of that net behind one      The mux drives a short net, so the dividers see
                 clkbuf_16 beside the mux                     an edge of 0.15 ns rather than 0.8 ns
+Branches        each tree cell whose input wire would go     The builder times wires as straight runs, but
+                round an SRAM fed from another net of the    clocks route on met3 and met4, which the SRAMs
+                same tree and polarity within 400 um that    block. Three such leaves came 0.22 ns after
+                reaches it directly, if its registers' mean  their clock's mean after routing on R50
+                stays within 0.1 ns
 Alignment       delay cells ahead of the clk_core,           clk_div2 arrives last because of the divider.
                 clk_div4 and pclk tree roots, the chain's    The others are brought to an aim halfway
                 first and last cell then resized to the      between the clk_core insertion bound and the
@@ -743,6 +748,26 @@ Skew, clk_core / div2 / div4       0.204 / 0.280 / 0.198   0.083 / 0.251 / 0.118
 Crossing skew, largest             0.502                   0.527                   0.426                   0.520                   0.6
 clk_div4_out less port registers   +0.030 to +0.218        -0.041 to +0.055        +0.057 to +0.169        +0.157 to +0.276        0.3
 =================================  ======================  ======================  ======================  ======================  ======
+
+Layouts with spare cells are listed below, on sign-off's extraction after
+routing and the ECO stage. R50 is the first of them, and R51 the same
+placement with the branch step of section 8.1 (record R50 and R51 Clock
+branches round the SRAMs).
+
+=================================  ======================  ======================  ======
+Figure (ns)                        R50                     R51                     Limit
+=================================  ======================  ======================  ======
+clk_core min / mean / max          4.017 / 4.098 / 4.192   4.032 / 4.096 / 4.196   4.0
+clk_div2 min / mean / max          4.375 / 4.443 / 4.670   4.275 / 4.441 / 4.586   4.8
+clk_div4 min / mean / max          4.102 / 4.141 / 4.177   4.098 / 4.148 / 4.175   4.8
+Skew, clk_core / div2 / div4       0.175 / 0.295 / 0.076   0.165 / 0.311 / 0.077   0.6
+Crossing skew, largest             0.610                   0.519                   0.6
+clk_div4_out less port registers   +0.015 to +0.090        +0.009 to +0.086        0.3
+=================================  ======================  ======================  ======
+
+R51 keeps 81 ps at the crossing pairs and misses the clk_core insertion target
+by 0.196 ns, for the reason given in the record R44 to R46 Three attempts at
+clk_core insertion.
 
 On sign-off's extraction R43 misses the clk_core insertion target by
 0.210 ns at ss, and clk_div4_out keeps 24 ps and the crossing pairs 80 ps.
