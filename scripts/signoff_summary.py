@@ -177,17 +177,22 @@ def floorplan_lines(path, item):
                                     "count line")
     if len(results) != len(lines) - 1 or len(results) != int(passed) + int(listed) + int(failed):
         raise Unreadable(f"{shown(path)} has lines that are not results")
-    return results, (passed, failed)
+    return results, (passed, listed, failed)
 
 
 def check_floorplan(item, options):
-    results, (passed, failed) = floorplan_lines(os.path.join(options.build, "check_floorplan.txt"), item)
+    results, (passed, listed, failed) = floorplan_lines(os.path.join(options.build, "check_floorplan.txt"), item)
     failing = [line.split()[1] for line in results if line.startswith("FAIL")]
-    return failed == "0", f"{passed} passed, {failed} failed" + (f": {', '.join(failing)}" if failing else "")
+    open_items = [line.split()[1] for line in results if line.startswith("OPEN")]
+    figure = f"{passed} passed, {listed} open in the pending list"
+    if open_items:
+        figure += f" ({', '.join(open_items)})"
+    figure += f", {failed} failed" + (f": {', '.join(failing)}" if failing else "")
+    return failed == "0", figure
 
 
 def check_utilization(item, options):
-    results, (passed, failed) = floorplan_lines(os.path.join(options.build, "check_utilization.txt"), item)
+    results, (passed, listed, failed) = floorplan_lines(os.path.join(options.build, "check_utilization.txt"), item)
     starting = [line for line in results if line.split()[1] == "utilization/starting"]
     if not starting:
         raise Unreadable("no starting utilization line")
