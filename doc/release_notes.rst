@@ -1,13 +1,104 @@
 .. ============================================================================
-.. release_notes.rst  Ourense-CEQ release 1.0
+.. release_notes.rst  Ourense-CEQ releases
 .. ============================================================================
 
 ===========================
-Ourense-CEQ Release 1.0
+Ourense-CEQ Release Notes
 ===========================
 
-1. Content
-==========
+1. Release 1.0.1
+================
+
+1.1 Content
+-----------
+
+Release 1.0.1 is tag v1.0.1 on commit 4a1d936, on which ``make signoff``
+ran on a clean checkout with an empty build folder (layout R51, sign-off run
+S15). The RTL is that of release 1.0, unchanged and locked. The release
+changes the layout, the measurement of the clock figures and the tests, as
+listed below.
+
+.. list-table:: Changes from release 1.0
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Change
+     - Content
+   * - Clock figures on sign-off's extraction
+     - The clock report, the crossing report, the routed timing reports,
+       the SRAM input slews, the ECO stage and the hand-off views time each
+       corner on one extraction, made as sign-off makes its own (the kit's
+       calibre rules of the corner with its nominal cut resistances). The
+       views' SPEF comes from it, and the integration notes give one set of
+       arrivals and budgets (record R43 Clock figures on sign-off's
+       extraction).
+   * - Spare cells
+     - 120 fixed groups of 1,536 cells, 1.02% of the cell area, placed ahead
+       of global placement on a 200 um lattice and beside the demapper,
+       both soft-bit FIFO write ports, the APB registers and the ingress,
+       outside the scan chains, the clock trees and timing repair
+       (Ourense-CEQ layout flow, section 1.5).
+   * - Clock branches round the SRAMs
+     - The clock tree script feeds a tree cell whose input wire would have
+       to go round an SRAM from another net of the same tree, which took
+       clk_div2's latest register from 4.670 to 4.586 ns and the worst
+       crossing pair from 0.610 to 0.519 ns at ss (record R50 and R51
+       Clock branches round the SRAMs).
+   * - Tests
+     - A probe on the lanes' clock gate cells checks that an idle lane's
+       clock has no edge and a working lane's runs. A deadlines bench run
+       cancels a solve with products in flight. The despreader's surviving
+       mutant is proved to change no record at the lane's chip pace
+       (``make despreader-proof``).
+
+1.2 Signed off
+--------------
+
+Sign-off run S15 gave SIGNOFF PASS with 29 checks, among them the
+comparison with the specification's locked limits, DRC, LVS, antennas,
+routing, the power grid and IR drop (0.33%, estimate), setup, hold and port
+skew in both modes at ss, tt and ff (worst setup +0.421 ns, worst hold
++0.037 ns), slew, capacitance and fanout, crossings, the register comparison
+with the RTL, equivalence, the testbench on the RTL and both netlists,
+coverage (99.2% of lines, 97.1% of branches) and mutants (29 of 30, and 19
+of 20 in control logic, 28 of 30 by the main bench alone). 10 of the 11
+items of ``make signoff`` passed: the scan shift through all eight chains,
+the reset check, the divider phase simulation, the crossing report at both
+corners (11,430 endpoints, no violation, worst skew 0.519 ns at ss), the
+floorplan and utilization check (one item open in the pending list, below),
+the routed-flow check (SRAM inputs at most 0.240 ns) and the equivalence
+proof of the routed netlist. The clock report failed on clk_core insertion
+(section 1.3). The figures are in the README, runs/signoff.csv and the
+sign-off report excerpt of S15.
+
+1.3 Not signed off
+------------------
+
+Release 1.0.1 is not signed off at the specification's clk_core insertion
+target. At ss on sign-off's extraction the latest clk_core register of R51
+sits 4.196 ns after the clk_core pin, against 4.0 ns, with a mean of 4.096
+ns. Three attempts at the trees missed (record R44 to R46 Three attempts at
+clk_core insertion): clk_core's crossing registers must stay within 0.6 ns
+of clk_div2's, which starts 1.49 ns after the pin behind the divider and
+reaches SRAMs 3.5 mm away, and on R51 the worst clk_core to clk_div2 pair
+keeps 89 ps. The miss stands in signoff/pending. The farthest divided-clock
+sink lies 4.301 mm from the clk_core pin against the 4.3 mm planned, which
+the floorplan check lists as open. The other targets of the clock report
+are met with 50 ps or more: clk_div2 4.586 ns and clk_div4 4.175 ns against
+4.8 ns, skew within a domain 0.311 ns, crossing pairs 0.519 ns and
+clk_div4_out +0.009 to +0.086 ns against 0.3 ns.
+
+The open items and estimates of release 1.0 (section 2.3) stand, but for
+the hand-off port budgets, which now come from sign-off's extraction, and
+the mutant survivors, which are now the despreader's (proved to change no
+record) and the solver pipeline's flush (Ourense-CEQ testbench description,
+section 6).
+
+2. Release 1.0
+==============
+
+2.1 Content
+-----------
 
 Release 1.0 is tag v1.0 on commit 828e691, on which ``make signoff`` ran on
 a clean checkout with an empty build folder (layout R43, sign-off run S13).
@@ -30,10 +121,10 @@ failed on their self-tests' bad inputs, as they must
 The commits after v1.0 change documents and run records, and the
 extraction that the clock report, the crossing report, the routed timing
 reports, the ECO stage and the views use, which now equals sign-off's
-(section 3).
+(section 2.3).
 
-2. Signed off
-=============
+2.2 Signed off
+--------------
 
 Sign-off run S13 gave SIGNOFF PASS: all 29 checks that apply passed, among
 them the comparison with the specification's locked limits, DRC, LVS, antennas, routing, the power grid and IR drop, setup, hold and
@@ -48,7 +139,7 @@ report and the crossing report at both corners, the floorplan and
 utilization check, the routed-flow check and the equivalence proof of the
 routed netlist against the RTL. That clock report timed the trees on the
 router's own extraction, on which every clock target kept 123 ps or more at
-ss. Timed on sign-off's extraction, R43 misses one of them (section 3). The
+ss. Timed on sign-off's extraction, R43 misses one of them (section 2.3). The
 figures are in the README, runs/signoff.csv and the record R21 to R43
 Register comparison and clock margins, section 4. Sign-off
 runs S09 (commit 13e3479, without the last bench run), S10 (c1feeef), S11
@@ -56,8 +147,8 @@ runs S09 (commit 13e3479, without the last bench run), S10 (c1feeef), S11
 18 of 20 control mutants in S09. S09 to S11 ran in a folder without the
 locked limits, so that their lock comparison did not apply.
 
-3. Open items and estimates
-===========================
+2.3 Open items and estimates
+----------------------------
 
 Release 1.0 misses the specification's clk_core insertion target at ss.
 On sign-off's extraction of R43 the latest clk_core register sits 4.210 ns

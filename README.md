@@ -12,87 +12,83 @@ SRAMs. clk_core runs at 115.2 MHz, with clk_div2 and clk_div4 from an on-block
 divider, and an APB bank on pclk holds the per-user settings. LANES is 3,
 set from the first synthesis' cell count (runs/r02_lane_count.rst).
 
-![Final layout of run R43, cells colored by unit, macros in grey (make picture)](doc/layout.png)
+![Final layout of run R51, cells colored by unit, macros in grey (make picture)](doc/layout.png)
 
-The block is **not signed off**. One `make signoff` on a clean checkout of
-commit 828e691, with an empty build folder, built layout R43, ran sign-off
-run S13 to SIGNOFF PASS and passed all eleven of its items, and that commit
-is tagged v1.0 (doc/release_notes.rst, Ourense-CEQ Release 1.0). Its clock
-report, however, timed the trees on the router's own extraction. Timed on
-sign-off's extraction, clk_core insertion at ss is 4.210 ns against the
-specification's 4.0 ns, so release 1.0 misses that target
-(runs/r10_extraction.rst, signoff/pending). The figures below come from S13
-and, for the clock trees, the crossings and the SRAM slews, from R43 timed on
-sign-off's extraction after the release (runs/r10_extraction.rst). The run
+Release 1.0.1 is tag v1.0.1 on commit 4a1d936 (doc/release_notes.rst,
+section 1). One `make signoff` on a clean checkout of that commit, with an
+empty build folder, built layout R51, ran sign-off run S15 to SIGNOFF PASS
+with 29 checks and passed 10 of its 11 items. The block is **not signed
+off** at one target: the clock report fails at ss because clk_core's latest
+register sits 4.196 ns after the clk_core pin, against the specification's
+4.0 ns. Three attempts at the trees missed that target
+(runs/r12_clock_attempts.rst), and the miss stands in signoff/pending with
+its cause. The figures below come from S15 and from the clock and crossing
+reports of the same `make signoff`, all on sign-off's extraction. The run
 table is runs/runs.rst, and the runs of this release are recorded in
-runs/r09_closure.rst.
+runs/r11_spare_cells.rst, runs/r12_clock_attempts.rst and
+runs/r13_crossing_branches.rst.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| clk_core period | 8.680 ns | 8.680 ns | all | 828e691 |
-| Setup after routing, every clock | 0 ns or more | +0.324 ns (func, ss), +8.503 ns (shift, ss) | S13 | 828e691 |
-| Hold after routing, both modes | 0 ns or more | +0.126 ns (func, ff), +0.102 ns (shift, ff) | S13 | 828e691 |
-| Insertion, clk_core, ss | 4.0 ns at most | **4.210 ns routed, missed** | R43 | 828e691 |
-| Insertion, divided clocks, ss | 4.8 ns at most | clk_div2 4.527 ns, clk_div4 4.288 ns routed | R43 | 828e691 |
-| Skew within each domain, ss | 0.6 ns at most | 0.236 ns or less routed | R43 | 828e691 |
-| Skew at crossing register pairs, ss | 0.6 ns at most | 0.520 ns routed | R43 | 828e691 |
-| clk_div4_out against the port registers, ss | 0.3 ns at most | +0.157 to +0.276 ns routed | R43 | 828e691 |
-| Clock margins, ss | 50 ps aimed at on every insertion and skew target | clk_core insertion 210 ps over its target; 24 ps at clk_div4_out, 80 ps at crossing pairs | R43 | 828e691 |
-| Crossing report, both corners | no violation | 11,430 endpoints, no setup, hold or register skew violation | R43 | 828e691 |
-| Starting utilization | 55% (one point either way) | 54.5% net of the keep-out (placed: 58.3%) | R43 | 828e691 |
-| Die area | 8,712,000 um2 at most | 8,712,000 um2 (3300 x 2640 um) | S13 | 828e691 |
-| Cells | about 85,000 | 81,032 at three lanes | S13 | 828e691 |
-| Throughput | 16 clk_core cycles per chip | 16.00 | S13, testbench | 828e691 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | S13 | 828e691 |
-| Coverage | 90% of lines and branches | 98.8% of lines, 96.4% of branches | S13 | 828e691 |
-| Router DRC, antennas, unrouted nets | none | 0, 0, 0 | R43, S13 | 828e691 |
-| Slew, capacitance, fanout, both modes | within limits | no pin over; worst slew 0.250 ns at ss | S13 | 828e691 |
-| SRAM input slew, ss | 0.30 ns at most | 0.251 ns worst | R43 | 828e691 |
-| Register comparison with the RTL | proved | 7 of 7 items; 1,308 of 67,126 points on random runs | S13 | 828e691 |
-| Routed netlist equal to the RTL | proved | proved | make signoff | 828e691 |
-| DRC and LVS | clean | 0 violations, LVS clean | S13 | 828e691 |
-| Power of the workload |  | 189.6 mW, estimate | S13 | 828e691 |
-| Static IR drop, SRAMs at 6 mW | 3% per rail | 0.31% (VDD), 0.33% (VSS), estimate | S13 | 828e691 |
-| Sign-off, both modes, ss, tt and ff | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S13 | 828e691 |
-| make signoff | every item passes | 11 of 11 items passed in S13; the clock report now fails on R43 (clk_core insertion) | S13 | 828e691 |
+| clk_core period | 8.680 ns | 8.680 ns | all | 4a1d936 |
+| Setup after routing, every clock | 0 ns or more | +0.421 ns (func, ss), +7.851 ns (shift, ss) | S15 | 4a1d936 |
+| Hold after routing, both modes | 0 ns or more | +0.096 ns (func, ff), +0.037 ns (shift, ff) | S15 | 4a1d936 |
+| Insertion, clk_core, ss | 4.0 ns at most | **4.196 ns routed, missed** (mean 4.096 ns) | R51, S15 | 4a1d936 |
+| Insertion, divided clocks, ss | 4.8 ns at most | clk_div2 4.586 ns, clk_div4 4.175 ns routed | R51, S15 | 4a1d936 |
+| Skew within each domain, ss | 0.6 ns at most | 0.311 ns or less routed | R51, S15 | 4a1d936 |
+| Skew at crossing register pairs, ss | 0.6 ns at most | 0.519 ns routed | R51, S15 | 4a1d936 |
+| clk_div4_out against the port registers, ss | 0.3 ns at most | +0.009 to +0.086 ns routed | R51, S15 | 4a1d936 |
+| Clock margins, ss | 50 ps aimed at on every insertion and skew target | clk_core insertion 196 ps over its target; 81 ps at crossing pairs, 214 ps or more elsewhere | R51, S15 | 4a1d936 |
+| Crossing report, both corners | no violation | 11,430 endpoints, no setup, hold or register skew violation | R51, S15 | 4a1d936 |
+| Starting utilization | 55% (one point either way) | 54.5% net of the keep-out (placed: 58.4%) | R51, S15 | 4a1d936 |
+| Die area | 8,712,000 um2 at most | 8,712,000 um2 (3300 x 2640 um) | S15 | 4a1d936 |
+| Cells | about 85,000 | 81,032 at three lanes | S15 | 4a1d936 |
+| Spare cells | about 1% of the cell area | 1,536 cells in 120 groups, 1.02% | R51 | 4a1d936 |
+| Throughput | 16 clk_core cycles per chip | 16.00 | S15, testbench | 4a1d936 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30 (28 by the main bench alone), 19 of 20 | S15 | 4a1d936 |
+| Coverage | 90% of lines and branches | 99.2% of lines, 97.1% of branches | S15 | 4a1d936 |
+| Router DRC, antennas, unrouted nets | none | 0, 0, 0 | R51, S15 | 4a1d936 |
+| Slew, capacitance, fanout, both modes | within limits | no pin over | S15 | 4a1d936 |
+| SRAM input slew, ss | 0.30 ns at most | 0.240 ns worst | R51, S15 | 4a1d936 |
+| Register comparison with the RTL | proved | 7 of 7 items; 1,301 of 67,126 points on random runs | S15 | 4a1d936 |
+| Routed netlist equal to the RTL | proved | proved | S15 (make signoff) | 4a1d936 |
+| DRC and LVS | clean | 0 violations, LVS clean | S15 | 4a1d936 |
+| Power of the workload |  | 190.0 mW, estimate | S15 | 4a1d936 |
+| Static IR drop, SRAMs at 6 mW | 3% per rail | 0.33% (5.3 mV), estimate | S15 | 4a1d936 |
+| Sign-off, both modes, ss, tt and ff | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S15 | 4a1d936 |
+| make signoff | every item passes | 10 of 11 items passed; the clock report fails on clk_core insertion | S15 | 4a1d936 |
 
 Figures marked as estimates rest on the SRAM's typical-only timing view or on
 the 6 mW taken for each SRAM.
 
 ## State of the work
 
-Open: clk_core insertion at ss and, on the layout with spare cells, the
-crossing skew at ss, both listed in signoff/pending. The figures above come
-from commit 828e691 (layout R43, sign-off run S13). Since then the spare cell
-groups (runs/r11_spare_cells.rst), the clock gating checks, the deadlines
-bench run and the despreader mutant proof (tb/README.rst, section 6) have
-landed, and the clock, crossing and timing reports, the ECO stage and the
-views time on sign-off's extraction. `make signoff` on a clean checkout of
-commit 1935142 (layout R50, with 120 spare groups, sign-off run S14) gave
-SIGNOFF PASS with 29 checks (setup +0.196 ns, hold +0.011 ns, 190.5 mW),
-and 9 of its 11 items passed. The clock report and the crossing report
-failed at ss: clk_core insertion 4.192 ns (4.0 ns allowed), and 13
-clk_core to clk_div2 endpoints at up to 0.610 ns of crossing skew (0.6 ns
-allowed). The second is traced to one clk_div2 tree buffer that the tree
-builder placed north of a slot buffer macro for leaves on both sides of it,
-and is not fixed yet. Release 1.0.1 is not tagged, and the block is not
-signed off at either target.
+Closed with release 1.0.1: the clock figures of record on sign-off's
+extraction, the hand-off views from that extraction, the spare cells, the
+tests and proof for the surviving mutants, and the crossing skew on the
+layout with spare cells, which the clock tree script's branch step fixed
+(runs/r13_crossing_branches.rst). Open: clk_core insertion at ss (4.196 ns
+against 4.0 ns), listed in signoff/pending after three attempts, and the
+distance from the clk_core pin to the farthest divided-clock sink (4.301 mm
+against 4.3 mm planned), listed there for the floorplan check. Release 1.1,
+the LLR clip as a metal-only ECO on release 1.0.1, is not made yet.
 
 The RTL was frozen at commit e892cc6 and changed twice after the freeze, both
 times for the sign-off command's register comparison (doc/specification.rst,
-section 9.1). Landed and passing: the RTL of every unit at full size, the
-bit-exact model and eleven test cases, the self-checking testbench (twelve runs
-in two- and four-state simulation, and on the synthesized and final netlists
-from random starts in sign-off), coverage, mutants, the despreader mutant
-proof, the divider phase
-simulation, the reset check, the unit testbenches, the check of flip-flop
-names against their bits as the register comparison reads the RTL, the scan
-shift test through all eight chains, the constraints of both modes, the flow
-from synthesis to GDS with its floorplan, grid, scan and clock-tree hooks,
-the clock tree trials and the ECO stage, the floorplan and utilization check,
-the routed-flow check, the equivalence proof, the unit-by-unit proof of the
+section 9.1). It has not changed since release 1.0 and is locked. Landed and
+passing: the RTL of every unit at full size, the bit-exact model and eleven
+test cases, the self-checking testbench (twelve runs in two- and four-state
+simulation, and on the synthesized and final netlists from random starts in
+sign-off), coverage, mutants, the lane clock gating probe, the despreader
+mutant proof, the divider phase simulation, the reset check, the unit
+testbenches, the check of flip-flop names against their bits as the
+register comparison reads the RTL, the scan shift test through all eight
+chains, the constraints of both modes, the flow from synthesis to GDS with
+its floorplan, spare cells, grid, scan and clock-tree hooks, the clock tree
+trials and the ECO stage, the floorplan and utilization check, the
+routed-flow check, the equivalence proof, the unit-by-unit proof of the
 recoded RTL against the frozen RTL, the clock report, the crossing report,
 `make signoff` and `make views` with the hand-off views' checks.
 
@@ -106,19 +102,14 @@ Known weaknesses:
   on clocks and resets (doc/specification.rst, section 9.1). Neither
   comparison runs in CI, since both read the frozen commit from the
   repository's history.
-- 1,308 of the register comparison's 67,126 compare points (multiplier and
-  accumulator bits) rest on 64 random runs of 20,000 cycles, not on a proof.
-- On release 1.0 three mutants over all modules and one in control logic
-  survived the testbench (27 of 30 and 19 of 20 caught, S13). Since then the
-  function checks of the sign-off command catch 29 of 30 and 19 of 20 on the
-  same draw, with 99.24% of lines and 97.10% of branches covered
-  (tb/README.rst, section 6). The lane clock gate's mutant is caught only by
-  an extra bench with a probe on the gate cells, which does not count at a
-  release, so the main bench alone catches 28 of 30. The despreader's
-  mutant is proved to change no record at the lane's chip pace (`make
-  despreader-proof`). The solver pipeline's flush mutant still survives: the
-  deadlines run cancels a solve with products in flight, and the mutant
-  changes no output there.
+- 1,301 of the register comparison's 67,126 compare points (multiplier and
+  accumulator bits) rest on random runs of 20,000 cycles, not on a proof.
+- Two mutants survive the main bench (S15). The lane clock gate's mutant is
+  caught only by an extra bench with a probe on the gate cells, which does
+  not count at a release. The despreader's mutant is proved to change no
+  record at the lane's chip pace (`make despreader-proof`), and the solver
+  pipeline's flush mutant changes no output in the deadlines run, which
+  cancels a solve with products in flight (tb/README.rst, section 6).
 - The SRAMs have a typical timing view only, so paths through them, the power
   and the IR drop are estimates, and the SRAM inputs' slews of up to 0.30 ns
   lie beyond the view's 0.04 ns range.
@@ -128,10 +119,13 @@ Known weaknesses:
   Every figure of record now uses sign-off's extraction
   (runs/r10_extraction.rst). Which extraction is nearer the silicon is not
   known.
-- Sign-off judged layout R43 only, at eight threads. Built again from an
-  empty build folder on a replaced build machine (S11 to S13), the routed
-  database came out with the same checksum; CI builds it in a folder of its
-  own, which sign-off does not judge.
+- The clock tree script's branch step judges a branch across an SRAM by the
+  straight-line geometry of its two ends. On R51 six such cells kept their
+  branches, because no other net qualified, and their registers met every
+  target after routing, but another placement may need the step to reach
+  further (runs/r13_crossing_branches.rst).
+- Sign-off judged layout R51 only, at eight threads. CI builds the layout in
+  a folder of its own, which sign-off does not judge.
 
 ## Tools
 
@@ -210,6 +204,6 @@ are listed below, and every result goes under `build/`.
 - `doc/interface.rst`: ports, registers and outcomes at the boundary.
 - `doc/integration.rst`: integration notes for the chip team.
 - `doc/design_review.rst`: the review findings and their cover.
-- `doc/release_notes.rst`: release 1.0.
+- `doc/release_notes.rst`: releases 1.0 and 1.0.1.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `signoff/reports/`: excerpts of the sign-off and crossing reports.
