@@ -16,9 +16,9 @@ samples, the control-channel decoder's north words and the resets, and takes
 the soft-bit stream and the forwarded clock clk_div4_out to the decoder. The
 PLL itself sits in a keep-out at the block's north-east corner.
 
-The figures in these notes come from layout run R43 and sign-off run S13,
-which ``make signoff`` ran on a clean checkout of commit 828e691 (release
-1.0), unless a table names another source. Port behaviour, registers
+The figures in these notes come from layout run R51 and sign-off run S15,
+which ``make signoff`` ran on a clean checkout of commit 4a1d936 (release
+1.0.1), unless a table names another source. Port behaviour, registers
 and the outcome of each transfer are specified in the Ourense-CEQ Interface
 Manual, and the block's internals in the Ourense-CEQ Block Specification.
 
@@ -45,18 +45,18 @@ clk_div4_out    out     34.720       func, shift     clk_core divided by 4 (func
 
 The block's registers see each clock late by the insertion delay of its tree.
 The mean arrival of each clock at its rising-edge registers, measured from the
-clock's port by S13 (report figures ``clock_arrival_*``), is given below. The
+clock's port by S15 (report figures ``clock_arrival_*``), is given below. The
 mean excludes macros and clock gates. The hand-off constraints count the port
 budgets from the same arrivals (section 4.3).
 
 ==============  ========  ===========  ===========  ===========
 Clock           Mode      ss (ns)      tt (ns)      ff (ns)
 ==============  ========  ===========  ===========  ===========
-clk_core        func      4.096        2.244        1.483
-clk_div2        func      4.442        2.412        1.609
-clk_div4        func      4.175        2.279        1.521
-pclk            func      4.139        2.354        1.594
-scan_clk        shift     6.759        3.684        2.397
+clk_core        func      4.097        2.242        1.489
+clk_div2        func      4.444        2.412        1.609
+clk_div4        func      4.153        2.237        1.483
+pclk            func      4.457        2.454        1.646
+scan_clk        shift     6.518        3.559        2.320
 ==============  ========  ===========  ===========  ===========
 
 The corners are ss (1.60 V, 100 C), tt (1.80 V, 25 C) and ff (1.95 V,
@@ -74,15 +74,15 @@ and of clk_div2, and every high and low phase lasts two clk_core periods.
 
 The edge leaves the port later than the clk_core edge at the clk_core port by
 the delay of the divider and its tree branch. The project's clock report on
-R43, with sign-off's extraction, gives the port's arrival, as the mean of
+R51, with sign-off's extraction, gives the port's arrival, as the mean of
 early and late, and the clk_div4 port registers' arrivals against it, as
 listed below.
 
 ========  ==============  ==================================
 Corner    Port (ns)       Registers less port (ns)
 ========  ==============  ==================================
-ss        3.901           +0.157 to +0.276
-ff        1.410           +0.065 to +0.108
+ss        4.089           +0.009 to +0.086
+ff        1.466           -0.010 to +0.028
 ========  ==============  ==================================
 
 The divider takes rst_n through a synchronizer and a second pair of plain
@@ -101,7 +101,7 @@ The divider phase simulation (``make divphase``) checks this behaviour on the
 clock generator and on a whole block. It asserts rst_n 56 times, at each of
 the eight phase counts and at seven offsets within the clk_core period, and
 checks every divided clock edge against clk_core. Its result on the RTL of
-commit 828e691, in make signoff, is listed below, in two-state and
+commit 4a1d936, in make signoff, is listed below, in two-state and
 four-state simulation. The
 timing diagram it prints shows the first rise of clk_div4_out in the fifth
 clk_core cycle after the release.
@@ -239,13 +239,14 @@ later, which costs the receiver A of setup and gives it A of hold. The north
 and east budgets already count from the clk_div4_out port and carry over
 unchanged.
 
-The plain budgets below are those of the hand-off constraints of R43, which
-``make views`` wrote on commit 13a7589 from R43's final database. Their mean
-arrivals A were read by sign-off's own constraint helper (mean_clock_arrival)
-in a session with R43's database and the views' SPEF at each corner, which is
-sign-off's extraction: clk_core 4.095, 2.243 and 1.482 ns, pclk 4.145, 2.359
-and 1.598 ns, and scan_clk in shift 6.763, 3.685 and 2.397 ns at ss, tt and
-ff. They agree with sign-off's arrivals of section 2.1 within 5.2 ps, and the
+The plain budgets below are those of the hand-off constraints of R51, which
+``make views`` wrote on the checkout of commit 4a1d936 after its ``make
+signoff``, from R51's final database. Their mean arrivals A were read by
+sign-off's own constraint helper (mean_clock_arrival) in a session with
+R51's database and the views' SPEF at each corner, which is sign-off's
+extraction: clk_core 4.096, 2.241 and 1.488 ns, pclk 4.457, 2.452 and
+1.646 ns, and scan_clk in shift 6.520, 3.559 and 2.320 ns at ss, tt and ff.
+They agree with sign-off's arrivals of section 2.1 within 4.9 ps, and the
 views check holds them to 10 ps. A chip team that times the block with the
 handed-over netlist and SPEF sees these arrivals, and the plain budgets hold
 as written.
@@ -253,15 +254,15 @@ as written.
 ============================  ======  ================  ================  ================
 Ports                         Dir     ss max / min      tt max / min      ff max / min
 ============================  ======  ================  ================  ================
-dfe_*                         in      7.995 / 4.095     6.143 / 2.243     5.382 / 1.482
-apb_* inputs                  in      16.645 / 4.145    14.859 / 2.359    14.098 / 1.598
-apb_* outputs                 out     8.355 / -4.145    10.141 / -2.359   10.902 / -1.598
-scan_in (func)                in      8.435 / 4.095     6.583 / 2.243     5.822 / 1.482
-scan_out (func)               out     0.245 / -4.095    2.097 / -2.243    2.858 / -1.482
+dfe_*                         in      7.995 / 4.096     6.141 / 2.241     5.388 / 1.488
+apb_* inputs                  in      16.957 / 4.457    14.952 / 2.452    14.146 / 1.646
+apb_* outputs                 out     8.043 / -4.457    10.048 / -2.452   10.854 / -1.646
+scan_in (func)                in      8.436 / 4.096     6.581 / 2.241     5.828 / 1.488
+scan_out (func)               out     0.244 / -4.096    2.099 / -2.241    2.852 / -1.488
 ccd_* inputs, sb_ready        in      17.400 / 0.000    17.400 / 0.000    17.400 / 0.000
 ccd_ready, sb_data, sb_valid  out     13.900 / 0.000    13.900 / 0.000    13.900 / 0.000
-every input (shift)           in      16.763 / 6.763    13.685 / 3.685    12.398 / 2.397
-every output (shift)          out     3.237 / -6.763    6.315 / -3.685    7.603 / -2.397
+every input (shift)           in      16.520 / 6.520    13.559 / 3.559    12.319 / 2.320
+every output (shift)          out     3.480 / -6.520    6.441 / -3.559    7.681 / -2.320
 ============================  ======  ================  ================  ================
 
 Values are in ns. The constraints refer each budget to the register whose
@@ -289,8 +290,8 @@ functional inputs               held steady, outputs not strobed
 
 scan_in[k] enters chain k and scan_out[k] leaves it. A bit taken in at a
 scan_clk rising edge appears at scan_out exactly one chain length later.
-The chain lengths of R43 are listed below, from the stitch report of its
-placement (22,118 flops, 26 lockup latches). The scan shift test on R43's
+The chain lengths of R51 are listed below, from the stitch report of its
+placement (22,118 flops, 26 lockup latches). The scan shift test on R51's
 routed netlist, in make signoff, found the same lengths and passed in
 two-state and four-state simulation, with no reset pin moving during the
 shift.
@@ -322,18 +323,18 @@ timed by its constraints.
 --------------------
 
 The die is 3300 by 2640 um, with the origin at the south-west corner. The
-pins are placed by edge as listed below, with the positions of R43. Their
+pins are placed by edge as listed below, with the positions of R51. Their
 exact places are in the hand-off LEF and DEF.
 
 ==================================  ======  =====  ===================================
 Ports                               Edge    Layer  Place (um)
 ==================================  ======  =====  ===================================
-dfe_*                               west    met3   y 2176.3 to 2359.9 (span 2100 to 2360)
+dfe_*                               west    met3   y 2100.2 to 2160.0 (span 2100 to 2360)
 ccd_*                               north   met2   x 2481.5 to 2499.9 (span 1500 to 2500)
-sb_*                                east    met3   y 1616.0 to 1968.3 (span 1020 to 1970)
-clk_div4_out                        east    met3   y 1394.3
+sb_*                                east    met3   y 1461.0 to 1900.3 (span 1020 to 1970)
+clk_div4_out                        east    met3   y 1388.9
 apb_*, pclk, presetn                south   met2   x 2560.6 to 3279.1
-rst_n, scan_*                       south   met2   x 1900.0 to 2525.6
+rst_n, scan_*                       south   met2   x 1900.0 to 2532.1
 clk_core                            inside  met3   (2636.0, 2010.0), 3.0 by 0.6 um
 VDD, VSS                            west,   met5   every met5 strap end (section 6.2)
                                     east
@@ -362,8 +363,8 @@ met5     3.20       27.20      horizontal  whole width, x 0 to 3300, over the ke
 The chip's core ring must feed every met5 strap at both its west end
 (x 0 to 1.6 um) and its east end (x 3298.4 to 3300 um), 384 feed points in
 all. The static drop was judged with ideal supplies at exactly those points,
-and S13 measured 0.31% on VDD and 0.33% on VSS (5.3 mV) at ss, 1.60 V, with
-each SRAM taken as 6 mW. The workload's power was 189.6 mW, about 118 mA
+and S15 measured 0.31% on VDD and 0.33% on VSS (5.3 mV) at ss, 1.60 V, with
+each SRAM taken as 6 mW. The workload's power was 190.0 mW, about 119 mA
 at 1.60 V. The chip grid's own drop up to the strap ends adds to the block's, so
 the two must share the drop that the chip allows at the block's cells.
 
@@ -375,7 +376,7 @@ The PLL keep-out is the rectangle x 2640 to 3300, y 1980 to 2640 um (660 by
 (its rows are cut at the keep-out's west face) and has no shape on met1 to
 met4 inside it. Its met5 straps cross the keep-out like the rest of the block
 (48 of them, the only wires inside it on R20's final DEF, and the LEF check
-finds no other wire there on R43's) and are fed at its
+finds no other wire there on R51's) and are fed at its
 east edge too, so the PLL must accept the block's met5 straps above it. The chip may use met1 to met4 inside the keep-out for the
 PLL and its wiring.
 
@@ -434,7 +435,7 @@ block's timing views for such paths at ss and ff, are estimates. The power
 and IR drop figures take each SRAM as 6 mW and are estimates too. The macro's
 own 0.04 ns limit on its input transitions, which no kit cell meets, is
 replaced by a limit of 0.30 ns that the layout holds and the routed-flow
-check measures (worst 0.251 ns at ss on R43). Sign-off holds these pins to
+check measures (worst 0.240 ns at ss on R51). Sign-off holds these pins to
 the block's 1.5 ns design limit, because the timer takes no slew limit on a
 pin from the constraints. The view's setup and hold tables are flat over
 their range, so the figures at 0.2 ns rest on an extrapolation of a flat
@@ -444,14 +445,14 @@ not check density, which the chip-level run must cover.
 7.2 Items not signed off
 ------------------------
 
-Sign-off run S13 on R43 passed every check that applies, but R43 misses the
+Sign-off run S15 on R51 passed every check that applies, but R51 misses the
 specification's clk_core insertion target at ss, which the sign-off command
 does not measure. On sign-off's extraction the latest clk_core register sits
-4.210 ns after the clk_core pin (4.0 ns allowed), and signoff/pending lists
-the miss. Two items are open without being a sign-off check. The recoded
+4.196 ns after the clk_core pin (4.0 ns allowed), and signoff/pending lists
+the miss, which three attempts at the trees did not remove. Two items are open without being a sign-off check. The recoded
 RTL is proved equal to the frozen RTL unit by unit, but the whole-design
-comparison ends without an answer. 1,308 of the register comparison's 67,126
-compare points, bits of multipliers and accumulators, rest on 64 random runs
+comparison ends without an answer. 1,301 of the register comparison's 67,126
+compare points, bits of multipliers and accumulators, rest on random runs
 of 20,000 cycles rather than a proof.
 
 8. Hand-off views

@@ -94,6 +94,22 @@ the mutant survivors, which are now the despreader's (proved to change no
 record) and the solver pipeline's flush (Ourense-CEQ testbench description,
 section 6).
 
+1.4 Hand-off views
+------------------
+
+``make views`` ran on release 1.0.1's checkout after its ``make signoff``
+and built 77 files from R51's final database, with a manifest that names
+commit 4a1d936 and a clean tree. The manifest was written again after the
+run table and the crossing report excerpt, which ``make signoff`` rewrites
+in the checkout, were restored, because the first one read those two files
+as changed. Its LEF check passed against the DEF. Its
+Liberty check passed with every port arc within 8.3 ps of flat timing on
+the views' SPEF and every mean clock arrival within 4.9 ps of S15's (10 ps
+allowed at each mode and corner). Both checks failed on their self-tests'
+bad inputs, as they must. The views' SPEF is sign-off's extraction of each
+corner, and the Ourense-CEQ Integration Notes give the arrivals and plain
+port budgets of these views, one set for each corner.
+
 2. Release 1.0
 ==============
 

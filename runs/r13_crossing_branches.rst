@@ -54,7 +54,7 @@ branch cells.
 ======
 
 The clock tree script now handles such cells ahead of the alignment
-(commit 6d67b94, the Ourense-CEQ Layout Flow, section 8.1). Each one takes
+(commit 6d67b94, Ourense-CEQ layout flow, section 8.1). Each one takes
 its input from another net of the same tree and polarity whose driver lies
 within 400 um and reaches it without a macro in the way. Of the six nets
 whose driver's arrival lies nearest to the old driver's, the one that keeps
@@ -77,7 +77,10 @@ other net of their polarity lay within reach or kept their registers within
 ===================
 
 R51 was built from R50's placement and tree trials (commit 6d67b94, eight
-threads). The table compares the two after routing and the ECO stage.
+threads). ``make signoff`` run S15 on a clean checkout of 4a1d936, from an
+empty build folder, built it again with the same tree stage and routed
+databases, byte for byte, and its clock and crossing reports gave the
+figures below. The table compares the two after routing and the ECO stage.
 
 .. list-table:: R50 and R51 at ss, sign-off's extraction
    :header-rows: 1

@@ -145,12 +145,13 @@ checksum of every file. doc/integration.rst gives the chip team the clocks,
 resets, port budgets, scan hook-up, power feeds and keep-out that go with
 them. Its SPEF is the final layout's extraction as sign-off makes it
 (`make parasitics`), and its checks read sign-off's report of the same
-layout (`HANDOFF_SIGNOFF`, by default that of `make signoff`). On commit
-13a7589, with R43's final database and S13's report, it built 77 files with
-a manifest naming that commit and a clean tree. The LEF check passed, every
-Liberty port arc came within 8.4 ps of flat timing, every mean clock arrival
-within 5.2 ps of S13's, and both checks' self-tests failed on their bad
-inputs, as they must.
+layout (`HANDOFF_SIGNOFF`, by default that of `make signoff`). On the
+checkout of commit 4a1d936 (release 1.0.1), after its `make signoff`, it
+built 77 files from R51's final database and S15's report, with a manifest
+naming that commit and a clean tree. The LEF check passed, every Liberty
+port arc came within 8.3 ps of flat timing, every mean clock arrival within
+4.9 ps of S15's, and both checks' self-tests failed on their bad inputs, as
+they must.
 
 | View | Content | Target | Check |
 |---|---|---|---|
