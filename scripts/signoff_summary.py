@@ -80,9 +80,9 @@ def layout(item, options):
                  f"{violations} router violations"
 
 
-def signoff(item, options):
+def signoff(item, options, out=None):
     verdict = last_line(read_text(item["log"]), "SIGNOFF ")
-    report = os.path.join(options.signoff_out, "report.json")
+    report = os.path.join(out or options.signoff_out, "report.json")
     try:
         data = json.loads(fresh_text(report, item))
         statuses = {name: check["status"] for name, check in data["checks"].items()}
@@ -96,6 +96,25 @@ def signoff(item, options):
     text = f"{passed} checks passed" + (f", failed: {', '.join(failed)}" if failed else "") + \
            f"; setup {setup:+.3f} ns, hold {hold:+.3f} ns; {shown(report)}"
     return verdict.startswith("SIGNOFF PASS") and data.get("verdict") == "PASS" and not failed, text
+
+
+def eco_signoff(item, options):
+    return signoff(item, options, options.eco_signoff_out)
+
+
+def eco_layout(item, options):
+    path = os.path.join(options.build, "db/eco_final.gds")
+    if not os.path.exists(path):
+        raise Unreadable(f"no {shown(path)}")
+    report = read_text(os.path.join(options.build, "eco_clip.txt"))
+    gates, = number(r"^gates\s+(\d+) spare gates", report, "gate count")
+    nets, = number(r"^nets\s+(\d+) routed again", report, "net count")
+    unrouted, = number(r"^unrouted nets (\d+)", report, "unrouted net count")
+    violations, = number(r"^router violations (\d+)", report, "router violation count")
+    antennas, = number(r"^antenna nets (\d+)", report, "antenna count")
+    passed = unrouted == "0" and violations == "0" and antennas == "0"
+    return passed, f"{gates} spare gates, {nets} nets routed again, {unrouted} unrouted, " \
+                   f"{violations} router violations, {antennas} antenna nets"
 
 
 def scan_shift(item, options):
@@ -237,6 +256,9 @@ ITEMS = [
     ("check-utilization", check_utilization),
     ("flow-check", flow_check),
     ("equivalence", equivalence),
+    ("eco-gds", eco_layout),
+    ("eco-signoff", eco_signoff),
+    ("eco-equivalence", equivalence),
 ]
 
 
@@ -279,6 +301,7 @@ def main():
     parser.add_argument("--logs", required=True)
     parser.add_argument("--build", required=True)
     parser.add_argument("--signoff-out", required=True)
+    parser.add_argument("--eco-signoff-out", required=True)
     parser.add_argument("--crossing-excerpt", default=os.path.join(CHECKOUT, "signoff/reports/crossings.txt"))
     parser.add_argument("--summary")
     parser.add_argument("--begin", action="store_true", help="note the checkout's state before the items run")
@@ -297,10 +320,13 @@ def main():
         state = checkout_state() + " (after the items ran, no state was noted before)"
 
     rows = [(name, *judge(name, item_parser, options)) for name, item_parser in ITEMS]
-    try:
-        verdict = last_line(read_text(os.path.join(options.logs, "signoff.log")), "SIGNOFF ")
-    except Unreadable as error:
-        verdict = f"SIGNOFF verdict missing: {error}"
+    verdicts = []
+    for name, level in (("signoff", "released"), ("eco-signoff", "ECO")):
+        try:
+            verdicts.append(last_line(read_text(os.path.join(options.logs, f"{name}.log")), "SIGNOFF ")
+                            + f" ({level})")
+        except Unreadable as error:
+            verdicts.append(f"SIGNOFF verdict missing ({level}): {error}")
     failed = [row[0] for row in rows if row[1] != "PASS"]
     now = datetime.datetime.now(datetime.timezone.utc)
 
@@ -320,7 +346,7 @@ def main():
         "",
         f"make signoff {'FAIL' if failed else 'PASS'}: {len(rows) - len(failed)} of {len(rows)} items passed"
         + (f", failed: {', '.join(failed)}" if failed else ""),
-        verdict,
+        *verdicts,
     ]
     print("\n".join(lines))
     if options.summary:
