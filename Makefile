@@ -695,7 +695,7 @@ $(DB_DIR)/eco_routed.def: $(ECO_DB)
 
 eco-gds: $(DB_DIR)/eco_final.gds $(DB_DIR)/eco_final.def
 
-$(DB_DIR)/eco_final.gds: $(ECO_DB)
+$(DB_DIR)/eco_final.gds: $(ECO_DB) $(VIEWS)
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_DB) $(ECO_RESULTS)/5_route.odb
