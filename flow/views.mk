@@ -2,16 +2,18 @@
 # views.mk  Hand-off views of the block and their checks
 # ==============================================================================
 
-# BUILD names the run, HANDOFF the folder of its views
+# BUILD names the run, HANDOFF the folder of its views. Release 1.1 hands
+# off the ECO's layout (eco_final); HANDOFF_STAGE=final gives 1.0.1's.
+HANDOFF_STAGE   ?= eco_final
 HANDOFF         ?= $(BUILD)/handoff
 HANDOFF_WORK    := $(HANDOFF)/work
-HANDOFF_DB      := $(BUILD)/db/final.odb
-HANDOFF_DEF     := $(BUILD)/db/final.def
-HANDOFF_GDS     := $(BUILD)/db/final.gds
+HANDOFF_DB      := $(BUILD)/db/$(HANDOFF_STAGE).odb
+HANDOFF_DEF     := $(BUILD)/db/$(HANDOFF_STAGE).def
+HANDOFF_GDS     := $(BUILD)/db/$(HANDOFF_STAGE).gds
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES   := func shift
 HANDOFF_CHECKS  := $(HANDOFF)/checks
-HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)/report.json
+HANDOFF_SIGNOFF ?= $(if $(filter eco_final,$(HANDOFF_STAGE)),$(ECO_SIGNOFF_OUT),$(SIGNOFF_OUT))/report.json
 
 # Every session reads the same database, run-time SRAM views and flow home
 HANDOFF_SESSION = VIEWS_DB=$(HANDOFF_DB) CEQ_VIEWS=$(VIEWS_DIR) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
@@ -51,11 +53,11 @@ views-inputs:
 # Parasitics and netlists
 # ------------------------------------------------------------------------------
 
-# The SPEF of each corner is the final layout's extraction of record, which
+# The SPEF of each corner is the handed-off layout's extraction of record, which
 # sign-off's own extraction equals
-views-parasitics: views-inputs $(HANDOFF_CORNERS:%=$(PARASITICS)/final/%.spef)
+views-parasitics: views-inputs $(HANDOFF_CORNERS:%=$(PARASITICS)/$(HANDOFF_STAGE)/%.spef)
 	@for corner in $(HANDOFF_CORNERS); do \
-	    cp $(PARASITICS)/final/$$corner.spef $(HANDOFF)/$(TOP)_$$corner.spef || exit 1; done
+	    cp $(PARASITICS)/$(HANDOFF_STAGE)/$$corner.spef $(HANDOFF)/$(TOP)_$$corner.spef || exit 1; done
 
 # ------------------------------------------------------------------------------
 # Constraints
@@ -121,11 +123,11 @@ views-layout: views-inputs
 
 HANDOFF_CROSSING := $(HANDOFF)/crossings
 
-views-crossing: views-inputs $(CROSSING_CORNERS:%=$(PARASITICS)/final/%.spef)
+views-crossing: views-inputs $(CROSSING_CORNERS:%=$(PARASITICS)/$(HANDOFF_STAGE)/%.spef)
 	@mkdir -p $(HANDOFF_CROSSING)
 	@status=0; jobs=""; for corner in $(CROSSING_CORNERS); do \
 	    ( CROSSING_CORNER=$$corner CROSSING_DB=$(HANDOFF_DB) CROSSING_TABLE=$(HANDOFF_CROSSING)/$$corner.tsv \
-	        CROSSING_SPEF=$(PARASITICS)/final/$$corner.spef CEQ_SDC=$(FUNC_SDC) CEQ_VIEWS=$(VIEWS_DIR) \
+	        CROSSING_SPEF=$(PARASITICS)/$(HANDOFF_STAGE)/$$corner.spef CEQ_SDC=$(FUNC_SDC) CEQ_VIEWS=$(VIEWS_DIR) \
 	        CEQ_FLOW=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
 	        $(call LAYOUT_RUN,scripts/crossing_report.tcl,$(HANDOFF_WORK)/crossing_$$corner.log) \
 	        || { grep -i error $(HANDOFF_WORK)/crossing_$$corner.log >&2; exit 1; } ) & jobs="$$jobs $$!"; \
