@@ -289,6 +289,8 @@ while sb_valid is high and sb_ready is low. The word is packed as follows.
      - sign bit of the I branch
 
 LLRs are 6-bit two's complement and positive when the bit is more likely 0.
+From release 1.1 every LLR lies in -31 to +31, and -32 (100000) never
+appears. Release 1.0.1 gave -32 to +31.
 Each branch of a 16QAM symbol carries a 4PAM level, Gray mapped as (sign,
 amplitude) 00 to +1, 01 to +3, 10 to -1 and 11 to -3 in units of the branch's
 level. Each enabled user delivers 1,920 words a slot in chip order: for every

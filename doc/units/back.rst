@@ -159,10 +159,13 @@ threshold T of the symbol's code pair and the shift S = 3 + llr_shift:
 
 .. code-block:: text
 
-   LLR_sign = sat6(y >>> S)
-   LLR_amp  = sat6((T - |y|) >>> S)
+   LLR_sign = clip6(y >>> S)
+   LLR_amp  = clip6((T - |y|) >>> S)
 
-Shifts are arithmetic and sat6 clamps to -32 to 31. A positive LLR means that
+Shifts are arithmetic. From release 1.1 clip6 clamps to -31 to 31, so that
+both decisions of a bit reach the same confidence at full scale. Release
+1.0.1 clamped to -32 to 31, and its RTL is kept as released. Release 1.1
+changes it by the ECO of section 11. A positive LLR means that
 the bit is more likely 0, which follows the Gray map (sign, amp) 00 to +1, 01
 to +3, 10 to -1 and 11 to -3, in units of the level a. The mean of ``|y|`` over
 equiprobable 4PAM levels a and 3a is 2a, which is also the decision threshold
