@@ -422,6 +422,13 @@ only, and leaves the tie cell in place. A spare flop's clock pin is tied low
 like its other inputs, so a flop that is put to use must be joined to a
 clock tree net and the tree's skew measured again.
 
+Release 1.1 uses 24 of the two-input gates, near the demapper's LLR
+registers, for the LLR clip of its ECO (Ourense-CEQ Block Specification,
+section 11), and which ones it takes depends on the layout. The others stay
+as listed. From release 1.1 the soft-bit word's LLRs lie in -31..+31
+(Ourense-CEQ Interface Manual, section 4.3), and the block's ports, pins,
+outline and clock trees are those of 1.0.1.
+
 7. Estimates and open items
 ===========================
 
