@@ -542,6 +542,16 @@ for the decisions they led to.
      - 0
      - 4.450
      - r13_crossing_branches
+   * - E1
+     - 2e82913
+     - LLR clip ECO, GDS
+     - +0.210
+     - 0
+     - +0.293
+     - 
+     - 0
+     - 
+     - r13_eco_clip
 
 R01 was a flat synthesis (107,725 cells) and R02 the first with units kept as
 hierarchy (99,818 cells). R04 and R05 ran on the clock-gated RTL of R06
@@ -602,3 +612,9 @@ at 9afcec8 on a replaced build machine, with the same clock and crossing
 figures. R51 reuses R50's synthesis, floorplan, placement and tree trials
 and changes the clock tree stage (record R50 and R51 Clock branches round
 the SRAMs). From R50 on, the ECO stage times on sign-off's extraction.
+
+E1 is the release 1.1 ECO on the routed database that make gds built from
+9afcec8, copied into its own build folder. Its slack is the worst over all
+paths, on sign-off's extraction. It adds no cell, so its area is that of the
+base, and its global route was incremental on 61 nets, whose overflow the
+table does not give.
