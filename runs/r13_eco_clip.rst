@@ -181,11 +181,36 @@ signoff/ourense_ceq_eco.toml --only lock,design,bench`` passed design (14
 items) and bench (17 items). Its lock check did not apply, because the
 worktree has no ../shared/lock beside it.
 
-4. Not run
+The same proof of the ECO's netlist against the released RTL, which must
+not pass, ended without an answer after its 900 s budget (INCONCLUSIVE, exit
+2: no relation between the registers was found). It failed, as it must, but
+it gave no counterexample, so it does not show that the proof would find the
+difference.
+
+4. Hand-off views
+=================
+
+``make views-lef views-layout views-liberty views-crossing`` ran on the
+ECO's final layout (3 min 53 s). The twelve timing abstracts, the LEF, the
+netlists, the SPEF at three corners and the GDS were written, the GDS check
+found the twelve SRAMs in the GDS and the DEF, and ``make views-check-lef``
+passed. The crossing report failed with the 13 crossing skew violations of
+the base (signoff/pending, crossing_skew):
+
+.. code-block:: text
+
+   crossings FAIL: 11430 endpoints at 2 corners, 0 setup, 0 hold and 13 skew violations
+
+The Liberty check and the manifest were not run, because they read a whole
+sign-off run's report of the ECO.
+
+5. Not run
 ==========
 
 No whole sign-off run of the ECO was made, so DRC, LVS, the RTL comparison,
 gate-level simulation, crossings, power and the goals as a whole are
-unchecked on the ECO. ``make signoff`` and ``make views`` were not run on
-the ECO, and the ECO's GDS (``make eco-gds``, 38 s) was read by the frozen
-check only through its DEF.
+unchecked on the ECO. ``make signoff`` was not run. The ECO's GDS (``make
+eco-gds``, 38 s) was checked only for its SRAMs. After the run the ECO was
+routed once more with the committed script, which gave the same gates, nets
+and counts, and the frozen check, the timing and the proof above were not
+repeated on that database.
