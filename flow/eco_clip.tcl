@@ -312,3 +312,8 @@ foreach entry $used {
 }
 close $channel
 puts "eco_clip: [join $lines "\neco_clip: "]"
+
+# The target fails on open nets or violations, once the report is written
+if {$unrouted || $violations || $antenna_nets} {
+    fail "$unrouted unrouted nets, $violations router violations and $antenna_nets antenna nets left"
+}
