@@ -11,9 +11,14 @@ Release 1.1 clips every LLR to -31..+31 as a metal-only ECO from spare gates
 development base, the routed database that ``make gds`` built from commit
 9afcec8 at eight threads in another build folder. That layout has the
 spare groups and flow of R50. Its routed, final and GDS files were copied
-into this build folder, and every ECO step below ran there at four threads
-with the scripts of commit 2e82913, of which one comment changed after the
-run, and the configuration of f2841ed. It is to be redone on
+into this build folder, and every ECO step below ran there at four threads.
+The ECO was routed three times, with the script of 2e82913 before and after
+a comment changed and with that of the commit that makes it fail on open
+nets and violations. The second and third routings gave byte-identical
+routed and final DEFs, and the first gave the same gates, nets, counts and
+timing. The frozen check and the timing were repeated on the last two with
+the same figures, and the proof on the second. The configuration is that of
+f2841ed. It is to be redone on
 the tagged 1.0.1 base, whose clock tree may differ.
 
 1. Gates and nets
@@ -210,7 +215,6 @@ sign-off run's report of the ECO.
 No whole sign-off run of the ECO was made, so DRC, LVS, the RTL comparison,
 gate-level simulation, crossings, power and the goals as a whole are
 unchecked on the ECO. ``make signoff`` was not run. The ECO's GDS (``make
-eco-gds``, 38 s) was checked only for its SRAMs. After the run the ECO was
-routed once more with the committed script, which gave the same gates, nets
-and counts, and the frozen check, the timing and the proof above were not
-repeated on that database.
+eco-gds``, 38 s) was checked only for its SRAMs. The fallback to new cells
+is not written: with the spare reach cut to 20 um the script stopped on the
+first LLR, as it must, and no ECO from new cells was made.
