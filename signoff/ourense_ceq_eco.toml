@@ -32,7 +32,7 @@ start  = "$build/db/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 reason = "release 1.1 changes the LLR clipping in metal from spare gates"
 
-# The bound on rerouted nets is derived in the specification's ECO section
+# No cell changes, and no more rerouted nets than the 24 gates can touch
 [[goal]]
 figure = "cells_added"
 max    = 0

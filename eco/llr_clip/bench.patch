@@ -36,7 +36,7 @@ diff -ruN a/tb/ceq_tb.sv b/tb/ceq_tb.sv
 +    end
 +  endfunction
 +
-+  // A case whose streams hold no BREAK or ALT states how many LLRs sit at -31
++  // A case whose streams arrive whole states how many LLRs sit at -31
 +  task automatic check_llr_floor();
 +    $display("llr floor: %0d LLRs at -31, %0d at -32", floor_llrs_seen, below_floor_llrs);
 +    if (meta_floor_llrs >= 0 && floor_llrs_seen != meta_floor_llrs) begin
