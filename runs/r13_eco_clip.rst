@@ -181,16 +181,16 @@ which gives that target the patched RTL, failed as it must.
    llr floor: 120 LLRs at -31, 816 at -32
 
 ``make eco-equivalence`` proved the ECO's routed netlist equal to the
-patched RTL in 52 s (Verdict: EQUIVALENT, exit 0). ``signoff run
+patched RTL in 52 s, exiting 0. ``signoff run
 signoff/ourense_ceq_eco.toml --only lock,design,bench`` passed design (14
 items) and bench (17 items). Its lock check did not apply, because the
 worktree has no ../shared/lock beside it.
 
 The same proof of the ECO's netlist against the released RTL, which must
-not pass, ended without an answer after its 900 s budget (INCONCLUSIVE, exit
-2: no relation between the registers was found). It failed, as it must, but
+not pass, ended without an answer after its 900 s budget and exited 2,
+having found no relation between the registers. It failed, as it must, but
 it gave no counterexample, so it does not show that the proof would find the
-difference.
+difference. The checker's own lines are among the tools' log excerpts.
 
 4. Hand-off views
 =================
