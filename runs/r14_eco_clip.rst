@@ -1,5 +1,5 @@
 .. ============================================================================
-.. r13_eco_clip.rst  Release 1.1 LLR clip ECO on the development base
+.. r14_eco_clip.rst  Release 1.1 LLR clip ECO on the development base
 .. ============================================================================
 
 ==================================
@@ -12,13 +12,13 @@ development base, the routed database that ``make gds`` built from commit
 9afcec8 at eight threads in another build folder. That layout has the
 spare groups and flow of R50. Its routed, final and GDS files were copied
 into this build folder, and every ECO step below ran there at four threads.
-The ECO was routed three times, with the script of 2e82913 before and after
+The ECO was routed three times, with the script of 96a5a5c before and after
 a comment changed and with that of the commit that makes it fail on open
 nets and violations. The second and third routings gave byte-identical
 routed and final DEFs, and the first gave the same gates, nets, counts and
 timing. The frozen check and the timing were repeated on the last two with
 the same figures, and the proof on the second. The configuration is that of
-f2841ed. It is to be redone on
+b8ead47. It is to be redone on
 the tagged 1.0.1 base, whose clock tree may differ.
 
 1. Gates and nets

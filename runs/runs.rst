@@ -543,7 +543,7 @@ for the decisions they led to.
      - 4.450
      - r13_crossing_branches
    * - E1
-     - 2e82913
+     - 96a5a5c
      - LLR clip ECO, GDS
      - +0.210
      - 0
@@ -551,7 +551,7 @@ for the decisions they led to.
      - 
      - 0
      - 
-     - r13_eco_clip
+     - r14_eco_clip
 
 R01 was a flat synthesis (107,725 cells) and R02 the first with units kept as
 hierarchy (99,818 cells). R04 and R05 ran on the clock-gated RTL of R06
