@@ -410,14 +410,15 @@ EQUIVALENCE_DIR     ?= $(or $(realpath build),$(CURDIR)/build)/eq/$(notdir $(pat
 EQUIVALENCE_NETLIST ?= $(EQUIVALENCE_DIR)/routed.v
 EQUIVALENCE_RTL     ?= $(abspath $(RTL_FILES))
 EQUIVALENCE_DB      ?= $(DB_DIR)/routed.odb
+EQUIVALENCE_GUIDE   ?= $(SYNTH_DIR)/netlist.v
 
 equivalence:
 	rm -rf $(EQUIVALENCE_DIR)/synth $(EQUIVALENCE_DIR)/inputs $(EQUIVALENCE_DIR)/job.yaml $(EQUIVALENCE_DIR)/report.json
 	@mkdir -p $(EQUIVALENCE_DIR)/synth $(EQUIVALENCE_DIR)/inputs
 	printf '%s\n' $(EQUIVALENCE_RTL) > $(EQUIVALENCE_DIR)/synth/files.f
 	$(call SYNTHESIZE,$(TOP),$(EQUIVALENCE_DIR)/synth/files.f,$(FUNC_SDC),$(EQUIVALENCE_DIR)/synth,$(EQUIVALENCE_DIR)/inputs/stages)
-	@cmp -s $(EQUIVALENCE_DIR)/synth/netlist.v $(SYNTH_DIR)/netlist.v || \
-	    echo "equivalence: the RTL no longer gives $(SYNTH_DIR)/netlist.v" >&2
+	@cmp -s $(EQUIVALENCE_DIR)/synth/netlist.v $(EQUIVALENCE_GUIDE) || \
+	    echo "equivalence: the RTL no longer gives $(EQUIVALENCE_GUIDE)" >&2
 	$(call EQUIVALENCE_REFERENCE,$(TOP),$(EQUIVALENCE_RTL),$(EQUIVALENCE_DIR))
 ifeq ($(EQUIVALENCE_NETLIST),$(EQUIVALENCE_DIR)/routed.v)
 	@test -f $(EQUIVALENCE_DB) || { echo "equivalence: $(EQUIVALENCE_DB) is missing" >&2; exit 1; }
@@ -711,7 +712,7 @@ $(DB_DIR)/eco_final.def: $(DB_DIR)/eco_final.gds
 eco-equivalence: $(ECO_NETLIST)
 	@test -f $(ECO_DB) || { echo "eco-equivalence: $(ECO_DB) is missing" >&2; exit 1; }
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_RTL="$(ECO_RTL)" EQUIVALENCE_DB=$(ECO_DB) \
-	    EQUIVALENCE_DIR=$(or $(realpath build),$(CURDIR)/build)/eq/eco SYNTH_DIR=$(ECO_BUILD)/synth
+	    EQUIVALENCE_DIR=$(or $(realpath build),$(CURDIR)/build)/eq/eco EQUIVALENCE_GUIDE=$(ECO_NETLIST)
 
 # Setup and hold of the released and the ECO's routed layouts at ss and ff,
 # each corner in a session of its own on its extraction
