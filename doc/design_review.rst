@@ -202,6 +202,123 @@ The second reading's cases are listed in the following table.
      - Bench run ``apb_rules``.
      - |C6|
 
+3. Clock tree branch step
+=========================
+
+The clock tree script's branch step (commit 6d67b94, Ourense-CEQ layout
+flow, section 8.1) was reviewed after release 1.0.1 had been built with it,
+by a reviewer who had no part in it, from the script, the record R50 and R51
+Clock branches round the SRAMs, the layouts R50 and R51 and sign-off run
+S15. The step was therefore built before it was reviewed. The findings are
+listed below. Each state names what covers it on R51, the layout of 1.0.1
+and 1.1's base, and none of the fixes has been built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 17 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - B1
+     - The rule judges a move only on the moved cell's registers and the
+       clock's latest register. The five leaves left on the net that three
+       leaves left drive 54 slot buffer registers, which came 0.245 to
+       0.276 ns earlier on R51 and are now clk_div2's earliest (skew within
+       clk_div2 0.295 to 0.311 ns).
+     - serious
+     - Judge each move on every register whose arrival changes, bound the
+       earliest leaf group as well as the latest, and undo a move that
+       widens the spread.
+     - Leaf group table before and after the step, on R50's placement and
+       on a case built to make the remaining loads early.
+     - |B1|
+   * - B2
+     - The 0.1 ns allowance exceeds R51's 81 ps crossing margin, the 10 ps
+       bound applies per move and to the latest register only, and hold,
+       the fast corner and shift are not checked. No figure of the rule is
+       derived.
+     - serious
+     - Derive the bounds from the crossing and hold budgets, make them
+       cumulative per clock, and check hold at ff in both modes for the
+       registers a move touches.
+     - The same table with crossing pair skew, on other placements.
+     - |B2|
+   * - B3
+     - The placement estimate differs from sign-off's extraction by -0.066
+       to +0.152 ns per clk_div2 leaf group on R51, more than the rule's
+       bounds. The latest clk_div2 subtree (1,485 registers, +0.117 ns on
+       average) is not flagged, and two flagged subtrees show no lateness.
+     - serious
+     - Judge candidates on a global route of the clock nets rather than on
+       the placement estimate and the cells' places.
+     - Routed less estimated arrival per leaf group on R50, R51 and another
+       placement.
+     - |B3|
+   * - B4
+     - The walk stops at clock gates and at cells it does not recognise by
+       name (clkinvlp, bufbuf_8), so it sees 289 of 11,450 clk_core
+       registers, leaves pclk out, and skips without a line cells that
+       feed only SRAM clock pins or latches (two leaves round SB5 on R51).
+     - moderate
+     - Recognise buffers and inverters by their function, walk through
+       gates, count SRAM clock pins and latches, and print every flagged
+       cell with the reason it was kept.
+     - A query of every clock net before and after the step that fails on
+       a flagged net neither moved nor reported.
+     - |B4|
+   * - B5
+     - Only the same macro blocking both L-shaped runs counts, so branches
+       blocked by two macros are missed (840 um on clk_div4 on R51), and
+       halos and the keep-out's blockage are ignored.
+     - moderate
+     - Take the blockages on the clock layers, or the detour of a global
+       route.
+     - As for B3.
+     - |B5|
+   * - B6
+     - 400 um is shorter than a macro's width, so most branch cells found
+       no candidate, root nets such as the clk_core mux's net are allowed
+       as candidates, and no other placement was tried.
+     - moderate
+     - Leave out root nets and early pins, rebuffer high branches in the
+       channels, and log why candidates are refused.
+     - Layouts on two or three other placements through the clock and
+       crossing reports.
+     - |B6|
+   * - B7
+     - The step changes both modes' trees alike and checks neither hold
+       nor shift.
+     - moderate
+     - As for B2.
+     - Hold of both modes at ff in sign-off, the scan shift test.
+     - |B7|
+   * - B8
+     - The record and the flow document misstated the rule (a 10 ps bound
+       on every register, each tree cell) and left out its side effects.
+     - moderate
+     - Documents corrected.
+     - None needed.
+     - |B8|
+   * - B9
+     - clk_div4_out is balanced on the estimate (0.105 ns after the
+       registers there, 0.009 to 0.086 ns before them after routing).
+     - minor
+     - Balance it on routed or global route figures.
+     - Clock report.
+     - |B9|
+   * - B10
+     - Candidates are ranked on the rising arrival of nets of either
+       polarity, the aim is taken after earlier moves, every trial times
+       the whole design, and no other thread count was tried.
+     - minor
+     - Tidy these and log every refused move.
+     - None.
+     - |B10|
+
 .. |R1| replace:: passes (make divphase; path in the crossing report of R43)
 .. |R2| replace:: passes (make divphase)
 .. |R3| replace:: passes with three users (bench run coincident, S13)
@@ -210,7 +327,7 @@ The second reading's cases are listed in the following table.
 .. |R6| replace:: passes (bench run commits, S13)
 .. |R7| replace:: passes (bench run presetn, control unit test)
 .. |R8| replace:: passes (make scan-shift on R43)
-.. |R9| replace:: fails at ss, clk_core insertion 4.210 ns on R43 (make clock-report, signoff/pending)
+.. |R9| replace:: fails at ss, clk_core insertion 4.196 ns on R51 (make clock-report of S15, signoff/pending), 4.210 ns on R43
 .. |R10| replace:: closed (synthesis R07)
 .. |R11| replace:: passes (make check-utilization on R43)
 .. |C1| replace:: passes (solver unit test)
@@ -219,3 +336,13 @@ The second reading's cases are listed in the following table.
 .. |C4| replace:: passes (control unit test, bench run presetn)
 .. |C5| replace:: passes (bench run fifo_full, S13)
 .. |C6| replace:: passes (bench run apb_rules, S13)
+.. |B1| replace:: open; on R51 every clock target but clk_core insertion is met (S15's clock and crossing reports)
+.. |B2| replace:: open; R51's hold is +0.096 ns (func, ff) and +0.037 ns (shift, ff) in S15
+.. |B3| replace:: open
+.. |B4| replace:: open
+.. |B5| replace:: open
+.. |B6| replace:: open
+.. |B7| replace:: passes on R51 (S15 hold in both modes, make scan-shift); open elsewhere
+.. |B8| replace:: fixed in the documents (record R50 and R51, layout flow section 8.1)
+.. |B9| replace:: passes on R51, +0.009 to +0.086 ns (S15's clock report)
+.. |B10| replace:: open

@@ -41,14 +41,16 @@ north of slot buffer macro 0 (x 340 to 1023 um, y 2137 to 2554 um), while
 the three leaves lie south of it. Clocks route on met3 and met4, and the
 SRAM blocks both, so the router takes that net round the macro's east end.
 
-The builder and the placement estimate time the same net as a straight run.
-On R50's tree stage, with the placement estimate, every leaf group of
+The placement estimate did not show the lateness. On R50's tree stage, with the placement estimate, every leaf group of
 clk_div2 lies within 0.05 ns of the clock's mean, and these three are not
 among the latest. The lateness appears only after routing. A query of the
 tree stage for tree cells whose input wire would have to go round a macro
-(both L-shaped runs from the driver meet one) found ten: the three leaves
-above, one more clk_div2 leaf, four clk_div2 branch cells and two clk_div4
-branch cells.
+(both L-shaped runs from the driver meet the same macro, among the buffers
+and inverters that the script walks from the clk_div2, clk_core and clk_div4
+roots down to the clock gates) found ten: the three leaves above, one more
+clk_div2 leaf, four clk_div2 branch cells and two clk_div4 branch cells. A
+query over every clock net, with either run meeting any macro, found 14
+such edges, pclk's among them.
 
 3. Fix
 ======
@@ -59,8 +61,9 @@ its input from another net of the same tree and polarity whose driver lies
 within 400 um and reaches it without a macro in the way. Of the six nets
 whose driver's arrival lies nearest to the old driver's, the one that keeps
 the estimated mean of the cell's registers nearest to the builder's is kept,
-if it lies within 0.1 ns and no register of the clock comes more than 10 ps
-later. No cell moves. Among its lines, the clock tree stage of R51 printed:
+if it lies within 0.1 ns and the clock's latest register comes no more than
+10 ps later. Other registers of the clock, those left on the old net among
+them, are not judged. No cell moves. Among its lines, the clock tree stage of R51 printed:
 
 .. code-block:: text
 
@@ -130,7 +133,20 @@ within 0.6 ns of clk_div2's, and the worst clk_core to clk_div2 pair now keeps
 89 ps, so moving clk_core 0.2 ns earlier would break that limit (record R44
 to R46 Three attempts at clk_core insertion).
 
-5. Notes
+5. Side effects and what was not checked
+=========================================
+
+The five leaves that stayed on clkbuf_8_19's net drive 54 slot buffer
+registers, which came 0.245 to 0.276 ns earlier on R51 than on R50 and are
+now clk_div2's earliest registers, so the skew within clk_div2 grew from
+0.295 to 0.311 ns. They are clk_core to clk_div2 capture registers, whose
+crossing skew fell. The ECO stage's hold fell from +0.286 to +0.242 ns, and
+the cause was not traced. The step was judged on R50's placement alone, and
+no other placement was built with it. A review of the step after release
+1.0.1 lists these and the step's other limits (Ourense-CEQ Design Review
+Record, section 3).
+
+6. Notes
 ========
 
 A first build of R51 was made in a copy of R50's build folder. The flow

@@ -616,11 +616,14 @@ Divider         both divider registers, sized to _2, and     The builder clocks 
                 divider but its mux behind one buffer
 clk_core root   every other load of that net behind one      The mux drives a short net, so the dividers see
                 clkbuf_16 beside the mux                     an edge of 0.15 ns rather than 0.8 ns
-Branches        each tree cell whose input wire would go     The builder times wires as straight runs, but
-                round an SRAM fed from another net of the    clocks route on met3 and met4, which the SRAMs
-                same tree and polarity within 400 um that    block. Three such leaves came 0.22 ns after
-                reaches it directly, if its registers' mean  their clock's mean after routing on R50
-                stays within 0.1 ns
+Branches        an ungated clk_div2, clk_core or clk_div4    Clocks route on met3 and met4, which the SRAMs
+                tree cell whose input wire would go round    block. Three leaves fed round a macro lay on
+                one SRAM fed from another net of the same    their clock's mean in the placement estimate
+                tree and polarity within 400 um that         but came 0.22 ns after it after routing on
+                reaches it directly, the best of six, if     R50
+                its registers' mean stays within 0.1 ns
+                and the clock's latest register within
+                10 ps
 Alignment       delay cells ahead of the clk_core,           clk_div2 arrives last because of the divider.
                 clk_div4 and pclk tree roots, the chain's    The others are brought to an aim halfway
                 first and last cell then resized to the      between the clk_core insertion bound and the

@@ -119,11 +119,14 @@ Known weaknesses:
   Every figure of record now uses sign-off's extraction
   (runs/r10_extraction.rst). Which extraction is nearer the silicon is not
   known.
-- The clock tree script's branch step judges a branch across an SRAM by the
-  straight-line geometry of its two ends. On R51 six such cells kept their
-  branches, because no other net qualified, and their registers met every
-  target after routing, but another placement may need the step to reach
-  further (runs/r13_crossing_branches.rst).
+- The clock tree script's branch step was reviewed only after release 1.0.1
+  was built with it, and its review findings are open (doc/design_review.rst,
+  section 3). It judges a branch by the places of its two ends and its moves
+  on the placement estimate, which differs from sign-off's extraction by up
+  to 0.15 ns per leaf group, it does not judge the registers left on the net
+  that a cell leaves (54 of them came 0.25 ns earlier on R51), and it was
+  tried on R51's placement only. R51 meets every clock target but clk_core
+  insertion, but another placement is not known to.
 - Sign-off judged layout R51 only, at eight threads. CI builds the layout in
   a folder of its own, which sign-off does not judge.
 
