@@ -18,7 +18,12 @@ PLL itself sits in a keep-out at the block's north-east corner.
 
 The figures in these notes come from layout run R51 and sign-off run S15,
 which ``make signoff`` ran on a clean checkout of commit 4a1d936 (release
-1.0.1), unless a table names another source. Port behaviour, registers
+1.0.1), unless a table names another source. Release 1.1 (commit c51341e)
+changes only the range of the LLRs on sb_data to -31..+31, by a metal-only
+ECO on that layout (section 6.4). Its ports, pins, outline and clock trees
+are those of 1.0.1, its sign-off run S17 gave the clock arrivals of section
+2.1 within 2 ps, and its views' port arcs and budgets are those below within
+the same figures. Port behaviour, registers
 and the outcome of each transfer are specified in the Ourense-CEQ Interface
 Manual, and the block's internals in the Ourense-CEQ Block Specification.
 

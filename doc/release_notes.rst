@@ -6,10 +6,68 @@
 Ourense-CEQ Release Notes
 ===========================
 
-1. Release 1.0.1
-================
+1. Release 1.1
+==============
 
 1.1 Content
+-----------
+
+Release 1.1 is tag v1.1 on commit c51341e, on which ``make signoff`` ran on
+a clean checkout with an empty build folder. It clips every LLR on sb_data
+to -31..+31, so that -32 never appears and both decisions of a bit reach the
+same confidence at full scale. Release 1.0.1 gave -32..+31. Every other
+output, register and timing is that of 1.0.1 (Ourense-CEQ Interface Manual,
+section 4.3).
+
+The change is a metal-only ECO on the routed database of release 1.0.1
+(layout R51). The 1.0.1 RTL, scripts and settings are unchanged, so ``make``
+still builds R51 byte for byte, and the RTL, model and testbench changes are
+patches in eco/llr_clip that the build applies to a copy. The ECO (run E2)
+rewires 24 spare gates near the demapper's LLR registers, found by query,
+and routes again only the 61 nets that it touches (Ourense-CEQ Block
+Specification, section 11). The patched testbench fails on any LLR at -32
+and checks the count at -31 that the cases state, and its workload run fails
+on the 1.0.1 RTL with 816 LLRs at -32.
+
+1.2 Signed off
+--------------
+
+The same ``make signoff`` signed off both levels. Sign-off run S16 gave
+SIGNOFF PASS with 29 checks on the released level, as S15. Sign-off run S17
+gave SIGNOFF PASS with 30 checks on the ECO with its own configuration,
+which holds the same locked limits, freezes ports, pins, pin order, outline,
+clock tree and base layers against the released final layout, and sets
+goals of no cell added, removed, moved or resized and at most 97 nets
+rerouted. Its frozen check found no change, and its goals counted 0 cells
+changed and 64 nets rerouted. Setup is +0.419 ns and hold +0.037 ns, the
+equivalence check compared the ECO with the patched RTL's synthesis and the
+register comparison with the patched RTL, and the patched bench, coverage
+and mutants passed. The ECO's routed netlist was proved equal to the patched
+RTL, and its worst setup and hold did not move from R51's at ss or ff. 13 of
+the 14 items of that ``make signoff`` passed, and the clock report failed on
+the released level's clk_core insertion, as in release 1.0.1 (section 2.3).
+Release 1.1 is therefore not signed off at that target either. The figures
+are in the record E1 and E2 LLR clip ECO and the sign-off report excerpt of
+S16 and S17.
+
+1.3 Hand-off views
+------------------
+
+``make views`` now builds the views from the ECO's layout, and
+``HANDOFF_STAGE=final`` builds those of 1.0.1. On release 1.1's checkout
+after its ``make signoff`` it built 77 files from the ECO's final database,
+with a manifest that names commit c51341e and a clean tree (written after
+the run table, which ``make signoff`` rewrites in the checkout, was set
+aside). Its LEF check passed, and its Liberty check passed with every port
+arc within 8.3 ps of flat timing and every mean clock arrival within 5.0 ps
+of S17's. Both checks failed on their self-tests' bad inputs, as they must.
+The views' ports, pins, outline and clock arrivals are those of 1.0.1
+within those figures, so the integration notes serve both releases.
+
+2. Release 1.0.1
+================
+
+2.1 Content
 -----------
 
 Release 1.0.1 is tag v1.0.1 on commit 4a1d936, on which ``make signoff``
@@ -51,7 +109,7 @@ listed below.
        mutant is proved to change no record at the lane's chip pace
        (``make despreader-proof``).
 
-1.2 Signed off
+2.2 Signed off
 --------------
 
 Sign-off run S15 gave SIGNOFF PASS with 29 checks, among them the
@@ -68,10 +126,10 @@ corners (11,430 endpoints, no violation, worst skew 0.519 ns at ss), the
 floorplan and utilization check (one item open in the pending list, below),
 the routed-flow check (SRAM inputs at most 0.240 ns) and the equivalence
 proof of the routed netlist. The clock report failed on clk_core insertion
-(section 1.3). The figures are in the README, runs/signoff.csv and the
+(section 2.3). The figures are in the README, runs/signoff.csv and the
 sign-off report excerpt of S15.
 
-1.3 Not signed off
+2.3 Not signed off
 ------------------
 
 Release 1.0.1 is not signed off at the specification's clk_core insertion
@@ -88,13 +146,13 @@ are met with 50 ps or more: clk_div2 4.586 ns and clk_div4 4.175 ns against
 4.8 ns, skew within a domain 0.311 ns, crossing pairs 0.519 ns and
 clk_div4_out +0.009 to +0.086 ns against 0.3 ns.
 
-The open items and estimates of release 1.0 (section 2.3) stand, but for
+The open items and estimates of release 1.0 (section 3.3) stand, but for
 the hand-off port budgets, which now come from sign-off's extraction, and
 the mutant survivors, which are now the despreader's (proved to change no
 record) and the solver pipeline's flush (Ourense-CEQ testbench description,
 section 6).
 
-1.4 Hand-off views
+2.4 Hand-off views
 ------------------
 
 ``make views`` ran on release 1.0.1's checkout after its ``make signoff``
@@ -110,10 +168,10 @@ bad inputs, as they must. The views' SPEF is sign-off's extraction of each
 corner, and the Ourense-CEQ Integration Notes give the arrivals and plain
 port budgets of these views, one set for each corner.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Content
+3.1 Content
 -----------
 
 Release 1.0 is tag v1.0 on commit 828e691, on which ``make signoff`` ran on
@@ -137,9 +195,9 @@ failed on their self-tests' bad inputs, as they must
 The commits after v1.0 change documents and run records, and the
 extraction that the clock report, the crossing report, the routed timing
 reports, the ECO stage and the views use, which now equals sign-off's
-(section 2.3).
+(section 3.3).
 
-2.2 Signed off
+3.2 Signed off
 --------------
 
 Sign-off run S13 gave SIGNOFF PASS: all 29 checks that apply passed, among
@@ -155,7 +213,7 @@ report and the crossing report at both corners, the floorplan and
 utilization check, the routed-flow check and the equivalence proof of the
 routed netlist against the RTL. That clock report timed the trees on the
 router's own extraction, on which every clock target kept 123 ps or more at
-ss. Timed on sign-off's extraction, R43 misses one of them (section 2.3). The
+ss. Timed on sign-off's extraction, R43 misses one of them (section 3.3). The
 figures are in the README, runs/signoff.csv and the record R21 to R43
 Register comparison and clock margins, section 4. Sign-off
 runs S09 (commit 13e3479, without the last bench run), S10 (c1feeef), S11
@@ -163,7 +221,7 @@ runs S09 (commit 13e3479, without the last bench run), S10 (c1feeef), S11
 18 of 20 control mutants in S09. S09 to S11 ran in a folder without the
 locked limits, so that their lock comparison did not apply.
 
-2.3 Open items and estimates
+3.3 Open items and estimates
 ----------------------------
 
 Release 1.0 misses the specification's clk_core insertion target at ss.

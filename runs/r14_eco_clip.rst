@@ -1,10 +1,14 @@
 .. ============================================================================
-.. r14_eco_clip.rst  Release 1.1 LLR clip ECO on the development base
+.. r14_eco_clip.rst  Release 1.1 LLR clip ECO, E1 and E2
 .. ============================================================================
 
-==================================
-E1 LLR clip ECO, development base
-==================================
+=====================================
+E1 and E2 LLR clip ECO
+=====================================
+
+E1 is the ECO on a development base, sections 1 to 5. E2 is the ECO on the
+release 1.0.1 layout R51, which ``make signoff`` made and signed off on a
+clean checkout, section 6.
 
 Release 1.1 clips every LLR to -31..+31 as a metal-only ECO from spare gates
 (Ourense-CEQ Block Specification, section 11). Run E1 is the ECO on a
@@ -218,3 +222,137 @@ unchecked on the ECO. ``make signoff`` was not run. The ECO's GDS (``make
 eco-gds``, 38 s) was checked only for its SRAMs. The fallback to new cells
 is not written: with the spare reach cut to 20 um the script stopped on the
 first LLR, as it must, and no ECO from new cells was made.
+
+6. E2 on release 1.0.1
+======================
+
+``make signoff`` on a clean checkout of commit c51341e, beside the
+specification's locked limits, with an empty build folder, built the
+released layout again (R51, byte for byte as in S15) and signed it off in
+run S16, then built the ECO on its routed database (E2) and signed it off in
+run S17 with signoff/ourense_ceq_eco.toml. Before that, the same ECO on a
+copy of S15's build folder had passed a whole sign-off run in a worktree
+without the locked limits beside it, with every check but the record of
+figures, which that run did not write.
+
+E2 took 24 spare gates from the same three groups as E1 (16 from
+spare_demapper, 6 from spare_fifo_write_1 and 2 from spare_grid_c12_r07) and
+routed 61 nets again, 12 of them tie nets, with no unrouted net, router
+violation or antenna net. Its
+GDS was made by the flow's final stage. The sign-off command's frozen check
+found no change to ports, pins, pin order, outline, clock tree or base
+layers, and its goals counted the figures below.
+
+.. list-table:: Goals of the ECO in S17
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - S17
+     - Goal
+   * - Cells added, removed, moved, resized
+     - 0, 0, 0, 0
+     - 0 each
+   * - Nets rerouted
+     - 64
+     - 97 at most
+   * - Chip cycles of the bench, die area
+     - 16, 8,712,000 um2
+     - 16, 8,712,000 um2 at most
+
+The timing of the released and the ECO's routed layouts (``make
+eco-timing``, on the project's extraction) is listed below. The worst setup
+and hold of the whole layout do not move at either corner.
+
+.. list-table:: Slack before and after E2 (ns)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - ss before
+     - ss after
+     - ff before
+     - ff after
+   * - Worst setup, whole layout
+     - +0.429
+     - +0.429
+     - +2.880
+     - +2.880
+   * - Worst hold, whole layout
+     - +0.238
+     - +0.238
+     - +0.102
+     - +0.102
+   * - Setup at the LLR registers
+     - +11.983
+     - +10.188
+     - +27.985
+     - +27.463
+   * - Hold at the LLR registers
+     - +1.048
+     - +1.221
+     - +0.283
+     - +0.330
+
+``make clock-report`` on the ECO's routed layout gave the same figures as on
+R51 but for clk_div4, whose registers moved by 2 ps, as below at ss. The
+crossing report of the ECO's layout passed at both corners (11,430
+endpoints, no setup, hold or skew violation).
+
+.. list-table:: Clock figures at ss before and after E2 (ns)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - R51
+     - E2
+     - Limit
+   * - clk_core min / mean / max
+     - 4.032 / 4.096 / 4.196
+     - 4.032 / 4.096 / 4.196
+     - 4.0
+   * - clk_div2 min / mean / max
+     - 4.275 / 4.441 / 4.586
+     - 4.275 / 4.441 / 4.586
+     - 4.8
+   * - clk_div4 min / mean / max
+     - 4.098 / 4.148 / 4.175
+     - 4.100 / 4.150 / 4.177
+     - 4.8
+   * - Crossing pairs, worst
+     - 0.519
+     - 0.519
+     - 0.6
+   * - clk_div4_out less port registers
+     - +0.009 to +0.086
+     - +0.011 to +0.088
+     - 0.3
+
+clk_core insertion misses its target on R51 already (signoff/pending), and
+the ECO leaves it as it was. ``make eco-equivalence`` in the same ``make
+signoff`` proved the ECO's routed netlist equal to the patched RTL. On the
+same checkout afterwards, ``make eco-bench-released`` passed, because the
+patched workload run failed on the released RTL (``llr floor: 120 LLRs at
+-31, 816 at -32``), and ``make eco-bench-released-test`` failed on the
+patched RTL, as it must.
+
+S16 gave SIGNOFF PASS with 29 checks (setup +0.421 ns, hold +0.037 ns),
+as S15 on the same layout, and S17 gave SIGNOFF PASS with 30 checks, its
+frozen check and goals among them: setup +0.419 ns, hold +0.037 ns,
+190.0 mW, IR drop 0.33%, mutants 29 of 30, 99.2% of lines and 97.1% of
+branches covered, and the register comparison with the patched RTL passed.
+The command counted 64 rerouted nets, where the ECO touched 61. The other
+three were not traced one by one; in E1 such nets were neighbours whose
+wires the router moved. 13 of the 14 items of that ``make signoff``
+passed, the ECO's three among them; the clock report failed on the released
+level's clk_core insertion alone (4.196 ns), as in S15. Its summary line
+could not read the clock report's figures, because the clock report of the
+ECO's layout above was run in the same checkout after the item and before
+the summary and replaced the file that the summary reads; the item's own
+log gives the figures of R51.
+
+7. Not run
+==========
+
+The fallback to new cells is not written, and no ECO from new cells was
+made. E2 was made on R51 only, at eight threads.

@@ -552,6 +552,16 @@ for the decisions they led to.
      - 0
      - 
      - r14_eco_clip
+   * - E2
+     - c51341e
+     - LLR clip ECO, GDS
+     - +0.429
+     - 0
+     - +0.238
+     - 
+     - 0
+     - 
+     - r14_eco_clip
 
 R01 was a flat synthesis (107,725 cells) and R02 the first with units kept as
 hierarchy (99,818 cells). R04 and R05 ran on the clock-gated RTL of R06
@@ -618,3 +628,7 @@ E1 is the release 1.1 ECO on the routed database that make gds built from
 paths, on sign-off's extraction. It adds no cell, so its area is that of the
 base, and its global route was incremental on 61 nets, whose overflow the
 table does not give.
+
+E2 is the release 1.1 ECO on R51, built by make signoff on a clean checkout
+of c51341e and signed off there in run S17, after S16 signed off R51 again.
+Its slack is the worst over all paths at ss, on sign-off's extraction.

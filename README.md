@@ -14,8 +14,10 @@ set from the first synthesis' cell count (runs/r02_lane_count.rst).
 
 ![Final layout of run R51, cells colored by unit, macros in grey (make picture)](doc/layout.png)
 
-Release 1.0.1 is tag v1.0.1 on commit 4a1d936 (doc/release_notes.rst,
-section 1). One `make signoff` on a clean checkout of that commit, with an
+The latest release is 1.1, tag v1.1 on commit c51341e, which clips the
+LLRs to -31..+31 as a metal-only ECO on release 1.0.1 (section Release 1.1
+below, doc/release_notes.rst, section 1). Release 1.0.1 is tag v1.0.1 on
+commit 4a1d936 (doc/release_notes.rst, section 2). One `make signoff` on a clean checkout of that commit, with an
 empty build folder, built layout R51, ran sign-off run S15 to SIGNOFF PASS
 with 29 checks and passed 10 of its 11 items. The block is **not signed
 off** at one target: the clock report fails at ss because clk_core's latest
@@ -29,6 +31,10 @@ runs/r11_spare_cells.rst, runs/r12_clock_attempts.rst and
 runs/r13_crossing_branches.rst.
 
 ## Targets and results
+
+The table gives the released level of 1.0.1, which release 1.1 keeps. `make
+signoff` on a clean checkout of c51341e built R51 again byte for byte and
+signed it off in run S16 with the same figures.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -63,6 +69,36 @@ runs/r13_crossing_branches.rst.
 Figures marked as estimates rest on the SRAM's typical-only timing view or on
 the 6 mW taken for each SRAM.
 
+## Release 1.1
+
+Release 1.1 clips every LLR on sb_data to -31..+31, where 1.0.1 gave
+-32..+31, and changes nothing else. The 1.0.1 RTL, scripts and settings stay
+as released, so `make` still builds the 1.0.1 layout. The RTL, model and
+testbench changes are patches in `eco/llr_clip`, which `make eco-tree`
+applies to a copy under `build/eco`, and the layout change is a metal-only
+ECO on the released routed database (`make eco-route`, `make eco-gds`) that
+rewires 24 spare gates near the LLR registers. It has its own sign-off
+configuration, `signoff/ourense_ceq_eco.toml`, with the same locked limits,
+a frozen table against the released layout and goals of no cell added,
+removed, moved or resized and at most 97 rerouted nets (doc/specification.rst,
+section 11). `make signoff` builds and signs off both levels, and CI routes
+the ECO and proves it equal to the patched RTL. `make views` builds the
+hand-off views from the ECO's layout (`HANDOFF_STAGE=final` gives 1.0.1's).
+The ECO's run is E2 (runs/r14_eco_clip.rst), and its figures come from the
+`make signoff` on a clean checkout of c51341e.
+
+| Figure | Goal or limit | Measured | Run |
+|---|---|---|---|
+| Sign-off of the ECO | SIGNOFF PASS | SIGNOFF PASS, 30 checks, frozen check and goals among them | S17 |
+| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | S17 |
+| Nets rerouted | 97 at most | 64 (61 touched by the ECO) | S17, E2 |
+| Spare gates used | | 24 two-input gates from three spare groups | E2 |
+| Setup, hold after the ECO | 0 ns or more | +0.419 ns, +0.037 ns (S17); whole-layout worst at ss and ff unchanged from R51 | S17, E2 |
+| Clock figures after the ECO, ss | as 1.0.1 | as R51, but clk_div4 2 ps later (max 4.177 ns) | E2 |
+| ECO netlist equal to the patched RTL | proved | proved | make signoff, c51341e |
+| Patched case on the released RTL | fails | fails, 816 LLRs at -32 | E2 |
+| make signoff, both levels | every item passes | 13 of 14; the clock report fails on the released level's clk_core insertion | S16, S17 |
+
 ## State of the work
 
 Closed with release 1.0.1: the clock figures of record on sign-off's
@@ -73,7 +109,8 @@ layout with spare cells, which the clock tree script's branch step fixed
 against 4.0 ns), listed in signoff/pending after three attempts, and the
 distance from the clk_core pin to the farthest divided-clock sink (4.301 mm
 against 4.3 mm planned), listed there for the floorplan check. Release 1.1,
-the LLR clip as a metal-only ECO on release 1.0.1, is not made yet.
+the LLR clip as a metal-only ECO on release 1.0.1, is made and signed off as
+an ECO (S17), with the same clk_core insertion miss on its base level.
 
 The RTL was frozen at commit e892cc6 and changed twice after the freeze, both
 times for the sign-off command's register comparison (doc/specification.rst,
@@ -143,7 +180,8 @@ versions and the step each one runs are listed in
 ## Hand-off views
 
 `make views` builds the views below from the layout of record into
-`build/flow/handoff`, with a manifest that names the commit and run and a
+`build/flow/handoff`, from the ECO's layout of release 1.1 unless
+`HANDOFF_STAGE=final` names the released layout, with a manifest that names the commit and run and a
 checksum of every file. doc/integration.rst gives the chip team the clocks,
 resets, port budgets, scan hook-up, power feeds and keep-out that go with
 them. Its SPEF is the final layout's extraction as sign-off makes it
@@ -154,7 +192,10 @@ built 77 files from R51's final database and S15's report, with a manifest
 naming that commit and a clean tree. The LEF check passed, every Liberty
 port arc came within 8.3 ps of flat timing, every mean clock arrival within
 4.9 ps of S15's, and both checks' self-tests failed on their bad inputs, as
-they must.
+they must. On the checkout of c51341e (release 1.1) it built 77 files from
+the ECO's final database and S17's report, with a manifest naming that
+commit and a clean tree, and both checks passed with the same figures (port
+arcs within 8.3 ps, arrivals within 5.0 ps of S17's).
 
 | View | Content | Target | Check |
 |---|---|---|---|
@@ -197,7 +238,10 @@ are listed below, and every result goes under `build/`.
 | `make bench`, `divphase`, `reset-x`, `units` | testbench, divider phase, reset and unit simulations |
 | `make array-order` | flip-flop names against their bits as the register comparison reads the RTL |
 | `make equivalence`, `freeze-equivalence`, `freeze-equivalence-units` | routed netlist against the RTL, recoded RTL against the frozen RTL, whole and unit by unit |
-| `make signoff` | the whole sign-off of record |
+| `make signoff` | the whole sign-off of record, the released level and the ECO |
+| `make eco-tree`, `eco-synth`, `eco-bench` | patched copy, its synthesis and testbench |
+| `make eco-bench-released`, `eco-bench-released-test` | the patched workload run fails on the released RTL, and the check refuses the patched RTL |
+| `make eco-route`, `eco-gds`, `eco-timing`, `eco-equivalence`, `eco-signoff` | the ECO's layout, GDS, timing before and after, proof and sign-off |
 | `make views`, `views-check` | hand-off views and their checks |
 | `make picture` | picture of the final layout |
 
@@ -208,6 +252,7 @@ are listed below, and every result goes under `build/`.
 - `doc/interface.rst`: ports, registers and outcomes at the boundary.
 - `doc/integration.rst`: integration notes for the chip team.
 - `doc/design_review.rst`: the review findings and their cover.
-- `doc/release_notes.rst`: releases 1.0 and 1.0.1.
+- `doc/release_notes.rst`: releases 1.0, 1.0.1 and 1.1.
+- `eco/llr_clip/README.rst`: the release 1.1 patches and targets.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `signoff/reports/`: excerpts of the sign-off and crossing reports.
