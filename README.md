@@ -17,18 +17,21 @@ set from the first synthesis' cell count (runs/r02_lane_count.rst).
 The latest release is 1.1, tag v1.1 on commit c51341e, which clips the
 LLRs to -31..+31 as a metal-only ECO on release 1.0.1 (section Release 1.1
 below, doc/release_notes.rst, section 1). Release 1.0.1 is tag v1.0.1 on
-commit 4a1d936 (doc/release_notes.rst, section 2). One `make signoff` on a clean checkout of that commit, with an
-empty build folder, built layout R51, ran sign-off run S15 to SIGNOFF PASS
-with 29 checks and passed 10 of its 11 items. The block is **not signed
-off** at one target: the clock report fails at ss because clk_core's latest
-register sits 4.196 ns after the clk_core pin, against the specification's
-4.0 ns. Three attempts at the trees missed that target
-(runs/r12_clock_attempts.rst), and the miss stands in signoff/pending with
-its cause. The figures below come from S15 and from the clock and crossing
-reports of the same `make signoff`, all on sign-off's extraction. The run
-table is runs/runs.rst, and the runs of this release are recorded in
-runs/r11_spare_cells.rst, runs/r12_clock_attempts.rst and
-runs/r13_crossing_branches.rst.
+commit 4a1d936 (doc/release_notes.rst, section 2). One `make signoff` on a
+clean checkout of 4a1d936, with an empty build folder, built layout R51, ran
+sign-off run S15 to SIGNOFF PASS with 29 checks and passed 10 of its 11
+items. One `make signoff` on a clean checkout of c51341e signed off both
+levels, R51 again (S16) and the ECO (S17), and passed 13 of its 14 items.
+The block is **not signed off** at one target: the clock report fails at ss
+because clk_core's latest register sits 4.196 ns after the clk_core pin,
+against the specification's 4.0 ns. Three attempts at the trees missed that
+target (runs/r12_clock_attempts.rst), and the miss stands in signoff/pending
+with its cause. The figures below come from S15 and from the clock and
+crossing reports of the same `make signoff`, all on sign-off's extraction.
+The run table is runs/runs.rst, and the runs of these releases are recorded
+in runs/r11_spare_cells.rst, runs/r12_clock_attempts.rst,
+runs/r13_crossing_branches.rst and runs/r14_eco_clip.rst. Documents and
+records after c51341e change no build input.
 
 ## Targets and results
 
