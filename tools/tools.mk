@@ -85,6 +85,9 @@ RESET_X_COMMAND  ?= FOUR_STATE_SIM="$(FOUR_STATE) --top ceq_reset_x_tb -f" tests
 # Despreader mutant against the RTL at the lane's chip pace, with two bad inputs
 DESPREADER_PROOF_COMMAND ?= tools/despreader_proof.sh
 
+# Solver flush mutant beside the RTL in a two-state simulation, with a bad input
+SOLVER_FLUSH_COMMAND ?= VERILATE="$(VERILATE)" tests/proof/solver_flush/run.sh
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
