@@ -47,7 +47,8 @@ GDS_INPUTS   := flow/config.mk tools/tools.mk
 
 .PHONY: all array-order array-order-test synth parasitics timing-place timing-cts timing-route timing-shift clock-report floorplan place cts route gds early check-floorplan check-floorplan-test picture equivalence \
         crossing-report bench divphase reset-x scan-shift routed-check flow-check flow-check-test ci units clean FORCE \
-        check-utilization signoff freeze-equivalence freeze-equivalence-units despreader-proof
+        check-utilization signoff freeze-equivalence freeze-equivalence-units despreader-proof \
+        solver-flush-check
 .DELETE_ON_ERROR:
 
 all: place
@@ -558,6 +559,11 @@ reset-x:
 # inputs that the proof must refuse
 despreader-proof:
 	$(if $(DESPREADER_PROOF_COMMAND),$(DESPREADER_PROOF_COMMAND),@echo "despreader-proof: no command line is set" >&2; exit 1)
+
+# Solver flush mutant against the RTL at every cancel offset of a solve, and a
+# bad input that must differ
+solver-flush-check:
+	$(if $(SOLVER_FLUSH_COMMAND),$(SOLVER_FLUSH_COMMAND),@echo "solver-flush-check: no command line is set" >&2; exit 1)
 
 # Shift through every chain of the latest saved placement or routing
 SCAN_SHIFT_DB ?= $(firstword $(wildcard $(DB_DIR)/routed.odb $(DB_DIR)/placed.odb) $(DB_DIR)/routed.odb)

@@ -44,6 +44,7 @@ step bench make bench
 step divphase make divphase
 step reset_x make reset-x
 step despreader_proof make despreader-proof
+step solver_flush make solver-flush-check
 
 # ------------------------------------------------------------------------------
 # Layout
