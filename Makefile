@@ -285,16 +285,25 @@ timing-shift: $(DB_DIR)/routed.odb $(PARASITICS)/routed/ss_100C_1v60.spef
 	@sed -n '/per capturing clock/,/^$$/p' $(BUILD)/timing_shift.txt
 
 # ------------------------------------------------------------------------------
-# Crossing report
+# Clock and crossing reports
 # ------------------------------------------------------------------------------
 
-CROSSING_DIR     := $(CURDIR)/build/crossing
+# The clock and crossing reports of each level go to a folder of their own,
+# build/flow/reports/base for the released layout and build/flow/reports/eco
+# for the ECO's. The level is taken from the database's name, so that a
+# report of one level can't replace the other's.
+REPORTS      := $(BUILD)/reports
+report_level  = $(if $(filter eco_%,$(notdir $(1))),eco,base)
+
 CROSSING_DB      ?= $(firstword $(wildcard $(DB_DIR)/routed.odb) $(DB_DIR)/cts.odb)
+CROSSING_LEVEL   := $(call report_level,$(CROSSING_DB))
+CROSSING_DIR     := $(REPORTS)/$(CROSSING_LEVEL)/crossing
+CROSSING_EXCERPT := signoff/reports/$(if $(filter eco,$(CROSSING_LEVEL)),crossings_eco.txt,crossings.txt)
 CROSSING_CORNERS := ss_100C_1v60 ff_n40C_1v95
 
 crossing-report: $(CROSSING_CORNERS:%=$(CROSSING_DIR)/%.tsv)
 	python3 scripts/crossing_summary.py $^ --database $(CROSSING_DB) \
-	    --full $(CROSSING_DIR)/crossings.txt --excerpt signoff/reports/crossings.txt
+	    --full $(CROSSING_DIR)/crossings.txt --excerpt $(CROSSING_EXCERPT) --generator "make crossing-report"
 
 # Each corner is timed in a session of its own and afresh on every call,
 # because the database can change under the same name.
@@ -310,18 +319,20 @@ $(CROSSING_DIR)/%.tsv: $(VIEWS) $(call stage_spef,$(CROSSING_DB),%) FORCE
 # is timed on its extraction at each corner.
 CLOCK_REPORT_DB     ?= $(DB_DIR)/cts.odb
 CLOCK_REPORT_ROUTED ?= 0
+CLOCK_REPORT_DIR    := $(REPORTS)/$(call report_level,$(CLOCK_REPORT_DB))
 CLOCK_REPORT_SPEFS   = $(if $(filter 1,$(CLOCK_REPORT_ROUTED)),$(or $(strip $(call stage_spef,$(CLOCK_REPORT_DB),ss_100C_1v60) \
                        $(call stage_spef,$(CLOCK_REPORT_DB),ff_n40C_1v95)),$(error $(CLOCK_REPORT_DB) is no routed stage)))
 
 clock-report: $(CLOCK_REPORT_DB) $(CLOCK_REPORT_SPEFS)
+	@mkdir -p $(CLOCK_REPORT_DIR)
 	@status=0; for corner in slow fast; do \
 	    spef=$(call stage_spef,$(CLOCK_REPORT_DB),ss_100C_1v60); \
 	    test $$corner = fast && spef=$(call stage_spef,$(CLOCK_REPORT_DB),ff_n40C_1v95); \
 	    STAGE_DB=$< STAGE_ROUTED=$(CLOCK_REPORT_ROUTED) STAGE_SPEF=$$spef CORNER=$$corner CEQ_SDC=$(CURDIR)/$(FUNC_SDC) \
 	        CEQ_VIEWS=$(VIEWS_DIR) CEQ_FLOW=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
-	        CLOCK_REPORT_SINKS=$(BUILD)/clock_sinks_$$corner.tsv \
-	        $(call LAYOUT_RUN,scripts/clock_report.tcl,$(BUILD)/clock_report_$$corner.txt) || status=1; \
-	    sed -n '/^clock_report:/,$$p' $(BUILD)/clock_report_$$corner.txt; \
+	        CLOCK_REPORT_SINKS=$(CLOCK_REPORT_DIR)/clock_sinks_$$corner.tsv \
+	        $(call LAYOUT_RUN,scripts/clock_report.tcl,$(CLOCK_REPORT_DIR)/clock_report_$$corner.txt) || status=1; \
+	    sed -n '/^clock_report:/,$$p' $(CLOCK_REPORT_DIR)/clock_report_$$corner.txt; \
 	done; exit $$status
 
 # ------------------------------------------------------------------------------
@@ -609,6 +620,8 @@ signoff:
 	$(call signoff_item,equivalence,$(SIGNOFF_MAKE) equivalence)
 	$(call signoff_item,eco-gds,$(SIGNOFF_MAKE) eco-gds eco-synth)
 	$(call signoff_item,eco-signoff,signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(SIGNOFF_BUILD) --out $(ECO_SIGNOFF_OUT) --record)
+	$(call signoff_item,eco-clock-report,$(SIGNOFF_MAKE) eco-clock-report)
+	$(call signoff_item,eco-crossing-report,$(SIGNOFF_MAKE) eco-crossing-report)
 	$(call signoff_item,eco-equivalence,$(SIGNOFF_MAKE) eco-equivalence)
 	python3 scripts/signoff_summary.py --logs $(SIGNOFF_LOGS) --build $(BUILD) --signoff-out $(SIGNOFF_OUT) \
 	    --eco-signoff-out $(ECO_SIGNOFF_OUT) --summary $(SIGNOFF_LOGS)/summary.txt
@@ -633,7 +646,7 @@ ECO_SOURCES  := $(ECO_PATCHES) design.json $(RTL_FILES) $(wildcard model/*.py mo
                 tests/bench/run.sh tests/sim_files.py scripts/eco_design.py
 
 .PHONY: eco-tree eco-synth eco-bench eco-bench-released eco-bench-released-test eco-route eco-gds \
-        eco-equivalence eco-timing eco-signoff
+        eco-equivalence eco-timing eco-clock-report eco-crossing-report eco-signoff
 
 eco-tree: $(ECO_DESIGN)
 
@@ -731,6 +744,14 @@ eco-timing: $(foreach stage,routed eco_routed,$(foreach corner,$(ECO_TIMING_CORN
 	        $(call LAYOUT_RUN,flow/eco_timing.tcl,$(BUILD)/eco_timing_$${stage}_$$corner.txt) || status=1; \
 	    grep '^eco_timing:' $(BUILD)/eco_timing_$${stage}_$$corner.txt; \
 	done; done; exit $$status
+
+# Clock and crossing reports of the ECO's routed layout, into
+# build/flow/reports/eco
+eco-clock-report:
+	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_DB=$(ECO_DB) CLOCK_REPORT_ROUTED=1
+
+eco-crossing-report:
+	$(MAKE) --no-print-directory crossing-report CROSSING_DB=$(ECO_DB)
 
 ECO_SIGNOFF_CONFIG := signoff/ourense_ceq_eco.toml
 ECO_SIGNOFF_OUT    ?= build/signoff/ourense_ceq_eco

@@ -236,6 +236,7 @@ def main():
     parser.add_argument("--full", required=True)
     parser.add_argument("--skew-target", type=float, default=0.6)
     parser.add_argument("--worst", type=int, default=10)
+    parser.add_argument("--generator", help="the command that writes the report, named in its header")
     options = parser.parse_args()
 
     try:
@@ -246,6 +247,8 @@ def main():
         return 2
 
     head = ["ourense_ceq crossings between clk_core, clk_div2 and clk_div4", ""] + identity
+    if options.generator:
+        head.append(f"Generated    by {options.generator}, which writes this file again on every run")
     for header, notes, _ in corners:
         head.append(f"{header['corner']:<12} {header['stage']} database, parasitics {header['parasitics']}")
         head += [f"{'':<12} note: {note}" for note in notes]

@@ -18,6 +18,9 @@ STAGES = [
     ("GDS", "db/final.gds"),
 ]
 
+# Database that each level's clock and crossing reports time
+LEVEL_DATABASES = {"base": "routed.odb", "eco": "eco_routed.odb"}
+
 
 class Unreadable(Exception):
     pass
@@ -146,15 +149,16 @@ def divphase(item, options):
     return verdict == "divphase: passed" and runs >= 2, f"{pulses}, {runs} of 2 runs passed"
 
 
-def clock_report(item, options):
+def clock_report(item, options, level="base"):
+    database = LEVEL_DATABASES[level]
     passed = True
     parts = []
     for corner in ("slow", "fast"):
-        path = os.path.join(options.build, f"clock_report_{corner}.txt")
+        path = os.path.join(options.build, "reports", level, f"clock_report_{corner}.txt")
         text = fresh_text(path, item)
         head = last_line(text, f"clock_report: {corner} corner, ")
-        if not head.startswith(f"clock_report: {corner} corner, routed.odb,"):
-            raise Unreadable(f"{shown(path)} is not of routed.odb: {head}")
+        if not head.startswith(f"clock_report: {corner} corner, {database},"):
+            raise Unreadable(f"{shown(path)} is not of {database}: {head}")
         verdict = last_line(text, "clock_report: ")
         if verdict == f"clock_report: every target met at the {corner} corner":
             met = True
@@ -177,15 +181,27 @@ def clock_report(item, options):
     return passed, "; ".join(parts) + " (core/div2/div4)"
 
 
-def crossing_report(item, options):
+def eco_clock_report(item, options):
+    return clock_report(item, options, "eco")
+
+
+def crossing_report(item, options, level="base"):
+    path = options.eco_crossing_excerpt if level == "eco" else options.crossing_excerpt
     closing = last_line(read_text(item["log"]), "crossings ")
-    excerpt = fresh_text(options.crossing_excerpt, item)
+    excerpt = fresh_text(path, item)
+    database, = number(r"^Database\s+([^\s,]+)", excerpt, "database line")
+    if os.path.basename(database) != LEVEL_DATABASES[level]:
+        raise Unreadable(f"{shown(path)} is of {database}, not of {LEVEL_DATABASES[level]}")
     if closing not in excerpt.splitlines():
-        raise Unreadable(f"{shown(options.crossing_excerpt)} does not end as the log does")
+        raise Unreadable(f"{shown(path)} does not end as the log does")
     match = re.fullmatch(r"crossings (PASS|FAIL): ([^;]*);.*", closing)
     if not match:
         raise Unreadable(f"closing line unread: {closing}")
-    return match.group(1) == "PASS", f"{match.group(2)}; {shown(options.crossing_excerpt)}"
+    return match.group(1) == "PASS", f"{match.group(2)}; {shown(path)}"
+
+
+def eco_crossing_report(item, options):
+    return crossing_report(item, options, "eco")
 
 
 def floorplan_lines(path, item):
@@ -258,6 +274,8 @@ ITEMS = [
     ("equivalence", equivalence),
     ("eco-gds", eco_layout),
     ("eco-signoff", eco_signoff),
+    ("eco-clock-report", eco_clock_report),
+    ("eco-crossing-report", eco_crossing_report),
     ("eco-equivalence", equivalence),
 ]
 
@@ -303,11 +321,12 @@ def main():
     parser.add_argument("--signoff-out", required=True)
     parser.add_argument("--eco-signoff-out", required=True)
     parser.add_argument("--crossing-excerpt", default=os.path.join(CHECKOUT, "signoff/reports/crossings.txt"))
+    parser.add_argument("--eco-crossing-excerpt", default=os.path.join(CHECKOUT, "signoff/reports/crossings_eco.txt"))
     parser.add_argument("--summary")
     parser.add_argument("--begin", action="store_true", help="note the checkout's state before the items run")
     options = parser.parse_args()
 
-    # The crossing report rewrites a committed excerpt, so the checkout's state
+    # The crossing reports rewrite committed excerpts, so the checkout's state
     # is taken before the items run.
     state_file = os.path.join(options.logs, "checkout.txt")
     if options.begin:
@@ -330,15 +349,16 @@ def main():
     failed = [row[0] for row in rows if row[1] != "PASS"]
     now = datetime.datetime.now(datetime.timezone.utc)
 
+    names = max(len(row[0]) for row in rows)
     width = max(len(row[3]) for row in rows)
     lines = [
         f"ourense_ceq make signoff, {now:%Y-%m-%d %H:%M} UTC",
         f"Checkout     {state}",
         f"Build        {shown(options.build)}",
         "",
-        f"{'Item':<18} {'Result':<6} {'Time':>8}  {'Figure':<{width}}  Log",
+        f"{'Item':<{names}} {'Result':<6} {'Time':>8}  {'Figure':<{width}}  Log",
     ]
-    lines += [f"{name:<18} {result:<6} {time:>8}  {figure:<{width}}  {shown(log)}"
+    lines += [f"{name:<{names}} {result:<6} {time:>8}  {figure:<{width}}  {shown(log)}"
               for name, result, time, figure, log in rows]
     if rows[0][1] != "PASS":
         lines += ["", "The layout did not build, so the later items read whatever layout the build folder held."]

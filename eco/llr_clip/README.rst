@@ -86,6 +86,11 @@ Every target works under ``build/eco`` and ``build/flow``.
    * - ``make eco-timing``
      - setup and hold of the released and the ECO's routed layouts at ss
        and ff, on their extractions
+   * - ``make eco-clock-report``
+     - the clock report on eco_routed.odb, in build/flow/reports/eco
+   * - ``make eco-crossing-report``
+     - the crossing report on eco_routed.odb, in build/flow/reports/eco,
+       with its excerpt in signoff/reports/crossings_eco.txt
    * - ``make eco-signoff``
      - the sign-off command on signoff/ourense_ceq_eco.toml
 
