@@ -4,7 +4,10 @@
 
 include tools/tools.mk
 
-BUILD       := $(CURDIR)/build/flow
+# CLOCK_TRUNKS = 1 builds the trial clock distribution with trunks and the
+# floorplan that goes with it, in a build folder of its own
+export CLOCK_TRUNKS ?= 0
+BUILD       := $(CURDIR)/build/flow$(if $(filter 1,$(CLOCK_TRUNKS)),_trunks)
 SYNTH_DIR   := $(BUILD)/synth
 VIEWS_DIR   := $(BUILD)/views
 STAMPS      := $(BUILD)/stamps
@@ -39,9 +42,10 @@ FLOOR_INPUTS := flow/config.mk flow/pins.tcl flow/floorplan.tcl flow/macros.tcl 
                 flow/pdn.tcl flow/fastroute.tcl $(FUNC_SDC)
 PLACE_INPUTS := flow/config.mk flow/spares.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/padding.tcl \
                 tools/copy_registers_on.tcl tools/copy_registers_off.tcl
-CTS_INPUTS   := flow/config.mk flow/post_cts.tcl flow/clock_tree.tcl flow/padding.tcl tools/tools.mk
+CTS_INPUTS   := flow/config.mk flow/pre_cts.tcl flow/clock_trunks.tcl flow/post_cts.tcl flow/clock_tree.tcl \
+                flow/trunk_trims.tcl flow/padding.tcl tools/tools.mk
 ROUTE_INPUTS := flow/config.mk flow/fastroute.tcl flow/padding.tcl tools/tools.mk
-ECO_INPUTS   := flow/eco.tcl flow/fastroute.tcl flow/padding.tcl flow/extract.tcl flow/read_parasitics.tcl \
+ECO_INPUTS   := flow/eco.tcl flow/clock_trims.tcl flow/fastroute.tcl flow/padding.tcl flow/extract.tcl flow/read_parasitics.tcl \
                 $(FUNC_SDC) tools/tools.mk
 GDS_INPUTS   := flow/config.mk tools/tools.mk
 

@@ -269,177 +269,181 @@ proc mean_arrival {clock} {
 # Branches across the SRAMs
 # ------------------------------------------------------------------------------
 
-# The tree builder times each wire as a straight run, but below met5 no wire
-# crosses an SRAM, so a branch from one side of a macro to the other is routed
-# round it. On R50 one clk_div2 cell north of slot buffer macro 0 fed three
-# leaves south of it, and their 61 registers came 0.22 ns after the clock's
-# mean after routing, over the crossing skew limit from clk_core, while the
-# placement estimate had them on the mean. A tree cell whose input wire would
-# have to go round a macro takes its input from another net of the same tree
-# and polarity that reaches it without one, the net that keeps the estimated
-# mean of its registers nearest to what the tree builder gave them, without
-# delaying the clock's latest register by more than 10 ps. No cell moves.
-set ::macro_boxes {}
-foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
-
-proc crosses {x1 y1 x2 y2 box} {
-    lassign $box left bottom right top
-    if {$y1 == $y2} {
-        return [expr {$y1 > $bottom && $y1 < $top && max($x1, $x2) > $left && min($x1, $x2) < $right}]
-    }
-    expr {$x1 > $left && $x1 < $right && max($y1, $y2) > $bottom && min($y1, $y2) < $top}
-}
-
-# Both L-shaped runs between the two points meet a macro
-proc round_macro {from to} {
-    lassign $from x1 y1
-    lassign $to x2 y2
-    foreach box $::macro_boxes {
-        if {([crosses $x1 $y1 $x2 $y1 $box] || [crosses $x2 $y1 $x2 $y2 $box]) &&
-            ([crosses $x1 $y1 $x1 $y2 $box] || [crosses $x1 $y2 $x2 $y2 $box])} {
-            return 1
+# With clock trunks (pre_cts.tcl) the trunk groups are trimmed instead, after
+# the delay chain procedures below.
+if {![info exists ::tap_groups]} {
+    # The tree builder times each wire as a straight run, but below met5 no wire
+    # crosses an SRAM, so a branch from one side of a macro to the other is routed
+    # round it. On R50 one clk_div2 cell north of slot buffer macro 0 fed three
+    # leaves south of it, and their 61 registers came 0.22 ns after the clock's
+    # mean after routing, over the crossing skew limit from clk_core, while the
+    # placement estimate had them on the mean. A tree cell whose input wire would
+    # have to go round a macro takes its input from another net of the same tree
+    # and polarity that reaches it without one, the net that keeps the estimated
+    # mean of its registers nearest to what the tree builder gave them, without
+    # delaying the clock's latest register by more than 10 ps. No cell moves.
+    set ::macro_boxes {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
-    return 0
-}
 
-proc output_iterm {inst} {
-    set output [$inst findITerm Y]
-    if {$output eq "NULL"} {
-        set output [$inst findITerm X]
+    proc crosses {x1 y1 x2 y2 box} {
+        lassign $box left bottom right top
+        if {$y1 == $y2} {
+            return [expr {$y1 > $bottom && $y1 < $top && max($x1, $x2) > $left && min($x1, $x2) < $right}]
+        }
+        expr {$x1 > $left && $x1 < $right && max($y1, $y2) > $bottom && min($y1, $y2) < $top}
     }
-    return $output
-}
 
-# Buffers and inverters below a net in breadth-first order, with the parity
-# of inversions on each net. Clock gates end the walk.
-proc tree_nets {root_net} {
-    set nets [dict create $root_net 0]
-    set pending [list $root_net]
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        foreach iterm [net_loads $net] {
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {![regexp {__(clkbuf|clkdlybuf4s[0-9]+|clkinv|bufinv|inv|buf)_} $master] || [[$iterm getMTerm] getName] ne "A"} {
+    # Both L-shaped runs between the two points meet a macro
+    proc round_macro {from to} {
+        lassign $from x1 y1
+        lassign $to x2 y2
+        foreach box $::macro_boxes {
+            if {([crosses $x1 $y1 $x2 $y1 $box] || [crosses $x2 $y1 $x2 $y2 $box]) &&
+                ([crosses $x1 $y1 $x1 $y2 $box] || [crosses $x1 $y2 $x2 $y2 $box])} {
+                return 1
+            }
+        }
+        return 0
+    }
+
+    proc output_iterm {inst} {
+        set output [$inst findITerm Y]
+        if {$output eq "NULL"} {
+            set output [$inst findITerm X]
+        }
+        return $output
+    }
+
+    # Buffers and inverters below a net in breadth-first order, with the parity
+    # of inversions on each net. Clock gates end the walk.
+    proc tree_nets {root_net} {
+        set nets [dict create $root_net 0]
+        set pending [list $root_net]
+        while {[llength $pending]} {
+            set pending [lassign $pending net]
+            foreach iterm [net_loads $net] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {![regexp {__(clkbuf|clkdlybuf4s[0-9]+|clkinv|bufinv|inv|buf)_} $master] || [[$iterm getMTerm] getName] ne "A"} {
+                    continue
+                }
+                set next [[output_iterm $inst] getNet]
+                if {$next eq "NULL" || [dict exists $nets $next]} {
+                    continue
+                }
+                dict set nets $next [expr {([dict get $nets $net] + [string match *inv* $master]) % 2}]
+                lappend pending $next
+            }
+        }
+        return $nets
+    }
+
+    proc register_pins {clock} {
+        set pins {}
+        foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+            if {![get_property [get_cells -of_objects $pin] is_macro]} {
+                lappend pins $pin
+            }
+        }
+        return $pins
+    }
+
+    proc latest_arrival {clock} {
+        tcl::mathfunc::max {*}[lmap pin [register_pins $clock] {late_arrival $pin}]
+    }
+
+    proc group_mean {pins} {
+        expr {[tcl::mathop::+ {*}[lmap pin $pins {late_arrival $pin}]] / [llength $pins]}
+    }
+
+    set ::branch_reach 400000
+    set ::branch_tries 6
+    set ::branch_allowance 0.10
+    proc reroute_branches {clock root_net} {
+        set nets [tree_nets $root_net]
+        set sinks [dict create]
+        foreach pin [register_pins $clock] {
+            dict set sinks [sta::sta_to_db_pin $pin] $pin
+        }
+        dict for {net parity} $nets {
+            set driver [net_driver $net]
+            if {$driver eq ""} {
                 continue
             }
-            set next [[output_iterm $inst] getNet]
-            if {$next eq "NULL" || [dict exists $nets $next]} {
-                continue
-            }
-            dict set nets $next [expr {([dict get $nets $net] + [string match *inv* $master]) % 2}]
-            lappend pending $next
-        }
-    }
-    return $nets
-}
+            set from [[$driver getInst] getLocation]
+            foreach load [net_loads $net] {
+                set cell [$load getInst]
+                set output [output_iterm $cell]
+                if {[$load getMTerm] eq "NULL" || [[$load getMTerm] getName] ne "A" || $output eq "NULL" ||
+                    ![dict exists $nets [$output getNet]] || ![round_macro $from [$cell getLocation]]} {
+                    continue
+                }
 
-proc register_pins {clock} {
-    set pins {}
-    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-        if {![get_property [get_cells -of_objects $pin] is_macro]} {
-            lappend pins $pin
-        }
-    }
-    return $pins
-}
-
-proc latest_arrival {clock} {
-    tcl::mathfunc::max {*}[lmap pin [register_pins $clock] {late_arrival $pin}]
-}
-
-proc group_mean {pins} {
-    expr {[tcl::mathop::+ {*}[lmap pin $pins {late_arrival $pin}]] / [llength $pins]}
-}
-
-set ::branch_reach 400000
-set ::branch_tries 6
-set ::branch_allowance 0.10
-proc reroute_branches {clock root_net} {
-    set nets [tree_nets $root_net]
-    set sinks [dict create]
-    foreach pin [register_pins $clock] {
-        dict set sinks [sta::sta_to_db_pin $pin] $pin
-    }
-    dict for {net parity} $nets {
-        set driver [net_driver $net]
-        if {$driver eq ""} {
-            continue
-        }
-        set from [[$driver getInst] getLocation]
-        foreach load [net_loads $net] {
-            set cell [$load getInst]
-            set output [output_iterm $cell]
-            if {[$load getMTerm] eq "NULL" || [[$load getMTerm] getName] ne "A" || $output eq "NULL" ||
-                ![dict exists $nets [$output getNet]] || ![round_macro $from [$cell getLocation]]} {
-                continue
-            }
-
-            # Registers below the cell, and the nets that can't feed it
-            set below [tree_nets [$output getNet]]
-            set pins {}
-            dict for {below_net unused} $below {
-                foreach iterm [net_loads $below_net] {
-                    if {[dict exists $sinks $iterm]} {
-                        lappend pins [dict get $sinks $iterm]
+                # Registers below the cell, and the nets that can't feed it
+                set below [tree_nets [$output getNet]]
+                set pins {}
+                dict for {below_net unused} $below {
+                    foreach iterm [net_loads $below_net] {
+                        if {[dict exists $sinks $iterm]} {
+                            lappend pins [dict get $sinks $iterm]
+                        }
                     }
                 }
-            }
-            if {![llength $pins]} {
-                continue
-            }
-            set aim [group_mean $pins]
-            set before [latest_arrival $clock]
-            set wanted [expr {[late_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]}]
+                if {![llength $pins]} {
+                    continue
+                }
+                set aim [group_mean $pins]
+                set before [latest_arrival $clock]
+                set wanted [expr {[late_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]}]
 
-            set ranked {}
-            dict for {candidate candidate_parity} $nets {
-                set candidate_driver [net_driver $candidate]
-                if {$candidate eq $net || $candidate_parity != $parity || [dict exists $below $candidate] ||
-                    $candidate_driver eq "" || [llength [$candidate getBTerms]]} {
-                    continue
+                set ranked {}
+                dict for {candidate candidate_parity} $nets {
+                    set candidate_driver [net_driver $candidate]
+                    if {$candidate eq $net || $candidate_parity != $parity || [dict exists $below $candidate] ||
+                        $candidate_driver eq "" || [llength [$candidate getBTerms]]} {
+                        continue
+                    }
+                    set place [[$candidate_driver getInst] getLocation]
+                    lassign $place x y
+                    lassign [$cell getLocation] cell_x cell_y
+                    if {abs($x - $cell_x) + abs($y - $cell_y) > $::branch_reach || [round_macro $place [$cell getLocation]]} {
+                        continue
+                    }
+                    set pin [get_pins [[$candidate_driver getInst] getName]/[[$candidate_driver getMTerm] getName]]
+                    lappend ranked [list $candidate [expr {abs([late_arrival $pin] - $wanted)}]]
                 }
-                set place [[$candidate_driver getInst] getLocation]
-                lassign $place x y
-                lassign [$cell getLocation] cell_x cell_y
-                if {abs($x - $cell_x) + abs($y - $cell_y) > $::branch_reach || [round_macro $place [$cell getLocation]]} {
-                    continue
-                }
-                set pin [get_pins [[$candidate_driver getInst] getName]/[[$candidate_driver getMTerm] getName]]
-                lappend ranked [list $candidate [expr {abs([late_arrival $pin] - $wanted)}]]
-            }
-            set best $net
-            set best_gap 1e9
-            foreach candidate [lrange [lsort -real -index 1 $ranked] 0 [expr {$::branch_tries - 1}]] {
-                move_loads [list $load] [lindex $candidate 0]
-                estimate_parasitics -placement
-                set gap [expr {abs([group_mean $pins] - $aim)}]
-                if {[latest_arrival $clock] <= $before + 0.01 && $gap < $best_gap} {
-                    set best [lindex $candidate 0]
-                    set best_gap $gap
-                }
-            }
-            if {$best_gap > $::branch_allowance} {
                 set best $net
+                set best_gap 1e9
+                foreach candidate [lrange [lsort -real -index 1 $ranked] 0 [expr {$::branch_tries - 1}]] {
+                    move_loads [list $load] [lindex $candidate 0]
+                    estimate_parasitics -placement
+                    set gap [expr {abs([group_mean $pins] - $aim)}]
+                    if {[latest_arrival $clock] <= $before + 0.01 && $gap < $best_gap} {
+                        set best [lindex $candidate 0]
+                        set best_gap $gap
+                    }
+                }
+                if {$best_gap > $::branch_allowance} {
+                    set best $net
+                }
+                move_loads [list $load] $best
+                estimate_parasitics -placement
+                set result [expr {$best eq $net ? "stays" : [format "now on %s, %.3f ns from its mean" [$best getName] $best_gap]}]
+                puts [format "clock_tree: %s %s with %d registers round a macro from %s, %d nets tried, %s" \
+                          $clock [$cell getName] [llength $pins] [[$driver getInst] getName] \
+                          [llength [lrange $ranked 0 [expr {$::branch_tries - 1}]]] $result]
             }
-            move_loads [list $load] $best
-            estimate_parasitics -placement
-            set result [expr {$best eq $net ? "stays" : [format "now on %s, %.3f ns from its mean" [$best getName] $best_gap]}]
-            puts [format "clock_tree: %s %s with %d registers round a macro from %s, %d nets tried, %s" \
-                      $clock [$cell getName] [llength $pins] [[$driver getInst] getName] \
-                      [llength [lrange $ranked 0 [expr {$::branch_tries - 1}]]] $result]
         }
     }
-}
 
-foreach {clock root} {clk_div2 div2 clk_core core clk_div4 div4} {
-    reroute_branches $clock [[[dict get $roots $root] findITerm X] getNet]
+    foreach {clock root} {clk_div2 div2 clk_core core clk_div4 div4} {
+        reroute_branches $clock [[[dict get $roots $root] findITerm X] getNet]
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -462,8 +466,10 @@ set ::delay_cells {
 # Otherwise it is taken out again and listed with the delay that it showed, or
 # as too long for the time short, so that a smaller one is tried next. The delays depend on the edge and the load
 # at each place, so each chain starts from the nominal list.
-proc delay_loads {input_net loads beside measure aim {allowance 0.05} {tolerance 0.05}} {
-    set cells $::delay_cells
+proc delay_loads {input_net loads beside measure aim {allowance 0.05} {tolerance 0.05} {cells ""}} {
+    if {$cells eq ""} {
+        set cells $::delay_cells
+    }
     for {set step 0} {$step < 16} {incr step} {
         set before [{*}$measure]
         set short [expr {$aim - $before}]
@@ -541,6 +547,14 @@ proc trim_chain {cell measure aim allowance} {
 }
 
 # ------------------------------------------------------------------------------
+# Trunk trims
+# ------------------------------------------------------------------------------
+
+if {[info exists ::tap_groups]} {
+    source [file join [file dirname [info script]] trunk_trims.tcl]
+}
+
+# ------------------------------------------------------------------------------
 # One arrival for the synchronous trees
 # ------------------------------------------------------------------------------
 
@@ -556,9 +570,15 @@ proc trim_chain {cell measure aim allowance} {
 # two bounds, which gives each limit the same margin. Late arrivals carry the 5% derate of the constraints, so these times
 # read 5% longer here. pclk is asynchronous and is brought to the same aim, so
 # that in scan shift its registers sit with the others on scan_clk.
-set latest [mean_arrival clk_div2]
-set insertion_aim [expr {3.93 * 1.05}]
-set crossing_aim [expr {$latest - 0.40 * 1.05}]
+if {[info exists ::tap_groups]} {
+    set latest [pins_mean $::crossing_registers]
+    set insertion_aim [expr {3.80 * 1.05}]
+    set crossing_aim [expr {$latest - 0.35 * 1.05}]
+} else {
+    set latest [mean_arrival clk_div2]
+    set insertion_aim [expr {3.93 * 1.05}]
+    set crossing_aim [expr {$latest - 0.40 * 1.05}]
+}
 set aim [expr {($insertion_aim + $crossing_aim) / 2.0}]
 puts [format "clock_tree: insertion bound %.3f ns, crossing bound %.3f ns" $insertion_aim $crossing_aim]
 set root_muxes [dict create clk_core $core_mux clk_div4 [dict get $roots div4] pclk [dict get $roots pclk]]

@@ -110,6 +110,15 @@ set setup_margin 0.3
 extract_routed first
 set lines [list [slack_line before]]
 
+# The trunk groups are trimmed on this extraction (clock_trims.tcl), with the
+# aims of its clocks fixed from it
+source $settings/clock_trims.tcl
+set trim_groups [trim_groups]
+if {[llength $trim_groups]} {
+    set trim_aims [trim_aims $trim_groups]
+    lappend lines [trim_summary before $trim_groups $trim_aims]
+}
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
@@ -125,6 +134,7 @@ set standing [standing_cells]
 # are 20%.
 remove_fillers
 global_route -start_incremental
+set trims [expr {[llength $trim_groups] ? [trim_delay $trim_groups $trim_aims] : 0}]
 repair_design -slew_margin 20 -cap_margin 20
 set options [expr {[info exists ::env(ECO_REPAIR_OPTIONS)] ? $::env(ECO_REPAIR_OPTIONS) : ""}]
 repair_timing -setup -setup_margin $setup_margin {*}$options
@@ -178,6 +188,9 @@ legalize_new $standing
 lassign [unroute_changed $standing] changed_cells changed_nets
 lappend lines [format "changed  %d cells, %d nets routed again, %d SRAM input buffers" $changed_cells \
                    $changed_nets $sram_buffers]
+if {[llength $trim_groups]} {
+    lappend lines [format "trims    %d delay cells ahead of trunk groups" $trims]
+}
 
 global_route -end_incremental
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
@@ -197,14 +210,24 @@ extract_routed second
 set before_second $sram_buffers
 set standing [standing_cells]
 global_route -start_incremental
+set trims 0
+set resized 0
+if {[llength $trim_groups]} {
+    lappend lines [trim_summary trimmed $trim_groups $trim_aims]
+    set trims [trim_delay $trim_groups $trim_aims]
+    set resized [trim_size $trim_groups $trim_aims]
+}
 buffer_sram_inputs 0.9
-if {[sta::worst_slack -max] < 0.1 || $sram_buffers > $before_second} {
+if {[sta::worst_slack -max] < 0.1 || $sram_buffers > $before_second || $trims || $resized} {
     lappend lines [slack_line routed]
     repair_timing -setup -setup_margin $setup_margin {*}$options
     legalize_new $standing
     lassign [unroute_changed $standing] changed_cells changed_nets
     lappend lines [format "second   %d cells, %d nets routed again, %d SRAM input buffers" $changed_cells \
                        $changed_nets [expr {$sram_buffers - $before_second}]]
+    if {[llength $trim_groups]} {
+        lappend lines [format "trims    %d delay cells, %d taps resized" $trims $resized]
+    }
     global_route -end_incremental
     detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
 } else {
@@ -258,6 +281,9 @@ if {![string is integer -strict $antenna_nets]} {
 
 extract_routed result
 lassign [electrical_counts] slew_over cap_over
+if {[llength $trim_groups]} {
+    lappend lines [trim_summary after $trim_groups $trim_aims]
+}
 lappend lines [slack_line after]
 lappend lines "slew violations $slew_over"
 lappend lines "capacitance violations $cap_over"

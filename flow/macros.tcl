@@ -36,27 +36,42 @@ if {[dict size $slot_macros] != 10 || [dict size $fifo_macros] != 2} {
 # Rows
 # ------------------------------------------------------------------------------
 
-# Each row lists its macros west to east with the x of the first one, the gap
-# between neighbours, the y of the row and the orientation. Row N is mirrored
-# so that port B faces the lane band, and the rows below keep port B to the
-# north. Every y puts the macro's top edge 0.8 um above a multiple of 6.9 um,
-# where its pins meet the routing grid. The gaps line up from row to row, so
-# that the bottom row's port A wiring finds a way north.
+# Each row lists its macros west to east, as slot-buffer (S) or FIFO (F)
+# indexes, with the x of the first one, the gap between neighbours, the y of
+# the row and the orientation. Row N is mirrored so that port B faces the lane
+# band, and the rows below keep port B to the north. Every y puts the macro's
+# top edge 0.8 um above a multiple of 6.9 um, where its pins meet the routing
+# grid. The gaps line up from row to row, so that the bottom row's port A
+# wiring finds a way north.
+#
+# With the trial clock trunks (CLOCK_TRUNKS), the soft-bit FIFO takes the
+# bottom row's west places and slot-buffer macros 7 and 8 stand in the back
+# end beside the generator. The slot buffer's capture registers are crossing
+# registers into the lanes, and the bottom row lies 3.5 to 4.3 mm from the
+# clock generator (record R52 and R53).
 set macro_width 683.1
 set macro_height 416.54
-
+set macros [dict create]
+dict for {index inst} $slot_macros {
+    dict set macros S$index $inst
+}
+dict for {index inst} $fifo_macros {
+    dict set macros F$index $inst
+}
+set trunks [expr {[info exists ::env(CLOCK_TRUNKS)] && $::env(CLOCK_TRUNKS) == 1}]
+set bottom [expr {$trunks ? {F0 F1 S9} : {S7 S8 S9}}]
+set column [expr {$trunks ? {S7 S8} : {F0 F1}}]
 set rows [list \
-    [list {0 1 2}   340.0 95.0  2137.26 MX] \
-    [list {3 4 5 6} 250.0 95.0   598.56 R0] \
-    [list {7 8 9}   300.0 100.0   60.36 R0]]
-
+    [list {S0 S1 S2}    340.0 95.0  2137.26 MX] \
+    [list {S3 S4 S5 S6} 250.0 95.0   598.56 R0] \
+    [list $bottom       300.0 100.0   60.36 R0]]
 set site_width 0.46
 set channel_blockages {}
 foreach row $rows {
-    lassign $row indexes x gap y orient
+    lassign $row names x gap y orient
     set previous_xh ""
-    foreach index $indexes {
-        set inst [dict get $slot_macros $index]
+    foreach name $names {
+        set inst [dict get $macros $name]
         set xl [expr {round($x / $site_width) * $site_width}]
         $inst setOrient $orient
         $inst setLocation [to_dbu $xl] [to_dbu $y]
@@ -69,14 +84,15 @@ foreach row $rows {
     }
 }
 
-# The soft-bit FIFO stands in the back end as a column of two, west of the east
-# pins. Unlike the slot buffer it is not turned on its side, because a turned
-# macro's met4 ring runs parallel to the met5 straps and could not be joined.
-set fifo_x 2587.28
-foreach {index y} {0 1067.76 1 1523.16} {
-    set inst [dict get $fifo_macros $index]
+# The soft-bit FIFO stands in the back end as a column of two, west of the
+# east pins. Unlike the slot buffer it is not turned on its side, because a
+# turned macro's met4 ring runs parallel to the met5 straps and could not be
+# joined.
+set column_x 2587.28
+foreach name $column y {1067.76 1523.16} {
+    set inst [dict get $macros $name]
     $inst setOrient R0
-    $inst setLocation [to_dbu $fifo_x] [to_dbu $y]
+    $inst setLocation [to_dbu $column_x] [to_dbu $y]
     $inst setPlacementStatus FIRM
 }
 

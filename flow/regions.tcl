@@ -34,6 +34,13 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
         [format %.0f [expr {$east - $lane_width}]] 1015 [format %.0f $east] 2137
 }
 
+# With the trial clock trunks the soft-bit FIFO's macros stand in the bottom
+# row (macros.tcl), and its logic follows them.
+if {[info exists ::env(CLOCK_TRUNKS)] && $::env(CLOCK_TRUNKS) == 1} {
+    set back_end [lsearch -exact $regions back_end]
+    lset regions [expr {$back_end + 1}] {u_tracker\.|u_demapper\.|u_ctrl_port\.}
+}
+
 set groups {}
 foreach {name pattern xl yl xh yh} $regions {
     set region [odb::dbRegion_create $block $name]
