@@ -5,9 +5,11 @@
 include tools/tools.mk
 
 # CLOCK_TRUNKS = 1 builds the trial clock distribution with trunks and the
-# floorplan that goes with it, in a build folder of its own
+# floorplan that goes with it, and CLOCK_TRUNKS = 2 the trial with trunks for
+# clk_core and for clk_div2's crossing registers alone, each in a build folder
+# of its own
 export CLOCK_TRUNKS ?= 0
-BUILD       := $(CURDIR)/build/flow$(if $(filter 1,$(CLOCK_TRUNKS)),_trunks)
+BUILD       := $(CURDIR)/build/flow$(if $(filter 1,$(CLOCK_TRUNKS)),_trunks)$(if $(filter 2,$(CLOCK_TRUNKS)),_hybrid)
 SYNTH_DIR   := $(BUILD)/synth
 VIEWS_DIR   := $(BUILD)/views
 STAMPS      := $(BUILD)/stamps

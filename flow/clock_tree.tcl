@@ -245,6 +245,21 @@ move_loads $early_pins $core_net
 puts "clock_tree: dividers and [llength $early_pins] pins on [$core_net getName]"
 
 # ------------------------------------------------------------------------------
+# Detached trunk roots
+# ------------------------------------------------------------------------------
+
+# With CLOCK_TRUNKS = 2 the crossing trunks of a divided clock hang on a root
+# buffer whose input stayed open while the builder built the mux's tree
+# (clock_trunks.tcl). It now takes the mux's output.
+if {[info exists ::detached_roots]} {
+    foreach {clock root} $::detached_roots {
+        set mux [dict get $roots [dict get {clk_div2 div2 clk_div4 div4} $clock]]
+        [$root findITerm A] connect [[$mux findITerm X] getNet]
+        puts "clock_tree: [$root getName] on the $clock mux's net"
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Timing of the trees
 # ------------------------------------------------------------------------------
 
@@ -582,6 +597,12 @@ if {[info exists ::tap_groups]} {
 set aim [expr {($insertion_aim + $crossing_aim) / 2.0}]
 puts [format "clock_tree: insertion bound %.3f ns, crossing bound %.3f ns" $insertion_aim $crossing_aim]
 set root_muxes [dict create clk_core $core_mux clk_div4 [dict get $roots div4] pclk [dict get $roots pclk]]
+
+# With CLOCK_TRUNKS = 2 clk_core's groups and clk_div4 are brought to their
+# aims in the ECO stage, on the extraction, and only pclk is delayed here.
+if {[info exists ::trunk_mode] && $::trunk_mode == 2} {
+    set root_muxes [dict create pclk [dict get $roots pclk]]
+}
 dict for {clock mux} $root_muxes {
     set root_net [[$mux findITerm X] getNet]
     set loads {}

@@ -118,10 +118,32 @@ proc trim_latest_group {groups clock kinds} {
     return $latest
 }
 
+# Where a divided clock has no region groups (CLOCK_TRUNKS = 2), the latest of
+# its registers outside the groups, on the builder's tree from its mux, stands
+# in for the latest region group.
+proc trim_latest_other {groups clock} {
+    set grouped [dict create]
+    foreach group $groups {
+        foreach pin [lindex $group 3] {
+            dict set grouped [get_full_name $pin] 1
+        }
+    }
+    set latest 0.0
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {![get_property [get_cells -of_objects $pin] is_macro] && ![dict exists $grouped [get_full_name $pin]]} {
+            set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+        }
+    }
+    return $latest
+}
+
 proc trim_aims {groups} {
     foreach clock {clk_div2 clk_div4} {
-        dict set aims $clock [expr {max([trim_latest_group $groups $clock tap],
-                                        [trim_latest_group $groups $clock region] - $::trim_domain_gap)}]
+        set other [trim_latest_group $groups $clock region]
+        if {![llength [lsearch -all -index 4 [lsearch -all -inline -index 0 $groups $clock] region]]} {
+            set other [trim_latest_other $groups $clock]
+        }
+        dict set aims $clock [expr {max([trim_latest_group $groups $clock tap], $other - $::trim_domain_gap)}]
     }
     dict set aims clk_core [expr {max([trim_latest_group $groups clk_core {tap gate}],
                                       [dict get $aims clk_div2] - $::trim_crossing_gap,
@@ -199,6 +221,10 @@ proc trim_summary {label groups aims} {
             if {[lindex $group 0] eq $clock} {
                 lappend means [trim_mean [lindex $group 3]]
             }
+        }
+        if {![llength $means]} {
+            lappend parts [format "%s none (aim %.3f)" $clock [dict get $aims $clock]]
+            continue
         }
         lappend parts [format "%s %.3f to %.3f (aim %.3f)" $clock [tcl::mathfunc::min {*}$means] \
                            [tcl::mathfunc::max {*}$means] [dict get $aims $clock]]

@@ -4,6 +4,7 @@
 
 set ::block [ord::get_db_block]
 set ::db [ord::get_db]
+set ::trunk_mode [expr {[info exists ::env(CLOCK_TRUNKS)] ? $::env(CLOCK_TRUNKS) : 1}]
 
 # ------------------------------------------------------------------------------
 # Settings
@@ -459,7 +460,10 @@ set ::clock_tree_nets {}
 # for each group of sinks, with leaf buffers of its own, and to each clock
 # gate, which moves to the median of its gated sinks. A sink is a list of
 # its clock pin and place. The groups are listed in tap_groups for the trims.
-proc build_trunks {clock root_net sinks region_sinks gates {region_leaves 0}} {
+proc build_trunks {clock root_net sinks region_sinks gates {region_leaves 0} {root_trunks ""}} {
+    if {$root_trunks eq ""} {
+        set root_trunks $::root_trunks
+    }
     set root_place [pin_place [trunk_driver $root_net]]
     set ends {}
     if {[llength $sinks]} {
@@ -497,9 +501,9 @@ proc build_trunks {clock root_net sinks region_sinks gates {region_leaves 0}} {
     set count [llength $ends]
     set direct $count
     set buffers 0
-    if {$count > $::root_trunks} {
-        set direct [expr {$::root_trunks / 2}]
-        set buffers [expr {$::root_trunks - $direct}]
+    if {$count > $root_trunks} {
+        set direct [expr {$root_trunks / 2}]
+        set buffers [expr {$root_trunks - $direct}]
     }
     set share [expr {$buffers ? int(ceil(double($count - $direct) / $buffers)) : 0}]
     set feeds [lrepeat $direct $root_net]
@@ -539,8 +543,18 @@ proc build_trunks {clock root_net sinks region_sinks gates {region_leaves 0}} {
             incr index
             continue
         }
+        # With CLOCK_TRUNKS = 2 a tap whose sinks fit one leaf drives them
+        # itself, which saves the leaf buffer's stage
+        set leaf_groups [split_sinks $payload $::leaf_sinks $::leaf_span]
+        if {$::trunk_mode == 2 && [llength $leaf_groups] == 1} {
+            foreach sink $payload {
+                move_sink [lindex $sink 0] $tap_net
+            }
+            incr index
+            continue
+        }
         set leaf_index 0
-        foreach leaf_group [split_sinks $payload $::leaf_sinks $::leaf_span] {
+        foreach leaf_group $leaf_groups {
             lassign [group_middle $leaf_group] leaf_x leaf_y
             set leaf [place_cell $::leaf_cell clock_leaf_${clock}_${index}_$leaf_index $leaf_x $leaf_y]
             [$leaf findITerm A] connect $tap_net
@@ -597,13 +611,22 @@ build_trunks clk_core $core_net $sinks {} $gates
 # clk_div2 and clk_div4
 # ------------------------------------------------------------------------------
 
-# The crossing registers of clk_div2 and clk_div4 get taps with leaf buffers,
-# which can be brought to clk_core's arrival. clk_div2's other registers and
-# its SRAM clock pins get region taps, below which the builder builds.
-# clk_div4's others, the soft-bit FIFO beside the far bottom row, get taps
-# with leaf buffers too, because they are few and far.
+# CLOCK_TRUNKS = 1: the crossing registers of clk_div2 and clk_div4 get taps
+# with leaf buffers, which can be brought to clk_core's arrival. clk_div2's
+# other registers and its SRAM clock pins get region taps, below which the
+# builder builds. clk_div4's others, the soft-bit FIFO beside the far bottom
+# row, get taps with leaf buffers too, because they are few and far.
+#
+# CLOCK_TRUNKS = 2: only clk_div2's crossing registers get trunks, taps and
+# leaf buffers. They hang on one root buffer beside the mux, whose input stays
+# open while the builder builds its own tree from the mux for every other
+# sink of the divided clocks, so that the builder neither balances the trunks
+# nor finds them on the mux's net. The clock tree script connects the root
+# buffer to the mux once the trees are built (::detached_roots).
+set ::detached_roots {}
 foreach clock {clk_div2 clk_div4} {
-    set net [[[dict get $::trunk_roots $clock] findITerm X] getNet]
+    set mux [dict get $::trunk_roots $clock]
+    set net [[$mux findITerm X] getNet]
     set sinks {}
     set region_sinks {}
     foreach iterm [trunk_loads $net] {
@@ -616,6 +639,18 @@ foreach clock {clk_div2 clk_div4} {
         } else {
             lappend region_sinks $sink
         }
+    }
+    if {$::trunk_mode == 2} {
+        if {$clock eq "clk_div2"} {
+            lassign [pin_place [$mux findITerm X]] x y
+            set root [place_cell $::trunk_cell clock_root_${clock}_crossing $x $y]
+            set root_net [new_clock_net clock_root_net_${clock}_crossing]
+            [$root findITerm X] connect $root_net
+            lappend ::detached_roots $clock $root
+            build_trunks $clock $root_net $sinks {} {}
+        }
+        lappend ::clock_tree_nets [$net getName]
+        continue
     }
     build_trunks $clock $net $sinks $region_sinks {} [expr {$clock eq "clk_div4"}]
 }

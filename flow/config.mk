@@ -66,9 +66,9 @@ export SKIP_REPORT_METRICS                = 1
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# CLOCK_TRUNKS = 1 builds the clock trunks of the trial distribution ahead of
-# the tree builder (runs/r15_clock_trunks.rst)
-export PRE_CTS_TCL                        = $(FLOW_SETTINGS)$(if $(filter 1,$(CLOCK_TRUNKS)),pre_cts.tcl,padding.tcl)
+# CLOCK_TRUNKS = 1 or 2 builds the clock trunks of a trial distribution ahead
+# of the tree builder (runs/r15_clock_trunks.rst)
+export PRE_CTS_TCL                        = $(FLOW_SETTINGS)$(if $(filter 1 2,$(CLOCK_TRUNKS)),pre_cts.tcl,padding.tcl)
 export SKIP_CTS_REPAIR_TIMING             = 1
 export POST_CTS_TCL                       = $(FLOW_SETTINGS)post_cts.tcl
 export HOLD_SLACK_MARGIN                  = 0.15
