@@ -336,13 +336,208 @@ and 1.1's base, and none of the fixes has been built.
 .. |C4| replace:: passes (control unit test, bench run presetn)
 .. |C5| replace:: passes (bench run fifo_full, S13)
 .. |C6| replace:: passes (bench run apb_rules, S13)
-.. |B1| replace:: open; on R51 every clock target but clk_core insertion is met (S15's clock and crossing reports)
-.. |B2| replace:: open; R51's hold is +0.096 ns (func, ff) and +0.037 ns (shift, ff) in S15
-.. |B3| replace:: open
-.. |B4| replace:: open
-.. |B5| replace:: open
-.. |B6| replace:: open
+.. |B1| replace:: open, as the released flow still runs the step (section 4); on R51 every clock target but clk_core insertion is met (S15's clock and crossing reports)
+.. |B2| replace:: open, as the released flow still runs the step (section 4); R51's hold is +0.096 ns (func, ff) and +0.037 ns (shift, ff) in S15
+.. |B3| replace:: open; the released flow still runs the step, because neither trial distribution was adopted (section 4)
+.. |B4| replace:: open; the released flow still runs the step, because neither trial distribution was adopted (section 4)
+.. |B5| replace:: open; the released flow still runs the step, because neither trial distribution was adopted (section 4)
+.. |B6| replace:: open; the released flow still runs the step, because neither trial distribution was adopted (section 4)
 .. |B7| replace:: passes on R51 (S15 hold in both modes, make scan-shift); open elsewhere
 .. |B8| replace:: fixed in the documents (record R50 and R51, layout flow section 8.1)
 .. |B9| replace:: passes on R51, +0.009 to +0.086 ns (S15's clock report)
-.. |B10| replace:: open
+.. |B10| replace:: open; the released flow still runs the step, because neither trial distribution was adopted (section 4)
+
+4. Clock distribution plan
+==========================
+
+The plan of a designed clock distribution (Ourense-CEQ Block Specification,
+section 3.3) was reviewed from the requirements and the plan alone, by a
+reviewer who had no part in it, before a layout was built with it. The
+reviewer worked delays stage by stage from the kit's ss, tt and ff Liberty and
+took the wire load from the plan's own measured clkbuf_16 trunk. The plan was
+then changed as the states say and tried in layouts R52 to R54, which missed
+the targets, so the released distribution stays. The branch step's findings
+B1 to B10 (section 3) therefore stay as they were, since the released flow
+still runs the step. Channel capacity for the trunks, the builder's treatment
+of placed trunk nets and the ff wire corner were not reviewed. The second
+trial (specification, section 3.3.4, layouts R55 to R57) changed the plan's
+structure and was built without a review of its own. It missed the targets
+as well and is not adopted, so it was not reviewed afterwards either. Its
+layouts bear out C2 (the far capture groups again set clk_div2's aim) and
+C5 (the lane gates' groups came 3.25 to 3.96 ns late on the estimate).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 17 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - C1
+     - Groups are trimmed equal on the placement estimate, but a trunk's
+       routed excess grows with its length. At the routed wire load SB7's
+       capture trunk (3.55 mm) gains 0.46 ns, the ingress trunk (2.8 mm)
+       0.38 ns, lane 0's gate trunk (0.8 mm) 0.13 ns and a trunk of 0.2 to
+       0.4 mm 0.03 to 0.07 ns. SB7's group and lane 0's earliest register,
+       4.00 and 3.65 ns in the budget, then stand 0.68 ns apart. Raising
+       clk_core by the 0.08 ns this needs puts the ingress group, by then
+       0.25 ns later than lane 0, at 4.23 ns, over the 4.0 ns insertion
+       limit.
+     - serious
+     - Measure the routed excess per mm of clkinv_16 trunk first. Set each
+       group's aim early by its trunk length times that excess, and trim
+       the taps again on sign-off's extraction after routing, because a
+       trim can only add delay.
+     - Table of every trunk group, estimated against sign-off's
+       extraction, on R52 and on a second placement. Clock and crossing
+       reports on the routed layout.
+     - Fixed in the trial: the ECO stage trims the groups again on sign-off's
+       extraction (R53, R54). Not needed by the released flow
+   * - C2
+     - The farthest group's figure uses the estimate's 0.45 ns/mm in a
+       budget stated on sign-off's extraction. Stage by stage at ss the
+       3.5 mm group takes 1.42 ns to leave the mux (eight clkbuf_16 load
+       the mux, because the farthest trunks hang on the root net with no
+       root buffer, and release 1.0.1's figures imply 1.39 to 1.49 ns),
+       0.54 ns in the first trunk cell, 1.30 ns in four clkinv_16, and
+       0.35 ns each in tap and leaf. That is 3.95 ns on the estimate but
+       4.40 ns at the routed load, 0.25 ns over the 4.15 ns window. With
+       clk_core in a 0.25 ns window under 4.0 ns, its earliest register is
+       at most 3.75 ns and the crossing skew at least 0.65 ns.
+     - serious
+     - Budget the group on the routed rate once R52 gives it. At the
+       routed load a crossing trunk reaches 4.09 ns at 3.0 mm (three
+       segments) and 4.25 ns at 3.2 mm (five), so SB7's two capture
+       groups (3.3 and 3.55 mm) need the crossing elsewhere, for example
+       a clk_div2 register stage within 3.0 mm of the root ahead of the
+       lanes' multiplexer, at one clk_div2 cycle of read latency.
+     - R52's sink table for SB7's capture groups and the crossing
+       report's pairs from them to the lanes.
+     - Open. Confirmed by R52 to R54: the far groups set every aim (section
+       3.3.3)
+   * - C3
+     - Sign-off's clock slew limit is 150 ps at the typical corner (layout
+       flow, section 8.2). If it covers every pin of a clock net, a
+       clkinv_16 driving 1.0 mm of trunk fails it with 0.21 ns at tt
+       (0.32 ns at ss) on the estimate's load and 0.27 ns (0.43 ns) at the
+       routed load. The first clkbuf_16 gives 0.25 ns at tt. The builder
+       holds register clock pins near 0.2 ns at ss.
+     - moderate
+     - Space repeaters for the limit, at most 0.65 mm on the estimate's
+       load and 0.5 mm on the routed one, first segment included. This
+       costs 12 to 17% more delay per mm, which must enter C2's figure.
+     - Slew report of every trunk and tap pin at tt and ss, and sign-off's
+       slew check.
+     - Open. The trial spaces repeaters at most 0.6 mm apart. Sign-off's slew
+       check was not run on a trial layout
+   * - C4
+     - The divided clocks' crossing registers are still on the mux nets
+       when the builder runs, and the plan does not say they are taken off
+       first. Moving 691 and 357 registers to trunks afterwards leaves the
+       builder's leaves lighter or without loads. A leaf at 0.15 pF that
+       loses half its load comes 0.08 ns (clkbuf_16) to 0.13 ns (clkbuf_8)
+       earlier at ss, so its remaining registers become clk_div2's
+       earliest. Nor does the plan say that the builder leaves clk_core's
+       placed trunks alone, although it has moved the root mux 1.3 mm and
+       added two inverters before.
+     - moderate
+     - Take the crossing registers off the divided muxes' nets before the
+       builder runs and connect them to their trunks afterwards, or build
+       every trunk first. Mark trunk cells and nets dont_touch before the
+       builder.
+     - Query after the clock tree stage that fails on a moved or changed
+       trunk cell or net and on a clock buffer without loads. Skew within
+       each domain in the clock report.
+     - Fixed in the trial: every divided-clock trunk is built before the
+       builder runs (R54). The query on trunk cells was not written
+   * - C5
+     - Each lane gate stands at the median of its registers before the
+       builder runs. The layout flow (section 8.2) dropped that structure
+       because it made clk_div2 4.7 to 4.9 ns deep from its mux against
+       4.2 ns, and the plan does not say why that no longer holds. At
+       4.7 ns clk_div2's other registers would be near 6.1 ns from the pin,
+       over the 4.8 ns limit.
+     - moderate
+     - Explain the earlier result, or repeat the trial on the current
+       placement and settings before the trunks are built.
+     - Tree trials with and without the gates moved on R52's placement,
+       clk_div2 depth from its mux against 1.0.1's 3.1 to 3.2 ns.
+     - Open. The gates' groups are clk_core's latest in R54 (3.5 to 4.0 ns late
+       before trimming)
+   * - C6
+     - Trims and aims are set at ss alone and the budget has no ff figure.
+       From ff to ss a 1.0 mm clkinv_16 stage grows 2.1 times, delay cells
+       2.4 to 2.6 times and the divider's clock-to-output 3.1 times. SB7's
+       group and SB2's group (1.44 ns of delay cells), equal at ss, are
+       0.09 ns apart at ff. The ingress group and a clk_div2 group 0.4 mm
+       from the root trimmed to 0.10 ns after it at ss arrive 0.09 ns
+       before it at ff, so a hold check between them moves by 0.19 ns.
+     - minor
+     - Add an ff column for the crossing pairs and size hold repair from
+       it.
+     - Clock report at ff with arrivals per group. Hold at ff in both
+       modes in sign-off.
+     - Open. No trial was timed at ff
+   * - C7
+     - In shift the root mux and divider (0.98 ns at ss, 0.33 ns at ff)
+       are replaced by delay cells matched at ss, which take 0.38 to
+       0.41 ns at ff. The divided clocks then arrive 0.05 to 0.08 ns later
+       in shift than in functional mode at ff, so functional hold repair
+       does not carry over to shift as the clock tree script assumes
+       (layout flow, section 8.1).
+     - minor
+     - Check and repair crossing hold in shift at ff as well.
+     - Hold of the crossing paths in shift at ff in sign-off.
+     - Open. No trial was timed in shift
+   * - C8
+     - The clk_div4_out buffer may be fed from any trunk or tree net whose
+       arrival fits. Every second net of a clkinv_16 trunk carries the
+       inverted clock, and a port fed from one is 17.36 ns out of phase,
+       which breaks the north and east port budgets.
+     - minor
+     - Allow only nets of the clock's own polarity.
+     - Query of the port buffer's input net polarity. The clock report's
+       clk_div4_out figure.
+     - Fixed by construction: the port buffer's net is chosen among nets
+       reached through buffers only, which never pass an inverter. No query was
+       written
+   * - C9
+     - The 733 ungated clk_core registers include the clock generator, whose
+       divider must stay on the root mux's net for the 0.67 ns in the
+       generator figure. In a group trimmed to 3.65 to 3.90 ns the divider
+       is clocked about 3.4 ns later and clk_div2 leaves its mux near
+       4.8 ns.
+     - minor
+     - Exclude the divider registers and their lockup latches from the
+       groups by name.
+     - Query of the divider registers' clock net after the clock tree
+       stage.
+     - Fixed by construction: the divider registers and their lockup latches
+       stay on the root net and join no group
+   * - C10
+     - The trims are placed at the tap, ahead of it or behind it. Behind it
+       a clkdlybuf4s50_1 drives up to four leaves over 250 um (about
+       0.07 pF) in 1.5 ns with a 1.0 ns transition at ss. Ahead of it the
+       cell drives the tap's 7.5 fF in 0.90 ns with 0.14 ns.
+     - minor
+     - Place the trims ahead of the tap.
+     - As for C3.
+     - Fixed: trims stand ahead of the tap or the gate
+   * - C11
+     - The budget rows are tighter than their sources and disagree with the
+       trim rule. The sources give clk_core up to 3.95 ns, clk_div2
+       crossing registers up to 4.20 ns (3.65 plus 0.55) and clk_div4 3.60
+       to 4.20 ns. The trim rule keeps crossing groups within 0.45 ns of
+       clk_div2's latest register while the other registers' row allows
+       0.55 ns, and with 1.0.1's 4.586 ns it leaves the crossing window
+       14 ps wide. The measured trunk's 0.69 ns at 0.9 mm is 0.77 ns/mm,
+       not 0.79.
+     - minor
+     - Derive each row once from its limit, with the margin taken once,
+       in the terms the trims use.
+     - None needed.
+     - Fixed in the budget of section 3.3.2, derived once in late arrivals
+

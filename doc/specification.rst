@@ -183,6 +183,191 @@ handshake ends, while samples, lanes and the FIFO keep running on the last
 active settings. The outcomes at the ports are given in the Ourense-CEQ
 Interface Manual, section 3.
 
+3.3 Clock distribution
+----------------------
+
+The released trees are built by the tree builder and reshaped by the clock
+tree script (section 8). On release 1.0.1's layout they meet every clock
+target but clk_core insertion at ss, 4.196 ns against 4.0 ns, because clk_core
+is held within 0.6 ns of clk_div2 at the crossing registers. A designed
+distribution with trunks was planned, reviewed and tried as a variant of the
+flow (``make route CLOCK_TRUNKS=1``), and a second one with trunks for the
+crossing registers beside the builder's trees (``make route
+CLOCK_TRUNKS=2``). Neither met the targets, and the released distribution
+stays. This section gives the plan, its budget and what the trials found.
+
+3.3.1 Plan
+""""""""""
+
+The clk_core pin lies on the keep-out's west face, and the root muxes, the
+divider and the divided clocks' muxes stand beside it. clk_div2 leaves its
+mux 1.35 ns after the clk_core edge reaches the pin (root mux 0.29 ns,
+divider 0.67 ns, mux 0.35 to 0.50 ns at ss), so a divided-clock register
+reached as fast as a clk_core register arrives 1.05 ns later. Only registers
+on a path between two of the synchronous clocks are held to the other
+clocks' arrival, and the distribution is laid out around them.
+
+The trees of the trial are listed below.
+
+.. list-table:: Trial clock distribution
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Clock
+     - Sinks
+     - Distribution
+   * - clk_core
+     - three lane clock gates, with 3,573 registers each below them, and
+       733 ungated registers (ingress, clock generator, lane control)
+     - a trunk from the root to each gate, which stands at the median of
+       its gated registers, and below it the tree builder's tree. A trunk
+       to each group of at most 100 ungated registers within 300 um, with
+       leaf buffers of up to 32 registers within 250 um below its tap
+   * - clk_div2
+     - 706 registers on crossing paths (solver and estimator outputs,
+       slot-buffer capture and write registers), the other 8,520 registers
+       and the 20 SRAM clock pins
+     - a trunk, tap and leaf buffers for each group of crossing registers,
+       as for clk_core. A trunk to a region tap for each group of at most
+       600 others within 600 um, with the builder's tree below it
+   * - clk_div4
+     - 358 registers on crossing paths and 887 others
+     - trunks, taps and leaf buffers for both, in separate groups
+   * - pclk
+     - 215 registers
+     - the tree builder's tree
+
+A trunk starts with a clkbuf_16 beside the root and continues with an even
+number of clkinv_16 repeaters, at most 0.6 mm apart, along the shortest free
+way of met3 and met4 channels round the SRAMs and the keep-out, and ends in a
+clkbuf_16 tap. The count is even so that a trunk does not invert, because the
+flow's clock inverter repair replaces an inverter that drives registers.
+Groups are split at the median of the longer side until they fit, never
+across an SRAM for taps with leaf buffers. With more than eight trunks on a
+root, the four farthest start on the root net and the others on four
+clkbuf_16 root buffers beside it. Trunk nets are routed at twice the minimum
+spacing. The trial also swaps the soft-bit FIFO with slot-buffer macros 7
+and 8, so that the slot buffer's capture registers, which cross into the
+lanes, stand at most 3.0 mm from the generator.
+
+Each group is trimmed with delay cells at its tap to its clock's aim, first
+on the placement estimate and then on sign-off's extraction in the ECO stage.
+A divided clock's crossing groups go to their latest, and no earlier than
+0.47 ns before the clock's latest other group. clk_core's groups go to their
+latest, and no earlier than 0.40 ns before either divided clock's aim.
+
+3.3.2 Budget
+""""""""""""
+
+The budget below is in late arrivals at ss with the constraints' 5% derate,
+which are 5% above the clock report's figures (mean of early and late
+arrival). Each limit keeps 50 ps of margin.
+
+.. list-table:: Arrival budget, late arrivals at ss
+   :header-rows: 1
+   :widths: 44 16 40
+
+   * - Item
+     - Budget (ns)
+     - Source
+   * - clk_core registers
+     - 3.80 to 4.15
+     - insertion limit 4.0 ns (4.20 late) less the margin
+   * - clk_div2 and clk_div4 crossing registers
+     - 4.17 to 4.38
+     - within 0.58 ns late (0.55 ns) of every clk_core register
+   * - other divided-clock registers
+     - up to 4.75
+     - within 0.58 ns late of the earliest crossing register
+   * - farthest divided-clock sink, 4.3 mm of trunk
+     - 4.2
+     - generator 1.35, first trunk cell 0.45, trunk 1.7 at 0.40 ns/mm,
+       tap and leaf 0.7, on the placement estimate
+
+The farthest-sink row sets the floorplan's divided-clock reach. At the
+estimate's 0.40 ns/mm the budget allows 4.3 mm of trunk, the floorplan
+check's planned reach. With the 0.09 ns/mm that routing added (section
+3.3.3), the same budget allows about 3.5 mm, which the released floorplan
+does not meet (the farthest divided-clock sink lies 4.30 mm from the pin).
+The check keeps 4.3 mm, and its pending row stands.
+
+3.3.3 Findings
+""""""""""""""
+
+A clkbuf_16 trunk with 0.9 mm stages measured 0.59 ns a stage on the
+placement estimate and 0.69 ns routed on sign-off's extraction, 0.77 ns/mm,
+against the 0.45 to 0.5 ns/mm expected. clkinv_16 repeaters took 0.19 ns a
+0.58 mm stage on the estimate, 0.33 ns/mm. Routing added 0.09 ns to a trunk
+group's arrival for each millimetre of trunk, with 0.08 ns of scatter about
+that line and up to 0.25 ns (record R52), so the trims are repeated on the
+extraction.
+
+The far divided-clock sinks set every aim. A divided clock's far groups, 3.5
+to 4.3 mm of trunk from the generator, reached 4.9 to 5.1 ns late on the
+placement estimate, against 4.2 ns in the budget. Their crossing registers
+must then stand at 4.4 ns or later and clk_core at 4.0 ns late or later,
+before routing adds 0.2 to 0.4 ns. The time above the budget lies in the
+root (the mux at 1.7 ns rather than 1.35 ns with up to 71 trunks behind four
+root buffers), in the builder's trees below region taps (1.1 to 1.4 ns for
+600 to 1,070 sinks) and in the lane gates' trees (clk_core's latest groups,
+3.5 to 4.0 ns late before trimming). The FIFO swap moved the far sinks from
+clk_div2 to clk_div4, whose far FIFO registers then bound clk_div4's crossing
+registers through the skew limit within the domain. Routed and trimmed on
+sign-off's extraction, R54 reached clk_core at 4.619 ns at most and clk_div2
+at 5.480 ns, against R51's 4.196 and 4.586 ns. The trials, their figures and
+what was not tried are in the record R52 to R54 Clock trunks.
+
+3.3.4 Second trial
+
+
+The second trial keeps the tree builder's trees for every sink that no
+crossing limit binds, clk_div4 among them, and builds trunks for clk_core and
+for clk_div2's crossing registers only. Those trunks hang on a root buffer
+beside the clk_div2 mux, connected once the builder has built the mux's
+tree, so that the builder's tree keeps R51's depth. The groups are trimmed
+short of their aims on the placement estimate and to their aims on the
+extraction. The arrivals of the latest clk_div2 crossing register of its
+first layout, R55, are listed below against the budget of section 3.3.2,
+with those of R51's latest clk_div2 register (late at ss on sign-off's
+extraction, ns).
+
+.. list-table:: Latest divided-clock arrivals against the budget
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - Stage
+     - Budget
+     - R51, builder's tree
+     - R55, trunk
+   * - clk_core pin to clk_div2 mux output
+     - 1.35
+     - 1.48
+     - 1.56
+   * - Root buffers and first trunk cell
+     - 0.45
+     - 
+     - 1.11
+   * - Tree or trunk
+     - 1.70 (4.3 mm)
+     - 2.91 (2.3 mm away)
+     - 1.10 (2.2 mm)
+   * - Tap, leaf and register wire
+     - 0.70
+     - 0.42
+     - 0.83
+   * - Arrival
+     - 4.20
+     - 4.82
+     - 4.60
+
+R55 reached clk_core at 4.172 ns at most in the clock report's terms, 24 ps
+nearer the target than R51, with a crossing pair of 0.576 ns. Two root
+buffer stages at about 0.3 ns each, the slot buffer's far capture registers
+(3.4 to 3.7 mm of trunk, 4.55 ns late routed) and the spread of the
+builder's own trees from one placement to the next (clk_div2 4.82 to
+5.29 ns late routed) each cost 0.1 to 0.4 ns against the 0.6 ns limits. The
+trials are in the record R55 to R57 Trunks beside the builder's trees.
+
 4. Units
 ========
 

@@ -562,6 +562,66 @@ for the decisions they led to.
      - 0
      - 
      - r14_eco_clip
+   * - R52
+     - before cc64f05
+     - ECO
+     - +0.301
+     - 0
+     - +0.383 (ss)
+     - not read
+     - 0
+     - 4.450
+     - r15_clock_trunks
+   * - R53
+     - before cc64f05
+     - ECO
+     - -0.600
+     - -4.22
+     - +0.009 (ss)
+     - not read
+     - 16
+     - 4.450
+     - r15_clock_trunks
+   * - R54
+     - before cc64f05
+     - ECO
+     - -0.971
+     - -8.09
+     - +0.209 (ss)
+     - not read
+     - 0
+     - 4.450
+     - r15_clock_trunks
+   * - R55
+     - after cc64f05
+     - ECO
+     - +0.360
+     - 0
+     - +0.400 (ss)
+     - not read
+     - 0
+     - 4.450
+     - r16_hybrid_trunks
+   * - R56
+     - after cc64f05
+     - detailed route, stopped
+     - 
+     - 
+     - 
+     - not read
+     - 
+     - 4.450
+     - r16_hybrid_trunks
+   * - R57
+     - 66436e6
+     - ECO
+     - -0.106
+     - -0.36
+     - +0.461 (ss)
+     - not read
+     - 0
+     - 4.450
+     - r16_hybrid_trunks
 
 R01 was a flat synthesis (107,725 cells) and R02 the first with units kept as
 hierarchy (99,818 cells). R04 and R05 ran on the clock-gated RTL of R06
@@ -631,4 +691,22 @@ table does not give.
 
 E2 is the release 1.1 ECO on R51, built by make signoff on a clean checkout
 of c51341e and signed off there in run S17, after S16 signed off R51 again.
+make signoff on a clean checkout of 66436e6 (release 1.2), on a replaced
+build machine and from an empty build folder, built R51 again byte for
+byte and E2 with the same goals' figures, and signed them off in runs S18
+and S19.
 Its slack is the worst over all paths at ss, on sign-off's extraction.
+
+R52 to R54 are trials of the clock distribution with trunks, built by the
+flow's variant (``make route CLOCK_TRUNKS=1``) at eight threads in a build
+folder of their own, from the synthesis of R51's netlist. They ran on
+working trees before commit cc64f05, which holds their scripts with later
+edits, and none was built again from that commit. Their slack is the ECO
+stage's at ss on sign-off's extraction, and their hold the same stage's at
+ss, not ff. None was signed off (record R52 to R54 Clock trunks).
+
+R55 to R57 are trials of the second distribution (``make route
+CLOCK_TRUNKS=2``), built the same way from R51's synthesis and placement,
+R57 with the placement that its capture strip gave. R56 was stopped in
+routing once its clock tree stage had been read. None was signed off
+(record R55 to R57 Trunks beside the builder's trees).

@@ -317,9 +317,9 @@ timing-shift      the routed layout with the shift constraints            timing
 check-floorplan   the floorplan and scan targets on the placed DEF, and   check_floorplan.txt
                   the spare cells on the placed and final DEFs
 early             sign-off's early checks on the placed DEF               build/flow/early
-crossing-report   crossing endpoints of the synchronous clocks at both    signoff/reports/crossings.txt
+crossing-report   crossing endpoints of the synchronous clocks at both    reports/LEVEL/crossing, signoff/reports/crossings.txt
                   corners (section 7)
-clock-report      insertion delay and skew of the trees at both corners   clock_report_slow.txt, _fast
+clock-report      insertion delay and skew of the trees at both corners   reports/LEVEL/clock_report_slow.txt, _fast
                   (section 8), on cts.odb or CLOCK_REPORT_DB
 picture           final layout, cells colored by unit                     layout.png
 signoff           the layout, the sign-off command and the project's      build/signoff_make/summary.txt
@@ -495,16 +495,20 @@ timed by STA as a synchronous path, and its hold check at the common edge
 rests on how closely the trees meet at the two registers.
 ``make crossing-report`` lists every endpoint of such a path at both corners
 with its worst paths and the skew between its two registers, and writes a
-summary to ``signoff/reports/crossings.txt``.
+summary to ``signoff/reports/crossings.txt``. The summary of the release 1.1
+ECO's layout goes to ``signoff/reports/crossings_eco.txt``.
 
 7.1 Running
 """""""""""
 
 The report reads ``build/flow/db/routed.odb``, or ``cts.odb`` when no routed
-database exists, and ``CROSSING_DB`` names another one. It never writes to the
-database. Each corner is timed in a session of its own, because with both
-corners loaded a divided clock takes the slow corner's latency up to its
-divider at the fast corner too. The corners are listed below.
+database exists, and ``CROSSING_DB`` names another one. ``make
+eco-crossing-report`` names the ECO's routed database, ``eco_routed.odb``,
+and ``make signoff`` runs the report on both routed databases. It never
+writes to the database. Each corner is timed in a session of its own,
+because with both corners loaded a divided clock takes the slow corner's
+latency up to its divider at the fast corner too. The corners are listed
+below.
 
 =============  ===================  ===================================
 Corner         Cell library         Parasitics
@@ -555,16 +559,22 @@ report with a non-zero exit and no summary.
 7.3 Output
 """"""""""
 
-The files of a run are listed below. Only the summary is committed.
+Each level of the layout keeps its reports in a folder of its own, so that
+a report of one level never replaces the other's. LEVEL is ``eco`` for a
+database whose name starts with ``eco_`` (the release 1.1 ECO's layout) and
+``base`` for any other. The clock report of section 8.3 writes to the same
+folders. The files of a run are listed below. Only the two summaries under
+``signoff/reports`` are committed.
 
-===================================  ============================================
-File                                 Content
-===================================  ============================================
-build/crossing/CORNER.tsv            every endpoint with both worst paths
-build/crossing/CORNER.log            the timing session's log
-build/crossing/crossings.txt         the summary with every endpoint ranked
-signoff/reports/crossings.txt        the summary with the worst ten per corner
-===================================  ============================================
+===============================================  ============================================
+File                                             Content
+===============================================  ============================================
+build/flow/reports/LEVEL/crossing/CORNER.tsv     every endpoint with both worst paths
+build/flow/reports/LEVEL/crossing/CORNER.log     the timing session's log
+build/flow/reports/LEVEL/crossing/crossings.txt  the summary with every endpoint ranked
+signoff/reports/crossings.txt                    the summary with the worst ten per corner, released layout
+signoff/reports/crossings_eco.txt                the same for the ECO's layout
+===============================================  ============================================
 
 The summary names the database with its time and checksum, the checkout at
 report time, and the parasitics of each corner. Its table per clock pair has
@@ -710,7 +720,12 @@ the slow and the fast corner, one corner per session, because with both
 loaded a divided clock takes the slow corner's latency up to its divider at
 the fast corner too. ``CLOCK_REPORT_DB`` names another database, and
 with ``CLOCK_REPORT_ROUTED=1`` a routed stage is timed on its extraction of
-each corner (section 5). Times run from the clk_core
+each corner (section 5). The reports go to ``clock_report_slow.txt`` and
+``clock_report_fast.txt``, with every sink's insertion in
+``clock_sinks_slow.tsv`` and ``clock_sinks_fast.tsv``, in the level's folder
+of section 7.3 (``build/flow/reports/base``, or ``build/flow/reports/eco``
+for the ECO's layout). ``make signoff`` times ``routed.odb`` and, through
+``make eco-clock-report``, ``eco_routed.odb``. Times run from the clk_core
 pin and are the mean of early and late arrival. The report measures the
 following, and exits with status 1 when a limit is missed or the database
 cannot be read.
@@ -780,6 +795,36 @@ crossing skew within 0.21 ns. clk_div2's tree sets the margins: with its tree ch
 trials (section 8.2) its mean came 0.12 ns earlier than on R41, and clk_core
 is aimed halfway between its insertion bound and its crossing bound. The
 layout is built at eight threads, and each trial at two.
+
+8.5 Trial distribution with trunks
+""""""""""""""""""""""""""""""""""
+
+``make route CLOCK_TRUNKS=1`` builds the trial distribution of the
+specification, section 3.3, in ``build/flow_trunks``. ``flow/macros.tcl``
+and ``flow/regions.tcl`` then swap the soft-bit FIFO with slot-buffer macros
+7 and 8, and the tree stage's pre hook (``flow/pre_cts.tcl``) runs
+``flow/clock_trunks.tcl``, which finds the root muxes, the dividers and the
+registers on crossing paths by query, groups the sinks, places the trunks,
+taps and leaf buffers, and lists for the builder only the nets below the
+region taps and the lane gates and pclk's root. The clock tree script then
+trims the groups on the placement estimate (``flow/trunk_trims.tcl``) in
+place of the branch step, and the ECO stage trims them again on sign-off's
+extraction (``flow/clock_trims.tcl``), ahead of its repairs. Without the
+variable none of this runs and the stages build the released layout. No
+trial met the clock targets (record R52 to R54 Clock trunks).
+
+``make route CLOCK_TRUNKS=2`` builds the second trial (specification,
+section 3.3.4) in ``build/flow_hybrid``, on the released macro arrangement.
+``flow/regions.tcl`` holds the bottom row's port B capture registers in a
+strip at the south edge of the lane band during global placement, and
+``flow/clock_trunks.tcl`` builds trunks for clk_core and for clk_div2's
+crossing registers only. The latter hang on a root buffer whose input the
+clock tree script connects to the clk_div2 mux after the builder has built
+the mux's tree, and the builder builds the divided clocks' other sinks from
+their muxes. The groups are trimmed short of their aims on the estimate and
+to them in the ECO stage, and only pclk's root is delayed in the clock tree
+script. No layout of it met the clock targets (record R55 to R57 Trunks
+beside the builder's trees).
 
 9. ECO stage
 ^^^^^^^^^^^^
