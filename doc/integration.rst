@@ -23,7 +23,9 @@ changes only the range of the LLRs on sb_data to -31..+31, by a metal-only
 ECO on that layout (section 6.4). Its ports, pins, outline and clock trees
 are those of 1.0.1, its sign-off run S17 gave the clock arrivals of section
 2.1 within 2 ps, and its views' port arcs and budgets are those below within
-the same figures. Port behaviour, registers
+the same figures. Release 1.2 (commit 66436e6) hands off release 1.1's
+layout again, which its ``make signoff`` built byte for byte (sign-off runs
+S18 and S19), so these notes serve it unchanged. Port behaviour, registers
 and the outcome of each transfer are specified in the Ourense-CEQ Interface
 Manual, and the block's internals in the Ourense-CEQ Block Specification.
 

@@ -6,10 +6,71 @@
 Ourense-CEQ Release Notes
 ===========================
 
-1. Release 1.1
+1. Release 1.2
 ==============
 
 1.1 Content
+-----------
+
+Release 1.2 is tag v1.2 on commit 66436e6, on which ``make signoff`` ran on
+a clean checkout with an empty build folder. Its function, netlists and
+layouts are those of release 1.1: the LLR clip as the metal-only ECO E2 on
+release 1.0.1's layout R51. The run built R51 again byte for byte and E2
+with the same 0 cells changed and 64 nets rerouted. The release changes the
+project's own checks and trial flows, not the block.
+
+* Each level's clock and crossing reports are written to a folder of their
+  own, and ``make signoff`` runs both on the ECO's layout as well, with a
+  summary that reads each level's own files and fails on a report of the
+  other database.
+* ``make solver-flush-check`` runs the tap solver with the flush mutant
+  beside the RTL at every cancel offset of a solve, and CI runs it. The
+  mutant changes no output there, and it stays listed as a survivor with
+  its reasons.
+* Two designed clock distributions with repeated trunks are variants of the
+  flow (``CLOCK_TRUNKS=1`` and ``2``). Neither met the clock targets, and
+  the released distribution stays.
+
+1.2 Signed off
+--------------
+
+Sign-off run S18 gave SIGNOFF PASS with 29 checks on the released level, as
+S15 and S16, and sign-off run S19 gave SIGNOFF PASS with 30 checks on the
+ECO, with its frozen check and goals, as S17. 14 of the 16 items of that
+``make signoff`` passed, among them both levels' crossing reports, at ss
+and ff. The clock reports of both levels failed on clk_core insertion at
+ss alone, each read from its own folder.
+
+1.3 Not signed off
+------------------
+
+clk_core insertion at ss is 4.196 ns on sign-off's extraction, against the
+specification's 4.0 ns, at both levels. Three attempts at the tree builder's
+trees and two designed distributions, in six layouts, missed it
+(Ourense-CEQ Block Specification, section 3.3). The nearest, R55, reached
+4.172 ns with a crossing pair of 0.576 ns. The latest divided-clock
+register arrives 0.4 to 0.6 ns after the budget's 4.20 ns (late, ss), and
+through the 0.6 ns skew limits that holds clk_core late. Every other target
+is met as in release 1.0.1 (section 3.3).
+
+1.4 Hand-off views
+------------------
+
+``make views`` on release 1.2's checkout after its ``make signoff`` built 77
+files from the ECO's final database, with a manifest that names commit
+66436e6 and a clean tree (written after the crossing excerpts, which ``make
+signoff`` rewrites in the checkout, were set aside). Its LEF check passed,
+and its Liberty check passed with every port arc within 8.3 ps of flat
+timing and every mean clock arrival within 5.0 ps of S19's. Both checks
+failed on their self-tests' bad inputs, as they must. Each timing view is
+written in a session of its own for its mode and corner, from constraints
+without the driving cells, so the fast views carry the fast corner's delays.
+The views are those of release 1.1 within these figures.
+
+2. Release 1.1
+==============
+
+2.1 Content
 -----------
 
 Release 1.1 is tag v1.1 on commit c51341e, on which ``make signoff`` ran on
@@ -29,7 +90,7 @@ Specification, section 11). The patched testbench fails on any LLR at -32
 and checks the count at -31 that the cases state, and its workload run fails
 on the 1.0.1 RTL with 816 LLRs at -32.
 
-1.2 Signed off
+2.2 Signed off
 --------------
 
 The same ``make signoff`` signed off both levels. Sign-off run S16 gave
@@ -45,12 +106,12 @@ register comparison with the patched RTL, and the patched bench, coverage
 and mutants passed. The ECO's routed netlist was proved equal to the patched
 RTL, and its worst setup and hold did not move from R51's at ss or ff. 13 of
 the 14 items of that ``make signoff`` passed, and the clock report failed on
-the released level's clk_core insertion, as in release 1.0.1 (section 2.3).
+the released level's clk_core insertion, as in release 1.0.1 (section 3.3).
 Release 1.1 is therefore not signed off at that target either. The figures
 are in the record E1 and E2 LLR clip ECO and the sign-off report excerpt of
 S16 and S17.
 
-1.3 Hand-off views
+2.3 Hand-off views
 ------------------
 
 ``make views`` now builds the views from the ECO's layout, and
@@ -64,10 +125,10 @@ of S17's. Both checks failed on their self-tests' bad inputs, as they must.
 The views' ports, pins, outline and clock arrivals are those of 1.0.1
 within those figures, so the integration notes serve both releases.
 
-2. Release 1.0.1
+3. Release 1.0.1
 ================
 
-2.1 Content
+3.1 Content
 -----------
 
 Release 1.0.1 is tag v1.0.1 on commit 4a1d936, on which ``make signoff``
@@ -109,7 +170,7 @@ listed below.
        mutant is proved to change no record at the lane's chip pace
        (``make despreader-proof``).
 
-2.2 Signed off
+3.2 Signed off
 --------------
 
 Sign-off run S15 gave SIGNOFF PASS with 29 checks, among them the
@@ -126,10 +187,10 @@ corners (11,430 endpoints, no violation, worst skew 0.519 ns at ss), the
 floorplan and utilization check (one item open in the pending list, below),
 the routed-flow check (SRAM inputs at most 0.240 ns) and the equivalence
 proof of the routed netlist. The clock report failed on clk_core insertion
-(section 2.3). The figures are in the README, runs/signoff.csv and the
+(section 3.3). The figures are in the README, runs/signoff.csv and the
 sign-off report excerpt of S15.
 
-2.3 Not signed off
+3.3 Not signed off
 ------------------
 
 Release 1.0.1 is not signed off at the specification's clk_core insertion
@@ -146,13 +207,13 @@ are met with 50 ps or more: clk_div2 4.586 ns and clk_div4 4.175 ns against
 4.8 ns, skew within a domain 0.311 ns, crossing pairs 0.519 ns and
 clk_div4_out +0.009 to +0.086 ns against 0.3 ns.
 
-The open items and estimates of release 1.0 (section 3.3) stand, but for
+The open items and estimates of release 1.0 (section 4.3) stand, but for
 the hand-off port budgets, which now come from sign-off's extraction, and
 the mutant survivors, which are now the despreader's (proved to change no
 record) and the solver pipeline's flush (Ourense-CEQ testbench description,
 section 6).
 
-2.4 Hand-off views
+3.4 Hand-off views
 ------------------
 
 ``make views`` ran on release 1.0.1's checkout after its ``make signoff``
@@ -168,10 +229,10 @@ bad inputs, as they must. The views' SPEF is sign-off's extraction of each
 corner, and the Ourense-CEQ Integration Notes give the arrivals and plain
 port budgets of these views, one set for each corner.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Content
+4.1 Content
 -----------
 
 Release 1.0 is tag v1.0 on commit 828e691, on which ``make signoff`` ran on
@@ -195,9 +256,9 @@ failed on their self-tests' bad inputs, as they must
 The commits after v1.0 change documents and run records, and the
 extraction that the clock report, the crossing report, the routed timing
 reports, the ECO stage and the views use, which now equals sign-off's
-(section 3.3).
+(section 4.3).
 
-3.2 Signed off
+4.2 Signed off
 --------------
 
 Sign-off run S13 gave SIGNOFF PASS: all 29 checks that apply passed, among
@@ -213,7 +274,7 @@ report and the crossing report at both corners, the floorplan and
 utilization check, the routed-flow check and the equivalence proof of the
 routed netlist against the RTL. That clock report timed the trees on the
 router's own extraction, on which every clock target kept 123 ps or more at
-ss. Timed on sign-off's extraction, R43 misses one of them (section 3.3). The
+ss. Timed on sign-off's extraction, R43 misses one of them (section 4.3). The
 figures are in the README, runs/signoff.csv and the record R21 to R43
 Register comparison and clock margins, section 4. Sign-off
 runs S09 (commit 13e3479, without the last bench run), S10 (c1feeef), S11
@@ -221,7 +282,7 @@ runs S09 (commit 13e3479, without the last bench run), S10 (c1feeef), S11
 18 of 20 control mutants in S09. S09 to S11 ran in a folder without the
 locked limits, so that their lock comparison did not apply.
 
-3.3 Open items and estimates
+4.3 Open items and estimates
 ----------------------------
 
 Release 1.0 misses the specification's clk_core insertion target at ss.

@@ -14,63 +14,94 @@ set from the first synthesis' cell count (runs/r02_lane_count.rst).
 
 ![Final layout of run R51, cells colored by unit, macros in grey (make picture)](doc/layout.png)
 
-The latest release is 1.1, tag v1.1 on commit c51341e, which clips the
-LLRs to -31..+31 as a metal-only ECO on release 1.0.1 (section Release 1.1
-below, doc/release_notes.rst, section 1). Release 1.0.1 is tag v1.0.1 on
-commit 4a1d936 (doc/release_notes.rst, section 2). One `make signoff` on a
-clean checkout of 4a1d936, with an empty build folder, built layout R51, ran
-sign-off run S15 to SIGNOFF PASS with 29 checks and passed 10 of its 11
-items. One `make signoff` on a clean checkout of c51341e signed off both
-levels, R51 again (S16) and the ECO (S17), and passed 13 of its 14 items.
-The block is **not signed off** at one target: the clock report fails at ss
-because clk_core's latest register sits 4.196 ns after the clk_core pin,
-against the specification's 4.0 ns. Three attempts at the trees missed that
-target (runs/r12_clock_attempts.rst), and the miss stands in signoff/pending
-with its cause. The figures below come from S15 and from the clock and
+The latest release is 1.2, tag v1.2 on commit 66436e6. It keeps release
+1.1's function and layout, the LLR clip as a metal-only ECO (E2) on release
+1.0.1's layout R51, and gives each level's clock and crossing reports a
+folder of their own (section Release 1.2 below, doc/release_notes.rst,
+section 1). Release 1.1 is tag v1.1 on commit c51341e and release 1.0.1 tag
+v1.0.1 on commit 4a1d936 (doc/release_notes.rst, sections 2 and 3). One
+`make signoff` on a clean checkout of 66436e6, with an empty build folder,
+built R51 again byte for byte, signed off the released level in sign-off
+run S18 and the ECO in S19, each to SIGNOFF PASS, and passed 14 of its 16
+items. The block is **not signed off** at one target: both levels' clock
+reports fail at ss because clk_core's latest register sits 4.196 ns after
+the clk_core pin, against the specification's 4.0 ns. Three attempts at the
+tree builder's trees (runs/r12_clock_attempts.rst) and two designed
+distributions with repeated trunks, six layouts in all
+(runs/r15_clock_trunks.rst, runs/r16_hybrid_trunks.rst), missed that target.
+The miss stands in signoff/pending with its best figure, its stage-by-stage
+arrivals against the budget and what limits them (doc/specification.rst,
+section 3.3). The figures below come from S18 and S19 and from the clock and
 crossing reports of the same `make signoff`, all on sign-off's extraction.
 The run table is runs/runs.rst, and the runs of these releases are recorded
-in runs/r11_spare_cells.rst, runs/r12_clock_attempts.rst,
-runs/r13_crossing_branches.rst and runs/r14_eco_clip.rst. Documents and
-records after c51341e change no build input.
+in runs/r11_spare_cells.rst to runs/r16_hybrid_trunks.rst. Documents and
+records after 66436e6 change no build input.
 
 ## Targets and results
 
-The table gives the released level of 1.0.1, which release 1.1 keeps. `make
-signoff` on a clean checkout of c51341e built R51 again byte for byte and
-signed it off in run S16 with the same figures.
+The table gives the released level of 1.0.1, which releases 1.1 and 1.2
+keep, as `make signoff` on a clean checkout of 66436e6 built it again byte
+for byte and signed it off in run S18. Runs S15 (on 4a1d936) and S16 (on
+c51341e) gave the same figures.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| clk_core period | 8.680 ns | 8.680 ns | all | 4a1d936 |
-| Setup after routing, every clock | 0 ns or more | +0.421 ns (func, ss), +7.851 ns (shift, ss) | S15 | 4a1d936 |
-| Hold after routing, both modes | 0 ns or more | +0.096 ns (func, ff), +0.037 ns (shift, ff) | S15 | 4a1d936 |
-| Insertion, clk_core, ss | 4.0 ns at most | **4.196 ns routed, missed** (mean 4.096 ns) | R51, S15 | 4a1d936 |
-| Insertion, divided clocks, ss | 4.8 ns at most | clk_div2 4.586 ns, clk_div4 4.175 ns routed | R51, S15 | 4a1d936 |
-| Skew within each domain, ss | 0.6 ns at most | 0.311 ns or less routed | R51, S15 | 4a1d936 |
-| Skew at crossing register pairs, ss | 0.6 ns at most | 0.519 ns routed | R51, S15 | 4a1d936 |
-| clk_div4_out against the port registers, ss | 0.3 ns at most | +0.009 to +0.086 ns routed | R51, S15 | 4a1d936 |
-| Clock margins, ss | 50 ps aimed at on every insertion and skew target | clk_core insertion 196 ps over its target; 81 ps at crossing pairs, 214 ps or more elsewhere | R51, S15 | 4a1d936 |
-| Crossing report, both corners | no violation | 11,430 endpoints, no setup, hold or register skew violation | R51, S15 | 4a1d936 |
-| Starting utilization | 55% (one point either way) | 54.5% net of the keep-out (placed: 58.4%) | R51, S15 | 4a1d936 |
-| Die area | 8,712,000 um2 at most | 8,712,000 um2 (3300 x 2640 um) | S15 | 4a1d936 |
-| Cells | about 85,000 | 81,032 at three lanes | S15 | 4a1d936 |
+| clk_core period | 8.680 ns | 8.680 ns | all | 66436e6 |
+| Setup after routing, every clock | 0 ns or more | +0.421 ns (func, ss), +7.851 ns (shift, ss) | S18 | 66436e6 |
+| Hold after routing, both modes | 0 ns or more | +0.096 ns (func, ff), +0.037 ns (shift, ff) | S18 | 66436e6 |
+| Insertion, clk_core, ss | 4.0 ns at most | **4.196 ns routed, missed** (mean 4.096 ns) | R51, S18 | 66436e6 |
+| Insertion, divided clocks, ss | 4.8 ns at most | clk_div2 4.586 ns, clk_div4 4.175 ns routed | R51, S18 | 66436e6 |
+| Skew within each domain, ss | 0.6 ns at most | 0.311 ns or less routed | R51, S18 | 66436e6 |
+| Skew at crossing register pairs, ss | 0.6 ns at most | 0.519 ns routed | R51, S18 | 66436e6 |
+| clk_div4_out against the port registers, ss | 0.3 ns at most | +0.009 to +0.086 ns routed | R51, S18 | 66436e6 |
+| Clock margins, ss | 50 ps aimed at on every insertion and skew target | clk_core insertion 196 ps over its target; 81 ps at crossing pairs, 214 ps or more elsewhere | R51, S18 | 66436e6 |
+| Crossing report, both corners | no violation | 11,430 endpoints, no setup, hold or register skew violation | R51, S18 | 66436e6 |
+| Starting utilization | 55% (one point either way) | 54.5% net of the keep-out (placed: 58.4%) | R51, S18 | 66436e6 |
+| Die area | 8,712,000 um2 at most | 8,712,000 um2 (3300 x 2640 um) | S18 | 66436e6 |
+| Cells | about 85,000 | 81,032 at three lanes | S18 | 66436e6 |
 | Spare cells | about 1% of the cell area | 1,536 cells in 120 groups, 1.02% | R51 | 4a1d936 |
-| Throughput | 16 clk_core cycles per chip | 16.00 | S15, testbench | 4a1d936 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30 (28 by the main bench alone), 19 of 20 | S15 | 4a1d936 |
-| Coverage | 90% of lines and branches | 99.2% of lines, 97.1% of branches | S15 | 4a1d936 |
-| Router DRC, antennas, unrouted nets | none | 0, 0, 0 | R51, S15 | 4a1d936 |
-| Slew, capacitance, fanout, both modes | within limits | no pin over | S15 | 4a1d936 |
-| SRAM input slew, ss | 0.30 ns at most | 0.240 ns worst | R51, S15 | 4a1d936 |
-| Register comparison with the RTL | proved | 7 of 7 items; 1,301 of 67,126 points on random runs | S15 | 4a1d936 |
-| Routed netlist equal to the RTL | proved | proved | S15 (make signoff) | 4a1d936 |
-| DRC and LVS | clean | 0 violations, LVS clean | S15 | 4a1d936 |
-| Power of the workload |  | 190.0 mW, estimate | S15 | 4a1d936 |
-| Static IR drop, SRAMs at 6 mW | 3% per rail | 0.33% (5.3 mV), estimate | S15 | 4a1d936 |
-| Sign-off, both modes, ss, tt and ff | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S15 | 4a1d936 |
-| make signoff | every item passes | 10 of 11 items passed; the clock report fails on clk_core insertion | S15 | 4a1d936 |
+| Throughput | 16 clk_core cycles per chip | 16.00 | S18, testbench | 66436e6 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30 (28 by the main bench alone), 19 of 20 | S18 | 66436e6 |
+| Coverage | 90% of lines and branches | 99.2% of lines, 97.1% of branches | S18 | 66436e6 |
+| Router DRC, antennas, unrouted nets | none | 0, 0, 0 | R51, S18 | 66436e6 |
+| Slew, capacitance, fanout, both modes | within limits | no pin over | S18 | 66436e6 |
+| SRAM input slew, ss | 0.30 ns at most | 0.240 ns worst | R51, S18 | 66436e6 |
+| Register comparison with the RTL | proved | 7 of 7 items; 1,301 of 67,126 points on random runs | S18 | 66436e6 |
+| Routed netlist equal to the RTL | proved | proved | S18 (make signoff) | 66436e6 |
+| DRC and LVS | clean | 0 violations, LVS clean | S18 | 66436e6 |
+| Power of the workload |  | 190.0 mW, estimate | S18 | 66436e6 |
+| Static IR drop, SRAMs at 6 mW | 3% per rail | 0.33% (5.3 mV), estimate | S18 | 66436e6 |
+| Sign-off, both modes, ss, tt and ff | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S18 | 66436e6 |
+| make signoff | every item passes | 14 of 16 items passed; both levels' clock reports fail on clk_core insertion | S18, S19 | 66436e6 |
 
 Figures marked as estimates rest on the SRAM's typical-only timing view or on
 the 6 mW taken for each SRAM.
+
+## Release 1.2
+
+Release 1.2 keeps release 1.1's function and its layouts, which its `make
+signoff` built again, R51 byte for byte and the ECO E2 with the same 0
+cells changed and 64 nets rerouted. It changes the
+project's checks and trial flows. Each level's clock and crossing reports
+go to a folder of their own (`build/flow/reports/base` and
+`build/flow/reports/eco`), `make signoff` runs both reports on the ECO's
+layout as well and reads each level's own files in its summary, and `make
+solver-flush-check` runs the solver with the flush mutant beside the RTL in
+CI. The two trial clock distributions are variants of the flow that
+`make` without `CLOCK_TRUNKS` does not build. The figures below come from
+the `make signoff` on a clean checkout of 66436e6
+(signoff/reports/signoff_s18_s19.txt). `make ci` passed 27 of 27 checks on
+a clean checkout of the same commit with an empty HOME.
+
+| Figure | Goal or limit | Measured | Run |
+|---|---|---|---|
+| Sign-off of the released level | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S18 |
+| Sign-off of the ECO | SIGNOFF PASS | SIGNOFF PASS, 30 checks, frozen check and goals among them | S19 |
+| clk_core insertion, ss, each level | 4.0 ns at most | **4.196 ns, missed**, in each level's own clock report | S18, S19 |
+| Crossing report, each level, both corners | no violation | 11,430 endpoints, no violation, at each level | S18, S19 |
+| Routed netlists equal to the RTL, and the ECO's to the patched RTL | proved | proved | make signoff, 66436e6 |
+| make signoff, both levels | every item passes | 14 of 16; both clock reports fail on clk_core insertion | S18, S19 |
+| Hand-off views from the ECO's layout | both checks pass | 77 files; port arcs within 8.3 ps of flat timing, clock arrivals within 5.0 ps of S19's | make views, 66436e6 |
 
 ## Release 1.1
 
@@ -108,12 +139,34 @@ Closed with release 1.0.1: the clock figures of record on sign-off's
 extraction, the hand-off views from that extraction, the spare cells, the
 tests and proof for the surviving mutants, and the crossing skew on the
 layout with spare cells, which the clock tree script's branch step fixed
-(runs/r13_crossing_branches.rst). Open: clk_core insertion at ss (4.196 ns
-against 4.0 ns), listed in signoff/pending after three attempts, and the
-distance from the clk_core pin to the farthest divided-clock sink (4.301 mm
-against 4.3 mm planned), listed there for the floorplan check. Release 1.1,
-the LLR clip as a metal-only ECO on release 1.0.1, is made and signed off as
-an ECO (S17), with the same clk_core insertion miss on its base level.
+(runs/r13_crossing_branches.rst). Release 1.1, the LLR clip as a metal-only
+ECO on release 1.0.1, is made and signed off as an ECO (S17). Closed with
+release 1.2: each level's clock and crossing reports in a folder of their
+own, read by `make signoff`'s summary, and the solver flush mutant's
+side-by-side simulation (`make solver-flush-check`, in CI).
+
+Open: clk_core insertion at ss (4.196 ns against 4.0 ns), at both levels,
+and the distance from the clk_core pin to the farthest divided-clock sink
+(4.301 mm against 4.3 mm planned) for the floorplan check, both listed in
+signoff/pending. After release 1.1 a designed clock distribution was
+planned with a stage-by-stage budget (doc/specification.rst, section 3.3),
+measured on a routed trunk, reviewed before it was built
+(doc/design_review.rst, section 4) and tried as a variant of the flow, `make
+route CLOCK_TRUNKS=1`, in layouts R52 to R54 (runs/r15_clock_trunks.rst). It
+puts repeated clkinv_16 trunks from the roots to taps over groups of sinks,
+gives the crossing registers taps with leaf buffers of their own and trims
+the groups on sign-off's extraction. A second trial, `make route
+CLOCK_TRUNKS=2`, keeps the builder's trees for every sink that no crossing
+limit binds and gives trunks to clk_core and clk_div2's crossing registers
+only, in layouts R55 to R57 (runs/r16_hybrid_trunks.rst). It was built
+without a review of its own. No trial met the clock targets. The nearest,
+R55, gave clk_core 4.172 ns with a crossing pair of 0.576 ns. Root buffer
+stages of about 0.3 ns each, the slot buffer's far capture registers 3.4 to
+3.7 mm of trunk from the generator and the spread of the builder's trees
+from one placement to the next each cost 0.1 to 0.4 ns against the 0.6 ns
+skew limits. The released distribution stays, and `make` without the
+variable builds R51 as before. The review's findings C2, C3 and C5 to C7,
+and the branch step's B1 to B6 and B10, are open.
 
 The RTL was frozen at commit e892cc6 and changed twice after the freeze, both
 times for the sign-off command's register comparison (doc/specification.rst,
@@ -122,12 +175,12 @@ passing: the RTL of every unit at full size, the bit-exact model and eleven
 test cases, the self-checking testbench (twelve runs in two- and four-state
 simulation, and on the synthesized and final netlists from random starts in
 sign-off), coverage, mutants, the lane clock gating probe, the despreader
-mutant proof, the divider phase simulation, the reset check, the unit
-testbenches, the check of flip-flop names against their bits as the
-register comparison reads the RTL, the scan shift test through all eight
-chains, the constraints of both modes, the flow from synthesis to GDS with
-its floorplan, spare cells, grid, scan and clock-tree hooks, the clock tree
-trials and the ECO stage, the floorplan and utilization check, the
+mutant proof, the solver flush check, the divider phase simulation, the reset
+check, the unit testbenches, the check of flip-flop names against their bits
+as the register comparison reads the RTL, the scan shift test through all
+eight chains, the constraints of both modes, the flow from synthesis to GDS
+with its floorplan, spare cells, grid, scan and clock-tree hooks, the clock
+tree trials and the ECO stage, the floorplan and utilization check, the
 routed-flow check, the equivalence proof, the unit-by-unit proof of the
 recoded RTL against the frozen RTL, the clock report, the crossing report,
 `make signoff` and `make views` with the hand-off views' checks.
@@ -147,9 +200,13 @@ Known weaknesses:
 - Two mutants survive the main bench (S15). The lane clock gate's mutant is
   caught only by an extra bench with a probe on the gate cells, which does
   not count at a release. The despreader's mutant is proved to change no
-  record at the lane's chip pace (`make despreader-proof`), and the solver
-  pipeline's flush mutant changes no output in the deadlines run, which
-  cancels a solve with products in flight (tb/README.rst, section 6).
+  record at the lane's chip pace (`make despreader-proof`). The solver
+  pipeline's flush mutant cannot change an output of the solver, because
+  its escaped result lands only where the solve's fixed schedule writes
+  over it or multiplies it by zero. That rests on a reading of the RTL,
+  which a side-by-side simulation at every cancel offset of a solve
+  supports (`make solver-flush-check`), and the equivalence checker did not
+  finish a proof of it (tb/README.rst, section 6.2).
 - The SRAMs have a typical timing view only, so paths through them, the power
   and the IR drop are estimates, and the SRAM inputs' slews of up to 0.30 ns
   lie beyond the view's 0.04 ns range.
@@ -167,6 +224,13 @@ Known weaknesses:
   that a cell leaves (54 of them came 0.25 ns earlier on R51), and it was
   tried on R51's placement only. R51 meets every clock target but clk_core
   insertion, but another placement is not known to.
+- The trial distribution's aims were set in the clock tree stage's session,
+  which holds both corners, and there clk_div4's arrivals read 0.71 ns later
+  than in a session of the slow corner alone. R54's clk_div4 and clk_core
+  aims were therefore set too late (runs/r15_clock_trunks.rst).
+- The second trial's layouts were timed at ss alone and not at ff or in
+  shift, and its ECO stage left slew and capacitance violations on R55 and
+  R57.
 - Sign-off judged layout R51 only, at eight threads. CI builds the layout in
   a folder of its own, which sign-off does not judge.
 
@@ -183,7 +247,7 @@ versions and the step each one runs are listed in
 ## Hand-off views
 
 `make views` builds the views below from the layout of record into
-`build/flow/handoff`, from the ECO's layout of release 1.1 unless
+`build/flow/handoff`, from the ECO's layout of releases 1.1 and 1.2 unless
 `HANDOFF_STAGE=final` names the released layout, with a manifest that names the commit and run and a
 checksum of every file. doc/integration.rst gives the chip team the clocks,
 resets, port budgets, scan hook-up, power feeds and keep-out that go with
@@ -198,7 +262,10 @@ port arc came within 8.3 ps of flat timing, every mean clock arrival within
 they must. On the checkout of c51341e (release 1.1) it built 77 files from
 the ECO's final database and S17's report, with a manifest naming that
 commit and a clean tree, and both checks passed with the same figures (port
-arcs within 8.3 ps, arrivals within 5.0 ps of S17's).
+arcs within 8.3 ps, arrivals within 5.0 ps of S17's). On the checkout of
+66436e6 (release 1.2) it built 77 files from the same ECO database and
+S19's report, with a manifest naming that commit and a clean tree, and both
+checks passed with the same figures (arrivals within 5.0 ps of S19's).
 
 | View | Content | Target | Check |
 |---|---|---|---|
@@ -235,16 +302,18 @@ are listed below, and every result goes under `build/`.
 | `make early` | sign-off's early checks on the placed DEF |
 | `make check-floorplan`, `check-utilization` | floorplan, scan and starting utilization targets |
 | `make flow-check` | router DRC, antennas, unrouted nets, slew and capacitance after the ECO stage, SRAM input slews and slack against the pending list |
-| `make clock-report` | insertion delay and skew of the clock trees, both corners |
-| `make crossing-report` | worst path and skew at every crossing endpoint, both corners |
+| `make clock-report` | insertion delay and skew of the clock trees, both corners, in `build/flow/reports/base` |
+| `make crossing-report` | worst path and skew at every crossing endpoint, both corners, in `build/flow/reports/base` and `signoff/reports/crossings.txt` |
 | `make scan-shift` | shift through every chain of the latest layout |
 | `make bench`, `divphase`, `reset-x`, `units` | testbench, divider phase, reset and unit simulations |
+| `make despreader-proof`, `solver-flush-check` | the two surviving mutants against the RTL, each with its bad inputs |
 | `make array-order` | flip-flop names against their bits as the register comparison reads the RTL |
 | `make equivalence`, `freeze-equivalence`, `freeze-equivalence-units` | routed netlist against the RTL, recoded RTL against the frozen RTL, whole and unit by unit |
 | `make signoff` | the whole sign-off of record, the released level and the ECO |
 | `make eco-tree`, `eco-synth`, `eco-bench` | patched copy, its synthesis and testbench |
 | `make eco-bench-released`, `eco-bench-released-test` | the patched workload run fails on the released RTL, and the check refuses the patched RTL |
 | `make eco-route`, `eco-gds`, `eco-timing`, `eco-equivalence`, `eco-signoff` | the ECO's layout, GDS, timing before and after, proof and sign-off |
+| `make eco-clock-report`, `eco-crossing-report` | the clock and crossing reports of the ECO's routed layout, in `build/flow/reports/eco` and `signoff/reports/crossings_eco.txt` |
 | `make views`, `views-check` | hand-off views and their checks |
 | `make picture` | picture of the final layout |
 
@@ -255,7 +324,8 @@ are listed below, and every result goes under `build/`.
 - `doc/interface.rst`: ports, registers and outcomes at the boundary.
 - `doc/integration.rst`: integration notes for the chip team.
 - `doc/design_review.rst`: the review findings and their cover.
-- `doc/release_notes.rst`: releases 1.0, 1.0.1 and 1.1.
+- `doc/release_notes.rst`: releases 1.0, 1.0.1, 1.1 and 1.2.
 - `eco/llr_clip/README.rst`: the release 1.1 patches and targets.
 - `runs/`: the table of runs and a record of each run that decided something.
-- `signoff/reports/`: excerpts of the sign-off and crossing reports.
+- `signoff/reports/`: excerpts of the sign-off reports and of each level's
+  crossing report.
