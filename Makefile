@@ -3,6 +3,7 @@
 # ==============================================================================
 
 include tools/tools.mk
+include tools/tests.mk
 
 # CLOCK_TRUNKS = 1 builds the trial clock distribution with trunks and the
 # floorplan that goes with it, and CLOCK_TRUNKS = 2 the trial with trunks for
@@ -587,7 +588,7 @@ SCAN_SHIFT_DB ?= $(firstword $(wildcard $(DB_DIR)/routed.odb $(DB_DIR)/placed.od
 
 scan-shift:
 	STAGE_DB=$(SCAN_SHIFT_DB) STITCH_LOG=$(LAYOUT_WORK)/logs/sky130hd/$(TOP)/base/3_3_place_gp.log \
-	    $(SCAN_SHIFT_TOOLS) tests/scan/run.sh
+	    $(SCAN_SHIFT_TOOLS) SIM_BANNER="$(SIM_BANNER)" tests/scan/run.sh
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -14,7 +14,7 @@ measure() {
   /usr/bin/time -f '%e %M' -o "$1" "${@:2}"
 }
 
-for tool in NETLIST_WRITER VERILATE FOUR_STATE_SIM; do
+for tool in NETLIST_WRITER VERILATE FOUR_STATE_SIM SIM_BANNER; do
   if [ -z "${!tool:-}" ]; then
     echo "scan-shift: $tool is not set, so nothing was run"
     exit 1
@@ -92,7 +92,7 @@ two_state() {
     return 1
   fi
   measure "$dir/run.time" "$dir/obj/scan_tb" "${plusargs[@]}" +verilator+rand+reset+2 > "$dir/run.log" 2>&1
-  grep -v '^- ' "$dir/run.log" | grep -v '^poppy'
+  grep -v '^- ' "$dir/run.log" | grep -v "$SIM_BANNER"
   grep -qx 'SCAN PASS' "$dir/run.log"
 }
 
