@@ -34,8 +34,10 @@ arrivals against the budget and what limits them (doc/specification.rst,
 section 3.3). The figures below come from S18 and S19 and from the clock and
 crossing reports of the same `make signoff`, all on sign-off's extraction.
 The run table is runs/runs.rst, and the runs of these releases are recorded
-in runs/r11_spare_cells.rst to runs/r16_hybrid_trunks.rst. Documents and
-records after 66436e6 change no build input.
+in runs/r11_spare_cells.rst to runs/r16_hybrid_trunks.rst. The commits
+after 66436e6 change documents and records, and move the scan shift test's
+pattern for the simulator's banner lines into the tool settings, which
+changes no layout input (the test passed with it on 66436e6's build).
 
 ## Targets and results
 
