@@ -234,8 +234,18 @@ def case_files(case, lines, result):
         meta[f"slots_u{user}"] = count_slots(result.streams[user])
     meta["alt_blocks"] = sum(count_alts(result.streams[user]) for user in range(top.USERS))
     meta["breaks"] = sum(1 for reset in result.timeline.resets if reset.kind == "rst_n")
+    # Only a case whose streams arrive whole gives an exact count
+    whole = all(item[0] == "slot" for user in range(top.USERS) for item in result.streams[user])
+    if whole and not meta["fifo_full_test"]:
+        meta["floor_llrs"] = sum(floor_llrs(item[1].words) for user in range(top.USERS)
+                                 for item in result.streams[user])
     files["meta.txt"] = [f"# {comment}", f"case {case.name}"] + [f"{key} {value}" for key, value in meta.items()]
     return {name: "\n".join(text) + "\n" for name, text in files.items()}
+
+
+def floor_llrs(words):
+    """LLRs at -31, the negative end of the range, in soft-bit words."""
+    return sum(1 for word in words for index in range(4) if (word >> (6 * index)) & 0x3F == 0x21)
 
 
 def write_case(case, lines, result):

@@ -62,19 +62,18 @@ def strongest(ctx):
 # Demapper
 # ------------------------------------------------------------------------------
 
-def sat(value, bits):
-    high = (1 << (bits - 1)) - 1
-    return max(-high - 1, min(high, value))
-
-
 def threshold(ref, beta, strongest_gain):
     ratio = gain(beta) * STRONGEST_TABLE[strongest_gain]
     return min((ref * ratio) >> THRESHOLD_DROP, THRESHOLD_MAX)
 
 
+def clip_llr(value):
+    return max(-LLR_MAX, min(LLR_MAX, value))
+
+
 def branch_llrs(y, thresh, shift):
-    sign_llr = sat(y >> shift, 6)
-    amp_llr = sat((thresh - abs(y)) >> shift, 6)
+    sign_llr = clip_llr(y >> shift)
+    amp_llr = clip_llr((thresh - abs(y)) >> shift)
     return sign_llr, amp_llr
 
 
