@@ -16,6 +16,7 @@ module ceq_chan_est
 
   input user_ctx_t [LANES-1:0] ctx,
   input logic [LANES-1:0]      ctx_ready,
+  input logic [LANES-1:0]      ctx_seq,
 
   output logic [LANES-1:0] est_done_tgl,
 
@@ -111,6 +112,7 @@ module ceq_chan_est
   logic [LANES-1:0]                        user_go;
   logic [LANES-1:0]                        user_odd;
   logic [LANES-1:0]                        user_last;
+  logic [LANES-1:0]                        user_live;
 
   for (genvar u = 0; u < LANES; u++) begin : g_user
     logic [3:0]  relative_macro;
@@ -131,6 +133,7 @@ module ceq_chan_est
     logic        c2_used;
     logic        c1_now;
     logic        c2_now;
+    logic        window_seq;
 
     assign relative_macro = (sample_macro >= ctx[u].block) ? sample_macro - ctx[u].block
                                                             : sample_macro + 4'd10 - ctx[u].block;
@@ -140,7 +143,12 @@ module ceq_chan_est
     assign window_end = (relative_macro == pilots) && (sample_word == 9'd6);
     assign chip_in_pilot = relative_macro < pilots;
     assign arm = sample_valid && slot_begin && ctx[u].enable && ctx_ready[u];
-    assign advance = sample_valid && active && in_window && !slot_begin && sample_follows;
+    assign advance = sample_valid && active && in_window && !slot_begin && sample_follows && user_live[u];
+
+    // A window belongs to the context that armed it. Once a slot start or a
+    // realign replaces or cuts that context, the window takes no more reads
+    // and gives no estimate.
+    assign user_live[u] = ctx[u].enable && (window_seq == ctx_seq[u]);
 
     // Chip floor(n/2) comes from the context at n = 0, else from the generator
     assign x_now = arm ? ctx[u].x_state : x_state;
@@ -153,6 +161,7 @@ module ceq_chan_est
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         active <= 1'b0;
+        window_seq <= 1'b0;
         x_state <= '0;
         y_state <= '0;
         held_c2 <= 1'b0;
@@ -169,6 +178,7 @@ module ceq_chan_est
 
         if (arm) begin
           active <= 1'b1;
+          window_seq <= ctx_seq[u];
         end else if ((advance && window_end) || (sample_valid && (slot_begin || !sample_follows))) begin
           active <= 1'b0;
         end
@@ -292,7 +302,7 @@ module ceq_chan_est
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         est_done_tgl[u] <= 1'b0;
-      end else if (bank_run && (bank_user == 2'(u)) && user_last[u]) begin
+      end else if (bank_run && (bank_user == 2'(u)) && user_last[u] && user_live[u]) begin
         est_done_tgl[u] <= !est_done_tgl[u];
       end
     end

@@ -37,6 +37,7 @@ module ceq_ingress
   output logic [LANES-1:0]      ctx_seq,
   output logic [LANES-1:0]      deadline_tgl,
   output logic [LANES-1:0]      slot_start_tgl,
+  output logic                  realign_tgl,
   output logic                  frame_locked
 );
 
@@ -104,8 +105,12 @@ module ceq_ingress
   logic [3:0]  frame_slot;
   logic [31:0] sample_data;
   logic        sample_new;
+  logic        frame_new;
+  logic        realign_new;
+  logic        frame_end;
 
   assign accept = dfe_valid_q && (dfe_frame_q || frame_locked);
+  assign frame_end = (sample_word == 9'd511) && (sample_macro == 4'd9) && (frame_slot == 4'd14);
 
   // A dfe_frame always restarts the count at frame sample 0, also where the
   // count expects another sample, so the DFE can re-align the count at any time.
@@ -117,8 +122,12 @@ module ceq_ingress
       frame_slot <= '0;
       sample_data <= '0;
       sample_new <= 1'b0;
+      frame_new <= 1'b0;
+      realign_new <= 1'b0;
     end else begin
       sample_new <= accept;
+      frame_new <= accept && dfe_frame_q && !(frame_locked && frame_end);
+      realign_new <= accept && dfe_frame_q && frame_locked && !frame_end;
       if (accept) begin
         sample_data <= dfe_data_q;
         if (dfe_frame_q) begin
@@ -147,10 +156,13 @@ module ceq_ingress
 
   logic [LANES-1:0][3:0] offset_block;
   logic [LANES-1:0][3:0] offset_slot;
+  logic [LANES-1:0][3:0] use_block;
   logic [LANES-1:0]      start_hit;
+  logic [LANES-1:0]      keep_hit;
   logic [LANES-1:0]      deadline_hit;
   logic [LANES-1:0][3:0] start_slot;
   logic                  write_pending;
+  logic                  realign_hold;
   logic [7:0]            selected_offset;
   logic [1:0]            split_user;
   logic [7:0]            split_offset;
@@ -179,18 +191,27 @@ module ceq_ingress
 
   assign split_result = offset_split(split_offset);
 
+  // Slot starts and deadlines follow the block in use, which takes a new
+  // offset only at a boundary of its own grid or at a dfe_frame word. A slot
+  // in progress therefore always ends on the grid that it started on.
   for (genvar u = 0; u < LANES; u++) begin : g_user_timing
+    logic [3:0] grid_block;
     logic [3:0] deadline_block;
     logic [3:0] slot_difference;
+    logic       boundary;
 
-    assign deadline_block = (offset_block[u] == 4'd0) ? 4'd9 : offset_block[u] - 4'd1;
+    assign grid_block = frame_new ? offset_block[u] : use_block[u];
+    assign deadline_block = (grid_block == 4'd0) ? 4'd9 : grid_block - 4'd1;
     assign slot_difference = frame_slot - offset_slot[u];
+    assign boundary = (sample_word == 9'd0) && (sample_macro == grid_block);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         offset_block[u] <= '0;
         offset_slot[u] <= '0;
+        use_block[u] <= '0;
         start_hit[u] <= 1'b0;
+        keep_hit[u] <= 1'b0;
         deadline_hit[u] <= 1'b0;
         start_slot[u] <= '0;
       end else begin
@@ -198,11 +219,15 @@ module ceq_ingress
           {offset_slot[u], offset_block[u]} <= split_result;
         end
         if (sample_new) begin
-          start_hit[u] <= (sample_word == 9'd0) && (sample_macro == offset_block[u]);
+          start_hit[u] <= boundary;
+          keep_hit[u] <= offset_block[u] == grid_block;
           deadline_hit[u] <= (sample_word == 9'(DEADLINE_SAMPLE % MACRO_WORDS))
                              && (sample_macro == deadline_block);
           start_slot[u] <= (frame_slot >= offset_slot[u]) ? slot_difference
                                                           : slot_difference + 4'd15;
+          if (frame_new || boundary) begin
+            use_block[u] <= offset_block[u];
+          end
         end
       end
     end
@@ -223,12 +248,19 @@ module ceq_ingress
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
+      realign_hold <= 1'b0;
+      realign_tgl <= 1'b0;
       wr_valid <= 1'b0;
     end else begin
       if (sample_new) begin
         write_pending <= 1'b1;
+        realign_hold <= realign_new;
       end else if (issue) begin
         write_pending <= 1'b0;
+        realign_hold <= 1'b0;
+      end
+      if (issue && realign_hold) begin
+        realign_tgl <= !realign_tgl;
       end
       if (phase[0]) begin
         wr_valid <= issue;
@@ -305,9 +337,15 @@ module ceq_ingress
   for (genvar u = 0; u < LANES; u++) begin : g_context
     logic latch;
     logic store;
+    logic opens;
+    logic cut;
 
+    // A boundary where the offset moved to another block starts no slot. Its
+    // context is latched disabled, as for a disabled user.
     assign latch = issue && start_hit[u];
+    assign opens = act_enable[u] && keep_hit[u];
     assign store = jump_store && (jump_user == 2'(u)) && !latch;
+    assign cut = issue && realign_hold && !latch;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -319,7 +357,7 @@ module ceq_ingress
         jump_pending[u] <= 1'b0;
       end else begin
         if (latch) begin
-          ctx[u].enable <= act_enable[u];
+          ctx[u].enable <= opens;
           ctx[u].slot <= start_slot[u];
           ctx[u].block <= sample_macro;
           ctx[u].format <= nw_format[u];
@@ -333,7 +371,7 @@ module ceq_ingress
           ctx_ready[u] <= 1'b0;
           ctx_seq[u] <= !ctx_seq[u];
           jump_pending[u] <= 1'b1;
-          if (act_enable[u]) begin
+          if (opens) begin
             slot_start_tgl[u] <= !slot_start_tgl[u];
           end
         end else if (store) begin
@@ -341,6 +379,9 @@ module ceq_ingress
           ctx[u].y_state <= jump_y_state;
           ctx_ready[u] <= 1'b1;
           jump_pending[u] <= 1'b0;
+        end
+        if (cut) begin
+          ctx[u].enable <= 1'b0;
         end
         if (issue && deadline_hit[u] && ctx[u].enable) begin
           deadline_tgl[u] <= !deadline_tgl[u];

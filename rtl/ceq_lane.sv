@@ -20,6 +20,7 @@ module ceq_lane
   input  logic        tap_load,
   input  logic        tap_done_tgl,
   input  logic        deadline_tgl,
+  input  logic        realign_tgl,
   input  logic        lane_rd_valid,
   input  logic [31:0] lane_rd_data,
   output logic        lane_rd_start_tgl,
@@ -47,6 +48,8 @@ module ceq_lane
   logic        tap_done_seen;
   logic        deadline_seen;
   logic        ctx_seq_seen;
+  logic        realign_seen;
+  logic        cut;
   logic        slot_fresh;
   logic        start_pending;
   logic        running;
@@ -129,6 +132,9 @@ module ceq_lane
   // Slot state
   // --------------------------------------------------------------------------
 
+  // A slot that runs at a realign goes on to its end on the zero words that
+  // the buffer then gives. Its context is marked disabled at the next clk_div4
+  // edge, so the tracker takes nothing more from it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
@@ -137,20 +143,31 @@ module ceq_lane
       lane_ctx <= '0;
       lane_rd_base <= '0;
       lane_rd_start_tgl <= 1'b0;
+      realign_seen <= 1'b0;
+      cut <= 1'b0;
     end else begin
       begin_slot <= start;
+      realign_seen <= realign_tgl;
       if (start) begin
         running <= 1'b1;
         lane_busy <= 1'b1;
         lane_ctx <= ctx;
         lane_rd_base <= read_base(ctx.block);
         lane_rd_start_tgl <= !lane_rd_start_tgl;
+        cut <= 1'b0;
       end else begin
         if (last_taken) begin
           running <= 1'b0;
         end
         if (division_edge) begin
           lane_busy <= running;
+        end
+        if (realign_tgl != realign_seen && running) begin
+          cut <= 1'b1;
+        end
+        if (cut && division_edge) begin
+          lane_ctx.enable <= 1'b0;
+          cut <= 1'b0;
         end
       end
     end

@@ -18,6 +18,7 @@ module ceq_slot_buffer
 
   input logic [LANES-1:0]       lane_rd_start_tgl,
   input logic [LANES-1:0][12:0] lane_rd_base,
+  input logic                   realign_tgl,
 
   output logic        est_valid,
   output logic [12:0] est_addr,
@@ -139,7 +140,12 @@ module ceq_slot_buffer
   logic [LANES-1:0]       start_last;
   logic [LANES-1:0][12:0] read_address;
   logic [LANES-1:0][12:0] reads_left;
+  logic [LANES-1:0]       blank;
+  logic [LANES-1:0]       cut_pending;
+  logic                   realign_seen;
+  logic                   realign;
   logic [3:0]             lane_ready;
+  logic [3:0]             lane_blank;
   logic [3:0][12:0]       lane_address;
 
   assign issue_lane = phase[2:1] + 2'd2;
@@ -147,10 +153,26 @@ module ceq_slot_buffer
   for (genvar k = 0; k < 4; k++) begin : g_lane_view
     if (k < LANES) begin : g_used
       assign lane_ready[k] = (reads_left[k] != 13'd0);
+      assign lane_blank[k] = blank[k];
       assign lane_address[k] = read_address[k];
     end else begin : g_unused
       assign lane_ready[k] = 1'b0;
+      assign lane_blank[k] = 1'b0;
       assign lane_address[k] = '0;
+    end
+  end
+
+  // A realign cuts the runs in progress. The new count writes from address 0
+  // two cycles after the toggle, so from the next cycle on the cut runs make no
+  // macro access and their words read as zero. A start still on its way in at
+  // the realign belongs to a cut slot too.
+  assign realign = realign_tgl != realign_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      realign_seen <= 1'b0;
+    end else begin
+      realign_seen <= realign_tgl;
     end
   end
 
@@ -158,8 +180,23 @@ module ceq_slot_buffer
   // may set it in the same clk_core cycle as the toggle or one cycle later.
   for (genvar k = 0; k < LANES; k++) begin : g_engine
     logic start;
+    logic start_coming;
 
     assign start = start_seen[k] != start_last[k];
+    assign start_coming = lane_rd_start_tgl[k] != start_seen[k];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        blank[k] <= 1'b0;
+        cut_pending[k] <= 1'b0;
+      end else if (start) begin
+        blank[k] <= cut_pending[k] || realign;
+        cut_pending[k] <= 1'b0;
+      end else if (realign) begin
+        blank[k] <= blank[k] || (reads_left[k] != 13'd0);
+        cut_pending[k] <= start_coming;
+      end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -194,9 +231,11 @@ module ceq_slot_buffer
   logic [SLOT_MACROS-1:0] b_access_select;
   logic [SLOT_MACROS-1:0] lane_select;
   logic                   issue_ready;
+  logic                   issue_silent;
   logic [12:0]            issue_address;
 
   assign issue_ready = lane_ready[issue_lane];
+  assign issue_silent = lane_blank[issue_lane];
   assign issue_address = lane_address[issue_lane];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -210,7 +249,7 @@ module ceq_slot_buffer
       b_access_select <= '0;
       lane_select <= '0;
     end else begin
-      b_select <= issue_ready ? macro_select(issue_address[12:9]) : '0;
+      b_select <= (issue_ready && !issue_silent) ? macro_select(issue_address[12:9]) : '0;
       b_word <= issue_address[8:0];
       b_issue <= issue_ready;
       b_lane <= issue_lane;

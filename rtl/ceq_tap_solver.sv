@@ -20,6 +20,7 @@ module ceq_tap_solver
   input user_ctx_t [LANES-1:0]  ctx,
   input logic [LANES-1:0][23:0] noise_var,
   input logic [LANES-1:0]       deadline_tgl,
+  input logic                   realign_tgl,
   input logic [LANES-1:0]       lane_busy,
   input logic [LANES-1:0]       track_idle,
 
@@ -80,6 +81,9 @@ module ceq_tap_solver
   logic [LANES-1:0] deadline_seen;
   logic [LANES-1:0] arrive;
   logic [LANES-1:0] expire;
+  logic             realign_sample;
+  logic             realign_seen;
+  logic             realign;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -89,7 +93,9 @@ module ceq_tap_solver
         busy_sample[user]     <= 1'b1;
         idle_sample[user]     <= 1'b0;
       end
+      realign_sample <= 1'b0;
     end else begin
+      realign_sample <= realign_tgl;
       for (int user = 0; user < LANES; user++) begin
         est_sample[user]      <= est_done_tgl[user];
         deadline_sample[user] <= deadline_tgl[user];
@@ -105,6 +111,8 @@ module ceq_tap_solver
       expire[user] = deadline_sample[user] != deadline_seen[user];
     end
   end
+
+  assign realign = realign_sample != realign_seen;
 
   // ---------------------------------------------------------------------------
   // Queue and selection
@@ -125,6 +133,7 @@ module ceq_tap_solver
   logic                   transfer;
   logic [LANES-1:0]       protect;
   logic                   cancel;
+  logic                   quiet;
 
   always_comb begin
     found  = 1'b0;
@@ -148,8 +157,11 @@ module ceq_tap_solver
   end
 
   assign running_lane = USER_BITS'(present_lane(2'(running), LANES));
-  assign cancel = active && expire[running_lane] && !transfer;
-  assign launch = !active && found;
+  // A realign cuts every slot in flight. Pending solves and a solve that has
+  // not begun its transfer are dropped without a miss. A transfer already
+  // begun completes, so the lane holds whole taps, but starts no lane.
+  assign cancel = active && (expire[running_lane] || realign) && !transfer;
+  assign launch = !active && found && !realign;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -161,11 +173,15 @@ module ceq_tap_solver
         miss_tgl[user]          <= 1'b0;
         lane_deadline_tgl[user] <= 1'b0;
       end
+      realign_seen <= 1'b0;
     end else begin
+      realign_seen <= realign_sample;
       for (int user = 0; user < LANES; user++) begin
         est_seen[user]      <= est_sample[user];
         deadline_seen[user] <= deadline_sample[user];
-        if (arrive[user] && ctx[user].enable) begin
+        if (realign) begin
+          pending[user] <= 1'b0;
+        end else if (arrive[user] && ctx[user].enable) begin
           pending[user]  <= 1'b1;
           deadline[user] <= now + slack(ctx[user].format);
         end else if (expire[user] || (launch && chosen == USER_BITS'(user))) begin
@@ -218,6 +234,7 @@ module ceq_tap_solver
       active       <= 1'b0;
       running      <= '0;
       transfer     <= 1'b0;
+      quiet        <= 1'b0;
       core_start   <= 1'b0;
       cycle_count  <= '0;
       solve_cycles <= '0;
@@ -231,6 +248,7 @@ module ceq_tap_solver
         active   <= 1'b1;
         running  <= chosen;
         transfer <= 1'b0;
+        quiet    <= 1'b0;
       end else if (cancel) begin
         active <= 1'b0;
       end else if (core_start) begin
@@ -240,11 +258,16 @@ module ceq_tap_solver
         if (core_tap_phase) begin
           transfer <= 1'b1;
         end
+        if (realign) begin
+          quiet <= 1'b1;
+        end
         if (core_done) begin
           active                <= 1'b0;
           solve_cycles          <= cycle_count + 11'd1;
           prev_valid[running]   <= 1'b1;
-          tap_done_tgl[running] <= !tap_done_tgl[running_lane];
+          if (!quiet && !realign) begin
+            tap_done_tgl[running] <= !tap_done_tgl[running_lane];
+          end
         end
       end
     end

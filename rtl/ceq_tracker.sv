@@ -174,6 +174,7 @@ module ceq_tracker
   // because that context is a clk_core register with one core period to
   // reach this domain.
   logic       job_valid;
+  logic       job_keep;
   logic       job_pair;
   logic [1:0] job_user;
   logic [4:0] job_beta;
@@ -188,6 +189,7 @@ module ceq_tracker
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       job_valid <= 1'b0;
+      job_keep <= 1'b0;
       job_pair <= 1'b0;
       job_user <= '0;
       job_beta <= '0;
@@ -197,6 +199,7 @@ module ceq_tracker
       job_valid <= queue_count != 3'd0;
       if (queue_count != 3'd0) begin
         job_pair <= queue_pair;
+        job_keep <= lane_ctx[head_lane].enable;
         job_user <= head_user;
         job_shift <= lane_ctx[head_lane].amp_shift;
         job_strongest <= (head_gain_sf2 > head_gain_sf4) ? head_gain_sf2 : head_gain_sf4;
@@ -227,6 +230,7 @@ module ceq_tracker
   assign pair_measure = (pair_scaled > 27'(REF_MAX)) ? REF_MAX : pair_scaled[20:0];
 
   logic        update_valid;
+  logic        update_keep;
   logic        update_pair;
   logic [1:0]  update_user;
   logic [2:0]  update_shift;
@@ -235,6 +239,7 @@ module ceq_tracker
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_valid <= 1'b0;
+      update_keep <= 1'b0;
       update_pair <= 1'b0;
       update_user <= '0;
       update_shift <= '0;
@@ -242,6 +247,7 @@ module ceq_tracker
     end else begin
       update_valid <= job_valid;
       if (job_valid) begin
+        update_keep <= job_keep;
         update_pair <= job_pair;
         update_user <= job_user;
         update_shift <= job_shift;
@@ -268,8 +274,11 @@ module ceq_tracker
 
   for (genvar user = 0; user < LANES; user++) begin : g_reference
     logic update_here;
+    logic update_write;
 
+    // A slot cut at a realign leaves both references as they were
     assign update_here = update_valid && update_user == 2'(user);
+    assign update_write = update_here && update_keep;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -278,12 +287,14 @@ module ceq_tracker
         ref_seen[user] <= 1'b0;
         ref_busy[user] <= 1'b0;
       end else begin
-        if (update_here && !update_pair) begin
+        if (update_write && !update_pair) begin
           ref_sf2[user] <= ref_next;
         end
-        if (update_here && update_pair) begin
+        if (update_write && update_pair) begin
           ref_sf4[user] <= ref_next;
           ref_seen[user] <= 1'b1;
+        end
+        if (update_here && update_pair) begin
           ref_busy[user] <= 1'b0;
         end else if (slot_end && taken_user == 2'(user)) begin
           ref_busy[user] <= 1'b1;
@@ -431,7 +442,7 @@ module ceq_tracker
       if (!rst_n) begin
         noise_var[user] <= NOISE_VAR_INIT;
         noise_seen[user] <= 1'b0;
-      end else if (engine_state == ENGINE_UPDATE && engine_user == 2'(user)) begin
+      end else if (engine_state == ENGINE_UPDATE && engine_user == 2'(user) && lane_ctx[engine_lane].enable) begin
         noise_var[user] <= noise_seen[user] ? noise_filtered : residual;
         noise_seen[user] <= 1'b1;
       end

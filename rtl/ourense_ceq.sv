@@ -171,6 +171,7 @@ module ourense_ceq
   logic [LANES-1:0]      ctx_seq;
   logic [LANES-1:0]      deadline_tgl;
   logic [LANES-1:0]      slot_start_tgl;
+  logic                  realign_tgl;
   logic                  frame_locked;
 
   ceq_ingress #(
@@ -200,6 +201,7 @@ module ourense_ceq
     .ctx_seq         (ctx_seq),
     .deadline_tgl    (deadline_tgl),
     .slot_start_tgl  (slot_start_tgl),
+    .realign_tgl     (realign_tgl),
     .frame_locked    (frame_locked)
   );
 
@@ -227,6 +229,7 @@ module ourense_ceq
     .wr_data           (wr_data),
     .lane_rd_start_tgl (lane_rd_start_tgl),
     .lane_rd_base      (lane_rd_base),
+    .realign_tgl       (realign_tgl),
     .est_valid         (est_valid),
     .est_addr          (est_addr),
     .est_data          (est_data),
@@ -255,6 +258,7 @@ module ourense_ceq
     .est_data     (est_data),
     .ctx          (ctx),
     .ctx_ready    (ctx_ready),
+    .ctx_seq      (ctx_seq),
     .est_done_tgl (est_done_tgl),
     .est_rd_user  (est_rd_user),
     .est_rd_ant   (est_rd_ant),
@@ -288,6 +292,7 @@ module ourense_ceq
     .ctx               (ctx),
     .noise_var         (noise_var),
     .deadline_tgl      (deadline_tgl),
+    .realign_tgl       (realign_tgl),
     .lane_busy         (lane_busy),
     .track_idle        (track_idle),
     .tap_wr_valid      (tap_wr_valid),
@@ -328,6 +333,7 @@ module ourense_ceq
       .tap_load          (tap_load[lane]),
       .tap_done_tgl      (tap_done_tgl[lane]),
       .deadline_tgl      (lane_deadline_tgl[lane]),
+      .realign_tgl       (realign_tgl),
       .lane_rd_valid     (lane_rd_valid[lane]),
       .lane_rd_data      (lane_rd_data),
       .lane_rd_start_tgl (lane_rd_start_tgl[lane]),
