@@ -174,7 +174,9 @@ active settings, the staging image and the FIFO, and resets both ends of both
 APB handshakes. The APB port keeps answering, and a commit is refused with
 pslverr until the register bank is armed again. presetn alone resets the APB
 port and both handshake ends, while samples, lanes and the soft-bit stream run
-on with the last active settings. In both cases no port accepts a transfer
+on with the last active settings. A transfer in the first pclk cycle after
+presetn rises gets one wait state, so the APB master must honour
+apb_pready. In both cases no port accepts a transfer
 while the logic behind it is in reset. The cycle counts at each port are given
 in the Ourense-CEQ Interface Manual, section 3.
 

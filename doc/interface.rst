@@ -166,7 +166,8 @@ of those ports.
 
 clk_div4_out is clk_core divided by four with a 50% duty cycle. Its rising
 edges coincide with clk_core rising edges, and every high and low phase lasts
-exactly two clk_core periods. While rst_n is asserted it is held low. After
+exactly two clk_core periods. After rst_n falls it runs on for two clk_core
+rising edges, and it is held low from the third until rst_n rises. After
 rst_n rises it stays low for four clk_core cycles and then starts with a full
 period. It never has a phase shorter than one clk_core period. In scan mode it
 carries scan_clk.
@@ -179,8 +180,6 @@ period. While it is low and for 13 clk_core cycles after it rises, the
 following holds.
 
 - ccd_ready and sb_valid are low, so no north word and no soft-bit word moves.
-- DFE words are dropped. After the reset the ingress drops words until the
-  next word with dfe_frame set.
 - The active settings are cleared, so every user is disabled until software
   commits settings again. The APB staging image is cleared as well.
 - The soft-bit FIFO is emptied without counting the lost words, the tracker
@@ -188,7 +187,13 @@ following holds.
   taps.
 - The APB port keeps answering. HSTAT bit 3 reads 1 while rst_n is asserted.
   Writes to COMMIT, SNAP, UCTRL and USCR return pslverr until the register
-  bank is armed again, 190 to 223 ns after rst_n rises.
+  bank is armed again. It is armed at the third pclk edge after the 17th
+  clk_core edge after rst_n rises, 189 to 223 ns after the rise, with one
+  edge more where a signal changes within a setup and hold window.
+
+DFE words are dropped while rst_n is low and at the first two clk_core edges
+after it rises. After that the ingress drops words until the next word with
+dfe_frame set.
 
 A slot whose soft-bit words were partly delivered before the reset is not
 completed after it. The first slot delivered after the reset is the first
@@ -202,10 +207,17 @@ presetn may be asserted at any time. While it is low apb_prdata, apb_pready
 and apb_pslverr are 0 and no transfer is accepted. The equalization path keeps
 running on its active settings, and soft-bit words keep flowing. A commit in
 flight when presetn falls is either loaded whole or not loaded at all. After
-presetn rises, reads are answered at once, and writes to COMMIT, SNAP, UCTRL and
-USCR return pslverr until the register bank is armed again, 195 to 245 ns after
-presetn rises. The staging image is cleared at that time. A snapshot in flight
-is lost.
+presetn rises, reads are answered, and writes to COMMIT, SNAP, UCTRL and USCR
+return pslverr until the register bank is armed again. A transfer whose setup
+phase ends at the second pclk rising edge after presetn rises (the third when
+presetn rises within that edge's setup and hold window) gets one wait state,
+and later transfers get none. The bank is armed at the third pclk edge after
+the fifth clk_div4 edge after presetn rises, which is 4 to 5 clk_div4 periods
+plus 2 to 3 pclk periods, 189 to 249 ns after the rise, with one edge more
+where a signal changes within a setup and hold window. The staging image is
+cleared at that time. A snapshot in flight is lost. When rst_n and presetn
+rise together, as at power-up, the bank is armed 224 to 258 ns after they
+rise.
 
 4. Data ports
 =============
@@ -214,8 +226,11 @@ is lost.
 ----------------------
 
 A sample word is taken at each clk_core rising edge where dfe_valid is high.
-Words must be at least 14 clk_core cycles apart (the DFE delivers one every 15
-cycles, 7.68 Msample/s). Samples are numbered from the last word with
+Words must be at least 14 and at most 17 clk_core cycles apart (the DFE
+delivers one every 15 cycles, 7.68 Msample/s). At 17 cycles a lane that
+starts on the earliest taps, after a five-symbol pilot field, still reads the
+slot's last sample about 40 samples after it is written, and at 18 it would
+overtake the writes. Samples are numbered from the last word with
 dfe_frame set, which is frame sample 0, up to 76,799. A frame of 15 slots of
 5,120 samples is expected. A word with dfe_frame set where the count expects
 another sample realigns the count, and slots in flight are cut.
@@ -299,8 +314,9 @@ slot is its 640th SF4 symbol. Words of one user keep this order. Words of
 different users interleave in an order that depends on the lanes' schedule
 and is free.
 
-The FIFO holds 1,024 words. A word that arrives while it is full is dropped
-and counted (STAT1.DROPS, STAT0.OVERFLOW). A dropped last word is never lost as
+The FIFO holds 1,026 words, 1,024 in its SRAMs and two in its output stage. A
+word that arrives while the SRAMs hold 1,024 words is dropped and counted
+(STAT1.DROPS, STAT0.OVERFLOW). A dropped last word is never lost as
 a slot boundary: the FIFO writes a marker word {user, last = 1, LLRs 0} for it
 before any later word of that user, so every slot seen by the decoder ends
 with a word whose last bit is set. A word of a user that still owes a marker is
@@ -313,7 +329,10 @@ replaced by the marker and counted as dropped.
 ----------------
 
 The registers are 32 bits wide at 12-bit byte addresses. Every transfer takes
-one setup and one access cycle with no wait state. Reserved bits read 0 and
+one setup and one access cycle with no wait state, but a transfer whose setup
+phase ends at the second pclk rising edge after presetn rises (the third when
+presetn rises within that edge's setup and hold window) gets one. Reserved
+bits read 0 and
 are ignored on write. The map is given in the following table. User registers
 exist for users 0 to LANES - 1, and every other address is unmapped.
 
@@ -388,8 +407,9 @@ next slot start after the load.
 
 Writing 1 to SNAP starts the status handshake. The status word is captured in
 one clk_div4 cycle, which clears the overflow flag, the miss flags and the
-drop counter that it took, and HSTAT.SNAP_VALID rises when STAT0 and STAT1
-hold it, 249 to 368 ns after the write. Events in the capture cycle count
+drop counter that it took. HSTAT.SNAP_VALID rises when STAT0 and STAT1 hold
+it, 154 to 214 ns after the setup edge of the write, and SNAP_BUSY falls 249
+to 368 ns after it. Events in the capture cycle count
 toward the next snapshot.
 
 5.4 Transfer outcomes
@@ -457,9 +477,11 @@ resource is given in the following table.
    * - commit load and a user's slot start in the same cycle
      - the slot takes the settings from before the load
    * - APB access in the first cycle after presetn rises
-     - reads answered, writes to COMMIT, SNAP, UCTRL and USCR refused with pslverr
+     - reads answered after one wait state, writes to COMMIT, SNAP, UCTRL and USCR
+       refused with pslverr
    * - APB access in the first cycle after rst_n rises
-     - as after presetn, and UCTRL and USCR read 0
+     - reads answered with no wait state, writes to COMMIT, SNAP, UCTRL and USCR
+       refused with pslverr, and UCTRL and USCR read 0
    * - north word while rst_n is asserted or in the first cycle after
      - not accepted, ccd_ready is low
    * - north word and the user's slot start in the same cycle

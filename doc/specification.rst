@@ -168,8 +168,9 @@ domain.
 The divider and the phase count are cleared synchronously by rst_n sampled
 through a two-register synchronizer without an asynchronous clear, so their
 outputs change only on clk_core edges and no phase of a divided clock is
-shorter than one clk_core period. While rst_n is asserted both divided clocks
-and clk_div4_out are held low. After rst_n is released they restart with a
+shorter than one clk_core period. After rst_n falls both divided clocks and
+clk_div4_out run on for two clk_core rising edges, and they are held low from
+the third until rst_n rises. After rst_n is released they restart with a
 full period, and the clk_div2 and clk_div4 domains leave reset after the
 clk_core domain. While scan_mode is high every synchronized reset is taken
 straight from its raw input, which the tester holds inactive in shift.
@@ -407,7 +408,7 @@ synthesis (section 9).
      - symbol arbiter and 16QAM max-log demapper
    * - ceq_softbit_fifo
      - clk_div4
-     - 1024-word FIFO in two SRAMs, east valid/ready port
+     - 1,026-word FIFO, 1,024 words in two SRAMs and two in its output stage, east valid/ready port
    * - ceq_ctrl_port
      - clk_div4
      - north gain-factor and slot-format words

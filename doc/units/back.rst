@@ -266,9 +266,9 @@ delayed by it.
 6. Soft-bit FIFO
 ^^^^^^^^^^^^^^^^
 
-The FIFO holds 1024 words in two ceq_sram_512x32 macros (bit 9 of the pointer
-selects the macro, 27 of the 32 bits are used), plus an output register and one
-skid register. Words are written on port A and read on port B. The read port
+The FIFO holds 1,026 words, 1,024 in two ceq_sram_512x32 macros (bit 9 of the
+pointer selects the macro, 27 of the 32 bits are used) and two in its output
+stage, an output register and one skid register. Words are written on port A and read on port B. The read port
 reads the word at the read pointer in every cycle in which the macros hold data
 and the skid register is free, and the read data is captured one edge later,
 so sb_ready reaches only registers. sb_data and sb_valid are registers. A word

@@ -101,10 +101,11 @@ raw input (rst_n or presetn), so shifted data never resets a domain.
 """"""""""""""""""""
 
 The divider is cleared synchronously by ``rst_core_n`` sampled again through
-two plain stages, so it stops and restarts only on clk_core edges. While
-rst_n is asserted both divided clocks are held low, and clk_div4_out stops
-with them. The release after rst_n rises is listed in the following table, in
-clk_core rising edges counted from the first edge after rst_n rises.
+two plain stages, so it stops and restarts only on clk_core edges. After
+rst_n falls both divided clocks run on for two clk_core rising edges and are
+held low from the third until rst_n rises, and clk_div4_out stops with them.
+The release after rst_n rises is listed in the following table, in clk_core
+rising edges counted from the first edge after rst_n rises.
 
 ==== ========================================================
 Edge Event
@@ -140,7 +141,9 @@ register bank are the following.
 * HSTAT.CORE_RESET reads 1 from the assertion until the 2nd pclk edge after
   rst_n rises.
 * Writes to COMMIT, SNAP, UCTRL and USCR return pslverr until the pclk end is
-  armed again, 190 to 223 ns after rst_n rises (section 5.3).
+  armed again, at the third pclk edge after the 17th clk_core edge after rst_n
+  rises, 189 to 223 ns after the rise (section 5.3).
+* Transfers take no wait state.
 
 2.4 presetn alone
 """""""""""""""""
@@ -150,8 +153,9 @@ keep running. The effects are the following.
 
 * apb_prdata, apb_pready and apb_pslverr are 0 while rst_pclk_n is asserted.
 * The snapshot is cleared.
-* The staging image keeps its contents until the pclk end is armed again,
-  195 to 245 ns after presetn rises, and is then cleared. It is never changed
+* The staging image keeps its contents until the pclk end is armed again, at
+  the third pclk edge after the fifth clk_div4 edge after presetn rises, 189 to
+  249 ns after the rise (section 5.3), and is then cleared. It is never changed
   while a load from before the reset is still possible.
 * The active image keeps its contents. A commit in flight at the assertion is
   either loaded as a whole image or not loaded at all.
@@ -205,8 +209,12 @@ OFFSET is stored as written. Values above 149 are not checked.
 4. APB transfers
 ^^^^^^^^^^^^^^^^
 
-Every transfer takes exactly one setup and one access cycle. The decision on
-a transfer is taken at the pclk edge that ends its setup phase. At that edge
+Every transfer takes exactly one setup and one access cycle with no wait
+state, but a transfer whose setup phase ends at the second pclk rising edge
+after presetn rises (the third when presetn rises within that edge's setup and
+hold window) gets one. rst_pclk_n leaves reset at that edge, so the bank takes
+the access cycle as the setup and answers one cycle later. The decision on a
+transfer is taken at the pclk edge that ends its setup phase. At that edge
 a write is carried out or refused, read data are registered on apb_prdata and
 apb_pready is registered high for the access phase. apb_prdata is 0 outside
 the access phase of a read, and apb_pslverr is high only in the access phase
@@ -272,14 +280,20 @@ the acknowledge has been low for at least two clk_div4 cycles and no request
 from before the reset can still be in the clk_div4 synchronizer. The
 acknowledge synchronizers reset to 1, so a request also waits for the real
 acknowledge to be seen low. The time from the end of a reset to the armed
-state is given in the following table.
+state is given in the following table, in edges and as a bound. One edge more
+is taken where a signal changes within a setup and hold window.
 
-=============== ==================
-Reset released  Measured (ns)
-=============== ==================
-rst_n           190.2 to 222.4
-presetn         195.1 to 244.3
-=============== ==================
+==================== ============================================== ==============
+Reset released       Armed at                                       Bound (ns)
+==================== ============================================== ==============
+rst_n                3rd pclk edge after the 17th clk_core edge     189 to 223
+presetn              3rd pclk edge after the 5th clk_div4 edge      189 to 249
+both together        4 clk_div4 periods after the divider's first   224 to 258
+                     edge, then 3 pclk edges
+==================== ============================================== ==============
+
+The unit testbench measured 190.2 to 222.4 ns after rst_n and 195.1 to 244.3
+ns after presetn over its releases, inside these bounds.
 
 6. Status handshake
 ^^^^^^^^^^^^^^^^^^^
@@ -315,9 +329,10 @@ SNAP while a snapshot is pending             pslverr, the pending snapshot goes 
 COMMIT and SNAP pending together             independent, each completes once
 read of STAT0 or STAT1 during a snapshot     the previous snapshot, both words from one capture
 read of UCTRL or USCR during a commit        the staging value being loaded
-access in the first cycle after presetn      reads are answered, writes to COMMIT, SNAP, UCTRL and
-                                             USCR return pslverr
-access in the first cycle after rst_n        as after presetn, and UCTRL, USCR read 0
+access in the first cycle after presetn      reads answered after one wait state, writes to COMMIT,
+                                             SNAP, UCTRL and USCR return pslverr
+access in the first cycle after rst_n        reads answered with no wait state, writes to COMMIT,
+                                             SNAP, UCTRL and USCR return pslverr, UCTRL, USCR read 0
 access while rst_n is asserted               reads are answered, HSTAT reads 0xB, writes to COMMIT,
                                              SNAP, UCTRL and USCR return pslverr
 rst_n during a commit                        commit lost, active image cleared

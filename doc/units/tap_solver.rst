@@ -235,7 +235,7 @@ previous slot of that lane produced.
 All users run at the same sample rate, so a deadline is a fixed offset from the
 slot start, and the stamp orders pending slots exactly by deadline. The order
 of est_done arrival is the same order only when the users share a slot format.
-A later arrival with a shorter pilot field can have the earlier deadline.
+A later arrival with a longer pilot field can have the earlier deadline.
 
 Deadline
 ^^^^^^^^

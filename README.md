@@ -7,8 +7,8 @@ of ten 512x32 SRAMs. A shared pilot estimator and a direct banded MMSE tap
 solver give each user's 64 fractionally spaced taps once per slot. Each user
 lane equalizes, descrambles and despreads the SF2 and SF4 E-DPDCH pairs at 16
 clk_core cycles per chip, and a tracker and a max-log demapper turn each 16QAM
-symbol into four 6-bit LLRs for the decoder through a 1024-word FIFO in two
-SRAMs. clk_core runs at 115.2 MHz, with clk_div2 and clk_div4 from an on-block
+symbol into four 6-bit LLRs for the decoder through a FIFO of 1,026 words,
+1,024 of them in two SRAMs. clk_core runs at 115.2 MHz, with clk_div2 and clk_div4 from an on-block
 divider, and an APB bank on pclk holds the per-user settings. LANES is 3,
 set from the first synthesis' cell count (runs/r02_lane_count.rst).
 
