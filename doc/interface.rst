@@ -233,7 +233,11 @@ slot's last sample about 40 samples after it is written, and at 18 it would
 overtake the writes. Samples are numbered from the last word with
 dfe_frame set, which is frame sample 0, up to 76,799. A frame of 15 slots of
 5,120 samples is expected. A word with dfe_frame set where the count expects
-another sample realigns the count, and slots in flight are cut.
+another sample realigns the count and cuts every slot in flight. A cut slot
+whose lane has not started delivers no word, and a slot whose lane is running
+delivers all its 1,920 words, the last with its last bit set, computed from
+zero samples from the realign on, and the tracker takes no update from it
+after the realign.
 
 4.2 North words
 ---------------
@@ -400,7 +404,11 @@ settings in one clk_div4 cycle, 69 to 105 ns after the setup edge of the
 COMMIT write. HSTAT.COMMIT_BUSY is 1 until the handshake is complete, 214 to
 334 ns after the write. A user's slot uses the active settings as they were
 when its first sample was written, so a commit takes effect from each user's
-next slot start after the load.
+next slot start after the load. A new OFFSET takes effect at the user's next
+slot start on the old offset, where a slot starts only if the new offset
+keeps the same first macro (OFFSET mod 150 unchanged modulo 10), and
+otherwise the user's next slot starts at the new offset's first macro
+boundary after it.
 
 5.3 Status snapshot
 -------------------
@@ -500,6 +508,11 @@ resource is given in the following table.
        A tap transfer already in progress completes and the lane starts after it
    * - user disabled by a commit during its slot
      - the slot in progress completes, the next slot is not processed
+   * - OFFSET moved by a commit during a user's slot
+     - the slot in progress completes on its own grid, and the new offset takes effect
+       at the next slot start on the old offset (section 5.2)
+   * - dfe_frame where the count expects another sample
+     - the count realigns and the slots in flight are cut (section 4.1)
 
 7. Timing of the output stream
 ==============================

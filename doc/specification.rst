@@ -428,7 +428,10 @@ is written, the ingress latches a slot context from the active APB image and
 the latest north word accepted for that user. The estimator, the solver, the
 lane, the tracker and the demapper each use the context of the slot they work
 on, so an APB commit or a north word takes effect whole from the first slot of
-that user that starts after it, and no slot mixes old and new settings.
+that user that starts after it, and no slot mixes old and new settings. A
+new OFFSET takes effect at the user's next slot start on the old offset, so
+the slot in progress keeps its grid and its deadline (front end, section
+2.3).
 
 .. list-table:: Slot context fields
    :header-rows: 1
@@ -762,6 +765,18 @@ covers it.
    * - ceq_sync
      - stage
 
+The third change came after release 1.2, for failing cases of the
+testbench, and it changes function. A commit that moved an enabled user's
+OFFSET during a slot gave that slot a deadline on the new grid, and a realign
+left the cut slot's context enabled, so a lane started a slot on old taps or
+never. Slot starts and deadlines now follow a block in use (front end,
+sections 2.3 and 2.4), a realign cuts the slots in flight (front end, section
+2.1, tap solver, Realign), and the demapper's LLR clip of section 11 moved
+into the RTL at the same time. The ingress, slot buffer, estimator, tap
+solver, lane and tracker (and the demapper, for the clip) therefore differ
+from the frozen RTL, and the comparisons of this section hold only for the
+other units.
+
 10. Verification
 ================
 
@@ -772,108 +787,12 @@ testbench drives the block at its ports from cases written by the model and
 compares every soft-bit word and status read. Its runs and the figures they
 gave are recorded in the project's README.
 
-11. Release 1.1 ECO
-===================
+11. LLR clip
+============
 
-Release 1.1 clips every LLR to -31..+31 (section 4.4, demapper) and changes
-nothing else. The 1.0.1 RTL, scripts and settings stay as released, so that
-``make`` still builds the 1.0.1 layout. The RTL, model and testbench changes
-are patches that ``make eco-tree`` applies to a copy of the tracked files,
-and the layout change is a metal-only ECO on the released routed database
-(flow/eco_clip.tcl), which rewires spare gates of the floorplan's spare
-groups (section 8.1, layout flow section 1.5). The ECO's own sign-off
-configuration holds the same locked limits, a frozen table whose start is
-the released final layout, and the goals below.
-
-11.1 Gates
-----------
-
-The clip changes only the value -32 (100000), which becomes -31 (100001), so
-only bit 0 of each LLR changes. The LLR registers load their D pins, which
-carry the next LLR while demap_valid is set and the register's own value
-otherwise. With D5 to D0 the D-pin nets of one LLR and v the output of the
-demap_valid register, the new bit 0 is:
-
-.. code-block:: text
-
-   D0' = D0 | (v & D5 & !D4 & !D3 & !D2 & !D1)
-
-A held word was clipped when it was loaded, so v keeps the register's next
-state equal to that of the patched RTL in every state, which the
-equivalence check needs. D0' depends on seven inputs, so a tree of two-input
-gates takes at least six of them, and the spare groups hold no wider gate.
-The only input that the four LLRs share is v, and no gate on v alone is
-useful, so the change takes 24 two-input gates. Each LLR takes one of the
-two forms below, whichever has its nearest free spare gates closest to the
-LLR's six registers in sum.
-
-.. list-table:: Gate forms of one LLR
-   :header-rows: 1
-   :widths: 20 80
-
-   * - Form
-     - Gates
-   * - NAND form
-     - nor2(D4, D3), nor2(D2, D1), nand2 of those two, nand2(D5, v), nor2 of
-       the two nand2 outputs, or2 of that and D0
-   * - AND form
-     - nor2(D4, D3), nor2(D2, D1), and2 of those two, and2(D5, v), and2 of
-       the two and2 outputs, or2 of that and D0
-
-The script finds the 24 LLR registers and the demap_valid register by name,
-and the free spare gates (spare_* gates whose output drives nothing) by
-query. It takes each gate within 400 um of the LLR's registers, in any
-spare group. If a form runs out of a gate kind within that reach the script
-stops, so that a change from new cells, placed without moving a base cell,
-is then made and recorded instead.
-
-11.2 Rerouted nets
-------------------
-
-Every net that the change touches loses its wires and is routed again, and
-every other net keeps its wires. The touched nets are counted below from
-the gates, and their sum is the ECO's bound on rerouted nets.
-
-.. list-table:: Nets touched by the change
-   :header-rows: 1
-   :widths: 50 15 35
-
-   * - Nets
-     - Count
-     - Reason
-   * - D1 to D5 of each LLR
-     - 20
-     - each gains a gate input
-   * - D0 of each LLR
-     - 4
-     - moves from the register's D pin to the or2
-   * - gate outputs
-     - 24
-     - new, one for each gate, the or2's driving the register's D pin
-   * - demap_valid
-     - 1
-     - gains four gate inputs
-   * - spare tie nets
-     - 48 at most
-     - each gate leaves its cluster's HI and LO nets, two for each gate
-       where no two gates share a cluster
-   * - Bound
-     - 97
-     - the sum
-
-The detailed router may move wires of untouched nets to make way. The bound
-leaves no room for them beyond the tie nets that gates of one cluster share,
-because the spare groups near the registers hold several gates a cluster.
-The sign-off command counts the rerouted nets against the start layout, and
-the ECO's configuration holds that count to 97 and the cells added, removed,
-moved and resized to 0.
-
-11.3 Timing
------------
-
-The LLR registers are clocked by clk_div4 (34.72 ns). The clip adds at most
-four gate levels and the wires to gates within 400 um, which the setup
-margin of these paths covers many times, and it adds delay to their hold
-paths. The clock trees, every other cell and every other net keep their
-place and wires, so the other paths keep their timing but for the coupling
-of rerouted neighbours.
+Every LLR is clipped to -31..+31 in the demapper's RTL (section 4.4, back end
+section 4), so synthesis gives the clip. Releases 1.1 and 1.2 made the same
+change as a metal-only ECO on release 1.0.1's layout. Its patches, scripts
+and sign-off configuration (eco/llr_clip, flow/eco_clip.tcl,
+signoff/ourense_ceq_eco.toml) stay in the tree for that layout and run at
+commit 66436e6 (tag v1.2). No target of later commits builds or checks them.

@@ -162,10 +162,8 @@ threshold T of the symbol's code pair and the shift S = 3 + llr_shift:
    LLR_sign = clip6(y >>> S)
    LLR_amp  = clip6((T - |y|) >>> S)
 
-Shifts are arithmetic. From release 1.1 clip6 clamps to -31 to 31, so that
-both decisions of a bit reach the same confidence at full scale. Release
-1.0.1 clamped to -32 to 31, and its RTL is kept as released. Release 1.1
-changes it by the ECO of section 11. A positive LLR means that
+Shifts are arithmetic. clip6 clamps to -31 to 31, so that both decisions of a
+bit reach the same confidence at full scale. A positive LLR means that
 the bit is more likely 0, which follows the Gray map (sign, amp) 00 to +1, 01
 to +3, 10 to -1 and 11 to -3, in units of the level a. The mean of ``|y|`` over
 equiprobable 4PAM levels a and 3a is 2a, which is also the decision threshold
@@ -217,8 +215,10 @@ the strongest pair, with 6 fraction bits:
 Both references start at 8192 (128.0), the threshold 2a of the nominal level
 a = 64. A gain change restarts the thresholds from the new gain factors with no
 change of state, because the demapper computes each slot's thresholds from that
-slot's own gains. The gains, amp_shift and
-the pair's beta come from lane_ctx of the slot that was equalized.
+slot's own gains. The gains, amp_shift and the pair's beta come from
+lane_ctx of the slot that was equalized. A slot whose lane_ctx.enable is low
+at the update, which the lane sets for a slot cut by a realign, leaves both
+references as they were, and its sums are cleared as usual.
 
 5.2 Noise power
 """""""""""""""
@@ -236,7 +236,9 @@ bias, in z LSB^2:
 
 noise_var is 256 after reset. N*Q - SR^2 - SI^2 is the sum of ``|z_i - z_j|^2`` over
 all pairs, so it is never negative, and it fits 38 bits. A slot that delivers
-fewer than N pilots leaves noise_var as it is.
+fewer than N pilots leaves noise_var as it is, and so does a job whose user
+has lane_ctx.enable low at its last cycle (a slot cut by a realign before its
+noise job finished).
 
 The sums are formed as pilots arrive, with one squarer for every user. A shared
 engine then takes one user at a time: it adds Q N times, subtracts SR^2 and

@@ -67,6 +67,10 @@ of LANES entries.
      - out
      - 1, 1
      - slot start and deadline events of enabled users (toggles)
+   * - realign_tgl
+     - out
+     - 1
+     - toggles at the write of a realign word, to the buffer, the solver and the lanes
    * - frame_locked
      - out
      - 1
@@ -98,6 +102,10 @@ The slot buffer ports are listed below.
      - in
      - 1, 13
      - start of 5150 sequential reads from lane_rd_base, per lane
+   * - realign_tgl
+     - in
+     - 1
+     - realign of the ingress count, which cuts the read runs in progress
    * - est_valid, est_addr, est_data
      - out
      - 1, 13, 32
@@ -125,10 +133,10 @@ The estimator ports are listed below.
      - in
      - 1, 13, 32
      - estimator read stream of the slot buffer
-   * - ctx, ctx_ready
+   * - ctx, ctx_ready, ctx_seq
      - in
-     - 85, 1
-     - slot contexts of the ingress
+     - 85, 1, 1
+     - slot contexts of the ingress and their slot toggles
    * - est_done_tgl
      - out
      - 1
@@ -153,10 +161,19 @@ reset the ingress is unlocked and drops every sample word. The first word with
 dfe_frame set locks it and is frame sample 0. Each later word with dfe_valid
 advances the frame sample count by one, modulo 76800. A word with dfe_frame is
 always taken as frame sample 0. Where the count expects another sample there,
-the count is re-aligned to the new frame, the buffer addresses restart at 0
-and every user's slot timing follows the new count. Slots in flight at a
-re-alignment are cut. A pilot window that spans it is dropped by the
-estimator (section 4.2), so the lane keeps its previous taps for that slot.
+the word realigns the count: the buffer addresses restart at 0 and every
+user's slot timing follows the new count. A realign cuts every slot in
+flight. At the edge that sets wr_valid for the realign word, the ingress
+clears ctx[u].enable of every user that does not start a slot at that word
+and flips realign_tgl. A cut slot that no lane has started is never started,
+because its context is closed and no deadline toggles for it, and it delivers
+no word. A pilot window that spans the realign gives no estimate (section
+4.2), and the solver drops the cut slots' solves. A slot whose lane is
+running goes on to its end on zero words (section 3.3), so all its 1,920
+words leave with the last bit on the last, and the lane marks its context
+disabled, so the tracker takes no update from it after the realign. A word
+with dfe_frame set exactly where the count expects frame sample 0 is no
+realign, and the count goes on.
 
 The count is kept as word (0 to 511), macro (0 to 9) and frame slot (0 to 14),
 so the buffer address of frame sample f is f mod 5120 = 512 macro + word.
@@ -193,22 +210,38 @@ from edge 1 until the next sample word, at least 14 clk_core cycles later.
 User u's frame starts at frame sample 512 (offset mod 150), and its slots are
 5120 samples long. Slot sample n of user u is frame sample
 (512 offset + 5120 slot + n) mod 76800. Offsets above 149 are taken modulo 150.
-A slot starts where word is 0 and macro equals (offset mod 150) mod 10, and its
-slot number is (frame slot - (offset mod 150) div 10) mod 15. The deadline is
-the write of slot sample 4992 (chip 2496), where word is 384 and macro is one
-below the start macro, modulo 10.
 
 The offset split into macro and slot parts comes from one shared divider
 behind a register stage. It refreshes one user a clk_core cycle in the order
-of phase[1:0], so a new offset is in use at most five clk_core cycles after
-the active image changes.
+of phase[1:0], so the split follows the active image at most five clk_core
+cycles after it changes.
+
+Slot starts and deadlines are decoded from a block in use, use_block[u], not
+from the live split. A boundary of user u is a sample whose word is 0 and
+whose macro equals use_block[u]. At a boundary a slot starts if the live
+block, (offset mod 150) mod 10, equals use_block[u], with the slot number
+(frame slot - (offset mod 150) div 10) mod 15. Where the live block differs,
+no slot starts: the context is latched with enable 0, as for a disabled user,
+and use_block[u] takes the live block. use_block[u] also takes the live block
+at the word that locks the count and at a realign word, and it is 0 after
+reset. A new offset therefore takes effect at the user's next slot start on
+the old offset, and the slot in progress always ends on the grid that it
+started on. An offset moved by j blocks (1 to 9, modulo 10) gives its first
+slot 5120 + 512 j samples after the last start on the old grid, so the lane
+is free for it.
+
+The deadline is the write of slot sample 4992 (chip 2496), where word is 384
+and macro is one below use_block[u], modulo 10. deadline_tgl[u] toggles there
+only while ctx[u].enable is set, so exactly one deadline follows each enabled
+slot start, 4,992 samples after it.
 
 2.4 Slot context
 """"""""""""""""
 
-At the edge that sets wr_valid for slot sample 0 of user u, the fields of
+At the edge that sets wr_valid for a boundary of user u, the fields of
 ctx[u] are latched as listed below. The same edge flips ctx_seq[u], clears
-ctx_ready[u] and, when act_enable[u] is set, flips slot_start_tgl[u].
+ctx_ready[u] and, when the slot starts and act_enable[u] is set, flips
+slot_start_tgl[u].
 
 .. list-table:: Context latch
    :header-rows: 1
@@ -217,7 +250,7 @@ ctx_ready[u] and, when act_enable[u] is set, flips slot_start_tgl[u].
    * - Field
      - Source
    * - enable
-     - act_enable
+     - act_enable where the slot starts, 0 where the boundary starts no slot
    * - slot, block
      - slot number of section 2.3 and the macro of slot sample 0
    * - format, beta_ed_sf2, beta_ed_sf4
@@ -240,7 +273,9 @@ that start together are all ready 64 cycles after the start, inside the limit
 of 100. The testbench measured exactly 64 in that case. Every change of
 ctx, ctx_ready and the toggles falls on a clk_div2 edge. deadline_tgl[u] flips
 at the write of slot sample 4992 when ctx[u].enable is set. Only the tap
-solver reads it, and the solver decides whether the lane starts on it.
+solver reads it, and the solver decides whether the lane starts on it. A
+realign clears ctx[u].enable at the edge that sets wr_valid for the realign
+word, unless the user starts a slot at that word (section 2.1).
 
 3. Slot buffer
 ^^^^^^^^^^^^^^
@@ -293,6 +328,13 @@ loads lane_rd_base[k] and a count of 5150, so the lane may set its base up to
 one clk_div2 cycle after the toggle. The engine reads the next address, modulo
 5120, in every owned cycle until the count is spent. A new start restarts the
 engine.
+
+A change of realign_tgl cuts every run in progress, and a run whose start
+toggle is on its way in at that time. From the next clk_div2 cycle on, such a
+run makes no macro access, and its words come out on lane_rd_valid in the
+same cycles with lane_rd_data at 0. The new count writes address 0 two cycles
+after the toggle, so no cut run reads a word in the cycle in which it is
+written. The engine's next start reads normally.
 
 .. list-table:: Port B schedule for lane k
    :header-rows: 1
@@ -357,8 +399,11 @@ there, gets no estimate for that slot, and a window still open from the
 previous slot is closed. The window then takes every read with n
 below 512 NPILOT + 7 and closes at n = 512 NPILOT + 6. A read whose address
 does not follow the previous read, modulo 5120, closes every open window
-without an estimate and without est_done. Only a re-alignment of the frame
-count makes such a gap.
+without an estimate and without est_done. Only a realign of the frame count
+makes such a gap. A window also belongs to the context that armed it: once
+ctx_seq[u] flips or ctx[u].enable falls, it takes no more reads and gives no
+est_done, also for a last read already in the bank. A realign where the
+addresses happen to follow still ends the cut slot's window that way.
 
 Each user has its own long-code generator. At n = 0 it computes chip 0 from
 ctx x_state and y_state and steps from there, one chip at every even n. A

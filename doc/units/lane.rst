@@ -59,6 +59,10 @@ the lane samples an input or in which an output can change. P is the value of
      - in
      - 1, 1
      - start events (section 9)
+   * - realign_tgl
+     - in
+     - 1
+     - realign of the frame count (section 11)
    * - lane_rd_valid, lane_rd_data
      - in
      - 1, 32
@@ -318,7 +322,15 @@ A slot whose context is disabled is never started. The lane reads nothing,
 sends no record, keeps lane_busy low and leaves its clock gated. A slot whose
 taps missed the deadline starts on the previous taps at the solver's deadline
 event, and the solver raises the miss flag. After reset the lane is idle with a cleared tap
-bank, and every output is low. A reset in mid-slot drops the slot, and the
+bank, and every output is low.
+
+A realign of the frame count (realign_tgl from the ingress) cuts the slots in
+flight. An open slot that the lane has not started closes, because the
+ingress clears its context's enable. A slot that the lane is running goes on
+to its end, on the zero words that the slot buffer then gives, and its 1,928
+records leave as usual. At the next clk_div4 edge the lane clears
+lane_ctx.enable, so the tracker takes no update from that slot. The next
+start copies a new context. A reset in mid-slot drops the slot, and the
 lane starts again at the next open slot.
 
 12. Checks

@@ -32,6 +32,7 @@ est_rd_re/im          in    21     estimate word, registered on arrival
 ctx[u]                in    85     slot context (format, beta_c, beta_ed_sf2/sf4, enable)
 noise_var[u]          in    24     tracked pilot noise power in z LSB\ :sup:`2`
 deadline_tgl[u]       in    1      toggles at user u's deadline (slot chip 2,496)
+realign_tgl           in    1      toggles when a realign of the frame count cuts the slots in flight
 lane_busy[u]          in    1      lane u is equalizing, no solve may start for u
 track_idle[u]         in    1      the tracker has updated user u's noise power
 tap_wr_valid          out   1      one tap write, held exactly one cycle
@@ -45,7 +46,7 @@ lane_deadline_tgl[u]  out   1      toggles to start lane u on the taps it holds
 solve_cycles          out   11     cycles of the last completed solve (1,455)
 ====================  ====  =====  ==============================================
 
-The event inputs (est_done_tgl, deadline_tgl, lane_busy, track_idle) are
+The event inputs (est_done_tgl, deadline_tgl, realign_tgl, lane_busy, track_idle) are
 registered on arrival. When the lane and the tracker are idle, tap_done_tgl
 toggles on the 1,459th clk_div2 edge after the est_done toggle, which is 4
 cycles to sample the toggle, queue the user, choose it and register the start,
@@ -263,10 +264,29 @@ the toggle is sampled, before any tap write, and the lane's prev_energy keeps
 the value of the last complete transfer. The RTL asserts that no solve is
 dropped while tap_load is high or a tap write is under way.
 
+The ingress toggles deadline_tgl[u] only for an enabled context of the grid
+in use, and a realign clears the context of every cut slot, so no deadline
+arrives for a slot that a realign has cut. The state "none" therefore covers
+only a slot that was not cut, whose estimate was not formed (a context not
+ready at the slot's first read) or whose solve is done.
+
 The deadline is placed so that a transfer begun just before it still ends in
 time. The Taps phase lasts 520 cycles (35 chips), so such a transfer ends by
 chip 2,531. The lane must start by chip 2,554, where slot sample -12 is
 overwritten, which leaves 23 chips.
+
+Realign
+^^^^^^^
+
+A change of realign_tgl, registered like the other events, cuts every slot in
+flight. Every pending solve is dropped, and a running solve that has not
+raised tap_load is stopped as at a deadline. Neither toggles miss_tgl or
+lane_deadline_tgl, because the cut slots are not delivered at all. A solve
+whose transfer has begun completes, so the lane holds 64 taps of one solve
+and prev_energy follows them, but its tap_done_tgl does not toggle, so it
+starts no lane. No solve is launched in the cycle of the realign. The
+estimator gives no est_done for a window of a cut context (front end,
+section 4.2), so no cut slot reaches the queue afterwards.
 
 Tap Transfer
 ^^^^^^^^^^^^
