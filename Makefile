@@ -52,7 +52,7 @@ ECO_INPUTS   := flow/eco.tcl flow/clock_trims.tcl flow/fastroute.tcl flow/paddin
                 $(FUNC_SDC) tools/tools.mk
 GDS_INPUTS   := flow/config.mk tools/tools.mk
 
-.PHONY: all array-order array-order-test synth parasitics timing-place timing-cts timing-route timing-shift clock-report floorplan place cts route gds early check-floorplan check-floorplan-test picture equivalence \
+.PHONY: all array-order array-order-test synth parasitics timing-place timing-cts timing-route timing-shift timing-route-fast timing-shift-fast clock-report clock-report-test floorplan place cts route gds early check-floorplan check-floorplan-test picture equivalence \
         crossing-report bench divphase reset-x scan-shift routed-check flow-check flow-check-test ci units clean FORCE \
         check-utilization signoff freeze-equivalence freeze-equivalence-units despreader-proof \
         solver-flush-check
@@ -246,7 +246,7 @@ $(DB_DIR)/final.def: $(DB_DIR)/final.gds
 # stage's parasitics are build/flow/parasitics/STAGE/CORNER.spef.
 PARASITICS      := $(BUILD)/parasitics
 EXTRACT_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-ROUTED_STAGES   := routed final eco_routed eco_final
+ROUTED_STAGES   := routed final
 EXTRACT_COMMAND := openroad -no_splash -no_init -threads 4 -exit $(CURDIR)/flow/extract.tcl
 
 # stage_spef DATABASE CORNER: the parasitics of a routed stage, empty for
@@ -268,7 +268,8 @@ $(foreach corner,$(EXTRACT_CORNERS),$(eval $(call extract_corner,$(corner))))
 
 parasitics: $(foreach corner,$(EXTRACT_CORNERS),$(PARASITICS)/routed/$(corner).spef)
 
-# Slow-corner timing of a saved stage with the sign-off constraints
+# Slow-corner timing of a saved stage with the sign-off constraints, one
+# mode per session
 timing-place: $(DB_DIR)/placed.odb
 	STAGE_DB=$< CEQ_SDC=$(CURDIR)/$(FUNC_SDC) CEQ_VIEWS=$(VIEWS_DIR) FLOW_HOME=$(FLOW_HOME) \
 	    $(call LAYOUT_RUN,flow/report_timing.tcl,$(BUILD)/timing_place.txt)
@@ -291,21 +292,29 @@ timing-shift: $(DB_DIR)/routed.odb $(PARASITICS)/routed/ss_100C_1v60.spef
 	    $(call LAYOUT_RUN,flow/report_timing.tcl,$(BUILD)/timing_shift.txt)
 	@sed -n '/per capturing clock/,/^$$/p' $(BUILD)/timing_shift.txt
 
+# Fast-corner timing of the routed layout in both modes, each in a session of
+# its own on the ff extraction, for hold
+timing-route-fast: $(DB_DIR)/routed.odb $(PARASITICS)/routed/ff_n40C_1v95.spef
+	STAGE_DB=$< STAGE_SPEF=$(word 2,$^) CORNER=fast CLOCK_TREE_BUILT=1 STAGE_ROUTED=1 CEQ_SDC=$(CURDIR)/$(FUNC_SDC) \
+	    CEQ_VIEWS=$(VIEWS_DIR) CEQ_FLOW=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
+	    $(call LAYOUT_RUN,flow/report_timing.tcl,$(BUILD)/timing_route_fast.txt)
+	@sed -n '/per capturing clock/,/^$$/p' $(BUILD)/timing_route_fast.txt
+
+timing-shift-fast: $(DB_DIR)/routed.odb $(PARASITICS)/routed/ff_n40C_1v95.spef
+	STAGE_DB=$< STAGE_SPEF=$(word 2,$^) CORNER=fast CLOCK_TREE_BUILT=1 STAGE_ROUTED=1 CEQ_SDC=$(CURDIR)/$(SHIFT_SDC) \
+	    CEQ_VIEWS=$(VIEWS_DIR) CEQ_FLOW=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
+	    $(call LAYOUT_RUN,flow/report_timing.tcl,$(BUILD)/timing_shift_fast.txt)
+	@sed -n '/per capturing clock/,/^$$/p' $(BUILD)/timing_shift_fast.txt
+
 # ------------------------------------------------------------------------------
 # Clock and crossing reports
 # ------------------------------------------------------------------------------
 
-# The clock and crossing reports of each level go to a folder of their own,
-# build/flow/reports/base for the released layout and build/flow/reports/eco
-# for the ECO's. The level is taken from the database's name, so that a
-# report of one level can't replace the other's.
-REPORTS      := $(BUILD)/reports
-report_level  = $(if $(filter eco_%,$(notdir $(1))),eco,base)
+REPORTS := $(BUILD)/reports/base
 
 CROSSING_DB      ?= $(firstword $(wildcard $(DB_DIR)/routed.odb) $(DB_DIR)/cts.odb)
-CROSSING_LEVEL   := $(call report_level,$(CROSSING_DB))
-CROSSING_DIR     := $(REPORTS)/$(CROSSING_LEVEL)/crossing
-CROSSING_EXCERPT := signoff/reports/$(if $(filter eco,$(CROSSING_LEVEL)),crossings_eco.txt,crossings.txt)
+CROSSING_DIR     := $(REPORTS)/crossing
+CROSSING_EXCERPT := signoff/reports/crossings.txt
 CROSSING_CORNERS := ss_100C_1v60 ff_n40C_1v95
 
 crossing-report: $(CROSSING_CORNERS:%=$(CROSSING_DIR)/%.tsv)
@@ -326,7 +335,7 @@ $(CROSSING_DIR)/%.tsv: $(VIEWS) $(call stage_spef,$(CROSSING_DB),%) FORCE
 # is timed on its extraction at each corner.
 CLOCK_REPORT_DB     ?= $(DB_DIR)/cts.odb
 CLOCK_REPORT_ROUTED ?= 0
-CLOCK_REPORT_DIR    := $(REPORTS)/$(call report_level,$(CLOCK_REPORT_DB))
+CLOCK_REPORT_DIR    := $(REPORTS)
 CLOCK_REPORT_SPEFS   = $(if $(filter 1,$(CLOCK_REPORT_ROUTED)),$(or $(strip $(call stage_spef,$(CLOCK_REPORT_DB),ss_100C_1v60) \
                        $(call stage_spef,$(CLOCK_REPORT_DB),ff_n40C_1v95)),$(error $(CLOCK_REPORT_DB) is no routed stage)))
 
@@ -337,10 +346,33 @@ clock-report: $(CLOCK_REPORT_DB) $(CLOCK_REPORT_SPEFS)
 	    test $$corner = fast && spef=$(call stage_spef,$(CLOCK_REPORT_DB),ff_n40C_1v95); \
 	    STAGE_DB=$< STAGE_ROUTED=$(CLOCK_REPORT_ROUTED) STAGE_SPEF=$$spef CORNER=$$corner CEQ_SDC=$(CURDIR)/$(FUNC_SDC) \
 	        CEQ_VIEWS=$(VIEWS_DIR) CEQ_FLOW=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
-	        CLOCK_REPORT_SINKS=$(CLOCK_REPORT_DIR)/clock_sinks_$$corner.tsv \
+	        CLOCK_REPORT_SINKS=$(CLOCK_REPORT_DIR)/clock_sinks_$$corner.tsv CLOCK_REPORT_PENDING=$(CURDIR)/signoff/pending \
 	        $(call LAYOUT_RUN,scripts/clock_report.tcl,$(CLOCK_REPORT_DIR)/clock_report_$$corner.txt) || status=1; \
 	    sed -n '/^clock_report:/,$$p' $(CLOCK_REPORT_DIR)/clock_report_$$corner.txt; \
 	done; exit $$status
+
+# The report must fail at the fast corner, which has no insertion limit, with
+# the skew limit lowered under every domain's skew, and name pclk among the
+# misses. With every skew key in a pending list it must pass with them open.
+CLOCK_REPORT_TEST := $(BUILD)/clock_report_test
+CLOCK_REPORT_FAST  = STAGE_DB=$(CLOCK_REPORT_DB) STAGE_ROUTED=$(CLOCK_REPORT_ROUTED) \
+                     STAGE_SPEF=$(call stage_spef,$(CLOCK_REPORT_DB),ff_n40C_1v95) CORNER=fast \
+                     CEQ_SDC=$(CURDIR)/$(FUNC_SDC) CEQ_VIEWS=$(VIEWS_DIR) CEQ_FLOW=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
+                     CLOCK_REPORT_SKEW_LIMIT=0.0
+
+clock-report-test: $(CLOCK_REPORT_DB) $(CLOCK_REPORT_SPEFS)
+	rm -rf $(CLOCK_REPORT_TEST)
+	mkdir -p $(CLOCK_REPORT_TEST)
+	! $(CLOCK_REPORT_FAST) CLOCK_REPORT_PENDING=$(CURDIR)/signoff/pending \
+	    $(call LAYOUT_RUN,scripts/clock_report.tcl,$(CLOCK_REPORT_TEST)/tight.txt)
+	grep -E '^pclk +[0-9]+ .* MISS$$' $(CLOCK_REPORT_TEST)/tight.txt
+	grep -E '^clock_report: [0-9]+ target\(s\) missed at the fast corner$$' $(CLOCK_REPORT_TEST)/tight.txt
+	echo 'clock_skew/*  listed for the test' > $(CLOCK_REPORT_TEST)/pending
+	$(CLOCK_REPORT_FAST) CLOCK_REPORT_PENDING=$(CLOCK_REPORT_TEST)/pending \
+	    $(call LAYOUT_RUN,scripts/clock_report.tcl,$(CLOCK_REPORT_TEST)/listed.txt)
+	grep -E '^pclk +[0-9]+ .* OPEN$$' $(CLOCK_REPORT_TEST)/listed.txt
+	grep -E '^clock_report: every target met at the fast corner but [0-9]+ open in the pending list$$' \
+	    $(CLOCK_REPORT_TEST)/listed.txt
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -351,23 +383,45 @@ routed-check: $(DB_DIR)/routed.odb
 	STAGE_DB=$< $(call LAYOUT_RUN,flow/check_routed.tcl,$(BUILD)/unrouted.txt)
 	@tail -1 $(BUILD)/unrouted.txt
 
-flow-check: routed-check timing-route timing-shift
+flow-check: routed-check timing-route timing-shift timing-route-fast timing-shift-fast
 	python3 scripts/check_flow.py --build $(BUILD) --pending signoff/pending
 
-# The check must fail on router violations, and on slew violations, left by
-# the ECO stage
-FLOW_CHECK_TEST := $(BUILD)/flow_check_test
-ROUTE_METRICS   := layout/logs/sky130hd/$(TOP)/base/5_2_route.json
+# The check must fail on router violations and on slew violations left by
+# the ECO stage, on a hold miss at ff that the pending list does not hold,
+# and on an ff slack table that is missing or has a line it cannot read. Each
+# case edits one copy of the reports and must print its own failure. The
+# same hold miss passes as open once a pending list holds it.
+FLOW_CHECK_TEST    := $(BUILD)/flow_check_test
+ROUTE_METRICS      := layout/logs/sky130hd/$(TOP)/base/5_2_route.json
+FLOW_CHECK_REPORTS := unrouted.txt eco.txt timing_route.txt timing_shift.txt timing_route_fast.txt timing_shift_fast.txt
+FAST_HEADING       := /^fast corner, per capturing clock/
+FAST_TABLE         := $(FAST_HEADING),/^$$/
+
+# flow_check_fails FILE SED_SCRIPT PATTERN
+define flow_check_fails
+	sed '$(2)' $(BUILD)/$(1) > $(FLOW_CHECK_TEST)/$(1)
+	! python3 scripts/check_flow.py --build $(FLOW_CHECK_TEST) --pending signoff/pending \
+	    > $(FLOW_CHECK_TEST)/$(1).result 2>&1
+	grep '$(3)' $(FLOW_CHECK_TEST)/$(1).result
+	cp $(BUILD)/$(1) $(FLOW_CHECK_TEST)/$(1)
+endef
 
 flow-check-test: flow-check
 	rm -rf $(FLOW_CHECK_TEST)
 	mkdir -p $(FLOW_CHECK_TEST)/$(dir $(ROUTE_METRICS))
 	cp $(BUILD)/$(ROUTE_METRICS) $(FLOW_CHECK_TEST)/$(ROUTE_METRICS)
-	cp $(BUILD)/unrouted.txt $(BUILD)/timing_route.txt $(BUILD)/timing_shift.txt $(FLOW_CHECK_TEST)
-	sed 's/^router violations .*/router violations 3/' $(BUILD)/eco.txt > $(FLOW_CHECK_TEST)/eco.txt
-	! python3 scripts/check_flow.py --build $(FLOW_CHECK_TEST) --pending signoff/pending
-	sed 's/^slew violations .*/slew violations 2/' $(BUILD)/eco.txt > $(FLOW_CHECK_TEST)/eco.txt
-	! python3 scripts/check_flow.py --build $(FLOW_CHECK_TEST) --pending signoff/pending
+	cp $(addprefix $(BUILD)/,$(FLOW_CHECK_REPORTS)) $(FLOW_CHECK_TEST)
+	python3 scripts/check_flow.py --build $(FLOW_CHECK_TEST) --pending signoff/pending > $(FLOW_CHECK_TEST)/copies.result
+	$(call flow_check_fails,eco.txt,s/^router violations .*/router violations 3/,^FAIL $(TOP):routing:rules )
+	$(call flow_check_fails,eco.txt,s/^slew violations .*/slew violations 2/,^FAIL $(TOP):electrical:slew/func/)
+	$(call flow_check_fails,timing_route_fast.txt,$(FAST_TABLE) s/^\(clk_core .*\) [^ ]*$$/\1 -0.042/,^FAIL $(TOP):slack:hold/func/ff_n40C_1v95 .*clk_core hold WNS -0.042 ns)
+	sed '$(FAST_TABLE) s/^\(clk_core .*\) [^ ]*$$/\1 -0.042/' $(BUILD)/timing_route_fast.txt > $(FLOW_CHECK_TEST)/timing_route_fast.txt
+	echo '$(TOP):slack:hold/func/ff_n40C_1v95  listed for the test' > $(FLOW_CHECK_TEST)/pending
+	python3 scripts/check_flow.py --build $(FLOW_CHECK_TEST) --pending $(FLOW_CHECK_TEST)/pending > $(FLOW_CHECK_TEST)/listed.result
+	grep '^OPEN $(TOP):slack:hold/func/ff_n40C_1v95 ' $(FLOW_CHECK_TEST)/listed.result
+	cp $(BUILD)/timing_route_fast.txt $(FLOW_CHECK_TEST)/timing_route_fast.txt
+	$(call flow_check_fails,timing_shift_fast.txt,$(FAST_HEADING)d,no fast corner slack table)
+	$(call flow_check_fails,timing_shift_fast.txt,$(FAST_TABLE) s/^\(scan_clk .*\)/\1 x/,unread line in the fast corner slack table)
 
 ci:
 	scripts/ci.sh
@@ -423,8 +477,7 @@ picture: $(PICTURE_DEF) $(VIEWS)
 # The routed netlist is proved against the RTL, with a fresh synthesis of the
 # RTL as a guide. The checker refuses a path through a symbolic link, so it
 # works under the real path of build/eq. EQUIVALENCE_NETLIST may name another
-# netlist of the layout in place of the one written from routed.odb. The ECO
-# passes its own RTL, database and folder.
+# netlist of the layout in place of the one written from routed.odb.
 EQUIVALENCE_DIR     ?= $(or $(realpath build),$(CURDIR)/build)/eq/$(notdir $(patsubst %/,%,$(BUILD)))
 EQUIVALENCE_NETLIST ?= $(EQUIVALENCE_DIR)/routed.v
 EQUIVALENCE_RTL     ?= $(abspath $(RTL_FILES))
@@ -612,8 +665,7 @@ signoff_item = start=$$(date +%s); ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
 signoff:
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
-	python3 scripts/signoff_summary.py --begin --logs $(SIGNOFF_LOGS) --build $(BUILD) --signoff-out $(SIGNOFF_OUT) \
-	    --eco-signoff-out $(ECO_SIGNOFF_OUT)
+	python3 scripts/signoff_summary.py --begin --logs $(SIGNOFF_LOGS) --build $(BUILD) --signoff-out $(SIGNOFF_OUT)
 	$(call signoff_item,gds,$(SIGNOFF_MAKE) gds)
 	$(call signoff_item,signoff,signoff run $(SIGNOFF_CONFIG) -D build=$(SIGNOFF_BUILD) --out $(SIGNOFF_OUT) --record)
 	$(call signoff_item,scan-shift,$(SIGNOFF_MAKE) scan-shift SCAN_SHIFT_DB=$(DB_DIR)/routed.odb)
@@ -625,146 +677,8 @@ signoff:
 	$(call signoff_item,check-utilization,$(SIGNOFF_MAKE) check-utilization)
 	$(call signoff_item,flow-check,$(SIGNOFF_MAKE) flow-check)
 	$(call signoff_item,equivalence,$(SIGNOFF_MAKE) equivalence)
-	$(call signoff_item,eco-gds,$(SIGNOFF_MAKE) eco-gds eco-synth)
-	$(call signoff_item,eco-signoff,signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(SIGNOFF_BUILD) --out $(ECO_SIGNOFF_OUT) --record)
-	$(call signoff_item,eco-clock-report,$(SIGNOFF_MAKE) eco-clock-report)
-	$(call signoff_item,eco-crossing-report,$(SIGNOFF_MAKE) eco-crossing-report)
-	$(call signoff_item,eco-equivalence,$(SIGNOFF_MAKE) eco-equivalence)
 	python3 scripts/signoff_summary.py --logs $(SIGNOFF_LOGS) --build $(BUILD) --signoff-out $(SIGNOFF_OUT) \
-	    --eco-signoff-out $(ECO_SIGNOFF_OUT) --summary $(SIGNOFF_LOGS)/summary.txt
-
-# ------------------------------------------------------------------------------
-# Release 1.1 ECO: LLRs clipped to -31..+31
-# ------------------------------------------------------------------------------
-
-# The released RTL, scripts and settings stay as they are, so that make still
-# builds the 1.0.1 layout. The ECO's RTL, model and testbench are patches that
-# are applied to a copy of the tracked files, whose cases the patched model
-# writes again. The sign-off command reads the copy from the checkout's top,
-# so it gets a design file with the copy's paths.
-ECO_PATCHES  := $(addprefix eco/llr_clip/,rtl.patch model.patch bench.patch)
-ECO_WORK     := build/eco
-ECO_TREE     := $(ECO_WORK)/tree
-ECO_DESIGN   := $(ECO_WORK)/design.json
-ECO_BUILD    := $(CURDIR)/$(ECO_WORK)/flow
-ECO_NETLIST  := $(ECO_BUILD)/synth/netlist.v
-ECO_RTL      := $(addprefix $(CURDIR)/$(ECO_TREE)/,$(RTL_FILES))
-ECO_SOURCES  := $(ECO_PATCHES) design.json $(RTL_FILES) $(wildcard model/*.py model/ceq/*.py tb/*.sv) \
-                tests/bench/run.sh tests/sim_files.py scripts/eco_design.py
-
-.PHONY: eco-tree eco-synth eco-bench eco-bench-released eco-bench-released-test eco-route eco-gds \
-        eco-equivalence eco-timing eco-clock-report eco-crossing-report eco-signoff
-
-eco-tree: $(ECO_DESIGN)
-
-$(ECO_DESIGN): $(ECO_SOURCES)
-	rm -rf $(ECO_TREE)
-	mkdir -p $(ECO_TREE)
-	git ls-files -z | xargs -0 cp --parents -t $(ECO_TREE)
-	for patch in $(ECO_PATCHES); do patch -p1 --batch --forward -d $(ECO_TREE) < $$patch || exit 1; done
-	cd $(ECO_TREE) && python3 model/gen_cases.py > $(CURDIR)/$(ECO_WORK)/gen_cases.log
-	python3 scripts/eco_design.py --design $(ECO_TREE)/design.json --tree $(ECO_TREE) --output $@
-
-# Synthesis of the patched RTL, as the released RTL is synthesized
-eco-synth: $(ECO_NETLIST)
-
-$(ECO_NETLIST): $(ECO_DESIGN) $(FUNC_SDC) tools/synth.tcl
-	@mkdir -p $(ECO_BUILD)/synth/run
-	printf '%s\n' $(ECO_RTL) > $(ECO_BUILD)/synth/run/files.f
-	$(call SYNTHESIZE,$(TOP),$(ECO_BUILD)/synth/run/files.f,$(FUNC_SDC),$(ECO_BUILD)/synth/run)
-	cp $(ECO_BUILD)/synth/run/netlist.v $@
-	python3 scripts/unit_cells.py $@ > $(ECO_BUILD)/synth/units.txt
-	@cat $(ECO_BUILD)/synth/units.txt
-
-eco-bench: $(ECO_DESIGN)
-	cd $(ECO_TREE) && $(BENCH_COMMAND)
-
-# The patched testbench's workload run must fail on the released RTL, and
-# fail on its own check, with LLRs at -32 on sb_data. The test gives it the
-# patched RTL in place of the released one, which the check must refuse.
-ECO_RELEASED     := $(ECO_WORK)/released
-ECO_RELEASED_RTL ?= $(CURDIR)/rtl
-
-eco-bench-released: $(ECO_DESIGN)
-	rm -rf $(ECO_RELEASED)
-	mkdir -p $(ECO_RELEASED)
-	cd $(ECO_TREE) && git -C $(CURDIR) ls-files -z | xargs -0 cp --parents -t $(CURDIR)/$(ECO_RELEASED)
-	cp $(ECO_RELEASED_RTL)/*.sv $(ECO_RELEASED)/rtl
-	printf '+test=workload\n' > $(ECO_RELEASED)/runs.txt
-	cd $(ECO_RELEASED) && BENCH_RUNS=runs.txt $(BENCH_COMMAND) > bench.txt 2>&1; \
-	    status=$$?; cat bench.txt; test $$status -ne 0
-	grep -q '^ERROR at .*: user [0-3] word [0-9]*: LLR [0-3] is -32$$' $(ECO_RELEASED)/build/bench/top/test=workload.log
-	grep -q '^llr floor: [0-9]* LLRs at -31, [1-9][0-9]* at -32$$' $(ECO_RELEASED)/build/bench/top/test=workload.log
-	grep '^llr floor: ' $(ECO_RELEASED)/build/bench/top/test=workload.log
-
-eco-bench-released-test: $(ECO_DESIGN)
-	! $(MAKE) --no-print-directory eco-bench-released ECO_RELEASED_RTL=$(CURDIR)/$(ECO_TREE)/rtl
-
-# The ECO runs on the released routed database and writes its own beside it.
-# The GDS is made as the base's is, by the flow's final stage in a variant of
-# its own.
-ECO_DB_IN   := $(DB_DIR)/routed.odb
-ECO_DB      := $(DB_DIR)/eco_routed.odb
-ECO_REPORT  := $(BUILD)/eco_clip.txt
-ECO_RESULTS := $(LAYOUT_WORK)/results/sky130hd/$(TOP)/eco
-
-eco-route: $(DB_DIR)/eco_routed.def
-
-$(ECO_DB): $(ECO_DB_IN) flow/eco_clip.tcl flow/fastroute.tcl $(SRAM_INPUT_LIB)
-	ECO_IN=$(ECO_DB_IN) ECO_OUT=$@.new ECO_REPORT=$(ECO_REPORT) CEQ_SDC=$(CURDIR)/$(FUNC_SDC) \
-	    CEQ_SRAM_LIB=$(SRAM_INPUT_LIB) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
-	    $(call LAYOUT_RUN,flow/eco_clip.tcl,$(BUILD)/eco_clip.log) || { tail -5 $(BUILD)/eco_clip.log >&2; exit 1; }
-	cat $(ECO_REPORT)
-	mv $@.new $@
-
-$(DB_DIR)/eco_routed.def: $(ECO_DB)
-	$(call LAYOUT_WRITE_DEF,$<,$@)
-
-eco-gds: $(DB_DIR)/eco_final.gds $(DB_DIR)/eco_final.def
-
-$(DB_DIR)/eco_final.gds: $(ECO_DB) $(VIEWS)
-	rm -rf $(ECO_RESULTS)
-	mkdir -p $(ECO_RESULTS)
-	cp $(ECO_DB) $(ECO_RESULTS)/5_route.odb
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	$(LAYOUT_FLOW) FLOW_VARIANT=eco do-finish do-gds
-	cp $(ECO_RESULTS)/6_final.gds $@
-	cp $(ECO_RESULTS)/6_final.odb $(DB_DIR)/eco_final.odb
-
-$(DB_DIR)/eco_final.def: $(DB_DIR)/eco_final.gds
-	$(call LAYOUT_WRITE_DEF,$(DB_DIR)/eco_final.odb,$@)
-
-# The ECO's routed netlist against the patched RTL, as the base's is proved
-eco-equivalence: $(ECO_NETLIST)
-	@test -f $(ECO_DB) || { echo "eco-equivalence: $(ECO_DB) is missing" >&2; exit 1; }
-	$(MAKE) --no-print-directory equivalence EQUIVALENCE_RTL="$(ECO_RTL)" EQUIVALENCE_DB=$(ECO_DB) \
-	    EQUIVALENCE_DIR=$(or $(realpath build),$(CURDIR)/build)/eq/eco EQUIVALENCE_GUIDE=$(ECO_NETLIST)
-
-# Setup and hold of the released and the ECO's routed layouts at ss and ff,
-# each corner in a session of its own on its extraction
-ECO_TIMING_CORNERS := ss_100C_1v60 ff_n40C_1v95
-
-eco-timing: $(foreach stage,routed eco_routed,$(foreach corner,$(ECO_TIMING_CORNERS),$(PARASITICS)/$(stage)/$(corner).spef))
-	@status=0; for stage in routed eco_routed; do for corner in $(ECO_TIMING_CORNERS); do \
-	    STAGE_DB=$(DB_DIR)/$$stage.odb STAGE_SPEF=$(PARASITICS)/$$stage/$$corner.spef STAGE_CORNER=$$corner \
-	        CEQ_SDC=$(CURDIR)/$(FUNC_SDC) CEQ_VIEWS=$(VIEWS_DIR) CEQ_FLOW=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
-	        $(call LAYOUT_RUN,flow/eco_timing.tcl,$(BUILD)/eco_timing_$${stage}_$$corner.txt) || status=1; \
-	    grep '^eco_timing:' $(BUILD)/eco_timing_$${stage}_$$corner.txt; \
-	done; done; exit $$status
-
-# Clock and crossing reports of the ECO's routed layout, into
-# build/flow/reports/eco
-eco-clock-report:
-	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_DB=$(ECO_DB) CLOCK_REPORT_ROUTED=1
-
-eco-crossing-report:
-	$(MAKE) --no-print-directory crossing-report CROSSING_DB=$(ECO_DB)
-
-ECO_SIGNOFF_CONFIG := signoff/ourense_ceq_eco.toml
-ECO_SIGNOFF_OUT    ?= build/signoff/ourense_ceq_eco
-
-eco-signoff: $(ECO_NETLIST) $(DB_DIR)/eco_final.def
-	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(SIGNOFF_BUILD) --out $(ECO_SIGNOFF_OUT)
+	    --summary $(SIGNOFF_LOGS)/summary.txt
 
 clean:
 	rm -rf $(BUILD)

@@ -2,6 +2,9 @@
 # eco_clip.tcl  Metal-only ECO clipping the LLRs to -31..+31
 # ==============================================================================
 
+# The release 1.1 ECO runs from the Makefile at tag v1.2 (commit 66436e6) only,
+# because the RTL holds the clip from commit ce6fabb on.
+
 proc fail {message} {
     puts "eco_clip: $message"
     exit 1

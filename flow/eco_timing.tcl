@@ -2,6 +2,9 @@
 # eco_timing.tcl  Setup and hold of a routed stage at one corner
 # ==============================================================================
 
+# Used by the release 1.1 ECO, which runs from the Makefile at tag v1.2
+# (commit 66436e6) only.
+
 # One corner is loaded per session, as sign-off times them, on the stage's
 # extraction of that corner.
 set corner $::env(STAGE_CORNER)

@@ -2,9 +2,9 @@
 # views.mk  Hand-off views of the block and their checks
 # ==============================================================================
 
-# BUILD names the run, HANDOFF the folder of its views. Release 1.1 hands
-# off the ECO's layout (eco_final); HANDOFF_STAGE=final gives 1.0.1's.
-HANDOFF_STAGE   ?= eco_final
+# BUILD names the run, HANDOFF the folder of its views, which are made from
+# the final layout unless HANDOFF_STAGE names another routed stage.
+HANDOFF_STAGE   ?= final
 HANDOFF         ?= $(BUILD)/handoff
 HANDOFF_WORK    := $(HANDOFF)/work
 HANDOFF_DB      := $(BUILD)/db/$(HANDOFF_STAGE).odb
@@ -13,7 +13,7 @@ HANDOFF_GDS     := $(BUILD)/db/$(HANDOFF_STAGE).gds
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES   := func shift
 HANDOFF_CHECKS  := $(HANDOFF)/checks
-HANDOFF_SIGNOFF ?= $(if $(filter eco_final,$(HANDOFF_STAGE)),$(ECO_SIGNOFF_OUT),$(SIGNOFF_OUT))/report.json
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)/report.json
 
 # Every session reads the same database, run-time SRAM views and flow home
 HANDOFF_SESSION = VIEWS_DB=$(HANDOFF_DB) CEQ_VIEWS=$(VIEWS_DIR) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)

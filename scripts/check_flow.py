@@ -12,6 +12,15 @@ import sys
 
 BLOCK = "ourense_ceq"
 SLOW_CORNER = "ss_100C_1v60"
+FAST_CORNER = "ff_n40C_1v95"
+
+# Stage reports: mode, corner as the report names it, corner of the keys, file
+REPORTS = [
+    ("func", "slow", SLOW_CORNER, "timing_route.txt"),
+    ("shift", "slow", SLOW_CORNER, "timing_shift.txt"),
+    ("func", "fast", FAST_CORNER, "timing_route_fast.txt"),
+    ("shift", "fast", FAST_CORNER, "timing_shift_fast.txt"),
+]
 
 
 # ------------------------------------------------------------------------------
@@ -35,28 +44,34 @@ def read_metrics(path):
     return json.loads(path.read_text())
 
 
-def read_slack_table(path):
-    """Rows of the stage report: clock, setup WNS, TNS, failing count, hold WNS."""
+def read_slack_table(path, corner, spef):
+    """Rows of the stage report at one corner: clock, setup WNS, TNS, failing
+    count, hold WNS. The table ends at a blank line, and any other line in it
+    that does not read as a row fails the check."""
     if not path.exists():
         raise SystemExit(f"check_flow: {path} is missing")
+    text = path.read_text()
+    if not re.search(rf"^read_parasitics: {re.escape(spef)}, ", text, re.MULTILINE):
+        raise SystemExit(f"check_flow: {path} was not timed on {spef}")
+    lines = text.splitlines()
+    heading = f"{corner} corner, per capturing clock"
+    if heading not in lines:
+        raise SystemExit(f"check_flow: no {corner} corner slack table in {path}")
     rows = {}
-    in_table = False
-    for line in path.read_text().splitlines():
-        if line.startswith("slow corner, per capturing clock"):
-            in_table = True
-            continue
-        if not in_table:
-            continue
-        if line.startswith("clock") or line.startswith("[INFO"):
+    for line in lines[lines.index(heading) + 1:]:
+        if not line.strip():
+            break
+        if line.startswith("[INFO") or line.split()[0] == "clock":
             continue
         fields = line.split()
-        if len(fields) != 5:
-            break
-        name, setup, total, count, hold = fields
-        rows[name] = (float(setup) if setup != "none" else None, float(total), int(count),
-                      float(hold) if hold != "none" else None)
+        try:
+            name, setup, total, count, hold = fields
+            rows[name] = (None if setup == "none" else float(setup), float(total), int(count),
+                          None if hold == "none" else float(hold))
+        except ValueError:
+            raise SystemExit(f"check_flow: unread line in the {corner} corner slack table of {path}: {line}")
     if not rows:
-        raise SystemExit(f"check_flow: no slack table in {path}")
+        raise SystemExit(f"check_flow: empty {corner} corner slack table in {path}")
     return rows
 
 
@@ -126,14 +141,29 @@ def main():
     misses.append((f"{BLOCK}:electrical:sram_slew/func/{SLOW_CORNER}", over,
                    f"SRAM inputs over {limit:.3f} ns (worst {worst:.3f} ns)"))
 
-    for mode, report in (("func", "timing_route.txt"), ("shift", "timing_shift.txt")):
-        for clock, (setup, total, count, hold) in read_slack_table(arguments.build / report).items():
+    # Both corners of a mode must time the same clocks
+    clocks = {}
+    for mode, corner, key_corner, report in REPORTS:
+        rows = read_slack_table(arguments.build / report, corner, f"{key_corner}.spef")
+        if clocks.setdefault(mode, set(rows)) != set(rows):
+            raise SystemExit(f"check_flow: {report} times clocks {sorted(rows)}, "
+                             f"the other corner of {mode} {sorted(clocks[mode])}")
+        found = []
+        for clock, (setup, total, count, hold) in rows.items():
             if setup is not None and setup < 0:
-                misses.append((f"{BLOCK}:slack:setup/{mode}/{SLOW_CORNER}", setup,
-                               f"{clock} setup WNS {setup:.3f} ns, TNS {total:.2f} ns, {count} endpoints"))
+                found.append((f"{BLOCK}:slack:setup/{mode}/{key_corner}", setup,
+                              f"{clock} setup WNS {setup:.3f} ns, TNS {total:.2f} ns, {count} endpoints"))
             if hold is not None and hold < 0:
-                misses.append((f"{BLOCK}:slack:hold/{mode}/{SLOW_CORNER}", hold,
-                               f"{clock} hold WNS {hold:.3f} ns"))
+                found.append((f"{BLOCK}:slack:hold/{mode}/{key_corner}", hold,
+                              f"{clock} hold WNS {hold:.3f} ns"))
+        for side, column in (("setup", 0), ("hold", 3)):
+            values = [row[column] for row in rows.values() if row[column] is not None]
+            if not values:
+                raise SystemExit(f"check_flow: {report} has no {side} figure")
+            key = f"{BLOCK}:slack:{side}/{mode}/{key_corner}"
+            if not any(miss[0] == key for miss in found):
+                found.append((key, 0, f"worst {side} {min(values):+.3f} ns over {len(rows)} clocks"))
+        misses += found
 
     failures = 0
     for key, value, text in misses:

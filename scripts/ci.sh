@@ -60,16 +60,6 @@ step check_floorplan make check-floorplan
 step check_floorplan_fails make check-floorplan-test
 
 # ------------------------------------------------------------------------------
-# Release 1.1 ECO
-# ------------------------------------------------------------------------------
-
-step eco_tree make eco-tree
-step eco_function signoff run signoff/ourense_ceq_eco.toml --only lock,design,bench --out "$log_dir/eco_function"
-step eco_bench make eco-bench
-step eco_route make eco-route
-step eco_equivalence make eco-equivalence
-
-# ------------------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------------------
 

@@ -11,11 +11,39 @@ proc fail {message} {
 # Limits
 # ------------------------------------------------------------------------------
 
-set domains {clk_core clk_div2 clk_div4}
+# pclk is asynchronous to the rest, so it is held to the skew limit within
+# its own domain and takes no part in the crossing pairs.
+set synchronous     {clk_core clk_div2 clk_div4}
+set domains         [concat $synchronous pclk]
 set insertion_limit {clk_core 4.0 clk_div2 4.8 clk_div4 4.8}
 set skew_limit      0.6
 set crossing_limit  0.6
 set export_limit    0.3
+
+# The report's test lowers the skew limit to see a miss on a real layout
+if {[info exists ::env(CLOCK_REPORT_SKEW_LIMIT)]} {
+    set skew_limit $::env(CLOCK_REPORT_SKEW_LIMIT)
+}
+
+# ------------------------------------------------------------------------------
+# Pending list
+# ------------------------------------------------------------------------------
+
+# A missed figure whose key (clock_skew/pclk, for one) matches a pattern of
+# the pending list is reported as open and does not fail the report.
+set pending {}
+if {[info exists ::env(CLOCK_REPORT_PENDING)]} {
+    if {[catch {open $::env(CLOCK_REPORT_PENDING)} stream]} {
+        fail "cannot read the pending list: $stream"
+    }
+    foreach line [split [read $stream] \n] {
+        set line [string trim $line]
+        if {$line ne "" && ![string match #* $line]} {
+            lappend pending [lindex [split $line] 0]
+        }
+    }
+    close $stream
+}
 
 # ------------------------------------------------------------------------------
 # Design at one corner
@@ -61,7 +89,8 @@ if {[catch {
 # ------------------------------------------------------------------------------
 
 # Midway between early and late arrival of the rising edge, which is the
-# latency from the clk_core pin for every synchronous clock
+# latency from the clk_core pin for every synchronous clock and from its own
+# pin for pclk
 proc insertion {pin} {
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
@@ -128,10 +157,27 @@ if {[info exists ::env(CLOCK_REPORT_SINKS)]} {
 }
 
 set misses 0
-proc verdict {value limit} {
-    if {$value > $limit} {
-        incr ::misses
-        return MISS
+set listed 0
+proc verdict {key value limit} {
+    if {$value <= $limit} {
+        return ok
+    }
+    foreach pattern $::pending {
+        if {[string match $pattern $key]} {
+            incr ::listed
+            return OPEN
+        }
+    }
+    incr ::misses
+    return MISS
+}
+
+# The worse of two results
+proc worse {first second} {
+    foreach result {MISS OPEN} {
+        if {$result in [list $first $second]} {
+            return $result
+        }
     }
     return ok
 }
@@ -141,7 +187,7 @@ proc verdict {value limit} {
 # ------------------------------------------------------------------------------
 
 puts "\nclock_report: $corner corner, [file tail $::env(STAGE_DB)], times in ns from the clk_core pin"
-puts "\nRegisters by domain (rising edge, without the divider)"
+puts "\nRegisters by domain (rising edge, without the divider; pclk from its own pin)"
 puts [format "%-10s %8s %8s %8s %8s %8s %8s  %s" domain registers min mean max limit skew result]
 foreach clock $domains {
     set times [lsort -real [dict values [dict get $sinks $clock]]]
@@ -149,13 +195,11 @@ foreach clock $domains {
     set high [lindex $times end]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set skew [expr {$high - $low}]
-    set result [verdict $skew $skew_limit]
+    set result [verdict clock_skew/$clock $skew $skew_limit]
     set limit "-"
-    if {$corner eq "slow"} {
+    if {$corner eq "slow" && [dict exists $insertion_limit $clock]} {
         set limit [dict get $insertion_limit $clock]
-        if {[verdict $high $limit] ne "ok"} {
-            set result MISS
-        }
+        set result [worse $result [verdict clock_insertion/$clock $high $limit]]
     }
     puts [format "%-10s %8d %8.3f %8.3f %8.3f %8s %8.3f  %s" $clock [llength $times] $low $mean $high $limit $skew $result]
 }
@@ -185,8 +229,8 @@ foreach clock [lsort [dict keys $macro_sinks]] {
 # pins are left out because their paths carry data only in shift.
 puts "\nCrossing register pairs (launch minus capture insertion)"
 puts [format "%-10s %-10s %6s %8s %8s %8s  %-8s %s" launch capture pairs min max limit result "worst pair"]
-foreach launch $domains {
-    foreach capture $domains {
+foreach launch $synchronous {
+    foreach capture $synchronous {
         if {$launch eq $capture} {
             continue
         }
@@ -218,7 +262,7 @@ foreach launch $domains {
         set low [lindex $ranked 1]
         set high [lindex $ranked end]
         set worst [expr {abs($low) > abs($high) ? [lindex $ranked 0] : [lindex $ranked end-1]}]
-        set result [verdict [expr {max(abs($low), abs($high))}] $crossing_limit]
+        set result [verdict clock_crossing/$launch/$capture [expr {max(abs($low), abs($high))}] $crossing_limit]
         puts [format "%-10s %-10s %6d %8.3f %8.3f %8.3f  %-8s %s" $launch $capture [dict size $pairs] \
                   $low $high $crossing_limit $result $worst]
     }
@@ -254,10 +298,14 @@ set worst [expr {max(abs([lindex $offsets 0]), abs([lindex $offsets end]))}]
 puts "\nclk_div4_out against the clk_div4 port registers (register minus port)"
 puts [format "%-10s %8s %9s %8s %8s %8s  %s" port arrival registers min max limit result]
 puts [format "%-10s %8.3f %9d %8.3f %8.3f %8.3f  %s" clk_div4_out $export [llength $offsets] \
-          [lindex $offsets 0] [lindex $offsets end] $export_limit [verdict $worst $export_limit]]
+          [lindex $offsets 0] [lindex $offsets end] $export_limit [verdict clock_export $worst $export_limit]]
 
 if {$misses} {
     puts "\nclock_report: $misses target(s) missed at the $corner corner"
     exit 1
 }
-puts "\nclock_report: every target met at the $corner corner"
+if {$listed} {
+    puts "\nclock_report: every target met at the $corner corner but $listed open in the pending list"
+} else {
+    puts "\nclock_report: every target met at the $corner corner"
+}

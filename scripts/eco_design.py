@@ -3,6 +3,9 @@
 # eco_design.py  Design file of the patched copy, seen from the top
 # ==============================================================================
 
+# Used by the release 1.1 ECO, which runs from the Makefile at tag v1.2
+# (commit 66436e6) only.
+
 import argparse
 import json
 import os

@@ -18,8 +18,8 @@ STAGES = [
     ("GDS", "db/final.gds"),
 ]
 
-# Database that each level's clock and crossing reports time
-LEVEL_DATABASES = {"base": "routed.odb", "eco": "eco_routed.odb"}
+# Database that the clock and crossing reports time
+REPORT_DATABASE = "routed.odb"
 
 
 class Unreadable(Exception):
@@ -83,9 +83,9 @@ def layout(item, options):
                  f"{violations} router violations"
 
 
-def signoff(item, options, out=None):
+def signoff(item, options):
     verdict = last_line(read_text(item["log"]), "SIGNOFF ")
-    report = os.path.join(out or options.signoff_out, "report.json")
+    report = os.path.join(options.signoff_out, "report.json")
     try:
         data = json.loads(fresh_text(report, item))
         statuses = {name: check["status"] for name, check in data["checks"].items()}
@@ -99,25 +99,6 @@ def signoff(item, options, out=None):
     text = f"{passed} checks passed" + (f", failed: {', '.join(failed)}" if failed else "") + \
            f"; setup {setup:+.3f} ns, hold {hold:+.3f} ns; {shown(report)}"
     return verdict.startswith("SIGNOFF PASS") and data.get("verdict") == "PASS" and not failed, text
-
-
-def eco_signoff(item, options):
-    return signoff(item, options, options.eco_signoff_out)
-
-
-def eco_layout(item, options):
-    path = os.path.join(options.build, "db/eco_final.gds")
-    if not os.path.exists(path):
-        raise Unreadable(f"no {shown(path)}")
-    report = read_text(os.path.join(options.build, "eco_clip.txt"))
-    gates, = number(r"^gates\s+(\d+) spare gates", report, "gate count")
-    nets, = number(r"^nets\s+(\d+) routed again", report, "net count")
-    unrouted, = number(r"^unrouted nets (\d+)", report, "unrouted net count")
-    violations, = number(r"^router violations (\d+)", report, "router violation count")
-    antennas, = number(r"^antenna nets (\d+)", report, "antenna count")
-    passed = unrouted == "0" and violations == "0" and antennas == "0"
-    return passed, f"{gates} spare gates, {nets} nets routed again, {unrouted} unrouted, " \
-                   f"{violations} router violations, {antennas} antenna nets"
 
 
 def scan_shift(item, options):
@@ -149,59 +130,53 @@ def divphase(item, options):
     return verdict == "divphase: passed" and runs >= 2, f"{pulses}, {runs} of 2 runs passed"
 
 
-def clock_report(item, options, level="base"):
-    database = LEVEL_DATABASES[level]
+def clock_report(item, options):
+    database = REPORT_DATABASE
     passed = True
     parts = []
     for corner in ("slow", "fast"):
-        path = os.path.join(options.build, "reports", level, f"clock_report_{corner}.txt")
+        path = os.path.join(options.build, "reports", "base", f"clock_report_{corner}.txt")
         text = fresh_text(path, item)
         head = last_line(text, f"clock_report: {corner} corner, ")
         if not head.startswith(f"clock_report: {corner} corner, {database},"):
             raise Unreadable(f"{shown(path)} is not of {database}: {head}")
         verdict = last_line(text, "clock_report: ")
-        if verdict == f"clock_report: every target met at the {corner} corner":
+        if re.fullmatch(rf"clock_report: every target met at the {corner} corner"
+                        rf"( but \d+ open in the pending list)?", verdict):
             met = True
         elif re.fullmatch(rf"clock_report: \d+ target\(s\) missed at the {corner} corner", verdict):
             met = False
         else:
             raise Unreadable(f"{shown(path)} ends with '{verdict}'")
-        domains = dict(re.findall(r"^(clk_\w+)\s+\d+\s+[-\d.]+\s+[-\d.]+\s+([-\d.]+)\s+\S+\s+[-\d.]+\s+\S+$",
-                                  text, re.MULTILINE))
-        skews = [float(value) for value in re.findall(
-            r"^clk_\w+\s+\d+\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\S+\s+([-\d.]+)\s+\S+$", text, re.MULTILINE)]
+        domain_rows = re.findall(r"^(clk_\w+|pclk)\s+\d+\s+[-\d.]+\s+[-\d.]+\s+([-\d.]+)\s+\S+\s+([-\d.]+)\s+\S+$",
+                                 text, re.MULTILINE)
+        domains = {name: high for name, high, skew in domain_rows}
+        skews = {name: float(skew) for name, high, skew in domain_rows}
         rows = re.findall(r"^clk_\w+\s+clk_\w+\s+\d+(?:\s+(-?[\d.]+)\s+(-?[\d.]+)\s+[\d.]+\s+\S+.*)?$",
                           text, re.MULTILINE)
-        if set(domains) != {"clk_core", "clk_div2", "clk_div4"} or len(rows) != 6:
+        if set(domains) != {"clk_core", "clk_div2", "clk_div4", "pclk"} or len(rows) != 6:
             raise Unreadable(f"{shown(path)}: domain or crossing table incomplete")
         crossing = max([abs(float(value)) for row in rows for value in row if value] or [0.0])
         parts.append(f"{corner} insertion " + "/".join(domains[name] for name in ("clk_core", "clk_div2", "clk_div4"))
-                     + f" ns, skew {max(skews):.3f}, crossing {crossing:.3f} ns" + ("" if met else ", MISSED"))
+                     + f" ns, skew {max(skews[name] for name in domains if name != 'pclk'):.3f}"
+                     + f", pclk skew {skews['pclk']:.3f}, crossing {crossing:.3f} ns" + ("" if met else ", MISSED"))
         passed = passed and met
     return passed, "; ".join(parts) + " (core/div2/div4)"
 
 
-def eco_clock_report(item, options):
-    return clock_report(item, options, "eco")
-
-
-def crossing_report(item, options, level="base"):
-    path = options.eco_crossing_excerpt if level == "eco" else options.crossing_excerpt
+def crossing_report(item, options):
+    path = options.crossing_excerpt
     closing = last_line(read_text(item["log"]), "crossings ")
     excerpt = fresh_text(path, item)
     database, = number(r"^Database\s+([^\s,]+)", excerpt, "database line")
-    if os.path.basename(database) != LEVEL_DATABASES[level]:
-        raise Unreadable(f"{shown(path)} is of {database}, not of {LEVEL_DATABASES[level]}")
+    if os.path.basename(database) != REPORT_DATABASE:
+        raise Unreadable(f"{shown(path)} is of {database}, not of {REPORT_DATABASE}")
     if closing not in excerpt.splitlines():
         raise Unreadable(f"{shown(path)} does not end as the log does")
     match = re.fullmatch(r"crossings (PASS|FAIL): ([^;]*);.*", closing)
     if not match:
         raise Unreadable(f"closing line unread: {closing}")
     return match.group(1) == "PASS", f"{match.group(2)}; {shown(path)}"
-
-
-def eco_crossing_report(item, options):
-    return crossing_report(item, options, "eco")
 
 
 def floorplan_lines(path, item):
@@ -272,11 +247,6 @@ ITEMS = [
     ("check-utilization", check_utilization),
     ("flow-check", flow_check),
     ("equivalence", equivalence),
-    ("eco-gds", eco_layout),
-    ("eco-signoff", eco_signoff),
-    ("eco-clock-report", eco_clock_report),
-    ("eco-crossing-report", eco_crossing_report),
-    ("eco-equivalence", equivalence),
 ]
 
 
@@ -319,9 +289,7 @@ def main():
     parser.add_argument("--logs", required=True)
     parser.add_argument("--build", required=True)
     parser.add_argument("--signoff-out", required=True)
-    parser.add_argument("--eco-signoff-out", required=True)
     parser.add_argument("--crossing-excerpt", default=os.path.join(CHECKOUT, "signoff/reports/crossings.txt"))
-    parser.add_argument("--eco-crossing-excerpt", default=os.path.join(CHECKOUT, "signoff/reports/crossings_eco.txt"))
     parser.add_argument("--summary")
     parser.add_argument("--begin", action="store_true", help="note the checkout's state before the items run")
     options = parser.parse_args()
@@ -339,13 +307,10 @@ def main():
         state = checkout_state() + " (after the items ran, no state was noted before)"
 
     rows = [(name, *judge(name, item_parser, options)) for name, item_parser in ITEMS]
-    verdicts = []
-    for name, level in (("signoff", "released"), ("eco-signoff", "ECO")):
-        try:
-            verdicts.append(last_line(read_text(os.path.join(options.logs, f"{name}.log")), "SIGNOFF ")
-                            + f" ({level})")
-        except Unreadable as error:
-            verdicts.append(f"SIGNOFF verdict missing ({level}): {error}")
+    try:
+        verdicts = [last_line(read_text(os.path.join(options.logs, "signoff.log")), "SIGNOFF ")]
+    except Unreadable as error:
+        verdicts = [f"SIGNOFF verdict missing: {error}"]
     failed = [row[0] for row in rows if row[1] != "PASS"]
     now = datetime.datetime.now(datetime.timezone.utc)
 

@@ -2,6 +2,9 @@
 # ourense_ceq_eco.toml  Sign-off configuration of the release 1.1 ECO
 # ==============================================================================
 
+# The ECO is built and signed off from the Makefile at tag v1.2 (commit
+# 66436e6) only, because the RTL holds the clip from commit ce6fabb on.
+
 include = "signoff/ourense_ceq.limits.toml"
 design  = "build/eco/design.json"
 

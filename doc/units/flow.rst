@@ -296,36 +296,41 @@ which shift does not select.
 Each stage below saves a database under ``build/flow/db``. A stage runs
 again only when the checksum of its inputs changes.
 
-================  ======================================================  ===========================
-Target            Work                                                    Output
-================  ======================================================  ===========================
-synth             synthesis at ss with units kept as named hierarchy      netlist.v, units.txt
-floorplan         outline, keep-out, pins, scan swap, macros, regions,    floorplan.odb, .def
-                  taps, power grid
-place             spare cells, global placement, region release, scan     placed.odb, placed.def
-                  stitch, repair, detailed placement, timing repair
-cts               clock tree trials at eight cluster diameters, then      tree_trials.txt, cts.odb,
-                  the tree at the chosen one, roots reshaped and trees    cts.def
-                  aligned (section 8), constraints read again, repair
-route             routing, then the ECO stage (section 9)                 routed_flow.odb, routed.odb, .def, eco.txt
-gds               fill and the GDS                                        final .odb, .def, final.gds
-timing-place      slow-corner timing of the placement, sign-off SDC       timing_place.txt
-timing-cts        the same on the tree, with insertion delay              timing_cts.txt
-parasitics        routed.def extracted at ss, tt and ff as sign-off does  ``parasitics/routed/*.spef``
-timing-route      the same on the routed layout, extracted                timing_route.txt
-timing-shift      the routed layout with the shift constraints            timing_shift.txt
-check-floorplan   the floorplan and scan targets on the placed DEF, and   check_floorplan.txt
-                  the spare cells on the placed and final DEFs
-early             sign-off's early checks on the placed DEF               build/flow/early
-crossing-report   crossing endpoints of the synchronous clocks at both    reports/LEVEL/crossing, signoff/reports/crossings.txt
-                  corners (section 7)
-clock-report      insertion delay and skew of the trees at both corners   reports/LEVEL/clock_report_slow.txt, _fast
-                  (section 8), on cts.odb or CLOCK_REPORT_DB
-picture           final layout, cells colored by unit                     layout.png
-signoff           the layout, the sign-off command and the project's      build/signoff_make/summary.txt
-                  own checks, one line per item
-views             hand-off views and their checks                         handoff/
-================  ======================================================  ===========================
+==================  ======================================================  ===========================
+Target              Work                                                    Output
+==================  ======================================================  ===========================
+synth               synthesis at ss with units kept as named hierarchy      netlist.v, units.txt
+floorplan           outline, keep-out, pins, scan swap, macros, regions,    floorplan.odb, .def
+                    taps, power grid
+place               spare cells, global placement, region release, scan     placed.odb, placed.def
+                    stitch, repair, detailed placement, timing repair
+cts                 clock tree trials at eight cluster diameters, then      tree_trials.txt, cts.odb,
+                    the tree at the chosen one, roots reshaped and trees    cts.def
+                    aligned (section 8), constraints read again, repair
+route               routing, then the ECO stage (section 9)                 routed_flow.odb, routed.odb, .def, eco.txt
+gds                 fill and the GDS                                        final .odb, .def, final.gds
+timing-place        slow-corner timing of the placement, sign-off SDC       timing_place.txt
+timing-cts          the same on the tree, with insertion delay              timing_cts.txt
+parasitics          routed.def extracted at ss, tt and ff as sign-off does  ``parasitics/routed/*.spef``
+timing-route        the same on the routed layout, extracted                timing_route.txt
+timing-shift        the routed layout with the shift constraints            timing_shift.txt
+timing-route-fast   the routed layout at ff, on the ff extraction           timing_route_fast.txt
+timing-shift-fast   the same with the shift constraints                     timing_shift_fast.txt
+flow-check          unrouted nets, router, antenna and slew results, SRAM   stdout
+                    input slew and slack at ss and ff in both modes,
+                    against the pending list (section 6.6)
+check-floorplan     the floorplan and scan targets on the placed DEF, and   check_floorplan.txt
+                    the spare cells on the placed and final DEFs
+early               sign-off's early checks on the placed DEF               build/flow/early
+crossing-report     crossing endpoints of the synchronous clocks at both    reports/base/crossing, signoff/reports/crossings.txt
+                    corners (section 7)
+clock-report        insertion delay and skew of the trees at both corners   reports/base/clock_report_slow.txt, _fast
+                    (section 8), on cts.odb or CLOCK_REPORT_DB
+picture             final layout, cells colored by unit                     layout.png
+signoff             the layout, the sign-off command and the project's      build/signoff_make/summary.txt
+                    own checks, one line per item
+views               hand-off views and their checks                         handoff/
+==================  ======================================================  ===========================
 
 Every stage is redone only when the content of its inputs changes. Both
 corners (ss_100C_1v60 and ff_n40C_1v95) read a run-time copy of the SRAM's
@@ -468,7 +473,42 @@ one another in shift as in functional mode (section 8.1), and since S03
 clk_div4_out is a forwarded clock in shift too. Sign-off run S03 on R12 found
 no setup or hold miss in shift at any corner.
 
-6.6 Run times
+6.6 Routed-flow check
+"""""""""""""""""""""
+
+``make flow-check`` is the timing check that CI makes after routing. It
+reads the routed stage's reports at both corners, one corner per session,
+each on its own extraction (max RC at ss, min RC at ff), and a report that
+was timed on another corner's file fails the check. Every negative setup or
+hold slack per clock gives a miss under the key
+``ourense_ceq:slack:SIDE/MODE/CORNER``, which the check passes as open only
+when ``signoff/pending`` lists it. A missing report, a missing table or a
+line in a table that does not read as a row fails the check, as does a fast
+table whose clocks differ from the slow table's of the same mode.
+``make flow-check-test`` must see it fail on a copy of the reports with
+three router violations, with two slew violations, with a hold slack of
+-0.042 ns on clk_core at ff, without the ff table of the shift mode and with
+a malformed row in it. The same hold miss must pass as open once a pending
+list holds its key.
+
+The figures of R51 (the routed layout of release 1.2, rebuilt on the RTL
+before the LLR clip was folded in) are listed below. They were timed with
+``flow/report_timing.tcl`` on ``routed.odb`` and its two extractions.
+
+==============  ==============  ==============  ==============  ==============
+Mode            Setup ss (ns)   Hold ss (ns)    Setup ff (ns)   Hold ff (ns)
+==============  ==============  ==============  ==============  ==============
+func            +0.429          +0.238          +2.880          +0.102
+shift           +7.848          +0.243          +16.615         +0.006
+==============  ==============  ==============  ==============  ==============
+
+At ff the func hold is set by clk_div2 (+0.102 ns), then pclk (+0.124 ns).
+The shift hold of +0.006 ns is an output path, from apb_prdata[29]'s
+register to its port against the output delay's reference pin, which
+sign-off counts under output hold. The worst register hold that sign-off
+measured on R51 was +0.037 ns (run S18).
+
+6.7 Run times
 """""""""""""
 
 The stage times of the last run on six threads are listed below. The whole
@@ -495,17 +535,14 @@ timed by STA as a synchronous path, and its hold check at the common edge
 rests on how closely the trees meet at the two registers.
 ``make crossing-report`` lists every endpoint of such a path at both corners
 with its worst paths and the skew between its two registers, and writes a
-summary to ``signoff/reports/crossings.txt``. The summary of the release 1.1
-ECO's layout goes to ``signoff/reports/crossings_eco.txt``.
+summary to ``signoff/reports/crossings.txt``.
 
 7.1 Running
 """""""""""
 
 The report reads ``build/flow/db/routed.odb``, or ``cts.odb`` when no routed
-database exists, and ``CROSSING_DB`` names another one. ``make
-eco-crossing-report`` names the ECO's routed database, ``eco_routed.odb``,
-and ``make signoff`` runs the report on both routed databases. It never
-writes to the database. Each corner is timed in a session of its own,
+database exists, and ``CROSSING_DB`` names another one. ``make signoff``
+runs the report on ``routed.odb``. It never writes to the database. Each corner is timed in a session of its own,
 because with both corners loaded a divided clock takes the slow corner's
 latency up to its divider at the fast corner too. The corners are listed
 below.
@@ -559,21 +596,17 @@ report with a non-zero exit and no summary.
 7.3 Output
 """"""""""
 
-Each level of the layout keeps its reports in a folder of its own, so that
-a report of one level never replaces the other's. LEVEL is ``eco`` for a
-database whose name starts with ``eco_`` (the release 1.1 ECO's layout) and
-``base`` for any other. The clock report of section 8.3 writes to the same
-folders. The files of a run are listed below. Only the two summaries under
-``signoff/reports`` are committed.
+The reports go to ``build/flow/reports/base``, as do those of the clock
+report of section 8.3. The files of a run are listed below. Only the summary
+under ``signoff/reports`` is written by the report and committed.
 
 ===============================================  ============================================
 File                                             Content
 ===============================================  ============================================
-build/flow/reports/LEVEL/crossing/CORNER.tsv     every endpoint with both worst paths
-build/flow/reports/LEVEL/crossing/CORNER.log     the timing session's log
-build/flow/reports/LEVEL/crossing/crossings.txt  the summary with every endpoint ranked
-signoff/reports/crossings.txt                    the summary with the worst ten per corner, released layout
-signoff/reports/crossings_eco.txt                the same for the ECO's layout
+build/flow/reports/base/crossing/CORNER.tsv      every endpoint with both worst paths
+build/flow/reports/base/crossing/CORNER.log      the timing session's log
+build/flow/reports/base/crossing/crossings.txt   the summary with every endpoint ranked
+signoff/reports/crossings.txt                    the summary with the worst ten per corner
 ===============================================  ============================================
 
 The summary names the database with its time and checksum, the checkout at
@@ -722,20 +755,19 @@ the fast corner too. ``CLOCK_REPORT_DB`` names another database, and
 with ``CLOCK_REPORT_ROUTED=1`` a routed stage is timed on its extraction of
 each corner (section 5). The reports go to ``clock_report_slow.txt`` and
 ``clock_report_fast.txt``, with every sink's insertion in
-``clock_sinks_slow.tsv`` and ``clock_sinks_fast.tsv``, in the level's folder
-of section 7.3 (``build/flow/reports/base``, or ``build/flow/reports/eco``
-for the ECO's layout). ``make signoff`` times ``routed.odb`` and, through
-``make eco-clock-report``, ``eco_routed.odb``. Times run from the clk_core
-pin and are the mean of early and late arrival. The report measures the
-following, and exits with status 1 when a limit is missed or the database
-cannot be read.
+``clock_sinks_slow.tsv`` and ``clock_sinks_fast.tsv``, in
+``build/flow/reports/base``. ``make signoff`` times ``routed.odb``. Times run
+from the clk_core pin, or from the pclk pin for pclk, and are the mean of
+early and late arrival. The report measures the following, and exits with
+status 1 when a limit is missed or the database cannot be read.
 
 ==============================  ============================================  ===========
 Figure                          Sinks                                          Limit (ns)
 ==============================  ============================================  ===========
 Insertion, clk_core             rising-edge registers, divider excluded        4.0 (ss)
 Insertion, clk_div2, clk_div4   rising-edge registers                          4.8 (ss)
-Skew within a domain            largest less smallest insertion                0.6
+Skew within a domain            largest less smallest insertion, in each of    0.6
+                                clk_core, clk_div2, clk_div4 and pclk
 Crossing skew                   launch less capture register, over the         0.6
                                 worst setup and hold path to every endpoint
                                 between two of the three clocks
@@ -745,6 +777,19 @@ clk_div4_out                    clk_div4 registers on the north and east       0
 
 Scan data pins are left out of the crossings, because their paths carry data
 only in shift. SRAM clock pins are listed for reference without a limit.
+pclk is asynchronous to the other clocks, so it takes part in no crossing
+pair and has no insertion limit. Its registers stand in the APB corner and,
+for the two reset synchronizers on pclk in ceq_clkgen, beside the keep-out,
+about 2 mm apart.
+
+Each missed figure has a key: ``clock_insertion/CLOCK``, ``clock_skew/CLOCK``,
+``clock_crossing/LAUNCH/CAPTURE`` and ``clock_export``. A miss whose key
+matches a pattern (first word of a line) in ``signoff/pending`` is marked
+OPEN and does not fail the report, which then ends with the count of open
+figures. ``make clock-report-test`` runs the report at ff with the skew limit
+set to 0, where it must fail and mark pclk's skew as missed, and again with
+``clock_skew/*`` in a pending list of its own, where it must pass with those
+figures open.
 
 8.4 Results
 """""""""""
@@ -786,6 +831,20 @@ clk_div4_out less port registers   +0.015 to +0.090        +0.009 to +0.086     
 R51 keeps 81 ps at the crossing pairs and misses the clk_core insertion target
 by 0.196 ns, for the reason given in the record R44 to R46 Three attempts at
 clk_core insertion.
+
+pclk was first measured on R51, on the same extractions. Its 207 registers
+(203 in ceq_apb_regs and the 4 flops of the two synchronizers in
+ceq_clkgen) are listed below, with times from the pclk pin.
+
+==========  ==========  ==========  ==========  ==========  ==========
+Corner      Registers   Min (ns)    Mean (ns)   Max (ns)    Skew (ns)
+==========  ==========  ==========  ==========  ==========  ==========
+ss          207         4.449       4.457       4.485       0.036
+ff          207         1.636       1.646       1.650       0.014
+==========  ==========  ==========  ==========  ==========  ==========
+
+The synchronizers beside the keep-out are the latest sinks at both corners,
+and the skew is well inside the 0.6 ns limit.
 
 On sign-off's extraction R43 misses the clk_core insertion target by
 0.210 ns at ss, and clk_div4_out keeps 24 ps and the crossing pairs 80 ps.

@@ -52,7 +52,11 @@ LLR is at -32.
 3. Targets
 ==========
 
-Every target works under ``build/eco`` and ``build/flow``.
+Every target works under ``build/eco`` and ``build/flow``. The targets are
+part of the Makefile at tag v1.2 (commit 66436e6) and are run from a checkout
+of that tag. From commit ce6fabb on, the RTL holds the clip itself and the
+patches no longer apply, so the Makefile leaves the targets out. Their rules
+are kept in ``llr_clip.mk`` beside this file, which no make file includes.
 
 .. list-table:: Targets
    :header-rows: 1
