@@ -162,10 +162,10 @@ module ceq_slot_buffer
     end
   end
 
-  // A realign cuts the runs in progress. The new count writes from address 0
-  // two cycles after the toggle, so from the next cycle on the cut runs make no
-  // macro access and their words read as zero. A start still on its way in at
-  // the realign belongs to a cut slot too.
+  // A realign cuts the runs in progress. The new count writes address 0 in the
+  // access that follows the toggle's cycle, so no request issued from that
+  // cycle on makes a macro access, and the cut runs' words read as zero. A
+  // start still on its way in at the realign belongs to a cut slot too.
   assign realign = realign_tgl != realign_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -235,7 +235,7 @@ module ceq_slot_buffer
   logic [12:0]            issue_address;
 
   assign issue_ready = lane_ready[issue_lane];
-  assign issue_silent = lane_blank[issue_lane];
+  assign issue_silent = lane_blank[issue_lane] || realign;
   assign issue_address = lane_address[issue_lane];
 
   always_ff @(posedge clk or negedge rst_n) begin
