@@ -79,6 +79,7 @@ def main():
 
     got = {user: [] for user in range(LANES)}
     noise = {user: [] for user in range(LANES)}
+    refs = {user: [] for user in range(LANES)}
     deadline = []
     status = None
     cleared = None
@@ -89,6 +90,8 @@ def main():
             if fields[0] == "W":
                 word = int(fields[1], 16)
                 got[word >> 25].append(word)
+            elif fields[0] == "R":
+                refs[int(fields[1])].append((int(fields[2], 16), int(fields[3], 16)))
             elif fields[0] == "N":
                 noise[int(fields[1])].append(int(fields[2], 16))
             elif fields[0] == "D":
@@ -116,6 +119,12 @@ def main():
                          min(len(got[user]), len(expected)))
             errors.append("user %d: %d words, %d expected, first difference at word %d"
                           % (user, len(got[user]), len(expected), first))
+        refs_path = os.path.join(args.folder, "refs_%d.txt" % user)
+        if os.path.exists(refs_path):
+            with open(refs_path) as handle:
+                expected_refs = [tuple(int(word, 16) for word in line.split()) for line in handle]
+            if refs[user] != expected_refs:
+                errors.append("user %d: references %s, expected %s" % (user, refs[user], expected_refs))
         if noise[user] != expected_noise:
             errors.append("user %d: noise_var %s, expected %s"
                           % (user, [hex(v) for v in noise[user]], [hex(v) for v in expected_noise]))

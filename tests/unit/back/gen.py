@@ -25,6 +25,10 @@ CASES = {
                    low_from=6000, low_to=10500),
     "reset": dict(users=0xF, slots=3, gap=28, lockstep=0, ready=0, seed=14,
                   reset_at=3000),
+    # lane_ctx.enable of a slot drops before its noise job (user 1) and after
+    # it (user 2), counted in symbols taken from the slot's start or end
+    "cut": dict(users=0xF, slots=3, gap=28, lockstep=0, ready=0, seed=16,
+                cuts=((1, 1, 100), (2, 1, -60))),
 }
 
 CTX_FIELDS = (
@@ -114,6 +118,43 @@ def decision_errors(words, sent):
     return errors
 
 
+def cut_slot(model, symbols, ctx, noise_kept):
+    """UserBack.slot for a slot whose lane_ctx.enable drops in it.
+
+    The words are those of a whole slot. The noise write is made only when the
+    noise job ends before the drop, and the references are never updated.
+    """
+    thresh = model.thresholds(ctx)
+    pilots = []
+    words = []
+    for kind, last, re, im in symbols:
+        if kind == back.KIND_PILOT:
+            pilots.append((re, im))
+            continue
+        words.append(back.llr_word(model.user, last, back.demap(re, im, thresh[kind], int(ctx["llr_shift"]))))
+    count = back.PILOT_COUNT[int(ctx["format"])]
+    if noise_kept and len(pilots) >= count:
+        model.update_noise(back.pilot_residual(pilots[:count]), int(ctx["noise_shift"]))
+    return words
+
+
+def noise_symbol(symbols, ctx):
+    """Index of the symbol that completes the slot's pilots."""
+    count = back.PILOT_COUNT[int(ctx["format"])]
+    seen = 0
+    for index, (kind, _, _, _) in enumerate(symbols):
+        seen += kind == back.KIND_PILOT
+        if seen == count:
+            return index
+    return len(symbols)
+
+
+# The noise job takes N + 42 clk_div4 cycles after the last pilot. A drop is
+# taken as after the job only with this many symbols of margin, at one symbol
+# in at least eight clk_div4 cycles.
+NOISE_MARGIN = 16
+
+
 # ------------------------------------------------------------------------------
 # Case files
 # ------------------------------------------------------------------------------
@@ -122,12 +163,14 @@ def write_case(name, folder):
     case = CASES[name]
     rng = random.Random(case["seed"])
     os.makedirs(folder, exist_ok=True)
+    cut_lines = []
     for user in range(LANES):
         model = back.UserBack(user)
         symbol_lines = []
         ctx_lines = []
         words = []
         noise = []
+        refs = []
         active = (case["users"] >> user) & 1
         for slot in range(case["slots"] if active else 0):
             if slot == 1 and "reset_at" in case:
@@ -140,9 +183,19 @@ def write_case(name, folder):
             symbols = make_slot(rng, ctx, scale, sent)
             symbol_lines += ["%09x" % pack_symbol(*s) for s in symbols]
             ctx_lines.append("%022x" % pack_ctx(ctx))
-            slot_words = model.slot(symbols, ctx)
+            cut = [point for lane, when, point in case.get("cuts", ()) if (lane, when) == (user, slot)]
+            if cut:
+                point = cut[0] if cut[0] >= 0 else len(symbols) + cut[0]
+                done = noise_symbol(symbols, ctx)
+                if abs(point - done) < NOISE_MARGIN:
+                    sys.exit("model: drop at symbol %d too near the noise job of symbol %d" % (point, done))
+                slot_words = cut_slot(model, symbols, ctx, noise_kept=point > done)
+                cut_lines.append("%d %d %d" % (user, slot, point))
+            else:
+                slot_words = model.slot(symbols, ctx)
             words += slot_words
             noise.append(model.noise_var)
+            refs.append((model.ref[back.KIND_SF2], model.ref[back.KIND_SF4]))
             if slot < 2:
                 wrong = decision_errors(slot_words, sent)
                 if wrong:
@@ -158,6 +211,11 @@ def write_case(name, folder):
             handle.write("".join("BREAK\n" if word is None else "%07x\n" % word for word in words))
         with open(os.path.join(folder, "noise_%d.txt" % user), "w") as handle:
             handle.write("".join("%06x\n" % value for value in noise))
+        if "cuts" in case:
+            with open(os.path.join(folder, "refs_%d.txt" % user), "w") as handle:
+                handle.write("".join("%06x %06x\n" % pair for pair in refs))
+    with open(os.path.join(folder, "cuts.txt"), "w") as handle:
+        handle.write("".join(line + "\n" for line in cut_lines))
     plus = ["+case=%s" % folder, "+slots=%d" % case["slots"], "+users=%d" % case["users"],
             "+gap=%d" % case["gap"], "+lockstep=%d" % case["lockstep"],
             "+ready=%d" % case["ready"], "+low_from=%d" % case.get("low_from", 0),

@@ -38,7 +38,7 @@ verilator $FLAGS --top-module tb_ctrl_port -Mdir "$WORK/obj_ctrl" -o tb_ctrl_por
 # Model comparison cases
 # ------------------------------------------------------------------------------
 
-for case in steady lockstep full single reset; do
+for case in steady lockstep full single reset cut; do
   folder=$WORK/$case
   rm -rf "$folder"
   python3 "$HERE/gen.py" $case "$folder" || { failed=$((failed + 1)); continue; }

@@ -157,6 +157,28 @@ module tb_back;
   // Lanes
   // ---------------------------------------------------------------------------
 
+  // A realign clears lane_ctx.enable of a running slot at one symbol
+  localparam int MAX_CUTS = 8;
+
+  int cut_count = 0;
+  int cut_lane   [MAX_CUTS];
+  int cut_slot   [MAX_CUTS];
+  int cut_symbol [MAX_CUTS];
+
+  initial begin
+    int file;
+    file = $fopen({case_folder, "/cuts.txt"}, "r");
+    while (file != 0 && !$feof(file) && cut_count < MAX_CUTS) begin
+      if ($fscanf(file, "%d %d %d\n", cut_lane[cut_count], cut_slot[cut_count],
+                  cut_symbol[cut_count]) == 3) begin
+        cut_count++;
+      end
+    end
+    if (file != 0) begin
+      $fclose(file);
+    end
+  end
+
   logic restarted = 1'b0;
   logic lane_idle   [LANES];
   logic lane_done   [LANES];
@@ -215,6 +237,12 @@ module tb_back;
             produced <= produced + 1;
           end else begin
             pace <= pace + 1;
+          end
+        end
+        for (int cut = 0; cut < cut_count; cut++) begin
+          if (cut_lane[cut] == lane && cut_slot[cut] == slot && cut_symbol[cut] == consumed
+              && lane_ctx[lane].enable && (phase == 3'd3 || phase == 3'd7)) begin
+            lane_ctx[lane].enable <= 1'b0;
           end
         end
         if (sym_pop[lane] && (phase == 3'd0 || phase == 3'd4)) begin
@@ -313,6 +341,7 @@ module tb_back;
           measuring[lane] <= 1'b0;
           $fwrite(out_file, "D %0d %0d\n", lane, busy_cycles[lane]);
           $fwrite(out_file, "N %0d %06x\n", lane, noise_var[lane]);
+          $fwrite(out_file, "R %0d %06x %06x\n", lane, ref_sf2[lane], ref_sf4[lane]);
           if (busy_cycles[lane] > worst_cycles) begin
             worst_cycles <= busy_cycles[lane];
           end

@@ -9,6 +9,7 @@ import random
 USERS = 4
 FRAME_SAMPLES = 76800
 SLOT_SAMPLES = 5120
+MACRO_WORDS = 512
 LANE_READS = 5150
 
 
@@ -39,8 +40,18 @@ def main():
     parser.add_argument("--collide", action="store_true")
     parser.add_argument("--changes", type=int, default=2)
     parser.add_argument("--cut", action="store_true")
+    parser.add_argument("--move-block", action="store_true")
+    parser.add_argument("--move-part", action="store_true")
+    parser.add_argument("--realign-reads", action="store_true")
+    parser.add_argument("--realign-grid", action="store_true")
+    parser.add_argument("--on-time", action="store_true")
+    parser.add_argument("--base-shift", type=int, nargs=2, default=None, metavar=("LANE", "SHIFT"))
     arguments = parser.parse_args()
     rng = random.Random(arguments.seed)
+    # The cases added with the slot timing rules draw from their own stream, so
+    # the older cases keep their stimulus
+    extra = random.Random(arguments.seed + 1000)
+    expect = {}
     folder = pathlib.Path(arguments.folder)
     folder.mkdir(parents=True, exist_ok=True)
 
@@ -61,7 +72,22 @@ def main():
         realign_write = rng.randrange(6000, 9000)
         resets.append(lock_time + realign_write)
         frame_times.add(lock_time + realign_write + rng.randrange(3))
+    if arguments.realign_reads:
+        realign_write = extra.randrange(7000, 9000)
+        frame_times.add(lock_time + realign_write)
+        expect.update(realigns=1, cut_runs=USERS, cut_windows=1)
+    # A realign where the count expects a slot's first sample keeps the
+    # addresses in step, so only the cut ends the open windows
+    if arguments.realign_grid:
+        realign_write = SLOT_SAMPLES * 2
+        frame_times.add(lock_time + realign_write)
+        expect.update(realigns=1, cut_runs=USERS, cut_windows=1, cuts=1)
     gaps = {rng.randrange(arguments.samples) for _ in range(3)} - frame_times
+    if arguments.realign_grid:
+        gaps = {time for time in gaps if time > lock_time + realign_write}
+    if arguments.on_time:
+        gaps = {time for time in gaps if time > lock_time + FRAME_SAMPLES}
+        expect.update(realigns=0, on_time=1, blocked=1)
     for time in range(arguments.samples):
         frame = int(time in frame_times)
         missing = int(time in gaps)
@@ -89,6 +115,53 @@ def main():
         time = rng.randrange(lock_time + 2000, arguments.samples - 2000)
         user = rng.randrange(USERS)
         events.append((time, user, random_settings(rng)))
+    # OFFSET moves inside a slot: user 0 to another block, user 1 disabled and
+    # moved in one write
+    if arguments.move_block:
+        for user in (0, 1):
+            events[user][2][0] = 1
+            boundary = MACRO_WORDS * (events[user][2][2] % 150 % 10) + SLOT_SAMPLES
+            moved = list(events[user][2])
+            moved[2] = (moved[2] + extra.randrange(1, 10)) % 150
+            if user == 1:
+                moved[0] = 0
+            events.append((lock_time + boundary + extra.randrange(1000, 4000), user, moved))
+        expect.update(blocked=2)
+    # user 0 to the same block in another slot part, user 1 by 150
+    if arguments.move_part:
+        for user in (0, 1):
+            events[user][2][0] = 1
+            moved = list(events[user][2])
+            if user == 0:
+                moved[2] = (moved[2] + 10 * extra.randrange(1, 15)) % 150
+            else:
+                moved[2] = moved[2] % 150 + 150 if moved[2] % 150 < 106 else moved[2] % 150
+            boundary = MACRO_WORDS * (moved[2] % 150 % 10) + SLOT_SAMPLES
+            events.append((lock_time + boundary + extra.randrange(1000, 4000), user, moved))
+        expect.update(blocked=0, slot_changes=1)
+    # User 0 moves after its last boundary of the frame. With no reload at the
+    # frame mark, its first boundary of the next frame starts no slot.
+    if arguments.on_time:
+        events[0][2][0] = 1
+        last = FRAME_SAMPLES - SLOT_SAMPLES + MACRO_WORDS * (events[0][2][2] % 150 % 10)
+        moved = list(events[0][2])
+        moved[2] = (moved[2] + extra.randrange(1, 10)) % 150
+        events.append((lock_time + extra.randrange(last + 100, FRAME_SAMPLES - 100), 0, moved))
+    # User 0 is in its pilot window at the realign word
+    if arguments.realign_reads:
+        events[0][2][0] = 1
+        events[0][2][6] = 1
+        block = ((realign_write % SLOT_SAMPLES - 2000) // MACRO_WORDS) % 10
+        events[0][2][2] = block + 10 * extra.randrange(15)
+    # User 2 has its pilot window open across the realign word and user 3
+    # starts a slot at it
+    if arguments.realign_grid:
+        events[2][2][0] = 1
+        events[2][2][2] = 5 + 10 * extra.randrange(15)
+        events[2][2][6] = 1
+        events[3][2][0] = 1
+        events[3][2][2] = 10 * extra.randrange(15)
+
     # User 0 moves to block 3 and is disabled inside its first pilot window
     if arguments.cut:
         events[0][2][0] = 1
@@ -109,6 +182,16 @@ def main():
     epochs = [(0, min(last_write, realign_write))]
     if realign_write < last_write:
         epochs.append((realign_write, last_write))
+    # Runs that span the realign, and from it on runs of the new count only
+    if arguments.realign_reads or arguments.realign_grid:
+        for lane in range(USERS):
+            start = realign_write - extra.randrange(100, 2600)
+            lag = min(start - 1, extra.randrange(2500, 4500))
+            base = (start - lag) % SLOT_SAMPLES
+            if arguments.base_shift and arguments.base_shift[0] == lane:
+                base = (base + arguments.base_shift[1]) % SLOT_SAMPLES
+            lane_events.append((start, lane, base))
+        epochs = epochs[1:]
     for lane in range(USERS):
         for begin, end in epochs:
             first = begin + 200 + rng.randrange(2000)
@@ -124,6 +207,7 @@ def main():
         for number, start in enumerate(range(1000, last_write - 1000, 97)):
             lane_events.append((start, number % USERS, (start - 2 - number % 7) % SLOT_SAMPLES))
     lane_events.sort()
+    (folder / "expect.txt").write_text("".join(f"{key} {value}\n" for key, value in expect.items()))
     with open(folder / "lanes.txt", "w") as handle:
         for write_index, lane, base in lane_events:
             handle.write(f"{write_index} {lane} {base}\n")

@@ -83,6 +83,20 @@ run_collision() {
   fi
 }
 
+# The read that a cut run would issue at the clk_div2 edge after the realign
+# is moved to address 0, where the realign word itself is written
+run_hit() {
+  local source="$work/realign_grid/front.log"
+  local lane address
+  read -r lane address < <(awk '$1 == "Q" && $7 >= 0 {print $2, $7; exit}' "$source" 2>/dev/null) || true
+  if [[ -z "${lane:-}" ]]; then
+    failed=$((failed + 1))
+    echo "FAIL realign_hit: no cut run of realign_grid reads at the edge after the realign"
+    return
+  fi
+  run_case realign_hit 14 --realign-grid --samples 20000 --changes 0 --base-shift "$lane" "-$address"
+}
+
 if python3 "$here/check_model.py" > "$work/model.log" 2>&1; then
   passed=$((passed + 1))
   echo "PASS model: $(tail -1 "$work/model.log")"
@@ -101,6 +115,12 @@ run_case cut 10 --cut
 run_case realign 4 --realign
 run_case reset 7 --reset
 run_case frame 5 --samples 82000
+run_case move_block 11 --move-block --changes 0
+run_case move_part 12 --move-part --changes 0
+run_case realign_reads 13 --realign-reads --samples 20000
+run_case realign_grid 14 --realign-grid --samples 20000 --changes 0
+run_case on_time 15 --on-time --samples 84000 --changes 0
+run_hit
 run_collision
 
 echo "$passed passed, $failed failed"

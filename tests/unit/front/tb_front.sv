@@ -64,6 +64,7 @@ module tb_front;
   logic [LANES-1:0]      ctx_seq;
   logic [LANES-1:0]      deadline_tgl;
   logic [LANES-1:0]      slot_start_tgl;
+  logic                  realign_tgl;
   logic                  frame_locked;
 
   logic [LANES-1:0]       lane_rd_start_tgl;
@@ -106,6 +107,7 @@ module tb_front;
     .ctx_seq         (ctx_seq),
     .deadline_tgl    (deadline_tgl),
     .slot_start_tgl  (slot_start_tgl),
+    .realign_tgl     (realign_tgl),
     .frame_locked    (frame_locked)
   );
 
@@ -119,6 +121,7 @@ module tb_front;
     .wr_data           (wr_data),
     .lane_rd_start_tgl (lane_rd_start_tgl),
     .lane_rd_base      (lane_rd_base),
+    .realign_tgl       (realign_tgl),
     .est_valid         (est_valid),
     .est_addr          (est_addr),
     .est_data          (est_data),
@@ -134,6 +137,7 @@ module tb_front;
     .est_data     (est_data),
     .ctx          (ctx),
     .ctx_ready    (ctx_ready),
+    .ctx_seq      (ctx_seq),
     .est_done_tgl (est_done_tgl),
     .est_rd_user  (est_rd_user),
     .est_rd_ant   (est_rd_ant),
@@ -304,6 +308,9 @@ module tb_front;
   logic        deadline_last  [LANES];
   logic        start_tgl_last [LANES];
   logic        ready_last     [LANES];
+  logic        enable_last    [LANES];
+  logic        realign_last = 1'b0;
+  longint      realign_edge = -1000;
   longint      start_cycle    [LANES];
   longint      ready_worst = 0;
   logic [31:0] shadow         [5120];
@@ -316,6 +323,7 @@ module tb_front;
       deadline_last[u] = 1'b0;
       start_tgl_last[u] = 1'b0;
       ready_last[u] = 1'b0;
+      enable_last[u] = 1'b0;
       start_cycle[u] = 0;
     end
     for (int a = 0; a < 5120; a++) begin
@@ -347,6 +355,18 @@ module tb_front;
       end
       wr_valid_last <= wr_valid;
 
+      // Realign toggle at the edge that issues the realign word
+      if (realign_tgl != realign_last) begin
+        realign_edge = core_cycle - 1;
+        $fwrite(log_file, "A %0d\n", writes);
+        if (!(wr_valid && !wr_valid_last)) begin
+          $error("realign_tgl toggled at an edge that issued no write");
+          errors++;
+        end
+        realign_cut();
+      end
+      realign_last <= realign_tgl;
+
       for (int u = 0; u < LANES; u++) begin
         if (ctx_seq[u] != seq_last[u]) begin
           $fwrite(log_file, "S %0d %0d\n", u, writes);
@@ -362,6 +382,9 @@ module tb_front;
         if (deadline_tgl[u] != deadline_last[u]) begin
           $fwrite(log_file, "D %0d %0d\n", u, writes);
         end
+        if (enable_last[u] && !ctx[u].enable && ctx_seq[u] == seq_last[u]) begin
+          $fwrite(log_file, "K %0d %0d\n", u, writes);
+        end
         if (ctx_ready[u] && !ready_last[u]) begin
           if (core_cycle - start_cycle[u] > ready_worst) begin
             ready_worst = core_cycle - start_cycle[u];
@@ -376,14 +399,17 @@ module tb_front;
         deadline_last[u] <= deadline_tgl[u];
         start_tgl_last[u] <= slot_start_tgl[u];
         ready_last[u] <= ctx_ready[u];
+        enable_last[u] <= ctx[u].enable;
       end
     end else begin
       wr_valid_last <= 1'b0;
+      realign_last <= 1'b0;
       for (int u = 0; u < LANES; u++) begin
         seq_last[u] <= 1'b0;
         deadline_last[u] <= 1'b0;
         start_tgl_last[u] <= 1'b0;
         ready_last[u] <= 1'b0;
+        enable_last[u] <= 1'b0;
       end
     end
   end
@@ -462,12 +488,24 @@ module tb_front;
   // Lane read emulation
   // ---------------------------------------------------------------------------
 
+  // A run started at or before a realign edge is cut. The engine makes no
+  // macro read from the next clk_div2 edge on, and a read issued at an edge
+  // reaches the lane five clk_core edges later, so every word taken from
+  // seven edges after the realign edge on must be zero.
+  localparam int CUT_WORD_DELAY = 7;
+  localparam int CUT_ISSUE_DELAY = 2;
+
   int          next_lane = 0;
   logic [12:0] lane_expect [LANES];
   int          lane_words  [LANES];
   int          lane_starts [LANES];
   int          lane_errors [LANES];
   int          lane_short  [LANES];
+  int          lane_zero   [LANES];
+  int          lane_first  [LANES];
+  longint      lane_edge   [LANES];
+  longint      lane_cut    [LANES];
+  int          lane_next   [LANES];
 
   initial begin
     for (int k = 0; k < LANES; k++) begin
@@ -478,8 +516,32 @@ module tb_front;
       lane_starts[k] = 0;
       lane_errors[k] = 0;
       lane_short[k] = 0;
+      lane_zero[k] = 0;
+      lane_first[k] = 0;
+      lane_edge[k] = 0;
+      lane_cut[k] = -1;
+      lane_next[k] = -1;
     end
   end
+
+  task automatic realign_cut();
+    for (int k = 0; k < LANES; k++) begin
+      if (lane_starts[k] != 0 && lane_edge[k] <= realign_edge && lane_cut[k] < 0
+          && lane_words[k] < LANE_READS) begin
+        lane_cut[k] = realign_edge;
+      end
+    end
+  endtask
+
+  task automatic close_run(input int k);
+    if (lane_starts[k] != 0) begin
+      if (lane_words[k] != LANE_READS) begin
+        lane_short[k]++;
+      end
+      $fwrite(log_file, "Q %0d %0d %0d %0d %0d %0d\n", k, lane_first[k], lane_words[k],
+              lane_zero[k], lane_cut[k] >= 0, lane_next[k]);
+    end
+  endtask
 
   // Starts change the toggle at clk_div2 edges only, as a lane does
   always @(posedge clk_core) begin
@@ -490,13 +552,16 @@ module tb_front;
     end else if (phase[0] && next_lane < lane_count && writes >= lane_write[next_lane]) begin
       int k;
       k = lane_number[next_lane];
-      if (lane_starts[k] != 0 && lane_words[k] != LANE_READS) begin
-        lane_short[k]++;
-      end
+      close_run(k);
       lane_rd_base[k] <= 13'(lane_base[next_lane]);
       lane_rd_start_tgl[k] <= !lane_rd_start_tgl[k];
       lane_expect[k] = 13'(lane_base[next_lane]);
       lane_words[k] = 0;
+      lane_zero[k] = 0;
+      lane_first[k] = writes;
+      lane_edge[k] = core_cycle;
+      lane_cut[k] = -1;
+      lane_next[k] = -1;
       lane_starts[k]++;
       next_lane++;
     end
@@ -507,20 +572,46 @@ module tb_front;
     if (rst_n && !phase[0]) begin
       for (int k = 0; k < LANES; k++) begin
         if (lane_rd_valid[k]) begin
+          logic [31:0] want;
           if (phase[2:1] != 2'(k + 1)) begin
             $error("lane %0d word in phase %0d", k, phase);
             errors++;
           end
-          if (lane_rd_data != shadow[lane_expect[k]]) begin
+          if (lane_cut[k] >= 0 && core_cycle >= lane_cut[k] + CUT_WORD_DELAY) begin
+            want = '0;
+            lane_zero[k]++;
+          end else begin
+            want = shadow[lane_expect[k]];
+          end
+          // Address of a read issued at the clk_div2 edge after the realign edge
+          if (lane_cut[k] >= 0 && core_cycle - 5 == lane_cut[k] + 2) begin
+            lane_next[k] = int'(lane_expect[k]);
+          end
+          if (lane_rd_data != want) begin
             lane_errors[k]++;
             if (lane_errors[k] < 5) begin
               $error("lane %0d word %0d at %0d: %08x, expected %08x", k, lane_words[k],
-                     lane_expect[k], lane_rd_data, shadow[lane_expect[k]]);
+                     lane_expect[k], lane_rd_data, want);
             end
           end
           lane_words[k]++;
           lane_expect[k] = (lane_expect[k] == 13'd5119) ? 13'd0 : lane_expect[k] + 13'd1;
         end
+      end
+    end
+  end
+
+  // A cut run makes no macro read from the first clk_div2 edge after the
+  // realign edge on. The port B request seen at a clk_div2 edge was issued at
+  // the one before.
+  always @(posedge clk_core) begin
+    if (rst_n && phase[0] && u_slot_buffer.b_select != '0) begin
+      int k;
+      k = int'(u_slot_buffer.b_lane);
+      if (k < LANES && lane_cut[k] >= 0 && core_cycle - 2 >= lane_cut[k] + CUT_ISSUE_DELAY) begin
+        $error("lane %0d: macro read issued at edge %0d after the realign at edge %0d", k,
+               core_cycle - 2, lane_cut[k]);
+        errors++;
       end
     end
   end
@@ -531,9 +622,7 @@ module tb_front;
 
   task automatic finish_run();
     for (int k = 0; k < LANES; k++) begin
-      if (lane_starts[k] != 0 && lane_words[k] != LANE_READS) begin
-        lane_short[k]++;
-      end
+      close_run(k);
       $fwrite(log_file, "L %0d %0d %0d %0d %0d\n", k, lane_starts[k], lane_words[k],
               lane_short[k], lane_errors[k]);
       errors += lane_errors[k] + lane_short[k];

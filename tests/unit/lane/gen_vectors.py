@@ -21,6 +21,13 @@ START_DEADLINE = 1
 START_DISABLED = 2
 START_EARLY = 3
 
+# Realign points read by the testbench: none, in an open slot not yet
+# started, after the slot has ended, or else the word index of a running slot
+# from which the buffer gives zero words
+REALIGN_NONE = -1
+REALIGN_OPEN = -2
+REALIGN_IDLE = -3
+
 # Consumer modes: take every clk_div4 cycle, every fourth, or at random
 TAKE_ALL = 0
 TAKE_QUARTER = 1
@@ -181,6 +188,25 @@ def slot_plan(rng):
     ctx = make_ctx(rng, slot=7, format_number=4)
     slots.append(dict(name="deadline while the lane drains", mode=START_EARLY, consumer=TAKE_ALL,
                       gaps=0, ctx=ctx, rx=random_samples(rng, 90), taps=None))
+
+    ctx = make_ctx(rng, format_number=1)
+    slots.append(dict(name="realign while the lane runs", mode=START_TAPS, consumer=TAKE_QUARTER,
+                      gaps=0, ctx=ctx, rx=random_samples(rng, 100), taps=random_taps(rng, 400),
+                      realign=2000))
+
+    ctx = make_ctx(rng, format_number=6)
+    slots.append(dict(name="taps kept across the realign, realign while idle", mode=START_DEADLINE,
+                      consumer=TAKE_ALL, gaps=1, ctx=ctx, rx=random_samples(rng, 100), taps=None,
+                      realign=REALIGN_IDLE))
+
+    ctx = make_ctx(rng, format_number=3)
+    slots.append(dict(name="realign in an open slot", mode=START_DEADLINE, consumer=TAKE_ALL,
+                      gaps=0, ctx=ctx, rx=random_samples(rng, 100), taps=None,
+                      realign=REALIGN_OPEN))
+
+    ctx = make_ctx(rng, format_number=0)
+    slots.append(dict(name="first slot after the realigns", mode=START_TAPS, consumer=TAKE_RANDOM,
+                      gaps=0, ctx=ctx, rx=random_samples(rng, 80), taps=random_taps(rng, 350)))
     return slots
 
 
@@ -199,7 +225,12 @@ def main(folder):
     for index, slot in enumerate(slot_plan(rng)):
         if slot["mode"] == START_TAPS:
             loaded_taps = slot["taps"]
-        if slot["mode"] == START_DISABLED:
+        realign = slot.get("realign", REALIGN_NONE)
+        # From the realign on the buffer gives zero words
+        if realign >= 0:
+            slot["rx"] = tuple(np.concatenate([part[:realign], np.zeros(WORDS - realign, dtype=part.dtype)])
+                               for part in slot["rx"])
+        if slot["mode"] == START_DISABLED or realign == REALIGN_OPEN:
             records = []
         else:
             records = lane.equalize(slot["rx"], loaded_taps, slot["ctx"])
@@ -214,7 +245,8 @@ def main(folder):
         write_hex(folder / f"slot{index}_taps.mem", pack_taps(taps), 5)
         write_hex(folder / f"slot{index}_expect.mem", [lane.record_word(r) for r in records] or [0], 9)
         plan_lines.append(f"{slot['mode']} {slot['consumer']} {slot['gaps']} "
-                          f"{pack_ctx(slot['ctx']):022x} {len(records)} {slot.get('reset_after', 0)}")
+                          f"{pack_ctx(slot['ctx']):022x} {len(records)} {slot.get('reset_after', 0)} "
+                          f"{realign}")
         print(f"slot {index}: {slot['name']}, {len(records)} records")
 
     with open(folder / "plan.txt", "w") as handle:

@@ -16,6 +16,9 @@ module tb_lane;
   localparam int START_EARLY = 3;
   localparam int TAKE_ALL = 0;
   localparam int TAKE_QUARTER = 1;
+  localparam int REALIGN_NONE = -1;
+  localparam int REALIGN_OPEN = -2;
+  localparam int REALIGN_IDLE = -3;
 
   // --------------------------------------------------------------------------
   // Clock, reset and phase
@@ -48,6 +51,7 @@ module tb_lane;
   logic        tap_load = 1'b0;
   logic        tap_done_tgl = 1'b0;
   logic        deadline_tgl = 1'b0;
+  logic        realign_tgl = 1'b0;
   logic        lane_rd_valid = 1'b0;
   logic [31:0] lane_rd_data = '0;
   logic        lane_rd_start_tgl;
@@ -73,6 +77,7 @@ module tb_lane;
     .tap_load          (tap_load),
     .tap_done_tgl      (tap_done_tgl),
     .deadline_tgl      (deadline_tgl),
+    .realign_tgl       (realign_tgl),
     .lane_rd_valid     (lane_rd_valid),
     .lane_rd_data      (lane_rd_data),
     .lane_rd_start_tgl (lane_rd_start_tgl),
@@ -113,13 +118,22 @@ module tb_lane;
   int          read_index = WORDS;
   int          read_delay = 0;
   logic        skip_read;
+  int          realign_word = REALIGN_NONE;
+  logic        realign_sent = 1'b0;
 
+  // A realign in a running slot toggles where a clk_div2 edge would, a few
+  // words before the first zero word, as the slot buffer delivers it
   always @(negedge clk) begin
     if (!rst_n) begin
       lane_rd_valid <= 1'b0;
       read_start_seen <= 1'b0;
       read_index <= WORDS;
     end else if (!phase[0]) begin
+      if (realign_word >= 0 && !realign_sent && read_index + 2 >= realign_word
+          && read_index < WORDS) begin
+        realign_tgl <= !realign_tgl;
+        realign_sent <= 1'b1;
+      end
       lane_rd_valid <= 1'b0;
       lane_rd_data <= $urandom;
       if (lane_rd_start_tgl != read_start_seen) begin
@@ -242,6 +256,47 @@ module tb_lane;
     end
   end
 
+  // The lane clears lane_ctx.enable of its running slot at the first clk_div4
+  // edge after it has taken the realign toggle, and keeps it otherwise
+  logic realign_mon = 1'b0;
+  bit   cut_wait = 1'b0;
+  bit   cut_check = 1'b0;
+  int   cut_count = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      realign_mon <= 1'b0;
+      cut_wait = 1'b0;
+    end else begin
+      if (cut_wait) begin
+        if (!lane_ctx.enable) begin
+          $display("ERROR lane_ctx.enable fell before the clk_div4 edge after the realign");
+          errors = errors + 1;
+          cut_wait = 1'b0;
+        end else if (phase[1:0] == 2'd3) begin
+          cut_wait = 1'b0;
+          cut_check = 1'b1;
+        end
+      end
+      if (realign_tgl != realign_mon) begin
+        realign_mon <= realign_tgl;
+        cut_wait = dut.running;
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    if (cut_check) begin
+      cut_check = 1'b0;
+      if (lane_ctx.enable) begin
+        $display("ERROR lane_ctx.enable still set after the clk_div4 edge after the realign");
+        errors = errors + 1;
+      end else begin
+        cut_count++;
+      end
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Slot plan
   // --------------------------------------------------------------------------
@@ -258,6 +313,7 @@ module tb_lane;
   logic [84:0] plan_ctx [SLOTS_MAX];
   int          plan_records [SLOTS_MAX];
   int          plan_reset [SLOTS_MAX];
+  int          plan_realign [SLOTS_MAX];
 
   task automatic read_plan();
     if (!$value$plusargs("vectors=%s", folder)) begin
@@ -272,9 +328,10 @@ module tb_lane;
       $fatal(1, "bad slot count in %s/plan.txt", folder);
     end
     for (int slot = 0; slot < slot_count; slot++) begin
-      fields = $fscanf(plan_file, "%d %d %d %h %d %d", plan_mode[slot], plan_consumer[slot],
-                       plan_gaps[slot], plan_ctx[slot], plan_records[slot], plan_reset[slot]);
-      if (fields != 6) begin
+      fields = $fscanf(plan_file, "%d %d %d %h %d %d %d", plan_mode[slot], plan_consumer[slot],
+                       plan_gaps[slot], plan_ctx[slot], plan_records[slot], plan_reset[slot],
+                       plan_realign[slot]);
+      if (fields != 7) begin
         $fatal(1, "bad line %0d in %s/plan.txt", slot + 1, folder);
       end
     end
@@ -302,6 +359,8 @@ module tb_lane;
   int          deadline_cycle;
   bit          next_early;
   bit          next_opened;
+  user_ctx_t   want_ctx;
+  user_ctx_t   held_ctx;
 
   initial begin
     read_plan();
@@ -318,6 +377,9 @@ module tb_lane;
       expected_count = plan_records[slot];
       slot_base = taken;
       start_tgl_before = int'(lane_rd_start_tgl);
+      held_ctx = lane_ctx;
+      realign_word = plan_realign[slot];
+      realign_sent = 1'b0;
 
       // Start events
       // An early slot was opened, and its deadline given, while the slot
@@ -333,9 +395,26 @@ module tb_lane;
         end else begin
           wait_cycles(100);
           tap_done_tgl <= (plan_mode[slot] == START_DISABLED) ? !tap_done_tgl : tap_done_tgl;
+          // The ingress clears the open slot's context at the realign
+          if (plan_realign[slot] == REALIGN_OPEN) begin
+            wait_divided_edge();
+            realign_tgl <= !realign_tgl;
+            ctx.enable <= 1'b0;
+          end
           wait_cycles(100);
           deadline_tgl <= !deadline_tgl;
         end
+      end
+
+      // Realign in an open slot: the lane never starts it
+      if (plan_realign[slot] == REALIGN_OPEN) begin
+        wait_cycles(3000);
+        check(!((int'(lane_rd_start_tgl) != start_tgl_before) || lane_busy || sym_valid || gate_en),
+              $sformatf("slot %0d: the lane started a slot cut before its start", slot));
+        check(lane_ctx === held_ctx, $sformatf("slot %0d: lane_ctx changed at a realign", slot));
+        $display("slot %0d: cut before its start, not started", slot);
+        wait_cycles(50);
+        continue;
       end
 
       // Reset in mid-slot
@@ -388,7 +467,13 @@ module tb_lane;
       end
       check(cycles < 200000, $sformatf("slot %0d: timeout after %0d of %0d symbols", slot,
                                        taken - slot_base, expected_count));
-      check(lane_ctx === user_ctx_t'(plan_ctx[slot]),
+      want_ctx = user_ctx_t'(plan_ctx[slot]);
+      if (plan_realign[slot] >= 0) begin
+        want_ctx.enable = 1'b0;
+        check(realign_sent && cut_count == 1, $sformatf("slot %0d: realign not seen", slot));
+        cut_count = 0;
+      end
+      check(lane_ctx === want_ctx,
             $sformatf("slot %0d: lane_ctx differs from the slot context", slot));
       check(lane_rd_base === expected_base(lane_ctx.block),
             $sformatf("slot %0d: lane_rd_base %0d", slot, lane_rd_base));
@@ -402,6 +487,18 @@ module tb_lane;
         wait_cycles(8);
         check(!gate_en, $sformatf("slot %0d: clock gate still enabled after the slot", slot));
         wait_cycles(50);
+      end
+
+      // Realign while idle changes nothing
+      if (plan_realign[slot] == REALIGN_IDLE) begin
+        held_ctx = lane_ctx;
+        start_tgl_before = int'(lane_rd_start_tgl);
+        wait_divided_edge();
+        realign_tgl <= !realign_tgl;
+        wait_cycles(500);
+        check(lane_ctx === held_ctx && int'(lane_rd_start_tgl) == start_tgl_before && !lane_busy
+              && !gate_en && !sym_valid, $sformatf("slot %0d: realign while idle changed the lane", slot));
+        $display("slot %0d: realign while idle, lane unchanged", slot);
       end
     end
 

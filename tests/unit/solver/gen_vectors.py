@@ -273,6 +273,54 @@ def main():
     acc = estimate(h, sigma2, ctx, rng)
     plain(writer, 1, ctx, acc, noise_for(writer.prev_energy[1], sigma2), sigma2)
 
+    # Realign with user 1 solving before its tap phase and users 2 and 3
+    # queued: every solve is dropped, with no miss and no lane start
+    dropped = []
+    for user in (1, 2, 3):
+        ctx = random_context(rng)
+        h, sigma2 = scaled(channel("multipath", rng), 16.0, ctx)
+        acc = estimate(h, sigma2, ctx, rng)
+        index, cycles = writer.case(user, ctx, acc, noise_for(writer.prev_energy[user], sigma2),
+                                    cancelled=True)
+        dropped.append((user, ctx, acc, sigma2))
+        writer.commands.append(f"LOAD {index}")
+    writer.commands += ["ESTDONE 1", "WAIT 5", "ESTDONE 2", "WAIT 5", "ESTDONE 3", "WAIT 300",
+                        "REALIGN"]
+    for user, _, _, _ in dropped:
+        writer.commands += [f"NOMISS {user}", f"NODONE {user} {solver.CYCLES}",
+                            f"LANESTART {user} 0", f"NOWRITES {user}"]
+
+    # the next solves start from the energies that the drop left in place
+    for user, ctx, acc, sigma2 in dropped:
+        plain(writer, user, ctx, acc, noise_for(writer.prev_energy[user], sigma2), sigma2)
+
+    # realign in the last cycle before tap_load rises: dropped
+    ctx = random_context(rng)
+    h, sigma2 = scaled(channel("spread", rng), 14.0, ctx)
+    acc = estimate(h, sigma2, ctx, rng)
+    index, cycles = writer.case(1, ctx, acc, noise_for(writer.prev_energy[1], sigma2),
+                                cancelled=True)
+    writer.commands += [f"LOAD {index}", "ESTDONE 1", f"WAIT {first_kept - 1}", "REALIGN",
+                        "NOMISS 1", f"NODONE 1 {cycles}", "LANESTART 1 0", "NOWRITES 1"]
+    plain(writer, 1, ctx, acc, noise_for(writer.prev_energy[1], sigma2), sigma2)
+
+    # realign as tap_load rises and late in the transfer, with user 2 queued:
+    # all 64 taps and the energy are written but tap_done stays, and user 2
+    # is dropped
+    for wait in (first_kept, solver.CYCLES - 100):
+        ctx = random_context(rng)
+        h, sigma2 = scaled(channel("multipath", rng), 20.0, ctx)
+        acc = estimate(h, sigma2, ctx, rng)
+        index, cycles = writer.case(1, ctx, acc, noise_for(writer.prev_energy[1], sigma2))
+        queued, _ = writer.case(2, ctx, acc, noise_for(writer.prev_energy[2], sigma2),
+                                cancelled=True)
+        writer.commands += [f"LOAD {index}", f"LOAD {queued}", "ESTDONE 1", "WAIT 5", "ESTDONE 2",
+                            f"WAIT {wait - 6}", "REALIGN", f"WAIT {cycles - wait + 20}",
+                            f"TAPS 1 {index}", "NODONE 1 10", "NOMISS 1", "LANESTART 1 0",
+                            f"NODONE 2 {cycles}", "NOMISS 2", "LANESTART 2 0", "NOWRITES 2"]
+        plain(writer, 1, ctx, acc, noise_for(writer.prev_energy[1], sigma2), sigma2)
+        plain(writer, 2, ctx, acc, noise_for(writer.prev_energy[2], sigma2), sigma2)
+
     writer.write(arguments.output)
     print(f"cases {len(writer.cases)}  solve cycles {solver.CYCLES}")
     report("loss with noise_var from the previous taps", writer.losses)

@@ -39,6 +39,7 @@ module tb_tap_solver;
   user_ctx_t [LANES-1:0]  ctx;
   logic [LANES-1:0][23:0] noise_var;
   logic [LANES-1:0]       deadline_tgl;
+  logic                   realign_tgl;
   logic [LANES-1:0]       lane_busy;
   logic [LANES-1:0]       track_idle;
   logic                   tap_wr_valid;
@@ -65,6 +66,7 @@ module tb_tap_solver;
     .ctx               (ctx),
     .noise_var         (noise_var),
     .deadline_tgl      (deadline_tgl),
+    .realign_tgl       (realign_tgl),
     .lane_busy         (lane_busy),
     .track_idle        (track_idle),
     .tap_wr_valid      (tap_wr_valid),
@@ -195,6 +197,26 @@ module tb_tap_solver;
     noise_var[user]       = 24'(case_noise[index]);
   endtask
 
+  task automatic compare_taps(input int user, input int index, output int bad);
+    bad = 0;
+    if (writes[user] != 64) begin
+      $display("ERROR case %0d: %0d tap writes to lane %0d", index, writes[user], user);
+      errors++;
+    end
+    for (int word = 0; word < 128; word++) begin
+      if (got_taps[user][word] != case_taps[index][word]) begin
+        if (bad < 4) begin
+          $display("ERROR case %0d: tap word %0d is %0d, model %0d", index, word,
+                   got_taps[user][word], case_taps[index][word]);
+        end
+        bad++;
+      end
+    end
+    if (bad != 0) begin
+      errors++;
+    end
+  endtask
+
   task automatic check_taps(input int user, input int index);
     int bad;
     bad = 0;
@@ -257,6 +279,7 @@ module tb_tap_solver;
       end
     end
 
+    realign_tgl = 1'b0;
     for (int user = 0; user < LANES; user++) begin
       est_done_tgl[user]  = 1'b0;
       deadline_tgl[user]  = 1'b0;
@@ -305,6 +328,28 @@ module tb_tap_solver;
           status = $fscanf(file, "%d", first_arg);
           @(negedge clk);
           deadline_tgl[first_arg] = !deadline_tgl[first_arg];
+        end
+        "REALIGN": begin
+          @(negedge clk);
+          realign_tgl = !realign_tgl;
+        end
+        "TAPS": begin
+          status = $fscanf(file, "%d %d", first_arg, second_arg);
+          compare_taps(first_arg, second_arg, value);
+          if (value == 0 && writes[first_arg] == 64) begin
+            $display("case %0d lane %0d: 64 taps match, written without tap_done", second_arg,
+                     first_arg);
+          end
+        end
+        "NOWRITES": begin
+          status = $fscanf(file, "%d", first_arg);
+          if (writes[first_arg] != 0 || tap_load[first_arg]) begin
+            $display("ERROR lane %0d: %0d tap writes from a dropped solve, tap_load %0d", first_arg,
+                     writes[first_arg], tap_load[first_arg]);
+            errors++;
+          end else begin
+            $display("lane %0d: solve dropped with no tap write", first_arg);
+          end
         end
         "BUSY": begin
           status = $fscanf(file, "%d %d", first_arg, second_arg);
@@ -414,11 +459,13 @@ module tb_tap_solver;
     end
 
     repeat (10) @(negedge clk);
+    // The simulation runs on past $finish to the end of the block, hence the else
     if (errors == 0) begin
       $display("PASS tap solver: %0d cases", count);
       $finish;
+    end else begin
+      $fatal(1, "FAIL tap solver: %0d errors", errors);
     end
-    $fatal(1, "FAIL tap solver: %0d errors", errors);
   end
 
 endmodule
