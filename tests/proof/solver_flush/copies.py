@@ -39,8 +39,8 @@ def main():
     for module in MODULES:
         reference = (RTL / f"{module}.sv").read_text()
         if options.change == "transfer" and module == "ceq_tap_solver":
-            reference = edit(reference, r"assign cancel = active && expire\[running_lane\] && !transfer;",
-                             "assign cancel = active && expire[running_lane];", "transfer")
+            reference = edit(reference, r"assign cancel = active && \(expire\[running_lane\] \|\| realign\) && !transfer;",
+                             "assign cancel = active && (expire[running_lane] || realign);", "transfer")
         mutant = re.sub(r"\b(ceq_tap_solver(?:_divider|_mac|_core)?)\b", r"\1_mutant", reference)
         if module == "ceq_tap_solver_mac":
             mutant = edit(mutant, r"p2_valid <= p1_valid && !flush;", "p2_valid <= p1_valid;", "mutant")
