@@ -8,11 +8,13 @@
 The files follow the testbench case format with these additions. Each file
 starts with a comment line ("//" in dfe.mem, "#" elsewhere). An ALT or OR
 block holds the rest of that user's lock period, which may be several whole
-slots or none. meta.txt gives users as a decimal mask and adds the keys case
-(name), lanes (users needed), slots_u<k> (whole slots expected, an
-alternative counted once), alt_blocks, breaks and, where a case plans them,
-cancels_in_flight (solves cancelled at their deadline with products in the
-solver's pipeline). channel_change also has
+slots or none. Every slot of an expect file starts with "SLOT <line>", the
+line of its first sample, and a slot that a realign cuts while its lane runs
+it is the line "CUT 1920". meta.txt gives users as a decimal mask and adds
+the keys case (name), lanes (users needed), slots_u<k> (slots expected, cut
+ones included, an alternative counted once), alt_blocks, breaks and, where a
+case plans them, cancels_in_flight (solves stopped at their deadline or by a
+realign with products in the solver's pipeline). channel_change also has
 taps_u<k>.txt with one "SLOT <line> <slot>" line per slot, followed by the
 64 tap words {im, re} that the lane holds from its start, in tap address
 order.
@@ -48,10 +50,12 @@ class Case:
         self.settings = {}
         self.events = []
         self.segments = [(0, PRE_FRAME_LINES)]
+        self.frame_lines = []
         self.meta = {}
         self.taps_file = False
         self.drops = 0
         self.solve_check = None
+        self.miss_snapshots = []
         self.store_rows = 0
         self.total_lines = 0
         self.received = []
@@ -120,6 +124,13 @@ class Case:
         self.add(line, "APBR", top.ADDR_STAT0, 0, 0xF1, 0)
         self.solve_check = line
 
+    def miss_status(self, line):
+        """Snapshot whose STAT0 MISS bits are those of the solves that the model drops."""
+        self.write(line, top.ADDR_SNAP, 1)
+        self.add(line, "APBWAIT", top.ADDR_HSTAT, top.HSTAT_SNAP_BUSY | top.HSTAT_SNAP_VALID,
+                 top.HSTAT_SNAP_VALID)
+        self.miss_snapshots.append(line)
+
     def stop(self, line, last_slot_line):
         """Disable every user, then run until the last enabled slot is whole."""
         for user in self.settings:
@@ -147,7 +158,10 @@ class Case:
                 flags[frame_offset] = 1
             parts.append(words | (flags << 32))
         self.received = received
-        return np.concatenate(parts)
+        lines = np.concatenate(parts)
+        for line in self.frame_lines:
+            lines[line] |= 1 << 32
+        return lines
 
     def build(self):
         lines = self.dfe_lines()
@@ -168,6 +182,19 @@ class Case:
             state = "pending" if flight is None else f"{flight:.0f} cycles into the solve"
             print(f"{self.name}: solve of user {solve.user} for the slot at line {solve.line} dropped, {state}")
 
+        # Each miss snapshot reads the MISS bits of the solves dropped since
+        # the snapshot before it.
+        taken_before = float("-inf")
+        for line in self.miss_snapshots:
+            taken = top.div2_cycle(line)
+            misses = 0
+            for solve in missed:
+                if taken_before <= solve.dropped_at < taken:
+                    misses |= 0x10 << solve.user
+            position = max(i for i, event in enumerate(events) if event.sample == line)
+            events.insert(position + 1, top.Event(line, "APBR", [top.ADDR_STAT0, misses, 0xF1, 0]))
+            taken_before = taken
+
         # The last solve's cycle count is checked only where every solve
         # before the snapshot took the same number of cycles.
         if self.solve_check is not None:
@@ -177,7 +204,8 @@ class Case:
                 position = max(i for i, event in enumerate(events) if event.sample == self.solve_check)
                 events.insert(position + 1, top.Event(self.solve_check, "APBR",
                                                       [top.ADDR_STAT1, cycles.pop() << 16, 0x07FFFFFF, 0]))
-                result.timeline = top.walk_events(events, len(lines))
+        if self.miss_snapshots or self.solve_check is not None:
+            result.timeline = top.walk_events(events, len(lines))
         return lines, result
 
 
@@ -262,7 +290,7 @@ def write_case(case, lines, result):
 def count_slots(items):
     total = 0
     for item in items:
-        if item[0] == "slot":
+        if item[0] in ("slot", "cut"):
             total += 1
         elif item[0] == "alt":
             total += max(count_slots(item[1]), count_slots(item[2]))
@@ -537,13 +565,6 @@ def deadlines():
         case.user(user, offset=1, code=code, format_number=1, beta_c=14 - user, beta_sf2=12, beta_sf4=8)
     case.setup()
 
-    def miss_status(line):
-        """Snapshot whose STAT0 shows the miss flag of user 2 alone."""
-        case.write(line, top.ADDR_SNAP, 1)
-        case.add(line, "APBWAIT", top.ADDR_HSTAT, top.HSTAT_SNAP_BUSY | top.HSTAT_SNAP_VALID,
-                 top.HSTAT_SNAP_VALID)
-        case.add(line, "APBR", top.ADDR_STAT0, 0x40, 0xF1, 0)
-
     # one slot of every user loads every lane's taps, then all are disabled
     first = case.start(0, 0)
     for user in case.settings:
@@ -563,39 +584,139 @@ def deadlines():
     restart = line + 120
     case.segments.append((restart, restart))
 
-    # First slot after the reset: user 2's solve waits behind users 0 and 1
-    # when users 0 and 2 move to offset 0, whose deadline falls 362 samples
-    # after the estimates. The solve is dropped while pending, and lane 2 runs
-    # the slot on the taps that reset left it.
+    # First slot after the reset: users 0 and 2 move to offset 0 while their
+    # three coincident solves run. The slot completes on the offset 1 grid, its
+    # next boundary starts no slot, and their next slot starts 5,120 + 9 x 512
+    # samples after this one.
     reset_slot = case.start(0, 0, segment=1)
     for user in (0, 2):
         case.settings[user]["offset"] = 0
     case.commit(reset_slot + 4250, [0, 2], code=False)
-    miss_status(reset_slot + 4560)
+    case.miss_status(reset_slot + 4560)
 
-    # Next slot of users 0 and 2, at offset 0: user 2 solves second and its
-    # lane starts at slot sample 4507. Four offset commits then open the
-    # following slot at offset 9 and put an offset 0 deadline on it while the
-    # lane is still busy, so the lane starts that slot as soon as it is free.
-    # The slot's five-pilot estimate has come by then, so its solve waits for
-    # the lane once more, starts in word 277 of a macro and is cancelled by
-    # the deadline in word 384, 107 samples in, with products in flight.
+    # Four offset commits of user 2 (9, 0, 9, 0) around its boundaries. The
+    # boundary at block 0 finds offset 9 and the one at block 9 finds offset
+    # 0, so neither starts a slot, and user 2 misses the first slot that user
+    # 0 runs at block 0.
     slot = reset_slot + 4608
     case.north(slot + 1000, 2, 2, 12, 12, 8)
     for line, offset in ((slot + 4486, 9), (slot + 4616, 0), (slot + 5000, 9), (slot + 5200, 0)):
         case.settings[2]["offset"] = offset
         case.commit(line, [2], code=False)
-    miss_status(slot + 10180)
-    case.drops = 2
-    case.meta["cancels_in_flight"] = 1
+    case.miss_status(slot + 10180)
 
     last = slot + 10240
     case.stop(last + 40, last)
     return case
 
 
+def offset_move():
+    # UCTRL[0] = 0x0000_0701 and the north words at their defaults
+    case = Case("offset_move", seed=1313)
+    case.user(0, offset=7, code=0x07A0B1, format_number=1, beta_c=15, beta_sf2=21, beta_sf4=15,
+              noise_shift=0, amp_shift=0, llr_shift=0)
+    case.wait_idle(0)
+    case.commit(1, [0])
+
+    # Disabled and moved to offset 0 at chip 260 of slot 2, while lane 0
+    # still runs slot 1. Slot 2 completes on its own grid, and the boundary of
+    # slot 3 starts no slot and moves the in-use block to 0.
+    case.settings[0].update(enable=0, offset=0)
+    case.commit(case.start(0, 2, chip=260), [0], code=False)
+
+    # Back to offset 7 at the first sample of slot 4 on the old grid. The
+    # boundary at block 0 starts no slot and moves the in-use block back to
+    # 7, so slot 5 is the next slot.
+    case.settings[0].update(enable=1, offset=7)
+    case.commit(case.start(0, 4), [0], code=False)
+
+    # disabled again at chip 272 of slot 5, with lane 0 idle
+    case.settings[0].update(enable=0, offset=0)
+    case.commit(case.start(0, 5, chip=272), [0], code=False)
+
+    end = case.start(0, 5) + top.LANE_FIRST + top.LANE_READS + END_MARGIN_LINES
+    case.add(end, "END")
+    case.total_lines = end
+    return case
+
+
+def realign():
+    case = Case("realign", seed=1414)
+    case.user(0, offset=8, code=0x0EA119, format_number=1)
+    case.setup()
+
+    # dfe_frame at chip 1,845 of slot 2, in its pilot field
+    line = case.start(0, 2, chip=1845)
+    case.segments.append((line, line))
+
+    last = case.start(0, 1, segment=1)
+    case.status_check(last + 40)
+    case.stop(last + 60, last)
+    return case
+
+
+def realign_running():
+    # The realign of the realign case comes at chip 1,228 of lane 1's run of
+    # user 1's slot 2, after that slot's noise job and before its last
+    # symbol. User 1's slot 3 has not started its lane.
+    case = Case("realign_running", seed=1515)
+    case.user(0, offset=8, code=0x0EA119, format_number=1)
+    case.user(1, offset=2, code=0x1EA11A, format_number=1, beta_sf2=14, beta_sf4=10)
+    case.setup()
+
+    line = case.start(0, 2, chip=1845)
+    case.segments.append((line, line))
+
+    last = case.start(0, 1, segment=1)
+    case.status_check(last + 40)
+    case.stop(last + 60, last)
+    return case
+
+
+def realign_solve():
+    # The first realign stops the solve of slot 2 about 600 cycles in, before
+    # tap_load, with products in the multiplier pipeline. The second comes
+    # after tap_load of the solve of slot 1 of the new count, so that transfer
+    # completes and the lane keeps its taps, but starts no slot on them.
+    # Slot 1 of each frame comes through a weaker channel, so the taps that
+    # the second realign leaves differ in energy from those of slot 0, and the
+    # next solve's regularization shows which the lane holds.
+    case = Case("realign_solve", seed=1616, snr_db=10.0)
+    case.user(0, offset=8, code=0x0EA11C, format_number=1)
+    case.links[0].channels[1] = 0.4 * case.links[0].channel
+    case.setup()
+
+    line = case.start(0, 2, chip=2100)
+    case.segments.append((line, line))
+    line = case.start(0, 1, chip=2140, segment=1)
+    case.segments.append((line, line))
+    case.meta["cancels_in_flight"] = 1
+
+    last = case.start(0, 1, segment=2)
+    case.status_check(last + 40)
+    case.stop(last + 60, last)
+    return case
+
+
+def frame_word():
+    # A dfe_frame word at frame sample 0 of the next frame, at chip 512 of
+    # slot 14 of user 0, is no realign, so slot 14 and the next slots go on.
+    case = Case("frame_word", seed=1717)
+    case.user(0, offset=8, code=0x0F4A3E, format_number=1, enable=False)
+    case.setup()
+    case.settings[0]["enable"] = 1
+    case.commit(case.start(0, 12, chip=100), [0], code=False)
+    case.frame_lines.append(PRE_FRAME_LINES + channel.SLOT_SAMPLES * channel.FRAME_SLOTS)
+
+    last = case.start(0, 16)
+    case.status_check(last + 40)
+    case.stop(last + 60, last)
+    return case
+
+
 CASE_BUILDERS = [workload, coincident, channel_change, gains, commits, presetn, rst_n,
-                 fifo_full, north_words, apb_rules, deadlines]
+                 fifo_full, north_words, apb_rules, deadlines, offset_move, realign, realign_running,
+                 realign_solve, frame_word]
 
 
 # ------------------------------------------------------------------------------

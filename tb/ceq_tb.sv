@@ -23,11 +23,17 @@ module ceq_tb;
   localparam int SETTLE_CYCLES       = 2000;
   localparam int ERRORS_SHOWN        = 20;
   localparam int LANE_SLOT_CYCLES    = 40960;
+  localparam int LANE_FIRST_CHIP     = 1211;
+  localparam int LANE_LAST_CHIP      = 2554;
+  localparam int LANE_WORD_CYCLES    = 320;
+  localparam int LANE_WORD_SLACK     = 480;
 
   localparam int ENTRY_BREAK = -1;
   localparam int ENTRY_ALT   = -2;
   localparam int ENTRY_OR    = -3;
   localparam int ENTRY_END   = -4;
+  localparam int ENTRY_ANY   = -5;
+  localparam int ENTRY_LAST  = -6;
 
   localparam int EVENT_APBW    = 0;
   localparam int EVENT_APBR    = 1;
@@ -155,6 +161,7 @@ module ceq_tb;
   int entry [USERS][$];
   int entry_line [USERS][$];
   int entry_offset [USERS][$];
+  int entry_slot_line [USERS][$];
   int next_break [USERS][$];
   int block_link [USERS][$];
   int last_before [USERS][$];
@@ -172,6 +179,9 @@ module ceq_tb;
   int      slot_matched [USERS];
   int      slot_resets [USERS];
   int      slot_drops [USERS];
+  realtime line_times [$];
+  realtime ready_rise_time = 0.0;
+  int      window_judged = 0;
   real     chip_cycles_sum = 0.0;
   int      chip_cycles_slots = 0;
 
@@ -340,6 +350,7 @@ module ceq_tb;
     int    alt_start;
     int    or_start;
     int    value;
+    int    slot_line;
     string text;
     string word;
     file = $fopen($sformatf("%s/expect_u%0d.txt", case_dir, user), "r");
@@ -349,6 +360,7 @@ module ceq_tb;
     offset = 0;
     alt_start = -1;
     or_start = -1;
+    slot_line = -1;
     while (!$feof(file)) begin
       text = "";
       void'($fgets(text, file));
@@ -357,7 +369,27 @@ module ceq_tb;
       if ($sscanf(text, "%s", word) != 1) continue;
 
       // markers and words
-      if (word == "BREAK") begin
+      if (word == "SLOT") begin
+        if ($sscanf(text, "%s %d", word, slot_line) != 2) begin
+          fail($sformatf("expect_u%0d.txt line %0d cannot be read", user, line_number));
+          slot_line = -1;
+        end
+        continue;
+      end else if (word == "CUT") begin
+        if ($sscanf(text, "%s %d", word, value) != 2 || value < 1) begin
+          fail($sformatf("expect_u%0d.txt line %0d cannot be read", user, line_number));
+          continue;
+        end
+        for (int k = 0; k < value; k++) begin
+          entry[user].push_back((k == value - 1) ? ENTRY_LAST : ENTRY_ANY);
+          entry_line[user].push_back(line_number);
+          entry_offset[user].push_back(offset);
+          entry_slot_line[user].push_back(slot_line);
+          block_link[user].push_back(-1);
+          offset = (k == value - 1) ? 0 : offset + 1;
+        end
+        continue;
+      end else if (word == "BREAK") begin
         entry[user].push_back(ENTRY_BREAK);
         offset = 0;
       end else if (word == "ALT") begin
@@ -390,9 +422,12 @@ module ceq_tb;
       end
       entry_line[user].push_back(line_number);
       entry_offset[user].push_back(offset);
+      entry_slot_line[user].push_back(slot_line);
       block_link[user].push_back(-1);
       if (entry[user][$] >= 0) begin
         offset = ((entry[user][$] >> 24) & 1) ? 0 : offset + 1;
+      end else begin
+        slot_line = -1;
       end
     end
     $fclose(file);
@@ -418,13 +453,26 @@ module ceq_tb;
     last_before[user].delete();
     for (int p = 0; p <= size; p++) begin
       last_before[user].push_back(lasts);
-      if (p < size && entry[user][p] >= 0 && ((entry[user][p] >> 24) & 1)) lasts++;
+      if (p < size && (entry[user][p] == ENTRY_LAST || (entry[user][p] >= 0 && ((entry[user][p] >> 24) & 1)))) lasts++;
     end
   endfunction
 
   // ---------------------------------------------------------------------------
   // Expected stream matching
   // ---------------------------------------------------------------------------
+
+  // A word entry is a value, or a word of a cut slot, which any value of the
+  // user matches whose last bit is as given.
+  function automatic bit is_word(input int item);
+    return item >= 0 || item == ENTRY_ANY || item == ENTRY_LAST;
+  endfunction
+
+  function automatic bit entry_matches(input int item, input int word);
+    if (item >= 0) return item == word;
+    if (item == ENTRY_ANY) return ((word >> 24) & 1) == 0;
+    if (item == ENTRY_LAST) return ((word >> 24) & 1) == 1;
+    return 1'b0;
+  endfunction
 
   // candidates[user] holds every expect position that the words seen so far can
   // have reached, closed over BREAK skips and ALT branches.
@@ -469,6 +517,9 @@ module ceq_tb;
       p = candidates[user][i];
       if (p < entry[user].size() && entry[user][p] >= 0) begin
         text = {text, $sformatf(" %07h (line %0d)", entry[user][p], entry_line[user][p])};
+      end else if (p < entry[user].size() && is_word(entry[user][p])) begin
+        text = {text, $sformatf(" word %0d of a cut slot, last bit %0d (line %0d)", entry_offset[user][p],
+                                entry[user][p] == ENTRY_LAST, entry_line[user][p])};
       end
     end
     return (text == "") ? " nothing" : text;
@@ -498,13 +549,56 @@ module ceq_tb;
     end
   endfunction
 
+  // Lane start window. The first word of a slot leaves the east port at
+  // least LANE_WORD_CYCLES after its lane starts, and with sb_ready high
+  // since the slot began at most LANE_WORD_SLACK after it. So a first word
+  // that comes before chip 1,211 plus the first figure shows a lane that
+  // started too early, and one after chip 2,554 plus the second a lane that
+  // started too late. A word is judged only where every position it can take
+  // is the first word of a slot.
+  function automatic void check_lane_window(input int user);
+    int  p;
+    int  line;
+    bit  judged;
+    bit  in_window;
+    bit  ready_held;
+    real chip_ns;
+    real latest;
+    real earliest;
+    judged = 1'b0;
+    in_window = 1'b0;
+    chip_ns = 2.0 * SAMPLE_CYCLES * period_ns;
+    for (int i = 0; i < candidates[user].size(); i++) begin
+      p = candidates[user][i];
+      if (p >= entry[user].size() || !is_word(entry[user][p])) continue;
+      line = entry_slot_line[user][p];
+      if (entry_offset[user][p] != 0 || line < 0 || line >= line_times.size()) return;
+      judged = 1'b1;
+      latest = ($realtime - LANE_WORD_CYCLES * period_ns - line_times[line]) / chip_ns;
+      earliest = ($realtime - LANE_WORD_SLACK * period_ns - line_times[line]) / chip_ns;
+      ready_held = sb_ready && ready_rise_time <= line_times[line];
+      if (latest >= LANE_FIRST_CHIP && !(ready_held && earliest > LANE_LAST_CHIP)) in_window = 1'b1;
+    end
+    if (!judged) return;
+    window_judged++;
+    if (in_window) return;
+    if (latest < LANE_FIRST_CHIP) begin
+      fail($sformatf("user %0d slot of line %0d: first word at chip %0.1f, so its lane started before chip %0d (by chip %0.1f)",
+                     user, line, latest + LANE_WORD_CYCLES * period_ns / chip_ns, LANE_FIRST_CHIP, latest));
+    end else begin
+      fail($sformatf("user %0d slot of line %0d: first word at chip %0.1f, so its lane started after chip %0d (from chip %0.1f)",
+                     user, line, latest + LANE_WORD_CYCLES * period_ns / chip_ns, LANE_LAST_CHIP, earliest));
+    end
+  endfunction
+
   function automatic void match_ordered(input int user, input int word);
     int reached[$];
     int p;
+    check_lane_window(user);
     for (int i = 0; i < candidates[user].size(); i++) begin
       p = candidates[user][i];
-      if (p < entry[user].size() && entry[user][p] == word) begin
-        measure_slot(user, p);
+      if (p < entry[user].size() && entry_matches(entry[user][p], word)) begin
+        if (entry[user][p] >= 0) measure_slot(user, p);
         add_position(user, p + 1, reached);
       end
     end
@@ -516,7 +610,7 @@ module ceq_tb;
       // resume after the word that was replaced
       for (int i = 0; i < candidates[user].size(); i++) begin
         p = candidates[user][i];
-        if (p < entry[user].size() && entry[user][p] >= 0) add_position(user, p + 1, reached);
+        if (p < entry[user].size() && is_word(entry[user][p])) add_position(user, p + 1, reached);
       end
       if (reached.size() == 0) return;
     end
@@ -628,6 +722,7 @@ module ceq_tb;
     @(posedge clk_div4_out or negedge rst_n);
     #1.0;
     if (!level && sb_ready) ready_drops++;
+    if (level && !sb_ready) ready_rise_time = $realtime;
     sb_ready = level;
   endtask
 
@@ -941,6 +1036,7 @@ module ceq_tb;
       dfe_frame = line_value[32];
       dfe_data = line_value[31:0];
       @(posedge clk_core);
+      line_times.push_back($realtime);
       #1.0;
       dfe_valid = 1'b0;
       dfe_frame = 1'b0;
@@ -1022,6 +1118,7 @@ module ceq_tb;
       end
       $display("user %0d: %0d words received, %0d expected entries, %0d mismatches", u, words_received[u], size, user_mismatches[u]);
     end
+    $display("lane start window: %0d first words of slots judged", window_judged);
   endtask
 
   // The snapshot clears what it captured, so this reads every drop since reset
@@ -1092,7 +1189,7 @@ module ceq_tb;
       link_expect(u);
       for (int p = 0; p < entry[u].size(); p++) begin
         if (fifo_full_test && entry[u][p] < 0) begin
-          fail($sformatf("expect_u%0d.txt line %0d: BREAK or ALT in a FIFO full case", u, entry_line[u][p]));
+          fail($sformatf("expect_u%0d.txt line %0d: BREAK, ALT or CUT in a FIFO full case", u, entry_line[u][p]));
         end
       end
       candidates[u].delete();

@@ -131,7 +131,10 @@ class UserBack:
         return {kind: threshold(self.ref[kind], pair_beta(ctx, kind), strongest(ctx))
                 for kind in (KIND_SF2, KIND_SF4)}
 
-    def slot(self, symbols, ctx):
+    def slot(self, symbols, ctx, noise=True, refs=True):
+        """Words of a slot. noise and refs say whether the slot may update
+        the noise power and the references, which a slot cut by a realign
+        may not."""
         thresh = self.thresholds(ctx)
         totals = {KIND_SF2: 0, KIND_SF4: 0}
         pilots = []
@@ -150,9 +153,9 @@ class UserBack:
             ended = ended or last == 1
 
         count = PILOT_COUNT[int(ctx["format"])]
-        if len(pilots) >= count:
+        if noise and len(pilots) >= count:
             self.update_noise(pilot_residual(pilots[:count]), int(ctx["noise_shift"]))
-        if ended:
+        if refs and ended:
             self.update_refs(totals, ctx)
         return words
 

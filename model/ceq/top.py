@@ -20,6 +20,7 @@ ESTIMATOR_LAG    = front.ESTIMATOR_LAG
 PILOT_COUNT      = front.PILOT_COUNT
 LANE_FIRST       = lane.FIRST_SAMPLE
 LANE_READS       = lane.LANE_READS
+SLOT_WORDS       = 1920
 SOLVE_CYCLES_MAX = 1500
 
 # ------------------------------------------------------------------------------
@@ -420,14 +421,23 @@ class SlotStart:
     frame_sample: int
     slot: int
     block: int
+    count: int = 0
+    origin: int = 0
+    starts: bool = True
 
 
 @dataclass
 class Epoch:
+    """Lock period: from the first dfe_frame after a reset to the next rst_n.
+
+    counts holds the (first, end) positions of each frame count, which
+    starts at the lock word or at a realign word.
+    """
     index: int
     lock_line: int
     lock_position: int
     end_line: int
+    counts: list = None
 
 
 def valid_lines(lines):
@@ -435,7 +445,10 @@ def valid_lines(lines):
 
 
 def epochs_of(lines, valid, timeline):
-    """Lock periods: from a dfe_frame to the next rst_n or the end."""
+    """Lock periods, each split into frame counts at its realign words.
+
+    A dfe_frame where the count expects frame sample 0 is no realign.
+    """
     core_resets = [reset for reset in timeline.resets if reset.kind == "rst_n"]
     bounds = [0] + [reset.last for reset in core_resets]
     ends = [reset.first for reset in core_resets] + [timeline.end_line]
@@ -447,12 +460,16 @@ def epochs_of(lines, valid, timeline):
     epochs = []
     positions = {line: p for p, line in enumerate(valid)}
     for index, (begin, end) in enumerate(zip(bounds, ends)):
-        locks = [line for line in frames if begin <= line < end]
+        locks = [positions[line] for line in frames if begin <= line < end]
         if not locks:
             continue
-        if len(locks) > 1:
-            raise CaseError("a second dfe_frame within one lock period is not modelled")
-        epochs.append(Epoch(index, locks[0], positions[locks[0]], end))
+        origins = [locks[0]]
+        for position in locks[1:]:
+            if (position - origins[-1]) % FRAME_SAMPLES != 0:
+                origins.append(position)
+        last = int(np.searchsorted(valid, end))
+        counts = list(zip(origins, origins[1:] + [last]))
+        epochs.append(Epoch(index, int(valid[locks[0]]), locks[0], end, counts))
     return epochs
 
 
@@ -503,49 +520,46 @@ def offset_options(updates, user, line):
     return options
 
 
-def block_events(epoch, valid, timeline, user, word):
-    """Positions of the epoch at the given buffer word where the user's start
-    (word 0) or deadline (word 384) falls, under the offset in force there.
+def slot_starts(epoch, valid, timeline, user):
+    """Boundaries of a user in each frame count, with and without a slot start.
 
-    A commit of a new offset takes effect at once, so slot starts and
-    deadlines follow whichever offset is active at each macro boundary. A
+    The in-use block is loaded from the active offset at the count's first
+    word. A boundary is word 0 of the in-use block's macro. A slot starts
+    there if the active offset has that block, and otherwise the boundary
+    latches a disabled context and the in-use block follows the offset. A
     boundary where the offsets that can be active disagree is refused.
     """
-    positions = []
-    frame_sample = word
-    while epoch.lock_position + frame_sample < len(valid):
-        position = epoch.lock_position + frame_sample
-        line = int(valid[position])
-        if line >= epoch.end_line:
-            break
-        macro = (frame_sample % SLOT_SAMPLES) // front.MACRO_WORDS
-        hits = set()
-        for offset in offset_options(timeline.updates, user, line):
-            block = front.slot_block(offset)
-            target = block if word == 0 else (block - 1) % front.SLOT_MACROS
-            hits.add(macro == target)
-        if len(hits) > 1:
-            raise CaseError(f"user {user} offset is not settled at line {line}")
-        if hits.pop():
-            positions.append((position, frame_sample))
-        frame_sample += front.MACRO_WORDS
-    return positions
-
-
-def slot_starts(epoch, valid, timeline, user):
     starts = []
-    for position, frame_sample in block_events(epoch, valid, timeline, user, 0):
-        line = int(valid[position])
-        offset = offset_options(timeline.updates, user, line).pop()
-        slot, _ = front.slot_position(frame_sample % FRAME_SAMPLES, offset)
-        starts.append(SlotStart(user, epoch.index, line, position, frame_sample, slot,
-                                front.slot_block(offset)))
+    for count, (origin, end) in enumerate(epoch.counts):
+        options = offset_options(timeline.updates, user, int(valid[origin]))
+        if len({front.slot_block(offset) for offset in options}) > 1:
+            raise CaseError(f"user {user} offset is not settled at the frame word of line {valid[origin]}")
+        use_block = front.slot_block(options.pop())
+        for frame_sample in range(0, end - origin, front.MACRO_WORDS):
+            if (frame_sample % SLOT_SAMPLES) // front.MACRO_WORDS != use_block:
+                continue
+            position = origin + frame_sample
+            line = int(valid[position])
+            options = offset_options(timeline.updates, user, line)
+            decisions = {(front.slot_block(offset), front.slot_position(frame_sample % FRAME_SAMPLES, offset)[0])
+                         for offset in options}
+            if len(decisions) > 1:
+                raise CaseError(f"user {user} offset is not settled at line {line}")
+            block, slot = decisions.pop()
+            starts.append(SlotStart(user, epoch.index, line, position, frame_sample, slot, use_block,
+                                    count, origin, block == use_block))
+            use_block = block
     return starts
 
 
-def deadline_positions(epoch, valid, timeline, user):
-    word = DEADLINE_SAMPLE % front.MACRO_WORDS
-    return [position for position, _ in block_events(epoch, valid, timeline, user, word)]
+def deadline_positions(starts, valid, epoch):
+    """Deadline of every slot start, where its frame count still runs."""
+    positions = []
+    for start in starts:
+        position = start.position + DEADLINE_SAMPLE
+        if start.starts and position < epoch.counts[start.count][1] and position < len(valid):
+            positions.append(position)
+    return positions
 
 
 # ------------------------------------------------------------------------------
@@ -570,15 +584,18 @@ class SlotResult:
     noise_var: int
     prev_energy: object
     choices: dict
+    cut: bool = False
 
 
 def new_lane(user):
     return LaneState(user, back.UserBack(user))
 
 
-def process_slot(state, start, ctx, samples, choices, held=False):
+def process_slot(state, start, ctx, samples, choices, held=False, cut=None):
     """One slot of a lane. held: the solve was dropped or never ran, so the
-    lane runs on the taps of the last complete transfer (zeros after reset)."""
+    lane runs on the taps of the last complete transfer (zeros after reset).
+    cut: the realign found the lane running this slot, so its words are not
+    known and the tracker takes the noise power only where cut says so."""
     first = start.position
     if first + LANE_FIRST < 0 or first + LANE_FIRST + LANE_READS > samples.shape[1]:
         raise CaseError(f"user {start.user} slot at line {start.line} runs past the samples")
@@ -594,19 +611,38 @@ def process_slot(state, start, ctx, samples, choices, held=False):
         acc = front.estimate(rx_estimate, ctx)
         taps, cycles = solver.solve(acc, ctx, noise_var, prev_energy)
     symbols = lane.equalize(rx_lane, taps, ctx)
-    words = state.tracker.slot(symbols, ctx)
+    if cut is None:
+        words = state.tracker.slot(symbols, ctx)
+    else:
+        state.tracker.slot(symbols, ctx, noise=cut["noise"], refs=False)
+        words = []
     if not held:
         state.taps = taps
-    return SlotResult(start, ctx, words, symbols, taps, cycles, noise_var, prev_energy, dict(choices))
+    return SlotResult(start, ctx, words, symbols, taps, cycles, noise_var, prev_energy, dict(choices),
+                      cut is not None)
 
 
-def user_stream(starts, updates, samples, state, choices, lock_position, held=frozenset()):
-    """Items of one lock period: ("slot", result) and ("alt", items, items).
+def load_taps(state, start, ctx, samples):
+    """A cut slot whose tap transfer had begun: the lane keeps that solve's taps."""
+    first = start.position
+    rx_estimate = tuple(samples[i, first:first + SLOT_SAMPLES] for i in range(4))
+    prev_energy = None if state.taps is None else solver.tap_energy(state.taps)
+    acc = front.estimate(rx_estimate, ctx)
+    state.taps, _ = solver.solve(acc, ctx, state.tracker.noise_var, prev_energy)
 
-    held holds the (user, line) of the slot starts whose lane runs on held taps.
+
+def user_stream(starts, updates, samples, state, choices, held=frozenset(), cuts=None):
+    """Items of one lock period: ("slot", result), ("cut", result) and
+    ("alt", items, items).
+
+    held holds the (user, line) of the slot starts whose lane runs on held
+    taps, and cuts the slots that a realign cut, as plan_lanes gives them.
     """
+    cuts = cuts or {}
     items = []
     for index, start in enumerate(starts):
+        if not start.starts:
+            continue
         ctx, open_update = context_at(updates, start, choices)
         if open_update is not None:
             worlds = []
@@ -619,16 +655,23 @@ def user_stream(starts, updates, samples, state, choices, lock_position, held=fr
                 blocks = []
                 for world in worlds:
                     blocks.append(user_stream(starts[index:], updates, samples,
-                                              copy.deepcopy(state), world, lock_position, held))
+                                              copy.deepcopy(state), world, held, cuts))
                 if any(item[0] == "alt" for block in blocks for item in block):
                     raise CaseError(f"user {start.user}: two open settings in one lock period")
                 items.append(("alt", blocks[0], blocks[1]))
                 return items
         if not ctx["enable"]:
             continue
-        if start.position + LANE_FIRST < lock_position:
-            raise CaseError(f"user {start.user} slot at line {start.line} needs samples from before the frame lock")
-        items.append(("slot", process_slot(state, start, ctx, samples, choices, (start.user, start.line) in held)))
+        cut = cuts.get((start.user, start.line))
+        if cut is not None and cut["state"] == "open":
+            if cut["taps"]:
+                load_taps(state, start, ctx, samples)
+            continue
+        if start.position + LANE_FIRST < start.origin:
+            raise CaseError(f"user {start.user} slot at line {start.line} needs samples from before "
+                            f"the frame word of its count")
+        result = process_slot(state, start, ctx, samples, choices, (start.user, start.line) in held, cut)
+        items.append(("cut" if cut is not None else "slot", result))
     return items
 
 
@@ -641,6 +684,13 @@ def user_stream(starts, updates, samples, state, choices, lock_position, held=fr
 # that cycle is refused, because the schedule is exact only to a few cycles.
 TAP_LOAD_CYCLE  = solver.CYCLES - solver.TAP_CYCLES + 1
 DECISION_MARGIN = 60
+
+# A realign is refused within REALIGN_MARGIN cycles of a lane start or end,
+# an estimate, a deadline or tap_load, and inside a noise job of a lane that
+# it cuts. The job runs N + 42 clk_div4 cycles after the slot's last pilot
+# and can wait behind the jobs of the other users.
+REALIGN_MARGIN   = 100
+NOISE_QUEUE_DIV2 = 2 * 50 * (USERS - 1)
 
 
 @dataclass
@@ -658,6 +708,7 @@ class Solve:
     missed: bool = False
     dropped_at: float = None
     late: bool = False
+    realigned: bool = False
 
     @property
     def margin(self):
@@ -680,22 +731,34 @@ def slack_cycles(pilots):
 
 
 def plan_lanes(slots, deadlines, valid, epochs):
-    """Lane starts of every slot, and the solves that ran or were dropped.
+    """Lane starts of every slot, the solves that ran or were dropped, and
+    the slots that a realign cut.
 
-    slots holds (start, ctx) of every slot start, deadlines the deadline
-    positions of each (epoch, user). Returns the (user, line) of the starts whose
-    lane runs on held taps, and the solves. A start event that finds the lane
-    busy waits until the lane is free, and the lane then starts its open slot
-    before the solver sees it free. An estimate that comes after its slot has
-    started gives a late solve, which waits for the lane. A late solve that
-    completes is refused, because its tap_done would start the next open slot
-    on taps that the expected streams cannot follow. A lane start outside
-    chips 1,211 to 2,554 of its slot is refused.
+    slots holds (start, ctx) of every boundary, deadlines the deadline
+    positions of each (epoch, user). Returns the (user, line) of the starts
+    whose lane runs on held taps, the solves, and the cut slots by (user,
+    line). A start event that finds the lane busy waits until the lane is
+    free, and the lane then starts its open slot before the solver sees it
+    free. An estimate that comes after its slot has started gives a late
+    solve, which waits for the lane. A late solve that completes is refused,
+    because its tap_done would start the next open slot on taps that the
+    expected streams cannot follow. A lane start outside chips 1,211 to
+    2,554 of its slot is refused, and so is a realign within REALIGN_MARGIN
+    of a decision that it cuts.
     """
     held = set()
     solves = []
+    cuts = {}
     for epoch in epochs:
-        events = []
+        realigns = [div2_cycle(valid[origin]) + 2 for origin, _ in epoch.counts[1:]]
+        events = [(moment, 3, "realign", -1, None) for moment in realigns]
+
+        def near_realign(time, what):
+            for moment in realigns:
+                if abs(time - moment) < REALIGN_MARGIN:
+                    raise CaseError(f"realign at div2 cycle {moment:.0f} is too close to {what} "
+                                    f"at {time:.0f}")
+
         for start, ctx in slots:
             if start.epoch != epoch.index:
                 continue
@@ -704,9 +767,11 @@ def plan_lanes(slots, deadlines, valid, epochs):
                 continue
             pilots = PILOT_COUNT[ctx["format"]]
             done_position = start.position + front.MACRO_WORDS * pilots + 6 + ESTIMATOR_LAG
-            if done_position < len(valid) and valid[done_position] < epoch.end_line:
+            if done_position < len(valid):
                 release = div2_cycle(valid[done_position]) + SOLVE_START_DIV2
-                events.append((release, 1, "estimate", start.user, (start, ctx)))
+                near_realign(release, f"the estimate of user {start.user}")
+                if done_position < epoch.counts[start.count][1]:
+                    events.append((release, 1, "estimate", start.user, (start, ctx)))
         for (index, user), positions in deadlines.items():
             if index == epoch.index:
                 for position in positions:
@@ -717,6 +782,7 @@ def plan_lanes(slots, deadlines, valid, epochs):
         started = {}
         latest_ctx = {}
         lane_free = {}
+        lane_slot = {}
         waiting = {}
         pending = {}
         running = None
@@ -726,12 +792,15 @@ def plan_lanes(slots, deadlines, valid, epochs):
             if lane_free.get(user, 0.0) > now:
                 waiting[user] = taps_held
                 return
-            start, _ = open_slot.pop(user)
+            start, ctx = open_slot.pop(user)
             opened = div2_cycle(valid[start.position])
             chip = (now - opened) / 15
             if not 1211 <= chip <= 2554:
                 raise CaseError(f"user {user} slot at line {start.line} would start at chip {chip:.0f}")
+            near_realign(now, f"the lane start of user {user}")
+            near_realign(now + LANE_BUSY_DIV2, f"the lane end of user {user}")
             lane_free[user] = now + LANE_BUSY_DIV2
+            lane_slot[user] = (start, ctx, now)
             if taps_held:
                 held.add((start.user, start.line))
             started[(start.user, start.line)] = now
@@ -775,9 +844,48 @@ def plan_lanes(slots, deadlines, valid, epochs):
                     job.finish = at + job.cycles + 4
                     running = job
 
+        def realign(now):
+            """Every slot in flight is cut. Pending solves and a running solve
+            before its tap transfer are dropped without a miss, and a transfer
+            already begun completes without starting the lane."""
+            nonlocal running, solver_free
+            for job in pending.values():
+                job.dropped_at = now
+                job.realigned = True
+            pending.clear()
+            if running is not None:
+                into = now - running.start
+                if abs(into - TAP_LOAD_CYCLE) < REALIGN_MARGIN:
+                    raise CaseError(f"realign at {into:.0f} cycles into the solve of user {running.user}, "
+                                    f"too close to tap_load")
+                if into < TAP_LOAD_CYCLE:
+                    running.dropped_at = now
+                    running.realigned = True
+                    running.finish = None
+                    running = None
+                    solver_free = now
+            transfer = (running.user, running.line) if running is not None else None
+            waiting.clear()
+            for user, (start, ctx) in list(open_slot.items()):
+                cuts[(user, start.line)] = {"state": "open", "taps": transfer == (user, start.line)}
+            open_slot.clear()
+            for user, (start, ctx, began) in lane_slot.items():
+                if lane_free[user] <= now:
+                    continue
+                pilot = began + (256 + 16 * (256 * PILOT_COUNT[ctx["format"]] - 1) + 40) / 2
+                job_end = pilot + 2 * (PILOT_COUNT[ctx["format"]] + 42) + NOISE_QUEUE_DIV2
+                if pilot - REALIGN_MARGIN < now < job_end + REALIGN_MARGIN:
+                    raise CaseError(f"realign at div2 cycle {now:.0f} falls in the noise job of user {user} "
+                                    f"({pilot:.0f} to {job_end:.0f})")
+                cuts[(user, start.line)] = {"state": "running", "noise": now > job_end}
+            for user in range(USERS):
+                latest_ctx[user] = {"enable": 0}
+
         for time, _, kind, user, item in events:
             advance(time)
-            if kind == "open":
+            if kind == "realign":
+                realign(time)
+            elif kind == "open":
                 start, ctx = item
                 latest_ctx[user] = ctx
                 if user in open_slot:
@@ -794,6 +902,7 @@ def plan_lanes(slots, deadlines, valid, epochs):
                 solves.append(job)
                 advance(time)
             elif kind == "deadline":
+                near_realign(time, f"the deadline of user {user}")
                 if not latest_ctx.get(user, {}).get("enable"):
                     continue
                 if user in pending:
@@ -819,7 +928,7 @@ def plan_lanes(slots, deadlines, valid, epochs):
                 elif user in open_slot:
                     start_lane(user, time, True)
         advance(float("inf"))
-    return held, solves
+    return held, solves, cuts
 
 
 # ------------------------------------------------------------------------------
@@ -840,7 +949,7 @@ class CaseResult:
 
 def flatten(items, results):
     for item in items:
-        if item[0] == "slot":
+        if item[0] in ("slot", "cut"):
             results.append(item[1])
         elif item[0] == "alt":
             flatten(item[1], results)
@@ -861,11 +970,13 @@ def run(lines, events):
     for user in range(USERS):
         for epoch in epochs:
             starts[(epoch.index, user)] = slot_starts(epoch, valid, timeline, user)
-            deadlines[(epoch.index, user)] = deadline_positions(epoch, valid, timeline, user)
+            deadlines[(epoch.index, user)] = deadline_positions(starts[(epoch.index, user)], valid, epoch)
             for start in starts[(epoch.index, user)]:
                 ctx, _ = context_at(timeline.updates, start, {})
+                if not start.starts:
+                    ctx = dict(ctx, enable=0)
                 planned.append((start, ctx))
-    held, solves = plan_lanes(planned, deadlines, valid, epochs)
+    held, solves, cuts = plan_lanes(planned, deadlines, valid, epochs)
 
     core_resets = sum(1 for reset in timeline.resets if reset.kind == "rst_n")
     streams = {}
@@ -878,7 +989,7 @@ def run(lines, events):
             for epoch in epochs:
                 if epoch.index == period:
                     items += user_stream(starts[(epoch.index, user)], timeline.updates, samples, new_lane(user),
-                                         {}, epoch.lock_position, frozenset(held))
+                                         {}, frozenset(held), cuts)
         streams[user] = items
         flatten(items, results)
 
@@ -897,7 +1008,11 @@ def stream_lines(items):
     text = []
     for item in items:
         if item[0] == "slot":
+            text.append(f"SLOT {item[1].start.line}")
             text += [f"{word:07x}" for word in item[1].words]
+        elif item[0] == "cut":
+            text.append(f"SLOT {item[1].start.line}")
+            text.append(f"CUT {SLOT_WORDS}")
         elif item[0] == "break":
             text.append("BREAK")
         else:
@@ -910,5 +1025,5 @@ def stream_lines(items):
 
 
 def has_words(items):
-    return any(item[0] == "slot" or (item[0] == "alt" and (has_words(item[1]) or has_words(item[2])))
+    return any(item[0] in ("slot", "cut") or (item[0] == "alt" and (has_words(item[1]) or has_words(item[2])))
                for item in items)
