@@ -27,6 +27,8 @@ run_name() {
 # Two-state runs
 # ------------------------------------------------------------------------------
 
+# A binary left from an earlier build must not run in place of a failed one
+rm -f "$work/verilator/ceq_tb"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module ceq_tb -f "$work/files.f" \
   --Mdir "$work/verilator" -o ceq_tb > "$work/verilator_build.log" 2>&1
