@@ -184,6 +184,25 @@ if {$sync_delays != 5} {
     fail "expected the data inputs of five APB synchronizers, found $sync_delays"
 }
 
+# In shift the pclk tree also reaches the APB output registers earlier than
+# the reference pin of the port budgets, and apb_prdata[31] missed output hold
+# at ff by 26 ps on the layout of 94fb27d. Each APB output's port buffer gets a
+# delay cell at its input. The ports have 12.5 ns of pclk's 25 ns in func.
+set output_delays 0
+foreach port [get_ports {apb_prdata* apb_pready apb_pslverr}] {
+    set driver [get_pins -quiet -of_objects [get_nets [get_full_name $port]] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        fail "no single driver of [get_full_name $port]"
+    }
+    set buffer [get_cells -of_objects $driver]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s25_1 -load_pins [get_pins [get_full_name $buffer]/A] \
+        -buffer_name output_delay_$output_delays -net_name output_delay_net_$output_delays
+    incr output_delays
+}
+if {$output_delays != 34} {
+    fail "expected 34 APB outputs, found $output_delays"
+}
+
 legalize_new $standing
 lassign [unroute_changed $standing] changed_cells changed_nets
 lappend lines [format "changed  %d cells, %d nets routed again, %d SRAM input buffers" $changed_cells \
@@ -246,16 +265,23 @@ if {[sta::worst_slack -max] < 0.1 || $sram_buffers > $before_second || $trims ||
 proc electrical_counts {} {
     list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
 }
-extract_routed third
-lassign [electrical_counts] slew_over cap_over
-if {$slew_over > 0 || $cap_over > 0} {
+
+# A buffer that the third round added can itself route round the macro
+# channels: a scan net into u_slot_buffer.a_capture[60] came out at 1.89 ns
+# on the layout of 94fb27d. The round is repeated up to three times.
+foreach name {third fourth fifth} {
+    extract_routed $name
+    lassign [electrical_counts] slew_over cap_over
+    if {$slew_over == 0 && $cap_over == 0} {
+        break
+    }
     lappend lines [format "over     %d slew and %d capacitance violations after routing" $slew_over $cap_over]
     set standing [standing_cells]
     global_route -start_incremental
     repair_design -slew_margin 20 -cap_margin 20
     legalize_new $standing
     lassign [unroute_changed $standing] changed_cells changed_nets
-    lappend lines [format "third    %d cells, %d nets routed again" $changed_cells $changed_nets]
+    lappend lines [format "%-8s %d cells, %d nets routed again" $name $changed_cells $changed_nets]
     global_route -end_incremental
     detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
