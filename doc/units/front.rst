@@ -330,11 +330,12 @@ one clk_div2 cycle after the toggle. The engine reads the next address, modulo
 engine.
 
 A change of realign_tgl cuts every run in progress, and a run whose start
-toggle is on its way in at that time. From the next clk_div2 cycle on, such a
-run makes no macro access, and its words come out on lane_rd_valid in the
-same cycles with lane_rd_data at 0. The new count writes address 0 two cycles
-after the toggle, so no cut run reads a word in the cycle in which it is
-written. The engine's next start reads normally.
+toggle is on its way in at that time. No request issued from the cycle in
+which the buffer sees the change makes a macro access, and the cut runs'
+words come out on lane_rd_valid in the same cycles as before with
+lane_rd_data at 0. The new count writes address 0 in the access that follows
+that cycle, so no cut run reads a word in the cycle in which it is written.
+The engine's next start reads normally.
 
 .. list-table:: Port B schedule for lane k
    :header-rows: 1
