@@ -30,6 +30,14 @@ top      = "ceq_tb"
 files    = ["tb/ceq_lane_probe.sv", "tb/ceq_solver_probe.sv", "tb/ceq_tb.sv"]
 plusargs = ["+test=workload", "+test=gains"]
 
+# The main bench's twelve runs fill its time, so two runs of the realign
+# cases, which make bench also runs, go here: a realign while a lane runs and
+# a dfe_frame at the expected frame sample 0.
+[[extra_bench]]
+top      = "ceq_tb"
+files    = ["tb/ceq_tb.sv"]
+plusargs = ["+test=realign_running", "+test=frame_word"]
+
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
