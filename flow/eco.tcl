@@ -135,6 +135,7 @@ set standing [standing_cells]
 remove_fillers
 global_route -start_incremental
 set trims [expr {[llength $trim_groups] ? [trim_delay $trim_groups $trim_aims] : 0}]
+
 repair_design -slew_margin 20 -cap_margin 20
 set options [expr {[info exists ::env(ECO_REPAIR_OPTIONS)] ? $::env(ECO_REPAIR_OPTIONS) : ""}]
 repair_timing -setup -setup_margin $setup_margin {*}$options
@@ -285,6 +286,124 @@ foreach name {third fourth fifth} {
     global_route -end_incremental
     detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
+# ------------------------------------------------------------------------------
+# Crossing gap
+# ------------------------------------------------------------------------------
+
+# The clock tree stage aims clk_core from placement estimates. On the layout
+# of 0182d19 the routed clk_div2 tree came 0.19 ns later than its estimate,
+# and the crossing pairs reached 0.77 ns against the 0.6 ns limit. Here, on
+# sign-off's extraction, the gap between the latest clk_div2 register and the
+# earliest clk_core register (the divider's two registers, which are the
+# divided clocks' sources, left out) bounds every clk_div2 crossing pair, and
+# slower delay cells ahead of the clk_core tree's root take it to 0.55 ns. This moves every
+# clk_core register, and the dfe and scan port budgets with their mean, but
+# not the divider. clk_div4's pairs keep more than 0.2 ns. The step comes
+# after the repairs, because a clk_core 0.3 ns later sent them another way
+# and one net then gained a buffer in every electrical round, with the slack
+# falling to -0.36 ns (layout R60). The delay cells have one footprint.
+proc register_insertions {clock} {
+    set times {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^u_clkgen\.div[24]_q} [get_full_name $cell]]} {
+            continue
+        }
+        if {![get_property $cell is_macro]} {
+            lappend times [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+        }
+    }
+    return [lsort -real $times]
+}
+
+proc crossing_gap {} {
+    expr {[lindex [register_insertions clk_div2] end] - [lindex [register_insertions clk_core] 0]}
+}
+
+# The delay cells that the clock tree stage put between the clk_core mux and
+# the root of its tree, nearest the root first
+proc core_chain {} {
+    set chain {}
+    set net [get_nets -of_objects [get_pins u_clkgen.u_core_mux.u_cell/X]]
+    for {set step 0} {$step < 20} {incr step} {
+        set next ""
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            set name [get_full_name [get_cells -of_objects $pin]]
+            if {[string match clkbuf_0_* $name]} {
+                return [lreverse $chain]
+            }
+            if {[string match clock_align_* $name]} {
+                lappend chain $name
+                set next [get_nets -of_objects [get_pins $name/X]]
+            }
+        }
+        if {$next eq ""} {
+            fail "no clk_core tree root after [get_full_name $net]"
+        }
+        set net $next
+    }
+    fail "no clk_core tree root within 20 cells of the mux"
+}
+
+# Of the single swaps of a chain cell to a slower delay cell, the one that
+# closes the gap with the least delay is kept, since every picosecond of it
+# adds to clk_core's insertion. Only masters change, so the nets and their
+# extracted parasitics stay as they are.
+proc swap_master {block cell master} {
+    set inst [$block findInst $cell]
+    $inst setDoNotTouch 0
+    replace_cell $cell sky130_fd_sc_hd__$master
+    $inst setDoNotTouch 1
+}
+
+extract_routed crossing
+set standing [standing_cells]
+set crossing_target 0.55
+set gap [crossing_gap]
+lappend lines [format "crossing gap %.3f ns from the latest clk_div2 to the earliest clk_core register" $gap]
+puts "eco: [lindex $lines end]"
+set delay_masters {clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1}
+if {$gap > $crossing_target} {
+    set best {}
+    set slowest {}
+    foreach cell [core_chain] {
+        set master [string map {sky130_fd_sc_hd__ ""} [get_property [get_cells $cell] ref_name]]
+        set start [lsearch $delay_masters $master]
+        if {$start < 0} {
+            continue
+        }
+        foreach slower [lrange $delay_masters [expr {$start + 1}] end] {
+            swap_master $block $cell $slower
+            set trial [crossing_gap]
+            puts [format "eco: %s as %s, crossing gap %.3f ns" $cell $slower $trial]
+            if {$trial <= $crossing_target && ($best eq "" || $trial > [lindex $best 3])} {
+                set best [list $cell $master $slower $trial]
+            }
+            if {$slowest eq "" || $trial < [lindex $slowest 3]} {
+                set slowest [list $cell $master $slower $trial]
+            }
+        }
+        swap_master $block $cell $master
+    }
+    if {$best eq ""} {
+        set best $slowest
+    }
+    if {$best ne ""} {
+        lassign $best cell master slower gap
+        swap_master $block $cell $slower
+        set gap [crossing_gap]
+        lappend lines [format "core     %s from %s to %s, crossing gap %.3f ns" $cell $master $slower $gap]
+        global_route -start_incremental
+        legalize_new $standing
+        unroute_changed $standing
+        global_route -end_incremental
+        detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    }
+}
+if {$gap > $crossing_target} {
+    fail [format "the crossing gap stays at %.3f ns with the slowest delay cells" $gap]
+}
+
 filler_placement sky130_fd_sc_hd__fill_*
 global_connect
 
