@@ -539,72 +539,139 @@ samples). The cases are listed below.
      - 82,000 samples, across the frame boundary and the second dfe_frame
    * - collide
      - lane reads that overtake the writer, where the port B assertion must fail
+   * - move_block
+     - OFFSET moved to another block during a slot, and a user disabled and moved in one write
+   * - move_part
+     - OFFSET moved within its block, to another slot part
+   * - realign_reads
+     - a realign while all four read engines run and a pilot window is open
+   * - realign_grid
+     - a realign where the buffer addresses go on, with a block-0 user starting at the realign word
+   * - on_time
+     - a dfe_frame exactly at the expected frame sample 0, after an OFFSET move
+   * - realign_hit
+     - realign_grid with a cut run's next read placed on address 0, which the realign word writes
 
-The results of the last run are listed below. Every case compares all of its
-writes, contexts, deadlines, estimates and lane words, and the collide case
-is counted as passed when the assertion fails.
+The results of the run on commit 0182d19 are listed below. Every case
+compares all of its writes, contexts, deadlines, estimates and lane words,
+and the collide case is counted as passed when the assertion fails. The
+reference checks the realign toggle's edge, the contexts it clears, and
+that a cut run's words read zero from seven clk_core edges after the realign
+edge on.
 
 .. list-table:: Unit testbench results
    :header-rows: 1
-   :widths: 16 14 14 14 14 28
+   :widths: 16 12 12 12 12 14 22
 
    * - Case
      - Writes
      - Contexts
      - Estimates
      - Deadlines
+     - Boundaries without a start
      - Worst context delay (cycles)
    * - seed1
      - 15,986
-     - 12
+     - 13
      - 10
-     - 8
+     - 7
+     - 2
      - 28
    * - seed2
      - 15,991
      - 14
-     - 8
-     - 8
+     - 7
+     - 7
+     - 1
      - 16
    * - seed3
      - 15,979
      - 13
-     - 9
-     - 9
+     - 10
+     - 8
+     - 1
      - 16
    * - together
      - 15,958
      - 13
-     - 10
-     - 9
+     - 11
+     - 8
+     - 1
      - 64
    * - commits
      - 15,965
-     - 12
-     - 10
+     - 14
      - 8
+     - 6
+     - 5
      - 22
    * - cut
      - 15,958
-     - 14
+     - 13
      - 5
      - 5
-     - 16
+     - 2
+     - 22
    * - realign
      - 15,979
-     - 13
+     - 15
      - 6
-     - 7
+     - 4
+     - 2
      - 30
    * - reset
      - 15,973
-     - 13
+     - 14
      - 5
      - 5
+     - 1
      - 30
    * - frame
      - 81,978
-     - 63
-     - 61
-     - 59
+     - 65
+     - 60
+     - 56
+     - 2
      - 16
+   * - move_block
+     - 15,966
+     - 16
+     - 10
+     - 9
+     - 2
+     - 34
+   * - move_part
+     - 15,964
+     - 12
+     - 11
+     - 8
+     - 0
+     - 32
+   * - realign_reads
+     - 19,978
+     - 16
+     - 7
+     - 5
+     - 1
+     - 16
+   * - realign_grid
+     - 19,990
+     - 16
+     - 10
+     - 9
+     - 0
+     - 10
+   * - on_time
+     - 83,984
+     - 69
+     - 48
+     - 48
+     - 1
+     - 26
+   * - realign_hit
+     - 19,990
+     - 16
+     - 10
+     - 9
+     - 0
+     - 10
