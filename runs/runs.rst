@@ -622,6 +622,46 @@ for the decisions they led to.
      - 0
      - 4.450
      - r16_hybrid_trunks
+   * - R58
+     - 94fb27d
+     - ECO, GDS
+     - +0.408
+     - 0
+     - +0.245 (ss)
+     - not read
+     - 0
+     - 4.450
+     - r17_slot_timing
+   * - R59
+     - 0182d19
+     - ECO, GDS
+     - +0.440
+     - 0
+     - +0.507 (ss)
+     - not read
+     - 0
+     - 4.452
+     - r17_slot_timing
+   * - R60
+     - after 1855d51
+     - ECO
+     - -0.361
+     - -0.54
+     - +0.503 (ss)
+     - not read
+     - 0
+     - 4.452
+     - r17_slot_timing
+   * - R61
+     - 54de630
+     - ECO, GDS
+     - +0.508
+     - 0
+     - +0.507 (ss)
+     - 10,290
+     - 0
+     - 4.452
+     - r17_slot_timing
 
 R01 was a flat synthesis (107,725 cells) and R02 the first with units kept as
 hierarchy (99,818 cells). R04 and R05 ran on the clock-gated RTL of R06
@@ -710,3 +750,14 @@ CLOCK_TRUNKS=2``), built the same way from R51's synthesis and placement,
 R57 with the placement that its capture strip gave. R56 was stopped in
 routing once its clock tree stage had been read. None was signed off
 (record R55 to R57 Trunks beside the builder's trees).
+
+R58 to R61 are the layouts of the slot timing change, built by make gds in
+build/flow at eight threads from the changed RTL's synthesis. R58 ran on
+commit 94fb27d, R59 on 0182d19 with the ECO stage of commit 1855d51, R60 on a
+working tree after 1855d51 whose ECO stage closed the crossing gap before the
+repairs, and R61 on the ECO stage of commit 54de630. Their slack is the ECO
+stage's at ss on sign-off's extraction, and their hold the same stage's at
+ss. make signoff on a clean checkout of 54de630, from an empty build folder,
+built R61 again and signed it off in run S20 (record R58 to R61 Slot timing
+mend and its layouts).
+
