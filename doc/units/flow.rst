@@ -905,8 +905,20 @@ once more on the extracted layout and the changed nets are routed again,
 because one net routed round the new cells in the macro channels lost 0.85 ns
 (R35). That round also buffers every SRAM input that the routed layout shows
 above 90% of the limit, because one that the estimate had passed reached
-0.300 ns (R39). The rows are then filled and the slacks extracted again. Each
-extraction is written and read back as at the start. The stage
+0.300 ns (R39). Each of the 34 APB outputs gets a delay cell ahead of its
+port buffer, because in shift the pclk tree reaches the APB output registers
+before the reference pin of the port budgets, and apb_prdata[31] missed
+output hold at ff by 26 ps (R58). Slew and capacitance are then counted on
+the extracted layout and repaired in up to three rounds, each routed again,
+because a buffer that a round adds can itself route round the macro
+channels (R41, R58). Last, the stage measures the gap between the latest
+clk_div2 register and the earliest clk_core register, which bounds every
+clk_div2 crossing pair, and where it exceeds 0.55 ns swaps the one delay
+cell of clk_core's root chain that closes it with the least delay. On R61
+that took clkdlybuf4s25_1 to clkdlybuf4s50_1 and the gap from 0.790 to
+0.467 ns, and moved every clk_core register 0.32 ns later (Block
+Specification, section 3.3). The rows are then filled and the slacks
+extracted again. Each extraction is written and read back as at the start. The stage
 writes ``eco.txt`` with its slacks, the changed cells and nets, the slew and
 capacitance violations at ss, the router's violations and the nets with
 antenna faults, which the routed-flow check reads.
