@@ -105,7 +105,7 @@ timed R58 at ff for the first time.
      - not read
      - 0.770 ns
      - not read
-     - 0.447 ns
+     - 0.454 ns
    * - Crossing report skew violations
      - not read
      - 1,055

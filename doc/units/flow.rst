@@ -824,7 +824,7 @@ clk_core min / mean / max          4.017 / 4.098 / 4.192   4.032 / 4.096 / 4.196
 clk_div2 min / mean / max          4.375 / 4.443 / 4.670   4.275 / 4.441 / 4.586   4.590 / 4.659 / 4.838   4.8
 clk_div4 min / mean / max          4.102 / 4.141 / 4.177   4.098 / 4.148 / 4.175   4.178 / 4.303 / 4.435   4.8
 Skew, clk_core / div2 / div4       0.175 / 0.295 / 0.076   0.165 / 0.311 / 0.077   0.182 / 0.247 / 0.257   0.6
-Crossing skew, largest             0.610                   0.519                   0.447                   0.6
+Crossing skew, largest             0.610                   0.519                   0.454                   0.6
 clk_div4_out less port registers   +0.015 to +0.090        +0.009 to +0.086        -0.034 to +0.183        0.3
 =================================  ======================  ======================  ======================  ======
 
