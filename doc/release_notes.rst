@@ -6,10 +6,82 @@
 Ourense-CEQ Release Notes
 ===========================
 
-1. Release 1.2
+1. Release 1.3
 ==============
 
 1.1 Content
+-----------
+
+Release 1.3 is tag v1.3. Its layout R61 was built and signed off by ``make
+signoff`` on a clean checkout of commit 54de630 with an empty build folder
+(sign-off run S20), and the commits from there to the tag change documents
+and records only. The RTL changed for two slot timing defects that broke
+slots under legal input, and the layout is new from synthesis on.
+
+* A commit that moves an enabled user's OFFSET takes effect at the user's
+  next slot start on the old offset, and no slot starts there unless the new
+  offset keeps the same first macro. Before, the slot in progress got a
+  deadline on the new grid and was lost or started on old taps (Ourense-CEQ
+  Interface Manual, section 5.2).
+* A realign cuts every slot in flight: a slot whose lane has not started
+  delivers no word, and a running slot delivers all its 1,920 words,
+  computed from zero samples after the realign, with no tracker update from
+  it. Before, the cut slot started on old taps at the new count's deadline
+  and read buffer words before they were written (Interface Manual, section
+  4.1).
+* Every LLR is clipped to -31..+31 in the RTL. The metal-only ECO of
+  releases 1.1 and 1.2 is no longer built, and its scripts and patches run
+  at tag v1.2.
+* The flow check times the routed layout at ff in both modes, and the clock
+  report measures pclk's skew. The ECO stage delays the APB outputs for
+  output hold at ff in shift and closes the crossing gap on sign-off's
+  extraction.
+
+The testbench's 17 runs pass in two- and four-state simulation, among them
+offset_move and realign, which are the defects' inputs and failed on the RTL
+before the change (Ourense-CEQ Block Specification, section 9.1).
+
+1.2 Signed off
+--------------
+
+Sign-off run S20 gave SIGNOFF PASS with 29 checks on R61: setup +0.509 ns
+(func, ss) and +7.105 ns (shift, ss), hold +0.127 ns (func, ff) and +0.075
+ns (shift, ff), no DRC or LVS fault, the register comparison with 1,294 of
+67,255 compare points on random runs, 98.8% of lines and 96.4% of branches
+covered, and 26 of 30 mutants caught (19 of 20 in control logic) with the
+extra benches, 24 of 30 by the main bench alone. The workload's power is
+190.3 mW and the static IR drop 0.33% (5.3 mV), both estimates. 10 of the 11
+items of that ``make signoff`` passed, among them the crossing report at ss
+and ff, the flow check with its ff rows and the proof of the routed netlist
+against the RTL. The clock report failed on clk_core and clk_div2 insertion
+at ss (signoff/reports/signoff_s20.txt). CI passed 22 of 22 checks on a
+clean checkout of 54de630 with an empty HOME.
+
+1.3 Not signed off
+------------------
+
+clk_core insertion at ss is 4.553 ns on sign-off's extraction, against the
+specification's 4.0 ns, and clk_div2's is 4.838 ns against 4.8 ns. The
+builder's clk_div2 tree on R61's placement reaches its registers 0.19 ns
+later than the clock tree stage estimated, and the ECO stage delays clk_core
+by 0.32 ns so that every crossing pair stays within its 0.6 ns limit, which
+takes clk_core's insertion that much further from its target (record R58 to
+R61 Slot timing mend and its layouts). Every other clock target is met on
+R61: skew within each domain 0.257 ns at most (pclk 0.066 ns), crossing
+pairs 0.454 ns at most, and clk_div4_out within -0.034 to +0.183 ns of its
+port registers.
+
+1.4 Hand-off views
+------------------
+
+``make views`` was not run on release 1.3, so no views of R61 are handed
+off. The integration notes give R61's pins, clock arrivals and port budgets
+from S20.
+
+2. Release 1.2
+==============
+
+2.1 Content
 -----------
 
 Release 1.2 is tag v1.2 on commit 66436e6, on which ``make signoff`` ran on
@@ -31,7 +103,7 @@ project's own checks and trial flows, not the block.
   flow (``CLOCK_TRUNKS=1`` and ``2``). Neither met the clock targets, and
   the released distribution stays.
 
-1.2 Signed off
+2.2 Signed off
 --------------
 
 Sign-off run S18 gave SIGNOFF PASS with 29 checks on the released level, as
@@ -41,7 +113,7 @@ ECO, with its frozen check and goals, as S17. 14 of the 16 items of that
 and ff. The clock reports of both levels failed on clk_core insertion at
 ss alone, each read from its own folder.
 
-1.3 Not signed off
+2.3 Not signed off
 ------------------
 
 clk_core insertion at ss is 4.196 ns on sign-off's extraction, against the
@@ -51,9 +123,9 @@ trees and two designed distributions, in six layouts, missed it
 4.172 ns with a crossing pair of 0.576 ns. The latest divided-clock
 register arrives 0.4 to 0.6 ns after the budget's 4.20 ns (late, ss), and
 through the 0.6 ns skew limits that holds clk_core late. Every other target
-is met as in release 1.0.1 (section 3.3).
+is met as in release 1.0.1 (section 4.3).
 
-1.4 Hand-off views
+2.4 Hand-off views
 ------------------
 
 ``make views`` on release 1.2's checkout after its ``make signoff`` built 77
@@ -67,10 +139,10 @@ written in a session of its own for its mode and corner, from constraints
 without the driving cells, so the fast views carry the fast corner's delays.
 The views are those of release 1.1 within these figures.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
-2.1 Content
+3.1 Content
 -----------
 
 Release 1.1 is tag v1.1 on commit c51341e, on which ``make signoff`` ran on
@@ -90,7 +162,7 @@ Specification, section 11). The patched testbench fails on any LLR at -32
 and checks the count at -31 that the cases state, and its workload run fails
 on the 1.0.1 RTL with 816 LLRs at -32.
 
-2.2 Signed off
+3.2 Signed off
 --------------
 
 The same ``make signoff`` signed off both levels. Sign-off run S16 gave
@@ -106,12 +178,12 @@ register comparison with the patched RTL, and the patched bench, coverage
 and mutants passed. The ECO's routed netlist was proved equal to the patched
 RTL, and its worst setup and hold did not move from R51's at ss or ff. 13 of
 the 14 items of that ``make signoff`` passed, and the clock report failed on
-the released level's clk_core insertion, as in release 1.0.1 (section 3.3).
+the released level's clk_core insertion, as in release 1.0.1 (section 4.3).
 Release 1.1 is therefore not signed off at that target either. The figures
 are in the record E1 and E2 LLR clip ECO and the sign-off report excerpt of
 S16 and S17.
 
-2.3 Hand-off views
+3.3 Hand-off views
 ------------------
 
 ``make views`` now builds the views from the ECO's layout, and
@@ -125,10 +197,10 @@ of S17's. Both checks failed on their self-tests' bad inputs, as they must.
 The views' ports, pins, outline and clock arrivals are those of 1.0.1
 within those figures, so the integration notes serve both releases.
 
-3. Release 1.0.1
+4. Release 1.0.1
 ================
 
-3.1 Content
+4.1 Content
 -----------
 
 Release 1.0.1 is tag v1.0.1 on commit 4a1d936, on which ``make signoff``
@@ -170,7 +242,7 @@ listed below.
        mutant is proved to change no record at the lane's chip pace
        (``make despreader-proof``).
 
-3.2 Signed off
+4.2 Signed off
 --------------
 
 Sign-off run S15 gave SIGNOFF PASS with 29 checks, among them the
@@ -187,10 +259,10 @@ corners (11,430 endpoints, no violation, worst skew 0.519 ns at ss), the
 floorplan and utilization check (one item open in the pending list, below),
 the routed-flow check (SRAM inputs at most 0.240 ns) and the equivalence
 proof of the routed netlist. The clock report failed on clk_core insertion
-(section 3.3). The figures are in the README, runs/signoff.csv and the
+(section 4.3). The figures are in the README, runs/signoff.csv and the
 sign-off report excerpt of S15.
 
-3.3 Not signed off
+4.3 Not signed off
 ------------------
 
 Release 1.0.1 is not signed off at the specification's clk_core insertion
@@ -207,13 +279,13 @@ are met with 50 ps or more: clk_div2 4.586 ns and clk_div4 4.175 ns against
 4.8 ns, skew within a domain 0.311 ns, crossing pairs 0.519 ns and
 clk_div4_out +0.009 to +0.086 ns against 0.3 ns.
 
-The open items and estimates of release 1.0 (section 4.3) stand, but for
+The open items and estimates of release 1.0 (section 5.3) stand, but for
 the hand-off port budgets, which now come from sign-off's extraction, and
 the mutant survivors, which are now the despreader's (proved to change no
 record) and the solver pipeline's flush (Ourense-CEQ testbench description,
 section 6).
 
-3.4 Hand-off views
+4.4 Hand-off views
 ------------------
 
 ``make views`` ran on release 1.0.1's checkout after its ``make signoff``
@@ -229,10 +301,10 @@ bad inputs, as they must. The views' SPEF is sign-off's extraction of each
 corner, and the Ourense-CEQ Integration Notes give the arrivals and plain
 port budgets of these views, one set for each corner.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
-4.1 Content
+5.1 Content
 -----------
 
 Release 1.0 is tag v1.0 on commit 828e691, on which ``make signoff`` ran on
@@ -256,9 +328,9 @@ failed on their self-tests' bad inputs, as they must
 The commits after v1.0 change documents and run records, and the
 extraction that the clock report, the crossing report, the routed timing
 reports, the ECO stage and the views use, which now equals sign-off's
-(section 4.3).
+(section 5.3).
 
-4.2 Signed off
+5.2 Signed off
 --------------
 
 Sign-off run S13 gave SIGNOFF PASS: all 29 checks that apply passed, among
@@ -274,7 +346,7 @@ report and the crossing report at both corners, the floorplan and
 utilization check, the routed-flow check and the equivalence proof of the
 routed netlist against the RTL. That clock report timed the trees on the
 router's own extraction, on which every clock target kept 123 ps or more at
-ss. Timed on sign-off's extraction, R43 misses one of them (section 4.3). The
+ss. Timed on sign-off's extraction, R43 misses one of them (section 5.3). The
 figures are in the README, runs/signoff.csv and the record R21 to R43
 Register comparison and clock margins, section 4. Sign-off
 runs S09 (commit 13e3479, without the last bench run), S10 (c1feeef), S11
@@ -282,7 +354,7 @@ runs S09 (commit 13e3479, without the last bench run), S10 (c1feeef), S11
 18 of 20 control mutants in S09. S09 to S11 ran in a folder without the
 locked limits, so that their lock comparison did not apply.
 
-4.3 Open items and estimates
+5.3 Open items and estimates
 ----------------------------
 
 Release 1.0 misses the specification's clk_core insertion target at ss.
