@@ -7,233 +7,165 @@ of ten 512x32 SRAMs. A shared pilot estimator and a direct banded MMSE tap
 solver give each user's 64 fractionally spaced taps once per slot. Each user
 lane equalizes, descrambles and despreads the SF2 and SF4 E-DPDCH pairs at 16
 clk_core cycles per chip, and a tracker and a max-log demapper turn each 16QAM
-symbol into four 6-bit LLRs for the decoder through a FIFO of 1,026 words,
-1,024 of them in two SRAMs. clk_core runs at 115.2 MHz, with clk_div2 and clk_div4 from an on-block
-divider, and an APB bank on pclk holds the per-user settings. LANES is 3,
-set from the first synthesis' cell count (runs/r02_lane_count.rst).
+symbol into four 6-bit LLRs, clipped to -31..+31, for the decoder through a
+FIFO of 1,026 words, 1,024 of them in two SRAMs. clk_core runs at 115.2 MHz,
+with clk_div2 and clk_div4 from an on-block divider, and an APB bank on pclk
+holds the per-user settings. LANES is 3, set from the first synthesis' cell
+count (runs/r02_lane_count.rst).
 
-![Final layout of run R51, cells colored by unit, macros in grey (make picture)](doc/layout.png)
+![Final layout of run R61, cells colored by unit, macros in grey (make picture)](doc/layout.png)
 
-The latest release is 1.2, tag v1.2 on commit 66436e6. It keeps release
-1.1's function and layout, the LLR clip as a metal-only ECO (E2) on release
-1.0.1's layout R51, and gives each level's clock and crossing reports a
-folder of their own (section Release 1.2 below, doc/release_notes.rst,
-section 1). Release 1.1 is tag v1.1 on commit c51341e and release 1.0.1 tag
-v1.0.1 on commit 4a1d936 (doc/release_notes.rst, sections 2 and 3). One
-`make signoff` on a clean checkout of 66436e6, with an empty build folder,
-built R51 again byte for byte, signed off the released level in sign-off
-run S18 and the ECO in S19, each to SIGNOFF PASS, and passed 14 of its 16
-items. The block is **not signed off** at one target: both levels' clock
-reports fail at ss because clk_core's latest register sits 4.196 ns after
-the clk_core pin, against the specification's 4.0 ns. Three attempts at the
-tree builder's trees (runs/r12_clock_attempts.rst) and two designed
-distributions with repeated trunks, six layouts in all
-(runs/r15_clock_trunks.rst, runs/r16_hybrid_trunks.rst), missed that target.
-The miss stands in signoff/pending with its best figure, its stage-by-stage
-arrivals against the budget and what limits them (doc/specification.rst,
-section 3.3). The figures below come from S18 and S19 and from the clock and
-crossing reports of the same `make signoff`, all on sign-off's extraction.
-The run table is runs/runs.rst, and the runs of these releases are recorded
-in runs/r11_spare_cells.rst to runs/r16_hybrid_trunks.rst. The commits
-after 66436e6 change documents and records, and move the scan shift test's
-pattern for the simulator's banner lines into the tool settings, which
-changes no layout input (the test passed with it on 66436e6's build).
+The latest release is 1.3, tag v1.3, whose layout and sign-off come from
+commit 54de630; the later commits change documents and records only. Its RTL
+changed for two slot timing defects that broke slots under legal input: a
+commit that moved an enabled user's OFFSET during a slot, and a realign of the
+frame count while slots were in flight. Slot starts and deadlines now follow
+each user's block in use, and a realign cuts every slot in flight in every
+unit (doc/interface.rst, sections 4.1 and 5.2). The LLR clip of release 1.1 is
+now in the RTL, so the layout R61 comes from synthesis on, and release 1.1's
+metal-only ECO is no longer built (section Release 1.3 below,
+doc/release_notes.rst, section 1). One `make signoff` on a clean checkout of
+54de630, with an empty build folder, built R61 and signed it off in sign-off
+run S20 to SIGNOFF PASS with 29 checks, and passed 10 of its 11 items. The
+block is **not signed off** at two targets: clk_core's latest register sits
+4.553 ns after the clk_core pin (4.0 ns allowed), and clk_div2's 4.838 ns (4.8
+ns allowed). The ECO stage delays clk_core by 0.32 ns so that every crossing
+pair meets its 0.6 ns limit, which moves clk_core's insertion that much
+further from its target (runs/r17_slot_timing.rst). Both misses stand in
+signoff/pending. The figures below come from S20 and from the other items of
+the same `make signoff`, all on sign-off's extraction, unless a row names
+another run. The run table is runs/runs.rst, with a record of each run that
+decided something.
 
 ## Targets and results
 
-The table gives the released level of 1.0.1, which releases 1.1 and 1.2
-keep, as `make signoff` on a clean checkout of 66436e6 built it again byte
-for byte and signed it off in run S18. Runs S15 (on 4a1d936) and S16 (on
-c51341e) gave the same figures.
-
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| clk_core period | 8.680 ns | 8.680 ns | all | 66436e6 |
-| Setup after routing, every clock | 0 ns or more | +0.421 ns (func, ss), +7.851 ns (shift, ss) | S18 | 66436e6 |
-| Hold after routing, both modes | 0 ns or more | +0.096 ns (func, ff), +0.037 ns (shift, ff) | S18 | 66436e6 |
-| Insertion, clk_core, ss | 4.0 ns at most | **4.196 ns routed, missed** (mean 4.096 ns) | R51, S18 | 66436e6 |
-| Insertion, divided clocks, ss | 4.8 ns at most | clk_div2 4.586 ns, clk_div4 4.175 ns routed | R51, S18 | 66436e6 |
-| Skew within each domain, ss | 0.6 ns at most | 0.311 ns or less routed | R51, S18 | 66436e6 |
-| Skew at crossing register pairs, ss | 0.6 ns at most | 0.519 ns routed | R51, S18 | 66436e6 |
-| clk_div4_out against the port registers, ss | 0.3 ns at most | +0.009 to +0.086 ns routed | R51, S18 | 66436e6 |
-| Clock margins, ss | 50 ps aimed at on every insertion and skew target | clk_core insertion 196 ps over its target; 81 ps at crossing pairs, 214 ps or more elsewhere | R51, S18 | 66436e6 |
-| Crossing report, both corners | no violation | 11,430 endpoints, no setup, hold or register skew violation | R51, S18 | 66436e6 |
-| Starting utilization | 55% (one point either way) | 54.5% net of the keep-out (placed: 58.4%) | R51, S18 | 66436e6 |
-| Die area | 8,712,000 um2 at most | 8,712,000 um2 (3300 x 2640 um) | S18 | 66436e6 |
-| Cells | about 85,000 | 81,032 at three lanes | S18 | 66436e6 |
-| Spare cells | about 1% of the cell area | 1,536 cells in 120 groups, 1.02% | R51 | 4a1d936 |
-| Throughput | 16 clk_core cycles per chip | 16.00 | S18, testbench | 66436e6 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30 (28 by the main bench alone), 19 of 20 | S18 | 66436e6 |
-| Coverage | 90% of lines and branches | 99.2% of lines, 97.1% of branches | S18 | 66436e6 |
-| Router DRC, antennas, unrouted nets | none | 0, 0, 0 | R51, S18 | 66436e6 |
-| Slew, capacitance, fanout, both modes | within limits | no pin over | S18 | 66436e6 |
-| SRAM input slew, ss | 0.30 ns at most | 0.240 ns worst | R51, S18 | 66436e6 |
-| Register comparison with the RTL | proved | 7 of 7 items; 1,301 of 67,126 points on random runs | S18 | 66436e6 |
-| Routed netlist equal to the RTL | proved | proved | S18 (make signoff) | 66436e6 |
-| DRC and LVS | clean | 0 violations, LVS clean | S18 | 66436e6 |
-| Power of the workload |  | 190.0 mW, estimate | S18 | 66436e6 |
-| Static IR drop, SRAMs at 6 mW | 3% per rail | 0.33% (5.3 mV), estimate | S18 | 66436e6 |
-| Sign-off, both modes, ss, tt and ff | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S18 | 66436e6 |
-| make signoff | every item passes | 14 of 16 items passed; both levels' clock reports fail on clk_core insertion | S18, S19 | 66436e6 |
+| clk_core period | 8.680 ns | 8.680 ns | all | 54de630 |
+| Setup after routing, every clock | 0 ns or more | +0.509 ns (func, ss), +7.105 ns (shift, ss) | S20 | 54de630 |
+| Hold after routing, both modes | 0 ns or more | +0.127 ns (func, ff), +0.075 ns (shift, ff) | S20 | 54de630 |
+| Insertion, clk_core, ss | 4.0 ns at most | **4.553 ns routed, missed** (mean 4.420 ns) | R61 | 54de630 |
+| Insertion, divided clocks, ss | 4.8 ns at most | **clk_div2 4.838 ns, missed**; clk_div4 4.435 ns | R61 | 54de630 |
+| Skew within each domain, ss | 0.6 ns at most | clk_core 0.182, clk_div2 0.247, clk_div4 0.257, pclk 0.066 ns | R61 | 54de630 |
+| Skew at crossing register pairs, ss | 0.6 ns at most | 0.454 ns routed | R61 | 54de630 |
+| clk_div4_out against the port registers, ss | 0.3 ns at most | -0.034 to +0.183 ns routed | R61 | 54de630 |
+| Crossing report, both corners | no violation | 11,610 endpoints, no setup, hold or register skew violation | R61 | 54de630 |
+| Starting utilization | 55% (one point either way) | 54.5% net of the keep-out (placed: 58.5%) | S20 | 54de630 |
+| Die area | 8,712,000 um2 at most | 8,712,000 um2 (3300 x 2640 um) | S20 | 54de630 |
+| Cells | about 85,000 | 79,692 at three lanes | S20 | 54de630 |
+| Throughput | 16 clk_core cycles per chip | 16.00 | S20, testbench | 54de630 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30 (24 by the main bench alone), 19 of 20 | S20 | 54de630 |
+| Coverage | 90% of lines and branches | 98.8% of lines, 96.4% of branches (98.2% and 95.7% by the main bench alone) | S20 | 54de630 |
+| Router DRC, antennas, unrouted nets | none | 0, 0, 0 | R61 | 54de630 |
+| Slew, capacitance, fanout, both modes | within limits | no pin over | S20 | 54de630 |
+| SRAM input slew, ss | 0.30 ns at most | 0.240 ns worst | R61 | 54de630 |
+| Register comparison with the RTL | proved | 7 of 7 items; 1,294 of 67,255 points on random runs | S20 | 54de630 |
+| Routed netlist equal to the RTL | proved | proved | S20 (make signoff) | 54de630 |
+| DRC and LVS | clean | 0 violations, LVS clean | S20 | 54de630 |
+| Power of the workload |  | 190.3 mW, estimate | S20 | 54de630 |
+| Static IR drop, SRAMs at 6 mW | 3% per rail | 0.33% (5.3 mV), estimate | S20 | 54de630 |
+| Sign-off, both modes, ss, tt and ff | SIGNOFF PASS | SIGNOFF PASS, 29 checks (signoff/reports/signoff_s20.txt) | S20 | 54de630 |
+| make signoff | every item passes | 10 of 11 items passed; the clock report fails on clk_core and clk_div2 insertion | S20 | 54de630 |
 
 Figures marked as estimates rest on the SRAM's typical-only timing view or on
-the 6 mW taken for each SRAM.
+the 6 mW taken for each SRAM. The flow check (`make flow-check`) times R61 at
+ss and at ff in both modes: setup +0.508 ns (func, ss) and +7.100 ns (shift,
+ss), hold +0.131 ns (func, ff) and +0.077 ns (shift, ff).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 keeps release 1.1's function and its layouts, which its `make
-signoff` built again, R51 byte for byte and the ECO E2 with the same 0
-cells changed and 64 nets rerouted. It changes the
-project's checks and trial flows. Each level's clock and crossing reports
-go to a folder of their own (`build/flow/reports/base` and
-`build/flow/reports/eco`), `make signoff` runs both reports on the ECO's
-layout as well and reads each level's own files in its summary, and `make
-solver-flush-check` runs the solver with the flush mutant beside the RTL in
-CI. The two trial clock distributions are variants of the flow that
-`make` without `CLOCK_TRUNKS` does not build. The figures below come from
-the `make signoff` on a clean checkout of 66436e6
-(signoff/reports/signoff_s18_s19.txt). `make ci` passed 27 of 27 checks on
-a clean checkout of the same commit with an empty HOME.
+Release 1.3 changes the function and builds a new layout.
 
-| Figure | Goal or limit | Measured | Run |
-|---|---|---|---|
-| Sign-off of the released level | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S18 |
-| Sign-off of the ECO | SIGNOFF PASS | SIGNOFF PASS, 30 checks, frozen check and goals among them | S19 |
-| clk_core insertion, ss, each level | 4.0 ns at most | **4.196 ns, missed**, in each level's own clock report | S18, S19 |
-| Crossing report, each level, both corners | no violation | 11,430 endpoints, no violation, at each level | S18, S19 |
-| Routed netlists equal to the RTL, and the ECO's to the patched RTL | proved | proved | make signoff, 66436e6 |
-| make signoff, both levels | every item passes | 14 of 16; both clock reports fail on clk_core insertion | S18, S19 |
-| Hand-off views from the ECO's layout | both checks pass | 77 files; port arcs within 8.3 ps of flat timing, clock arrivals within 5.0 ps of S19's | make views, 66436e6 |
+- A commit that moves a user's OFFSET takes effect at the user's next slot
+  start on the old offset, and no slot starts there unless the new offset
+  keeps the same first macro. The slot in progress always ends on its own
+  grid with its own deadline.
+- A realign (a dfe_frame word where the count expects another sample) cuts
+  every slot in flight: a slot whose lane has not started delivers no word,
+  and a running slot delivers all its 1,920 words, computed from zero samples
+  after the realign, with no tracker update from it. No lane reads a buffer
+  word in the cycle in which it is written.
+- Every LLR is clipped to -31..+31 in the RTL. The release 1.1 ECO's scripts
+  and patches (eco/llr_clip, flow/eco_clip.tcl, signoff/ourense_ceq_eco.toml)
+  stay in the tree, outside the build and CI, and run at commit 66436e6 (tag
+  v1.2).
+- The flow check times the routed layout at ff as well, each mode in a
+  session of its own, and the clock report measures pclk's skew.
+- The ECO stage puts a delay cell on each APB output for output hold at ff
+  in shift, repeats its electrical round up to three times, and closes the
+  crossing gap on sign-off's extraction by one delay cell of clk_core's root.
 
-## Release 1.1
-
-Release 1.1 clips every LLR on sb_data to -31..+31, where 1.0.1 gave
--32..+31, and changes nothing else. The 1.0.1 RTL, scripts and settings stay
-as released, so `make` still builds the 1.0.1 layout. The RTL, model and
-testbench changes are patches in `eco/llr_clip`, which `make eco-tree`
-applies to a copy under `build/eco`, and the layout change is a metal-only
-ECO on the released routed database (`make eco-route`, `make eco-gds`) that
-rewires 24 spare gates near the LLR registers. It has its own sign-off
-configuration, `signoff/ourense_ceq_eco.toml`, with the same locked limits,
-a frozen table against the released layout and goals of no cell added,
-removed, moved or resized and at most 97 rerouted nets (doc/specification.rst,
-section 11). `make signoff` builds and signs off both levels, and CI routes
-the ECO and proves it equal to the patched RTL. `make views` builds the
-hand-off views from the ECO's layout (`HANDOFF_STAGE=final` gives 1.0.1's).
-The ECO's run is E2 (runs/r14_eco_clip.rst), and its figures come from the
-`make signoff` on a clean checkout of c51341e.
-
-| Figure | Goal or limit | Measured | Run |
-|---|---|---|---|
-| Sign-off of the ECO | SIGNOFF PASS | SIGNOFF PASS, 30 checks, frozen check and goals among them | S17 |
-| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | S17 |
-| Nets rerouted | 97 at most | 64 (61 touched by the ECO) | S17, E2 |
-| Spare gates used | | 24 two-input gates from three spare groups | E2 |
-| Setup, hold after the ECO | 0 ns or more | +0.419 ns, +0.037 ns (S17); whole-layout worst at ss and ff unchanged from R51 | S17, E2 |
-| Clock figures after the ECO, ss | as 1.0.1 | as R51, but clk_div4 2 ps later (max 4.177 ns) | E2 |
-| ECO netlist equal to the patched RTL | proved | proved | make signoff, c51341e |
-| Patched case on the released RTL | fails | fails, 816 LLRs at -32 | E2 |
-| make signoff, both levels | every item passes | 13 of 14; the clock report fails on the released level's clk_core insertion | S16, S17 |
+The testbench runs offset_move and realign (the two defects' inputs),
+realign_running, realign_solve and frame_word in `make bench`. Each of the
+first four, and the deadlines run, failed on the RTL before the change, and
+all 17 runs pass in two- and four-state simulation on release 1.3
+(tb/README.rst, section 6.5). The unit testbenches gained cases for both
+rules and found one fault of the first form of the change, which was mended
+(runs/r17_slot_timing.rst). CI (`make ci`) passed 22 of 22 checks on a
+clean checkout of 54de630 with an empty HOME.
 
 ## State of the work
 
-Closed with release 1.0.1: the clock figures of record on sign-off's
-extraction, the hand-off views from that extraction, the spare cells, the
-tests and proof for the surviving mutants, and the crossing skew on the
-layout with spare cells, which the clock tree script's branch step fixed
-(runs/r13_crossing_branches.rst). Release 1.1, the LLR clip as a metal-only
-ECO on release 1.0.1, is made and signed off as an ECO (S17). Closed with
-release 1.2: each level's clock and crossing reports in a folder of their
-own, read by `make signoff`'s summary, and the solver flush mutant's
-side-by-side simulation (`make solver-flush-check`, in CI).
+Closed with release 1.3: the slot timing defects at an OFFSET commit and at
+a realign, with the model, the unit and top testbenches and the
+specification's sections changed to match; the LLR clip in the RTL; hold at
+the fast corner in the flow check; pclk's skew in the clock report (0.066 ns
+on R61); and the crossing pairs on the new layout (0.454 ns).
 
-Open: clk_core insertion at ss (4.196 ns against 4.0 ns), at both levels,
-and the distance from the clk_core pin to the farthest divided-clock sink
-(4.301 mm against 4.3 mm planned) for the floorplan check, both listed in
-signoff/pending. After release 1.1 a designed clock distribution was
-planned with a stage-by-stage budget (doc/specification.rst, section 3.3),
-measured on a routed trunk, reviewed before it was built
-(doc/design_review.rst, section 4) and tried as a variant of the flow, `make
-route CLOCK_TRUNKS=1`, in layouts R52 to R54 (runs/r15_clock_trunks.rst). It
-puts repeated clkinv_16 trunks from the roots to taps over groups of sinks,
-gives the crossing registers taps with leaf buffers of their own and trims
-the groups on sign-off's extraction. A second trial, `make route
-CLOCK_TRUNKS=2`, keeps the builder's trees for every sink that no crossing
-limit binds and gives trunks to clk_core and clk_div2's crossing registers
-only, in layouts R55 to R57 (runs/r16_hybrid_trunks.rst). It was built
-without a review of its own. No trial met the clock targets. The nearest,
-R55, gave clk_core 4.172 ns with a crossing pair of 0.576 ns. Root buffer
-stages of about 0.3 ns each, the slot buffer's far capture registers 3.4 to
-3.7 mm of trunk from the generator and the spread of the builder's trees
-from one placement to the next each cost 0.1 to 0.4 ns against the 0.6 ns
-skew limits. The released distribution stays, and `make` without the
-variable builds R51 as before. The review's findings C2, C3 and C5 to C7,
-and the branch step's B1 to B6 and B10, are open.
+Open: clk_core insertion at ss (4.553 ns against 4.0 ns) and clk_div2
+insertion at ss (4.838 ns against 4.8 ns) on R61, both listed in
+signoff/pending. The floorplan check's divided-clock reach, open on R51
+(4.301 mm), is 4.291 mm on R61 against 4.3 mm planned, so its pending row is
+gone. The
+designed clock distributions of releases 1.1 and 1.2 are variants of the flow
+(`make route CLOCK_TRUNKS=1` and `2`) that no release uses, and the review
+findings C2, C3 and C5 to C7 and the branch step's B1 to B6 and B10 stay
+open (doc/design_review.rst). The hand-off views were not built for release
+1.3, so `make views` and its checks have not run on R61, and
+doc/integration.rst gives R61's clock arrivals and budgets from S20.
 
-The RTL was frozen at commit e892cc6 and changed twice after the freeze, both
-times for the sign-off command's register comparison (doc/specification.rst,
-section 9.1). It has not changed since release 1.0 and is locked. Landed and
-passing: the RTL of every unit at full size, the bit-exact model and eleven
-test cases, the self-checking testbench (twelve runs in two- and four-state
-simulation, and on the synthesized and final netlists from random starts in
-sign-off), coverage, mutants, the lane clock gating probe, the despreader
-mutant proof, the solver flush check, the divider phase simulation, the reset
-check, the unit testbenches, the check of flip-flop names against their bits
-as the register comparison reads the RTL, the scan shift test through all
-eight chains, the constraints of both modes, the flow from synthesis to GDS
-with its floorplan, spare cells, grid, scan and clock-tree hooks, the clock
-tree trials and the ECO stage, the floorplan and utilization check, the
-routed-flow check, the equivalence proof, the unit-by-unit proof of the
-recoded RTL against the frozen RTL, the clock report, the crossing report,
-`make signoff` and `make views` with the hand-off views' checks.
+The RTL was frozen at commit e892cc6 and changed three times after the
+freeze, the third time for the slot timing defects and the LLR clip
+(doc/specification.rst, section 9.1). Landed and passing: the RTL of every
+unit at full size, the bit-exact model and sixteen test cases, the
+self-checking testbench (17 runs in two- and four-state simulation, 12 of
+them with two extra runs in sign-off, and on the synthesized and final
+netlists from random starts), coverage, mutants, the lane clock gating probe,
+the despreader mutant proof, the solver flush check, the divider phase
+simulation, the reset check, the unit testbenches, the array order check,
+the scan shift test through all eight chains, the constraints of both modes,
+the flow from synthesis to GDS with its floorplan, spare cells, grid, scan,
+clock tree and ECO stages, the floorplan and utilization check, the routed
+flow check at ss and ff, the equivalence proof, the clock report, the
+crossing report and `make signoff`.
 
 Known weaknesses:
 
-- The recoded RTL is proved equal to the frozen RTL unit by unit (`make
-  freeze-equivalence-units`, 14 of 14 comparisons equivalent), but the
-  whole-design comparison (`make freeze-equivalence`) still ends without an
-  answer within its budget. The unit proofs let the frozen side start in any
-  state, take its unknown values as any value and do not look for glitches
-  on clocks and resets (doc/specification.rst, section 9.1). Neither
-  comparison runs in CI, since both read the frozen commit from the
-  repository's history.
-- 1,301 of the register comparison's 67,126 compare points (multiplier and
-  accumulator bits) rest on random runs of 20,000 cycles, not on a proof.
-- Two mutants survive the main bench (S15). The lane clock gate's mutant is
-  caught only by an extra bench with a probe on the gate cells, which does
-  not count at a release. The despreader's mutant is proved to change no
-  record at the lane's chip pace (`make despreader-proof`). The solver
-  pipeline's flush mutant cannot change an output of the solver, because
-  its escaped result lands only where the solve's fixed schedule writes
-  over it or multiplies it by zero. That rests on a reading of the RTL,
-  which a side-by-side simulation at every cancel offset of a solve
-  supports (`make solver-flush-check`), and the equivalence checker did not
-  finish a proof of it (tb/README.rst, section 6.2).
+- Under the slot timing rules no deadline miss can occur at LANES = 3 with
+  legal input, so STAT0.MISS and a lane start on held taps are checked only
+  by the solver's and the lane's unit testbenches, and the mutant that drops
+  lane 2's tap bank reset survives (tb/README.rst, section 6).
+- The mutants check passes with the extra benches (26 of 30, 19 of 20 in
+  control logic). By the main bench's twelve runs alone it catches 24 of 30,
+  below 26, because the realign runs do not fit its time budget.
+- The model refuses a realign within 100 clk_div2 cycles of a lane start or
+  end, an estimate, a deadline or tap_load, or inside a noise job, where it
+  cannot time the outcome, and the top-level cases stay clear of them.
+- The recoded RTL was proved equal to the frozen RTL unit by unit before
+  release 1.3 (`make freeze-equivalence-units`), but the third change alters
+  the ingress, slot buffer, estimator, solver, lane, tracker and demapper, so
+  those comparisons no longer hold and were not run on release 1.3. The
+  whole-design comparison never ended within its budget.
+- 1,301 of the register comparison's compare points (multiplier and
+  accumulator bits) rested on random runs rather than a proof in release
+  1.2, 7 of 7 items; 1,294 of 67,255 points on random runsNOTE.
 - The SRAMs have a typical timing view only, so paths through them, the power
   and the IR drop are estimates, and the SRAM inputs' slews of up to 0.30 ns
   lie beyond the view's 0.04 ns range.
-- Release 1.0's clock report, crossing report, ECO stage and views timed on
-  the router's own extraction, which gave the clock trunks of R43 9% less
-  capacitance than sign-off's and its clock arrivals 0.05 to 0.33 ns early.
-  Every figure of record now uses sign-off's extraction
-  (runs/r10_extraction.rst). Which extraction is nearer the silicon is not
-  known.
-- The clock tree script's branch step was reviewed only after release 1.0.1
-  was built with it, and its review findings are open (doc/design_review.rst,
-  section 3). It judges a branch by the places of its two ends and its moves
-  on the placement estimate, which differs from sign-off's extraction by up
-  to 0.15 ns per leaf group, it does not judge the registers left on the net
-  that a cell leaves (54 of them came 0.25 ns earlier on R51), and it was
-  tried on R51's placement only. R51 meets every clock target but clk_core
-  insertion, but another placement is not known to.
-- The trial distribution's aims were set in the clock tree stage's session,
-  which holds both corners, and there clk_div4's arrivals read 0.71 ns later
-  than in a session of the slow corner alone. R54's clk_div4 and clk_core
-  aims were therefore set too late (runs/r15_clock_trunks.rst).
-- The second trial's layouts were timed at ss alone and not at ff or in
-  shift, and its ECO stage left slew and capacitance violations on R55 and
-  R57.
-- Sign-off judged layout R51 only, at eight threads. CI builds the layout in
+- The clock tree stage aims clk_core from placement estimates, which put
+  R61's clk_div2 tree 0.19 ns early, and the ECO stage corrects the crossing
+  gap by one delay cell swap. Another placement may need more than one cell.
+- Sign-off judged layout R61 only, at eight threads. CI builds the layout in
   a folder of its own, which sign-off does not judge.
 
 ## Tools
@@ -248,26 +180,18 @@ versions and the step each one runs are listed in
 
 ## Hand-off views
 
-`make views` builds the views below from the layout of record into
-`build/flow/handoff`, from the ECO's layout of releases 1.1 and 1.2 unless
-`HANDOFF_STAGE=final` names the released layout, with a manifest that names the commit and run and a
+`make views` builds the views below from the final layout into
+`build/flow/handoff`, with a manifest that names the commit and run and a
 checksum of every file. doc/integration.rst gives the chip team the clocks,
 resets, port budgets, scan hook-up, power feeds and keep-out that go with
 them. Its SPEF is the final layout's extraction as sign-off makes it
 (`make parasitics`), and its checks read sign-off's report of the same
-layout (`HANDOFF_SIGNOFF`, by default that of `make signoff`). On the
-checkout of commit 4a1d936 (release 1.0.1), after its `make signoff`, it
-built 77 files from R51's final database and S15's report, with a manifest
-naming that commit and a clean tree. The LEF check passed, every Liberty
-port arc came within 8.3 ps of flat timing, every mean clock arrival within
-4.9 ps of S15's, and both checks' self-tests failed on their bad inputs, as
-they must. On the checkout of c51341e (release 1.1) it built 77 files from
-the ECO's final database and S17's report, with a manifest naming that
-commit and a clean tree, and both checks passed with the same figures (port
-arcs within 8.3 ps, arrivals within 5.0 ps of S17's). On the checkout of
-66436e6 (release 1.2) it built 77 files from the same ECO database and
-S19's report, with a manifest naming that commit and a clean tree, and both
-checks passed with the same figures (arrivals within 5.0 ps of S19's).
+layout (`HANDOFF_SIGNOFF`, by default that of `make signoff`). It was not
+run on release 1.3. On release 1.2's checkout (66436e6) it built 77 files
+from that release's layout and S19's report, both checks passed (port arcs
+within 8.3 ps of flat timing, mean clock arrivals within 5.0 ps of S19's),
+and both checks' self-tests failed on their bad inputs, as they must. Those
+views are of release 1.2's layout and do not serve release 1.3.
 
 | View | Content | Target | Check |
 |---|---|---|---|
@@ -301,21 +225,18 @@ are listed below, and every result goes under `build/`.
 | `make place`, `make cts`, `make route`, `make gds` | layout stages, a database after each; cts starts with the clock tree trials, route ends with the ECO stage |
 | `make parasitics` | extraction of the routed layout at ss, tt and ff, as sign-off extracts |
 | `make timing-place`, `timing-cts`, `timing-route`, `timing-shift` | slack per clock at ss, SRAM input slews |
+| `make timing-route-fast`, `timing-shift-fast` | setup and hold per clock of the routed layout at ff, each mode in a session of its own |
 | `make early` | sign-off's early checks on the placed DEF |
 | `make check-floorplan`, `check-utilization` | floorplan, scan and starting utilization targets |
-| `make flow-check` | router DRC, antennas, unrouted nets, slew and capacitance after the ECO stage, SRAM input slews and slack against the pending list |
-| `make clock-report` | insertion delay and skew of the clock trees, both corners, in `build/flow/reports/base` |
+| `make flow-check`, `flow-check-test` | router DRC, antennas, unrouted nets, slew and capacitance after the ECO stage, SRAM input slews, and setup and hold at ss and ff against the pending list; the test shows it failing on bad inputs |
+| `make clock-report`, `clock-report-test` | insertion delay and skew of the clock trees, pclk included, both corners, in `build/flow/reports/base`; the test shows it failing on a skew over its limit |
 | `make crossing-report` | worst path and skew at every crossing endpoint, both corners, in `build/flow/reports/base` and `signoff/reports/crossings.txt` |
 | `make scan-shift` | shift through every chain of the latest layout |
 | `make bench`, `divphase`, `reset-x`, `units` | testbench, divider phase, reset and unit simulations |
 | `make despreader-proof`, `solver-flush-check` | the two surviving mutants against the RTL, each with its bad inputs |
 | `make array-order` | flip-flop names against their bits as the register comparison reads the RTL |
 | `make equivalence`, `freeze-equivalence`, `freeze-equivalence-units` | routed netlist against the RTL, recoded RTL against the frozen RTL, whole and unit by unit |
-| `make signoff` | the whole sign-off of record, the released level and the ECO |
-| `make eco-tree`, `eco-synth`, `eco-bench` | patched copy, its synthesis and testbench |
-| `make eco-bench-released`, `eco-bench-released-test` | the patched workload run fails on the released RTL, and the check refuses the patched RTL |
-| `make eco-route`, `eco-gds`, `eco-timing`, `eco-equivalence`, `eco-signoff` | the ECO's layout, GDS, timing before and after, proof and sign-off |
-| `make eco-clock-report`, `eco-crossing-report` | the clock and crossing reports of the ECO's routed layout, in `build/flow/reports/eco` and `signoff/reports/crossings_eco.txt` |
+| `make signoff` | the whole sign-off of record |
 | `make views`, `views-check` | hand-off views and their checks |
 | `make picture` | picture of the final layout |
 
@@ -326,8 +247,8 @@ are listed below, and every result goes under `build/`.
 - `doc/interface.rst`: ports, registers and outcomes at the boundary.
 - `doc/integration.rst`: integration notes for the chip team.
 - `doc/design_review.rst`: the review findings and their cover.
-- `doc/release_notes.rst`: releases 1.0, 1.0.1, 1.1 and 1.2.
-- `eco/llr_clip/README.rst`: the release 1.1 patches and targets.
+- `doc/release_notes.rst`: releases 1.0, 1.0.1, 1.1, 1.2 and 1.3.
+- `eco/llr_clip/README.rst`: the release 1.1 patches and targets, which run at tag v1.2.
 - `runs/`: the table of runs and a record of each run that decided something.
-- `signoff/reports/`: excerpts of the sign-off reports and of each level's
-  crossing report.
+- `signoff/reports/`: excerpts of the sign-off reports and of the crossing
+  report.
