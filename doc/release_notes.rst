@@ -14,8 +14,9 @@ Ourense-CEQ Release Notes
 
 Release 1.3 is tag v1.3. Its layout R61 was built and signed off by ``make
 signoff`` on a clean checkout of commit 54de630 with an empty build folder
-(sign-off run S20), and the commits from there to the tag change documents
-and records only. The RTL changed for two slot timing defects that broke
+(sign-off run S20), and the commits from there to the tag change documents,
+records and the pending list, whose divided-clock reach row, met on R61, is
+gone. The RTL changed for two slot timing defects that broke
 slots under legal input, and the layout is new from synthesis on.
 
 * A commit that moves an enabled user's OFFSET takes effect at the user's

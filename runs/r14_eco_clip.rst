@@ -188,7 +188,7 @@ which gives that target the patched RTL, failed as it must.
 patched RTL in 52 s, exiting 0. ``signoff run
 signoff/ourense_ceq_eco.toml --only lock,design,bench`` passed design (14
 items) and bench (17 items). Its lock check did not apply, because the
-worktree has no ../shared/lock beside it.
+worktree has no locked copy of the limits beside it.
 
 The same proof of the ECO's netlist against the released RTL, which must
 not pass, ended without an answer after its 900 s budget and exited 2,

@@ -16,7 +16,8 @@ count (runs/r02_lane_count.rst).
 ![Final layout of run R61, cells colored by unit, macros in grey (make picture)](doc/layout.png)
 
 The latest release is 1.3, tag v1.3, whose layout and sign-off come from
-commit 54de630; the later commits change documents and records only. Its RTL
+commit 54de630; the later commits change documents, records and the pending
+list, whose divided-clock reach row, met on R61, is gone. Its RTL
 changed for two slot timing defects that broke slots under legal input: a
 commit that moved an enabled user's OFFSET during a slot, and a realign of the
 frame count while slots were in flight. Slot starts and deadlines now follow
