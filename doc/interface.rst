@@ -401,14 +401,18 @@ of the noise and amplitude trackers, and LLR_SHIFT the scale of the LLRs
 UCTRL and USCR are a staging image. Writing 1 to COMMIT starts a four-phase
 handshake that copies the whole staging image of every user into the active
 settings in one clk_div4 cycle, 69 to 105 ns after the setup edge of the
-COMMIT write. HSTAT.COMMIT_BUSY is 1 until the handshake is complete, 214 to
-334 ns after the write. A user's slot uses the active settings as they were
-when its first sample was written, so a commit takes effect from each user's
-next slot start after the load. A new OFFSET takes effect at the user's next
-slot start on the old offset, where a slot starts only if the new offset
-keeps the same first macro (OFFSET mod 150 unchanged modulo 10), and
-otherwise the user's next slot starts at the new offset's first macro
-boundary after it.
+COMMIT write. The load falls at the third clk_div4 rising edge after the
+setup edge, or at the fourth where the setup edge lies within the commit
+synchronizer's setup and hold window ahead of a clk_div4 edge.
+HSTAT.COMMIT_BUSY is 1 until the handshake is complete, 214 to 334 ns after
+the write. A user's slot start is the clk_core edge after the
+one at which the DFE port takes the slot's first sample word. The slot uses
+the active settings as they were before that edge, so a commit takes effect
+from each user's next slot start after the load. A new OFFSET takes effect
+at the user's next slot start on the old offset, where a slot starts only if
+the new offset keeps the same first macro (OFFSET mod 150 unchanged modulo
+10), and otherwise the user's next slot starts at the new offset's first
+macro boundary after it.
 
 5.3 Status snapshot
 -------------------

@@ -427,9 +427,10 @@ the wrappers ``ceq_sram_512x32``, ``ceq_clock_gate``, ``ceq_clock_mux`` and
 4.1 Slot context
 ----------------
 
-A user's settings travel with its slot. When the first sample of user u's slot
-is written, the ingress latches a slot context from the active APB image and
-the latest north word accepted for that user. The estimator, the solver, the
+A user's settings travel with its slot. At user u's slot start, the clk_core
+edge after the one that takes the slot's first sample word, the ingress takes
+a slot context from the active APB image and the latest north word accepted
+for that user. The estimator, the solver, the
 lane, the tracker and the demapper each use the context of the slot they work
 on, so an APB commit or a north word takes effect whole from the first slot of
 that user that starts after it, and no slot mixes old and new settings. A
@@ -780,6 +781,14 @@ into the RTL at the same time. The ingress, slot buffer, estimator, tap
 solver, lane and tracker (and the demapper, for the clip) therefore differ
 from the frozen RTL, and the comparisons of this section hold only for the
 other units.
+
+The fourth change came after release 1.3 and changes function in the
+ingress only. A commit load that fell a few clk_core cycles before a user's
+slot start gave that slot its start, number and block from the old OFFSET
+and its enable, code and shifts from the new one, because the offset was
+split by a shared divider up to five cycles behind the active settings. The
+slot decode and the context latch now read one settings image (front end,
+sections 2.2 to 2.4).
 
 10. Verification
 ================

@@ -163,33 +163,52 @@ module ceq_ingress
   logic [LANES-1:0][3:0] start_slot;
   logic                  write_pending;
   logic                  realign_hold;
-  logic [7:0]            selected_offset;
-  logic [1:0]            split_user;
-  logic [7:0]            split_offset;
-  logic [7:0]            split_result;
+  logic                  image_hold;
 
-  // One shared divider refreshes the offset of one user a cycle, in the order
-  // of phase[1:0]. A new offset is in use at most five cycles after it is loaded.
-  always_comb begin
-    selected_offset = act_offset[0];
-    for (int u = 1; u < LANES; u++) begin
-      if (phase[1:0] == 2'(u)) begin
-        selected_offset = act_offset[u];
+  // Settings image
+  logic [LANES-1:0]       image_enable;
+  logic [LANES-1:0][23:0] image_code;
+  logic [LANES-1:0][2:0]  image_noise_shift;
+  logic [LANES-1:0][2:0]  image_amp_shift;
+  logic [LANES-1:0][2:0]  image_llr_shift;
+  logic [LANES-1:0][2:0]  image_format;
+  logic [LANES-1:0][3:0]  image_beta_c;
+  logic [LANES-1:0][4:0]  image_beta_ed_sf2;
+  logic [LANES-1:0][4:0]  image_beta_ed_sf4;
+
+  // The slot decode and the context latch read one copy of the settings and
+  // north words. It is frozen from the edge after a sample is counted until
+  // the sample's write is issued, so a commit or north word that lands in
+  // between cannot give a slot fields of two images.
+  assign image_hold = sample_new || write_pending;
+
+  for (genvar u = 0; u < LANES; u++) begin : g_image
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        {offset_slot[u], offset_block[u]} <= '0;
+        image_enable[u] <= 1'b0;
+        image_code[u] <= '0;
+        image_noise_shift[u] <= '0;
+        image_amp_shift[u] <= '0;
+        image_llr_shift[u] <= '0;
+        image_format[u] <= '0;
+        image_beta_c[u] <= '0;
+        image_beta_ed_sf2[u] <= '0;
+        image_beta_ed_sf4[u] <= '0;
+      end else if (!image_hold) begin
+        {offset_slot[u], offset_block[u]} <= offset_split(act_offset[u]);
+        image_enable[u] <= act_enable[u];
+        image_code[u] <= act_code[u];
+        image_noise_shift[u] <= act_noise_shift[u];
+        image_amp_shift[u] <= act_amp_shift[u];
+        image_llr_shift[u] <= act_llr_shift[u];
+        image_format[u] <= nw_format[u];
+        image_beta_c[u] <= nw_beta_c[u];
+        image_beta_ed_sf2[u] <= nw_beta_ed_sf2[u];
+        image_beta_ed_sf4[u] <= nw_beta_ed_sf4[u];
       end
     end
   end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      split_user <= '0;
-      split_offset <= '0;
-    end else begin
-      split_user <= phase[1:0];
-      split_offset <= selected_offset;
-    end
-  end
-
-  assign split_result = offset_split(split_offset);
 
   // Slot starts and deadlines follow the block in use, which takes a new
   // offset only at a boundary of its own grid or at a dfe_frame word. A slot
@@ -207,17 +226,12 @@ module ceq_ingress
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        offset_block[u] <= '0;
-        offset_slot[u] <= '0;
         use_block[u] <= '0;
         start_hit[u] <= 1'b0;
         keep_hit[u] <= 1'b0;
         deadline_hit[u] <= 1'b0;
         start_slot[u] <= '0;
       end else begin
-        if (split_user == 2'(u)) begin
-          {offset_slot[u], offset_block[u]} <= split_result;
-        end
         if (sample_new) begin
           start_hit[u] <= boundary;
           keep_hit[u] <= offset_block[u] == grid_block;
@@ -343,7 +357,7 @@ module ceq_ingress
     // A boundary where the offset moved to another block starts no slot. Its
     // context is latched disabled, as for a disabled user.
     assign latch = issue && start_hit[u];
-    assign opens = act_enable[u] && keep_hit[u];
+    assign opens = image_enable[u] && keep_hit[u];
     assign store = jump_store && (jump_user == 2'(u)) && !latch;
     assign cut = issue && realign_hold && !latch;
 
@@ -360,14 +374,14 @@ module ceq_ingress
           ctx[u].enable <= opens;
           ctx[u].slot <= start_slot[u];
           ctx[u].block <= sample_macro;
-          ctx[u].format <= nw_format[u];
-          ctx[u].beta_c <= (nw_beta_c[u] == 4'd0) ? 4'd1 : nw_beta_c[u];
-          ctx[u].beta_ed_sf2 <= nw_beta_ed_sf2[u];
-          ctx[u].beta_ed_sf4 <= nw_beta_ed_sf4[u];
-          ctx[u].noise_shift <= act_noise_shift[u];
-          ctx[u].amp_shift <= act_amp_shift[u];
-          ctx[u].llr_shift <= act_llr_shift[u];
-          ctx[u].x_state <= {1'b1, act_code[u]};
+          ctx[u].format <= image_format[u];
+          ctx[u].beta_c <= (image_beta_c[u] == 4'd0) ? 4'd1 : image_beta_c[u];
+          ctx[u].beta_ed_sf2 <= image_beta_ed_sf2[u];
+          ctx[u].beta_ed_sf4 <= image_beta_ed_sf4[u];
+          ctx[u].noise_shift <= image_noise_shift[u];
+          ctx[u].amp_shift <= image_amp_shift[u];
+          ctx[u].llr_shift <= image_llr_shift[u];
+          ctx[u].x_state <= {1'b1, image_code[u]};
           ctx_ready[u] <= 1'b0;
           ctx_seq[u] <= !ctx_seq[u];
           jump_pending[u] <= 1'b1;

@@ -193,9 +193,9 @@ that registers dfe_valid.
    * - 0
      - west port registers take the word
    * - 1
-     - frame sample count and data register updated
+     - frame sample count and data register updated, settings image refreshed for the last time
    * - 2
-     - slot start and deadline of each user decoded, write pending
+     - slot start and deadline of each user decoded from the settings image, write pending, image held
    * - 3 or 4
      - the first edge from 3 on that ends an odd-P cycle sets wr_valid and latches the contexts of starting users
    * - plus 2
@@ -211,20 +211,26 @@ User u's frame starts at frame sample 512 (offset mod 150), and its slots are
 5120 samples long. Slot sample n of user u is frame sample
 (512 offset + 5120 slot + n) mod 76800. Offsets above 149 are taken modulo 150.
 
-The offset split into macro and slot parts comes from one shared divider
-behind a register stage. It refreshes one user a clk_core cycle in the order
-of phase[1:0], so the split follows the active image at most five clk_core
-cycles after it changes.
+The slot decode and the context latch read a settings image of each user,
+not the active settings. The image holds the active settings of section 5.2
+of the Interface Manual, with the offset already split into its block,
+(offset mod 150) mod 10, and its slot part, (offset mod 150) div 10, and the
+north word held for the user. It takes them at every clk_core edge except
+from edge 2 of a sample word to the edge that sets its wr_valid, where it
+holds. Every decision and every field of a slot therefore comes from the
+active settings and north word as they were after edge 0 of the slot's first
+word. A commit load or a north word at edge 0 or before applies to a slot
+that starts at that word, and one at edge 1 or later applies from the user's
+next slot start. Edge 1 is the user's slot start of the Interface Manual.
 
 Slot starts and deadlines are decoded from a block in use, use_block[u], not
-from the live split. A boundary of user u is a sample whose word is 0 and
-whose macro equals use_block[u]. At a boundary a slot starts if the live
-block, (offset mod 150) mod 10, equals use_block[u], with the slot number
-(frame slot - (offset mod 150) div 10) mod 15. Where the live block differs,
-no slot starts: the context is latched with enable 0, as for a disabled user,
-and use_block[u] takes the live block. use_block[u] also takes the live block
-at the word that locks the count and at a realign word, and it is 0 after
-reset. A new offset therefore takes effect at the user's next slot start on
+from the image's block. A boundary of user u is a sample whose word is 0 and
+whose macro equals use_block[u]. At a boundary a slot starts if the image's
+block equals use_block[u], with the slot number (frame slot - slot part) mod
+15. Where the image's block differs, no slot starts: the context is latched
+with enable 0, as for a disabled user, and use_block[u] takes the image's
+block. use_block[u] also takes the image's block at the word that locks the
+count and at a realign word, and it is 0 after reset. A new offset therefore takes effect at the user's next slot start on
 the old offset, and the slot in progress always ends on the grid that it
 started on. An offset moved by j blocks (1 to 9, modulo 10) gives its first
 slot 5120 + 512 j samples after the last start on the old grid, so the lane
@@ -239,7 +245,7 @@ slot start, 4,992 samples after it.
 """"""""""""""""
 
 At the edge that sets wr_valid for a boundary of user u, the fields of
-ctx[u] are latched as listed below. The same edge flips ctx_seq[u], clears
+ctx[u] are latched from the settings image of section 2.3 as listed below. The same edge flips ctx_seq[u], clears
 ctx_ready[u] and, when the slot starts and act_enable[u] is set, flips
 slot_start_tgl[u].
 
@@ -250,17 +256,17 @@ slot_start_tgl[u].
    * - Field
      - Source
    * - enable
-     - act_enable where the slot starts, 0 where the boundary starts no slot
+     - the image's enable where the slot starts, 0 where the boundary starts no slot
    * - slot, block
      - slot number of section 2.3 and the macro of slot sample 0
    * - format, beta_ed_sf2, beta_ed_sf4
-     - nw_format, nw_beta_ed_sf2, nw_beta_ed_sf4
+     - the image's north word fields
    * - beta_c
-     - nw_beta_c, with 0 replaced by 1
+     - the image's beta_c, with 0 replaced by 1
    * - noise_shift, amp_shift, llr_shift
-     - act_noise_shift, act_amp_shift, act_llr_shift
+     - the image's shifts
    * - x_state
-     - {1, act_code}, then A^slot applied by the sequencer
+     - {1, code of the image}, then A^slot applied by the sequencer
    * - y_state
      - Y_SLOT_STATE[slot], written by the sequencer
 
