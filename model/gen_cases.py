@@ -17,7 +17,10 @@ case plans them, cancels_in_flight (solves stopped at their deadline or by a
 realign with products in the solver's pipeline). channel_change also has
 taps_u<k>.txt with one "SLOT <line> <slot>" line per slot, followed by the
 64 tap words {im, re} that the lane holds from its start, in tap address
-order.
+order. A "COMMITEDGE <line> <first> <last>" event of stim.txt is a commit
+whose load the run places at a clk_core edge from first to last, counted
+from the edge that takes the word of that line. Its range lies on one side
+of the slot start, so one expected stream holds for all of it.
 """
 
 import argparse
@@ -47,6 +50,7 @@ class Case:
         self.rng = np.random.default_rng(seed)
         self.snr_db = snr_db
         self.links = {}
+        self.moved_links = {}
         self.settings = {}
         self.events = []
         self.segments = [(0, PRE_FRAME_LINES)]
@@ -80,6 +84,16 @@ class Case:
         for later in range(k, k + 8):
             link.plans[later] = channel.SlotPlan(**{**vars(link.plan_of(later)), **changes})
 
+    def move_link(self, user, last_slot, offset, first_slot, **changes):
+        """The UE sends up to its slot last_slot, then from slot first_slot of a new offset on."""
+        link = self.links[user]
+        for later in range(last_slot + 1, last_slot + 1 + channel.FRAME_SLOTS):
+            link.plans[later] = None
+        moved = channel.UserLink(offset, channel.SlotPlan(**{**vars(link.plan), **changes}), link.channel)
+        for earlier in range(first_slot - channel.FRAME_SLOTS, first_slot):
+            moved.plans[earlier] = None
+        self.moved_links[user] = moved
+
     # stimulus events
     def add(self, line, name, *args):
         self.events.append(top.Event(line, name, list(args)))
@@ -103,6 +117,13 @@ class Case:
         for user in users:
             self.write_user(line, user, code)
         self.write(line, top.ADDR_COMMIT, 1)
+        self.wait_idle(line)
+
+    def placed_commit(self, line, target, edges):
+        """Commit whose load the bench places at clk_core edge E + k, E being
+        the edge that takes the word of line target and k one of edges, given
+        by the run. A wait for its end follows."""
+        self.add(line, "COMMITEDGE", target, min(edges), max(edges))
         self.wait_idle(line)
 
     def north(self, line, user, format_number, beta_c, beta_sf2, beta_sf4):
@@ -145,9 +166,13 @@ class Case:
         bounds = [segment[0] for segment in self.segments[1:]] + [self.total_lines]
         parts = []
         received = []
+        # A moved UE sends as a link of its own, after the others
+        links = dict(self.links)
+        for user, link in self.moved_links.items():
+            links[top.USERS + user] = link
         for (first_line, frame_line), end_line in zip(self.segments, bounds):
             count = end_line - first_line
-            record = channel.receive(self.links, first_line - frame_line, count, self.snr_db, self.rng)
+            record = channel.receive(links, first_line - frame_line, count, self.snr_db, self.rng)
             received.append(record)
         gain = channel.dfe_gain(received[0].samples)
         for index, record in enumerate(received):
@@ -714,9 +739,49 @@ def frame_word():
     return case
 
 
+def commit_edge(name, edges):
+    """A commit that moves user 0 from offset 2 to offset 8, with a new code
+    and new shifts, loaded at clk_core edge E + k of the user's slot start at
+    frame sample 31,744 (slot 6, block 2), for each k in edges."""
+    case = Case(name, seed=1818)
+    case.user(0, offset=2, code=0x3F8388, format_number=1, beta_c=15, beta_sf2=21, beta_sf4=15,
+              noise_shift=0, amp_shift=0, llr_shift=0)
+    case.wait_idle(0)
+    case.commit(1, [0])
+
+    # UCTRL[0] = 0x0251_0801 and USCR[0] = 0xB9_5939 staged, then the commit
+    target = case.start(0, 6)
+    case.settings[0].update(offset=8, noise_shift=1, amp_shift=5, llr_shift=2, code=0xB95939)
+    case.write_user(target - 40, 0)
+    case.placed_commit(target - 8, target, edges)
+
+    # A load at E or before gives no slot at the target line, and the first
+    # slot of offset 8 is its slot 6 (frame sample 34,816). A later load
+    # leaves slot 6 of offset 2 on the old image, the next block 2 boundary
+    # (36,864) starts no slot, and offset 8 begins with its slot 7 (39,936).
+    # The UE switches where the receiver does.
+    if max(edges) <= 0:
+        case.move_link(0, 5, 8, 6, code=0xB95939)
+    else:
+        case.move_link(0, 6, 8, 7, code=0xB95939)
+
+    # both end with slot 7 of offset 8
+    last = PRE_FRAME_LINES + case.moved_links[0].slot_start(7)
+    case.stop(last + 40, last)
+    return case
+
+
+def commit_edge_before():
+    return commit_edge("commit_edge_before", range(-8, 1))
+
+
+def commit_edge_after():
+    return commit_edge("commit_edge_after", range(1, 5))
+
+
 CASE_BUILDERS = [workload, coincident, channel_change, gains, commits, presetn, rst_n,
                  fifo_full, north_words, apb_rules, deadlines, offset_move, realign, realign_running,
-                 realign_solve, frame_word]
+                 realign_solve, frame_word, commit_edge_before, commit_edge_after]
 
 
 # ------------------------------------------------------------------------------

@@ -27,6 +27,13 @@ module ceq_tb;
   localparam int LANE_LAST_CHIP      = 2554;
   localparam int LANE_WORD_CYCLES    = 320;
   localparam int LANE_WORD_SLACK     = 480;
+  localparam int DIV4_RING           = 8;
+
+  localparam real PCLK_HIGH_NS    = 12.500;
+  localparam real PCLK_LOW_NS     = 12.501;
+  localparam real PCLK_PERIOD_NS  = PCLK_HIGH_NS + PCLK_LOW_NS;
+  localparam real PLACE_MARGIN_NS = 2.0;
+  localparam real TIME_STEP_NS    = 0.001;
 
   localparam int ENTRY_BREAK = -1;
   localparam int ENTRY_ALT   = -2;
@@ -35,20 +42,22 @@ module ceq_tb;
   localparam int ENTRY_ANY   = -5;
   localparam int ENTRY_LAST  = -6;
 
-  localparam int EVENT_APBW    = 0;
-  localparam int EVENT_APBR    = 1;
-  localparam int EVENT_APBWAIT = 2;
-  localparam int EVENT_CCD     = 3;
-  localparam int EVENT_RSTN    = 4;
-  localparam int EVENT_PRESETN = 5;
-  localparam int EVENT_SBREADY = 6;
-  localparam int EVENT_END     = 7;
+  localparam int EVENT_APBW       = 0;
+  localparam int EVENT_APBR       = 1;
+  localparam int EVENT_APBWAIT    = 2;
+  localparam int EVENT_CCD        = 3;
+  localparam int EVENT_RSTN       = 4;
+  localparam int EVENT_PRESETN    = 5;
+  localparam int EVENT_SBREADY    = 6;
+  localparam int EVENT_END        = 7;
+  localparam int EVENT_COMMITEDGE = 8;
 
-  localparam logic [11:0] ADDR_HSTAT = 12'h008;
-  localparam logic [11:0] ADDR_SNAP  = 12'h00C;
-  localparam logic [11:0] ADDR_STAT0 = 12'h010;
-  localparam logic [11:0] ADDR_STAT1 = 12'h014;
-  localparam logic [11:0] ADDR_UCTRL = 12'h100;
+  localparam logic [11:0] ADDR_COMMIT = 12'h004;
+  localparam logic [11:0] ADDR_HSTAT  = 12'h008;
+  localparam logic [11:0] ADDR_SNAP   = 12'h00C;
+  localparam logic [11:0] ADDR_STAT0  = 12'h010;
+  localparam logic [11:0] ADDR_STAT1  = 12'h014;
+  localparam logic [11:0] ADDR_UCTRL  = 12'h100;
 
   typedef struct packed {
     int          sample;
@@ -155,6 +164,16 @@ module ceq_tb;
   realtime last_core_rise = 0.0;
   realtime last_div4_edge = 0.0;
   bit      div4_edge_seen = 1'b0;
+  realtime last_pclk_rise = 0.0;
+  int      div4_rises = 0;
+  realtime div4_rise_ring [DIV4_RING];
+
+  int      placed_line = -1;
+  int      placed_edge = 0;
+  bit      placed_edge_given = 1'b0;
+  realtime placed_load_time = 0.0;
+  realtime apb_setup_time = 0.0;
+  int      apb_setup_rises = 0;
 
   stim_event_t stim_events[$];
 
@@ -234,15 +253,25 @@ module ceq_tb;
     #3.7;
     forever begin
       pclk = 1'b1;
-      #12.500;
+      #(PCLK_HIGH_NS);
       pclk = 1'b0;
-      #12.501;
+      #(PCLK_LOW_NS);
     end
   end
 
   always @(posedge clk_core) begin
     core_cycle++;
     last_core_rise = $realtime;
+  end
+
+  always @(posedge pclk) begin
+    last_pclk_rise = $realtime;
+  end
+
+  // The last few clk_div4_out rises, by their count
+  always @(posedge clk_div4_out) begin
+    div4_rise_ring[div4_rises % DIV4_RING] = $realtime;
+    div4_rises++;
   end
 
   // ---------------------------------------------------------------------------
@@ -281,15 +310,16 @@ module ceq_tb;
 
   function automatic int event_kind(input string name);
     case (name)
-      "APBW":    return EVENT_APBW;
-      "APBR":    return EVENT_APBR;
-      "APBWAIT": return EVENT_APBWAIT;
-      "CCD":     return EVENT_CCD;
-      "RSTN":    return EVENT_RSTN;
-      "PRESETN": return EVENT_PRESETN;
-      "SBREADY": return EVENT_SBREADY;
-      "END":     return EVENT_END;
-      default:   return -1;
+      "APBW":       return EVENT_APBW;
+      "APBR":       return EVENT_APBR;
+      "APBWAIT":    return EVENT_APBWAIT;
+      "CCD":        return EVENT_CCD;
+      "RSTN":       return EVENT_RSTN;
+      "PRESETN":    return EVENT_PRESETN;
+      "SBREADY":    return EVENT_SBREADY;
+      "END":        return EVENT_END;
+      "COMMITEDGE": return EVENT_COMMITEDGE;
+      default:      return -1;
     endcase
   endfunction
 
@@ -321,15 +351,16 @@ module ceq_tb;
 
       // argument parsing by kind
       case (item.kind)
-        EVENT_APBW:    fields = $sscanf(text, "%d %s %h %h %d", item.sample, name, item.arg0, item.arg1, item.arg2) - 5;
-        EVENT_APBR:    fields = $sscanf(text, "%d %s %h %h %h %d", item.sample, name, item.arg0, item.arg1, item.arg2, item.arg3) - 6;
-        EVENT_APBWAIT: fields = $sscanf(text, "%d %s %h %h %h", item.sample, name, item.arg0, item.arg1, item.arg2) - 5;
-        EVENT_CCD:     fields = $sscanf(text, "%d %s %d %d %d %d %d", item.sample, name, item.arg0, item.arg1, item.arg2, item.arg3, item.arg4) - 7;
-        EVENT_RSTN:    fields = $sscanf(text, "%d %s %d", item.sample, name, item.arg0) - 3;
-        EVENT_PRESETN: fields = $sscanf(text, "%d %s %d", item.sample, name, item.arg0) - 3;
-        EVENT_SBREADY: fields = $sscanf(text, "%d %s %d", item.sample, name, item.arg0) - 3;
-        EVENT_END:     fields = 0;
-        default:       fields = -1;
+        EVENT_APBW:       fields = $sscanf(text, "%d %s %h %h %d", item.sample, name, item.arg0, item.arg1, item.arg2) - 5;
+        EVENT_APBR:       fields = $sscanf(text, "%d %s %h %h %h %d", item.sample, name, item.arg0, item.arg1, item.arg2, item.arg3) - 6;
+        EVENT_APBWAIT:    fields = $sscanf(text, "%d %s %h %h %h", item.sample, name, item.arg0, item.arg1, item.arg2) - 5;
+        EVENT_CCD:        fields = $sscanf(text, "%d %s %d %d %d %d %d", item.sample, name, item.arg0, item.arg1, item.arg2, item.arg3, item.arg4) - 7;
+        EVENT_RSTN:       fields = $sscanf(text, "%d %s %d", item.sample, name, item.arg0) - 3;
+        EVENT_PRESETN:    fields = $sscanf(text, "%d %s %d", item.sample, name, item.arg0) - 3;
+        EVENT_SBREADY:    fields = $sscanf(text, "%d %s %d", item.sample, name, item.arg0) - 3;
+        EVENT_END:        fields = 0;
+        EVENT_COMMITEDGE: fields = $sscanf(text, "%d %s %d %d %d", item.sample, name, item.arg0, item.arg1, item.arg2) - 5;
+        default:          fields = -1;
       endcase
       if (fields != 0) begin
         fail($sformatf("stim.txt line %0d cannot be read: %s", line_number, text));
@@ -868,12 +899,19 @@ module ceq_tb;
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic error);
+    @(posedge pclk);
+    apb_transfer(write, address, wdata, rdata, error);
+  endtask
+
+  // One transfer from the pclk rise just passed. The rise that ends the setup
+  // phase is the setup edge, whose time and count of clk_div4_out rises are kept.
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output logic error);
     int    waits;
     string direction;
     direction = write ? "write" : "read";
 
     // setup phase
-    @(posedge pclk);
     #1.0;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
@@ -883,6 +921,8 @@ module ceq_tb;
 
     // access phase
     @(posedge pclk);
+    apb_setup_time = $realtime;
+    apb_setup_rises = div4_rises;
     #1.0;
     apb_penable = 1'b1;
     waits = 0;
@@ -940,6 +980,158 @@ module ceq_tb;
     if ((data & mask) !== value) begin
       fail($sformatf("stim line %0d: %03h never read %08h under mask %08h (last %08h)", line, address, value, mask, data));
     end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Placed commit
+  // ---------------------------------------------------------------------------
+
+  // A COMMITEDGE event of stim.txt writes COMMIT so that the load lands at
+  // clk_core edge E + k, where E is the edge that takes the word of its target
+  // line and k is given by +load_edge. The case names the range of k that its
+  // expected streams hold.
+  task automatic find_placed_commit();
+    int count;
+    int first_edge;
+    int last_edge;
+    count = 0;
+    foreach (stim_events[i]) begin
+      if (stim_events[i].kind != EVENT_COMMITEDGE) continue;
+      count++;
+      placed_line = int'(stim_events[i].arg0);
+      first_edge = int'($signed(stim_events[i].arg1));
+      last_edge = int'($signed(stim_events[i].arg2));
+    end
+    if (count > 1) begin
+      fail($sformatf("stim.txt holds %0d COMMITEDGE events, one is the most", count));
+    end else if (count == 1 && !placed_edge_given) begin
+      fail($sformatf("the case places a commit, and the run gives no +load_edge (%0d to %0d)", first_edge, last_edge));
+    end else if (count == 1 && (placed_edge < first_edge || placed_edge > last_edge)) begin
+      fail($sformatf("+load_edge=%0d lies outside the case's edges %0d to %0d", placed_edge, first_edge, last_edge));
+    end else if (count == 0 && placed_edge_given) begin
+      fail("+load_edge is given, and the case places no commit");
+    end
+  endtask
+
+  // E of line n is the (15 n + 1)th clk_core edge after the edge at which the
+  // stream starts. The start waits zero to three more cycles, so that E + k
+  // of the target line is a clk_div4_out rise.
+  task automatic place_stream();
+    int      since_rise;
+    int      extra;
+    int      edges;
+    realtime start_edge;
+    #(0.25 * period_ns);
+    start_edge = last_core_rise;
+    if (div4_rises == 0) begin
+      fail("placed commit: no clk_div4_out rise before the stream starts");
+      return;
+    end
+    since_rise = $rtoi((start_edge - div4_rise_ring[(div4_rises - 1) % DIV4_RING]) / period_ns + 0.5);
+    edges = SAMPLE_CYCLES * placed_line + 1 + placed_edge;
+    extra = ((-(since_rise + edges)) % 4 + 4) % 4;
+    repeat (extra) @(posedge clk_core);
+    start_edge += extra * period_ns;
+    placed_load_time = start_edge + edges * period_ns;
+    $display("placed commit: stream started %0d clk_core cycle%s late, load planned at %0.3f ns, edge %s of line %0d",
+             extra, (extra == 1) ? "" : "s", placed_load_time, edge_name(placed_edge), placed_line);
+  endtask
+
+  function automatic realtime div4_rise_time(input int index);
+    return div4_rise_ring[index % DIV4_RING];
+  endfunction
+
+  function automatic int edge_count(input realtime span);
+    return (span < 0.0) ? -$rtoi(-span / period_ns + 0.5) : $rtoi(span / period_ns + 0.5);
+  endfunction
+
+  function automatic string edge_name(input int edges);
+    return $sformatf("E%s%0d", (edges < 0) ? "-" : "+", (edges < 0) ? -edges : edges);
+  endfunction
+
+  // The Interface Manual (section 5.2) puts the load 69 to 105 ns, two to
+  // three clk_div4 periods, after the setup edge, and the active image
+  // changes only at clk_div4 edges. With the setup edge clear of every
+  // clk_div4 edge, the load is therefore the third clk_div4 rise after it, and
+  // the setup edge must fall between the rises three and two clk_div4 periods
+  // before the planned load. Of the pclk rises there, the one farthest from
+  // both is taken, and the setup phase is driven from the rise before it.
+  // pclk's rises follow from its own high and low times.
+  task automatic placed_commit(input stim_event_t item);
+    realtime     div4_period;
+    realtime     earliest;
+    realtime     latest;
+    realtime     rise;
+    realtime     setup_edge;
+    realtime     margin;
+    realtime     best_margin;
+    realtime     rise_before;
+    realtime     rise_after;
+    realtime     load;
+    realtime     edge_zero;
+    int          rises;
+    logic [31:0] read_data;
+    logic        error;
+    div4_period = 4.0 * period_ns;
+    earliest = placed_load_time - 3.0 * div4_period;
+    latest = placed_load_time - 2.0 * div4_period;
+
+    // setup edge
+    rise = last_pclk_rise;
+    while (rise <= $realtime + TIME_STEP_NS) rise += PCLK_PERIOD_NS;
+    rise += PCLK_PERIOD_NS;
+    setup_edge = -1.0;
+    best_margin = -1.0;
+    while (rise < latest) begin
+      if (rise > earliest) begin
+        margin = (rise - earliest < latest - rise) ? rise - earliest : latest - rise;
+        if (margin > best_margin) begin
+          best_margin = margin;
+          setup_edge = rise;
+        end
+      end
+      rise += PCLK_PERIOD_NS;
+    end
+    if (setup_edge < 0.0) begin
+      fail($sformatf("stim line %0d: the placed commit starts at %0.3f ns, too late for a load at %0.3f ns",
+                     item.line, $realtime, placed_load_time));
+      return;
+    end
+
+    // the write
+    do begin
+      @(posedge pclk);
+    end while ($realtime < setup_edge - PCLK_PERIOD_NS - TIME_STEP_NS);
+    apb_transfer(1'b1, ADDR_COMMIT, 32'h1, read_data, error);
+    if (error !== 1'b0) begin
+      fail($sformatf("stim line %0d: placed commit gave pslverr %b", item.line, error));
+    end
+    if (apb_setup_time - setup_edge > TIME_STEP_NS || setup_edge - apb_setup_time > TIME_STEP_NS) begin
+      fail($sformatf("stim line %0d: setup edge at %0.3f ns, planned at %0.3f ns", item.line, apb_setup_time, setup_edge));
+    end
+
+    // The load as seen at the ports, from the clk_div4_out rises around the
+    // setup edge and the edge that took the target line's word
+    rises = apb_setup_rises;
+    while (div4_rises < rises + 3) @(posedge clk_core);
+    rise_before = div4_rise_time(rises - 1);
+    rise_after = div4_rise_time(rises);
+    load = div4_rise_time(rises + 2);
+    while (line_times.size() <= placed_line) @(posedge clk_core);
+    edge_zero = line_times[placed_line];
+    if (apb_setup_time - rise_before < PLACE_MARGIN_NS || rise_after - apb_setup_time < PLACE_MARGIN_NS) begin
+      fail($sformatf("placed commit: setup edge at %0.3f ns, %0.3f ns after a clk_div4_out rise and %0.3f ns before one",
+                     apb_setup_time, apb_setup_time - rise_before, rise_after - apb_setup_time));
+    end
+    if (load - (edge_zero + placed_edge * period_ns) > TIME_STEP_NS
+        || edge_zero + placed_edge * period_ns - load > TIME_STEP_NS) begin
+      fail($sformatf("placed commit: load at %0.3f ns, %0.3f clk_core periods from E of line %0d at %0.3f ns, planned %s",
+                     load, (load - edge_zero) / period_ns, placed_line, edge_zero, edge_name(placed_edge)));
+    end
+    $display("placed commit: setup edge at %0.3f ns, %0.3f ns after a clk_div4_out rise and %0.3f ns before one",
+             apb_setup_time, apb_setup_time - rise_before, rise_after - apb_setup_time);
+    $display("placed commit: load at the third rise after it, %0.3f ns, edge %s of line %0d (E at %0.3f ns)",
+             load, edge_name(edge_count(load - edge_zero)), placed_line, edge_zero);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1019,6 +1211,7 @@ module ceq_tb;
     // the user whose frame offset the ingress refreshes in that cycle.
     if (!$value$plusargs("dfe_delay=%d", dfe_delay)) dfe_delay = 0;
     repeat (FIRST_SAMPLE_CYCLES + dfe_delay) @(posedge clk_core);
+    if (placed_line >= 0) place_stream();
     while (!$feof(dfe_file) && sample < end_sample) begin
       text = "";
       void'($fgets(text, dfe_file));
@@ -1058,14 +1251,15 @@ module ceq_tb;
           note_enable(item.arg0[11:0], item.arg1);
           apb_write(item.arg0[11:0], item.arg1, item.arg2[0], item.line);
         end
-        EVENT_APBR:    apb_check(item.arg0[11:0], item.arg1, item.arg2, item.arg3[0], item.line);
-        EVENT_APBWAIT: apb_wait(item.arg0[11:0], item.arg1, item.arg2, item.line);
-        EVENT_CCD:     north_word(item);
-        EVENT_RSTN:    core_reset(item.arg0);
-        EVENT_PRESETN: apb_reset(item.arg0);
-        EVENT_SBREADY: set_ready(item.arg0[0]);
-        EVENT_END:     break;
-        default: ;
+        EVENT_APBR:       apb_check(item.arg0[11:0], item.arg1, item.arg2, item.arg3[0], item.line);
+        EVENT_APBWAIT:    apb_wait(item.arg0[11:0], item.arg1, item.arg2, item.line);
+        EVENT_CCD:        north_word(item);
+        EVENT_RSTN:       core_reset(item.arg0);
+        EVENT_PRESETN:    apb_reset(item.arg0);
+        EVENT_SBREADY:    set_ready(item.arg0[0]);
+        EVENT_COMMITEDGE: placed_commit(item);
+        EVENT_END:        break;
+        default:          ;
       endcase
     end
   endtask
@@ -1168,6 +1362,7 @@ module ceq_tb;
       finish_run();
     end
     if (!$value$plusargs("case_root=%s", case_dir)) case_dir = "tests/cases";
+    if ($value$plusargs("load_edge=%d", placed_edge)) placed_edge_given = 1'b1;
     case_dir = {case_dir, "/", test_name};
     for (int u = 0; u < USERS; u++) begin
       user_loaded[u] = 1'b0;
@@ -1184,6 +1379,7 @@ module ceq_tb;
     end
     read_meta();
     read_stim();
+    find_placed_commit();
     for (int u = 0; u < USERS; u++) begin
       read_expect(u);
       link_expect(u);

@@ -41,6 +41,13 @@ SETTLE_LINES       = 6
 RESET_SETTLE_LINES = 4
 EVENT_LINES        = {"APBW": 1, "APBR": 1, "APBWAIT": 8, "CCD": 2, "SBREADY": 1, "END": 0}
 
+# A placed commit (COMMITEDGE) loads at a clk_core edge that the bench sets
+# relative to edge 0 of its target line, the edge at which the DFE port takes
+# that word. A load at edge 0 or before applies from that line, a later one
+# from the next line. The bench needs the event to start at least
+# PLACED_LEAD_LINES before the target line to reach the setup edge.
+PLACED_LEAD_LINES  = 3
+
 # Solver timing in clk_div2 cycles. A solve starts a few cycles after the
 # estimate is done, and the lane stays busy for 5150 reads of 8 clk_core
 # cycles plus its pipeline and the last pop, which the lane clock counts of
@@ -338,6 +345,20 @@ def walk_events(events, line_count):
                 updates.append(Update(len(updates), "image", image_of(registers.staging),
                                       first, last + SETTLE_LINES))
             args = fill(event, args, 2, error)
+        elif name == "COMMITEDGE":
+            target, first_edge, last_edge = args
+            if first_edge > last_edge or first_edge <= 0 < last_edge:
+                raise CaseError(f"line {event.sample} COMMITEDGE: edges {first_edge} to {last_edge} "
+                                f"lie on both sides of the slot start")
+            if last > target - PLACED_LEAD_LINES:
+                raise CaseError(f"line {event.sample} COMMITEDGE can start after line "
+                                f"{target - PLACED_LEAD_LINES}, too late for line {target}")
+            error, commit = registers.write(ADDR_COMMIT, 1)
+            if error or not commit:
+                raise CaseError(f"line {event.sample} COMMITEDGE: the commit would be refused")
+            commit_open = True
+            applies = target if last_edge <= 0 else target + 1
+            updates.append(Update(len(updates), "image", image_of(registers.staging), applies, applies - 1))
         elif name == "APBR":
             if len(args) < 4 or args[1] is None:
                 expected = registers.read(args[0])
@@ -381,6 +402,8 @@ def walk_events(events, line_count):
 
         if name in ("RSTN", "PRESETN"):
             duration = span
+        elif name == "COMMITEDGE":
+            duration = args[0] + 1 - last
         else:
             duration = EVENT_LINES[name]
         free_line = last + duration
