@@ -739,20 +739,22 @@ def frame_word():
     return case
 
 
-def commit_edge(name, edges):
-    """A commit that moves user 0 from offset 2 to offset 8, with a new code
+def commit_edge(name, edges, user=0, seed=1818, codes=(0x3F8388, 0xB95939)):
+    """A commit that moves one user from offset 2 to offset 8, with a new code
     and new shifts, loaded at clk_core edge E + k of the user's slot start at
-    frame sample 31,744 (slot 6, block 2), for each k in edges."""
-    case = Case(name, seed=1818)
-    case.user(0, offset=2, code=0x3F8388, format_number=1, beta_c=15, beta_sf2=21, beta_sf4=15,
+    frame sample 31,744 (slot 6, block 2), for each k in edges. The other
+    users are never enabled."""
+    old_code, new_code = codes
+    case = Case(name, seed=seed)
+    case.user(user, offset=2, code=old_code, format_number=1, beta_c=15, beta_sf2=21, beta_sf4=15,
               noise_shift=0, amp_shift=0, llr_shift=0)
     case.wait_idle(0)
-    case.commit(1, [0])
+    case.commit(1, [user])
 
-    # UCTRL[0] = 0x0251_0801 and USCR[0] = 0xB9_5939 staged, then the commit
-    target = case.start(0, 6)
-    case.settings[0].update(offset=8, noise_shift=1, amp_shift=5, llr_shift=2, code=0xB95939)
-    case.write_user(target - 40, 0)
+    # UCTRL = 0x0251_0801 and the new USCR staged, then the commit
+    target = case.start(user, 6)
+    case.settings[user].update(offset=8, noise_shift=1, amp_shift=5, llr_shift=2, code=new_code)
+    case.write_user(target - 40, user)
     case.placed_commit(target - 8, target, edges)
 
     # A load at E or before gives no slot at the target line, and the first
@@ -761,12 +763,12 @@ def commit_edge(name, edges):
     # (36,864) starts no slot, and offset 8 begins with its slot 7 (39,936).
     # The UE switches where the receiver does.
     if max(edges) <= 0:
-        case.move_link(0, 5, 8, 6, code=0xB95939)
+        case.move_link(user, 5, 8, 6, code=new_code)
     else:
-        case.move_link(0, 6, 8, 7, code=0xB95939)
+        case.move_link(user, 6, 8, 7, code=new_code)
 
     # both end with slot 7 of offset 8
-    last = PRE_FRAME_LINES + case.moved_links[0].slot_start(7)
+    last = PRE_FRAME_LINES + case.moved_links[user].slot_start(7)
     case.stop(last + 40, last)
     return case
 
@@ -779,9 +781,31 @@ def commit_edge_after():
     return commit_edge("commit_edge_after", range(1, 5))
 
 
+# the same move for users 1 and 2, each alone
+def commit_edge_u1_before():
+    return commit_edge("commit_edge_u1_before", range(-3, 1), user=1, seed=1819,
+                       codes=(0x1C2D3E, 0x95A6B7))
+
+
+def commit_edge_u1_after():
+    return commit_edge("commit_edge_u1_after", range(1, 3), user=1, seed=1819,
+                       codes=(0x1C2D3E, 0x95A6B7))
+
+
+def commit_edge_u2_before():
+    return commit_edge("commit_edge_u2_before", range(-3, 1), user=2, seed=1820,
+                       codes=(0x2E4F60, 0xA71829))
+
+
+def commit_edge_u2_after():
+    return commit_edge("commit_edge_u2_after", range(1, 3), user=2, seed=1820,
+                       codes=(0x2E4F60, 0xA71829))
+
+
 CASE_BUILDERS = [workload, coincident, channel_change, gains, commits, presetn, rst_n,
                  fifo_full, north_words, apb_rules, deadlines, offset_move, realign, realign_running,
-                 realign_solve, frame_word, commit_edge_before, commit_edge_after]
+                 realign_solve, frame_word, commit_edge_before, commit_edge_after,
+                 commit_edge_u1_before, commit_edge_u1_after, commit_edge_u2_before, commit_edge_u2_after]
 
 
 # ------------------------------------------------------------------------------
