@@ -84,10 +84,11 @@ The first review's findings are listed in the following table.
      - A commit in mid-slot gave taps from one scrambling code and
        descrambling with the other.
      - serious
-     - Each user's settings are latched at the write of its slot's first
-       sample and travel with the slot through every unit.
+     - Each user's settings are taken from one settings image at its slot
+       start and travel with the slot through every unit.
      - Bench run ``commits`` (commits at chips 0, 100, 1,000, 2,200 and
-       2,559): each slot is wholly old or wholly new.
+       2,559) and the commit_edge runs (a load at each clk_core edge near a
+       slot start): each slot is wholly old or wholly new.
      - |R6|
    * - R7
      - After presetn alone a stale acknowledge could end a new request
@@ -324,7 +325,7 @@ and 1.1's base, and none of the fixes has been built.
 .. |R3| replace:: passes with three users (bench run coincident, S13)
 .. |R4| replace:: passes (lane assertion and bench run channel_change, S13)
 .. |R5| replace:: passes (bench run gains, S13)
-.. |R6| replace:: passes (bench run commits, S13)
+.. |R6| replace:: passes (bench run commits, S13; commit_edge runs, make bench on e640ab2)
 .. |R7| replace:: passes (bench run presetn, control unit test)
 .. |R8| replace:: passes (make scan-shift on R43)
 .. |R9| replace:: fails at ss, clk_core insertion 4.196 ns on R51 (make clock-report of S15, signoff/pending), 4.210 ns on R43
