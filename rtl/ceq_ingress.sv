@@ -166,6 +166,7 @@ module ceq_ingress
   logic                  image_hold;
 
   // Settings image
+  logic [LANES-1:0][7:0]  image_offset;
   logic [LANES-1:0]       image_enable;
   logic [LANES-1:0][23:0] image_code;
   logic [LANES-1:0][2:0]  image_noise_shift;
@@ -182,10 +183,15 @@ module ceq_ingress
   // between cannot give a slot fields of two images.
   assign image_hold = sample_new || write_pending;
 
+  // The offset is split behind the image register, because the active
+  // settings come from the far APB corner and a split ahead of it missed
+  // setup at ss (layout R63).
   for (genvar u = 0; u < LANES; u++) begin : g_image
+    assign {offset_slot[u], offset_block[u]} = offset_split(image_offset[u]);
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        {offset_slot[u], offset_block[u]} <= '0;
+        image_offset[u] <= '0;
         image_enable[u] <= 1'b0;
         image_code[u] <= '0;
         image_noise_shift[u] <= '0;
@@ -196,7 +202,7 @@ module ceq_ingress
         image_beta_ed_sf2[u] <= '0;
         image_beta_ed_sf4[u] <= '0;
       end else if (!image_hold) begin
-        {offset_slot[u], offset_block[u]} <= offset_split(act_offset[u]);
+        image_offset[u] <= act_offset[u];
         image_enable[u] <= act_enable[u];
         image_code[u] <= act_code[u];
         image_noise_shift[u] <= act_noise_shift[u];

@@ -213,7 +213,7 @@ User u's frame starts at frame sample 512 (offset mod 150), and its slots are
 
 The slot decode and the context latch read a settings image of each user,
 not the active settings. The image holds the active settings of section 5.2
-of the Interface Manual, with the offset already split into its block,
+of the Interface Manual, with the offset split into its block,
 (offset mod 150) mod 10, and its slot part, (offset mod 150) div 10, and the
 north word held for the user. It takes them at every clk_core edge except
 from edge 2 of a sample word to the edge that sets its wr_valid, where it
