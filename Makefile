@@ -48,7 +48,7 @@ PLACE_INPUTS := flow/config.mk flow/spares.tcl flow/global_place.tcl flow/scan_s
 CTS_INPUTS   := flow/config.mk flow/pre_cts.tcl flow/clock_trunks.tcl flow/post_cts.tcl flow/clock_tree.tcl \
                 flow/trunk_trims.tcl flow/padding.tcl tools/tools.mk
 ROUTE_INPUTS := flow/config.mk flow/fastroute.tcl flow/padding.tcl tools/tools.mk
-ECO_INPUTS   := flow/eco.tcl flow/clock_trims.tcl flow/fastroute.tcl flow/padding.tcl flow/extract.tcl flow/read_parasitics.tcl \
+ECO_INPUTS   := flow/eco.tcl flow/clock_trims.tcl flow/clock_tails.tcl flow/fastroute.tcl flow/padding.tcl flow/extract.tcl flow/read_parasitics.tcl \
                 $(FUNC_SDC) tools/tools.mk
 GDS_INPUTS   := flow/config.mk tools/tools.mk
 

@@ -193,16 +193,37 @@ foreach divider $dividers {
 }
 
 # Each divided clock's mux drives the first inverter of a tree that spans the
-# die, so it is made as strong as the clk_core mux. The divider register goes
-# beside its mux and the net between them is kept from repair, because a
-# buffer that repair put on that net after the tree was built moved the whole
-# clk_div4 tree 0.6 ns earlier on one trial placement.
+# die, so it is made as strong as the clk_core mux, which synthesis can leave
+# smaller (mux2_2 on R62, 0.07 ns slower to the dividers). The divider
+# register goes beside its mux and the net between them is kept from repair,
+# because a buffer that repair put on that net after the tree was built moved
+# the whole clk_div4 tree 0.6 ns earlier on one trial placement.
+$core_mux swapMaster [$::db findMaster sky130_fd_sc_hd__mux2_8]
 foreach root {div2 div4} divider $dividers {
     set mux [dict get $roots $root]
     $mux swapMaster [$::db findMaster sky130_fd_sc_hd__mux2_8]
     lassign [$mux getLocation] x y
     $divider setLocation [expr {$x - 12000}] $y
     $divider setPlacementStatus PLACED
+}
+
+# The builder can put a divided tree's first inverter far from its mux: on
+# R62 clk_div2's stood 215 um away, and the mux's slow edge over that wire
+# made every clk_div2 register 0.19 ns later than on R61, where it stood
+# beside the mux. The first cell goes beside the mux, so that it drives the
+# long wire instead.
+foreach root {div2 div4} {
+    set mux [dict get $roots $root]
+    set loads [net_loads [[$mux findITerm X] getNet]]
+    set first [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : ""}]
+    if {$first eq "" || ![string match clkbuf_* [$first getName]]} {
+        puts "clock_tree: the $root mux drives [llength $loads] loads, its first tree cell stays"
+        continue
+    }
+    lassign [$mux getLocation] x y
+    $first setLocation [expr {$x + [[$mux getMaster] getWidth]}] $y
+    $first setPlacementStatus PLACED
+    puts "clock_tree: [$first getName] beside the $root mux"
 }
 
 # The divider's output also fed its own next state, the other divider, the

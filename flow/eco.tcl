@@ -136,6 +136,14 @@ remove_fillers
 global_route -start_incremental
 set trims [expr {[llength $trim_groups] ? [trim_delay $trim_groups $trim_aims] : 0}]
 
+# Late clock branches come earlier ahead of the repairs, which then see the
+# clock arrivals that the layout keeps.
+source $settings/clock_tails.tcl
+foreach clock {clk_div2 clk_core} {
+    lappend lines [size_tail $clock]
+    puts "eco: [lindex $lines end]"
+}
+
 repair_design -slew_margin 20 -cap_margin 20
 set options [expr {[info exists ::env(ECO_REPAIR_OPTIONS)] ? $::env(ECO_REPAIR_OPTIONS) : ""}]
 repair_timing -setup -setup_margin $setup_margin {*}$options
@@ -287,44 +295,77 @@ foreach name {third fourth fifth} {
     detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 # ------------------------------------------------------------------------------
-# Crossing gap
+# Crossing pairs
 # ------------------------------------------------------------------------------
 
 # The clock tree stage aims clk_core from placement estimates. On the layout
 # of 0182d19 the routed clk_div2 tree came 0.19 ns later than its estimate,
 # and the crossing pairs reached 0.77 ns against the 0.6 ns limit. Here, on
-# sign-off's extraction, the gap between the latest clk_div2 register and the
-# earliest clk_core register (the divider's two registers, which are the
-# divided clocks' sources, left out) bounds every clk_div2 crossing pair, and
-# slower delay cells ahead of the clk_core tree's root take it to 0.55 ns. This moves every
-# clk_core register, and the dfe and scan port budgets with their mean, but
-# not the divider. clk_div4's pairs keep more than 0.2 ns. The step comes
-# after the repairs, because a clk_core 0.3 ns later sent them another way
-# and one net then gained a buffer in every electrical round, with the slack
-# falling to -0.36 ns (layout R60). The delay cells have one footprint.
-proc register_insertions {clock} {
-    set times {}
-    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-        set cell [get_cells -of_objects $pin]
-        if {[regexp {^u_clkgen\.div[24]_q} [get_full_name $cell]]} {
-            continue
-        }
-        if {![get_property $cell is_macro]} {
-            lappend times [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+# sign-off's extraction, the pairs are taken as the clock report takes them:
+# the launch and capture registers of the worst setup and the worst hold path
+# to every endpoint between two of clk_core, clk_div2 and clk_div4, scan data
+# pins left out. The delay cells ahead of the clk_core tree's root are then
+# chosen so that no pair stands more than 0.55 ns apart, with clk_core as
+# early as that allows. This moves every clk_core register, and the dfe and
+# scan port budgets with their mean, but not the divider. The step comes after the repairs, because a clk_core
+# 0.3 ns later sent them another way and one net then gained a buffer in every
+# electrical round, with the slack falling to -0.36 ns (layout R60). The
+# delay cells have one footprint. The pairs are found once, and each trial
+# times the same registers again.
+proc register_clock_pin {cell} {
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin is_register_clock]} {
+            return $pin
         }
     }
-    return [lsort -real $times]
+    return ""
 }
 
-proc crossing_gap {} {
-    expr {[lindex [register_insertions clk_div2] end] - [lindex [register_insertions clk_core] 0]}
+proc crossing_pairs {} {
+    set synchronous {clk_core clk_div2 clk_div4}
+    set pairs [dict create]
+    foreach launch $synchronous {
+        foreach capture $synchronous {
+            if {$launch eq $capture} {
+                continue
+            }
+            foreach side {max min} {
+                set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+                              -path_delay $side -group_path_count 1000000 -endpoint_path_count 1]
+                foreach end $ends {
+                    set endpoint [get_property $end endpoint]
+                    if {[regexp {/SCD$} [get_full_name $endpoint]]} {
+                        continue
+                    }
+                    set from [register_clock_pin [get_cells -of_objects [get_property $end startpoint]]]
+                    set to [register_clock_pin [get_cells -of_objects $endpoint]]
+                    if {$from ne "" && $to ne ""} {
+                        dict set pairs "[get_full_name $from] [get_full_name $to]" [list $from $to]
+                    }
+                }
+            }
+        }
+    }
+    if {![dict size $pairs]} {
+        fail "no crossing register pairs found"
+    }
+    dict values $pairs
 }
 
-# The delay cells that the clock tree stage put between the clk_core mux and
-# the root of its tree, nearest the root first
-proc core_chain {} {
+proc crossing_skew {pairs} {
+    set worst 0.0
+    foreach pair $pairs {
+        lassign $pair from to
+        set worst [expr {max($worst, abs([tail_insertion $from] - [tail_insertion $to]))}]
+    }
+    return $worst
+}
+
+# The delay cells that the clock tree stage put between a root mux and the
+# root of its tree, nearest the root first
+proc root_chain {mux} {
     set chain {}
-    set net [get_nets -of_objects [get_pins u_clkgen.u_core_mux.u_cell/X]]
+    set net [get_nets -of_objects [get_pins $mux/X]]
     for {set step 0} {$step < 20} {incr step} {
         set next ""
         foreach pin [get_pins -of_objects $net -filter "direction == input"] {
@@ -338,17 +379,21 @@ proc core_chain {} {
             }
         }
         if {$next eq ""} {
-            fail "no clk_core tree root after [get_full_name $net]"
+            fail "no tree root after [get_full_name $net]"
         }
         set net $next
     }
-    fail "no clk_core tree root within 20 cells of the mux"
+    fail "no tree root within 20 cells of $mux"
 }
 
-# Of the single swaps of a chain cell to a slower delay cell, the one that
-# closes the gap with the least delay is kept, since every picosecond of it
-# adds to clk_core's insertion. Only masters change, so the nets and their
-# extracted parasitics stay as they are.
+# Every single swap of a cell of the clk_core or clk_div4 chain to another
+# delay cell is timed, and the one that keeps the pairs within the target
+# with clk_core's latest register earliest is kept, since every picosecond of
+# the chain adds to clk_core's insertion. Where the pairs stand well within
+# the target, that is a faster cell. clk_div4 takes part because it was
+# aimed with clk_core: on R63 a clk_core 0.32 ns later than that aim stood
+# 0.58 ns after clk_div4 registers. Only masters change, so the nets and
+# their extracted parasitics stay as they are.
 proc swap_master {block cell master} {
     set inst [$block findInst $cell]
     $inst setDoNotTouch 0
@@ -356,52 +401,82 @@ proc swap_master {block cell master} {
     $inst setDoNotTouch 1
 }
 
+proc core_latest {} {
+    lindex [tail_score [tail_pins clk_core]] 0
+}
+
 extract_routed crossing
 set standing [standing_cells]
 set crossing_target 0.55
-set gap [crossing_gap]
-lappend lines [format "crossing gap %.3f ns from the latest clk_div2 to the earliest clk_core register" $gap]
+set pairs [crossing_pairs]
+set skew [crossing_skew $pairs]
+set latest [core_latest]
+lappend lines [format "crossing %d register pairs, worst %.3f ns apart, clk_core latest %.3f ns" \
+                   [llength $pairs] $skew $latest]
 puts "eco: [lindex $lines end]"
-set delay_masters {clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1}
-if {$gap > $crossing_target} {
-    set best {}
-    set slowest {}
-    foreach cell [core_chain] {
+# The delay cells give steps of 0.02 to 0.32 ns, and the small buffer at the
+# head of each chain finer ones between them, so the search keeps the best
+# single swap and then looks for another from there, up to three.
+proc chain_masters {master} {
+    set delay_masters {clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1}
+    set buffer_masters {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8}
+    if {$master in $delay_masters} {
+        return $delay_masters
+    }
+    if {$master in $buffer_masters} {
+        return $buffer_masters
+    }
+    return {}
+}
+
+proc chain_choice {state} {
+    lassign $state skew latest
+    expr {$skew <= $::crossing_target ? $latest : 100.0 + $skew}
+}
+
+set best [list $skew $latest]
+set swaps {}
+set chains [concat [root_chain u_clkgen.u_core_mux.u_cell] [root_chain u_clkgen.u_div4_mux.u_cell]]
+foreach pass {1 2 3} {
+    set choice {}
+    foreach cell $chains {
         set master [string map {sky130_fd_sc_hd__ ""} [get_property [get_cells $cell] ref_name]]
-        set start [lsearch $delay_masters $master]
-        if {$start < 0} {
-            continue
-        }
-        foreach slower [lrange $delay_masters [expr {$start + 1}] end] {
-            swap_master $block $cell $slower
-            set trial [crossing_gap]
-            puts [format "eco: %s as %s, crossing gap %.3f ns" $cell $slower $trial]
-            if {$trial <= $crossing_target && ($best eq "" || $trial > [lindex $best 3])} {
-                set best [list $cell $master $slower $trial]
+        foreach other [chain_masters $master] {
+            if {$other eq $master} {
+                continue
             }
-            if {$slowest eq "" || $trial < [lindex $slowest 3]} {
-                set slowest [list $cell $master $slower $trial]
+            swap_master $block $cell $other
+            set trial [list [crossing_skew $pairs] [core_latest]]
+            puts [format "eco: pass %d, %s as %s, crossing pairs %.3f ns, clk_core latest %.3f ns" \
+                      $pass $cell $other {*}$trial]
+            if {[chain_choice $trial] < [chain_choice $best] - 0.001} {
+                set best $trial
+                set choice [list $cell $master $other]
             }
         }
         swap_master $block $cell $master
     }
-    if {$best eq ""} {
-        set best $slowest
+    if {$choice eq ""} {
+        break
     }
-    if {$best ne ""} {
-        lassign $best cell master slower gap
-        swap_master $block $cell $slower
-        set gap [crossing_gap]
-        lappend lines [format "core     %s from %s to %s, crossing gap %.3f ns" $cell $master $slower $gap]
-        global_route -start_incremental
-        legalize_new $standing
-        unroute_changed $standing
-        global_route -end_incremental
-        detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
-    }
+    lassign $choice cell master other
+    swap_master $block $cell $other
+    lappend swaps $choice
 }
-if {$gap > $crossing_target} {
-    fail [format "the crossing gap stays at %.3f ns with the slowest delay cells" $gap]
+set skew [crossing_skew $pairs]
+if {[llength $swaps]} {
+    foreach swap $swaps {
+        lappend lines [format "core     %s from %s to %s" {*}$swap]
+    }
+    lappend lines [format "crossing worst pair %.3f ns apart, clk_core latest %.3f ns" $skew [core_latest]]
+    global_route -start_incremental
+    legalize_new $standing
+    unroute_changed $standing
+    global_route -end_incremental
+    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+if {$skew > $crossing_target} {
+    fail [format "the crossing pairs stay %.3f ns apart with the chain's delay cells" $skew]
 }
 
 filler_placement sky130_fd_sc_hd__fill_*

@@ -659,6 +659,10 @@ Divider         both divider registers, sized to _2, and     The builder clocks 
                 divider but its mux behind one buffer
 clk_core root   every other load of that net behind one      The mux drives a short net, so the dividers see
                 clkbuf_16 beside the mux                     an edge of 0.15 ns rather than 0.8 ns
+Root muxes      the clk_core mux sized to mux2_8 like the    Synthesis left the clk_core mux at mux2_2 on
+                divided ones, and each divided tree's        R62, and the builder put clk_div2's first
+                first inverter placed beside its mux         inverter 215 um from its mux, which made every
+                                                             clk_div2 register 0.19 ns later than on R61
 Branches        an ungated clk_div2, clk_core or clk_div4    Clocks route on met3 and met4, which the SRAMs
                 tree cell whose input wire would go round    block. Three leaves fed round a macro lay on
                 one SRAM fed from another net of the same    their clock's mean in the placement estimate
@@ -919,13 +923,27 @@ before the reference pin of the port budgets, and apb_prdata[31] missed
 output hold at ff by 26 ps (R58). Slew and capacitance are then counted on
 the extracted layout and repaired in up to three rounds, each routed again,
 because a buffer that a round adds can itself route round the macro
-channels (R41, R58). Last, the stage measures the gap between the latest
-clk_div2 register and the earliest clk_core register, which bounds every
-clk_div2 crossing pair, and where it exceeds 0.55 ns swaps the one delay
-cell of clk_core's root chain that closes it with the least delay. On R61
-that took clkdlybuf4s25_1 to clkdlybuf4s50_1 and the gap from 0.790 to
-0.467 ns, and moved every clk_core register 0.32 ns later (Block
-Specification, section 3.3). The rows are then filled and the slacks
+channels (R41, R58).
+
+Two steps set the clock arrivals on sign-off's extraction. Ahead of the
+repairs, the tree cells on the paths to clk_div2's and clk_core's latest
+registers are sized up one at a time (``flow/clock_tails.tcl``), because the
+builder balances its branches with small cells sized on the placement
+estimate and some of them come out late once routed. A change stays when the
+clock's latest register comes earlier, and for clk_core only if its
+earliest register stays where it was. After the repairs the stage takes the
+launch and capture registers of the worst setup and the worst hold path to
+every endpoint between two of clk_core, clk_div2 and clk_div4, as the clock
+report does, and swaps cells of the clk_core and clk_div4 root chains to
+other delay cells or buffer sizes, one swap at a time up to three, until no
+pair stands more than 0.55 ns apart with clk_core's latest register as early
+as that allows. clk_div4's chain takes part because it was aimed with
+clk_core, and on R63 a clk_core 0.32 ns later than that aim stood 0.58 ns
+after clk_div4 registers. On R64 the sizing took clk_div2's latest register
+from 4.204 to 4.194 ns and clk_core's from 3.925 to 3.913 ns, and the chain
+step took clkdlybuf4s25_1 to clkdlybuf4s15_1 at clk_core's root, which
+brought clk_core's latest register from 3.915 to 3.768 ns with the worst
+pair 0.526 ns apart. The rows are then filled and the slacks
 extracted again. Each extraction is written and read back as at the start. The stage
 writes ``eco.txt`` with its slacks, the changed cells and nets, the slew and
 capacitance violations at ss, the router's violations and the nets with
