@@ -504,7 +504,10 @@ constraints.
      - 17.36 ns, 0.14 ns
 
 The synthesis trades spare time for area, so the small slacks do not mark a
-long path. Built for area alone, the estimator has 10,487 cells.
+long path. Built for area alone, the estimator has 10,487 cells. In the
+whole block's synthesis at LANES = 3 the ingress has 2,402 cells and 604
+registers with its settings image (layout R64), against 1,808 and 461 before
+it (layout R61).
 
 7. Verification
 ^^^^^^^^^^^^^^^^
@@ -558,7 +561,8 @@ samples). The cases are listed below.
    * - realign_hit
      - realign_grid with a cut run's next read placed on address 0, which the realign word writes
 
-The results of the run on commit 0182d19 are listed below. Every case
+The results of the runs on commits 0182d19 and d34d126, which gave the same
+figures, are listed below. Every case
 compares all of its writes, contexts, deadlines, estimates and lane words,
 and the collide case is counted as passed when the assertion fails. The
 reference checks the realign toggle's edge, the contexts it clears, and
