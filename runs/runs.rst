@@ -662,6 +662,36 @@ for the decisions they led to.
      - 0
      - 4.452
      - r17_slot_timing
+   * - R62
+     - a1719bc
+     - ECO stopped
+     - not read
+     - not read
+     - not read
+     - 9,802
+     - 0
+     - not kept
+     - r18_settings_image
+   * - R63
+     - a1719bc
+     - ECO, GDS
+     - -0.057
+     - -0.16
+     - +0.460 (ss)
+     - 9,882
+     - 0
+     - not kept
+     - r18_settings_image
+   * - R64
+     - d34d126
+     - ECO, GDS
+     - +0.553
+     - 0
+     - +0.492 (ss)
+     - 10,995
+     - 0
+     - 4.458
+     - r18_settings_image
 
 R01 was a flat synthesis (107,725 cells) and R02 the first with units kept as
 hierarchy (99,818 cells). R04 and R05 ran on the clock-gated RTL of R06
@@ -760,4 +790,13 @@ stage's at ss on sign-off's extraction, and their hold the same stage's at
 ss. make signoff on a clean checkout of 54de630, from an empty build folder,
 built R61 again and signed it off in run S20 (record R58 to R61 Slot timing
 mend and its layouts).
+
+R62 to R64 are the layouts of the settings image, built by make gds in
+build/flow at eight threads. R62 ran on commit a1719bc with a working tree's
+ECO stage, which stopped at its crossing step, R63 on R62's placement with
+the clock tree script and ECO stage of commit 3a93a5d, and R64 on commit
+d34d126 with the same scripts. Their slack and hold are the ECO stage's at
+ss on sign-off's extraction. R62's and R63's synthesis was not kept, so
+their area is not given (record R62 to R64 Settings image, clock roots and
+crossings).
 
