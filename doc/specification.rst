@@ -188,13 +188,15 @@ Interface Manual, section 3.
 ----------------------
 
 The released trees are built by the tree builder and reshaped by the clock
-tree script (section 8). On release 1.0.1's layout they met every clock
-target but clk_core insertion at ss, 4.196 ns against 4.0 ns, because clk_core
-is held within 0.6 ns of clk_div2 at the crossing registers. On release
-1.3's layout R61 the builder's clk_div2 tree reaches its registers at 4.59
-to 4.84 ns, so clk_div2 misses its 4.8 ns target, and the ECO stage delays
-clk_core by 0.32 ns to keep the crossing pairs within 0.6 ns, which takes
-clk_core's insertion to 4.553 ns. A designed
+tree script (section 8). clk_core is held within 0.6 ns of clk_div2 at the
+crossing registers, so its insertion follows the depth of the builder's
+clk_div2 tree, which moves with the placement. On release 1.0.1's layout
+the trees met every clock target but clk_core insertion at ss, 4.196 ns
+against 4.0 ns, and on release 1.3's layout R61 clk_core reached 4.553 ns
+and clk_div2 4.838 ns. On release 1.4's layout R64 the clk_div2 tree's first
+inverter stands beside its mux and the tree is 2.691 ns deep, and every
+clock target is met: clk_core 3.768 ns, clk_div2 4.199 ns, clk_div4
+3.961 ns, crossing pairs 0.526 ns apart at most. A designed
 distribution with trunks was planned, reviewed and tried as a variant of the
 flow (``make route CLOCK_TRUNKS=1``), and a second one with trunks for the
 crossing registers beside the builder's trees (``make route

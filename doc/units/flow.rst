@@ -821,23 +821,27 @@ routing and the ECO stage. R50 is the first of them, and R51 the same
 placement with the branch step of section 8.1 (record R50 and R51 Clock
 branches round the SRAMs).
 
-=================================  ======================  ======================  ======================  ======
-Figure (ns)                        R50                     R51                     R61                     Limit
-=================================  ======================  ======================  ======================  ======
-clk_core min / mean / max          4.017 / 4.098 / 4.192   4.032 / 4.096 / 4.196   4.371 / 4.420 / 4.553   4.0
-clk_div2 min / mean / max          4.375 / 4.443 / 4.670   4.275 / 4.441 / 4.586   4.590 / 4.659 / 4.838   4.8
-clk_div4 min / mean / max          4.102 / 4.141 / 4.177   4.098 / 4.148 / 4.175   4.178 / 4.303 / 4.435   4.8
-Skew, clk_core / div2 / div4       0.175 / 0.295 / 0.076   0.165 / 0.311 / 0.077   0.182 / 0.247 / 0.257   0.6
-Crossing skew, largest             0.610                   0.519                   0.454                   0.6
-clk_div4_out less port registers   +0.015 to +0.090        +0.009 to +0.086        -0.034 to +0.183        0.3
-=================================  ======================  ======================  ======================  ======
+=================================  ======================  ======================  ======================  ======================  ======
+Figure (ns)                        R50                     R51                     R61                     R64                     Limit
+=================================  ======================  ======================  ======================  ======================  ======
+clk_core min / mean / max          4.017 / 4.098 / 4.192   4.032 / 4.096 / 4.196   4.371 / 4.420 / 4.553   3.615 / 3.710 / 3.768   4.0
+clk_div2 min / mean / max          4.375 / 4.443 / 4.670   4.275 / 4.441 / 4.586   4.590 / 4.659 / 4.838   4.102 / 4.148 / 4.199   4.8
+clk_div4 min / mean / max          4.102 / 4.141 / 4.177   4.098 / 4.148 / 4.175   4.178 / 4.303 / 4.435   3.784 / 3.915 / 3.961   4.8
+Skew, clk_core / div2 / div4       0.175 / 0.295 / 0.076   0.165 / 0.311 / 0.077   0.182 / 0.247 / 0.257   0.153 / 0.097 / 0.177   0.6
+Crossing skew, largest             0.610                   0.519                   0.454                   0.526                   0.6
+clk_div4_out less port registers   +0.015 to +0.090        +0.009 to +0.086        -0.034 to +0.183        -0.297 to -0.149        0.3
+=================================  ======================  ======================  ======================  ======================  ======
 
-R61 is the layout of release 1.3, a new placement from the changed RTL. Its
-builder's clk_div2 tree came 0.19 ns later than the clock tree stage's
-estimate, and the ECO stage delayed clk_core by 0.32 ns to bring the crossing
-pairs within their limit (section 9), so it misses both clk_core's and
-clk_div2's insertion targets (record R58 to R61 Slot timing mend and its
-layouts).
+R61 was the layout of release 1.3. Its builder's clk_div2 tree came 0.19 ns
+later than the clock tree stage's estimate, and the ECO stage delayed
+clk_core by 0.32 ns to bring the crossing pairs within their limit, so it
+missed both clk_core's and clk_div2's insertion targets (record R58 to R61
+Slot timing mend and its layouts). R64 is the layout of release 1.4. Its
+clk_div2 tree is 2.691 ns deep, against 3.184 ns on R61, its first inverter
+stands beside the mux, and the ECO stage brought clk_core 0.15 ns earlier
+with the pairs 0.526 ns apart, so every clock target is met. Its
+clk_div4_out keeps 3 ps of its limit (record R62 to R64 Settings image,
+clock roots and crossings).
 
 R51 keeps 81 ps at the crossing pairs and misses the clk_core insertion target
 by 0.196 ns, for the reason given in the record R44 to R46 Three attempts at
@@ -856,7 +860,8 @@ ff          207         1.636       1.646       1.650       0.014
 
 The synchronizers beside the keep-out are the latest sinks at both corners,
 and the skew is well inside the 0.6 ns limit. On R61 pclk's 207 registers arrive 4.384 to 4.450 ns
-after the pclk pin at ss, a skew of 0.066 ns.
+after the pclk pin at ss, a skew of 0.066 ns, and on R64 4.227 to 4.281 ns,
+a skew of 0.054 ns.
 
 On sign-off's extraction R43 misses the clk_core insertion target by
 0.210 ns at ss, and clk_div4_out keeps 24 ps and the crossing pairs 80 ps.
