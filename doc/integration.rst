@@ -16,13 +16,12 @@ samples, the control-channel decoder's north words and the resets, and takes
 the soft-bit stream and the forwarded clock clk_div4_out to the decoder. The
 PLL itself sits in a keep-out at the block's north-east corner.
 
-The figures in these notes come from layout run R61 and sign-off run S20,
-which ``make signoff`` ran on a clean checkout of commit 54de630 (release
-1.3), unless a table names another source. Release 1.3 changes the block's
-function at an OFFSET commit and at a realign of the frame count, holds the
-LLRs on sb_data to -31..+31 in its RTL, and is a new layout, so its pins,
-clock arrivals and budgets differ from those of releases 1.0.1 to 1.2. Its
-hand-off views were not built (section 8). Port behaviour, registers and the
+The figures in these notes come from layout run R64 and sign-off run S21,
+which ``make signoff`` ran on a clean checkout of commit ef9a1f7 (release
+1.4), and from ``make views`` on the same checkout, unless a table names
+another source. Release 1.4 changes when a commit near a slot start takes
+effect and is a new layout, so its pins, clock arrivals and budgets differ
+from those of release 1.3. Port behaviour, registers and the
 outcome of each transfer are specified in the Ourense-CEQ Interface Manual,
 and the block's internals in the Ourense-CEQ Block Specification.
 
@@ -49,18 +48,18 @@ clk_div4_out    out     34.720       func, shift     clk_core divided by 4 (func
 
 The block's registers see each clock late by the insertion delay of its tree.
 The mean arrival of each clock at its rising-edge registers, measured from the
-clock's port by S20 (report figures ``clock_arrival_*``), is given below. The
+clock's port by S21 (report figures ``clock_arrival_*``), is given below. The
 mean excludes macros and clock gates. The hand-off constraints count the port
 budgets from the same arrivals (section 4.3).
 
 ==============  ========  ===========  ===========  ===========
 Clock           Mode      ss (ns)      tt (ns)      ff (ns)
 ==============  ========  ===========  ===========  ===========
-clk_core        func      4.420        2.477        1.655
-clk_div2        func      4.661        2.554        1.715
-clk_div4        func      4.305        2.333        1.561
-pclk            func      4.430        2.503        1.671
-scan_clk        shift     7.077        3.902        2.588
+clk_core        func      3.711        2.050        1.367
+clk_div2        func      4.150        2.266        1.508
+clk_div4        func      3.917        2.158        1.442
+pclk            func      4.240        2.295        1.510
+scan_clk        shift     6.972        3.784        2.455
 ==============  ========  ===========  ===========  ===========
 
 The corners are ss (1.60 V, 100 C), tt (1.80 V, 25 C) and ff (1.95 V,
@@ -78,15 +77,16 @@ and of clk_div2, and every high and low phase lasts two clk_core periods.
 
 The edge leaves the port later than the clk_core edge at the clk_core port by
 the delay of the divider and its tree branch. The project's clock report on
-R61, with sign-off's extraction, gives the port's arrival, as the mean of
+R64, with sign-off's extraction, gives the port's arrival, as the mean of
 early and late, and the clk_div4 port registers' arrivals against it, as
-listed below.
+listed below. The port comes up to 0.297 ns after those registers at ss,
+3 ps inside the 0.3 ns that the budgets allow for.
 
 ========  ==============  ==================================
 Corner    Port (ns)       Registers less port (ns)
 ========  ==============  ==================================
-ss        4.246           -0.034 to +0.183
-ff        1.539           -0.046 to +0.068
+ss        4.081           -0.297 to -0.149
+ff        1.484           -0.127 to -0.040
 ========  ==============  ==================================
 
 The divider takes rst_n through a synchronizer and a second pair of plain
@@ -245,27 +245,26 @@ later, which costs the receiver A of setup and gives it A of hold. The north
 and east budgets already count from the clk_div4_out port and carry over
 unchanged.
 
-The plain budgets below follow from the budgets against the mean arrivals
-in the functional and shift constraints and from S20's mean arrivals A of
-section 2.1 at each corner (clk_core 4.420, 2.477 and 1.655 ns, pclk 4.430,
-2.503 and 1.671 ns, and scan_clk in shift 7.077, 3.902 and 2.588 ns at ss,
-tt and ff). They were not read
-from hand-off constraints, because ``make views`` did not run on R61. A chip
-team that times the block with R61's netlist and sign-off's extraction sees
-these arrivals, and the plain budgets hold as written.
+The plain budgets below are those of the hand-off constraints of R64
+(``port_budgets.txt`` of ``make views``), which follow from the budgets
+against the mean arrivals in the functional and shift constraints and from
+the views' mean arrivals A at each corner (clk_core 3.710, 2.049 and
+1.366 ns, pclk 4.244, 2.297 and 1.512 ns, and scan_clk in shift 6.975,
+3.784 and 2.454 ns at ss, tt and ff). These lie within 3.4 ps of S21's
+arrivals of section 2.1, as the Liberty check holds them.
 
 ============================  ======  ================  ================  ================
 Ports                         Dir     ss max / min      tt max / min      ff max / min
 ============================  ======  ================  ================  ================
-dfe_*                         in      8.320 / 4.420     6.377 / 2.477     5.555 / 1.655
-apb_* inputs                  in      16.930 / 4.430    15.003 / 2.503    14.171 / 1.671
-apb_* outputs                 out     8.070 / -4.430    9.997 / -2.503    10.829 / -1.671
-scan_in (func)                in      8.760 / 4.420     6.817 / 2.477     5.995 / 1.655
-scan_out (func)               out     -0.080 / -4.420   1.863 / -2.477    2.685 / -1.655
+dfe_*                         in      7.610 / 3.710     5.949 / 2.049     5.266 / 1.366
+apb_* inputs                  in      16.744 / 4.244    14.797 / 2.297    14.012 / 1.512
+apb_* outputs                 out     8.256 / -4.244    10.203 / -2.297   10.988 / -1.512
+scan_in (func)                in      8.050 / 3.710     6.389 / 2.049     5.706 / 1.366
+scan_out (func)               out     0.630 / -3.710    2.291 / -2.049    2.974 / -1.366
 ccd_* inputs, sb_ready        in      17.400 / 0.000    17.400 / 0.000    17.400 / 0.000
 ccd_ready, sb_data, sb_valid  out     13.900 / 0.000    13.900 / 0.000    13.900 / 0.000
-every input (shift)           in      17.077 / 7.077    13.902 / 3.902    12.588 / 2.588
-every output (shift)          out     2.923 / -7.077    6.098 / -3.902    7.412 / -2.588
+every input (shift)           in      16.975 / 6.975    13.784 / 3.784    12.454 / 2.454
+every output (shift)          out     3.025 / -6.975    6.216 / -3.784    7.546 / -2.454
 ============================  ======  ================  ================  ================
 
 Values are in ns. The constraints refer each budget to the register whose
@@ -293,8 +292,8 @@ functional inputs               held steady, outputs not strobed
 
 scan_in[k] enters chain k and scan_out[k] leaves it. A bit taken in at a
 scan_clk rising edge appears at scan_out exactly one chain length later.
-The chain lengths of R61 are listed below, from the stitch report of its
-placement (22,161 flops, 26 lockup latches). The scan shift test on R61's
+The chain lengths of R64 are listed below, from the stitch report of its
+placement (22,304 flops, 26 lockup latches). The scan shift test on R64's
 routed netlist, in make signoff, found the same lengths and passed in
 two-state and four-state simulation, with no reset pin moving during the
 shift.
@@ -302,20 +301,20 @@ shift.
 =====  ======  =================
 Chain  Flops   Lockup latches
 =====  ======  =================
-0      2,772   4
-1      2,770   3
-2      2,771   3
-3      2,769   3
-4      2,771   4
-5      2,771   3
-6      2,770   3
-7      2,767   3
+0      2,790   4
+1      2,788   3
+2      2,788   3
+3      2,788   3
+4      2,789   4
+5      2,788   3
+6      2,788   3
+7      2,785   3
 =====  ======  =================
 
 A chain that passes from one clock tree to another does so through a lockup
 latch (sky130_fd_sc_hd__dlxtn_1), open while the launching clock is low.
 Every chain ends on a clk_core flop, so every scan_out is launched from the
-clk_core tree. A full load takes 2,772 shift cycles, 110.9 us at 25 MHz.
+clk_core tree. A full load takes 2,790 shift cycles, 111.6 us at 25 MHz.
 Capture is not a signed-off mode of the block, so capture cycles are not
 timed by its constraints.
 
@@ -326,18 +325,18 @@ timed by its constraints.
 --------------------
 
 The die is 3300 by 2640 um, with the origin at the south-west corner. The
-pins are placed by edge as listed below, with the positions of R61. Their
-exact places are in R61's DEF.
+pins are placed by edge as listed below, with the positions of R64. Their
+exact places are in R64's DEF.
 
 ==================================  ======  =====  ===================================
 Ports                               Edge    Layer  Place (um)
 ==================================  ======  =====  ===================================
-dfe_*                               west    met3   y 2185.9 to 2359.9 (span 2100 to 2360)
+dfe_*                               west    met3   y 2207.6 to 2359.9 (span 2100 to 2360)
 ccd_*                               north   met2   x 2481.5 to 2499.9 (span 1500 to 2500)
-sb_*                                east    met3   y 1738.4 to 1969.6 (span 1020 to 1970)
-clk_div4_out                        east    met3   y 1505.9
+sb_*                                east    met3   y 1613.3 to 1969.6 (span 1020 to 1970)
+clk_div4_out                        east    met3   y 1448.7
 apb_*, pclk, presetn                south   met2   x 2560.6 to 3279.1
-rst_n, scan_*                       south   met2   x 1900.0 to 2537.6
+rst_n, scan_*                       south   met2   x 1900.0 to 2539.4
 clk_core                            inside  met3   (2636.0, 2010.0), 3.0 by 0.6 um
 VDD, VSS                            west,   met5   every met5 strap end (section 6.2)
                                     east
@@ -366,8 +365,8 @@ met5     3.20       27.20      horizontal  whole width, x 0 to 3300, over the ke
 The chip's core ring must feed every met5 strap at both its west end
 (x 0 to 1.6 um) and its east end (x 3298.4 to 3300 um), 384 feed points in
 all. The static drop was judged with ideal supplies at exactly those points,
-and S20 measured 0.33% (5.3 mV) at ss, 1.60 V, with each SRAM taken as 6 mW.
-The workload's power was 190.3 mW, about 119 mA at 1.60 V. The chip grid's own drop up to the strap ends adds to the block's, so
+and S21 measured 0.33% (5.3 mV) at ss, 1.60 V, with each SRAM taken as 6 mW.
+The workload's power was 190.2 mW, about 119 mA at 1.60 V. The chip grid's own drop up to the strap ends adds to the block's, so
 the two must share the drop that the chip allows at the block's cells.
 
 6.3 Keep-out and wiring over the block
@@ -378,7 +377,8 @@ The PLL keep-out is the rectangle x 2640 to 3300, y 1980 to 2640 um (660 by
 (its rows are cut at the keep-out's west face) and has no shape on met1 to
 met4 inside it. Its met5 straps cross the keep-out like the rest of the block
 (48 of them, the only wires inside it on R20's final DEF, and the LEF check
-found no other wire there on R51's, but was not run on R61) and are fed at its
+found no other wire there on R64's, among 3,464,983 wire pieces on met1 to
+met4) and are fed at its
 east edge too, so the PLL must accept the block's met5 straps above it. The chip may use met1 to met4 inside the keep-out for the
 PLL and its wiring.
 
@@ -391,8 +391,8 @@ cross the block outside the keep-out.
 ---------------
 
 The block holds 1,536 spare cells in 120 groups for metal-only changes,
-10,529 um2 or 1.02% of its synthesized cells (layout run R45, and the same
-counts on R61). A group of
+10,529 um2 or 1.01% of its synthesized cells on R64 (the same cells as
+on R45 and R61). A group of
 about 83 um2 stands at every point of a 200 um lattice that has room, and
 larger groups stand beside the demapper's LLR output registers, the write
 port of each soft-bit FIFO macro, the APB registers and the ingress, as
@@ -443,32 +443,33 @@ block's timing views for such paths at ss and ff, are estimates. The power
 and IR drop figures take each SRAM as 6 mW and are estimates too. The macro's
 own 0.04 ns limit on its input transitions, which no kit cell meets, is
 replaced by a limit of 0.30 ns that the layout holds and the routed-flow
-check measures (worst 0.240 ns at ss on R61). Sign-off holds these pins to
+check measures (worst 0.268 ns at ss on R64). Sign-off holds these pins to
 the block's 1.5 ns design limit, because the timer takes no slew limit on a
 pin from the constraints. The view's setup and hold tables are flat over
 their range, so the figures at 0.2 ns rest on an extrapolation of a flat
 table. DRC and LVS treat the SRAMs as black boxes, and the block's DRC did
 not check density, which the chip-level run must cover.
 
-7.2 Items not signed off
-------------------------
+7.2 Open items
+--------------
 
-Sign-off run S20 on R61 gave SIGNOFF PASS with 29 checks, but R61 misses two of the
-specification's insertion targets at ss, which the sign-off command does
-not measure. On sign-off's extraction the latest clk_core register sits
-4.553 ns after the clk_core pin (4.0 ns allowed) and the latest clk_div2
-register 4.838 ns (4.8 ns allowed). clk_core is delayed 0.32 ns at its root
-so that every crossing pair meets its 0.6 ns limit (worst 0.454 ns).
-signoff/pending lists both misses. The RTL changed after the freeze for the
-slot timing defects, so the unit-by-unit proof against the frozen RTL holds
-only for the units that did not change, and was not run on release 1.3.
+Sign-off run S21 on R64 gave SIGNOFF PASS, and R64 meets every clock target
+of the specification that the sign-off command does not measure (section
+2, Ourense-CEQ Block Specification, section 3.3). The RTL changed after the
+freeze for the slot timing defects and for the settings image, so the
+unit-by-unit proof against the frozen RTL holds only for the units that did
+not change, and was not run on release 1.4.
 
 8. Hand-off views
 =================
 
-``make views`` builds the views listed below from the layout of record. It
-was not run on release 1.3, so no views of R61 are handed off yet, and
-those of release 1.2 belong to another layout.
+``make views`` builds the views listed below from the layout of record. On
+release 1.4 it built them from R64 on the checkout of S21, with both checks
+passing: 77 files, the 4,200 port arcs of the six Liberty views within
+8.5 ps of flat timing, their mean clock arrivals within 3.4 ps of S21's, and
+the LEF's outline, 191 pins and obstructions as in the DEF, with no wire
+inside the keep-out. Both checks' self-tests failed on their bad inputs, as
+they must.
 
 ================================  ===============================================
 View                              Content
