@@ -6,10 +6,84 @@
 Ourense-CEQ Release Notes
 ===========================
 
-1. Release 1.3
+1. Release 1.4
 ==============
 
 1.1 Content
+-----------
+
+Release 1.4 is tag v1.4. Its layout R64 was built and signed off by ``make
+signoff`` on a clean checkout of commit ef9a1f7 with an empty build folder
+(sign-off run S21), and its hand-off views were built by ``make views`` on
+the same checkout. The commits from there to the tag change documents and
+records. The RTL changed in the ingress for one defect that broke slots
+under legal input, and the layout is new from synthesis on.
+
+* A commit whose load fell at the clk_core edge that takes a user's first
+  sample word, or up to two edges after it, gave that slot its start, slot
+  number and block from the old OFFSET and its enable, code and shifts from
+  the new image. Each user's slot decode and context latch now read one
+  settings image, so a load at that edge or before applies to the slot and
+  a later one from the next slot start (Ourense-CEQ Interface Manual,
+  section 5.2, front end, sections 2.2 to 2.4).
+* The clock tree script sizes the clk_core mux like the divided ones and
+  puts each divided tree's first inverter beside its mux, and the ECO stage
+  sizes up late clock branches and sets the clk_core and clk_div4 root
+  chains from the crossing register pairs on sign-off's extraction. R64
+  meets every clock target: clk_core's latest register at 3.768 ns (4.0 ns
+  allowed, 4.553 ns on R61) and clk_div2's at 4.199 ns (4.8 ns allowed,
+  4.838 ns on R61), with the crossing pairs 0.526 ns apart at most.
+* The hand-off views of R64 are built and checked (section 1.4).
+
+The testbench's 42 runs pass in two- and four-state simulation. Among them
+are 25 that place a commit load at each clk_core edge near a slot start of
+each user, of which 12 failed on the RTL before the change (Ourense-CEQ
+Block Specification, section 9.1).
+
+1.2 Signed off
+--------------
+
+Sign-off run S21 gave SIGNOFF PASS with 29 checks on R64: setup +0.543 ns
+(func, ss) and +7.965 ns (shift, ss), hold +0.070 ns (func, ff) and +0.046
+ns (shift, ff), no DRC or LVS fault, the register comparison with 1,315 of
+67,684 compare points on random runs, 98.8% of lines and 96.3% of branches
+covered, and 26 of 30 mutants caught (19 of 20 in control logic) with the
+extra benches, 24 of 30 by the main bench alone. The workload's power is
+190.2 mW and the static IR drop 0.33% (5.3 mV), both estimates. All 11
+items of that ``make signoff`` passed, among them the clock report at ss
+and ff (clk_core 3.768 ns, clk_div2 4.199 ns, clk_div4 3.961 ns, crossing
+pairs 0.526 ns, clk_div4_out -0.297 to -0.149 ns from its port registers),
+the crossing report, the flow check and the proof of the routed netlist
+against the RTL (signoff/reports/signoff_s21.txt). CI passed 22 of 22 checks
+on a clean checkout of ef9a1f7 with an empty HOME.
+
+1.3 Open
+--------
+
+signoff/pending lists nothing. The depth of the builder's clk_div2 tree
+moves with the placement, and clk_core follows it through the crossing
+pairs: R62 and R63, on one placement of the first form of the change, missed
+the clock targets (clk_core 4.567 ns on R63), and R64 meets them with its
+clk_div2 tree 0.46 ns shallower. clk_div4_out keeps 3 ps of its 0.3 ns limit
+on R64. The unit-by-unit proof against the frozen RTL does not hold for the
+changed units and was not run, the whole-design comparison stays
+undecided, and the review findings C2, C3, C5 to C7, B1 to B6 and B10 stay
+open.
+
+1.4 Hand-off views
+------------------
+
+``make views`` on the checkout of S21 built 77 files from R64 with a clean
+tree. The 4,200 port arcs of the six Liberty views lie within 8.5 ps of flat
+timing, their mean clock arrivals within 3.4 ps of S21's, and the LEF's
+outline, pins and obstructions match the DEF with no wire in the keep-out.
+Both checks' self-tests failed on their bad inputs. The integration notes
+give R64's pins, arrivals and port budgets from S21 and these views.
+
+2. Release 1.3
+==============
+
+2.1 Content
 -----------
 
 Release 1.3 is tag v1.3. Its layout R61 was built and signed off by ``make
@@ -42,7 +116,7 @@ The testbench's 17 runs pass in two- and four-state simulation, among them
 offset_move and realign, which are the defects' inputs and failed on the RTL
 before the change (Ourense-CEQ Block Specification, section 9.1).
 
-1.2 Signed off
+2.2 Signed off
 --------------
 
 Sign-off run S20 gave SIGNOFF PASS with 29 checks on R61: setup +0.509 ns
@@ -58,7 +132,7 @@ against the RTL. The clock report failed on clk_core and clk_div2 insertion
 at ss (signoff/reports/signoff_s20.txt). CI passed 22 of 22 checks on a
 clean checkout of 54de630 with an empty HOME.
 
-1.3 Not signed off
+2.3 Not signed off
 ------------------
 
 clk_core insertion at ss is 4.553 ns on sign-off's extraction, against the
@@ -72,17 +146,17 @@ R61: skew within each domain 0.257 ns at most (pclk 0.066 ns), crossing
 pairs 0.454 ns at most, and clk_div4_out within -0.034 to +0.183 ns of its
 port registers.
 
-1.4 Hand-off views
+2.4 Hand-off views
 ------------------
 
 ``make views`` was not run on release 1.3, so no views of R61 are handed
 off. The integration notes give R61's pins, clock arrivals and port budgets
 from S20.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
-2.1 Content
+3.1 Content
 -----------
 
 Release 1.2 is tag v1.2 on commit 66436e6, on which ``make signoff`` ran on
@@ -104,7 +178,7 @@ project's own checks and trial flows, not the block.
   flow (``CLOCK_TRUNKS=1`` and ``2``). Neither met the clock targets, and
   the released distribution stays.
 
-2.2 Signed off
+3.2 Signed off
 --------------
 
 Sign-off run S18 gave SIGNOFF PASS with 29 checks on the released level, as
@@ -114,7 +188,7 @@ ECO, with its frozen check and goals, as S17. 14 of the 16 items of that
 and ff. The clock reports of both levels failed on clk_core insertion at
 ss alone, each read from its own folder.
 
-2.3 Not signed off
+3.3 Not signed off
 ------------------
 
 clk_core insertion at ss is 4.196 ns on sign-off's extraction, against the
@@ -126,7 +200,7 @@ register arrives 0.4 to 0.6 ns after the budget's 4.20 ns (late, ss), and
 through the 0.6 ns skew limits that holds clk_core late. Every other target
 is met as in release 1.0.1 (section 4.3).
 
-2.4 Hand-off views
+3.4 Hand-off views
 ------------------
 
 ``make views`` on release 1.2's checkout after its ``make signoff`` built 77
@@ -140,10 +214,10 @@ written in a session of its own for its mode and corner, from constraints
 without the driving cells, so the fast views carry the fast corner's delays.
 The views are those of release 1.1 within these figures.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
-3.1 Content
+4.1 Content
 -----------
 
 Release 1.1 is tag v1.1 on commit c51341e, on which ``make signoff`` ran on
@@ -163,7 +237,7 @@ Specification, section 11). The patched testbench fails on any LLR at -32
 and checks the count at -31 that the cases state, and its workload run fails
 on the 1.0.1 RTL with 816 LLRs at -32.
 
-3.2 Signed off
+4.2 Signed off
 --------------
 
 The same ``make signoff`` signed off both levels. Sign-off run S16 gave
@@ -184,7 +258,7 @@ Release 1.1 is therefore not signed off at that target either. The figures
 are in the record E1 and E2 LLR clip ECO and the sign-off report excerpt of
 S16 and S17.
 
-3.3 Hand-off views
+4.3 Hand-off views
 ------------------
 
 ``make views`` now builds the views from the ECO's layout, and
@@ -198,10 +272,10 @@ of S17's. Both checks failed on their self-tests' bad inputs, as they must.
 The views' ports, pins, outline and clock arrivals are those of 1.0.1
 within those figures, so the integration notes serve both releases.
 
-4. Release 1.0.1
+5. Release 1.0.1
 ================
 
-4.1 Content
+5.1 Content
 -----------
 
 Release 1.0.1 is tag v1.0.1 on commit 4a1d936, on which ``make signoff``
@@ -243,7 +317,7 @@ listed below.
        mutant is proved to change no record at the lane's chip pace
        (``make despreader-proof``).
 
-4.2 Signed off
+5.2 Signed off
 --------------
 
 Sign-off run S15 gave SIGNOFF PASS with 29 checks, among them the
@@ -263,7 +337,7 @@ proof of the routed netlist. The clock report failed on clk_core insertion
 (section 4.3). The figures are in the README, runs/signoff.csv and the
 sign-off report excerpt of S15.
 
-4.3 Not signed off
+5.3 Not signed off
 ------------------
 
 Release 1.0.1 is not signed off at the specification's clk_core insertion
@@ -286,7 +360,7 @@ the mutant survivors, which are now the despreader's (proved to change no
 record) and the solver pipeline's flush (Ourense-CEQ testbench description,
 section 6).
 
-4.4 Hand-off views
+5.4 Hand-off views
 ------------------
 
 ``make views`` ran on release 1.0.1's checkout after its ``make signoff``
@@ -302,10 +376,10 @@ bad inputs, as they must. The views' SPEF is sign-off's extraction of each
 corner, and the Ourense-CEQ Integration Notes give the arrivals and plain
 port budgets of these views, one set for each corner.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
-5.1 Content
+6.1 Content
 -----------
 
 Release 1.0 is tag v1.0 on commit 828e691, on which ``make signoff`` ran on
@@ -331,7 +405,7 @@ extraction that the clock report, the crossing report, the routed timing
 reports, the ECO stage and the views use, which now equals sign-off's
 (section 5.3).
 
-5.2 Signed off
+6.2 Signed off
 --------------
 
 Sign-off run S13 gave SIGNOFF PASS: all 29 checks that apply passed, among
@@ -355,7 +429,7 @@ runs S09 (commit 13e3479, without the last bench run), S10 (c1feeef), S11
 18 of 20 control mutants in S09. S09 to S11 ran in a folder without the
 locked limits, so that their lock comparison did not apply.
 
-5.3 Open items and estimates
+6.3 Open items and estimates
 ----------------------------
 
 Release 1.0 misses the specification's clk_core insertion target at ss.

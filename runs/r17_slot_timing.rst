@@ -141,4 +141,4 @@ swap came before the repairs, which then took another course, and one net
 gained a buffer in every one of five electrical rounds while setup fell to
 -0.36 ns. clk_div2's insertion of 4.838 ns stays 38 ps over its limit, and
 no step here moves it. Sign-off run S20 judged R61 (release notes, section
-1).
+2).
