@@ -245,9 +245,9 @@ slot start, 4,992 samples after it.
 """"""""""""""""
 
 At the edge that sets wr_valid for a boundary of user u, the fields of
-ctx[u] are latched from the settings image of section 2.3 as listed below. The same edge flips ctx_seq[u], clears
-ctx_ready[u] and, when the slot starts and act_enable[u] is set, flips
-slot_start_tgl[u].
+ctx[u] are latched from the settings image of section 2.3 as listed below.
+The same edge flips ctx_seq[u], clears ctx_ready[u] and, when the slot starts
+and the image's enable is set, flips slot_start_tgl[u].
 
 .. list-table:: Context latch
    :header-rows: 1

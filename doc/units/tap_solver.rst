@@ -133,10 +133,10 @@ common
 A beta_c of 0 is taken as 1, and a maximum of 0 as 1. The 4PAM unit level in
 despread symbol LSB is then a = 2\ :sup:`6` beta_pair / max(beta_ed_sf2,
 beta_ed_sf4), so the stronger pair has a = 64 and its outer point 192, well
-inside 16 bits. Taps saturate at +-511. With the input at 20 LSB rms per
-component and random gains, the peak tap over 1,000 channels had a median of
-148, a 95th percentile of 275 and no saturation. Gains with beta_c well above
-both beta_ed values raise K and can saturate concentrated channels.
+inside 16 bits. Taps saturate at -512 and +511. With the input at 20 LSB rms
+per component and random gains, the peak tap over 1,000 channels had a median
+of 148, a 95th percentile of 275 and no saturation. Gains with beta_c well
+above both beta_ed values raise K and can saturate concentrated channels.
 
 Fixed-Point Formats
 ^^^^^^^^^^^^^^^^^^^
